@@ -1,0 +1,156 @@
+Specification
+=============
+
+The image steps two solver partitions once per microsecond on an LFE5U-85F
+(speed grade 8, CABGA381). Gate signals from the controller under test are
+sampled at 150 MHz and reduced, for every step, to the number of 150 MHz ticks
+that each switch group spent in each gate pattern. Each partition turns those
+counts into switch-function sources, multiplies one fixed matrix by its
+state, input and source vector, settles diode conduction inside the step, and
+hands its outputs to the DACs, the capture memory, the machine unit and the
+other partition. A host loads coefficient sets, reads results and captures
+over UDP on gigabit Ethernet, and a new set takes effect on a step boundary.
+
+This specification refines the architecture of the HIL simulator image and
+the findings of its design review. Departures from the architecture are
+recorded in the design review table with their reasons.
+
+.. toctree::
+   :maxdepth: 1
+
+   pin_plan
+   units
+   clocks_resets
+   solver
+   gate_capture
+   solver_rtl
+   registers
+   protocol
+   capture
+   events
+   analog_out
+   flash
+   netlist
+   files
+   compiler
+   model
+   accuracy
+   interface
+   design_review
+   test_plan
+   flow
+
+Step and timebase
+-----------------
+
+The gate clock is the timebase. Its window counter runs 150 cycles per step,
+and the end of every window closes a frame that carries the counts, a
+complete flag, the bank tag of the group tables that counted it and the
+groups that saw a shoot-through. The frame crosses to ``clk_core`` through a
+ping-pong buffer and a toggle, and its arrival starts the next step. All
+clocks come from one oscillator, so a step is 90 core cycles on average, and
+the toggle synchronizer makes one step 89, 90 or 91 cycles long. The solver
+schedule ends by cycle 88.
+
+The step scheduler works in two modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Step start
+   * - Locked
+     - a complete frame starts the step once the running step has reached
+       cycle 89. A frame that arrives earlier waits until cycle 89.
+   * - Fallback
+     - when no complete frame has arrived by cycle 92, the scheduler starts
+       the step itself with the counts of the last complete frame, counts a
+       missing frame and from then on starts a step every 90 cycles.
+
+An incomplete frame, whose window was cut by a reset of the gate domain, is
+never used. Stepping therefore never depends on the gate domain, and the
+model and the DACs keep their rate while the gate domain is in reset.
+
+After a reset of the gate domain the windows must return in phase with the
+running steps. A frame that arrived in the middle of a step would either cut
+the step short or wait for most of a step, which adds up to 878 ns to the
+gate-to-DAC latency (2638 + 878 = 3516 ns against 3000). The scheduler
+therefore toggles ``step_marker`` at cycle 0 of every step, and after its
+reset the gate domain waits for the first marker edge and starts a shortened
+first window, marked incomplete, whose length puts the next complete frame
+at cycle 89 or 90 of a fallback step. The scheduler then returns to the
+locked mode without a lost or shortened step. The gate capture chapter
+derives the length from the real pipeline.
+
+Step schedule
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core cycle
+     - 40 columns (8 inputs)
+     - 44 columns (12 inputs)
+   * - 0
+     - frame, inputs, coupling and bank latched
+     - same
+   * - 1 to 16
+     - state columns
+     - state columns
+   * - 17 to 24 / 17 to 28
+     - external input columns
+     - external input columns
+   * - 25 to 40 / 29 to 44
+     - source columns
+     - source columns
+   * - 46 / 50
+     - last accumulation
+     - last accumulation
+   * - 48 / 52
+     - first decision complete
+     - first decision complete
+   * - 49 to 84 / 53 to 84
+     - correction passes while they fit
+     - correction passes while they fit
+   * - 85 to 88
+     - write-back, outputs and coupling latched
+     - same
+
+A correction pass after a decision that completes at cycle ``d`` completes at
+``d + 11 + n`` for ``n`` changed source columns, or ``d + 16 + n`` when a group
+interpolates a split, and is issued only if that is at most 84. The exact
+rules are in the solver step chapter.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, worst case from gate pin to DAC update edge
+     - ns
+   * - level translator (assumed 10 ns) and three synchronizer stages at 150 MHz
+     - 30
+   * - edge just after a window opens, waiting for the window to close
+     - 1000
+   * - frame close and copy into the ping-pong buffer, two gate cycles
+     - 13
+   * - frame toggle into the core clock
+     - 33
+   * - solver step, to the end of cycle 88
+     - 989
+   * - output selection and scaling, 16 channels on 2 multipliers
+     - 133
+   * - output toggle into the DAC clock
+     - 60
+   * - code load into the shift registers, one DAC cycle
+     - 20
+   * - DAC frame at 50 MHz (nSYNC low, 16 data bits, nSYNC high, assumed 16-bit DAC)
+     - 360
+   * - total, against 3000
+     - 2638
+
+The output rows are end-of-step values, so the DACs show ``x(k+1)`` of the step
+that used the newest frame. A DAC with a 24-bit frame would raise the total to
+2798 ns. The acceptance figure is the per-edge latency measured in the
+Verilator runs, not this table.

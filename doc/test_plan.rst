@@ -1,0 +1,134 @@
+Test plan
+=========
+
+Every finding of the design review has a named test. A test is written from
+this specification by an engineer other than the author of the code it
+checks. The "Status" column says whether the test exists and passed, and is
+updated with the run that decided it.
+
+Top-level testbench
+-------------------
+
+The testbench drives ``hil_core`` in Verilator with gate stimulus at the gate
+pins, decodes the DAC lines at the pins, and compares every DAC code and every
+state word of both partitions with the bit-exact model at every step. It
+measures the gate-to-DAC latency of every gate edge and checks the overrun,
+missing-frame and non-convergence counters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Stimulus
+     - Expected outcome
+     - Covers
+   * - ``accept_boost``
+     - boost circuit, short run
+     - word for word, zero overruns
+     - acceptance
+   * - ``accept_boost_dcm``
+     - boost in discontinuous conduction
+     - word for word, non-convergence count reported
+     - DR-6
+   * - ``accept_drive``
+     - rectifier-inverter drive over both partitions
+     - word for word
+     - acceptance, coupling
+   * - ``accept_pv_npc``
+     - PV boost and NPC inverter at power factor 0.9
+     - word for word
+     - DR-5
+   * - ``full_capacity``
+     - dense circuit, every row and column used, stalls on the bus
+     - word for word, zero overruns
+     - full capacity
+   * - ``latency``
+     - every gate edge of the runs above
+     - largest latency below 3000 ns
+     - DR-7, DR-10
+   * - ``saturation``
+     - saturation circuit
+     - broadcast value 131071 at positive saturation, saturation counter
+     - DR-8
+   * - ``commit_remap``
+     - a commit to a set with other group tables, mid-run
+     - both sets word for word across the boundary, one tagged swap
+     - DR-9
+   * - ``reset_each_domain``
+     - reset of each domain alone in mid-traffic, then an access in the first
+       cycle after the reset ends
+     - no phantom transfer, no lost step, access answered correctly
+     - DR-1
+   * - ``commit_gate_reset``
+     - commit, then a bank write, with the gate domain in reset
+     - stepping continues, the write is answered BUSY after 180 cycles
+     - DR-4
+   * - ``gate_reset_realign``
+     - gate domain reset for 20 us in mid-run
+     - fallback steps of 90 cycles, first complete frame at cycle 89 or 90,
+       no step cut short
+     - R2-2
+   * - ``gate_reset_bank``
+     - gate reset with bank 1 live and bank 0 half written, and a gate reset
+       while a commit is pending
+     - bank 0 never goes live, the pending commit completes
+     - R2-3
+   * - ``drifting_clocks``
+     - core, gate and DAC clocks drifted apart, RXC off by 200 ppm plus the
+       oscillator tolerance
+     - word for word, no lost frame in the locked mode
+     - DR-11
+
+Model and compiler
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Expected outcome
+     - Covers
+   * - model ``split_diode_ticks``
+     - a leg gated for 90 ticks and dead for 60 splits 30 and 30 and ends at
+       zero current
+     - R2-1
+   * - model ``broadcast_clamp``
+     - ``0x7FFFFFFF`` broadcasts as 131071
+     - DR-8
+   * - model ``pass_budget``
+     - a pass that ends at cycle 84 is issued, one that ends at 85 is not,
+       at 40 and 44 columns
+     - schedule
+   * - model ``commit_rule``
+     - no swap without a pending commit, swap on a matching tag
+     - R2-3, DR-9
+   * - accuracy runs
+     - the three acceptance circuits within 2% of full scale RMS over
+       100 ms, non-convergence counts reported
+     - DR-5, DR-6
+
+Protocol
+--------
+
+The host protocol is model-checked with Murphi before the bridge RTL is
+written. Each counterexample becomes a test of the top-level testbench once
+the bridge exists, and the protocol chapter lists them. The stale commit of
+an old session (R2-4) and the retried trigger across an Ethernet reset are
+among them.
+
+Units not built yet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Expected outcome
+     - Covers
+   * - ``capture_lap``
+     - a readback of a record more than one lap old, and a retry after the
+       ring wrapped, are flagged overwritten and never return newer data
+     - R2-5
+   * - ``flash_protect``
+     - erase or program of the golden region or the top sector is refused
+     - DR-2
