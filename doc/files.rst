@@ -20,7 +20,7 @@ write, an address and a value, each as eight hexadecimal digits:
    00104000 0000000a
 
 Banked tables are written with bit 16 of the address clear. A loader that
-fills bank 1 sets bit 16 of every banked address (bit 19 clear, unit 1 to 5)
+fills bank 1 sets bit 16 of every banked address (bit 19 clear, unit 1, 2, 3 or 5)
 and leaves the others alone. Writes are applied in file order, and the image
 never relies on reset values.
 
