@@ -22,7 +22,9 @@ write, an address and a value, each as eight hexadecimal digits:
 Banked tables are written with bit 16 of the address clear. A loader that
 fills bank 1 sets bit 16 of every banked address (bit 19 clear, unit 1, 2, 3 or 5)
 and leaves the others alone. Writes are applied in file order, and the image
-never relies on reset values.
+never relies on reset values. Unbanked writes, such as host input values,
+the machine speed and the DAC settings, take effect at once, also when the
+banked part of the image goes into the inactive bank.
 
 Circuit description
 -------------------

@@ -3,11 +3,14 @@ Circuit netlist
 
 A circuit is described in a SPICE-like text file with the extension
 ``.cir``. The model compiler turns it into a coefficient image, and the
-ideal-switch reference reads the same file on its own. The first line is the
-title, as in SPICE. Names are case-sensitive, node ``0`` is ground, and values
-take the SPICE suffixes ``f p n u m k meg g``. A ``*`` starts a comment line
-and ``;`` a comment to the end of the line. A ``+`` at the start of a line
-continues the previous one.
+ideal-switch reference reads the same file on its own, so this chapter is the
+only description of the format. The first line is the title, as in SPICE.
+Names are case-sensitive, node ``0`` is ground, and values take the SPICE
+suffixes ``f p n u m k meg g``. A value is a number with an optional suffix
+and nothing after it, so ``10u`` is valid and ``10uH`` is not. A ``*`` starts
+a comment line and ``;`` a comment to the end of the line. A ``+`` at the
+start of a line continues the previous one. Lines after ``.end`` are ignored,
+and a file without ``.end`` is rejected.
 
 Linear elements
 ---------------
@@ -19,30 +22,38 @@ Linear elements
      - Element
    * - ``Rname n1 n2 value``
      - resistor
-   * - ``Lname n1 n2 value [ic=amps]``
-     - inductor, current from ``n1`` to ``n2`` through it; a state
-   * - ``Cname n1 n2 value [ic=volts]``
-     - capacitor, voltage ``v(n1) - v(n2)``; a state
+   * - ``Lname n1 n2 value [ic=0]``
+     - inductor, current from ``n1`` to ``n2`` through it, a state
+   * - ``Cname n1 n2 value [ic=0]``
+     - capacitor, voltage ``v(n1) - v(n2)``, a state
    * - ``Vname n1 n2 dc value``
      - constant voltage source, ``v(n1) - v(n2) = value``
    * - ``Vname n1 n2 sin amplitude frequency phase_deg``
-     - sine voltage source
+     - sine voltage source, ``v(n1) - v(n2) = amplitude sin(2 pi frequency t + phase)`` from ``t = 0``
    * - ``Iname n1 n2 dc value``
      - constant current source, from ``n1`` to ``n2`` through it
 
-Every inductor current and capacitor voltage is a state of the partition
-that holds the element. A loop of capacitors and voltage sources or a cut set
-of inductors and current sources is rejected with an error, because the
-state would not be independent.
+Every inductor current and capacitor voltage is a state of the partition that
+holds the element, and every state starts at zero. The image cannot load a
+state, so ``ic=`` is accepted only with the value 0. Resistor, inductor and
+capacitor values must be positive.
+
+A loop of capacitors and voltage sources, or a cut set of inductors and
+current sources, is rejected, because its states would not be independent. A
+three-phase set of line inductors that meets a rectifier or an inverter with
+no other path forms such a cut set, so such a circuit needs a resistor from
+the converter side to the grid neutral (see ``tests/cases/drive.cir``).
 
 Switch legs
 -----------
 
 Switches appear only inside legs. A leg has an output node, rails, and gate
 numbers 0 to 31 that name the gate input pins. Every switch has an
-antiparallel diode, and every diode is ideal. The leg's current is the current
-that leaves the output node into the rest of the circuit, and it must be the
-current of exactly one inductor connected to the output node.
+antiparallel diode, and every diode is ideal. The leg current is the current
+that leaves the output node into the rest of the circuit. The output node
+must connect to the leg and to exactly one inductor or one machine terminal,
+and to nothing else, so the leg current is always a state or a machine
+current.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +75,16 @@ current of exactly one inductor connected to the output node.
        ``out``, ``s3`` and ``s4`` from ``out`` to ``n``, clamp diodes from
        ``o`` to the middle of each pair
      - bits 0 to 3 are ``s1`` to ``s4``
+
+``gate=`` and ``gates=`` are accepted for every leg with gates. A gate may
+drive only one leg of a partition. Legs in different partitions may share
+gates only with identical gate lists, and then they share one switch group.
+All legs of both partitions must fit the 16 switch groups of the gate unit.
+
+A leg's rails must be joined to each other by capacitors and voltage sources
+alone, so that the voltage of each rail against the others is a sum of
+states, inputs and constants. A rail reached only through a resistor or an
+inductor is rejected.
 
 With the gates off, a positive leg current flows through the lower diodes and
 a negative one through the upper diodes. The destinations of a pattern are the
@@ -94,21 +115,55 @@ rail that the output node connects to for each current direction:
      - shoot-through
      - shoot-through
 
-During a shoot-through the output node is taken to the middle of the rails and
-the rails are shorted through the resistance given by ``.shoot_through``.
+Pattern bits of gate slots that a leg does not use are ignored. During a
+shoot-through the output node is taken to the middle of the rails ``p`` and
+``n``, the leg current is drawn half from each of them, and ``p`` and ``n``
+are shorted through the resistance given by ``.shoot_through``.
 
 Machine
 -------
 
 ``Mname a b c induction rs=.. rr=.. ls=.. lr=.. lm=.. poles=.. j=.. kf=.. tload=.. [speed=rad_per_s]``
 is a star-connected induction machine with the neutral floating, modeled in
-the stationary frame. Its states are the two stator currents and the two
-rotor fluxes, and its speed is held by the machine unit. ``ls`` and ``lr`` are
-the total stator and rotor inductances, ``kf`` the viscous friction in N m s,
-``tload`` a constant load torque in N m, and ``speed`` the initial mechanical
-speed. The terminal nodes must each connect to a leg output through an
-inductor or directly to a leg output, and in the second case the machine's
-stator current is the leg current.
+the stationary frame. ``ls`` and ``lr`` are the total stator and rotor
+inductances (``lm`` must be smaller than both), ``poles`` the number of poles,
+``j`` the inertia in kg m², ``kf`` the viscous friction in N m s, ``tload`` a
+constant load torque in N m against the motion, and ``speed`` the initial
+mechanical speed. A circuit holds at most one machine.
+
+The states are the stator currents ``ialpha`` and ``ibeta`` and the rotor
+fluxes ``psialpha`` and ``psibeta``, with the amplitude-invariant transform
+``ialpha = ia`` and ``ibeta = (ia + 2 ib) / sqrt(3)``. With ``p = poles / 2``
+and ``w`` the mechanical speed, the rotor flux follows
+``dpsi/dt = (rr lm / lr) i - (rr / lr) psi + j p w psi`` in complex notation,
+and the torque is ``3/2 p (lm / lr) (psialpha ibeta - psibeta ialpha)``.
+
+Each terminal node must be the output node of a leg. A series inductor
+between a leg and a terminal would carry the machine current again and form a
+cut set, so its inductance belongs in the machine's leakage.
+
+Partitions and coupling
+-----------------------
+
+``.partition A name ...`` and ``.partition B name ...`` list the elements of
+each partition, over as many lines as needed. Every element must be in
+exactly one. A netlist without ``.partition`` lines puts everything in
+partition A.
+
+``.couple name`` names a capacitor or an inductor whose value one partition
+exports to the other. The elements of the other partition that touch the
+coupled element's nodes see it as a source:
+
+* A coupled capacitor is a voltage source in the other partition, whose
+  current is exported back as a current source across the capacitor. The
+  other partition must touch at least one of its nodes.
+* A coupled inductor is a current source from ground into the node that the
+  other partition touches, and that node's voltage is exported back as a
+  voltage source to ground. The other partition must touch exactly one of its
+  nodes, and both partitions must use ground.
+
+A node that elements of both partitions touch, ground included, must be a
+terminal of a coupled element. Only states may couple.
 
 Directives
 ----------
@@ -118,17 +173,15 @@ Directives
 
    * - Line
      - Meaning
-   * - ``.partition A name ...`` and ``.partition B name ...``
-     - the elements held by each partition. Every element is in exactly one.
-   * - ``.couple name``
-     - a capacitor voltage or inductor current that one partition exports to
-       the other. Elements on both sides that touch the coupling node or
-       branch see it as a source. Only states may couple.
    * - ``.fullscale name value``
-     - the full scale of a state, in volts or amps. States without one get
-       the compiler's estimate.
-   * - ``.output name v(n1[,n2]) | i(Lname)``
-     - an output row with its own full scale, ``.output name expr fs=value``
+     - full scale of a state in volts or amperes. For a machine,
+       ``Mname.i`` sets both stator currents, ``Mname.psi`` both rotor fluxes
+       (Wb) and ``Mname.speed`` the speed (rad/s). States without one get the
+       compiler's estimate.
+   * - ``.output name v(n1[,n2]) [fs=value]`` or ``.output name i(Lname) [fs=value]``
+     - an output row with its own full scale. Both nodes must be in one
+       partition, and a node of a part with no path to ground needs a second
+       node of the same part.
    * - ``.shoot_through ohms``
      - rail resistance during a shoot-through, default 10 mohm
    * - ``.pwm ...``
@@ -139,10 +192,33 @@ Directives
 Gate stimulus
 -------------
 
-``.pwm gate=hi,lo carrier=10k duty=0.6 dead=1u`` gives a fixed duty cycle on a
-triangle carrier. ``.pwm gate=hi,lo carrier=10k sine=m,f,phase_deg dead=1u``
-gives sine-triangle modulation with index ``m`` of frequency ``f``. A single
-gate takes ``gate=lo``. For an NPC leg ``.pwm npc gates=s1,s2,s3,s4 ...`` uses
-two level-shifted carriers. The compiler writes the stimulus file from these
-lines, with edges on gate ticks of 1/150 MHz, and the reference takes the same
-file.
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Stimulus
+   * - ``.pwm gate=hi,lo carrier=10k duty=0.6 dead=1u``
+     - complementary pair, fixed duty cycle
+   * - ``.pwm gate=hi,lo carrier=10k sine=m,f,phase_deg dead=1u``
+     - complementary pair, sine-triangle modulation
+   * - ``.pwm gate=lo carrier=10k duty=0.6``
+     - single gate, no dead time
+   * - ``.pwm npc gates=s1,s2,s3,s4 carrier=10k sine=m,f,phase_deg dead=1u``
+     - NPC leg, two level-shifted carriers (``duty=`` from -1 to 1 also works)
+
+Every ``.pwm`` line is evaluated on gate ticks ``k`` at ``t = k / 150 MHz``.
+The carrier is a triangle that is 0 at ``t = 0``, rises to 1 at half the
+carrier period and returns to 0 at its end. For a pair or a single gate the
+reference is the duty, or ``0.5 + 0.5 m sin(2 pi f t + phase)``, and the
+command is on at tick ``k`` when the reference is strictly greater than the
+carrier. ``hi`` follows the command and ``lo`` its complement. For an NPC
+leg the reference is ``m sin(2 pi f t + phase)`` (or the duty), ``s1`` is on
+when it exceeds the carrier and ``s2`` when it exceeds the carrier minus one,
+and ``s3`` and ``s4`` are their complements.
+
+Dead time is an on-delay of ``round(dead x 150 MHz)`` ticks. A gate turns on
+only after its command has been on for that many ticks and turns off at once,
+so a pulse no longer than the dead time disappears. Every gate is off before
+tick 0. Gates that no ``.pwm`` line names stay off. The compiler writes the
+stimulus file from these lines for the length given by its ``--duration``
+option, and the reference takes the same file.

@@ -307,6 +307,9 @@ Analog output
      - R
      - channel codes clamped, summed over channels
 
+The analog output unit has no banked table, so its registers are never
+moved to bank 1 by an image loader and take effect whatever the bank.
+
 The code of a channel is
 ``clamp(rnd(value * gain, 17) + offset, 0, 65535)``, where ``value`` is the
 selected output row or the broadcast value ``b(x)`` of the selected state.
