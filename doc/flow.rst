@@ -1,0 +1,361 @@
+Build flow
+==========
+
+The image is built from ``rtl/files.f`` with Yosys (``read_slang``, then
+``synth_ecp5``), placed and routed with ``nextpnr-ecp5`` on the LFE5U-85F in
+CABGA381 at speed grade 8 with ``constraints/hil_top.lpf``, packed with
+``ecppack`` and assembled into a flash image with ``ecpmulti``. Every step is
+a target of the top-level ``Makefile``. The tool settings are in
+``flow/settings.mk``, arranged by stage, and the clock targets in
+``flow/clocks.tsv``. Build products go to ``build/flow``. Run records go to
+``runs/pnr``.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+     - Result
+   * - ``make test``
+     - the CI stages below, three at a time
+     - one line ``N passed, N failed`` counting stages
+   * - ``make synth``
+     - ``read_slang`` and ``synth_ecp5`` on ``rtl/files.f``
+     - ``build/flow/synth/hil_top.json``, ``stat.txt``
+   * - ``make pack``
+     - ``nextpnr-ecp5 --pack-only`` with the LPF
+     - ``build/flow/pack/report.json``
+   * - ``make pnr``
+     - full place and route on the committed seed, or on
+       ``SEEDS="1 2 3 4"`` side by side, one core each
+     - ``runs/pnr/<seed>.md``, ``<seed>.png``, ``seeds.md``
+   * - ``make bitstream``
+     - ``ecppack`` of the committed seed's routed image
+     - ``build/flow/pnr/seed1/primary.bit``
+   * - ``make flash``
+     - ``ecpmulti`` and ``scripts/flash_layout.py``
+     - ``build/flow/pnr/seed1/flash.bin``
+   * - ``make pin-plan``
+     - ``scripts/pin_check.py``, which rewrites the pin tables
+     - ``doc/pin_tables.rst``
+   * - ``make model``
+     - ``make -C murphi model``, outside CI
+     -
+   * - ``make accuracy``
+     - ``scripts/accuracy.py``, outside CI
+     -
+   * - ``make ooc``
+     - the out-of-context runs in ``flow/ooc_*``, each through its own
+       ``Makefile`` or ``run.sh``
+     -
+   * - ``make release``
+     - every full-size run, from a clean checkout
+     - ``N passed, N failed`` counting runs
+
+You can move the build elsewhere with ``BUILD=``, point the flow at another
+file list with ``RTL_FILES=`` and run the stages one at a time with
+``make test-<stage>``.
+
+CI
+--
+
+``.ci/run`` installs the Debian packages it needs, builds a Python venv with
+NumPy, SciPy and pytest in ``build/flow/venv``, checks that Yosys, nextpnr,
+the Trellis tools, Verilator and Icarus are on ``PATH``, prints their versions
+and calls ``make test``. It works as root with an empty ``HOME``. A stage
+fails when its tool, file list or test folder is missing, and a pytest run
+that collects no test (exit 5) fails its stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What it runs
+     - Time here, cold
+   * - ``synth``
+     - synthesis of the whole design
+     - 2 min 25 s with ``pack``
+   * - ``tb``
+     - ``make -C tb lint`` and ``make -C tb short``
+     - 284 s, failing 14 of 28 tests
+   * - ``pins``
+     - ``scripts/pin_check.py`` and ``tests/test_pin_check.py``
+     - 2 s
+   * - ``flowcheck``
+     - ``scripts/flow_check.py`` on the settings, clock targets and LPF
+     - 0 s
+   * - ``compiler``
+     - pytest ``tests/compiler``
+     - not run, no tests yet
+   * - ``reference``
+     - pytest ``tests/reference``
+     - 32 s
+   * - ``flow-tests``
+     - pytest ``tests/flow``
+     - 63 s
+   * - ``model``
+     - ``make -C model test``, whose last count must show no failure
+     - 2 s
+   * - ``lint``
+     - ``verilator --lint-only -Wall`` of ``hil_top`` with the waiver files
+       ``rtl/*/lint.vlt`` and ``rtl/top/lint_primitives.v``
+     - 3 s
+   * - ``pack``
+     - the nextpnr pack, after ``synth``
+     - included in ``synth``
+   * - ``flash``
+     - the flash layout check on the blink design
+     - 15 s
+   * - ``planted``
+     - the planted faults
+     - 22 s
+
+A cold run took 64 s of wall time on a shared machine, with ``synth``,
+``pack``, ``lint``, ``tb`` and ``compiler`` failing at once for want of their
+parts, and a run with nothing changed took 3 s. The ``synth``, ``lint`` and
+``tb`` figures come from later runs on the whole tree, which synthesizes to 7,536
+LUT4, 7,599 flip-flops and 31 multipliers, well below the estimate, so the
+finished design will take longer. The 20-minute budget has to hold the full
+synthesis, the short testbench and one short testbench run for every planted
+RTL fault.
+
+Build cache
+-----------
+
+A stage is redone only when the content of its inputs changes. Each stage has
+a stamp under ``build/flow/stamps`` that holds a SHA-256 of its input files,
+its tool versions and its options, and ``scripts/stamp.py`` rewrites the stamp
+only when that hash changes. Make compares dates against the stamp, never
+against the sources, so a fresh checkout with the old cache rebuilds nothing.
+A test stage leaves a marker in ``build/flow/pass`` only when it passes, so a
+failed stage always runs again. ``build`` is a link to the shared cache
+folder. When the link is missing, as in CI, ``make`` and ``.ci/run`` create a
+plain folder.
+
+Settings
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Synthesis
+     - ``-widelut``, ABC9 as ``synth_ecp5`` runs it
+     - no ``-nowidelut``, because the column and slot selects map to PFU
+       muxes and save a LUT level on the step recurrence
+   * - Placer
+     - ``--placer static``, seed 1
+     - no run has shown a better placer or seed yet
+   * - Threads
+     - ``--threads 1``
+     - one core a seed, so four seeds run side by side
+   * - Flash part
+     - 128 Mbit, 64 KB sectors
+     - the specification's assumed figure
+
+``read_slang`` elaborates the primitives of ``hil_top`` only as black boxes.
+The flow reads ``cells_bb_ecp5.v`` of the installed Yosys and black boxes of
+the register and buffer macros (``IFS1P3BX``, ``OFS1P3BX`` and others), which
+``scripts/ecp5_blackboxes.py`` generates from the installed macro files.
+
+Place and route sign-off
+------------------------
+
+``scripts/timing_check.py`` passes a seed only when all of these hold:
+
+* nextpnr exited with status 0 and its log ends normally,
+* the recorded command has no ``--timing-allow-fail``,
+  ``--lpf-allow-unconstrained``, ``--ignore-rel-clk``, ``--ignore-loops`` or
+  ``--force``, and the routed design carries none of the matching settings,
+* the routed design is for ``lfe5u_85f``, ``CABGA381``, speed 8,
+* every clock that nextpnr reports matches one row of ``flow/clocks.tsv``,
+  reaches that row's target, and was constrained within 0.1% of it,
+* every clock marked ``required`` has a figure, and
+* no hold violation is reported.
+
+nextpnr lists hold paths only when they fail, so the report gives a count of
+violations and no per-clock hold slack. ``scripts/pnr_report.py`` writes the
+excerpt to ``runs/pnr/<seed>.md`` with the commit, and
+``scripts/placement_png.py`` draws the placement (600 x 500 pixels, colored
+by the units inside ``hil_core``).
+
+Flash layout
+------------
+
+The image at address 0 boots. The jump in the top sector leads to the golden
+image when the primary image fails. ``ecpmulti`` writes every image
+uncompressed, so an image holds 13,294 frames of 145 bytes (142 of data, a CRC
+and a dummy byte), 1,927,630 bytes, plus about 400 bytes of commands and
+padding. Initial contents of all 208 EBRs would add 2,318 bytes each, which
+gives 2,410,160 bytes (``0x24C6B0``) at most. A 4 MB slot therefore holds any
+image.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Contents
+   * - ``0x000000``
+     - primary image
+   * - ``0x400000``
+     - golden image
+   * - ``0x800000``
+     - second copy of the golden image
+   * - ``0xFFFF00``
+     - jump to ``0x400000``
+
+The installed ``ecpmulti`` aborts unless one ``--address`` is given, so the
+flow adds the golden image again at ``0x800000``. That copy is the image the
+golden image names for a reconfiguration by ``REFRESH``, and the power-up
+fallback never reads it. Note that the flash chapter still lists that range
+as free. For now the golden image is the routed image itself.
+
+``scripts/flash_layout.py`` reads the assembled file and fails unless the
+primary image is at 0, the golden image at its 64 KB-aligned address, the
+spare copy at its address, and the jump at ``0xFFFF00`` points at the golden
+image. It parses every image to its end, checks every CRC, the IDCODE of the
+LFE5U-85F and the multiboot flag, and fails on overlap, on an image in the top
+sector and on any byte outside the images and the jump. CI runs it on a flash
+image of the blink design (``tests/cases/flow/blink.sv``), which ``ecpmulti``
+expands to the same full-size frames as the real image.
+
+Planted faults
+--------------
+
+``scripts/plant_faults.py draw`` picks lines at random, with a seed that is
+recorded in each row, from the LPF, ``flow/settings.mk`` and the RTL in
+``rtl/files.f``, and picks each line's fault from a fixed list of operators:
+``invert_condition``, ``swap_operands``, ``change_constant``,
+``swap_logic_operator``, ``drop_locate``, ``change_io_type``,
+``change_flow_option`` and ``add_waiver_option``. Each row of
+``tests/planted/faults.csv`` names the checks that must catch it. The table
+is committed before a run. Later draws only add rows. A row leaves the table
+only when its line is gone (``plant_faults.py prune``) or, for RTL, when the
+planted line does not elaborate, which the draw tests itself. A fault shown to
+be equivalent keeps its row with status ``equivalent`` and a reason, and
+another is drawn.
+
+The ``planted`` stage copies the tree into ``build/flow/planted``, runs every
+named check on an unplanted copy first, then plants each fault in its own copy
+and fails unless one of its checks fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Fault
+     - Result
+   * - F001
+     - ``rgmii_rxd[2]`` at LVCMOS33
+     - caught by ``pins``
+   * - F002
+     - LOCATE of ``rgmii_rxd[0]`` dropped
+     - caught by ``pins``
+   * - F003
+     - LOCATE of ``gate_in[13]`` dropped
+     - caught by ``pins``
+   * - F004
+     - placer ``heap``
+     - equivalent, missed by ``flowcheck`` and ``flash``
+   * - F005
+     - package ``CABGA382``
+     - caught by ``flowcheck`` and ``flash``
+   * - F007
+     - ``||`` to ``&&`` in a reset acknowledge of ``hil_resets``
+     - not caught, the baseline of ``tb`` fails
+   * - F008
+     - ``&&`` to ``||`` in ``req_ready`` of ``reg_bus``
+     - not caught, the baseline of ``tb`` fails
+   * - F009
+     - ``18'd0`` to ``18'd1`` in the solver's source unit
+     - not caught, the baseline of ``tb`` fails
+
+F006 left the table because its line in the solver's register block was
+rewritten. The RTL rows name ``lint`` and ``tb``. Lint does not see these faults, and
+``make -C tb short`` took 284 s and failed 14 of its 28 tests on the
+unplanted tree, so the stage fails until the testbench passes and catches
+them. A check counts for a fault only where it passes on the unplanted copy,
+and every copy is taken from one snapshot of the tree. The draw
+leaves out the stand-ins for unbuilt units (``*_stub.sv``).
+
+Release
+-------
+
+``make release`` stops unless the checkout is clean, then runs each of these
+and counts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Needs
+   * - ``tb-full``
+     - ``make -C tb full``, the full-length Verilator runs
+   * - ``pnr``
+     - the committed seed and one of three others meeting every target
+   * - ``accuracy``
+     - ``scripts/accuracy.py``
+   * - ``model``
+     - ``make -C murphi model``
+   * - ``coverage``
+     - ``make -C tb coverage``, failing below 90% of RTL lines
+   * - ``netlist``
+     - ``make -C tb netlist``, the smoke test on the synthesized netlist
+   * - ``icarus``
+     - ``make -C tb icarus``, the four-state run
+   * - ``bitstream``, ``flash``
+     - the routed image of the committed seed
+
+A run whose target does not exist fails with a message that names it. None of
+the ``tb`` targets exists yet.
+
+What was run
+------------
+
+The flow ran outside CI on the uncommitted tree of the time, whose partition
+B and gate capture keep only 23 and 95 cells after synthesis, so the figures
+below are not a record of the image and stay out of ``runs/``. Place and route
+of seeds 1, 2 and 3 side by side took 3 min 43 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target MHz
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - ``clk_core``
+     - 90
+     - 77.41
+     - 72.92
+     - 76.84
+   * - ``clk_gate``
+     - 150
+     - 347.22
+     - 331.46
+     - 357.02
+   * - ``clk_eth``
+     - 125
+     - 344.35
+     - 382.56
+     - 397.46
+   * - ``clk_dac``
+     - 50
+     - 234.85
+     - 218.10
+     - 198.14
+
+Every seed missed ``clk_core`` on a path in partition A's source unit, from
+the cycle counter through the operand select into an unregistered
+``MULT18X18D``, and met every other clock with no hold violation. An earlier
+run with a stand-in for the solver missed ``clk_gate`` (135.52 and
+140.11 MHz) on the tally's count memory, increment and write-back.
+``make bitstream`` and ``make flash`` have not run on the real image, because
+no seed has passed. The flash check was run by hand on a routed image of the
+earlier run and passed.

@@ -1,0 +1,422 @@
+#!/usr/bin/env python3
+# Planted faults: draw, apply and run
+
+import argparse
+import csv
+import glob
+import os
+import random
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import stamp  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TABLE = os.path.join("tests", "planted", "faults.csv")
+FIELDS = ["id", "draw", "file", "line", "operator", "original", "planted", "checks", "status", "note"]
+OPERATORS = ["invert_condition", "swap_operands", "change_constant", "swap_logic_operator",
+             "drop_locate", "change_io_type", "change_flow_option", "add_waiver_option"]
+CONSTRAINTS = ["constraints/hil_top.lpf"]
+SETTINGS = ["flow/settings.mk"]
+FILELIST = "rtl/files.f"
+SKIP_DIRS = {".git", "build", "__pycache__", ".pytest_cache", "obj_dir"}
+
+CHOICES = {
+    "DEVICE": ["85k", "45k", "um-85k"],
+    "PLACER": ["static", "heap", "sa"],
+    "SYNTH_OPTIONS": ["-widelut", "-nowidelut"],
+}
+WAIVERS = ["--timing-allow-fail", "--lpf-allow-unconstrained"]
+
+
+# candidate faults of one line
+
+def split_comment(line, marker):
+    index = line.find(marker)
+    return (line, "") if index < 0 else (line[:index], line[index:])
+
+
+def outside_brackets(text, start):
+    return text[:start].count("[") == text[:start].count("]")
+
+
+def bump(match):
+    literal = match.group(0)
+    sized = re.fullmatch(r"(\d+)'([bdh])([0-9a-fA-F_]+)", literal)
+    if sized:
+        width, base, digits = int(sized.group(1)), sized.group(2), sized.group(3).replace("_", "")
+        value = (int(digits, {"b": 2, "d": 10, "h": 16}[base]) + 1) % (1 << width)
+        text = {"b": format(value, "b"), "d": str(value), "h": format(value, "x")}[base]
+        return f"{width}'{base}{text}"
+    if literal.lower().startswith("0x"):
+        return hex(int(literal, 16) + 1)
+    if "." in literal:
+        whole, fraction = literal.split(".")
+        return f"{int(whole) + 1}.{fraction}"
+    return str(int(literal) + 1)
+
+
+def rtl_faults(line):
+    code, comment = split_comment(line, "//")
+    faults = []
+    if re.match(r"\s*(module|endmodule|import|`|parameter|localparam|input|output|inout)\b", code) or not code.strip():
+        return faults
+
+    # invert a condition
+    match = re.search(r"\bif\s*\(", code)
+    if match:
+        depth, end = 0, None
+        for index in range(match.end() - 1, len(code)):
+            depth += {"(": 1, ")": -1}.get(code[index], 0)
+            if depth == 0:
+                end = index
+                break
+        if end:
+            inner = code[match.end():end]
+            faults.append(("invert_condition", code[:match.end()] + f"!({inner})" + code[end:] + comment))
+    for old, new in (("==", "!="), ("!=", "==")):
+        if old in code:
+            faults.append(("invert_condition", code.replace(old, new, 1) + comment))
+            break
+
+    # swap operands of a subtraction
+    for match in re.finditer(r"(\b[A-Za-z_]\w*(?:\[[^\]]*\])?)\s*-\s*([A-Za-z_]\w*(?:\[[^\]]*\])?)", code):
+        if outside_brackets(code, match.start()):
+            swapped = f"{match.group(2)} - {match.group(1)}"
+            faults.append(("swap_operands", code[:match.start()] + swapped + code[match.end():] + comment))
+            break
+
+    # change a constant by one
+    for match in re.finditer(r"\d+'[bdh][0-9a-fA-F_]+|(?<!['\w])\d+(?![\w'])", code):
+        if outside_brackets(code, match.start()):
+            faults.append(("change_constant", code[:match.start()] + bump(match) + code[match.end():] + comment))
+            break
+
+    # swap a logic operator
+    for old, new in (("&&", "||"), ("||", "&&")):
+        if old in code:
+            faults.append(("swap_logic_operator", code.replace(old, new, 1) + comment))
+            break
+    return faults
+
+
+def lpf_faults(line):
+    code, comment = split_comment(line, "#")
+    faults = []
+    if re.match(r"\s*LOCATE\s+COMP\b", code):
+        faults.append(("drop_locate", ""))
+    match = re.search(r"IO_TYPE=LVCMOS(33|25)", code)
+    if match:
+        other = "25" if match.group(1) == "33" else "33"
+        faults.append(("change_io_type", code[:match.start()] + f"IO_TYPE=LVCMOS{other}" + code[match.end():] + comment))
+    match = re.search(r"(FREQUENCY\s+(?:PORT|NET)\s+\"[^\"]+\"\s+)([\d.]+)", code)
+    if match:
+        faults.append(("change_constant", code[:match.start(2)] + bump(re.match(r".*", match.group(2)))
+                       + code[match.end(2):] + comment))
+    return faults
+
+
+def settings_faults(line):
+    code, comment = split_comment(line, "#")
+    match = re.match(r"\s*([A-Z][A-Z0-9_]*)\s*=\s*(.*?)\s*$", code)
+    if not match:
+        return []
+    name, value = match.group(1), match.group(2)
+    head = code[:match.start(2)]
+    faults = []
+    number = re.search(r"0x[0-9a-fA-F]+|\d+", value)
+    if number and name not in CHOICES:
+        faults.append(("change_constant", head + value[:number.start()] + bump(number) + value[number.end():]))
+    if name in CHOICES and value in CHOICES[name]:
+        other = CHOICES[name][(CHOICES[name].index(value) + 1) % len(CHOICES[name])]
+        faults.append(("change_flow_option", head + other))
+    if name == "PNR_OPTIONS":
+        faults.append(("add_waiver_option", head + value + " " + WAIVERS[0]))
+    return faults
+
+
+def checks_for(path, operator):
+    if path.endswith(".lpf"):
+        return "flowcheck" if operator == "change_constant" else "pins"
+    if path.endswith(".mk"):
+        return "flowcheck flash"
+    return "lint tb"
+
+
+def faults_of(path, line):
+    if path.endswith(".lpf"):
+        return lpf_faults(line)
+    if path.endswith(".mk"):
+        return settings_faults(line)
+    return rtl_faults(line)
+
+
+# table
+
+def read_table(path):
+    if not os.path.isfile(path):
+        return []
+    with open(path, newline="") as handle:
+        return list(csv.DictReader(handle))
+
+
+def write_table(path, rows):
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=FIELDS, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def locate(root, row):
+    # the recorded line if it still holds the text, else the nearest line that does
+    path = os.path.join(root, row["file"])
+    if not os.path.isfile(path):
+        return None, None
+    lines = open(path).read().split("\n")
+    number = int(row["line"])
+    if 0 < number <= len(lines) and lines[number - 1] == row["original"]:
+        return lines, number
+    hits = [i + 1 for i, text in enumerate(lines) if text == row["original"]]
+    if not hits:
+        return lines, None
+    return lines, min(hits, key=lambda hit: abs(hit - number))
+
+
+def apply(root, row):
+    lines, number = locate(root, row)
+    if number is None:
+        raise LookupError(f"{row['id']}: line gone from {row['file']}")
+    if row["operator"] == "drop_locate":
+        del lines[number - 1]
+    else:
+        lines[number - 1] = row["planted"]
+    with open(os.path.join(root, row["file"]), "w") as handle:
+        handle.write("\n".join(lines))
+    return number
+
+
+# tree copies
+
+def tree_files(root):
+    # list through git only at the top of a checkout, a copy inside build/ is walked
+    top = subprocess.run(["git", "-C", root, "rev-parse", "--show-toplevel"], capture_output=True, text=True)
+    if top.returncode == 0 and os.path.realpath(top.stdout.strip()) == os.path.realpath(root):
+        result = subprocess.run(["git", "-C", root, "ls-files", "-co", "--exclude-standard", "-z"],
+                                capture_output=True, text=True, check=True)
+        return [name for name in result.stdout.split("\0") if name and os.path.isfile(os.path.join(root, name))]
+    found = []
+    for folder, dirs, files in os.walk(root):
+        dirs[:] = [d for d in dirs if d not in SKIP_DIRS]
+        found.extend(os.path.relpath(os.path.join(folder, name), root) for name in files)
+    return found
+
+
+def copy_tree(root, target):
+    if os.path.exists(target):
+        shutil.rmtree(target)
+    for name in tree_files(root):
+        destination = os.path.join(target, name)
+        os.makedirs(os.path.dirname(destination), exist_ok=True)
+        shutil.copy2(os.path.join(root, name), destination)
+
+
+def rtl_files(root):
+    # every source of the design list and its nested lists, stand-ins for unbuilt units left out
+    if not os.path.isfile(os.path.join(root, FILELIST)):
+        return []
+    here = os.getcwd()
+    os.chdir(root)
+    try:
+        entries, _ = stamp.filelist_entries(FILELIST)
+    finally:
+        os.chdir(here)
+    return [os.path.normpath(path) for path in entries
+            if path.endswith((".sv", ".v")) and not path.endswith("_stub.sv") and os.path.isfile(os.path.join(root, path))]
+
+
+def rtl_builds(root, row, scratch):
+    # a planted RTL fault must still elaborate, or it tests nothing
+    copy_tree(root, scratch)
+    try:
+        apply(scratch, row)
+    except LookupError:
+        return False
+    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
+    lint_files = sorted(glob.glob("rtl/*/lint.vlt", root_dir=scratch)) + sorted(
+        glob.glob("rtl/top/lint_primitives.v", root_dir=scratch))
+    result = subprocess.run(["verilator", "--lint-only", "-Wno-fatal", "--top-module", "hil_top", *lint_files,
+                             f"+incdir+{datdir}/ecp5", "-f", FILELIST], cwd=scratch, capture_output=True, text=True)
+    shutil.rmtree(scratch, ignore_errors=True)
+    return result.returncode == 0
+
+
+# commands
+
+def draw(args):
+    rows = read_table(args.table)
+    taken = {(row["file"], row["original"]) for row in rows}
+    files = []
+    if "constraints" in args.scope:
+        files += CONSTRAINTS
+    if "flow" in args.scope:
+        files += SETTINGS
+    if "rtl" in args.scope:
+        found = rtl_files(ROOT)
+        if not found:
+            print(f"plant_faults: no RTL in {FILELIST}, so no RTL rows can be drawn")
+            return 1
+        files += found
+    candidates = []
+    for path in files:
+        for number, line in enumerate(open(os.path.join(ROOT, path)).read().split("\n"), 1):
+            faults = faults_of(path, line)
+            if faults and (path, line) not in taken:
+                candidates.append((path, number, line, faults))
+    generator = random.Random(args.seed)
+    generator.shuffle(candidates)
+    next_id = 1 + max([int(row["id"][1:]) for row in rows] or [0])
+    added = 0
+    for path, number, line, faults in candidates:
+        if added == args.count:
+            break
+        operator, planted = generator.choice(faults)
+        row = {"id": f"F{next_id:03d}", "draw": str(args.seed), "file": path, "line": str(number),
+               "operator": operator, "original": line, "planted": planted,
+               "checks": checks_for(path, operator), "status": "active", "note": ""}
+        if path not in CONSTRAINTS + SETTINGS and not rtl_builds(ROOT, row, os.path.join(args.build, "draw")):
+            print(f"plant_faults: {path}:{number} {operator} does not build, drawn again")
+            continue
+        rows.append(row)
+        next_id += 1
+        added += 1
+        print(f"plant_faults: {row['id']} {path}:{number} {operator}: {planted or '(line removed)'}")
+    write_table(args.table, rows)
+    print(f"plant_faults: {added} rows added to {args.table}, seed {args.seed}")
+    return 0 if added == args.count else 1
+
+
+def prune(args):
+    rows = read_table(args.table)
+    kept = []
+    for row in rows:
+        _, number = locate(ROOT, row)
+        if number is None:
+            print(f"plant_faults: {row['id']} leaves the table, its line is gone from {row['file']}")
+        else:
+            kept.append(row)
+    write_table(args.table, kept)
+    return 0
+
+
+def run_check(tree, check, log_path, python):
+    command = ["make", "--no-print-directory", "-C", tree, f"test-{check}", f"PYTHON={python}"]
+    with open(log_path, "w") as log:
+        log.write(" ".join(command) + "\n")
+        log.flush()
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+    return result.returncode
+
+
+def run(args):
+    rows = read_table(args.table)
+    if not rows:
+        print(f"plant_faults: FAIL, no faults in {args.table}")
+        return 1
+    active = [row for row in rows if row["status"] == "active"]
+    bad_status = [row["id"] for row in rows if row["status"] not in ("active", "equivalent")]
+    if bad_status:
+        print(f"plant_faults: FAIL, unknown status in {', '.join(bad_status)}")
+        return 1
+    if len(active) < 3 or not any(row["file"] in CONSTRAINTS + SETTINGS for row in active):
+        print("plant_faults: FAIL, at least three active faults are needed, one in constraints or flow settings")
+        return 1
+    for row in rows:
+        if row["operator"] not in OPERATORS:
+            print(f"plant_faults: FAIL, {row['id']} has operator {row['operator']}, not in the fixed list")
+            return 1
+    os.makedirs(args.build, exist_ok=True)
+
+    # Copy every tree from one snapshot, because the working tree can change while
+    # the checks run and a change between copies would pass for a catch.
+    checks = sorted({check for row in active for check in row["checks"].split()})
+    snapshot = os.path.join(args.build, "snapshot")
+    copy_tree(ROOT, snapshot)
+    base = os.path.join(args.build, "base")
+    copy_tree(snapshot, base)
+
+    # baseline, a check counts only where it passes on the unplanted tree
+    print(f"plant_faults: baseline runs {', '.join(checks)} on an unplanted copy")
+    usable = set()
+    for check in checks:
+        start = time.time()
+        status = run_check(base, check, os.path.join(args.build, f"base-{check}.log"), args.python)
+        print(f"plant_faults: baseline {check}: {'pass' if status == 0 else 'FAIL'} in {time.time() - start:.0f} s")
+        if status == 0:
+            usable.add(check)
+
+    def one(row):
+        folder = os.path.join(args.build, row["id"])
+        tree = os.path.join(folder, "tree")
+        runnable = [check for check in row["checks"].split() if check in usable]
+        if not runnable:
+            return row, None, f"not run, the baseline of {row['checks']} fails"
+        copy_tree(snapshot, tree)
+        try:
+            number = apply(tree, row)
+        except LookupError as error:
+            return row, None, f"{error}, run scripts/plant_faults.py prune"
+        caught = []
+        for check in runnable:
+            if run_check(tree, check, os.path.join(folder, f"{check}.log"), args.python) != 0:
+                caught.append(check)
+        if not args.keep:
+            shutil.rmtree(tree, ignore_errors=True)
+        return row, caught, f"{row['file']}:{number}"
+
+    results = []
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for row, caught, where in pool.map(one, active):
+            if caught is None:
+                print(f"plant_faults: {row['id']} FAIL, {where}")
+            elif caught:
+                print(f"plant_faults: {row['id']} {where} {row['operator']}: caught by {', '.join(caught)}")
+            else:
+                print(f"plant_faults: {row['id']} {where} {row['operator']}: MISSED by {row['checks']} "
+                      f"(logs in {os.path.join(args.build, row['id'])})")
+            results.append(bool(caught))
+    for row in rows:
+        if row["status"] == "equivalent":
+            print(f"plant_faults: {row['id']} {row['file']}:{row['line']} equivalent, not run: {row['note']}")
+    missed = results.count(False)
+    print(f"plant_faults: {results.count(True)} caught, {missed} missed, "
+          f"{len(rows) - len(active)} equivalent")
+    return 1 if missed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--table", default=os.path.join(ROOT, TABLE))
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "flow", "planted"))
+    commands = parser.add_subparsers(dest="command", required=True)
+    drawing = commands.add_parser("draw")
+    drawing.add_argument("--seed", type=int, required=True)
+    drawing.add_argument("--count", type=int, default=1)
+    drawing.add_argument("--scope", nargs="+", choices=["constraints", "flow", "rtl"], required=True)
+    commands.add_parser("prune")
+    running = commands.add_parser("run")
+    running.add_argument("--jobs", type=int, default=1)
+    running.add_argument("--python", default=sys.executable)
+    running.add_argument("--keep", action="store_true")
+    args = parser.parse_args()
+    return {"draw": draw, "prune": prune, "run": run}[args.command](args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,151 @@
+import csv
+import sys
+
+import pytest
+
+from conftest import ROOT
+
+sys.path.insert(0, str(ROOT / "scripts"))
+import plant_faults  # noqa: E402
+
+TABLE = ROOT / "tests" / "planted" / "faults.csv"
+
+
+def rows():
+    with open(TABLE, newline="") as handle:
+        return list(csv.DictReader(handle))
+
+
+def test_table_is_well_formed():
+    table = rows()
+    assert table, "the planted-fault table is empty"
+    assert list(table[0]) == plant_faults.FIELDS
+    ids = [row["id"] for row in table]
+    assert len(ids) == len(set(ids))
+    for row in table:
+        assert row["operator"] in plant_faults.OPERATORS, row
+        assert row["status"] in ("active", "equivalent"), row
+        assert row["checks"].split(), row
+        assert row["planted"] != row["original"], row
+        assert row["draw"].isdigit(), row
+        if row["status"] == "equivalent":
+            assert row["note"], f"{row['id']} is equivalent without a reason"
+    active = [row for row in table if row["status"] == "active"]
+    assert len(active) >= 3
+    assert any(row["file"] in plant_faults.CONSTRAINTS + plant_faults.SETTINGS for row in active)
+
+
+def test_rtl_operators():
+    faults = plant_faults.rtl_faults("        if (count == 8'd149) count <= '0; // wrap")
+    inverted = [text for operator, text in faults if operator == "invert_condition"]
+    assert "        if (!(count == 8'd149)) count <= '0; // wrap" in inverted
+    assert "        if (count != 8'd149) count <= '0; // wrap" in inverted
+    faults = dict(faults)
+    assert "8'd150" in faults["change_constant"]
+    assert faults["change_constant"].endswith("// wrap")
+    faults = dict(plant_faults.rtl_faults("    assign gap = head - tail;"))
+    assert faults["swap_operands"] == "    assign gap = tail - head;"
+    faults = dict(plant_faults.rtl_faults("    assign go = ready && !busy;"))
+    assert faults["swap_logic_operator"] == "    assign go = ready || !busy;"
+    assert plant_faults.rtl_faults("    input  logic [WIDTH-1:0] data,") == []
+    assert plant_faults.rtl_faults("    // if (x == 1) comment only") == []
+    faults = dict(plant_faults.rtl_faults("    logic [WIDTH-1:0] next = value[WIDTH-1:0];"))
+    assert "swap_operands" not in faults and "change_constant" not in faults
+
+
+def test_constraint_and_settings_operators():
+    faults = dict(plant_faults.lpf_faults('FREQUENCY PORT "clk_osc" 25.0 MHz;'))
+    assert faults["change_constant"] == 'FREQUENCY PORT "clk_osc" 26.0 MHz;'
+    faults = dict(plant_faults.lpf_faults('IOBUF PORT "phy_mdc" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;'))
+    assert faults["change_io_type"] == 'IOBUF PORT "phy_mdc" IO_TYPE=LVCMOS33 SLEWRATE=SLOW;'
+    assert dict(plant_faults.lpf_faults('LOCATE COMP "enc_a" SITE "G2";'))["drop_locate"] == ""
+    assert plant_faults.lpf_faults("# clocks") == []
+    faults = dict(plant_faults.settings_faults("GOLDEN_ADDRESS = 0x400000"))
+    assert faults["change_constant"] == "GOLDEN_ADDRESS = 0x400001"
+    faults = dict(plant_faults.settings_faults("PNR_OPTIONS = --placer $(PLACER) --threads 1"))
+    assert faults["add_waiver_option"].endswith("--timing-allow-fail")
+    assert dict(plant_faults.settings_faults("PLACER = static"))["change_flow_option"] == "PLACER = heap"
+
+
+def test_apply_and_locate(tmp_path):
+    (tmp_path / "flow").mkdir()
+    settings = tmp_path / "flow" / "settings.mk"
+    settings.write_text("# flow\n\nSEED = 1\nSPEED = 8\n")
+    row = {"id": "F900", "file": "flow/settings.mk", "line": "2", "operator": "change_constant",
+           "original": "SPEED = 8", "planted": "SPEED = 9"}
+    assert plant_faults.apply(str(tmp_path), row) == 4
+    assert settings.read_text() == "# flow\n\nSEED = 1\nSPEED = 9\n"
+    with pytest.raises(LookupError):
+        plant_faults.apply(str(tmp_path), row)
+
+
+def write_table(path, table):
+    with open(path, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=plant_faults.FIELDS, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(table)
+
+
+def fault(identity, path, original, planted, operator="change_constant", checks="flowcheck"):
+    return {"id": identity, "draw": "0", "file": path, "line": "1", "operator": operator, "original": original,
+            "planted": planted, "checks": checks, "status": "active", "note": ""}
+
+
+def run(table, build):
+    return plant_faults.run(type("Args", (), {"table": str(table), "build": str(build), "jobs": 2,
+                                              "python": sys.executable, "keep": False})())
+
+
+def test_missed_fault_fails_the_stage(tmp_path, capsys):
+    table = tmp_path / "faults.csv"
+    write_table(table, [
+        fault("F901", "constraints/hil_top.lpf", 'FREQUENCY PORT "clk_osc" 25.0 MHz;',
+              'FREQUENCY PORT "clk_osc" 26.0 MHz;'),
+        fault("F902", "flow/settings.mk", "SPEED = 8", "SPEED = 9"),
+        fault("F903", "flow/settings.mk", "SEED = 1", "SEED = 2"),
+    ])
+    assert run(table, tmp_path / "build") == 1
+    output = capsys.readouterr().out
+    assert "F901" in output and "caught by flowcheck" in output
+    assert "F903" in output and "MISSED" in output
+    assert "2 caught, 1 missed" in output
+
+
+def test_short_table_fails(tmp_path):
+    table = tmp_path / "faults.csv"
+    write_table(table, [fault("F901", "flow/settings.mk", "SPEED = 8", "SPEED = 9")])
+    assert run(table, tmp_path / "build") == 1
+
+
+def test_gone_line_fails(tmp_path, capsys):
+    table = tmp_path / "faults.csv"
+    write_table(table, [
+        fault("F901", "flow/settings.mk", "SPEED = 8", "SPEED = 9"),
+        fault("F902", "flow/settings.mk", "SPEED = 8", "SPEED = 7"),
+        fault("F903", "flow/settings.mk", "NO SUCH LINE = 1", "NO SUCH LINE = 2"),
+    ])
+    assert run(table, tmp_path / "build") == 1
+    assert "line gone" in capsys.readouterr().out
+
+
+def test_failing_baseline_fails_the_stage(tmp_path, capsys):
+    table = tmp_path / "faults.csv"
+    write_table(table, [
+        fault("F901", "flow/settings.mk", "SPEED = 8", "SPEED = 9"),
+        fault("F902", "flow/settings.mk", "SPEED = 8", "SPEED = 7"),
+        fault("F903", "flow/settings.mk", "SEED = 1", "SEED = 2", checks="nosuchcheck"),
+    ])
+    assert run(table, tmp_path / "build") == 1
+    output = capsys.readouterr().out
+    assert "baseline nosuchcheck: FAIL" in output
+    assert "F903 FAIL, not run" in output
+
+
+def test_rtl_population_follows_nested_lists():
+    files = plant_faults.rtl_files(str(ROOT))
+    assert files, "rtl/files.f lists no RTL"
+    assert not any(path.endswith("_stub.sv") for path in files)
+    nested = [line.split()[1] for line in (ROOT / "rtl" / "files.f").read_text().splitlines()
+              if line.startswith(("-f ", "-F "))]
+    for listing in nested:
+        assert any(path.startswith(listing.rsplit("/", 1)[0]) for path in files), listing
