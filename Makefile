@@ -85,7 +85,7 @@ $(BUILD)/pass/compiler: $(BUILD)/stamps/compiler
 	@mkdir -p $(@D) && touch $@
 
 $(BUILD)/stamps/reference: FORCE
-	@$(STAMP) $@ --dirs reference tests/reference tests/cases
+	@$(STAMP) $@ --dirs reference tests/reference tests/cases compiler model --files scripts/accuracy.py
 $(BUILD)/pass/reference: $(BUILD)/stamps/reference
 	$(call pytest,tests/reference)
 	@mkdir -p $(@D) && touch $@
