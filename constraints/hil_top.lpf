@@ -2,7 +2,7 @@
 
 BLOCK RESETPATHS;
 BLOCK ASYNCPATHS;
-SYSCONFIG CONFIG_IOVOLTAGE=3.3 COMPRESS_CONFIG=ON MCCLK_FREQ=38.8 MASTER_SPI_PORT=ENABLE;
+SYSCONFIG CONFIG_IOVOLTAGE=3.3 COMPRESS_CONFIG=ON MCCLK_FREQ=38.8 MASTER_SPI_PORT=DISABLE SLAVE_SPI_PORT=DISABLE;
 
 # clocks
 FREQUENCY PORT "clk_osc" 25.0 MHz;

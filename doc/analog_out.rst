@@ -1,0 +1,226 @@
+Analog output
+=============
+
+The analog output turns 16 selected solver signals into 16-bit DAC codes once
+per step and sends them to 16 serial DACs in one frame with a common
+``dac_sync_n``. The scaling runs on ``clk_core`` and starts when both
+partitions have reported ``step_done`` (cycle 88). It uses two multipliers,
+one for channels 0 to 7 and one for channels 8 to 15, so the 16 codes take
+eight cycles plus a three-stage pipeline. The codes are written into the half
+of a double buffer that the DAC side is not reading, and a toggle flips one
+cycle after the last code. The toggle crosses into ``clk_dac`` and starts the
+frame, so every frame follows a step and there is no free-running timer
+between the solver and the DACs.
+
+The code of a channel follows the rule of the register map
+(``clamp(rnd(value * gain, 17) + offset, 0, 65535)``), and every clamped code
+adds one to DAC_SAT_COUNT. DAC_SELECT picks the value as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DAC_SELECT
+     - Value
+   * - 0 to 11
+     - output row 0 to 11 of partition A
+   * - 16 to 27
+     - output row 0 to 11 of partition B
+   * - 32 to 47
+     - broadcast value of state 0 to 15 of partition A
+   * - 48 to 63
+     - broadcast value of state 0 to 15 of partition B
+   * - 12 to 15, 28 to 31
+     - zero, so the channel shows its offset
+
+After a reset every channel selects output row 0 of partition A with gain
+32768 and offset 32768. A settings write during a scaling pass changes the
+channels that the pass has not reached yet. Each register is written whole,
+so a channel never uses a torn value.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Clock
+     - Meaning
+   * - ``reg_*``
+     - in, out
+     - core
+     - register port of the units chapter, offsets of the register map
+   * - ``outputs_done``
+     - in
+     - core
+     - one cycle, both partitions have written back
+   * - ``out_rows_a``, ``out_rows_b``
+     - in
+     - core
+     - 12 x 18, held from ``step_done`` to the next
+   * - ``state_bcast_a``, ``state_bcast_b``
+     - in
+     - core
+     - 16 x 18, held like the output rows
+   * - ``clear_counters``
+     - in
+     - core
+     - CONTROL[1], zeroes DAC_SAT_COUNT
+   * - ``dac_load``
+     - out
+     - core
+     - one cycle, the codes were handed to the DAC clock, ends the
+       LATENCY_MAX measurement
+   * - ``core_open``, ``core_clear``
+     - in
+     - core
+     - core side of the crossing to ``clk_dac``
+   * - ``dac_open``, ``dac_clear``
+     - in
+     - dac
+     - DAC side of the same crossing
+   * - ``dac_sdi[15:0]``, ``dac_sync_n``
+     - out
+     - dac
+     - data and sync, ahead of their I/O registers
+
+DAC frame
+---------
+
+``dac_sclk`` is ``clk_dac`` inverted, forwarded through an ODDRX1F, and runs
+all the time. The data lines and ``dac_sync_n`` leave output registers in their
+I/O cells on the rising edge of ``clk_dac``, so they change on the falling
+edge of ``dac_sclk`` and are stable for 10 ns on each side of its rising edge,
+where the DACs take them. A frame holds ``dac_sync_n`` low for 16 DAC cycles
+with the code MSB first, then raises it. All 16 DACs take their new code on
+that one rising edge, so no channel lags another, and ``dac_sync_n`` stays
+high until the next step's frame. The assumed DAC has a 16-bit frame and
+updates on the ``dac_sync_n`` rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DAC cycle
+     - Fabric side
+     - At the pins
+   * - 0
+     - the synchronized toggle differs from the last one seen
+     -
+   * - 1
+     - the 16 shift registers load, ``dac_sync_n`` low, bit 15
+     -
+   * - 2 to 16
+     - one bit a cycle, bit 14 to bit 0
+     - ``dac_sync_n`` falls at the start of cycle 2, bit 15 to bit 1
+   * - 17
+     - ``dac_sync_n`` high, data lines low
+     - bit 0, taken at the last rising edge of ``dac_sclk``
+   * - 18
+     -
+     - ``dac_sync_n`` rises, every DAC updates
+
+Latency
+-------
+
+The table gives the worst case from a gate pin to the DAC update edge. The
+first five rows belong to the gate capture and the solver and are the
+architecture's figures. The last four are this unit's real pipeline, checked
+by its testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Architecture, ns
+     - This design, ns
+   * - level translator and three synchronizer stages
+     - 30
+     - 30
+   * - waiting for the window to close
+     - 1000
+     - 1000
+   * - frame close and copy into the ping-pong buffer
+     - 13
+     - 13
+   * - frame toggle into the core clock
+     - 33
+     - 33
+   * - solver step, to the end of cycle 88
+     - 989
+     - 989
+   * - selection and scaling, to the toggle edge (11 core cycles)
+     - 133
+     - 122
+   * - toggle into the DAC clock (first edge and second flop)
+     - 60
+     - 40
+   * - code load into the shift registers
+     - 20
+     - 20
+   * - I/O register and 16 bits with ``dac_sync_n`` low
+     - 360
+     - 340
+   * - total, against 3000
+     - 2638
+     - 2587
+
+LATENCY_MAX counts core cycles from the ``frame_valid`` of the frame that
+started a step to that step's ``dac_load``. In the locked mode it reads
+100 (88 cycles to ``step_done`` and 12 to ``dac_load``), and more for a frame
+that waited for cycle 89.
+
+Special cases
+-------------
+
+A reset of the DAC domain raises ``dac_sync_n`` at the next DAC edge, so a
+frame in progress ends early with fewer than 16 bits. A DAC that counts its
+bits drops that frame, and one that updates on every rising edge of its sync
+input takes a wrong code until the next frame. While the DAC domain is in
+reset the core side keeps scaling but does not flip the toggle, and the first
+step after the release starts a full frame. A toggle that arrives during a
+frame waits for the frame to end. Steps last at least 89 core cycles (989 ns) and
+a frame keeps the DAC side busy for 17 DAC cycles (340 ns), so this does not
+happen in operation.
+
+Resources
+---------
+
+``synth_ecp5`` of ``hil_core`` with its hierarchy kept gives this unit 4,047
+LUT4, 76 CCU2C, 1,714 flip-flops, 2 MULT18X18D and no EBR, against the architecture's estimate of 2,500 LUTs,
+2 EBR and 2 multipliers. About 2,200 of the LUT4 are the two 64-to-1
+selection multiplexers of 18 bits. Keeping the settings in distributed RAM
+instead of flip-flops was tried and saved only 160 LUT4, so the settings stay
+in flip-flops.
+
+Verification
+------------
+
+``rtl/aout/tb/analog_out_tb.sv`` runs ``analog_out`` with a 90 MHz core clock
+and a 50 MHz DAC clock of unrelated phase. It decodes every frame at the
+fabric side of the I/O registers, checks the 16 codes against its own model
+of the code rule, and checks that nSYNC is low for exactly 16 cycles, that
+the data lines are low between frames and that no frame comes without
+``outputs_done``. It also checks the register read back and errors,
+DAC_SAT_COUNT, a DAC reset in the middle of a frame and steps of 89 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, from the end of cycle 88
+     - Measured
+     - Bound checked
+   * - toggle edge
+     - 122.2 ns
+     -
+   * - ``dac_sync_n`` rise at the pin
+     - 508.0 ns
+     - 522.2 ns
+   * - ``dac_sync_n`` low
+     - 320.0 ns
+     - 320.0 ns
+
+The measured rise depends on the phase of the two clocks and ranges from
+502 to 522 ns. The testbench and its six planted faults run with
+``rtl/common/tb/run_unit_tests.py``. No gate-level or post-route simulation
+of the DAC lines has been run.

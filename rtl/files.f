@@ -1,0 +1,23 @@
+rtl/common/sync_bit.sv
+rtl/common/reset_sync.sv
+rtl/common/domain_reset.sv
+rtl/common/crossing_side.sv
+rtl/common/clock_monitor.sv
+rtl/regs/reg_bus.sv
+rtl/regs/system_regs.sv
+rtl/regs/reg_error_window.sv
+rtl/sched/step_scheduler.sv
+rtl/aout/dac_serializer.sv
+rtl/aout/analog_out.sv
+-f rtl/solver/files.f
+-f rtl/gate/files.f
+rtl/top/capture_stub.sv
+rtl/top/eth_mac_stub.sv
+rtl/top/event_log_stub.sv
+rtl/top/flash_controller_stub.sv
+rtl/top/reg_bridge_stub.sv
+rtl/top/sdram_controller_stub.sv
+rtl/top/hil_resets.sv
+rtl/top/hil_core.sv
+rtl/top/hil_clocks.sv
+rtl/top/hil_top.sv

@@ -1,0 +1,596 @@
+// HIL core
+
+module hil_core #(
+    parameter int NIN = 8
+) (
+    input  logic        clk_core,
+    input  logic        clk_gate,
+    input  logic        clk_dac,
+    input  logic        clk_sdram,
+    input  logic        clk_sdram_ps,
+    input  logic        clk_eth,
+    input  logic        clk_rx,
+    input  logic        power_on_reset,
+    input  logic [2:0]  pll_lock,
+
+    input  logic        req_valid,
+    output logic        req_ready,
+    input  logic        req_write,
+    input  logic [31:0] req_addr,
+    input  logic [31:0] req_wdata,
+    output logic        rsp_valid,
+    output logic [31:0] rsp_rdata,
+    output logic [1:0]  rsp_status,
+
+    output logic        rst_core,
+    output logic        rst_eth,
+    output logic        core_eth_open,
+    output logic        core_eth_clear,
+    output logic        eth_core_open,
+    output logic        eth_core_clear,
+    output logic [31:0] epoch,
+    output logic        udp_rx_valid,
+    output logic [7:0]  udp_rx_data,
+    output logic        udp_rx_last,
+    input  logic        udp_tx_valid,
+    output logic        udp_tx_ready,
+    input  logic [7:0]  udp_tx_data,
+    input  logic        udp_tx_last,
+
+    input  logic [31:0] gate_pins,
+    output logic [4:0]  trip_out,
+    output logic        enc_a,
+    output logic        enc_b,
+    output logic        enc_z,
+
+    output logic [15:0] dac_sdi,
+    output logic        dac_sync_n,
+
+    input  logic [3:0]  rgmii_rx_data_rise,
+    input  logic [3:0]  rgmii_rx_data_fall,
+    input  logic        rgmii_rx_ctl_rise,
+    input  logic        rgmii_rx_ctl_fall,
+    output logic [3:0]  rgmii_tx_data_rise,
+    output logic [3:0]  rgmii_tx_data_fall,
+    output logic        rgmii_tx_ctl_rise,
+    output logic        rgmii_tx_ctl_fall,
+    output logic        phy_mdc,
+    output logic        phy_mdio_out,
+    output logic        phy_mdio_oe,
+    input  logic        phy_mdio_in,
+    output logic        phy_reset_n,
+
+    output logic        sdram_clk_enable,
+    output logic        sdram_cke,
+    output logic        sdram_ras_n,
+    output logic        sdram_cas_n,
+    output logic        sdram_we_n,
+    output logic [12:0] sdram_a,
+    output logic [1:0]  sdram_ba,
+    output logic [1:0]  sdram_dqm,
+    output logic [15:0] sdram_dq_out,
+    output logic        sdram_dq_oe,
+    input  logic [15:0] sdram_dq_in,
+
+    output logic        flash_cs_n,
+    output logic        flash_mosi,
+    output logic        flash_sck,
+    output logic        flash_sck_hiz,
+    input  logic        flash_miso
+);
+
+    localparam int UNITS = 9;
+
+    // resets and crossings
+    logic rst_gate;
+    logic rst_dac;
+    logic rst_sdram;
+    logic rst_rx;
+    logic gate_in_reset;
+    logic dac_in_reset;
+    logic sdram_in_reset;
+    logic eth_in_reset;
+    logic rx_in_reset;
+    logic core_gate_ack;
+    logic core_dac_open;
+    logic core_dac_clear;
+    logic core_sdram_open;
+    logic core_sdram_clear;
+    logic core_rx_open;
+    logic core_rx_clear;
+    logic dac_core_open;
+    logic dac_core_clear;
+    logic sdram_core_open;
+    logic sdram_core_clear;
+    logic sdram_eth_open;
+    logic sdram_eth_clear;
+    logic eth_sdram_open;
+    logic eth_sdram_clear;
+    logic eth_rx_open;
+    logic eth_rx_clear;
+    logic rx_eth_open;
+    logic rx_eth_clear;
+    logic rx_core_open;
+    logic rx_core_clear;
+    logic [3:0] soft_reset;
+
+    hil_resets u_resets (
+        .clk_core(clk_core),
+        .clk_gate(clk_gate),
+        .clk_dac(clk_dac),
+        .clk_sdram(clk_sdram),
+        .clk_eth(clk_eth),
+        .clk_rx(clk_rx),
+        .power_on_reset(power_on_reset),
+        .pll_lock(pll_lock),
+        .soft_reset(soft_reset),
+        .rx_active(),
+        .rst_core(rst_core),
+        .rst_gate(rst_gate),
+        .rst_dac(rst_dac),
+        .rst_sdram(rst_sdram),
+        .rst_eth(rst_eth),
+        .rst_rx(rst_rx),
+        .core_in_reset(),
+        .gate_in_reset(gate_in_reset),
+        .dac_in_reset(dac_in_reset),
+        .sdram_in_reset(sdram_in_reset),
+        .eth_in_reset(eth_in_reset),
+        .rx_in_reset(rx_in_reset),
+        .core_gate_open(),
+        .core_gate_clear(),
+        .core_gate_ack(core_gate_ack),
+        .core_dac_open(core_dac_open),
+        .core_dac_clear(core_dac_clear),
+        .core_sdram_open(core_sdram_open),
+        .core_sdram_clear(core_sdram_clear),
+        .core_eth_open(core_eth_open),
+        .core_eth_clear(core_eth_clear),
+        .core_rx_open(core_rx_open),
+        .core_rx_clear(core_rx_clear),
+        .gate_core_open(),
+        .gate_core_clear(),
+        .dac_core_open(dac_core_open),
+        .dac_core_clear(dac_core_clear),
+        .sdram_core_open(sdram_core_open),
+        .sdram_core_clear(sdram_core_clear),
+        .sdram_eth_open(sdram_eth_open),
+        .sdram_eth_clear(sdram_eth_clear),
+        .eth_core_open(eth_core_open),
+        .eth_core_clear(eth_core_clear),
+        .eth_sdram_open(eth_sdram_open),
+        .eth_sdram_clear(eth_sdram_clear),
+        .eth_rx_open(eth_rx_open),
+        .eth_rx_clear(eth_rx_clear),
+        .rx_eth_open(rx_eth_open),
+        .rx_eth_clear(rx_eth_clear),
+        .rx_core_open(rx_core_open),
+        .rx_core_clear(rx_core_clear)
+    );
+
+    // register bus
+    logic [UNITS-1:0] unit_valid;
+    logic unit_write;
+    logic [19:0] unit_addr;
+    logic [31:0] unit_wdata;
+    logic [UNITS-1:0] unit_ready;
+    logic [UNITS-1:0][31:0] unit_rdata;
+    logic [UNITS-1:0] unit_error;
+    logic active_bank;
+    logic commit_pending;
+    logic pending_bank;
+    logic target_bank;
+    logic commit_taken;
+    logic busy_answer;
+
+    reg_bus #(.UNITS(UNITS)) u_bus (
+        .clk(clk_core),
+        .rst(rst_core),
+        .req_valid(req_valid),
+        .req_ready(req_ready),
+        .req_write(req_write),
+        .req_addr(req_addr),
+        .req_wdata(req_wdata),
+        .rsp_valid(rsp_valid),
+        .rsp_rdata(rsp_rdata),
+        .rsp_status(rsp_status),
+        .active_bank(active_bank),
+        .commit_pending(commit_pending),
+        .busy_answer(busy_answer),
+        .unit_valid(unit_valid),
+        .unit_write(unit_write),
+        .unit_addr(unit_addr),
+        .unit_wdata(unit_wdata),
+        .unit_ready(unit_ready),
+        .unit_rdata(unit_rdata),
+        .unit_error(unit_error)
+    );
+
+    // step scheduler and system registers
+    logic frame_valid;
+    logic frame_complete;
+    logic frame_bank;
+    logic [15:0] frame_shoot_through;
+    logic clear_states;
+    logic clear_counters;
+    logic step_start;
+    logic step_bank;
+    logic step_clear;
+    logic step_marker;
+    logic step_done_a;
+    logic step_done_b;
+    logic outputs_done;
+    logic dac_load;
+    logic missing_frame;
+    logic overrun;
+    logic [63:0] step_count;
+    logic [31:0] overrun_count;
+    logic [31:0] missing_frame_count;
+    logic [31:0] shoot_through_count;
+    logic [31:0] latency_max;
+    logic timed_by_frames;
+    logic fallback;
+
+    step_scheduler u_scheduler (
+        .clk(clk_core),
+        .rst(rst_core),
+        .frame_valid(frame_valid),
+        .frame_complete(frame_complete),
+        .frame_bank(frame_bank),
+        .frame_shoot_through(frame_shoot_through),
+        .active_bank(active_bank),
+        .commit_pending(commit_pending),
+        .pending_bank(pending_bank),
+        .commit_taken(commit_taken),
+        .clear_states(clear_states),
+        .clear_counters(clear_counters),
+        .step_start(step_start),
+        .step_bank(step_bank),
+        .step_clear(step_clear),
+        .step_marker(step_marker),
+        .step_done_a(step_done_a),
+        .step_done_b(step_done_b),
+        .outputs_done(outputs_done),
+        .dac_load(dac_load),
+        .missing_frame(missing_frame),
+        .overrun(overrun),
+        .step_count(step_count),
+        .overrun_count(overrun_count),
+        .missing_frame_count(missing_frame_count),
+        .shoot_through_count(shoot_through_count),
+        .latency_max(latency_max),
+        .timed_by_frames(timed_by_frames),
+        .fallback(fallback)
+    );
+
+    system_regs #(.NIN(NIN)) u_system (
+        .clk(clk_core),
+        .rst(rst_core),
+        .reg_valid(unit_valid[0]),
+        .reg_write(unit_write),
+        .reg_addr(unit_addr),
+        .reg_wdata(unit_wdata),
+        .reg_ready(unit_ready[0]),
+        .reg_rdata(unit_rdata[0]),
+        .reg_error(unit_error[0]),
+        .active_bank(active_bank),
+        .commit_pending(commit_pending),
+        .pending_bank(pending_bank),
+        .target_bank(target_bank),
+        .commit_taken(commit_taken),
+        .clear_states(clear_states),
+        .clear_counters(clear_counters),
+        .soft_reset(soft_reset),
+        .pll_lock(pll_lock),
+        .gate_in_reset(gate_in_reset),
+        .eth_in_reset(eth_in_reset),
+        .timed_by_frames(timed_by_frames),
+        .fallback(fallback),
+        .step_count(step_count),
+        .overrun_count(overrun_count),
+        .missing_frame_count(missing_frame_count),
+        .shoot_through_count(shoot_through_count),
+        .latency_max(latency_max),
+        .busy_answer(busy_answer),
+        .epoch(epoch)
+    );
+
+    // solver partitions, coupled through their output rows
+    logic [3:0] frame_group_a;
+    logic [3:0] frame_group_b;
+    logic [127:0] frame_counts_a;
+    logic [127:0] frame_counts_b;
+    logic [11:0][17:0] out_rows_a;
+    logic [11:0][17:0] out_rows_b;
+    logic [15:0][17:0] state_bcast_a;
+    logic [15:0][17:0] state_bcast_b;
+    logic [3:0][17:0] machine_out;
+    logic nonconv_a;
+    logic nonconv_b;
+    logic saturated_a;
+    logic saturated_b;
+    logic [4:0] passes_a;
+    logic [4:0] passes_b;
+
+    solver_partition #(.NIN(NIN)) u_partition_a (
+        .clk(clk_core),
+        .rst(rst_core),
+        .reg_valid(unit_valid[1]),
+        .reg_write(unit_write),
+        .reg_addr(unit_addr),
+        .reg_wdata(unit_wdata),
+        .reg_ready(unit_ready[1]),
+        .reg_rdata(unit_rdata[1]),
+        .reg_error(unit_error[1]),
+        .step_start(step_start),
+        .step_bank(step_bank),
+        .step_clear(step_clear),
+        .frame_group(frame_group_a),
+        .frame_counts(frame_counts_a),
+        .coupling_in(out_rows_b),
+        .machine_in(machine_out),
+        .step_done(step_done_a),
+        .out_rows(out_rows_a),
+        .state_bcast(state_bcast_a),
+        .nonconv(nonconv_a),
+        .saturated(saturated_a),
+        .passes(passes_a)
+    );
+
+    solver_partition #(.NIN(NIN)) u_partition_b (
+        .clk(clk_core),
+        .rst(rst_core),
+        .reg_valid(unit_valid[2]),
+        .reg_write(unit_write),
+        .reg_addr(unit_addr),
+        .reg_wdata(unit_wdata),
+        .reg_ready(unit_ready[2]),
+        .reg_rdata(unit_rdata[2]),
+        .reg_error(unit_error[2]),
+        .step_start(step_start),
+        .step_bank(step_bank),
+        .step_clear(step_clear),
+        .frame_group(frame_group_b),
+        .frame_counts(frame_counts_b),
+        .coupling_in(out_rows_a),
+        .machine_in(machine_out),
+        .step_done(step_done_b),
+        .out_rows(out_rows_b),
+        .state_bcast(state_bcast_b),
+        .nonconv(nonconv_b),
+        .saturated(saturated_b),
+        .passes(passes_b)
+    );
+
+    // gate capture
+    gate_capture u_gate (
+        .clk_gate(clk_gate),
+        .rst_gate(rst_gate),
+        .clk_core(clk_core),
+        .rst_core(rst_core),
+        .reg_valid(unit_valid[3]),
+        .reg_write(unit_write),
+        .reg_addr(unit_addr),
+        .reg_wdata(unit_wdata),
+        .reg_ready(unit_ready[3]),
+        .reg_rdata(unit_rdata[3]),
+        .reg_error(unit_error[3]),
+        .gate_pins(gate_pins),
+        .trip_out(trip_out),
+        .enc_a(enc_a),
+        .enc_b(enc_b),
+        .enc_z(enc_z),
+        .frame_valid(frame_valid),
+        .frame_complete(frame_complete),
+        .frame_bank(frame_bank),
+        .frame_shoot_through(frame_shoot_through),
+        .frame_group_a(frame_group_a),
+        .frame_counts_a(frame_counts_a),
+        .frame_group_b(frame_group_b),
+        .frame_counts_b(frame_counts_b),
+        .target_bank(target_bank),
+        .step_marker(step_marker),
+        .gate_in_reset(gate_in_reset),
+        .core_ack(core_gate_ack)
+    );
+
+    // analog output
+    analog_out u_analog (
+        .clk_core(clk_core),
+        .rst_core(rst_core),
+        .core_open(core_dac_open),
+        .core_clear(core_dac_clear),
+        .clk_dac(clk_dac),
+        .rst_dac(rst_dac),
+        .dac_open(dac_core_open),
+        .dac_clear(dac_core_clear || dac_in_reset),
+        .reg_valid(unit_valid[4]),
+        .reg_write(unit_write),
+        .reg_addr(unit_addr),
+        .reg_wdata(unit_wdata),
+        .reg_ready(unit_ready[4]),
+        .reg_rdata(unit_rdata[4]),
+        .reg_error(unit_error[4]),
+        .outputs_done(outputs_done),
+        .out_rows_a(out_rows_a),
+        .out_rows_b(out_rows_b),
+        .state_bcast_a(state_bcast_a),
+        .state_bcast_b(state_bcast_b),
+        .clear_counters(clear_counters),
+        .dac_load(dac_load),
+        .dac_sdi(dac_sdi),
+        .dac_sync_n(dac_sync_n)
+    );
+
+    // machine model
+    machine_unit u_machine (
+        .clk(clk_core),
+        .rst(rst_core),
+        .reg_valid(unit_valid[5]),
+        .reg_write(unit_write),
+        .reg_addr(unit_addr),
+        .reg_wdata(unit_wdata),
+        .reg_ready(unit_ready[5]),
+        .reg_rdata(unit_rdata[5]),
+        .reg_error(unit_error[5]),
+        .step_start(step_start),
+        .step_bank(step_bank),
+        .state_bcast_a(state_bcast_a),
+        .state_bcast_b(state_bcast_b),
+        .machine_out(machine_out)
+    );
+
+    // units not built
+    logic [7:0] event_code;
+    logic event_valid;
+    logic capture_write_valid;
+    logic capture_write_ready;
+    logic [23:0] capture_write_address;
+    logic [15:0] capture_write_data;
+    logic readback_valid;
+    logic readback_ready;
+    logic [23:0] readback_address;
+    logic readback_data_valid;
+    logic [15:0] readback_data;
+
+    capture_stub u_capture (
+        .clk_core(clk_core),
+        .rst_core(rst_core),
+        .core_open(core_sdram_open),
+        .core_clear(core_sdram_clear),
+        .clk_sdram(clk_sdram),
+        .rst_sdram(rst_sdram),
+        .sdram_open(sdram_core_open),
+        .sdram_clear(sdram_core_clear || sdram_in_reset),
+        .reg_valid(unit_valid[6]),
+        .reg_write(unit_write),
+        .reg_addr(unit_addr),
+        .reg_wdata(unit_wdata),
+        .reg_ready(unit_ready[6]),
+        .reg_rdata(unit_rdata[6]),
+        .reg_error(unit_error[6]),
+        .outputs_done(outputs_done),
+        .out_rows_a(out_rows_a),
+        .out_rows_b(out_rows_b),
+        .state_bcast_a(state_bcast_a),
+        .state_bcast_b(state_bcast_b),
+        .event_code(event_code),
+        .event_valid(event_valid),
+        .write_valid(capture_write_valid),
+        .write_ready(capture_write_ready),
+        .write_address(capture_write_address),
+        .write_data(capture_write_data)
+    );
+
+    flash_controller_stub u_flash (
+        .clk_core(clk_core),
+        .rst_core(rst_core),
+        .reg_valid(unit_valid[7]),
+        .reg_write(unit_write),
+        .reg_addr(unit_addr),
+        .reg_wdata(unit_wdata),
+        .reg_ready(unit_ready[7]),
+        .reg_rdata(unit_rdata[7]),
+        .reg_error(unit_error[7]),
+        .flash_cs_n(flash_cs_n),
+        .flash_mosi(flash_mosi),
+        .flash_sck(flash_sck),
+        .flash_sck_hiz(flash_sck_hiz),
+        .flash_miso(flash_miso)
+    );
+
+    eth_mac_stub u_mac (
+        .clk_rx(clk_rx),
+        .rst_rx(rst_rx),
+        .rx_open(rx_eth_open),
+        .rx_clear(rx_eth_clear || rx_in_reset),
+        .clk_eth(clk_eth),
+        .rst_eth(rst_eth),
+        .eth_open(eth_rx_open && eth_sdram_open),
+        .eth_clear(eth_rx_clear || eth_sdram_clear || eth_in_reset),
+        .rx_event_open(rx_core_open),
+        .rx_event_clear(rx_core_clear || rx_in_reset),
+        .clk_sdram(clk_sdram),
+        .rst_sdram(rst_sdram),
+        .sdram_open(sdram_eth_open),
+        .sdram_clear(sdram_eth_clear || sdram_in_reset),
+        .clk_core(clk_core),
+        .rst_core(rst_core),
+        .reg_valid(unit_valid[8]),
+        .reg_write(unit_write),
+        .reg_addr(unit_addr),
+        .reg_wdata(unit_wdata),
+        .reg_ready(unit_ready[8]),
+        .reg_rdata(unit_rdata[8]),
+        .reg_error(unit_error[8]),
+        .rx_data_rise(rgmii_rx_data_rise),
+        .rx_data_fall(rgmii_rx_data_fall),
+        .rx_ctl_rise(rgmii_rx_ctl_rise),
+        .rx_ctl_fall(rgmii_rx_ctl_fall),
+        .tx_data_rise(rgmii_tx_data_rise),
+        .tx_data_fall(rgmii_tx_data_fall),
+        .tx_ctl_rise(rgmii_tx_ctl_rise),
+        .tx_ctl_fall(rgmii_tx_ctl_fall),
+        .phy_mdc(phy_mdc),
+        .phy_mdio_out(phy_mdio_out),
+        .phy_mdio_oe(phy_mdio_oe),
+        .phy_mdio_in(phy_mdio_in),
+        .phy_reset_n(phy_reset_n),
+        .read_valid(readback_valid),
+        .read_ready(readback_ready),
+        .read_address(readback_address),
+        .read_data_valid(readback_data_valid),
+        .read_data(readback_data),
+        .udp_rx_valid(udp_rx_valid),
+        .udp_rx_data(udp_rx_data),
+        .udp_rx_last(udp_rx_last),
+        .udp_tx_valid(udp_tx_valid),
+        .udp_tx_ready(udp_tx_ready),
+        .udp_tx_data(udp_tx_data),
+        .udp_tx_last(udp_tx_last)
+    );
+
+    sdram_controller_stub u_sdram (
+        .clk_sdram(clk_sdram),
+        .clk_sdram_ps(clk_sdram_ps),
+        .rst_sdram(rst_sdram),
+        .write_valid(capture_write_valid),
+        .write_ready(capture_write_ready),
+        .write_address(capture_write_address),
+        .write_data(capture_write_data),
+        .read_valid(readback_valid),
+        .read_ready(readback_ready),
+        .read_address(readback_address),
+        .read_data_valid(readback_data_valid),
+        .read_data(readback_data),
+        .sdram_clk_enable(sdram_clk_enable),
+        .sdram_cke(sdram_cke),
+        .sdram_ras_n(sdram_ras_n),
+        .sdram_cas_n(sdram_cas_n),
+        .sdram_we_n(sdram_we_n),
+        .sdram_a(sdram_a),
+        .sdram_ba(sdram_ba),
+        .sdram_dqm(sdram_dqm),
+        .sdram_dq_out(sdram_dq_out),
+        .sdram_dq_oe(sdram_dq_oe),
+        .sdram_dq_in(sdram_dq_in)
+    );
+
+    event_log_stub u_events (
+        .clk_core(clk_core),
+        .rst_core(rst_core),
+        .step_count(step_count),
+        .core_events({2'd0, nonconv_a || nonconv_b, saturated_a || saturated_b,
+                      commit_taken, busy_answer, overrun, missing_frame}),
+        .gate_event_toggle(1'b0),
+        .dac_event_toggle(1'b0),
+        .sdram_event_toggle(1'b0),
+        .eth_event_toggle(1'b0),
+        .rx_event_toggle(1'b0),
+        .rx_event_open(core_rx_open),
+        .rx_event_clear(core_rx_clear),
+        .event_code(event_code),
+        .event_valid(event_valid)
+    );
+
+endmodule
