@@ -84,7 +84,9 @@ System
      - RW
      - [0] clear states, self-clearing, zeroes every state and conduction
        fraction of both partitions at the next step boundary. [1] clear
-       counters, self-clearing.
+       counters, self-clearing, zeroes the counters of this block
+       (OVERRUN_COUNT to BUSY_COUNT and LATENCY_MAX). The partition counters
+       and DAC_SAT_COUNT count from reset.
    * - ``0x00000C``
      - SOFT_RESET
      - RW

@@ -157,9 +157,11 @@ int Model::write_system(uint32_t offset, uint32_t data)
         soft_reset_ = data & 0xF;
         return kOk;
     case 0x10: {
-        // A commit while one is pending changes nothing, like a repeated one.
+        // A commit of the active bank while another is pending would undo it, so it is refused.
         const int bank = int(data & 1);
-        if (!pending_ && bank != active_) {
+        if (pending_)
+            return bank == pending_bank_ ? kOk : kError;
+        if (bank != active_) {
             pending_ = true;
             pending_bank_ = bank;
         }
@@ -561,12 +563,6 @@ void Model::clear_counters()
     overrun_count_ = 0;
     missing_frame_count_ = 0;
     shoot_through_count_ = 0;
-    dac_sat_count_ = 0;
-    for (Partition &unit : partition_) {
-        unit.nonconv_count = 0;
-        unit.sat_count = 0;
-        unit.pass_count = 0;
-    }
 }
 
 // Image loading

@@ -667,6 +667,12 @@ void test_commit_rule(Runner &r)
     CHECK(r, model.commit_pending());
     CHECK_EQ(r, get(model, kCommit), 0x6);
     CHECK_EQ(r, model.write(coef_address(0, 1, 28, 17), 5), kError);
+
+    // commits while pending: the pending bank again is fine, the active bank is refused
+    CHECK_EQ(r, model.write(kCommit, 1), kOk);
+    CHECK_EQ(r, model.write(kCommit, 0), kError);
+    CHECK(r, model.commit_pending());
+    CHECK_EQ(r, get(model, kCommit), 0x6);
     frame.bank_tag = 0;
     result = model.step(frame);
     CHECK_EQ(r, result.active_bank, 0);
