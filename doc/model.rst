@@ -229,9 +229,9 @@ model takes the reading below, and the RTL must match it.
    * - Slot or input select of inputs 8 to 11 with 8 inputs
      - the value is 0
    * - CONTROL[1]
-     - clears the overrun, missing frame, shoot-through and DAC counters and
-       the three counters of each partition at once. The step counter and
-       the model's tag error count are kept.
+     - clears the overrun, missing frame and shoot-through counters at once.
+       The partition counters, DAC_SAT_COUNT, the step counter and the
+       model's tag error count are kept.
    * - CONTROL[0]
      - the machine speed is not a partition state and is kept
    * - Step that runs out of cycles
