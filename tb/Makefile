@@ -1,0 +1,120 @@
+# Top-level testbench
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-print-directory
+
+TB_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+ROOT := $(abspath $(TB_DIR)/..)
+BUILD ?= $(ROOT)/build/tb
+RTL_FILES ?= rtl/files.f
+PYTHON ?= python3
+JOBS ?= 1
+
+# name of the 16 x 32-bit state storage inside solver_partition
+STATE_STORAGE ?= state
+
+OBJ := $(BUILD)/obj
+COV := $(BUILD)/coverage
+CASES := $(BUILD)/cases
+LOGS := $(BUILD)/logs
+MODEL_LIB := $(BUILD)/model/libhilmodel.a
+TB_CASES := $(ROOT)/tests/cases/tb
+CIRCUITS := $(basename $(notdir $(wildcard $(ROOT)/tests/cases/*.cir)))
+
+# -march=native is left out because gcc 12 miscompiles under it here.
+CXX_FLAGS := -O2 -std=c++17 -Wall -Wextra -I$(ROOT)/model -I$(TB_DIR)
+VERILATOR_COMMON := --top-module tb_top +define+TB_STATE_STORAGE=$(STATE_STORAGE) \
+    $(wildcard $(ROOT)/rtl/*/lint.vlt)
+RTL_DEPS := $(addprefix $(ROOT)/,$(shell $(PYTHON) $(TB_DIR)/rtl_list.py $(ROOT) $(RTL_FILES) 2>/dev/null)) \
+    $(wildcard $(ROOT)/rtl/files.f $(ROOT)/rtl/*/files.f $(ROOT)/rtl/*/lint.vlt)
+SOURCES := $(TB_DIR)/bench.cpp $(TB_DIR)/tests.cpp
+HEADERS := $(TB_DIR)/bench.h
+
+.PHONY: all build lint short full coverage icarus cases model clean
+
+all: build
+
+need_rtl = test -f $(ROOT)/$(RTL_FILES) || { echo "$(RTL_FILES) is missing, hil_core cannot be built"; exit 1; }; \
+    $(PYTHON) $(TB_DIR)/rtl_list.py $(ROOT) $(RTL_FILES) > /dev/null
+
+# bit-exact model, built apart from the model's own tree
+model: $(MODEL_LIB)
+$(MODEL_LIB): $(wildcard $(ROOT)/model/*.cpp $(ROOT)/model/*.h)
+	$(MAKE) -C $(ROOT)/model BUILD_DIR=$(BUILD)/model lib
+
+# compiled circuits
+cases: $(foreach circuit,$(CIRCUITS),$(CASES)/$(circuit).img) $(CASES)/stimuli.done
+$(CASES)/stimuli.done: $(TB_CASES)/stimuli.list $(TB_DIR)/make_stimulus.py
+	mkdir -p $(CASES)
+	$(PYTHON) $(TB_DIR)/make_stimulus.py $< $(CASES)
+	touch $@
+$(CASES)/%.img: $(ROOT)/tests/cases/%.cir $(wildcard $(ROOT)/compiler/hilc/*.py)
+	mkdir -p $(CASES)
+	cd $(ROOT) && PYTHONPATH=compiler $(PYTHON) -m hilc $< -o $(CASES)
+
+# Verilated testbench
+build: $(OBJ)/Vtb_top
+$(OBJ)/Vtb_top: $(SOURCES) $(HEADERS) $(TB_DIR)/tb_top.sv $(MODEL_LIB) $(RTL_DEPS)
+	@$(need_rtl)
+	mkdir -p $(OBJ)
+	cd $(ROOT) && verilator --cc --exe --build -j 3 -Wno-fatal -Wno-lint -Wno-style $(VERILATOR_COMMON) \
+	    --Mdir $(OBJ) -o Vtb_top -CFLAGS "$(CXX_FLAGS)" -LDFLAGS "$(MODEL_LIB)" \
+	    $(TB_DIR)/tb_top.sv $$($(PYTHON) $(TB_DIR)/rtl_list.py $(ROOT) $(RTL_FILES)) $(SOURCES) \
+	    > $(BUILD)/build.log 2>&1 || { tail -n 30 $(BUILD)/build.log; exit 1; }
+	@grep -c "%Warning" $(BUILD)/build.log | sed 's/^/verilator warnings (see build.log): /' || true
+
+lint: $(OBJ)/Vtb_top
+	@$(need_rtl)
+	mkdir -p $(BUILD)
+	cd $(ROOT) && verilator --lint-only -Wall $(VERILATOR_COMMON) $(TB_DIR)/lint.vlt $(TB_DIR)/tb_top.sv \
+	    $$($(PYTHON) $(TB_DIR)/rtl_list.py $(ROOT) $(RTL_FILES))
+	cd $(ROOT) && verilator --lint-only -Wall --timing --no-sched-zero-delay --top-module icarus_top $(TB_DIR)/lint.vlt \
+	    $(wildcard $(ROOT)/rtl/*/lint.vlt) $(TB_DIR)/icarus_top.sv $$($(PYTHON) $(TB_DIR)/rtl_list.py $(ROOT) $(RTL_FILES))
+	@echo "lint: tb_top and icarus_top clean"
+	g++ -fsyntax-only $(CXX_FLAGS) -Werror -isystem $$(verilator --getenv VERILATOR_ROOT)/include \
+	    -isystem $$(verilator --getenv VERILATOR_ROOT)/include/vltstd -isystem $(OBJ) $(SOURCES)
+	@echo "lint: harness compiles without warnings"
+	bash -n $(TB_DIR)/run_list.sh $(TB_DIR)/selftest.sh
+	$(PYTHON) -c "import ast, sys; [ast.parse(open(name).read(), name) for name in sys.argv[1:]]" \
+	    $(TB_DIR)/rtl_list.py $(TB_DIR)/coverage_summary.py $(TB_DIR)/make_stimulus.py
+	@echo "lint: scripts parse"
+
+# The short list is what CI runs; negative checks in it must fail on their bad input.
+short: build cases
+	bash $(TB_DIR)/selftest.sh $(OBJ)/Vtb_top $(CASES) $(TB_CASES) $(BUILD)/selftest
+	bash $(TB_DIR)/run_list.sh $(OBJ)/Vtb_top $(TB_CASES)/short.list $(CASES) $(TB_CASES) $(LOGS)/short $(JOBS)
+
+full: build cases
+	bash $(TB_DIR)/run_list.sh $(OBJ)/Vtb_top $(TB_CASES)/full.list $(CASES) $(TB_CASES) $(LOGS)/full $(JOBS)
+
+# line coverage of the RTL over the short list
+coverage: $(MODEL_LIB) cases
+	@$(need_rtl)
+	mkdir -p $(COV)/obj $(COV)/data
+	rm -f $(COV)/data/*.dat
+	cd $(ROOT) && verilator --cc --exe --build -j 3 -Wno-fatal -Wno-lint -Wno-style --coverage-line \
+	    $(VERILATOR_COMMON) --Mdir $(COV)/obj -o Vtb_top -CFLAGS "$(CXX_FLAGS)" -LDFLAGS "$(MODEL_LIB)" \
+	    $(TB_DIR)/tb_top.sv $$($(PYTHON) $(TB_DIR)/rtl_list.py $(ROOT) $(RTL_FILES)) $(SOURCES) \
+	    > $(COV)/build.log 2>&1 || { tail -n 30 $(COV)/build.log; exit 1; }
+	COVERAGE_DIR=$(COV)/data bash $(TB_DIR)/run_list.sh $(COV)/obj/Vtb_top $(TB_CASES)/short.list $(CASES) \
+	    $(TB_CASES) $(LOGS)/coverage $(JOBS) || echo "coverage: some tests failed, coverage is counted anyway"
+	verilator_coverage --write $(COV)/merged.dat $(COV)/data/*.dat
+	$(PYTHON) $(TB_DIR)/coverage_summary.py $(COV)/merged.dat $(ROOT) --target 90
+
+# four-state run in Icarus Verilog
+icarus:
+	@$(need_rtl)
+	mkdir -p $(BUILD)/icarus
+	cd $(ROOT) && iverilog -g2012 -o $(BUILD)/icarus/sim -s icarus_top $(TB_DIR)/icarus_top.sv \
+	    $$($(PYTHON) $(TB_DIR)/rtl_list.py $(ROOT) $(RTL_FILES)) > $(BUILD)/icarus/compile.log 2>&1 \
+	    || { echo "icarus: iverilog -g2012 cannot compile the RTL, errors at:"; \
+	         grep -E "error" $(BUILD)/icarus/compile.log | cut -d: -f1,2 | sort -u -t: -k1,1 -k2,2n | sed 's/^/    /'; \
+	         echo "icarus: full messages in $(BUILD)/icarus/compile.log"; exit 1; }
+	vvp -n $(BUILD)/icarus/sim | tee $(BUILD)/icarus/run.log
+	@tail -n 1 $(BUILD)/icarus/run.log | grep -q "^icarus: pass" || { echo "icarus: the four-state run failed"; exit 1; }
+
+clean:
+	rm -rf $(BUILD)

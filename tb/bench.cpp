@@ -1,0 +1,1207 @@
+// Top-level testbench harness
+
+#include "bench.h"
+
+#include <algorithm>
+#include <cinttypes>
+#include <cmath>
+#include <cstdarg>
+#include <cstdio>
+#include <cstdlib>
+#include <fstream>
+#include <sstream>
+
+#include "Vtb_top.h"
+#include "verilated.h"
+
+namespace tb {
+
+namespace {
+
+constexpr double kTickPs = 1.0e6 / 150.0;
+constexpr uint32_t kCommit = 0x000010;
+
+std::string format(const char *pattern, ...) {
+    char buffer[1024];
+    va_list arguments;
+    va_start(arguments, pattern);
+    vsnprintf(buffer, sizeof buffer, pattern, arguments);
+    va_end(arguments);
+    return buffer;
+}
+
+uint32_t wide_bits(const uint32_t *words, int lsb, int width) {
+    uint64_t pair = words[lsb / 32];
+    if ((lsb % 32) + width > 32)
+        pair |= static_cast<uint64_t>(words[lsb / 32 + 1]) << 32;
+    return static_cast<uint32_t>((pair >> (lsb % 32)) & ((1ull << width) - 1));
+}
+
+int32_t signed18(uint32_t field) {
+    return static_cast<int32_t>(field << 14) >> 14;
+}
+
+std::string counts_text(const std::array<uint8_t, hil::kPatterns> &count) {
+    std::string text;
+    for (int p = 0; p < hil::kPatterns; p++)
+        if (count[p])
+            text += format("%sp%d=%d", text.empty() ? "" : " ", p, count[p]);
+    return text.empty() ? "none" : text;
+}
+
+// unit of an address and the clock domain that sits behind it
+const char *unit_domain(uint32_t address) {
+    switch ((address >> 20) & 0xF) {
+    case 3: return "gate";
+    case 4: return "dac";
+    case 6: return "sdram";
+    case 8: return "eth";
+    default: return nullptr;
+    }
+}
+
+}  // namespace
+
+void fail(const std::string &kind, const std::string &message) {
+    throw Failure(kind, message);
+}
+
+// clocks
+
+uint64_t Clock::edge_time(uint64_t index) const {
+    double half = period_ps * 0.5 / (1.0 + ppm * 1e-6);
+    double time = origin_ps + phase_ps + static_cast<double>(index) * half;
+    if (wander_ps != 0)
+        time += wander_ps * std::sin(2.0 * M_PI * time / wander_period_ps);
+    return static_cast<uint64_t>(std::llround(time));
+}
+
+void Clock::restart(uint64_t now_ps, double phase) {
+    origin_ps = static_cast<double>(now_ps);
+    phase_ps = phase;
+    edge_index = 0;
+    level = false;
+    running = true;
+    next_ps = edge_time(0);
+    if (next_ps <= now_ps)
+        next_ps = now_ps + 1;
+}
+
+Bench::Bench(const Options &options)
+    : options_(options), random_(options.seed), pin_ring_(kRing, 0) {
+    context_ = std::make_unique<VerilatedContext>();
+    context_->randReset(0);
+    top_ = std::make_unique<Vtb_top>(context_.get());
+    model_ = std::make_unique<hil::Model>(8);
+    max_stall_ = options.max_stall;
+
+    // nominal rates, with phases that keep edges of different clocks apart
+    struct Rate { const char *name; double mhz; double phase; };
+    const Rate rates[kClockCount] = {
+        {"core", 90, 0}, {"gate", 150, 1234}, {"dac", 50, 777}, {"sdram", 100, 333},
+        {"sdram_ps", 100, 2833}, {"eth", 125, 555}, {"rx", 125, 2100},
+    };
+    for (int id = 0; id < kClockCount; id++) {
+        clock_[id].name = rates[id].name;
+        clock_[id].period_ps = 1.0e6 / rates[id].mhz;
+        clock_[id].restart(0, rates[id].phase);
+    }
+
+    for (const char *domain : {"core", "gate", "dac", "sdram", "eth", "rx"})
+        resets_[domain] = ResetTrack{};
+
+    top_->power_on_reset = 1;
+    top_->pll_lock = 7;
+    top_->gate_pins = 0;
+    top_->req_valid = 0;
+    top_->req_write = 0;
+    top_->req_addr = 0;
+    top_->req_wdata = 0;
+    eval();
+}
+
+Bench::~Bench() {
+    top_->final();
+}
+
+void Bench::write_coverage(const std::string &name) {
+#if VM_COVERAGE
+    const char *directory = getenv("COVERAGE_DIR");
+    if (directory)
+        context_->coveragep()->write((std::string(directory) + "/" + name + "-" + std::to_string(options_.seed) +
+                                      ".dat").c_str());
+#else
+    (void)name;
+#endif
+}
+
+void Bench::eval() {
+    top_->eval();
+}
+
+void Bench::stop_clock(ClockId id) {
+    clock_[id].running = false;
+}
+
+void Bench::start_clock(ClockId id, double phase_ps) {
+    clock_[id].restart(now_, phase_ps);
+}
+
+void Bench::set_pll_lock(int pll, bool locked) {
+    pll_lock_[pll] = locked;
+    top_->pll_lock = (pll_lock_[0] ? 1 : 0) | (pll_lock_[1] ? 2 : 0) | (pll_lock_[2] ? 4 : 0);
+    eval();
+}
+
+void Bench::set_power_on_reset(bool level) {
+    top_->power_on_reset = level;
+    eval();
+}
+
+// time wheel
+
+void Bench::advance() {
+    uint64_t next = UINT64_MAX;
+    for (auto &clock : clock_)
+        if (clock.running)
+            next = std::min(next, clock.next_ps);
+
+    uint64_t pin_time = UINT64_MAX;
+    if (stimulus_running_ && stimulus_next_ < stimulus_.size())
+        pin_time = stimulus_origin_ps_ +
+                   static_cast<uint64_t>(std::llround(static_cast<double>(stimulus_[stimulus_next_].first) * kTickPs));
+    next = std::min(next, pin_time);
+    if (next == UINT64_MAX)
+        fail("setup", "no clock is running and no pin change is due");
+    now_ = next;
+
+    std::array<bool, kClockCount> rise{};
+    std::array<bool, kClockCount> fall{};
+    bool edge = false;
+    for (int id = 0; id < kClockCount; id++) {
+        Clock &clock = clock_[id];
+        if (!clock.running || clock.next_ps != now_)
+            continue;
+        edge = true;
+        clock.level = !clock.level;
+        (clock.level ? rise : fall)[id] = true;
+        if (clock.level)
+            clock.rises++;
+        clock.edge_index++;
+        clock.next_ps = std::max(clock.edge_time(clock.edge_index), now_ + 1);
+    }
+
+    if (edge) {
+        // Sample what the I/O registers and the bus see just before the edge.
+        uint32_t gate_sample = pins_;
+        uint16_t sdi = top_->dac_sdi;
+        bool sync_n = top_->dac_sync_n;
+        bool accepted = top_->req_valid && top_->req_ready;
+
+        top_->clk_core = clock_[kCore].level;
+        top_->clk_gate = clock_[kGate].level;
+        top_->clk_dac = clock_[kDac].level;
+        top_->clk_sdram = clock_[kSdram].level;
+        top_->clk_sdram_ps = clock_[kSdramPs].level;
+        top_->clk_eth = clock_[kEth].level;
+        top_->clk_rx = clock_[kRx].level;
+        eval();
+
+        bool changed = false;
+        if (rise[kGate]) {
+            top_->gate_pins = gate_sample;
+            on_gate_rise(gate_sample);
+            changed = true;
+        }
+        if (rise[kDac])
+            on_dac_rise(sdi, sync_n);
+        if (fall[kDac])
+            on_dac_fall();
+        if (rise[kCore]) {
+            on_core_rise(accepted);
+            changed = true;
+        }
+        if (changed)
+            eval();
+    }
+
+    // Pins change after the clock edges of the same instant, like a level
+    // that misses the setup window.
+    while (pin_time == now_) {
+        uint32_t level = stimulus_[stimulus_next_].second;
+        uint32_t changed = level ^ pins_;
+        for (int gate = 0; gate < 32; gate++)
+            if (changed >> gate & 1)
+                edges_.push_back(Edge{now_, gate});
+        pins_ = level;
+        stimulus_next_++;
+        pin_time = stimulus_next_ < stimulus_.size()
+                       ? stimulus_origin_ps_ + static_cast<uint64_t>(std::llround(
+                                                   static_cast<double>(stimulus_[stimulus_next_].first) * kTickPs))
+                       : UINT64_MAX;
+    }
+}
+
+void Bench::run_for(double microseconds) {
+    uint64_t end = now_ + static_cast<uint64_t>(microseconds * 1e6);
+    while (now_ < end)
+        advance();
+}
+
+void Bench::run_until(const std::function<bool()> &done, double limit_us, const std::string &what) {
+    uint64_t end = now_ + static_cast<uint64_t>(limit_us * 1e6);
+    while (!done()) {
+        if (now_ > end)
+            fail("timeout", format("%s did not happen within %.1f us (at %.3f us)", what.c_str(), limit_us,
+                                   now_ / 1e6));
+        advance();
+    }
+}
+
+void Bench::run_steps(uint64_t count) {
+    uint64_t target = steps_seen_ + count;
+    uint64_t reported = steps_seen_;
+    uint64_t end = now_ + static_cast<uint64_t>((count * 1.2 + 50) * 1e6);
+    while (steps_seen_ < target) {
+        if (now_ > end)
+            fail("timeout", format("%" PRIu64 " steps did not run within %.0f us", count, count * 1.2 + 50));
+        advance();
+        if (steps_seen_ >= reported + 500) {
+            reported = steps_seen_;
+            printf("  step %" PRIu64 ", %" PRIu64 " compared, %zu edges measured, %.1f us\n", steps_seen_,
+                   model_steps_, latency_ns_.size(), now_ / 1e6);
+            fflush(stdout);
+        }
+    }
+}
+
+void Bench::power_up() {
+    set_power_on_reset(true);
+    run_for(1.0);
+    set_power_on_reset(false);
+    run_until([&] { return !top_->probe_rst_core; }, 50, "release of the core reset");
+    run_until([&] { return steps_seen_ >= 2; }, 50, "the first steps after reset");
+    printf("  core out of reset at %.3f us, steps running\n", now_ / 1e6);
+}
+
+// gate domain
+
+void Bench::on_gate_rise(uint32_t sample) {
+    gate_tick_++;
+    pin_ring_[gate_tick_ % kRing] = sample;
+    for (auto edge = edges_.rbegin(); edge != edges_.rend() && !edge->sampled; ++edge) {
+        edge->sampled = true;
+        edge->sample_tick = gate_tick_;
+    }
+
+    bool run = top_->probe_window_run;
+    bool start = top_->probe_window_start;
+    bool last = top_->probe_window_last;
+
+    if (window_open_ && (!run || start)) {
+        window_->cut = true;
+        window_->closed = true;
+        window_open_ = false;
+    }
+    if (run && start) {
+        window_ = std::make_shared<Window>();
+        window_->first_tick = gate_tick_;
+        window_->complete = top_->probe_window_complete;
+        window_->bank = top_->probe_window_bank;
+        window_->sequence = ++window_sequence_;
+        window_open_ = true;
+    }
+    if (run && last && window_open_) {
+        window_->last_tick = gate_tick_;
+        window_->length = static_cast<int>(gate_tick_ - window_->first_tick + 1);
+        window_->closed = true;
+        window_->close_ps = now_;
+        window_open_ = false;
+        if (window_->complete && window_->length != hil::kTicksPerStep)
+            fail("frame", format("window %" PRIu64 " is marked complete but counted %d ticks", window_->sequence,
+                                 window_->length));
+        if (drop_next_window_ && window_->complete && armed_) {
+            drop_next_window_ = false;
+            printf("  dropping the record of window %" PRIu64 " on purpose\n", window_->sequence);
+        } else {
+            closed_.push_back(window_);
+        }
+    }
+}
+
+// DAC pins
+
+void Bench::on_dac_rise(uint16_t sdi, bool sync_n) {
+    bool falling = pin_sync_n_ && !sync_n;
+    bool rising = !pin_sync_n_ && sync_n;
+    pin_sdi_ = sdi;
+    pin_sync_n_ = sync_n;
+
+    if (falling) {
+        dac_in_frame_ = true;
+        dac_bits_ = 0;
+        dac_frame_ = DacFrame{};
+        dac_frame_.start_ps = now_;
+    }
+    if (rising && dac_in_frame_) {
+        dac_in_frame_ = false;
+        dac_frame_.end_ps = now_;
+        if (dac_bits_ != 16) {
+            std::string message = format("DAC frame at %.3f us had %d SCLK cycles with nSYNC low, not 16",
+                                         dac_frame_.start_ps / 1e6, dac_bits_);
+            if (clock_[kDac].origin_ps > static_cast<double>(dac_frame_.start_ps)) {
+                printf("  %s, cut by the stopped DAC clock\n", message.c_str());
+                return;
+            }
+            if (dac_reset_overlaps(dac_frame_.start_ps, now_)) {
+                defer("dac", message + format(", cut by a reset of the dac domain (clk_dac last started at %.3f us)",
+                                              clock_[kDac].origin_ps / 1e6));
+                return;
+            }
+            fail("dac", message);
+        }
+        match_dac_frame(dac_frame_);
+    }
+}
+
+// SCLK is clk_dac inverted at the pin, so its rising edge, where the DAC
+// takes a bit, is the falling edge of clk_dac.
+void Bench::on_dac_fall() {
+    if (!dac_in_frame_ || pin_sync_n_)
+        return;
+    for (int channel = 0; channel < hil::kChannels; channel++)
+        dac_frame_.code[channel] = static_cast<uint16_t>(dac_frame_.code[channel] << 1 | (pin_sdi_ >> channel & 1));
+    dac_bits_++;
+}
+
+void Bench::match_dac_frame(const DacFrame &frame) {
+    std::shared_ptr<Step> target;
+    for (auto step = step_log_.rbegin(); step != step_log_.rend(); ++step)
+        if ((*step)->outputs_done && (*step)->outputs_done_ps < frame.start_ps) {
+            target = *step;
+            break;
+        }
+    if (!target)
+        fail("dac", format("DAC frame at %.3f us follows no solver step", frame.start_ps / 1e6));
+    if (target->has_frame)
+        fail("dac", format("a second DAC frame (at %.3f us) followed step %" PRIu64, frame.start_ps / 1e6,
+                           target->index));
+    target->has_frame = true;
+    target->frame = frame;
+    if (target->compared)
+        check_dac(*target);
+}
+
+void Bench::check_dac(Step &step) {
+    if (step.dac_checked)
+        return;
+    step.dac_checked = true;
+    for (int channel = 0; channel < hil::kChannels; channel++)
+        if (step.frame.code[channel] != step.result.dac[channel])
+            fail("mismatch", format("step %" PRIu64 " (model step %" PRId64 "), DAC channel %d: expected %u, got %u",
+                                    step.index, step.model_step, channel, step.result.dac[channel],
+                                    step.frame.code[channel]));
+    resolve_latency(step);
+}
+
+bool Bench::dac_reset_overlaps(uint64_t from_ps, uint64_t to_ps) const {
+    for (auto &span : dac_reset_spans_)
+        if (span.first <= to_ps && from_ps <= span.second)
+            return true;
+    const ResetTrack &dac = resets_.at("dac");
+    return dac.high && dac.rise_ps <= to_ps;
+}
+
+void Bench::audit_dac() {
+    for (auto &step : step_log_) {
+        if (!step->outputs_done || step->has_frame || step->dac_checked)
+            continue;
+        if (step->outputs_done_ps + 2500000 > now_)
+            continue;
+        step->dac_checked = true;
+        if (dac_reset_overlaps(step->outputs_done_ps, step->outputs_done_ps + 2500000)) {
+            dac_frames_dropped_++;
+            continue;
+        }
+        fail("dac", format("no DAC frame followed step %" PRIu64 " (outputs done at %.3f us)", step->index,
+                           step->outputs_done_ps / 1e6));
+    }
+}
+
+// core domain
+
+int Bench::step_cycle() const {
+    return current_ ? static_cast<int>(core_cycle_ - current_->start_cycle) : -1;
+}
+
+void Bench::track_resets() {
+    struct Probe { const char *domain; bool level; };
+    const Probe probes[] = {
+        {"core", top_->probe_rst_core != 0}, {"gate", top_->probe_gate_in_reset != 0},
+        {"dac", top_->probe_dac_in_reset != 0}, {"sdram", top_->probe_sdram_in_reset != 0},
+        {"eth", top_->probe_eth_in_reset != 0}, {"rx", top_->probe_rx_in_reset != 0},
+    };
+    for (auto &probe : probes) {
+        ResetTrack &track = resets_[probe.domain];
+        if (probe.level && !track.high) {
+            track.rise_ps = now_;
+            track.seen_high = true;
+            if (std::string(probe.domain) == "gate") {
+                for (auto &window : closed_)
+                    window->cut = true;
+            }
+        }
+        if (!probe.level && track.high) {
+            track.fall_ps = now_;
+            track.fall_cycle = core_cycle_;
+            track.falls++;
+            if (std::string(probe.domain) == "dac")
+                dac_reset_spans_.push_back({track.rise_ps, now_ + 3000000});
+            if (std::string(probe.domain) == "gate")
+                awaiting_first_frame_after_gate_reset_ = true;
+        }
+        track.high = probe.level;
+    }
+}
+
+const Bench::ResetTrack &Bench::reset_track(const std::string &domain) const {
+    return resets_.at(domain);
+}
+
+void Bench::on_core_rise(bool accepted) {
+    core_cycle_++;
+    track_resets();
+
+    if (top_->probe_rst_core) {
+        if (accepted)
+            fail("reset", format("a bus transfer was accepted at cycle %" PRIu64 " while the core is in reset",
+                                 core_cycle_));
+        if (armed_)
+            disarm("core reset");
+        current_.reset();
+        pending_frame_.reset();
+        last_complete_.reset();
+        closed_.clear();
+        window_open_ = false;
+        core_was_reset_ = true;
+        steps_seen_ = 0;
+        fallback_steps_ = 0;
+        if (bus_current_ && bus_current_->accepted)
+            fail("reset", "a core reset hit an accepted transfer");
+        bus_drive();
+        return;
+    }
+
+    bus_after_edge(accepted);
+
+    // Windows whose frames were caught in a gate reset are gone once the
+    // core side of the crossing opens again.
+    bool ack = top_->probe_core_gate_ack;
+    if (gate_ack_last_ && !ack)
+        while (!closed_.empty() && closed_.front()->cut) {
+            closed_.pop_front();
+            frames_dropped_by_reset_++;
+        }
+    gate_ack_last_ = ack;
+
+    if (top_->probe_frame_valid)
+        on_frame_arrival();
+    if (top_->probe_step_start)
+        on_step_start();
+
+    // frame read ports, counts of the group asked for one cycle earlier
+    if (current_ && !snoop_stopped_ && core_cycle_ >= current_->start_cycle + 2) {
+        for (int port = 0; port < 2; port++) {
+            if (snoop_group_[port] < 0)
+                continue;
+            const uint32_t *words = port ? top_->probe_frame_counts_b.data() : top_->probe_frame_counts_a.data();
+            Snoop snoop{core_cycle_, port, snoop_group_[port], {}};
+            for (int pattern = 0; pattern < hil::kPatterns; pattern++)
+                snoop.count[pattern] = static_cast<uint8_t>(wide_bits(words, 8 * pattern, 8));
+            snoops_.push_back(snoop);
+        }
+    }
+    snoop_group_[0] = top_->probe_frame_group_a;
+    snoop_group_[1] = top_->probe_frame_group_b;
+
+    if (current_) {
+        // write-back of both partitions by cycle 88 of the step's own schedule
+        for (int side = 0; side < 2; side++) {
+            bool done = side ? top_->probe_step_done_b : top_->probe_step_done_a;
+            if (!done)
+                continue;
+            if (step_cycle() > 88)
+                fail("schedule", format("partition %c finished step %" PRIu64 " at cycle %d, after cycle 88",
+                                        'A' + side, current_->index, step_cycle()));
+            (side ? current_->done_b : current_->done_a) = true;
+        }
+        if (top_->probe_outputs_done && !current_->outputs_done) {
+            current_->outputs_done = true;
+            current_->outputs_done_ps = now_;
+        }
+    }
+
+    bus_drive();
+
+    if ((core_cycle_ & 63) == 0) {
+        audit_dac();
+        audit_windows();
+    }
+}
+
+void Bench::audit_windows() {
+    if (closed_.empty())
+        return;
+    auto &window = closed_.front();
+    if (window->close_ps + 3000000 > now_ || window->cut)
+        return;
+    fail("frame", format("window %" PRIu64 " closed at %.3f us and its frame never arrived", window->sequence,
+                         window->close_ps / 1e6));
+}
+
+void Bench::on_frame_arrival() {
+    bool complete = top_->probe_frame_complete;
+    int bank = top_->probe_frame_bank;
+    if (closed_.empty())
+        fail("frame", format("a frame (complete %d, bank %d) arrived at %.3f us, but no window closed before it",
+                             complete, bank, now_ / 1e6));
+    auto window = closed_.front();
+    closed_.pop_front();
+    if (window->complete != complete || window->bank != bank)
+        fail("frame", format("frame at %.3f us carries complete %d bank %d, window %" PRIu64
+                             " was counted with complete %d bank %d",
+                             now_ / 1e6, complete, bank, window->sequence, window->complete, window->bank));
+    if (!complete)
+        return;
+
+    complete_frames_++;
+    frame_delay_ps_ = std::max(frame_delay_ps_, now_ - window->close_ps);
+    if (pending_frame_)
+        fail("frame", format("frame of window %" PRIu64 " arrived at %.3f us before any step used the frame of "
+                             "window %" PRIu64 ", so that frame is lost",
+                             window->sequence, now_ / 1e6, pending_frame_->sequence));
+    pending_frame_ = window;
+    pending_arrival_cycle_ = core_cycle_;
+    last_arrival_step_cycle_ = step_cycle();
+    if (awaiting_first_frame_after_gate_reset_) {
+        awaiting_first_frame_after_gate_reset_ = false;
+        first_frames_after_gate_reset.push_back(last_arrival_step_cycle_);
+        printf("  first complete frame after the gate reset arrived at cycle %d of a step\n",
+               last_arrival_step_cycle_);
+    }
+    snoop_stopped_ = true;
+}
+
+void Bench::on_step_start() {
+    auto step = std::make_shared<Step>();
+    step->index = steps_seen_++;
+    step->start_cycle = core_cycle_;
+    step->start_ps = now_;
+    if (pending_frame_) {
+        step->frame_timed = true;
+        step->window = pending_frame_;
+        step->frame_arrival_cycle = pending_arrival_cycle_;
+        pending_frame_.reset();
+        last_complete_ = step->window;
+    } else {
+        fallback_steps_++;
+    }
+
+    if (current_ && !core_was_reset_) {
+        int length = static_cast<int>(core_cycle_ - current_->start_cycle);
+        step_lengths.push_back(length);
+        if (length < 89)
+            fail("schedule", format("step %" PRIu64 " was cut short to %d cycles", current_->index, length));
+        if (length > longest_step_)
+            fail("schedule", format("step %" PRIu64 " lasted %d cycles, the limit is %d", current_->index, length,
+                                    longest_step_));
+        if (step->frame_timed) {
+            int arrival = static_cast<int>(step->frame_arrival_cycle - current_->start_cycle);
+            if (arrival >= 89 && step->frame_arrival_cycle != core_cycle_)
+                fail("schedule", format("frame arrived at cycle %d of step %" PRIu64 " but the next step started at "
+                                        "cycle %d",
+                                        arrival, current_->index, length));
+            if (arrival < 89 && length != 89)
+                fail("schedule", format("frame waiting since cycle %d of step %" PRIu64 " started the next step at "
+                                        "cycle %d, not 89",
+                                        arrival, current_->index, length));
+        } else {
+            int expected = current_->frame_timed ? 92 : 90;
+            if (length != expected)
+                fail("schedule", format("fallback step %" PRIu64 " started at cycle %d of the step before, not %d",
+                                        step->index, length, expected));
+        }
+    }
+    if (current_ && !core_was_reset_ && !(current_->done_a && current_->done_b && current_->outputs_done))
+        fail("schedule", format("step %" PRIu64 " ended without the write-back of both partitions", current_->index));
+    core_was_reset_ = false;
+
+    if (current_)
+        finalize(*current_);
+    current_ = step;
+    step_log_.push_back(step);
+    while (step_log_.size() > 64 && (step_log_.front()->has_frame || step_log_.front()->dac_checked) &&
+           (!step_log_.front()->compared || step_log_.front()->dac_checked))
+        step_log_.pop_front();
+    if (step_log_.size() > 4096)
+        fail("dac", "DAC frames stopped following the steps");
+    snoops_.clear();
+    snoop_stopped_ = false;
+}
+
+// model comparison
+
+std::array<uint32_t, hil::kTicksPerStep> Bench::window_levels(const Window &window, int alignment) const {
+    std::array<uint32_t, hil::kTicksPerStep> levels{};
+    uint64_t first = window.first_tick - static_cast<uint64_t>(alignment);
+    if (gate_tick_ - first >= kRing - 16)
+        fail("setup", "pin sample ring too short for the frame delay");
+    for (int tick = 0; tick < hil::kTicksPerStep; tick++)
+        levels[tick] = pin_ring_[(first + tick) % kRing];
+    return levels;
+}
+
+hil::GateFrame Bench::frame_for(const Step &step) {
+    hil::GateFrame &last_frame = last_model_frame_;
+    auto matches = [&](const hil::GateFrame &frame, std::string *detail) {
+        for (auto &snoop : snoops_)
+            if (frame.count[snoop.group] != snoop.count) {
+                if (detail)
+                    *detail = format("partition %c read group %d as {%s}, expected {%s}", 'A' + snoop.port,
+                                     snoop.group, counts_text(snoop.count).c_str(),
+                                     counts_text(frame.count[snoop.group]).c_str());
+                return false;
+            }
+        return true;
+    };
+
+    if (!step.frame_timed) {
+        std::string detail;
+        if (!snoops_.empty() && model_last_window_ && !matches(last_frame, &detail))
+            fail("frame", format("fallback step %" PRIu64 " did not reuse the last complete frame: %s", step.index,
+                                 detail.c_str()));
+        hil::GateFrame frame;
+        frame.complete = false;
+        return frame;
+    }
+
+    const Window &window = *step.window;
+    int tag = tag_override_ >= 0 ? tag_override_ : window.bank;
+    if (snoops_.empty())
+        fail("frame", format("step %" PRIu64 ": no frame counts were read by the partitions", step.index));
+
+    if (!alignment_locked_) {
+        if (alignment_candidates_.empty())
+            for (int alignment = 0; alignment <= 8; alignment++)
+                alignment_candidates_.insert(alignment);
+        std::string detail;
+        for (auto candidate = alignment_candidates_.begin(); candidate != alignment_candidates_.end();) {
+            std::string why;
+            if (matches(model_->build_frame(window_levels(window, *candidate), tag), &why)) {
+                ++candidate;
+            } else {
+                detail = format("at %d: %s", *candidate, why.c_str());
+                candidate = alignment_candidates_.erase(candidate);
+            }
+        }
+        if (alignment_candidates_.empty())
+            fail("frame", format("step %" PRIu64 " (window %" PRIu64 "): the frame counts match no alignment of 0 to "
+                                 "8 gate cycles between pins and window, last %s",
+                                 step.index, window.sequence, detail.c_str()));
+        alignment_ = *alignment_candidates_.begin();
+        for (int candidate : alignment_candidates_)
+            if (std::abs(candidate - 3) < std::abs(alignment_ - 3))
+                alignment_ = candidate;
+        if (alignment_candidates_.size() == 1) {
+            alignment_locked_ = true;
+            printf("  window alignment fixed at step %" PRIu64 ": tick 0 of a window is the pin level sampled %d "
+                   "gate cycles before the window counter starts\n",
+                   step.index, alignment_);
+        }
+    }
+
+    hil::GateFrame frame = model_->build_frame(window_levels(window, alignment_), tag);
+    std::string detail;
+    if (!matches(frame, &detail))
+        fail("frame", format("step %" PRIu64 " (window %" PRIu64 ", model step %" PRIu64 "): %s", step.index,
+                             window.sequence, model_steps_, detail.c_str()));
+    last_frame = frame;
+    model_last_window_ = step.window;
+    return frame;
+}
+
+void Bench::finalize(Step &step) {
+    if (!armed_) {
+        if (arm_tag_ < 0 || !step.frame_timed || step.window->bank != arm_tag_)
+            return;
+        armed_ = true;
+        printf("  comparison starts at step %" PRIu64 " (%.3f us), the first frame tagged %d\n", step.index,
+               step.start_ps / 1e6, arm_tag_);
+    }
+
+    hil::GateFrame frame = frame_for(step);
+    int active_before = model_->active_bank();
+    try {
+        step.result = model_->step(frame);
+    } catch (const std::exception &error) {
+        fail("setup", format("the model refused step %" PRIu64 ": %s", step.index, error.what()));
+    }
+    step.model_step = static_cast<int64_t>(model_steps_++);
+    step.compared = true;
+    if (!step.frame_timed)
+        fallback_compared_++;
+    if (model_->tag_error_count() != 0)
+        fail("frame", format("step %" PRIu64 ": frame tagged %d while bank %d is active and nothing of it is "
+                             "pending (model tag error)",
+                             step.index, frame.bank_tag, active_before));
+    if (step.result.active_bank != active_before) {
+        tag_swaps_++;
+        printf("  bank %d became active at step %" PRIu64 " (model step %" PRId64 ")\n", step.result.active_bank,
+               step.index, step.model_step);
+    }
+
+    compare_step(step);
+    snapshot_counters();
+    if (step.has_frame)
+        check_dac(step);
+}
+
+void Bench::compare_step(const Step &step) {
+    for (int side = 0; side < 2; side++) {
+        const hil::PartitionResult &expected = step.result.partition[side];
+        const uint32_t *state = side ? top_->probe_state_b.data() : top_->probe_state_a.data();
+        const uint32_t *rows = side ? top_->probe_out_rows_b.data() : top_->probe_out_rows_a.data();
+        const uint32_t *broadcast = side ? top_->probe_state_bcast_b.data() : top_->probe_state_bcast_a.data();
+        char name = static_cast<char>('A' + side);
+
+        for (int index = 0; index < hil::kStates; index++) {
+            uint32_t got = state[index];
+            uint32_t want = static_cast<uint32_t>(expected.state[index]);
+            if (got != want)
+                fail("mismatch", format("step %" PRIu64 " (model step %" PRId64 "), partition %c, state x%d: "
+                                        "expected 0x%08x, got 0x%08x",
+                                        step.index, step.model_step, name, index, want, got));
+        }
+        for (int row = 0; row < hil::kOutputs; row++) {
+            int32_t got = signed18(wide_bits(rows, 18 * row, 18));
+            if (got != expected.output[row])
+                fail("mismatch", format("step %" PRIu64 " (model step %" PRId64 "), partition %c, output y%d: "
+                                        "expected %d, got %d",
+                                        step.index, step.model_step, name, row, expected.output[row], got));
+        }
+
+        // broadcast values, with the clamp of a saturated state
+        for (int index = 0; index < hil::kStates; index++) {
+            int32_t got = signed18(wide_bits(broadcast, 18 * index, 18));
+            int32_t want = hil::broadcast(expected.state[index]);
+            if (expected.state[index] == INT32_MAX) {
+                saturated_broadcasts_++;
+                if (saturation_watch_)
+                    want = saturation_broadcast_;
+            }
+            if (got != want)
+                fail("mismatch", format("step %" PRIu64 " (model step %" PRId64 "), partition %c, broadcast "
+                                        "b(x%d) of 0x%08x: expected %d, got %d",
+                                        step.index, step.model_step, name, index,
+                                        static_cast<uint32_t>(expected.state[index]), want, got));
+        }
+    }
+}
+
+void Bench::disarm(const std::string &why) {
+    printf("  comparison stops: %s\n", why.c_str());
+    armed_ = false;
+    arm_tag_ = -1;
+}
+
+void Bench::snapshot_counters() {
+    ModelCounters counters;
+    uint32_t value = 0;
+    model_->read(0x000024, value);
+    counters.missing = value;
+    model_->read(0x000028, value);
+    counters.shoot_through = value;
+    model_->read(0x400100, value);
+    counters.dac_clamped = value;
+    for (int side = 0; side < 2; side++) {
+        uint32_t base = side ? 0x200000 : 0x100000;
+        model_->read(base + 0x80400, counters.nonconv[side]);
+        model_->read(base + 0x80404, counters.saturated[side]);
+        model_->read(base + 0x80408, counters.passes[side]);
+    }
+    counter_history_.push_back(counters);
+}
+
+// latency
+
+void Bench::resolve_latency(const Step &step) {
+    if (!step.frame_timed || !step.has_frame)
+        return;
+    uint64_t first = step.window->first_tick - static_cast<uint64_t>(alignment_);
+    uint64_t end = first + hil::kTicksPerStep;
+    while (!edges_.empty() && edges_.front().sampled && edges_.front().sample_tick < first) {
+        edges_unmeasured_++;
+        edges_.pop_front();
+    }
+    while (!edges_.empty() && edges_.front().sampled && edges_.front().sample_tick < end) {
+        const Edge &edge = edges_.front();
+        double latency = static_cast<double>(step.frame.end_ps - edge.time_ps) / 1000.0;
+        latency_ns_.push_back(latency);
+        if (latency > options_.latency_bound_ns)
+            fail("latency", format("gate %d edge at %.3f us reached the DAC at %.3f us (step %" PRIu64 "), %.1f ns, "
+                                   "over the bound of %.0f ns",
+                                   edge.gate, edge.time_ps / 1e6, step.frame.end_ps / 1e6, step.index, latency,
+                                   options_.latency_bound_ns));
+        edges_.pop_front();
+    }
+}
+
+void Bench::report_latency() {
+    if (latency_ns_.empty()) {
+        printf("  latency: no gate edge measured, %" PRIu64 " edges outside compared windows\n", edges_unmeasured_);
+        return;
+    }
+    double largest = *std::max_element(latency_ns_.begin(), latency_ns_.end());
+    double smallest = *std::min_element(latency_ns_.begin(), latency_ns_.end());
+    double sum = 0;
+    for (double latency : latency_ns_)
+        sum += latency;
+    printf("  latency: %zu edges, min %.1f ns, mean %.1f ns, max %.1f ns, bound %.0f ns, %" PRIu64
+           " edges outside compared windows\n",
+           latency_ns_.size(), smallest, sum / latency_ns_.size(), largest, options_.latency_bound_ns,
+           edges_unmeasured_);
+    constexpr double kBin = 250;
+    int first_bin = static_cast<int>(smallest / kBin);
+    int last_bin = static_cast<int>(largest / kBin);
+    std::vector<size_t> bins(last_bin - first_bin + 1, 0);
+    for (double latency : latency_ns_)
+        bins[static_cast<int>(latency / kBin) - first_bin]++;
+    size_t tallest = *std::max_element(bins.begin(), bins.end());
+    for (size_t bin = 0; bin < bins.size(); bin++)
+        printf("    %5.0f to %5.0f ns %7zu %s\n", (first_bin + bin) * kBin, (first_bin + bin + 1) * kBin, bins[bin],
+               std::string(tallest ? 40 * bins[bin] / tallest : 0, '#').c_str());
+}
+
+// register bus
+
+std::shared_ptr<BusOp> Bench::queue(bool write, uint32_t address, uint32_t data, const std::string &label) {
+    auto op = std::make_shared<BusOp>();
+    op->write = write;
+    op->address = address;
+    op->data = data;
+    op->label = label;
+    bus_queue_.push_back(op);
+    return op;
+}
+
+std::shared_ptr<BusOp> Bench::wait(std::shared_ptr<BusOp> op, double limit_us) {
+    run_until([&] { return op->done; }, limit_us,
+              format("answer to the %s of 0x%06x", op->write ? "write" : "read", op->address));
+    return op;
+}
+
+int Bench::write(uint32_t address, uint32_t data) {
+    return wait(queue(true, address, data))->status;
+}
+
+uint32_t Bench::read(uint32_t address, int *status) {
+    auto op = wait(queue(false, address, 0));
+    if (status)
+        *status = op->status;
+    return op->rdata;
+}
+
+void Bench::hold_until_reset_ends(const std::string &domain, std::shared_ptr<BusOp> op) {
+    for (auto queued = bus_queue_.begin(); queued != bus_queue_.end(); ++queued)
+        if (*queued == op) {
+            bus_queue_.erase(queued);
+            break;
+        }
+    held_ops_[domain] = Held{op, resets_[domain].falls};
+}
+
+void Bench::bus_after_edge(bool accepted) {
+    if (!bus_current_) {
+        if (top_->rsp_valid)
+            fail("bus", format("a response arrived at cycle %" PRIu64 " with no request outstanding",
+                               core_cycle_));
+        return;
+    }
+    BusOp &op = *bus_current_;
+    if (accepted && !op.accepted) {
+        op.accepted = true;
+        op.accept_cycle = core_cycle_;
+        op.accept_ps = now_;
+        top_->req_valid = 0;
+    }
+    if (top_->rsp_valid) {
+        if (!op.accepted)
+            fail("bus", format("a response arrived at cycle %" PRIu64 " before its request was accepted",
+                               core_cycle_));
+        op.done = true;
+        op.status = top_->rsp_status;
+        op.rdata = top_->rsp_rdata;
+        op.response_cycle = core_cycle_;
+        op.response_step_cycle = step_cycle();
+        op.response_step = current_ ? current_->index : 0;
+
+        const char *domain = unit_domain(op.address);
+        if (domain) {
+            const ResetTrack &track = resets_[domain];
+            bool reset_all_along = track.high && track.rise_ps <= op.accept_ps;
+            if (reset_all_along)
+                defer("reset", format("%s of 0x%06x was accepted and answered while the %s domain was in reset",
+                                     op.write ? "write" : "read", op.address, domain));
+        }
+        if (op.check_model) {
+            uint32_t expected = 0;
+            int expected_status = model_->read(op.address, expected);
+            if (op.status != expected_status || op.rdata != expected)
+                fail("bus", format("read of 0x%06x returned 0x%08x status %d, expected 0x%08x status %d", op.address,
+                                   op.rdata, op.status, expected, expected_status));
+        }
+        bus_current_.reset();
+        std::uniform_int_distribution<int> stall(0, std::max(0, max_stall_));
+        stall_left_ = stall(random_);
+    } else if (op.accepted && core_cycle_ - op.accept_cycle > 200000) {
+        fail("bus", format("no answer to the %s of 0x%06x within 200000 cycles", op.write ? "write" : "read",
+                           op.address));
+    }
+}
+
+void Bench::bus_drive() {
+    if (bus_current_)
+        return;
+
+    // held accesses go out in the first cycle after their domain's reset ends
+    for (auto held = held_ops_.begin(); held != held_ops_.end(); ++held) {
+        if (resets_[held->first].falls > held->second.falls && !resets_[held->first].high) {
+            bus_current_ = held->second.op;
+            held_ops_.erase(held);
+            break;
+        }
+    }
+
+    // Nothing else starts while an access waits for a reset to end, so that
+    // the access finds the bus free in the first cycle after it.
+    if (!bus_current_ && held_ops_.empty()) {
+        if (bus_queue_.empty() && background_ && !background_addresses_.empty()) {
+            std::uniform_int_distribution<size_t> pick(0, background_addresses_.size() - 1);
+            auto op = queue(false, background_addresses_[pick(random_)], 0, "background");
+            op->check_model = true;
+        }
+        if (bus_queue_.empty())
+            return;
+        if (stall_left_ > 0) {
+            stall_left_--;
+            return;
+        }
+        bus_current_ = bus_queue_.front();
+        bus_queue_.pop_front();
+    }
+    if (!bus_current_)
+        return;
+
+    BusOp &op = *bus_current_;
+    op.presented = true;
+    op.present_cycle = core_cycle_;
+    top_->req_valid = 1;
+    top_->req_write = op.write;
+    top_->req_addr = op.address;
+    top_->req_wdata = op.data;
+}
+
+// coefficient sets and stimulus
+
+void Bench::load_image(const std::string &path, int bank, bool banked_only, size_t first_line, size_t line_count) {
+    std::ifstream file(path);
+    if (!file)
+        fail("setup", "cannot read image " + path);
+    std::string line;
+    std::getline(file, line);
+    if (line != "# aventurine image 1")
+        fail("setup", path + ": first line is not '# aventurine image 1'");
+
+    std::vector<std::pair<uint32_t, uint32_t>> writes;
+    size_t number = 1;
+    size_t entry = 0;
+    while (std::getline(file, line)) {
+        number++;
+        if (line.empty() || line[0] == '#')
+            continue;
+        unsigned address = 0;
+        unsigned data = 0;
+        char extra = 0;
+        if (sscanf(line.c_str(), "%8x %8x %c", &address, &data, &extra) != 2 || line.size() != 17)
+            fail("setup", format("%s line %zu does not parse: '%s'", path.c_str(), number, line.c_str()));
+        unsigned unit = address >> 20 & 0xF;
+        bool banked = !(address & 0x80000) && (unit == 1 || unit == 2 || unit == 3 || unit == 5);
+        if (banked && (address & 0x10000))
+            fail("setup", format("%s line %zu: banked address with bit 16 set", path.c_str(), number));
+        if (banked && bank)
+            address |= 0x10000;
+        if (entry++ < first_line || (banked_only && !banked))
+            continue;
+        if (writes.size() >= line_count)
+            break;
+        writes.push_back({address, data});
+    }
+
+    printf("  loading %zu writes of %s into bank %d\n", writes.size(), path.c_str(), bank);
+    fflush(stdout);
+    std::vector<std::shared_ptr<BusOp>> ops;
+    for (auto &write : writes) {
+        if (model_->write(write.first, write.second) != hil::kOk)
+            fail("setup", format("the model refused the image write 0x%06x", write.first));
+        ops.push_back(queue(true, write.first, write.second, "image"));
+        if (!(write.first & 0x80000) || (write.first >> 20) == 4)
+            background_addresses_.push_back(write.first);
+    }
+    background_addresses_.push_back(0x000000);
+    background_addresses_.push_back(0x000004);
+    if (!ops.empty())
+        run_until([&] { return ops.back()->done; }, 100.0 + ops.size() * 0.6, "image load");
+    for (size_t index = 0; index < ops.size(); index++)
+        if (ops[index]->status != hil::kOk)
+            fail("bus", format("image write 0x%06x answered status %d", ops[index]->address, ops[index]->status));
+}
+
+void Bench::model_write(uint32_t address, uint32_t data) {
+    if (model_->write(address, data) != hil::kOk)
+        fail("setup", format("the model refused the write 0x%06x", address));
+}
+
+void Bench::commit(int bank) {
+    int status = write(kCommit, static_cast<uint32_t>(bank));
+    if (status != hil::kOk)
+        fail("bus", format("COMMIT %d answered status %d", bank, status));
+    model_write(kCommit, static_cast<uint32_t>(bank));
+}
+
+void Bench::arm(int tag) {
+    arm_tag_ = tag;
+}
+
+void Bench::load_stimulus(const std::string &path) {
+    std::ifstream file(path);
+    if (!file)
+        fail("setup", "cannot read stimulus " + path);
+    std::string line;
+    std::getline(file, line);
+    if (line != "# aventurine stimulus 1")
+        fail("setup", path + ": first line is not '# aventurine stimulus 1'");
+    stimulus_.clear();
+    size_t number = 1;
+    while (std::getline(file, line)) {
+        number++;
+        if (line.empty() || line[0] == '#')
+            continue;
+        unsigned long long tick = 0;
+        unsigned level = 0;
+        char extra = 0;
+        if (sscanf(line.c_str(), "%llu %x %c", &tick, &level, &extra) != 2)
+            fail("setup", format("%s line %zu does not parse: '%s'", path.c_str(), number, line.c_str()));
+        if (!stimulus_.empty() && tick <= stimulus_.back().first)
+            fail("setup", format("%s line %zu: ticks must increase", path.c_str(), number));
+        stimulus_.push_back({tick, level});
+    }
+    if (stimulus_.empty())
+        fail("setup", path + " has no gate levels");
+}
+
+// Tick 0 of the stimulus is put half a gate cycle ahead of the edge that
+// samples the pins three cycles before a window opens.
+void Bench::start_stimulus() {
+    if (window_open_) {
+        uint64_t target = window_->first_tick + 2 * hil::kTicksPerStep - 3;
+        while (target <= gate_tick_ + 2)
+            target += hil::kTicksPerStep;
+        run_until([&] { return gate_tick_ + 1 >= target; }, 10, "the stimulus start");
+    }
+    stimulus_origin_ps_ = now_ + static_cast<uint64_t>(clock_[kGate].period_ps / 2);
+    stimulus_next_ = 0;
+    stimulus_running_ = true;
+}
+
+// counters against the model and the specification
+
+void Bench::check_counters() {
+    auto read_in_step = [&](uint32_t address) {
+        for (int attempt = 0; attempt < 20; attempt++) {
+            auto op = wait(queue(false, address, 0));
+            if (op->status != hil::kOk)
+                fail("counter", format("read of counter 0x%06x answered status %d", address, op->status));
+            if (op->response_step_cycle >= 20 && op->response_step_cycle <= 80)
+                return op->rdata;
+        }
+        fail("counter", format("could not read 0x%06x inside cycles 20 to 80 of a step", address));
+    };
+
+    // Partition and DAC counters of step k are complete at cycle 20 of step
+    // k + 1, and the model has run step k by then; a read that lands outside
+    // cycles 20 to 80 is repeated.
+    const ModelCounters empty{};
+    uint32_t overruns = read_in_step(0x000020);
+    uint32_t missing = read_in_step(0x000024);
+    uint64_t fallback = fallback_steps_;
+    const ModelCounters &model_now = counter_history_.empty() ? empty : counter_history_.back();
+    uint32_t step_low = read_in_step(0x000018);
+    uint64_t steps = steps_seen_;
+
+    printf("  counter                 image      model\n");
+    printf("  OVERRUN_COUNT      %10u %10u\n", overruns, 0u);
+    printf("  MISSING_FRAME_COUNT%10u %10" PRIu64 " (fallback steps seen), model %u\n", missing, fallback,
+           model_now.missing);
+    if (overruns != 0)
+        fail("counter", format("OVERRUN_COUNT is %u, the specification requires 0", overruns));
+    printf("  STEP_LO            %10u %10" PRIu64 " (steps seen)\n", step_low, steps);
+    if (missing != fallback)
+        fail("counter", format("MISSING_FRAME_COUNT is %u but %" PRIu64 " steps were started by the fallback timebase",
+                               missing, fallback));
+    if (model_now.missing != fallback_compared_)
+        fail("counter", format("the model counted %u missing frames for %" PRIu64 " compared fallback steps",
+                               model_now.missing, fallback_compared_));
+    if (step_low != static_cast<uint32_t>(steps))
+        fail("counter", format("STEP_LO is %u but %" PRIu64 " steps started since reset", step_low, steps));
+
+    const char *names[3] = {"NONCONV_COUNT", "SAT_COUNT", "PASS_COUNT"};
+    for (int side = 0; side < 2; side++) {
+        uint32_t base = side ? 0x200000 : 0x100000;
+        for (int counter = 0; counter < 3; counter++) {
+            uint32_t value = read_in_step(base + 0x80400 + 4 * counter);
+            const ModelCounters &reference = counter_history_.empty() ? empty : counter_history_.back();
+            uint32_t expected = counter == 0   ? reference.nonconv[side]
+                                : counter == 1 ? reference.saturated[side]
+                                               : reference.passes[side];
+            printf("  %c.%-16s %10u %10u\n", 'A' + side, names[counter], value, expected);
+            if (value != expected)
+                fail("counter", format("%c.%s is %u, the model counted %u", 'A' + side, names[counter], value,
+                                       expected));
+        }
+    }
+    uint32_t clamped = read_in_step(0x400100);
+    const ModelCounters &reference = counter_history_.empty() ? empty : counter_history_.back();
+    printf("  DAC_SAT_COUNT      %10u %10u\n", clamped, reference.dac_clamped);
+    if (clamped != reference.dac_clamped)
+        fail("counter", format("DAC_SAT_COUNT is %u, the model counted %u", clamped, reference.dac_clamped));
+}
+
+// A check that must not stop the rest of the test records its failure here,
+// and the test still fails at its end.
+void Bench::defer(const std::string &kind, const std::string &message) {
+    printf("  FAILED CHECK [%s] %s\n", kind.c_str(), message.c_str());
+    deferred_.emplace_back(kind, message);
+}
+
+void Bench::check_no_pending_failures() {
+    run_for(3.0);
+    audit_dac();
+    audit_windows();
+    if (!deferred_.empty()) {
+        if (deferred_.size() > 1)
+            printf("  %zu checks failed during the test, the first is reported\n", deferred_.size());
+        throw deferred_.front();
+    }
+}
+
+}  // namespace tb

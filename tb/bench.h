@@ -1,0 +1,360 @@
+// Top-level testbench harness
+
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <deque>
+#include <functional>
+#include <map>
+#include <memory>
+#include <random>
+#include <set>
+#include <stdexcept>
+#include <string>
+#include <vector>
+
+#include "hil_model.h"
+
+class Vtb_top;
+class VerilatedContext;
+
+namespace tb {
+
+// A failed check stops the test; kind names the checker for the negative runs.
+struct Failure : std::runtime_error {
+    Failure(const std::string &kind_name, const std::string &what) : std::runtime_error(what), kind(kind_name) {}
+    std::string kind;
+};
+
+[[noreturn]] void fail(const std::string &kind, const std::string &message);
+
+enum ClockId { kCore, kGate, kDac, kSdram, kSdramPs, kEth, kRx, kClockCount };
+
+struct Clock {
+    std::string name;
+    double period_ps = 0;
+    double ppm = 0;
+    double phase_ps = 0;
+    double wander_ps = 0;
+    double wander_period_ps = 1;
+    bool running = true;
+    bool level = false;
+    double origin_ps = 0;
+    uint64_t edge_index = 0;
+    uint64_t next_ps = 0;
+    uint64_t rises = 0;
+
+    uint64_t edge_time(uint64_t index) const;
+    void restart(uint64_t now_ps, double phase);
+};
+
+struct BusOp {
+    bool write = false;
+    uint32_t address = 0;
+    uint32_t data = 0;
+    bool check_model = false;
+    std::string label;
+
+    bool presented = false;
+    bool accepted = false;
+    bool done = false;
+    int status = -1;
+    uint32_t rdata = 0;
+    uint64_t present_cycle = 0;
+    uint64_t accept_cycle = 0;
+    uint64_t accept_ps = 0;
+    uint64_t response_cycle = 0;
+    int response_step_cycle = -1;
+    uint64_t response_step = 0;
+};
+
+struct Window {
+    uint64_t first_tick = 0;
+    uint64_t last_tick = 0;
+    int length = 0;
+    bool complete = false;
+    int bank = 0;
+    bool closed = false;
+    bool cut = false;
+    uint64_t close_ps = 0;
+    uint64_t sequence = 0;
+};
+
+struct DacFrame {
+    uint64_t start_ps = 0;
+    uint64_t end_ps = 0;
+    std::array<uint16_t, hil::kChannels> code{};
+};
+
+struct Snoop {
+    uint64_t cycle;
+    int port;
+    int group;
+    std::array<uint8_t, hil::kPatterns> count;
+};
+
+struct Step {
+    uint64_t index = 0;
+    uint64_t start_cycle = 0;
+    uint64_t start_ps = 0;
+    bool frame_timed = false;
+    std::shared_ptr<Window> window;
+    uint64_t frame_arrival_cycle = 0;
+    bool done_a = false;
+    bool done_b = false;
+    bool outputs_done = false;
+    uint64_t outputs_done_ps = 0;
+    bool compared = false;
+    int64_t model_step = -1;
+    hil::StepResult result{};
+    bool has_frame = false;
+    DacFrame frame;
+    bool dac_checked = false;
+};
+
+struct Edge {
+    uint64_t time_ps;
+    int gate;
+    uint64_t sample_tick = 0;
+    bool sampled = false;
+};
+
+struct ModelCounters {
+    uint32_t missing = 0;
+    uint32_t shoot_through = 0;
+    uint32_t dac_clamped = 0;
+    std::array<uint32_t, 2> nonconv{};
+    std::array<uint32_t, 2> saturated{};
+    std::array<uint32_t, 2> passes{};
+};
+
+struct Options {
+    std::string test;
+    std::string cases;
+    std::string tb_cases;
+    uint64_t steps = 0;
+    std::string bad;
+    std::string expect_fail;
+    uint32_t seed = 1;
+    int max_stall = 3;
+    double latency_bound_ns = 3000;
+};
+
+class Bench {
+public:
+    explicit Bench(const Options &options);
+    ~Bench();
+
+    const Options &options() const { return options_; }
+    std::mt19937 &random() { return random_; }
+
+    // clocks and time
+    Clock &clock(ClockId id) { return clock_[id]; }
+    uint64_t now() const { return now_; }
+    uint64_t core_cycle() const { return core_cycle_; }
+    void stop_clock(ClockId id);
+    void start_clock(ClockId id, double phase_ps);
+    void set_pll_lock(int pll, bool locked);
+    void set_power_on_reset(bool level);
+
+    // running
+    void advance();
+    void run_for(double microseconds);
+    void run_until(const std::function<bool()> &done, double limit_us, const std::string &what);
+    void run_steps(uint64_t count);
+    void power_up();
+
+    // register bus
+    void set_max_stall(int cycles) { max_stall_ = cycles; }
+    std::shared_ptr<BusOp> queue(bool write, uint32_t address, uint32_t data, const std::string &label = "");
+    int write(uint32_t address, uint32_t data);
+    uint32_t read(uint32_t address, int *status = nullptr);
+    std::shared_ptr<BusOp> wait(std::shared_ptr<BusOp> op, double limit_us = 200);
+    void set_background(bool on) { background_ = on; }
+    void hold_until_reset_ends(const std::string &domain, std::shared_ptr<BusOp> op);
+    bool bus_idle() const { return bus_queue_.empty() && !bus_current_; }
+
+    // coefficient sets
+    void load_image(const std::string &path, int bank, bool banked_only = false, size_t first_line = 0,
+                    size_t line_count = SIZE_MAX);
+    void model_write(uint32_t address, uint32_t data);
+    void commit(int bank);
+    void arm(int tag);
+    bool armed() const { return armed_; }
+    hil::Model &model() { return *model_; }
+    void disarm(const std::string &why);
+
+    // stimulus
+    void load_stimulus(const std::string &path);
+    void start_stimulus();
+
+    // observation
+    uint64_t steps_seen() const { return steps_seen_; }
+    uint64_t fallback_steps() const { return fallback_steps_; }
+    uint64_t model_steps() const { return model_steps_; }
+    const std::deque<std::shared_ptr<Step>> &steps() const { return step_log_; }
+    std::shared_ptr<Step> current_step() const { return current_; }
+    int alignment() const { return alignment_locked_ ? alignment_ : -1; }
+    bool window_open() const { return window_open_; }
+    uint64_t gate_ticks() const { return gate_tick_; }
+    uint64_t frames_dropped_by_reset() const { return frames_dropped_by_reset_; }
+    uint64_t dac_frames_dropped() const { return dac_frames_dropped_; }
+    uint64_t tag_swaps() const { return tag_swaps_; }
+    int last_arrival_step_cycle() const { return last_arrival_step_cycle_; }
+    uint64_t complete_frames() const { return complete_frames_; }
+    uint64_t frame_delay_ps() const { return frame_delay_ps_; }
+    std::vector<int> first_frames_after_gate_reset;
+    std::vector<int> step_lengths;
+
+    // checks
+    void defer(const std::string &kind, const std::string &message);
+    void check_counters();
+    void check_no_pending_failures();
+    void report_latency();
+    void set_saturation_watch(bool on, int32_t expected_broadcast) {
+        saturation_watch_ = on;
+        saturation_broadcast_ = expected_broadcast;
+    }
+    uint64_t saturated_broadcasts() const { return saturated_broadcasts_; }
+    void drop_next_window() { drop_next_window_ = true; }
+    void set_step_length_limit(int longest) { longest_step_ = longest; }
+    void model_tag_override(int tag) { tag_override_ = tag; }
+
+    void write_coverage(const std::string &name);
+
+    // access to the top for the tests
+    Vtb_top &top() { return *top_; }
+
+    struct ResetTrack {
+        bool high = true;
+        bool seen_high = false;
+        uint64_t rise_ps = 0;
+        uint64_t fall_ps = 0;
+        uint64_t fall_cycle = 0;
+        int falls = 0;
+    };
+    const ResetTrack &reset_track(const std::string &domain) const;
+
+private:
+    void eval();
+    void on_gate_rise(uint32_t sample);
+    void on_dac_rise(uint16_t sdi, bool sync_n);
+    void on_dac_fall();
+    void on_core_rise(bool accepted);
+    void bus_drive();
+    void bus_after_edge(bool accepted);
+    void track_resets();
+    void on_frame_arrival();
+    void on_step_start();
+    void finalize(Step &step);
+    void match_dac_frame(const DacFrame &frame);
+    void check_dac(Step &step);
+    void audit_dac();
+    void audit_windows();
+    void compare_step(const Step &step);
+    std::array<uint32_t, hil::kTicksPerStep> window_levels(const Window &window, int alignment) const;
+    hil::GateFrame frame_for(const Step &step);
+    void resolve_latency(const Step &step);
+    void snapshot_counters();
+    bool dac_reset_overlaps(uint64_t from_ps, uint64_t to_ps) const;
+    int step_cycle() const;
+
+    Options options_;
+    std::mt19937 random_;
+    std::unique_ptr<VerilatedContext> context_;
+    std::unique_ptr<Vtb_top> top_;
+    std::unique_ptr<hil::Model> model_;
+
+    std::array<Clock, kClockCount> clock_;
+    uint64_t now_ = 0;
+    uint64_t core_cycle_ = 0;
+    std::array<bool, 3> pll_lock_{{true, true, true}};
+
+    // pins
+    uint32_t pins_ = 0;
+    std::vector<std::pair<uint64_t, uint32_t>> stimulus_;
+    size_t stimulus_next_ = 0;
+    uint64_t stimulus_origin_ps_ = 0;
+    bool stimulus_running_ = false;
+    uint16_t pin_sdi_ = 0;
+    bool pin_sync_n_ = true;
+    bool dac_in_frame_ = false;
+    int dac_bits_ = 0;
+    DacFrame dac_frame_;
+
+    // gate domain
+    static constexpr size_t kRing = 1 << 14;
+    std::vector<uint32_t> pin_ring_;
+    uint64_t gate_tick_ = 0;
+    bool window_open_ = false;
+    std::shared_ptr<Window> window_;
+    std::deque<std::shared_ptr<Window>> closed_;
+    uint64_t window_sequence_ = 0;
+    bool drop_next_window_ = false;
+    uint64_t frames_dropped_by_reset_ = 0;
+
+    // alignment of the pin samples to the window counter
+    std::set<int> alignment_candidates_;
+    int alignment_ = 3;
+    bool alignment_locked_ = false;
+
+    // core domain
+    std::shared_ptr<Window> pending_frame_;
+    uint64_t pending_arrival_cycle_ = 0;
+    std::shared_ptr<Window> last_complete_;
+    std::shared_ptr<Step> current_;
+    std::deque<std::shared_ptr<Step>> step_log_;
+    uint64_t steps_seen_ = 0;
+    uint64_t fallback_steps_ = 0;
+    uint64_t complete_frames_ = 0;
+    uint64_t frame_delay_ps_ = 0;
+    int last_arrival_step_cycle_ = -1;
+    bool awaiting_first_frame_after_gate_reset_ = false;
+    std::vector<Snoop> snoops_;
+    bool snoop_stopped_ = false;
+    std::array<int, 2> snoop_group_{{-1, -1}};
+    int longest_step_ = 92;
+    bool core_was_reset_ = true;
+
+    // model comparison
+    bool armed_ = false;
+    int arm_tag_ = -1;
+    uint64_t model_steps_ = 0;
+    uint64_t fallback_compared_ = 0;
+    std::vector<ModelCounters> counter_history_;
+    std::shared_ptr<Window> model_last_window_;
+    hil::GateFrame last_model_frame_{};
+    int tag_override_ = -1;
+    uint64_t tag_swaps_ = 0;
+    bool saturation_watch_ = false;
+    int32_t saturation_broadcast_ = 131071;
+    uint64_t saturated_broadcasts_ = 0;
+
+    // DAC frames
+    uint64_t dac_frames_dropped_ = 0;
+    std::vector<std::pair<uint64_t, uint64_t>> dac_reset_spans_;
+
+    // latency
+    std::deque<Edge> edges_;
+    std::vector<double> latency_ns_;
+    uint64_t edges_unmeasured_ = 0;
+
+    // bus
+    std::deque<std::shared_ptr<BusOp>> bus_queue_;
+    std::shared_ptr<BusOp> bus_current_;
+    int stall_left_ = 0;
+    int max_stall_ = 3;
+    bool background_ = false;
+    std::vector<uint32_t> background_addresses_;
+    struct Held {
+        std::shared_ptr<BusOp> op;
+        int falls;
+    };
+    std::map<std::string, Held> held_ops_;
+    bool gate_ack_last_ = false;
+    std::map<std::string, ResetTrack> resets_;
+    std::vector<Failure> deferred_;
+};
+
+}  // namespace tb
