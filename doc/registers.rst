@@ -96,8 +96,10 @@ System
      - COMMIT
      - RW
      - write: [0] bank to activate. Read: [0] active bank, [1] pending,
-       [2] pending bank. A write that names the active bank with nothing
-       pending changes nothing.
+       [2] pending bank, 0 while nothing is pending. A write that names the active bank with nothing
+       pending changes nothing. While a commit is pending, a write that
+       names the pending bank changes nothing and one that names the active
+       bank is refused with ERROR.
    * - ``0x000014``
      - STATUS
      - R
