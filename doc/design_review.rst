@@ -201,3 +201,12 @@ Findings of the specification
        pending. An assertion in the gate unit fires if a table of the bank in
        use changes during a window.
      - not yet run
+   * - S-5
+     - A register access to a unit whose domain is held in reset by its
+       SOFT_RESET bit would wait for the reset to end and stall the only bus
+       master, so the host could not write SOFT_RESET to release it.
+     - high
+     - Registers of units on other clocks are held on ``clk_core`` and
+       answer at once. Only the unit's crossing is held while either side is
+       in reset, and it carries the value over afterwards.
+     - not yet run

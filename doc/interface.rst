@@ -22,8 +22,9 @@ Trip and encoder outputs
 ``trip_out[0]`` rises within 6 gate cycles (40 ns) of the first tick of a
 pattern whose shoot-through mask bit is set, when TRIP_CONTROL bit 0 is set,
 and stays high until the host writes TRIP_CLEAR. ``trip_out[4:1]`` follow
-TRIP_CONTROL. ``enc_a``, ``enc_b`` and ``enc_z`` are driven low because the
-encoder emulation is not built.
+TRIP_CONTROL. ``enc_a``, ``enc_b`` and ``enc_z`` are the quadrature lines of
+the encoder emulation, interpolated at 150 MHz from the machine speed of
+every step, as the encoder chapter describes.
 
 DAC lines
 ---------
@@ -42,10 +43,14 @@ Register bus
 
 Until the UDP bridge exists, the register bus master is the port of
 ``hil_core`` (doc/registers.rst, Bus transfers). One transfer is outstanding
-at a time, and a transfer is answered once with OK, ERROR or BUSY. No port
-accepts a transfer while the logic behind it is in reset: a request to a unit
-whose clock domain is in reset waits until the reset and its crossing
-handshake have ended, and is then executed.
+at a time, and a transfer is answered once with OK, ERROR or BUSY. The
+registers of a unit on another clock are held on ``clk_core``, so an access
+to such a unit is answered at once also while the unit's own domain is in
+reset. A written value reaches that domain through the unit's crossing, and
+the crossing accepts no transfer while either side is in reset, so the value
+takes effect after the reset and its handshake have ended. Holding the access
+instead would stall the only bus master for as long as a SOFT_RESET bit holds
+a domain.
 
 Where requests meet
 -------------------

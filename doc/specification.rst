@@ -35,9 +35,13 @@ recorded in the design review table with their reasons.
    compiler
    model
    accuracy
+   ethernet
+   sdram
+   encoder
    interface
    design_review
    test_plan
+   testbench
    flow
 
 Step and timebase

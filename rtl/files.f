@@ -12,11 +12,11 @@ rtl/aout/analog_out.sv
 -f rtl/solver/files.f
 -f rtl/gate/files.f
 rtl/top/capture_stub.sv
-rtl/top/eth_mac_stub.sv
-rtl/top/event_log_stub.sv
-rtl/top/flash_controller_stub.sv
-rtl/top/reg_bridge_stub.sv
 rtl/top/sdram_controller_stub.sv
+-f rtl/eth/files.f
+-f rtl/flash/files.f
+-f rtl/events/files.f
+-f rtl/encoder/files.f
 rtl/top/hil_resets.sv
 rtl/top/hil_core.sv
 rtl/top/hil_clocks.sv

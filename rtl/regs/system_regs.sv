@@ -70,7 +70,7 @@ module system_regs #(
             20'h00004: read_word = {16'd0, 8'(NIN), MAP_REVISION};
             20'h00008: read_word = '0;
             20'h0000C: read_word = {28'd0, soft_reset};
-            20'h00010: read_word = {29'd0, pending_bank, commit_pending, active_bank};
+            20'h00010: read_word = {29'd0, pending_bank && commit_pending, commit_pending, active_bank};
             20'h00014: read_word = {26'd0, gate_reset_sync, fallback, timed_by_frames, lock_sync};
             20'h00018: read_word = step_count[31:0];
             20'h0001C: read_word = step_hi;

@@ -92,6 +92,7 @@ module hil_core #(
     logic eth_in_reset;
     logic rx_in_reset;
     logic core_gate_ack;
+    logic core_gate_clear;
     logic core_dac_open;
     logic core_dac_clear;
     logic core_sdram_open;
@@ -138,7 +139,7 @@ module hil_core #(
         .eth_in_reset(eth_in_reset),
         .rx_in_reset(rx_in_reset),
         .core_gate_open(),
-        .core_gate_clear(),
+        .core_gate_clear(core_gate_clear),
         .core_gate_ack(core_gate_ack),
         .core_dac_open(core_dac_open),
         .core_dac_clear(core_dac_clear),
@@ -263,16 +264,29 @@ module hil_core #(
         .fallback(fallback)
     );
 
+    logic event_select;
+    logic system_ready;
+    logic [31:0] system_rdata;
+    logic system_error;
+    logic event_ready;
+    logic [31:0] event_rdata;
+    logic event_error;
+
+    assign event_select = unit_addr[19:4] == 16'h0010;
+    assign unit_ready[0] = system_ready || event_ready;
+    assign unit_rdata[0] = event_ready ? event_rdata : system_rdata;
+    assign unit_error[0] = event_ready ? event_error : system_error;
+
     system_regs #(.NIN(NIN)) u_system (
         .clk(clk_core),
         .rst(rst_core),
-        .reg_valid(unit_valid[0]),
+        .reg_valid(unit_valid[0] && !event_select),
         .reg_write(unit_write),
         .reg_addr(unit_addr),
         .reg_wdata(unit_wdata),
-        .reg_ready(unit_ready[0]),
-        .reg_rdata(unit_rdata[0]),
-        .reg_error(unit_error[0]),
+        .reg_ready(system_ready),
+        .reg_rdata(system_rdata),
+        .reg_error(system_error),
         .active_bank(active_bank),
         .commit_pending(commit_pending),
         .pending_bank(pending_bank),
@@ -377,9 +391,9 @@ module hil_core #(
         .reg_error(unit_error[3]),
         .gate_pins(gate_pins),
         .trip_out(trip_out),
-        .enc_a(enc_a),
-        .enc_b(enc_b),
-        .enc_z(enc_z),
+        .enc_a(),
+        .enc_b(),
+        .enc_z(),
         .frame_valid(frame_valid),
         .frame_complete(frame_complete),
         .frame_bank(frame_bank),
@@ -422,22 +436,56 @@ module hil_core #(
         .dac_sync_n(dac_sync_n)
     );
 
-    // machine model
+    // machine model and encoder
+    logic encoder_select;
+    logic machine_ready;
+    logic [31:0] machine_rdata;
+    logic machine_error;
+    logic encoder_ready;
+    logic [31:0] encoder_rdata;
+    logic encoder_error;
+
+    assign encoder_select = unit_addr[19:8] == 12'h801;
+    assign unit_ready[5] = machine_ready || encoder_ready;
+    assign unit_rdata[5] = encoder_ready ? encoder_rdata : machine_rdata;
+    assign unit_error[5] = encoder_ready ? encoder_error : machine_error;
+
     machine_unit u_machine (
         .clk(clk_core),
         .rst(rst_core),
-        .reg_valid(unit_valid[5]),
+        .reg_valid(unit_valid[5] && !encoder_select),
         .reg_write(unit_write),
         .reg_addr(unit_addr),
         .reg_wdata(unit_wdata),
-        .reg_ready(unit_ready[5]),
-        .reg_rdata(unit_rdata[5]),
-        .reg_error(unit_error[5]),
+        .reg_ready(machine_ready),
+        .reg_rdata(machine_rdata),
+        .reg_error(machine_error),
         .step_start(step_start),
         .step_bank(step_bank),
         .state_bcast_a(state_bcast_a),
         .state_bcast_b(state_bcast_b),
         .machine_out(machine_out)
+    );
+
+    encoder u_encoder (
+        .clk_core(clk_core),
+        .rst_core(rst_core),
+        .core_clear(core_gate_clear),
+        .reg_valid(unit_valid[5] && encoder_select),
+        .reg_write(unit_write),
+        .reg_addr(unit_addr),
+        .reg_wdata(unit_wdata),
+        .reg_ready(encoder_ready),
+        .reg_rdata(encoder_rdata),
+        .reg_error(encoder_error),
+        .step_start(step_start),
+        .speed(machine_out[2]),
+        .clk_gate(clk_gate),
+        .rst_gate(rst_gate),
+        .gate_clear(gate_in_reset),
+        .enc_a(enc_a),
+        .enc_b(enc_b),
+        .enc_z(enc_z)
     );
 
     // units not built
@@ -482,7 +530,7 @@ module hil_core #(
         .write_data(capture_write_data)
     );
 
-    flash_controller_stub u_flash (
+    flash_controller u_flash (
         .clk_core(clk_core),
         .rst_core(rst_core),
         .reg_valid(unit_valid[7]),
@@ -499,7 +547,7 @@ module hil_core #(
         .flash_miso(flash_miso)
     );
 
-    eth_mac_stub u_mac (
+    eth_mac u_mac (
         .clk_rx(clk_rx),
         .rst_rx(rst_rx),
         .rx_open(rx_eth_open),
@@ -576,17 +624,48 @@ module hil_core #(
         .sdram_dq_in(sdram_dq_in)
     );
 
-    event_log_stub u_events (
+    logic [15:0] core_events;
+    logic [15:0][15:0] core_arguments;
+
+    always_comb begin
+        core_events = '0;
+        core_arguments = '0;
+        core_events[1] = missing_frame;
+        core_events[2] = frame_valid && frame_shoot_through != 16'd0;
+        core_arguments[2] = frame_shoot_through;
+        core_events[3] = nonconv_a || nonconv_b;
+        core_arguments[3] = {14'd0, nonconv_b, nonconv_a};
+        core_events[4] = saturated_a || saturated_b;
+        core_arguments[4] = {14'd0, saturated_b, saturated_a};
+        core_events[5] = overrun;
+        core_events[8] = commit_taken;
+        core_arguments[8] = {15'd0, pending_bank};
+        core_events[9] = busy_answer;
+    end
+
+    event_log u_events (
         .clk_core(clk_core),
         .rst_core(rst_core),
+        .reg_valid(unit_valid[0] && event_select),
+        .reg_write(unit_write),
+        .reg_addr(unit_addr),
+        .reg_wdata(unit_wdata),
+        .reg_ready(event_ready),
+        .reg_rdata(event_rdata),
+        .reg_error(event_error),
         .step_count(step_count),
-        .core_events({2'd0, nonconv_a || nonconv_b, saturated_a || saturated_b,
-                      commit_taken, busy_answer, overrun, missing_frame}),
+        .core_events(core_events),
+        .core_arguments(core_arguments),
         .gate_event_toggle(1'b0),
+        .gate_event_word('0),
         .dac_event_toggle(1'b0),
+        .dac_event_word('0),
         .sdram_event_toggle(1'b0),
+        .sdram_event_word('0),
         .eth_event_toggle(1'b0),
+        .eth_event_word('0),
         .rx_event_toggle(1'b0),
+        .rx_event_word('0),
         .rx_event_open(core_rx_open),
         .rx_event_clear(core_rx_clear),
         .event_code(event_code),

@@ -190,7 +190,7 @@ module hil_top (
     logic [7:0] udp_tx_data;
     logic udp_tx_last;
 
-    reg_bridge_stub u_bridge (
+    reg_bridge u_bridge (
         .clk_eth(clk_eth),
         .rst_eth(rst_eth),
         .eth_open(eth_core_open),

@@ -1,0 +1,1 @@
+rtl/events/event_log.sv

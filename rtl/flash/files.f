@@ -1,0 +1,1 @@
+rtl/flash/flash_controller.sv
