@@ -1,0 +1,444 @@
+Ethernet MAC and register bridge
+================================
+
+The host reaches the register bus over UDP on gigabit Ethernet. ``eth_mac``
+receives RGMII frames on ``clk_rx``, checks their FCS and passes good frames
+through an asynchronous FIFO to ``clk_eth``. There it answers ARP requests and
+ICMP echo requests for its own address, hands the payload of UDP datagrams
+for its own port to ``reg_bridge`` and sends the bridge's answers back to the
+sender. ``reg_bridge`` runs the host protocol of the protocol chapter on
+``clk_eth`` and is the only master of the register bus on ``clk_core``, which
+it reaches through a pair of asynchronous FIFOs. Both modules have exactly the
+ports of the stubs they replace, and their sources are listed in
+``rtl/eth/files.f``.
+
+Only 1000 Mb/s RGMII is supported. There is no MDIO engine. ``phy_mdc`` and
+``phy_mdio_oe`` are held low and ``phy_reset_n`` follows the eth domain
+reset, so the PHY comes up with its strapped settings.
+
+Receive path
+------------
+
+The I/O cells deliver each RGMII cycle as two nibbles. The rising edge carries
+the low nibble and RX_DV, the falling edge the high nibble and RX_DV xor RX_ER,
+so ``eth_mac`` forms the byte as ``{rx_data_fall, rx_data_rise}``. This
+assumes that ``IDDRX1F`` presents on ``Q1`` the falling edge that follows the
+rising edge on ``Q0``.
+
+The framer (``eth_rgmii_rx``) takes a frame at its SFD after any number of
+preamble bytes, including none, and only while the receive side is open and
+the FIFO writer is idle. A frame that starts while the side is closed is
+skipped until RX_DV falls. The FCS is checked over the whole frame against the
+CRC-32 residue. A frame is dropped when its FCS is wrong, when RX_ER was
+asserted with RX_DV, when it is shorter than 64 bytes or longer than 1522
+bytes, and when the FIFO has no room for it.
+
+On ``clk_eth`` the parser (``eth_rx_parse``) reads one FIFO entry per cycle
+and never stalls. It keeps the first 42 bytes of each frame in a shift
+register, checks them two cycles after byte 41 and acts on the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Taken when
+     - Action
+   * - ARP
+     - destination is the own MAC address or broadcast, hardware type 1,
+       protocol 0x0800, lengths 6 and 4, operation 1, target IP is the own
+       address
+     - one ARP reply to the sender's MAC and IP address
+   * - ICMP echo
+     - destination MAC as above, IPv4 with a 20-byte header and a good
+       header checksum, not fragmented, destination IP is the own address,
+       type 8, code 0, total length at least 28 and within the frame
+     - one echo reply with the same identifier, sequence and data
+   * - UDP
+     - IPv4 as above, protocol 17, destination port is the own port, UDP
+       length equal to the IP payload length and above 8
+     - the payload to ``reg_bridge`` on ``udp_rx_*``, and the sender's MAC,
+       IP address and port become the destination of the next answer
+
+Every other frame is read and dropped. The payload leaves three cycles behind
+the parser, so the checks are complete before its first byte. Padding after
+the IP total length is never passed on. The UDP checksum of a received
+datagram is not checked, because the payload is streamed before its last byte
+is known, and the FCS already covers the single hop from the host.
+
+``udp_rx_*`` has no ready signal. ``reg_bridge`` must take a byte in every
+cycle that ``udp_rx_valid`` is high. A reset of the eth domain can cut a
+payload without ``udp_rx_last``, and the bridge, being in the same reset,
+drops it.
+
+Transmit path
+-------------
+
+The transmitter (``eth_tx``) sends one frame at a time, ARP replies first,
+then bridge answers, then echo replies. It computes the IPv4 header checksum
+in ten cycles, loads a 42-byte header shift register, and streams preamble,
+header, body, zero padding to 60 bytes and the FCS. A gap of at least 14
+idle cycles follows every frame. The IPv4 header has identification 0, no
+flags, TTL 64 and the UDP checksum is sent as zero. The echo reply copies the
+request's ICMP message from a buffer and adjusts its checksum for the changed
+type by the incremental rule of RFC 1624. The transmitter holds one ARP reply
+and one echo reply at a time, and a request that finds its earlier reply
+still waiting is dropped.
+
+The bridge answer is taken whole into a 2048-byte buffer before it is sent,
+because the IPv4 and UDP lengths come first. ``udp_tx_ready`` is high while
+the buffer is free, and stays high until ``udp_tx_last`` has been taken. An
+answer may carry up to 1472 bytes. Bytes beyond that are taken and dropped.
+
+An answer goes to the sender of the most recent UDP datagram that was passed
+to the bridge. The protocol admits one host session at a time, so this is the
+host that sent the request, unless a second host sends to the port while the
+answer is waiting.
+
+Network settings
+----------------
+
+The settings are registers of the network unit at ``0x800000``. They are held
+on ``clk_core`` and copied to ``clk_eth`` with a double buffer and toggle. The
+copy repeats as soon as the previous one is acknowledged, about every ten
+core cycles, so a new value is in use within 0.2 us. The eth side keeps its
+copy through a reset of the eth domain, and a reset of the core domain
+returns the settings to their reset values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+     - Reset value
+   * - ``0x800000``
+     - MAC_HIGH
+     - RW
+     - [15:0] MAC address bytes 0 and 1, byte 0 in [15:8]
+     - ``0x0248``
+   * - ``0x800004``
+     - MAC_LOW
+     - RW
+     - [31:0] MAC address bytes 2 to 5, byte 2 in [31:24]
+     - ``0x494C0001``
+   * - ``0x800008``
+     - IP_ADDRESS
+     - RW
+     - IPv4 address, first byte in [31:24]
+     - ``0xC0A80132`` (192.168.1.50)
+   * - ``0x80000C``
+     - UDP_PORT
+     - RW
+     - [15:0] UDP port of the bridge
+     - 16700
+   * - ``0x800010``
+     - RX_GOOD
+     - R
+     - frames received with a good FCS
+     - counts from power-on
+   * - ``0x800014``
+     - RX_BAD
+     - R
+     - frames dropped for their FCS, RX_ER or length
+     - counts from power-on
+   * - ``0x800018``
+     - RX_OVERFLOW
+     - R
+     - good frames dropped because the receive FIFO was full
+     - counts from power-on
+   * - ``0x80001C``
+     - UDP_REQUESTS
+     - R
+     - datagrams passed to the bridge
+     - counts from power-on
+   * - ``0x800020``
+     - UDP_ANSWERS
+     - R
+     - answers of the bridge sent
+     - counts from power-on
+
+The reset MAC address is locally administered. Any other offset, and a write
+to a counter, is answered with ERROR. The counters run in their own clock
+domain and are read through a Gray copy, so they have no reset and you take
+differences between two reads.
+
+Receive FIFO
+------------
+
+The FIFO holds 2048 entries of 9 bits in one DP16KD. A frame takes two length
+entries, the first with a start flag, followed by its bytes with the FCS. The
+writer reserves the length entries at the SFD, writes the bytes, and writes
+the length once the FCS is known good. It then publishes the frame to the
+reader one entry per ``clk_rx`` cycle. A bad frame is never published, and its
+space is used again by the next frame. The parser therefore sees the last
+byte of a frame one frame time after the frame ended on the wire, about 1.8 us
+from the first preamble byte of a 100-byte request to its first bus transfer.
+
+The depth follows from the largest frame and the clock difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Entries
+   * - largest frame, 1522 bytes with FCS, and two length entries
+     - 1524
+   * - the reader's lag behind publishing, 1524 entries at 250 ppm
+     - 0.4
+   * - pointer synchronizers, three cycles on each side
+     - 6
+   * - needed
+     - 1531
+   * - provided
+     - 2048
+
+A frame is published only after it has ended, and the next frame starts at
+least 20 byte times later (12 of gap, 8 of preamble). While the next frame is
+written, the previous one is published and read, so the FIFO never holds more
+than one frame plus the lag. RXC can differ from ``clk_eth`` by 200 ppm plus
+the oscillator's tolerance, taken as 50 ppm here, and the lag does not build
+up from frame to frame because the reader, at one entry per cycle, is idle
+between frames. The 517 spare entries cover a reader that is up to 517 cycles
+late, which the parser never is because it does not stall.
+
+Clock crossings and resets
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Method
+   * - rx
+     - eth
+     - received frames
+     - FIFO above, Gray pointers through two flops
+   * - core
+     - eth
+     - network settings
+     - double buffer, request and acknowledge toggles through two flops
+   * - rx, eth
+     - core
+     - statistics counters
+     - Gray counters through two flops
+   * - eth
+     - core
+     - register requests
+     - FIFO of 4 entries of 65 bits, Gray pointers through two flops
+   * - core
+     - eth
+     - register answers and epoch notices
+     - FIFO of 4 entries of 35 bits, Gray pointers through two flops
+
+The pointers and toggles of these crossings have no reset and are never
+cleared. Every pointer moves by one entry at a time, so a reset of either
+side can never show the other side a torn Gray value, and no side needs to
+clear a pointer while its partner is still open. A reset is handled as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - rx (``rx_clear``)
+     - the frame being received is dropped, frames already checked are
+       still published and read, and no new frame starts until ``rx_open``
+   * - eth
+     - the parser returns to a frame start by reading up to the next start
+       flag, a payload in progress is cut, the transmitter stops, the
+       bridge loses its session and stored answer, ``phy_reset_n`` is low
+   * - eth, seen by the core side of the bridge
+     - requests still in the request FIFO are read and dropped, a bus
+       transfer in progress runs to its end and its answer is dropped, and
+       the new epoch is sent to the eth side only after that
+
+Register bridge
+---------------
+
+``reg_bridge`` follows the host protocol chapter. Its Ethernet side
+(``bridge_protocol``) takes every UDP payload whole into one of two
+2048-byte request slots, and drops a request that finds both slots full or
+is longer than a slot. The check, execute and update stages form one state
+machine, so the check stage takes the next request only after the update of
+the previous one, which is the single stall of the protocol's pipeline.
+Responses are built in two 2048-byte buffers and the transmitter reads them
+in place. A rejection is sent from registers and never touches a buffer.
+
+Each register operation crosses to ``clk_core`` as one 65-bit entry (write
+flag, address, data) and returns as one 35-bit answer (status and data). The
+core side (``bridge_core``) drives the bus port of ``reg_bus`` with one
+transfer at a time. A READ sends one read per address, a WRITE one write per
+pair and stops at the first one not answered OK, and a COMMIT writes the bank
+to the COMMIT register and then reads that register for its response. OPEN
+sends nothing to the core.
+
+The device epoch is a port on ``clk_core``. The core side sends it to the
+Ethernet side as a notice through the answer FIFO, six cycles after the clear
+of an eth reset has ended and whenever it changes. The Ethernet side checks
+no request until it holds a notice taken after its own reset, so a request
+is never compared against an epoch that is about to change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Bus transfers
+     - Status
+   * - OPEN
+     - none
+     - OK
+   * - READ, 1 to 256 addresses
+     - one read per address, in order
+     - ERROR if any read was refused, its word is zero
+   * - WRITE, 1 to 128 pairs
+     - one write per pair until one is not answered OK
+     - OK, or the ERROR or BUSY of the refused write
+   * - COMMIT
+     - write of the COMMIT register, then its read
+     - the status of the write
+   * - TRIGGER, CAPTURE_READ, FLASH
+     - none
+     - NOT_BUILT (9)
+
+The protocol chapter has no status for a unit that is not built. The bridge
+checks TRIGGER, CAPTURE_READ and FLASH like every other request, including
+their payload lengths (0, 12, and 4 or 260 bytes), and executes them with
+status 9 and no payload. They use up their sequence number and are stored,
+so a copy gets the stored NOT_BUILT. Other departures from the chapter are
+the following.
+
+* The zero bytes of a request header are not checked, and neither are the
+  record count of a CAPTURE_READ or the operation byte of a FLASH.
+* A COMMIT writes its whole bank word, of which the COMMIT register uses
+  bit 0, so a bank of 2 commits bank 0.
+* The chapter has the core side finish a held transfer before it
+  acknowledges the eth reset. The acknowledge in ``hil_resets`` does not
+  wait, so a transfer in flight runs to its end after the acknowledge, its
+  answer is dropped, and the EPOCH register can count the new epoch while
+  it is still held (180 core cycles at most). The new epoch reaches the
+  Ethernet side only after that transfer, so no request of the new epoch is
+  executed before it and no host can see the difference, but the order of
+  the held write and the EPOCH increment is not the chapter's.
+* The Ethernet side takes the epoch from a notice of the core side after
+  its reset rather than at the end of the reset. Until the notice arrives
+  the check stage holds its request.
+
+Not built
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - State
+   * - MDIO engine
+     - MDC low, MDIO released. The PHY runs on its strapped settings.
+   * - capture readback (``read_*`` toward the SDRAM)
+     - held idle, ``read_valid`` low
+   * - TRIGGER, CAPTURE_READ, FLASH
+     - answered NOT_BUILT
+   * - 10 and 100 Mb/s, jumbo frames, VLAN tags, IPv4 options and fragments,
+       multicast
+     - frames dropped
+   * - UDP checksum of a received datagram
+     - not checked
+
+Tests
+-----
+
+The unit tests are in ``rtl/eth/tb``. You run them with
+``sh rtl/eth/tb/run.sh``. It builds two Verilator benches with a small C++
+packet builder, runs them, and then runs every named check once more on a
+bad input, where the run must fail on that check. Both benches include the
+reset logic of the image (``hil_resets``), so every reset follows the real
+handshake. The bridge bench also has ``reg_bus`` and ``system_regs``, so
+BUSY, COMMIT and EPOCH come from the real registers, with simple register
+units for the other unit numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Cases
+     - Result
+   * - MAC
+     - reset values and ``phy_reset_n``, register errors, ARP request and
+       reply, ARP for another address, ICMP echo of 56 and 1400 bytes, UDP
+       in and out at 20 and 1000 bytes, bad FCS dropped and counted, wrong
+       address, port, MAC and header checksum dropped, settings changed,
+       30 frames back to back at 0 and at plus and minus 250 ppm, eth reset
+       at two points of a stream, RXC stopped at four points of a frame
+     - 3282 checks pass
+   * - bridge, protocol chapter
+     - ``proto_open_epoch0`` (after power-on and after an eth reset),
+       ``proto_late_duplicate``, ``proto_replay_lost_response``,
+       ``proto_old_session``, ``proto_stale_commit``,
+       ``proto_commit_names_bank``, ``proto_trigger_across_eth_reset``,
+       ``proto_duplicate_in_flight``, ``proto_duplicate_at_update`` (a copy
+       of an OPEN and of a WRITE behind a slow READ at 160 gaps of one cycle,
+       31 and 42 of them answered from the stored copy, the rest dropped for
+       want of a slot), ``proto_replay_tx_busy``, ``proto_eth_reset_sweep``
+       (96 points 13 ns apart around a four-write request, 23 before its
+       first write, 58 between writes, 15 after the last, each followed by
+       a request in the first cycle after the release)
+     - pass
+   * - bridge, other cases
+     - WRITE list and READ, duplicate after and during execution, GAP,
+       sequence 0, repeated OPEN, host restart, not built, six malformed
+       requests, 128 writes and 256 reads, a refused read and a refused write
+       in a list, COMMIT, BUSY behind a pending commit, COMMIT of the active
+       bank while pending, requests back to back, eth reset with the epoch
+       change, eth reset with a transfer in flight
+     - pass, 90586 checks in all
+   * - bad inputs
+     - 16 MAC checks and 31 bridge checks, each fed a bad input
+     - each fails on its own check
+
+Two directed tests are adapted because the capture unit is not built.
+``proto_trigger_across_eth_reset`` and ``proto_duplicate_in_flight`` check
+that no bus transfer is made and that the copies are answered with identical
+bytes, instead of counting triggers, and ``proto_duplicate_at_update`` uses a
+WRITE in place of the TRIGGER, so that a second execution shows as a second
+bus write. The gate-domain tests of the chapter (``commit_gate_reset_*``,
+``commit_tagged_swap``) belong to the top-level testbench, which has no
+Ethernet traffic yet. In the bridge bench the swap is a pulse of
+``commit_taken``.
+
+Timing
+------
+
+Both modules are placed and routed out of context by
+``sh flow/ooc_eth/run.sh`` at 166 MHz, the 125 MHz of ``clk_rx`` and
+``clk_eth`` with a third of margin, on seeds 1 and 2. The run record is in
+``runs/ooc/eth.md``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - LUT4
+     - DP16KD
+     - ``clk_eth``, MHz
+     - ``clk_rx``, MHz
+     - ``clk_core``, MHz
+   * - ``eth_mac``
+     - 2474
+     - 3
+     - 175.7, 175.7
+     - 183.6, 188.8
+     - 197.0, 200.1
+   * - ``reg_bridge``
+     - 1703
+     - 4
+     - 185.8, 187.2
+     -
+     - 210.8, 223.2
+
+Paths between clocks are not timed out of context. The crossings of the unit
+need the routed delay of each Gray pointer bit, toggle and settings word
+bounded in the full place and route, which has not been run with these
+modules.
