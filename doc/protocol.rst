@@ -154,6 +154,11 @@ opcode, and the payload length is the UDP length less 16.
      - MALFORMED
      - version, opcode or payload length not understood, not executed
      - none
+   * - 9
+     - NOT_BUILT
+     - TRIGGER, CAPTURE_READ or FLASH while the unit behind it is not in the
+       image, not executed, the sequence number is used up
+     - none
 
 A response to a READ carries ERROR when any of its addresses was answered
 ERROR on the register bus, and the word of such an address is zero. A WRITE

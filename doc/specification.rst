@@ -128,6 +128,10 @@ rules are in the solver step chapter.
 Latency
 -------
 
+The worst gate-to-DAC latency is the sum of the stages below, derived from
+the built pipeline. The gate capture and analog output chapters give the
+cycle counts behind each figure.
+
 .. list-table::
    :header-rows: 1
 
@@ -137,24 +141,24 @@ Latency
      - 30
    * - edge just after a window opens, waiting for the window to close
      - 1000
-   * - frame close and copy into the ping-pong buffer, two gate cycles
-     - 13
+   * - frame close, copy into the ping-pong buffer and toggle, 24 gate cycles
+     - 160
    * - frame toggle into the core clock
      - 33
    * - solver step, to the end of cycle 88
      - 989
-   * - output selection and scaling, 16 channels on 2 multipliers
-     - 133
-   * - output toggle into the DAC clock
-     - 60
-   * - code load into the shift registers, one DAC cycle
-     - 20
-   * - DAC frame at 50 MHz (nSYNC low, 16 data bits, nSYNC high, assumed 16-bit DAC)
-     - 360
+   * - output selection and scaling, DAC toggle, code load and DAC frame to
+       the nSYNC rising edge (assumed 16-bit DAC)
+     - 522
    * - total, against 3000
-     - 2638
+     - 2734
 
-The output rows are end-of-step values, so the DACs show ``x(k+1)`` of the step
-that used the newest frame. A DAC with a 24-bit frame would raise the total to
-2798 ns. The acceptance figure is the per-edge latency measured in the
-Verilator runs, not this table.
+The architecture budgeted 2638 ns with a frame copy of two gate cycles. The
+built frame copy walks the 16 groups of the buffer and takes 24 cycles, which
+adds 147 ns, and the output path is 45 ns shorter than budgeted. A DAC with a
+24-bit frame would add 160 ns, for 2894 ns. The output rows are end-of-step
+values, so the DACs show ``x(k+1)`` of the step that used the newest frame.
+
+The acceptance figure is the per-edge latency measured in the Verilator runs,
+not this table. The largest measured so far is 2716.2 ns (testbench short
+list, every acceptance circuit, see the testbench chapter).
