@@ -118,6 +118,13 @@ $(BUILD)/pass/lint: $(BUILD)/stamps/rtl
 
 $(BUILD)/stamps/tb: FORCE
 	@$(STAMP) $@ --dirs tb rtl model compiler tests/cases --tools verilator g++
+# planted faults run the planted list, a shorter cut of the short list
+.PHONY: test-tb-planted
+test-tb-planted:
+	test -f tb/Makefile || { echo "tb/Makefile is missing, so the testbench cannot run"; exit 1; }
+	$(PEER_MAKE) -C tb lint
+	$(PEER_MAKE) -C tb planted
+
 $(BUILD)/pass/tb: $(BUILD)/stamps/tb
 	test -f tb/Makefile || { echo "tb/Makefile is missing, so the testbench cannot run"; exit 1; }
 	$(PEER_MAKE) -C tb lint
@@ -179,7 +186,7 @@ $(BUILD)/pass/flash: $(BLINK)/flash.bin
 $(BUILD)/stamps/planted: FORCE
 	@$(STAMP) $@ --dirs . --tools yosys nextpnr-ecp5 verilator
 $(BUILD)/pass/planted: $(BUILD)/stamps/planted
-	$(PYTHON) scripts/plant_faults.py --build $(BUILD)/planted run --jobs 1 --python $(PYTHON)
+	$(PYTHON) scripts/plant_faults.py --build $(BUILD)/planted run --jobs 3 --python $(PYTHON)
 	@mkdir -p $(@D) && touch $@
 
 

@@ -96,6 +96,8 @@ int Model::write(uint32_t address, uint32_t data)
         return write_analog(local, data);
     case 5:
         return write_machine(local, data);
+    case 8:
+        return write_network(local, data);
     default:
         return kError;
     }
@@ -126,6 +128,9 @@ int Model::read(uint32_t address, uint32_t &data) const
         break;
     case 5:
         status = read_machine(local, data);
+        break;
+    case 8:
+        status = read_network(local, data);
         break;
     default:
         status = kError;
@@ -974,6 +979,42 @@ std::array<uint32_t, kTicksPerStep> Stimulus::window(uint64_t step) const
         levels[t] = level;
     }
     return levels;
+}
+
+// Network settings
+
+int Model::write_network(uint32_t offset, uint32_t data)
+{
+    switch (offset) {
+    case 0x00:
+        network_[0] = data & 0xFFFF;
+        return kOk;
+    case 0x04:
+        network_[1] = data;
+        return kOk;
+    case 0x08:
+        network_[2] = data;
+        return kOk;
+    case 0x0C:
+        network_[3] = data & 0xFFFF;
+        return kOk;
+    default:
+        return kError;
+    }
+}
+
+// The frame counters read zero because the model sees no Ethernet traffic.
+int Model::read_network(uint32_t offset, uint32_t &data) const
+{
+    if (offset <= 0x0C) {
+        data = network_[offset / 4];
+        return kOk;
+    }
+    if (offset >= 0x10 && offset <= 0x20) {
+        data = 0;
+        return kOk;
+    }
+    return kError;
 }
 
 }  // namespace hil

@@ -152,6 +152,8 @@ private:
     };
 
     int write_system(uint32_t offset, uint32_t data);
+    int write_network(uint32_t offset, uint32_t data);
+    int read_network(uint32_t offset, uint32_t &data) const;
     int write_partition(Partition &unit, uint32_t local, uint32_t data);
     int write_gate(uint32_t local, uint32_t data);
     int write_analog(uint32_t offset, uint32_t data);
@@ -182,6 +184,7 @@ private:
     // system registers
     bool clear_states_ = false;
     uint32_t soft_reset_ = 0;
+    std::array<uint32_t, 4> network_{0x0248u, 0x494C0001u, 0xC0A80132u, 16700u};
     uint64_t steps_ = 0;
     mutable uint32_t step_hi_latch_ = 0;
     uint32_t overrun_count_ = 0;

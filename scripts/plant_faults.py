@@ -315,8 +315,14 @@ def prune(args):
     return 0
 
 
+# The testbench check of a planted fault runs the planted list, a shorter cut of the
+# short list, so that three RTL faults fit in the CI time.
+TARGET_OF_CHECK = {"tb": "test-tb-planted"}
+
+
 def run_check(tree, check, log_path, python):
-    command = ["make", "--no-print-directory", "-C", tree, f"test-{check}", f"PYTHON={python}"]
+    target = TARGET_OF_CHECK.get(check, f"test-{check}")
+    command = ["make", "--no-print-directory", "-C", tree, target, f"PYTHON={python}"]
     with open(log_path, "w") as log:
         log.write(" ".join(command) + "\n")
         log.flush()

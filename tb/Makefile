@@ -87,6 +87,10 @@ short: build cases
 	bash $(TB_DIR)/selftest.sh $(OBJ)/Vtb_top $(CASES) $(TB_CASES) $(BUILD)/selftest
 	bash $(TB_DIR)/run_list.sh $(OBJ)/Vtb_top $(TB_CASES)/short.list $(CASES) $(TB_CASES) $(LOGS)/short $(JOBS)
 
+# a shorter cut of the short list for the planted-fault runs
+planted: build cases
+	bash $(TB_DIR)/run_list.sh $(OBJ)/Vtb_top $(TB_CASES)/planted.list $(CASES) $(TB_CASES) $(LOGS)/planted $(JOBS)
+
 full: build cases
 	bash $(TB_DIR)/run_list.sh $(OBJ)/Vtb_top $(TB_CASES)/full.list $(CASES) $(TB_CASES) $(LOGS)/full $(JOBS)
 
