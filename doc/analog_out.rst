@@ -173,10 +173,21 @@ that waited for cycle 89.
 Special cases
 -------------
 
-A reset of the DAC domain raises ``dac_sync_n`` at the next DAC edge, so a
-frame in progress ends early with fewer than 16 bits. A DAC that counts its
-bits drops that frame, and one that updates on every rising edge of its sync
-input takes a wrong code until the next frame. While the DAC domain is in
+A reset of the DAC domain clears the frame on its asynchronous reset, so
+``dac_sync_n`` is high and the data lines are low at the fabric side as soon
+as ``rst_dac`` is asserted, and the pins follow at the next DAC edge. A frame
+in progress therefore ends early with fewer than 16 bits. The assumed DAC
+aborts a write whose ``dac_sync_n`` rises before the 16th bit and keeps its
+code. A DAC that updates on every rising edge of its sync input would take a
+wrong code until the next frame. No frame starts while the DAC domain is in
+reset.
+
+When PLL B loses lock, ``clk_dac`` stops and the I/O registers keep their
+levels until it returns. The first DAC edge after relock loads
+``dac_sync_n`` high, so a frame that was already low at the pins is cut like
+any other, and one that had not yet reached the pins never appears there. A
+synchronous clear would leave ``dac_sync_n`` low at the fabric side through
+the outage and start a one-bit frame at the pins inside the reset. While the DAC domain is in
 reset the core side keeps scaling but does not flip the toggle, and the first
 step after the release starts a full frame. A toggle that arrives during a
 frame waits for the frame to end. Steps last at least 89 core cycles (989 ns) and
@@ -202,7 +213,9 @@ fabric side of the I/O registers, checks the 16 codes against its own model
 of the code rule, and checks that nSYNC is low for exactly 16 cycles, that
 the data lines are low between frames and that no frame comes without
 ``outputs_done``. It also checks the register read back and errors,
-DAC_SAT_COUNT, a DAC reset in the middle of a frame and steps of 89 cycles.
+DAC_SAT_COUNT, a DAC reset in the middle of a frame, a DAC reset with
+``clk_dac`` stopped in the cycle after a frame starts, and steps of 89
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +234,6 @@ DAC_SAT_COUNT, a DAC reset in the middle of a frame and steps of 89 cycles.
      - 320.0 ns
 
 The measured rise depends on the phase of the two clocks and ranges from
-502 to 522 ns. The testbench and its six planted faults run with
+502 to 522 ns. The testbench and its seven planted faults run with
 ``rtl/common/tb/run_unit_tests.py``. No gate-level or post-route simulation
 of the DAC lines has been run.

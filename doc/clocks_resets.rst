@@ -110,14 +110,22 @@ Resets
 ------
 
 A reset request of a domain is the OR of its sources. ``domain_reset`` asserts
-``rst`` and ``in_reset`` at once, synchronizes the release through three
-flops, then waits until every partner side of the domain's crossings has
-acknowledged, holds 8 more cycles and releases both. Every partner side
-(``crossing_side``) sees ``in_reset`` through two flops, closes (``open``
-low), clears its side of the crossing on its own clock and acknowledges. When
-``in_reset`` falls the partner drops its acknowledge and opens one cycle
-later. So no port accepts a transfer while the logic behind it is in reset,
-and no side sees a transfer that was never made.
+``rst`` and ``in_reset`` at once and synchronizes the release through three
+flops. Every partner side (``crossing_side``) sees ``in_reset`` through two
+flops, and in that same cycle it closes (``open`` low) and starts to clear
+its side of the crossing on its own clock. It acknowledges one cycle later.
+The domain clears its own side (``crossing_clear``, exported by
+``hil_resets`` as ``*_in_reset``) only once every partner has acknowledged,
+because a partner that still samples a toggle or a Gray pointer would take
+the clear for a transfer. It then holds 8 more cycles and releases ``rst``,
+``in_reset`` and the clear together. When ``in_reset`` falls the partner
+drops its acknowledge and opens one cycle later. So no port accepts a
+transfer while the logic behind it is in reset, and no side sees a transfer
+that was never made.
+
+Note that ``*_in_reset`` therefore rises some cycles after ``rst`` of the
+same domain. The reset of a domain, as the testbench and the table below use
+the term, lasts while its ``rst`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -184,10 +192,13 @@ What a reset of one domain does
        the scheduler returns to the locked mode. A pending commit completes on
        the first complete frame.
    * - dac
-     - ``dac_sync_n`` is high and the data lines are low. A frame in progress
-       is cut short, see the analog output chapter. The core side still
-       scales every step's outputs but does not hand them over, and every DAC
-       keeps its last code.
+     - ``dac_sync_n`` is high and the data lines are low at the fabric side
+       from the moment ``rst_dac`` is asserted, and at the pins from the next
+       DAC edge, also when that edge comes only after PLL B relocks. A frame in
+       progress is cut short and no frame starts. The assumed DAC aborts a
+       write whose ``dac_sync_n`` rises before the 16th bit, so every DAC
+       keeps its last code. The core side still scales every step's outputs
+       but does not hand them over.
      - the next step's outputs start a full frame.
    * - sdram
      - the capture writes stop (the capture unit and the controller are not
@@ -336,9 +347,11 @@ the pin plan into the I/O logic (99 cells). ``rtl/top/tb/hil_resets_tb.sv``
 runs ``hil_resets`` with all six clocks, the core clock at 90 MHz and RXC
 drifted by 100 ppm, and passes. It checks the release order at power-on, that
 each SOFT_RESET bit resets only its own domains and closes their partners,
-that no core side stays open while its partner is in reset, that RXC
+that no domain clears its own side of a crossing while a partner side is
+open (sampled every 0.5 ns), that RXC
 stopping holds rx but not eth, and that the core and eth leave a reset while
-PLL B is unlocked and its clocks are stopped. Its five planted faults are
-caught (``rtl/common/tb/run_unit_tests.py``). The reset of each domain alone
-with traffic on its crossings is a test of the top-level testbench
-(``reset_each_domain``) and has not been run here.
+PLL B is unlocked and its clocks are stopped. Its six planted faults are
+caught (``rtl/common/tb/run_unit_tests.py``), among them a domain that clears
+its own side at once. The reset of each domain alone with traffic on its
+crossings is the top-level test ``reset_each_domain``. It passes on seeds 1
+to 8 with the default bus stalls and with ``--stall 8``.

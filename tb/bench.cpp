@@ -196,6 +196,7 @@ void Bench::advance() {
         uint32_t gate_sample = pins_;
         uint16_t sdi = top_->dac_sdi;
         bool sync_n = top_->dac_sync_n;
+        bool dac_reset = top_->probe_rst_dac;
         bool accepted = top_->req_valid && top_->req_ready;
 
         top_->clk_core = clock_[kCore].level;
@@ -214,7 +215,7 @@ void Bench::advance() {
             changed = true;
         }
         if (rise[kDac])
-            on_dac_rise(sdi, sync_n);
+            on_dac_rise(sdi, sync_n, dac_reset);
         if (fall[kDac])
             on_dac_fall();
         if (rise[kCore]) {
@@ -331,11 +332,19 @@ void Bench::on_gate_rise(uint32_t sample) {
 
 // DAC pins
 
-void Bench::on_dac_rise(uint16_t sdi, bool sync_n) {
+void Bench::on_dac_rise(uint16_t sdi, bool sync_n, bool dac_reset) {
     bool falling = pin_sync_n_ && !sync_n;
     bool rising = !pin_sync_n_ && sync_n;
     pin_sdi_ = sdi;
     pin_sync_n_ = sync_n;
+
+    // Track the dac reset on its own clock as well, because the core clock is
+    // stopped while PLL A is unlocked and the core reset holds the dac domain.
+    track_reset("dac", top_->probe_rst_dac);
+
+    // the I/O register loads the fabric level sampled before this edge
+    if (falling && dac_reset)
+        fail("dac", format("nSYNC fell at %.3f us while the dac domain was in reset", now_ / 1e6));
 
     if (falling) {
         dac_in_frame_ = true;
@@ -353,9 +362,9 @@ void Bench::on_dac_rise(uint16_t sdi, bool sync_n) {
                 printf("  %s, cut by the stopped DAC clock\n", message.c_str());
                 return;
             }
+            // A reset of the dac domain cuts the frame, and the DAC aborts the short write and keeps its code.
             if (dac_reset_overlaps(dac_frame_.start_ps, now_)) {
-                defer("dac", message + format(", cut by a reset of the dac domain (clk_dac last started at %.3f us)",
-                                              clock_[kDac].origin_ps / 1e6));
+                printf("  %s, cut by a reset of the dac domain\n", message.c_str());
                 return;
             }
             fail("dac", message);
@@ -434,34 +443,37 @@ int Bench::step_cycle() const {
     return current_ ? static_cast<int>(core_cycle_ - current_->start_cycle) : -1;
 }
 
+// A domain is in reset while its rst is high. Its *_in_reset output clears
+// its own side of the crossings and rises only after every partner side has
+// closed, so it marks the start of the reset late.
 void Bench::track_resets() {
-    struct Probe { const char *domain; bool level; };
-    const Probe probes[] = {
-        {"core", top_->probe_rst_core != 0}, {"gate", top_->probe_gate_in_reset != 0},
-        {"dac", top_->probe_dac_in_reset != 0}, {"sdram", top_->probe_sdram_in_reset != 0},
-        {"eth", top_->probe_eth_in_reset != 0}, {"rx", top_->probe_rx_in_reset != 0},
-    };
-    for (auto &probe : probes) {
-        ResetTrack &track = resets_[probe.domain];
-        if (probe.level && !track.high) {
-            track.rise_ps = now_;
-            track.seen_high = true;
-            if (std::string(probe.domain) == "gate") {
-                for (auto &window : closed_)
-                    window->cut = true;
-            }
-        }
-        if (!probe.level && track.high) {
-            track.fall_ps = now_;
-            track.fall_cycle = core_cycle_;
-            track.falls++;
-            if (std::string(probe.domain) == "dac")
-                dac_reset_spans_.push_back({track.rise_ps, now_ + 3000000});
-            if (std::string(probe.domain) == "gate")
-                awaiting_first_frame_after_gate_reset_ = true;
-        }
-        track.high = probe.level;
+    track_reset("core", top_->probe_rst_core);
+    track_reset("gate", top_->probe_rst_gate);
+    track_reset("dac", top_->probe_rst_dac);
+    track_reset("sdram", top_->probe_rst_sdram);
+    track_reset("eth", top_->probe_rst_eth);
+    track_reset("rx", top_->probe_rst_rx);
+}
+
+void Bench::track_reset(const std::string &domain, bool level) {
+    ResetTrack &track = resets_[domain];
+    if (level && !track.high) {
+        track.rise_ps = now_;
+        track.seen_high = true;
+        if (domain == "gate")
+            for (auto &window : closed_)
+                window->cut = true;
     }
+    if (!level && track.high) {
+        track.fall_ps = now_;
+        track.fall_cycle = core_cycle_;
+        track.falls++;
+        if (domain == "dac")
+            dac_reset_spans_.push_back({track.rise_ps, now_});
+        if (domain == "gate")
+            awaiting_first_frame_after_gate_reset_ = true;
+    }
+    track.high = level;
 }
 
 const Bench::ResetTrack &Bench::reset_track(const std::string &domain) const {

@@ -239,12 +239,13 @@ public:
 private:
     void eval();
     void on_gate_rise(uint32_t sample);
-    void on_dac_rise(uint16_t sdi, bool sync_n);
+    void on_dac_rise(uint16_t sdi, bool sync_n, bool dac_reset);
     void on_dac_fall();
     void on_core_rise(bool accepted);
     void bus_drive();
     void bus_after_edge(bool accepted);
     void track_resets();
+    void track_reset(const std::string &domain, bool level);
     void on_frame_arrival();
     void on_step_start();
     void finalize(Step &step);

@@ -224,7 +224,11 @@ module analog_out (
     // frame sequence: load, nSYNC low for the 16 bits, nSYNC high
     assign load = start && !framing;
 
-    always_ff @(posedge clk_dac)
+    // Clear the frame on the asynchronous reset, so that nSYNC is high as soon
+    // as the dac reset is asserted. A synchronous clear would keep nSYNC low
+    // while PLL B is unlocked and clk_dac is stopped, and the first edge after
+    // relock would start a one-bit frame at the pins inside the reset.
+    always_ff @(posedge clk_dac or posedge rst_dac)
         if (rst_dac) begin
             framing <= 1'b0;
             frame_cycle <= '0;

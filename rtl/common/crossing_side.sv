@@ -13,16 +13,14 @@ module crossing_side (
 
     sync_bit #(.INIT(1'b1)) u_partner (.clk(clk), .in(partner_in_reset), .out(partner_reset_sync));
 
-    // close and clear while the partner is in reset, acknowledge once cleared
+    // close in the same cycle as the clear starts, acknowledge once cleared
     always_ff @(posedge clk)
-        if (rst) begin
+        if (rst)
             ack <= 1'b1;
-            open <= 1'b0;
-        end else begin
+        else
             ack <= partner_reset_sync;
-            open <= !partner_reset_sync && !ack;
-        end
 
+    assign open = !rst && !partner_reset_sync && !ack;
     assign clear = partner_reset_sync || rst;
 
 endmodule

@@ -39,7 +39,9 @@ module domain_reset #(
             end
         end
 
-    // own side of every crossing cleared on the clock, never on the asynchronous reset
-    assign crossing_clear = in_reset;
+    // Clear the own side of every crossing on the clock, and only once every partner has
+    // closed, because a partner that still samples a toggle or pointer would see the clear
+    // as a transfer.
+    assign crossing_clear = in_reset && (&ack_sync);
 
 endmodule

@@ -85,6 +85,15 @@ module hil_resets (
     clock_monitor u_rx_monitor (.clk(clk_eth), .monitored_clk(clk_rx), .active(rx_active));
 
     // domain resets
+    // Partners see a reset at once through the status, while the own side of each
+    // crossing (the *_in_reset outputs) is cleared only after every partner has closed.
+    logic core_reset_status;
+    logic gate_reset_status;
+    logic dac_reset_status;
+    logic sdram_reset_status;
+    logic eth_reset_status;
+    logic rx_reset_status;
+
     // Every domain is also held while the core is in reset, and rx while eth
     // is, so a crossing never reopens on one side before the other. A partner
     // whose clock is known to be stopped counts as having acknowledged,
@@ -97,7 +106,7 @@ module hil_resets (
                       eth_core_ack || !lock_c, rx_core_ack || !rx_active}),
         .rst(rst_core),
         .crossing_clear(core_in_reset),
-        .in_reset()
+        .in_reset(core_reset_status)
     );
 
     domain_reset #(.PARTNERS(1)) u_gate (
@@ -106,7 +115,7 @@ module hil_resets (
         .partner_ack(core_gate_ack || !lock_a),
         .rst(rst_gate),
         .crossing_clear(gate_in_reset),
-        .in_reset()
+        .in_reset(gate_reset_status)
     );
 
     domain_reset #(.PARTNERS(1)) u_dac (
@@ -115,7 +124,7 @@ module hil_resets (
         .partner_ack(core_dac_ack || !lock_a),
         .rst(rst_dac),
         .crossing_clear(dac_in_reset),
-        .in_reset()
+        .in_reset(dac_reset_status)
     );
 
     domain_reset #(.PARTNERS(2)) u_sdram (
@@ -124,7 +133,7 @@ module hil_resets (
         .partner_ack({core_sdram_ack || !lock_a, eth_sdram_ack || !lock_c}),
         .rst(rst_sdram),
         .crossing_clear(sdram_in_reset),
-        .in_reset()
+        .in_reset(sdram_reset_status)
     );
 
     domain_reset #(.PARTNERS(3)) u_eth (
@@ -133,7 +142,7 @@ module hil_resets (
         .partner_ack({core_eth_ack || !lock_a, sdram_eth_ack || !lock_b, rx_eth_ack || !rx_active}),
         .rst(rst_eth),
         .crossing_clear(eth_in_reset),
-        .in_reset()
+        .in_reset(eth_reset_status)
     );
 
     domain_reset #(.PARTNERS(2)) u_rx (
@@ -142,39 +151,39 @@ module hil_resets (
         .partner_ack({eth_rx_ack || !lock_c, core_rx_ack || !lock_a}),
         .rst(rst_rx),
         .crossing_clear(rx_in_reset),
-        .in_reset()
+        .in_reset(rx_reset_status)
     );
 
     // partner sides in the core domain
-    crossing_side u_core_gate (.clk(clk_core), .rst(rst_core), .partner_in_reset(gate_in_reset),
+    crossing_side u_core_gate (.clk(clk_core), .rst(rst_core), .partner_in_reset(gate_reset_status),
                                .open(core_gate_open), .clear(core_gate_clear), .ack(core_gate_ack));
-    crossing_side u_core_dac (.clk(clk_core), .rst(rst_core), .partner_in_reset(dac_in_reset),
+    crossing_side u_core_dac (.clk(clk_core), .rst(rst_core), .partner_in_reset(dac_reset_status),
                               .open(core_dac_open), .clear(core_dac_clear), .ack(core_dac_ack));
-    crossing_side u_core_sdram (.clk(clk_core), .rst(rst_core), .partner_in_reset(sdram_in_reset),
+    crossing_side u_core_sdram (.clk(clk_core), .rst(rst_core), .partner_in_reset(sdram_reset_status),
                                 .open(core_sdram_open), .clear(core_sdram_clear), .ack(core_sdram_ack));
-    crossing_side u_core_eth (.clk(clk_core), .rst(rst_core), .partner_in_reset(eth_in_reset),
+    crossing_side u_core_eth (.clk(clk_core), .rst(rst_core), .partner_in_reset(eth_reset_status),
                               .open(core_eth_open), .clear(core_eth_clear), .ack(core_eth_ack));
-    crossing_side u_core_rx (.clk(clk_core), .rst(rst_core), .partner_in_reset(rx_in_reset),
+    crossing_side u_core_rx (.clk(clk_core), .rst(rst_core), .partner_in_reset(rx_reset_status),
                              .open(core_rx_open), .clear(core_rx_clear), .ack(core_rx_ack));
 
     // partner sides in the other domains
-    crossing_side u_gate_core (.clk(clk_gate), .rst(rst_gate), .partner_in_reset(core_in_reset),
+    crossing_side u_gate_core (.clk(clk_gate), .rst(rst_gate), .partner_in_reset(core_reset_status),
                                .open(gate_core_open), .clear(gate_core_clear), .ack(gate_core_ack));
-    crossing_side u_dac_core (.clk(clk_dac), .rst(rst_dac), .partner_in_reset(core_in_reset),
+    crossing_side u_dac_core (.clk(clk_dac), .rst(rst_dac), .partner_in_reset(core_reset_status),
                               .open(dac_core_open), .clear(dac_core_clear), .ack(dac_core_ack));
-    crossing_side u_sdram_core (.clk(clk_sdram), .rst(rst_sdram), .partner_in_reset(core_in_reset),
+    crossing_side u_sdram_core (.clk(clk_sdram), .rst(rst_sdram), .partner_in_reset(core_reset_status),
                                 .open(sdram_core_open), .clear(sdram_core_clear), .ack(sdram_core_ack));
-    crossing_side u_sdram_eth (.clk(clk_sdram), .rst(rst_sdram), .partner_in_reset(eth_in_reset),
+    crossing_side u_sdram_eth (.clk(clk_sdram), .rst(rst_sdram), .partner_in_reset(eth_reset_status),
                                .open(sdram_eth_open), .clear(sdram_eth_clear), .ack(sdram_eth_ack));
-    crossing_side u_eth_core (.clk(clk_eth), .rst(rst_eth), .partner_in_reset(core_in_reset),
+    crossing_side u_eth_core (.clk(clk_eth), .rst(rst_eth), .partner_in_reset(core_reset_status),
                               .open(eth_core_open), .clear(eth_core_clear), .ack(eth_core_ack));
-    crossing_side u_eth_sdram (.clk(clk_eth), .rst(rst_eth), .partner_in_reset(sdram_in_reset),
+    crossing_side u_eth_sdram (.clk(clk_eth), .rst(rst_eth), .partner_in_reset(sdram_reset_status),
                                .open(eth_sdram_open), .clear(eth_sdram_clear), .ack(eth_sdram_ack));
-    crossing_side u_eth_rx (.clk(clk_eth), .rst(rst_eth), .partner_in_reset(rx_in_reset),
+    crossing_side u_eth_rx (.clk(clk_eth), .rst(rst_eth), .partner_in_reset(rx_reset_status),
                             .open(eth_rx_open), .clear(eth_rx_clear), .ack(eth_rx_ack));
-    crossing_side u_rx_eth (.clk(clk_rx), .rst(rst_rx), .partner_in_reset(eth_in_reset),
+    crossing_side u_rx_eth (.clk(clk_rx), .rst(rst_rx), .partner_in_reset(eth_reset_status),
                             .open(rx_eth_open), .clear(rx_eth_clear), .ack(rx_eth_ack));
-    crossing_side u_rx_core (.clk(clk_rx), .rst(rst_rx), .partner_in_reset(core_in_reset),
+    crossing_side u_rx_core (.clk(clk_rx), .rst(rst_rx), .partner_in_reset(core_reset_status),
                              .open(rx_core_open), .clear(rx_core_clear), .ack(rx_core_ack));
 
 endmodule

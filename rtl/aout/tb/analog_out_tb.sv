@@ -36,9 +36,16 @@ module analog_out_tb;
     analog_out dut (.*);
 
     always #5.5555 clk_core = !clk_core;
+    // stop clk_dac like an unlocked PLL B
+    bit dac_clock_running = 1'b1;
+
     initial begin
         #3.7;
-        forever #10 clk_dac = !clk_dac;
+        forever begin
+            #10;
+            if (dac_clock_running)
+                clk_dac = !clk_dac;
+        end
     end
 
     int errors = 0;
@@ -184,6 +191,7 @@ module analog_out_tb;
         logic [31:0] rdata;
         logic error;
         int frames_before;
+        int aborted_before;
         int clamps_before;
 
         $display("analog_out_tb: reset, no frame without a step");
@@ -298,6 +306,27 @@ module analog_out_tb;
         core_open = 1'b1;
         abort_allowed = 1'b0;
         expect_frame("first frame after the DAC reset");
+
+        $display("analog_out_tb: DAC reset with clk_dac stopped as the frame starts");
+        frames_before = frames;
+        aborted_before = aborted;
+        step_outputs();
+        wait (!dac_sync_n);
+        @(negedge clk_dac);
+        dac_clock_running = 1'b0;
+        rst_dac = 1'b1;
+        dac_clear = 1'b1;
+        #1;
+        check(dac_sync_n && dac_sdi == 0, "nSYNC high at once with clk_dac stopped");
+        #2us;
+        dac_clock_running = 1'b1;
+        #1us;
+        check(frames == frames_before && aborted == aborted_before,
+              "no nSYNC low at the pins after clk_dac restarts inside the reset");
+        rst_dac = 1'b0;
+        dac_clear = 1'b0;
+        #100ns;
+        expect_frame("first frame after the stopped clock");
 
         $display("analog_out_tb: back-to-back steps every 89 core cycles");
         for (int i = 0; i < 3; i++) begin

@@ -76,7 +76,11 @@ FAULTS = [
     ("resets", "rtl/common/clock_monitor.sv",
      "if (divided_sync != divided_last)", "if (1'b0)"),
     ("resets", "rtl/common/crossing_side.sv",
-     "open <= !partner_reset_sync && !ack;", "open <= 1'b1;"),
+     "assign open = !rst && !partner_reset_sync && !ack;", "assign open = !rst;"),
+    ("resets", "rtl/common/domain_reset.sv",
+     "assign crossing_clear = in_reset && (&ack_sync);", "assign crossing_clear = in_reset;"),
+    ("aout", "rtl/aout/analog_out.sv",
+     "always_ff @(posedge clk_dac or posedge rst_dac)", "always_ff @(posedge clk_dac)"),
 ]
 
 

@@ -63,6 +63,24 @@ module hil_resets_tb;
         end
     end
 
+    // Check the clear order between clock edges too. A domain that clears its
+    // own side while a partner side is still open shows that partner a
+    // transfer that was never made.
+    always #0.5 begin
+        if (!$isunknown({core_in_reset, gate_in_reset, dac_in_reset, sdram_in_reset, eth_in_reset, rx_in_reset})) begin
+            check(!(core_in_reset && (gate_core_open || dac_core_open || sdram_core_open || eth_core_open
+                                      || rx_core_open)), "core clears its crossings while a partner side is open");
+            check(!(gate_in_reset && core_gate_open), "gate clears its crossing while the core side is open");
+            check(!(dac_in_reset && core_dac_open), "dac clears its crossing while the core side is open");
+            check(!(sdram_in_reset && (core_sdram_open || eth_sdram_open)),
+                  "sdram clears its crossings while a partner side is open");
+            check(!(eth_in_reset && (core_eth_open || sdram_eth_open || rx_eth_open)),
+                  "eth clears its crossings while a partner side is open");
+            check(!(rx_in_reset && (eth_rx_open || core_rx_open)),
+                  "rx clears its crossings while a partner side is open");
+        end
+    end
+
     // count releases of each domain
     int releases [6];
     logic [5:0] last_rst = '1;
