@@ -227,7 +227,10 @@ module analog_out (
     // Clear the frame on the asynchronous reset, so that nSYNC is high as soon
     // as the dac reset is asserted. A synchronous clear would keep nSYNC low
     // while PLL B is unlocked and clk_dac is stopped, and the first edge after
-    // relock would start a one-bit frame at the pins inside the reset.
+    // relock would start a one-bit frame at the pins inside the reset. The
+    // crossing side of the domain uses the same reset synchronously, which is
+    // safe because its release is synchronous to clk_dac.
+    /* verilator lint_off SYNCASYNCNET */
     always_ff @(posedge clk_dac or posedge rst_dac)
         if (rst_dac) begin
             framing <= 1'b0;
@@ -244,6 +247,8 @@ module analog_out (
                 frame_cycle <= frame_cycle + 4'd1;
             end
         end
+
+    /* verilator lint_on SYNCASYNCNET */
 
     assign shift = framing && frame_cycle != 4'd15;
 
