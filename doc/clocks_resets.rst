@@ -40,7 +40,7 @@ Clocks
      - PLL B ``CLKOS``
      - SDRAM controller and its I/O registers
    * - ``clk_sdram_ps``
-     - 100, 180 degrees
+     - 100, 240 degrees
      - PLL B ``CLKOS3``
      - ``sdram_clk`` through an ODDRX1F
    * - ``clk_dac``
@@ -97,8 +97,8 @@ For PLL A, ``ecppll -i 25 -o 90`` returns the same input and feedback
 dividers but a 630 MHz VCO with ``CLKOP_DIV`` 7. The image keeps the 720 MHz
 VCO of the architecture with ``CLKOP_DIV`` 8, and ``CLKOP_CPHASE`` 4 follows
 the rule that ``ecppll`` applies to the primary output (half the divider).
-The 180 degree phase of ``clk_sdram_ps`` is assumed until the SDRAM timing
-budget is written. A secondary output at 0 degrees carries the primary
+The 240 degree phase of ``clk_sdram_ps`` (``CLKOS3_CPHASE`` 6) comes from the
+SDRAM timing budget, whose figures are assumed. A secondary output at 0 degrees carries the primary
 output's ``CPHASE``, and one step of ``CPHASE`` is one VCO period (1.67 ns in
 PLL B, 1.6 ns in PLL C).
 

@@ -11,8 +11,8 @@ rtl/aout/dac_serializer.sv
 rtl/aout/analog_out.sv
 -f rtl/solver/files.f
 -f rtl/gate/files.f
-rtl/top/capture_stub.sv
-rtl/top/sdram_controller_stub.sv
+-f rtl/sdram/files.f
+-f rtl/capture/files.f
 -f rtl/eth/files.f
 -f rtl/flash/files.f
 -f rtl/events/files.f

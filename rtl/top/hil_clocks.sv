@@ -67,8 +67,8 @@ module hil_clocks (
         .CLKINTFB()
     );
 
-    // PLL B, gate 150, SDRAM 100 and 100 at 180 degrees, DAC 50 from a 600 MHz VCO
-    // The 180 degree SDRAM clock is assumed until the SDRAM timing budget sets it.
+    // PLL B, gate 150, SDRAM 100 and 100 at 240 degrees, DAC 50 from a 600 MHz VCO
+    // The 240 degree read clock comes from the SDRAM timing budget.
     (* FREQUENCY_PIN_CLKI = "25" *)
     (* FREQUENCY_PIN_CLKOP = "150" *)
     (* FREQUENCY_PIN_CLKOS = "100" *)
@@ -99,7 +99,7 @@ module hil_clocks (
         .CLKOS2_FPHASE(0),
         .CLKOS3_ENABLE("ENABLED"),
         .CLKOS3_DIV(6),
-        .CLKOS3_CPHASE(5),
+        .CLKOS3_CPHASE(6),
         .CLKOS3_FPHASE(0),
         .FEEDBK_PATH("CLKOP"),
         .CLKFB_DIV(6)

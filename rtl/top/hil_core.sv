@@ -501,7 +501,7 @@ module hil_core #(
     logic readback_data_valid;
     logic [15:0] readback_data;
 
-    capture_stub u_capture (
+    capture_unit u_capture (
         .clk_core(clk_core),
         .rst_core(rst_core),
         .core_open(core_sdram_open),
@@ -527,7 +527,9 @@ module hil_core #(
         .write_valid(capture_write_valid),
         .write_ready(capture_write_ready),
         .write_address(capture_write_address),
-        .write_data(capture_write_data)
+        .write_data(capture_write_data),
+        .write_head(),
+        .write_floor()
     );
 
     flash_controller u_flash (
@@ -598,7 +600,7 @@ module hil_core #(
         .udp_tx_last(udp_tx_last)
     );
 
-    sdram_controller_stub u_sdram (
+    sdram_controller u_sdram (
         .clk_sdram(clk_sdram),
         .clk_sdram_ps(clk_sdram_ps),
         .rst_sdram(rst_sdram),

@@ -1,0 +1,24 @@
+// Capture FIFO memory
+
+module capture_ram #(
+    parameter int ADDRESS_BITS = 10
+) (
+    input  logic                    write_clk,
+    input  logic                    write_enable,
+    input  logic [ADDRESS_BITS-1:0] write_address,
+    input  logic [15:0]             write_data,
+    input  logic                    read_clk,
+    input  logic [ADDRESS_BITS-1:0] read_address,
+    output logic [15:0]             read_data
+);
+
+    logic [15:0] memory [2**ADDRESS_BITS];
+
+    always_ff @(posedge write_clk)
+        if (write_enable)
+            memory[write_address] <= write_data;
+
+    always_ff @(posedge read_clk)
+        read_data <= memory[read_address];
+
+endmodule

@@ -1,0 +1,134 @@
+#!/bin/sh
+# Capture unit tests in Verilator, with the SDRAM controller and model
+set -u
+
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+BUILD=${BUILD:-$ROOT/build/sdram/capture_tb}
+JOBS=${JOBS:-3}
+FAILED=0
+
+command -v verilator >/dev/null || { echo "FAIL: verilator not found"; exit 1; }
+command -v python3 >/dev/null || { echo "FAIL: python3 not found"; exit 1; }
+mkdir -p "$BUILD"
+
+DESIGN="rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/domain_reset.sv rtl/common/crossing_side.sv
+rtl/common/clock_monitor.sv rtl/top/hil_resets.sv rtl/sdram/sdram_controller.sv $(cat "$ROOT/rtl/capture/files.f")"
+BENCH="rtl/sdram/tb/sdram_model.sv rtl/sdram/tb/sdram_board.sv rtl/capture/tb/capture_unit_tb.sv"
+
+# build one variant from a tree, parameters as -G options
+build() {
+    name=$1; tree=$2; shift 2
+    files=""
+    for file in $DESIGN; do files="$files $tree/$file"; done
+    for file in $BENCH; do files="$files $ROOT/$file"; done
+    verilator --binary --timing -Wall -Wno-fatal -CFLAGS -O2 \
+        --Mdir "$BUILD/$name" -o "$name" --top-module capture_unit_tb "$@" \
+        "$ROOT/rtl/capture/lint.vlt" "$ROOT/rtl/sdram/lint.vlt" $files \
+        > "$BUILD/$name.build.log" 2>&1 || echo "FAIL build $name, see $BUILD/$name.build.log"
+}
+
+# copy the design with one text replaced, which must occur exactly once
+fault() {
+    name=$1; file=$2; old=$3; new=$4
+    tree="$BUILD/$name.tree"
+    rm -rf "$tree"
+    for source in $DESIGN; do
+        mkdir -p "$tree/$(dirname "$source")"
+        cp "$ROOT/$source" "$tree/$source"
+    done
+    python3 - "$tree/$file" "$old" "$new" <<'EOF' || { echo "FAIL fault $name: text not found once in $file" >&2; return; }
+import sys
+path, old, new = sys.argv[1:4]
+text = open(path).read()
+if text.count(old) != 1:
+    sys.exit(1)
+open(path, "w").write(text.replace(old, new))
+EOF
+    echo "$tree"
+}
+
+# run a test that must pass
+expect_pass() {
+    label=$1; shift
+    if "$@" > "$BUILD/$label.log" 2>&1 && grep -q "^PASS" "$BUILD/$label.log"; then
+        echo "pass $(grep -h -m 1 "^$label:" "$BUILD/$label.log" | cut -c1-130)"
+    else
+        echo "FAIL $label"; grep -h -m 5 "FAIL\|Error" "$BUILD/$label.log"; FAILED=1
+    fi
+}
+
+# run a test on a bad input, which must fail with the given message
+expect_fail() {
+    label=$1; pattern=$2; shift 2
+    if [ ! -x "$1" ]; then
+        echo "FAIL $label: $1 was not built"; FAILED=1; return
+    fi
+    if "$@" > "$BUILD/$label.log" 2>&1; then
+        echo "FAIL $label: passed on a bad input"; FAILED=1
+    elif grep -q "$pattern" "$BUILD/$label.log"; then
+        echo "pass $label (caught: $(grep -h -m 1 "$pattern" "$BUILD/$label.log" | cut -c1-100))"
+    else
+        echo "FAIL $label: failed without '$pattern'"; tail -3 "$BUILD/$label.log"; FAILED=1
+    fi
+}
+
+# faulty copies of the design, one change each
+late_flag=$(fault late_flag rtl/capture/capture_readback.sv \
+    "(first < write_floor ? FLAG_OVERWRITTEN" "(first < floor_at_request ? FLAG_OVERWRITTEN")
+rounding=$(fault rounding rtl/capture/capture_record.sv "+ 19'sd2) >>> 2" "+ 19'sd0) >>> 2")
+pointer_zero=$(fault pointer_zero rtl/capture/capture_writer.sv \
+    "            read_binary <= write_binary;" "            read_binary <= '0;")
+no_pretrigger=$(fault no_pretrigger rtl/capture/capture_unit.sv "&& since_arm >= 21'(pretrigger)" "")
+edge_as_level=$(fault edge_as_level rtl/capture/capture_record.sv \
+    "2'd2: hit = above && previous_valid && !was_above;" "2'd2: hit = above;")
+head_high=$(fault head_high rtl/capture/capture_unit.sv "head_high <= head_core[63:32];" "head_high <= head_core[31:0];")
+read_only=$(fault read_only rtl/capture/capture_unit.sv "reg_write && reg_addr[6:2] > 5'h13" "reg_write && reg_addr[6:2] > 5'h17")
+ready_in_reset=$(fault ready_in_reset rtl/capture/capture_readback.sv \
+    "assign request_ready = state == S_IDLE && !rst_sdram;" "assign request_ready = state == S_IDLE;")
+no_cut=$(fault no_cut rtl/capture/capture_readback.sv "cut <= available < 64'(count);" "cut <= 1'b0;")
+single_word=$(fault single_word rtl/sdram/sdram_controller.sv "parameter int MAX_BURST = 32," "parameter int MAX_BURST = 1,")
+
+# builds, a few at a time
+set -- "good $ROOT" "lap $ROOT -GRING_BITS=6" "late_flag $late_flag -GRING_BITS=6" "rounding $rounding" \
+    "pointer_zero $pointer_zero" "no_pretrigger $no_pretrigger" "edge_as_level $edge_as_level" \
+    "head_high $head_high" "read_only $read_only" "ready_in_reset $ready_in_reset" "no_cut $no_cut" \
+    "single_word $single_word"
+running=0
+for variant in "$@"; do
+    echo "build ${variant%% *}"
+    # shellcheck disable=SC2086
+    build $variant &
+    running=$((running + 1))
+    if [ $running -ge "$JOBS" ]; then wait; running=0; fi
+done
+wait
+
+GOOD="$BUILD/good/good"
+LAP="$BUILD/lap/lap"
+
+# the tests
+expect_pass basic "$GOOD" +test=basic
+expect_pass registers "$GOOD" +test=registers
+expect_pass triggers "$GOOD" +test=triggers
+expect_pass reset_sdram "$GOOD" +test=reset_sdram
+expect_pass rates "$GOOD" +test=rates
+expect_pass capture_lap "$LAP" +test=capture_lap
+
+# each check once on a bad input
+expect_fail negative_expected "FAIL data" "$GOOD" +test=basic +corrupt=expected
+expect_fail negative_late_flag "FAIL data" "$BUILD/late_flag/late_flag" +test=capture_lap
+expect_fail negative_rounding "FAIL data" "$BUILD/rounding/rounding" +test=basic
+expect_fail negative_pointer_zero "FAIL phantom" "$BUILD/pointer_zero/pointer_zero" +test=reset_sdram
+expect_fail negative_pretrigger "FAIL trigger" "$BUILD/no_pretrigger/no_pretrigger" +test=triggers
+expect_fail negative_edge "FAIL trigger" "$BUILD/edge_as_level/edge_as_level" +test=triggers
+expect_fail negative_head "FAIL head" "$BUILD/head_high/head_high" +test=basic
+expect_fail negative_read_only "FAIL register" "$BUILD/read_only/read_only" +test=registers
+expect_fail negative_ready_in_reset "FAIL reset" "$BUILD/ready_in_reset/ready_in_reset" +test=reset_sdram
+expect_fail negative_cut "FAIL packet" "$BUILD/no_cut/no_cut" +test=basic
+expect_fail negative_rate "FAIL rate" "$BUILD/single_word/single_word" +test=rates
+
+if [ $FAILED -ne 0 ]; then
+    echo "capture unit tests FAILED"
+    exit 1
+fi
+echo "capture unit tests passed"

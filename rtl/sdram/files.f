@@ -1,0 +1,1 @@
+rtl/sdram/sdram_controller.sv
