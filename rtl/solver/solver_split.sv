@@ -41,10 +41,10 @@ module solver_split (
     // one restoring division step, the borrow of a single subtraction picks the remainder
     /* verilator lint_off UNUSEDSIGNAL */
     // Bit 19 of the difference is zero whenever the difference is kept.
-    function automatic logic [19:0] divide_step(input logic [18:0] rest, input logic [18:0] divisor);
+    function automatic logic [19:0] divide_step(input logic [18:0] remainder, input logic [18:0] divisor);
         logic [19:0] twice;
         logic [20:0] less;
-        twice = {rest, 1'b0};
+        twice = {remainder, 1'b0};
         less = {1'b0, twice} - {2'b0, divisor};
         if (less[20])
             divide_step = {1'b0, twice[18:0]};
@@ -56,11 +56,11 @@ module solver_split (
     // two restoring steps at once: the largest of 4 r - k d, k = 0 to 3, that is not negative
     /* verilator lint_off UNUSEDSIGNAL */
     // Bits 20 and 19 of a kept difference are zero, because the remainder stays below d.
-    function automatic logic [20:0] radix4_step(input logic [18:0] rest, input logic [18:0] divisor,
+    function automatic logic [20:0] radix4_step(input logic [18:0] remainder, input logic [18:0] divisor,
                                                 input logic [20:0] triple);
         logic [20:0] four;
         logic [21:0] less_1, less_2, less_3;
-        four = {rest, 2'b00};
+        four = {remainder, 2'b00};
         less_1 = {1'b0, four} - {3'b000, divisor};
         less_2 = {1'b0, four} - {2'b00, divisor, 1'b0};
         less_3 = {1'b0, four} - {1'b0, triple};

@@ -111,10 +111,10 @@ module solver_writeback
     end
 
     // Bits r - 1 to r + 33 of 2 acc, that is of acc from r - 1, with bit -1 zero for r = 0.
-    function automatic logic [34:0] r_window(input logic [47:0] acc, input logic [3:0] shift);
+    function automatic logic [34:0] r_window(input logic [47:0] acc, input logic [3:0] row_shift);
         logic [49:0] doubled;
         doubled = {acc[47], acc, 1'b0};
-        r_window = doubled[{2'b00, shift} +: 35];
+        r_window = doubled[{2'b00, row_shift} +: 35];
     endfunction
 
     for (genvar unit = 0; unit < 2; unit++) begin : g_output
