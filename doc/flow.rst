@@ -74,13 +74,13 @@ that collects no test (exit 5) fails its stage.
 
    * - Stage
      - What it runs
-     - Time here, cold
+     - Time, cold clone
    * - ``synth``
      - synthesis of the whole design
-     - 2 min 25 s with ``pack``
+     - 526 s
    * - ``tb``
      - ``make -C tb lint`` and ``make -C tb short``
-     - 284 s, failing 14 of 28 tests
+     - 332 s
    * - ``pins``
      - ``scripts/pin_check.py`` and ``tests/test_pin_check.py``
      - 2 s
@@ -89,38 +89,35 @@ that collects no test (exit 5) fails its stage.
      - 0 s
    * - ``compiler``
      - pytest ``tests/compiler``
-     - not run, no tests yet
+     - 24 s
    * - ``reference``
      - pytest ``tests/reference``
-     - 32 s
+     - 44 s
    * - ``flow-tests``
      - pytest ``tests/flow``
-     - 63 s
+     - 62 s
    * - ``model``
      - ``make -C model test``, whose last count must show no failure
-     - 2 s
+     - 11 s
    * - ``lint``
      - ``verilator --lint-only -Wall`` of ``hil_top`` with the waiver files
        ``rtl/*/lint.vlt`` and ``rtl/top/lint_primitives.v``
-     - 3 s
+     - 5 s
    * - ``pack``
      - the nextpnr pack, after ``synth``
-     - included in ``synth``
+     - 18 s
    * - ``flash``
      - the flash layout check on the blink design
-     - 15 s
+     - 13 s
    * - ``planted``
-     - the planted faults
-     - 22 s
+     - the planted faults, three at a time, each RTL fault on the planted
+       testbench list
+     - 405 s
 
-A cold run took 64 s of wall time on a shared machine, with ``synth``,
-``pack``, ``lint``, ``tb`` and ``compiler`` failing at once for want of their
-parts, and a run with nothing changed took 3 s. The ``synth``, ``lint`` and
-``tb`` figures come from later runs on the whole tree, which synthesizes to 7,536
-LUT4, 7,599 flip-flops and 31 multipliers, well below the estimate, so the
-finished design will take longer. The 20-minute budget has to hold the full
-synthesis, the short testbench and one short testbench run for every planted
-RTL fault.
+The times are those of a run of ``.ci/run`` in a fresh clone with an empty
+``HOME`` on this 15-core machine, three stages at a time (runs/ci). The whole
+run took 565 s of wall time. A run with nothing changed takes a few seconds,
+because every stage is stamped by the content of its inputs.
 
 Build cache
 -----------
