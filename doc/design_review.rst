@@ -28,35 +28,35 @@ Findings of the first review
        holds a domain in reset until every partner side has closed and
        acknowledged, the crossing is cleared on the clock, and frames carry a
        complete flag.
-     - not yet run
+     - ``reset_each_domain`` in the short list, passed at e2518ba (runs/ci), 16 seeds in runs/tb. ``hil_resets_tb`` checks that no side clears while its partner is open. A reset at every cycle of a transfer is not swept.
    * - DR-2
      - With the golden image at address 0 an update never boots, and with the
        primary at 0 and no jump an interrupted update leaves the part blank.
      - high
      - Primary at 0, golden at ``0x400000``, jump in the top sector, and the
        flash controller refuses the golden region and the top sector.
-     - not yet run
+     - ``scripts/flash_layout.py`` in CI, passed at e2518ba. ``flash_protect`` in the flash unit bench, passed outside CI. The device's own fallback is not simulated.
    * - DR-3
      - A late duplicate of commit 10 arriving after request 11 executes again
        and swaps the banks back.
      - high
      - Session number, device epoch, execute only the next sequence, replay
        only the last, reject older, and a commit names its bank.
-     - not yet run
+     - the message model of the protocol chapter, passed (runs/model). The bridge unit bench ``proto_*`` tests, passed outside CI. Not yet run at the top level.
    * - DR-4
      - A commit pending while the gate domain is held in reset never
        completes, and the bank write behind it blocks the only bus master.
      - high
      - The fallback timebase keeps steps running, and a held bank write is
        answered BUSY after 180 core cycles.
-     - not yet run
+     - ``commit_gate_reset`` in the short list, passed at e2518ba (runs/ci)
    * - DR-5
      - In an NPC leg at power factor 0.9 the S2-only and S3-only ticks follow
        no diode, so the leg is 350 V wrong for part of each half-wave.
      - high
      - Every pattern has a destination for each current direction, and the
        split fraction applies to every diode-decided pattern.
-     - not yet run
+     - ``accept_pv_npc`` word for word, passed at e2518ba, and the accuracy run, 0.164% worst (runs/accuracy)
    * - DR-6
      - A boost in discontinuous conduction has no consistent diode state, so
        about 30% of steps do not converge and the current dithers by 1 A.
@@ -65,39 +65,41 @@ Findings of the first review
        there. One current test row per leg is used instead of a current row
        and a voltage row, because an interpolation without a zero inside the
        range already shows that a blocked branch starts to conduct.
-     - not yet run
+     - ``accept_boost_dcm`` word for word, passed at e2518ba, and the accuracy run, 1.114% worst, no non-converged step (runs/accuracy)
    * - DR-7
      - Output rows of ``C x(k)`` put the DACs one step behind, about 3.6 us.
      - high
      - Output rows are compiled as end-of-step values.
-     - not yet run
+     - ``latency`` in the short list, largest 2722.9 ns at e2518ba (runs/ci)
    * - DR-8
      - A state saturated at ``0x7FFFFFFF`` rounds to 131072 and wraps to
        -131072 at 18 bits.
      - medium
      - Every broadcast value is clamped at +131071 in the RTL and the model.
-     - not yet run
+     - ``saturation`` in the short list, passed at e2518ba, and the model test of the clamp
    * - DR-9
      - The core swaps coefficients at step k but the gate tables change one
        window later, so a step runs new coefficients on old counts.
      - medium
      - The gate domain swaps at a window start and tags the frame, and the
        core swaps on the tagged frame.
-     - not yet run
+     - ``commit_remap`` in the short list, passed at e2518ba (runs/ci)
    * - DR-10
      - The latency table left out the frame close, the code load and the last
        solver cycle, 44 ns in all.
      - low
-     - Corrected to 2638 ns. The Verilator per-edge figure is the acceptance
-       figure.
-     - not yet run
+     - Corrected to 2638 ns in the plan. The built pipeline gives 2734 ns,
+       because the frame copy takes 24 gate cycles instead of two. The
+       Verilator per-edge figure is the acceptance figure.
+     - latency table of the specification, 2734 ns from the built pipeline, and ``latency``
    * - DR-11
      - Both link partners may be 100 ppm off, so RXC can differ from
        ``clk_eth`` by 200 ppm plus the oscillator's tolerance.
      - low
      - Stated in the crossing list, and the testbench drifts RXC by that
        amount.
-     - not yet run
+     - ``drifting_clocks`` in the short list, passed at e2518ba. The MAC unit
+       bench runs frames at 0 and plus or minus 250 ppm.
 
 Findings of the second review
 -----------------------------
@@ -119,7 +121,7 @@ Findings of the second review
      - high
      - The split is a fraction of the step's diode-decided ticks only, and
        the interpolation uses the test values at the two ends of that range.
-     - not yet run
+     - model test ``split`` (90 gated and 60 dead ticks end at zero with 30 and 30), passed in ``make -C model test``
    * - R2-2
      - After a gate-domain reset the first frame arrives in the middle of a
        step. Starting a step on it cuts the running step, and waiting adds up
@@ -128,7 +130,7 @@ Findings of the second review
      - Fallback steps every 90 cycles, and the gate domain restarts its
        window from the scheduler's step marker so that frames return on a
        step boundary.
-     - not yet run
+     - ``gate_reset_realign`` in the short list, first complete frame at cycle 89 or 90, passed at e2518ba
    * - R2-3
      - A gate-domain reset returns the gate bank selector to 0 and activates a
        half-written bank, or drops a commit request in flight so that every
@@ -138,7 +140,7 @@ Findings of the second review
        target bank as a level. The gate domain takes it before its first
        window, and the core swaps only on a pending commit with a matching
        tag.
-     - not yet run
+     - ``gate_reset_bank`` in the short list, passed at e2518ba
    * - R2-4
      - A delayed commit of session 7 arrives after session 8 began to rewrite
        that bank and is executed because any new session number opened a
@@ -147,7 +149,7 @@ Findings of the second review
      - Every request carries the epoch and a mismatch is refused. Only an
        explicit OPEN with a larger session number opens a session, and
        requests of any other session are refused.
-     - not yet run
+     - the message model with the delayed session 7 COMMIT as a cover, passed (runs/model), and ``proto_stale_commit`` in the bridge unit bench, passed outside CI
    * - R2-5
      - A capture address cannot tell one lap of the ring from the next, so a
        retried readback returns newer data without a flag.
@@ -155,7 +157,9 @@ Findings of the second review
      - Readback by a 64-bit record number that never wraps, returned in every
        packet, with the overwritten flag decided after the packet's last word
        was read.
-     - not yet run
+     - ``capture_lap`` in the capture unit bench, passed outside CI. The
+       readback engine is not yet wired to the MAC, so it has not run at the
+       top level.
 
 Findings of the specification
 -----------------------------
@@ -176,7 +180,7 @@ Findings of the specification
      - high
      - Sources are ``rnd(T * sig, 9)``, at most 17 bits, so their difference
        fits 18 bits. The compiler folds ``512 / 150`` into the source columns.
-     - not yet run
+     - every word-for-word test of the short list, passed at e2518ba
    * - S-2
      - In an NPC leg the diode-decided patterns have different destination
        pairs, so moving a number of ticks from one destination to another is
@@ -184,14 +188,14 @@ Findings of the specification
      - high
      - The split is a fraction ``f`` applied to every diode-decided pattern in
        proportion, so the test value is linear in ``f``.
-     - not yet run
+     - ``accept_pv_npc`` and the NPC accuracy run
    * - S-3
      - A group whose sources sat in both partitions would need the other
        partition's decision inside the same step.
      - medium
      - A group's sources and its conduction test belong to one partition,
        and the compiler refuses a netlist that breaks this.
-     - not yet run
+     - compiler tests of the partition rules, passed in CI
    * - S-4
      - The gate domain reads the banked group tables, which are written on
        ``clk_core``, without a handshake.
@@ -200,7 +204,7 @@ Findings of the specification
        refuses writes to the active bank and holds them while a commit is
        pending. An assertion in the gate unit fires if a table of the bank in
        use changes during a window.
-     - not yet run
+     - the assertion of the gate unit, fired by its planted write in the gate unit bench
    * - S-5
      - A register access to a unit whose domain is held in reset by its
        SOFT_RESET bit would wait for the reset to end and stall the only bus
@@ -209,4 +213,4 @@ Findings of the specification
      - Registers of units on other clocks are held on ``clk_core`` and
        answer at once. Only the unit's crossing is held while either side is
        in reset, and it carries the value over afterwards.
-     - not yet run
+     - ``reset_each_domain`` in the short list, passed at e2518ba

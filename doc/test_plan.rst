@@ -3,8 +3,8 @@ Test plan
 
 Every finding of the design review has a named test. A test is written from
 this specification by an engineer other than the author of the code it
-checks. The "Status" column says whether the test exists and passed, and is
-updated with the run that decided it.
+checks. The design review table names the run in which each test last passed, and
+the testbench chapter gives the latest results.
 
 Top-level testbench
 -------------------
@@ -116,8 +116,8 @@ the bridge exists, and the protocol chapter lists them. The stale commit of
 an old session (R2-4) and the retried trigger across an Ethernet reset are
 among them.
 
-Units not built yet
--------------------
+Units without a top-level test
+------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -127,8 +127,11 @@ Units not built yet
      - Covers
    * - ``capture_lap``
      - a readback of a record more than one lap old, and a retry after the
-       ring wrapped, are flagged overwritten and never return newer data
+       ring wrapped, are flagged overwritten and never return newer data.
+       Runs in the capture unit bench; the top-level test waits for the
+       readback path to the MAC.
      - R2-5
    * - ``flash_protect``
-     - erase or program of the golden region or the top sector is refused
+     - erase or program of the golden region or the top sector is refused.
+       Runs in the flash unit bench; the top-level test is not written.
      - DR-2
