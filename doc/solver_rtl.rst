@@ -76,7 +76,7 @@ the value root. Stage numbers count from the value root.
      - Where
    * - 0
      - value root, branch read address
-     - centre, branches
+     - center, branches
    * - 1
      - branch value, memory read
      - branches, block RAMs
@@ -94,7 +94,7 @@ the value root. Stage numbers count from the value root.
      - test rows
    * - 6
      - decision and change flags of every slot
-     - centre
+     - center
 
 The chapter's cycle table counts 6 stages from issue to the last
 accumulation and 8 to the decision. This pipeline needs 4 and 6, so its
@@ -123,9 +123,9 @@ Cycle 0 is the cycle in which ``step_start`` is high.
      - one entry of each banked table read per cycle into working registers
    * - 1 to 12
      - external inputs selected, stored at cycles 3 to 14
-   * - 2 to 17
+   * - 3 to 18
      - frame counts of each slot's group, destination ticks summed
-   * - 18 to 33
+   * - 19 to 34
      - frame counts of groups 0 to 15, diode-decided ticks
    * - 14 to 29
      - signal, first fraction and tick difference of slot ``k`` loaded at
@@ -234,14 +234,14 @@ decision (``NCOL + 8`` for the first). The pass is issued when ``n > 0`` and
 with ``n = 0`` ends the loop with the step converged, one with ``e > 84`` ends
 it not converged.
 
-The columns of a pass leave lowest slot first, one a cycle. The pick of the
-first column, its read address and its value are made in the resolving
-cycle, and the enable that says whether the pass goes follows one cycle
-later into the branches. Whether a pass goes compares the number of changed
-columns with the room left, ``84 - 11 - d`` or ``84 - 16 - d``, which is
-kept ready in a register. The streamed values of the changed slots are
-updated one cycle after the resolving cycle, and the candidate differences
-one cycle later again.
+The columns of a pass leave lowest slot first, one a cycle. In the resolving
+cycle the number of changed columns is registered, and the first column is
+picked with its read address and its value. In the next cycle the count is
+compared with the room left, ``84 - 11 - d`` or ``84 - 16 - d``, which is
+kept ready in a register, and the result reaches the branches together with
+the first column, so a pass that does not go never reaches an accumulator.
+The streamed values of the changed slots are updated one cycle after that,
+and the candidate differences one cycle later again.
 
 Schedule
 --------
@@ -278,8 +278,10 @@ follow:
   ``84 - 7 - 6 = 71``, so every accumulator is final at cycle 75. The
   write-back picks rows from cycle 76.
 * A last decision with a split, at nominal cycle 84, is registered by cycle
-  77 and resolved by 87, so ``nonconv`` is registered with ``step_done`` at
-  cycle 88. This case has no margin left, and the unit test reaches it.
+  77 and resolved by 87, and the count is compared in cycle 88. ``nonconv``
+  is therefore combinational from registers in that cycle, beside
+  ``step_done``. This case has no margin left, and the unit test reaches
+  it.
 
 Simulation assertions in ``solver_partition`` stop the run if a column
 leaves the root at cycle 72 or later or a decision is resolved at cycle 88
@@ -304,8 +306,8 @@ The banked tables (row shifts, hysteresis, slots, slot constants, conduction
 entries, input selects, patterns) and the host input values are
 distributed memories addressed by bank and index. Each has one read port,
 used by the step from cycle 0 to 40 and by the register port otherwise. The
-offset is decoded in a register, and a request is answered three cycles
-after ``reg_valid``, or later when it waits
+offset is decoded in a register, the table outputs are registered, and a
+request is answered four cycles after ``reg_valid``, or later when it waits
 as described under `Step sequence`_. Unmapped offsets and writes to
 read-only registers answer ``reg_error`` and change nothing.
 
@@ -315,38 +317,43 @@ register map cannot reach NONCONV_COUNT, SAT_COUNT and PASS_COUNT.
 Resources
 ---------
 
-Figures of ``synth_ecp5`` on the whole partition are kept in the run record
-``runs/ooc/solver_partition.md``. The partition needs 48 MULT18X18D (40
-lanes and 8 source multipliers, no multiplication in LUTs) and 20 DP16KD.
-Its logic is about 2.7 times the 10,000 LUTs of the architecture's unit
-table, mostly because every group can split in the same decision and the
-schedule allows five cycles for it whatever their number.
+The figures below are those of run 7 in the run record
+(``runs/ooc/solver_partition.md``), ``synth_ecp5`` with wide LUTs on the
+whole partition with ``NIN = 8``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - LUT4 equivalent (CCU2C counts 2)
-   * - 8 split units
-     - about 7,000
-   * - decision without split units
-     - about 4,300
-   * - source unit
-     - about 4,600
-   * - write-back
-     - about 2,700
-   * - 12 test row rounding units
-     - about 2,900
-   * - lanes (accumulators)
-     - about 2,000
-   * - registers and sequence
-     - about 2,500
+   * - Resource
+     - Used
+   * - LUT4 and CCU2C after synthesis
+     - 19,365 and 4,285
+   * - TRELLIS_COMB after packing
+     - 30,259
+   * - flip-flops
+     - 15,953
+   * - distributed memory (TRELLIS_DPR16X4)
+     - 83
+   * - DP16KD
+     - 20
+   * - MULT18X18D
+     - 48, for the 48 multiplications of the RTL
+
+The 48 multipliers are the 40 lanes and the 8 source multipliers, and none
+of them is built from LUTs. The logic is three times the 10,000 LUTs of the
+architecture's unit table, so two partitions and the other units
+(35,000 LUTs) would not fit in the 83,640 LUTs of the device. Most of the
+excess follows from the split: the schedule allows five cycles for a split
+whatever the number of splitting groups, so all 16 groups must be able to
+split at once. Synthesized alone, the decision unit comes to 11,800 LUT4
+equivalents (CCU2C counted twice), and its eight split units take 8,500 of
+them.
 
 Verification
 ------------
 
 ``rtl/solver/tb/run.sh`` lints the sources with Verilator (``-Wall``) and
-Yosys for both input counts, builds the bit-exact model library from
+elaborates them with ``read_slang`` for both input counts, builds the bit-exact model library from
 ``model/``, and runs a Verilator testbench for ``NIN = 8`` and ``NIN = 12``.
 The testbench drives the register port and the frame read port, compares
 every step with its own reference of the solver step chapter
@@ -395,11 +402,12 @@ refused.
    * - Run
      - Result
    * - ``rtl/solver/tb/run.sh``
-     - 11 passed, 0 failed
+     - 11 passed, 0 failed, 8,120 checks per input count
    * - steps compared with the reference
-     - 73 (60 random) per input count
+     - 69 (60 random) per input count, 309 with ``SOLVER_TB_STEPS=300``
    * - steps compared with the bit-exact model
-     - 80 per input count
+     - 80 per input count, with 65 and 62 correction passes and 12 and 14
+       steps not converged (8 and 12 inputs)
    * - ``flow/ooc_solver/test_summary.sh``
      - 6 passed, 0 failed
 

@@ -218,8 +218,14 @@ module solver_decision (
         end
     end
 
+    // group of the slot each multiplier takes next, registered ahead
+    logic [7:0][3:0] wave_group;
+
     for (genvar unit = 0; unit < 8; unit++) begin : g_wave
-        assign wave_next[unit] = wave_source[split_wait[3] ? slot_group[unit] : slot_group[unit + 8]];
+        always_ff @(posedge clk)
+            wave_group[unit] <= split_wait[2] ? slot_group[unit] : slot_group[unit + 8];
+
+        assign wave_next[unit] = wave_source[wave_group[unit]];
 
         always_ff @(posedge clk)
             if (split_wait[3] || split_wait[4])

@@ -287,7 +287,7 @@ module solver_partition
     // test rows
     logic [11:0][17:0] test_value;
 
-    // Test rows saturate silently; only state and output rows count as saturated.
+    // Test rows saturate silently, only state and output rows count as saturated.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [11:0]       test_saturated;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -435,7 +435,8 @@ module solver_partition
         judged <= resolve && !rst && !step_start;
         judged_split <= split_resolve;
         counted <= changed_count;
-        commit_slots <= final_flags;
+        if (resolve)
+            commit_slots <= final_flags;
         room <= 9'(LAST_DECISION - PASS_LATENCY) - $signed({1'b0, nominal});
         split_room <= 9'(LAST_DECISION - SPLIT_PASS_LATENCY) - $signed({1'b0, nominal});
     end
@@ -475,25 +476,31 @@ module solver_partition
         end
 
     // Columns of a pass leave lowest slot first. The first column is picked in the resolving
-    // cycle and the second one in the next, each with its value; whether the pass goes
+    // cycle and the second one in the next, each with its value. Whether the pass goes
     // reaches the branches with the first column, one cycle later.
     logic [15:0] pending, candidates, pick, rest;
-    logic [3:0]  pick_index;
+    logic [5:0]  pick_column;
     logic        issue_now, pick_split;
     logic [17:0] pick_change;
 
     assign candidates = resolve ? final_flags : ((judged || pass_go) ? pending : '0);
-    assign pick = candidates & (~candidates + 16'd1);
     assign rest = candidates & ~pick;
+
+    // lowest candidate, by a prefix OR rather than a carry chain
+    assign pick[0] = candidates[0];
+
+    for (genvar slot = 1; slot < 16; slot++) begin : g_pick
+        assign pick[slot] = candidates[slot] && candidates[slot-1:0] == '0;
+    end
     assign issue_now = candidates != '0;
     assign pick_split = resolve ? split_resolve : judged ? judged_split : pass_split;
 
     always_comb begin
-        pick_index = '0;
+        pick_column = '0;
         pick_change = '0;
         for (int slot = 0; slot < 16; slot++)
             if (pick[slot]) begin
-                pick_index = 4'(slot);
+                pick_column = pick_column | 6'(FIRST_SOURCE_COLUMN + slot);
                 pick_change = pick_change | (pick_split && slot_split[slot] ? split_change[slot] : slot_change[slot]);
             end
     end
@@ -526,7 +533,7 @@ module solver_partition
         if (full_pass)
             read_address = {2'b00, step_start ? step_bank : bank, full_column};
         else if (issue_now)
-            read_address = {2'b00, bank, 6'(FIRST_SOURCE_COLUMN) + 6'(pick_index)};
+            read_address = {2'b00, bank, pick_column};
         else
             read_address = coef_address;
 

@@ -235,40 +235,67 @@ module solver_registers (
     always_ff @(posedge clk)
         coef_write <= store && target == COEF;
 
-    // read value
+    // read value, from registered table outputs and selected words
     logic [31:0] read_value;
-    logic        table_target;
+    logic        table_target, tables_quiet;
+    logic [3:0]  fetch_shift, fetch_pattern;
+    logic [16:0] fetch_hysteresis;
+    logic [11:0] fetch_slot;
+    logic [17:0] fetch_constant, fetch_host, fetch_output;
+    logic [4:0]  fetch_conduction;
+    logic [5:0]  fetch_select;
+    logic [31:0] fetch_state;
+    logic [8:0]  fetch_fraction;
 
     assign table_target = target inside {ROW_SHIFT, HYSTERESIS, SLOT, SLOT_CONST, CONDUCTION, PATTERN,
                                          INPUT_SELECT, INPUT_VALUE};
 
+    always_ff @(posedge clk) begin
+        tables_quiet <= !tables_busy;
+        fetch_shift <= shift_read;
+        fetch_hysteresis <= hysteresis_read;
+        fetch_slot <= slot_read;
+        fetch_constant <= constant_read;
+        fetch_conduction <= conduction_read;
+        fetch_select <= select_read;
+        fetch_host <= host_read;
+        fetch_pattern <= pattern_read[entry[3:0]];
+        fetch_state <= state[entry[3:0]];
+        fetch_output <= output_rows[entry[3:0]];
+        fetch_fraction <= fraction[entry[3:0]];
+    end
+
     always_comb
         case (target)
-            ROW_SHIFT: read_value = 32'(shift_read);
-            HYSTERESIS: read_value = 32'(hysteresis_read);
-            SLOT: read_value = {18'd0, slot_read[11:6], 2'd0, slot_read[5:0]};
-            SLOT_CONST: read_value = 32'(constant_read);
-            CONDUCTION: read_value = {24'd0, conduction_read[4:1], 3'd0, conduction_read[0]};
-            PATTERN: read_value = 32'(pattern_read[entry[3:0]]);
-            INPUT_SELECT: read_value = {20'd0, select_read[5:2], 6'd0, select_read[1:0]};
-            INPUT_VALUE: read_value = 32'(host_read);
-            STATE: read_value = state[entry[3:0]];
-            OUTPUT: read_value = 32'(output_rows[entry[3:0]]);
-            FRACTION: read_value = 32'(fraction[entry[3:0]]);
+            ROW_SHIFT: read_value = 32'(fetch_shift);
+            HYSTERESIS: read_value = 32'(fetch_hysteresis);
+            SLOT: read_value = {18'd0, fetch_slot[11:6], 2'd0, fetch_slot[5:0]};
+            SLOT_CONST: read_value = 32'(fetch_constant);
+            CONDUCTION: read_value = {24'd0, fetch_conduction[4:1], 3'd0, fetch_conduction[0]};
+            PATTERN: read_value = 32'(fetch_pattern);
+            INPUT_SELECT: read_value = {20'd0, fetch_select[5:2], 6'd0, fetch_select[1:0]};
+            INPUT_VALUE: read_value = 32'(fetch_host);
+            STATE: read_value = fetch_state;
+            OUTPUT: read_value = 32'(fetch_output);
+            FRACTION: read_value = 32'(fetch_fraction);
             NONCONV_COUNT: read_value = nonconv_count;
             SAT_COUNT: read_value = saturation_count;
             PASS_COUNT: read_value = pass_count;
             default: read_value = '0;
         endcase
 
-    // answer every request once; a coefficient read waits for an idle cycle of the lane memories
+    // Every request is answered once. A coefficient read waits for an idle cycle of the lane memories.
     logic reading;
 
     assign start = reg_valid && !busy;
-    assign execute = busy && decoded && !reading && !coef_read;
+    logic fetched;
 
-    always_ff @(posedge clk)
+    assign execute = busy && fetched && !reading && !coef_read;
+
+    always_ff @(posedge clk) begin
         decoded <= busy && !start && !rst;
+        fetched <= decoded && busy && !start && !rst;
+    end
 
     always_ff @(posedge clk)
         if (rst) begin
@@ -294,7 +321,7 @@ module solver_registers (
             end else if (execute && !request_write && target == COEF) begin
                 reading <= 1'b1;
                 coef_read <= 1'b1;
-            end else if (execute && !held && !(table_target && !request_write && tables_busy)) begin
+            end else if (execute && !held && !(table_target && !request_write && !(tables_quiet && !tables_busy))) begin
                 busy <= 1'b0;
                 reg_ready <= 1'b1;
                 reg_error <= target == UNMAPPED || (request_write && !writable);

@@ -177,7 +177,7 @@ module solver_source #(
         logic       product_valid, product_high, product_split;
         logic [1:0] product_operation;
         logic [7:0]  fraction_ticks;
-        logic [17:0] source_value, source_change;
+        logic [17:0] source_value, source_change, source_streamed;
 
         // schedule of the next cycle, itself registered one cycle ahead: slot unit from cycle
         // 16 + unit, slot unit + 8 eight cycles later, then the split waves
@@ -250,7 +250,8 @@ module solver_source #(
         // round once per multiplier: rnd(p, 8) for ticks, rnd(p, 9) for sources
         assign fraction_ticks = 8'(($signed(product[17:0]) + 18'sd128) >>> 8);
         assign source_value = 18'((product + 27'sd256) >>> 9);
-        assign source_change = source_value - (product_high ? streamed[unit + 8] : streamed[unit]);
+        assign source_streamed = product_high ? streamed[unit + 8] : streamed[unit];
+        assign source_change = source_value - source_streamed;
 
         for (genvar half = 0; half < 2; half++) begin : g_half
             localparam int SLOT = unit + 8 * half;
@@ -263,7 +264,7 @@ module solver_source #(
                         TICKS_TIMES_SIGNAL:
                             if (product_split) begin
                                 split_change[SLOT] <= source_change;
-                                split_changed[SLOT] <= source_change != 18'd0;
+                                split_changed[SLOT] <= source_value != source_streamed;
                             end
                         NEGATIVE_TIMES_SIGNAL:
                             at_full[SLOT] <= source_value;

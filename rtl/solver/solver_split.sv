@@ -97,9 +97,8 @@ module solver_split (
     logic [18:0] sum_0, sum_1, sum_2;
     logic [20:0] triple_1, triple_2;
     logic [18:0] rest_1, rest_2;
-    logic        round_up;
+    logic [4:0]  digit_hot;
     logic [2:0]  quotient_high, quotient_middle;
-    logic [1:0]  quotient_low;
     logic signed [9:0]  step_0, step_1, step_2;
     logic signed [12:0] step3_1, step5_1, step7_1, step3_2, step5_2, step7_2;
     logic signed [19:0] partial_0, partial_1, partial_2, partial_3;
@@ -158,8 +157,7 @@ module solver_split (
         partial_2 <= partial_1 + (20'(times(quotient_high, step_1, step3_1, step5_1, step7_1)) <<< 5);
 
         if (!hold) begin
-            quotient_low <= result_10[20:19];
-            round_up <= twice_rest >= {2'b0, sum_2};
+            digit_hot <= 5'b1 << (3'(result_10[20:19]) + 3'(twice_rest >= {2'b0, sum_2}));
             for (int digit = 0; digit < 5; digit++)
                 candidate[digit] <= 9'((partial_3 + 20'(times(3'(digit), step_2, step3_2, step5_2, step7_2))) >>> 8);
         end
@@ -168,10 +166,12 @@ module solver_split (
     // the fraction for each possible last digit, chosen once the digit is known
     assign partial_3 = partial_2 + (20'(times(quotient_middle, step_2, step3_2, step5_2, step7_2)) <<< 2);
 
-    // last digit 2 q1 + q0 + round, 0 to 4
-    logic [2:0] last_digit;
-
-    assign last_digit = {1'b0, quotient_low[1], 1'b0} + 3'(quotient_low[0]) + 3'(round_up);
-    assign result = last_digit > 3'd4 ? candidate[4] : candidate[last_digit];
+    // last digit 2 q1 + q0 + round, 0 to 4, kept one-hot
+    always_comb begin
+        result = '0;
+        for (int digit = 0; digit < 5; digit++)
+            if (digit_hot[digit])
+                result = result | candidate[digit];
+    end
 
 endmodule
