@@ -53,17 +53,18 @@ Runs outside CI, each one make target:
 
 ## Status
 
-Figures name the run record they come from. "CI e2518ba" is the fresh-clone
-run of `.ci/run` recorded in `runs/ci/clean_clone_e2518ba.md`.
+Figures name the run record they come from. "CI 1bfcc48" is the fresh-clone
+run of `.ci/run` recorded in `runs/ci/clean_clone_1bfcc48.md`, and "CI
+e2518ba" the one before it in `runs/ci/clean_clone_e2518ba.md`.
 
 | Item | Figure | Target | Met | Source |
 |---|---|---|---|---|
-| Pin plan, 115 ports with LOCATE and IO_TYPE | pin check passes | every port placed, one VCCIO per bank | yes | commit 34d171b, CI e2518ba |
+| Pin plan, 115 ports with LOCATE and IO_TYPE | pin check passes | every port placed, one VCCIO per bank | yes | commit 34d171b, CI 1bfcc48 |
 | Accuracy, boost, 100 ms at 10 kHz | 0.033% of full scale RMS, worst state | 2% | yes | `runs/accuracy/acceptance_100ms.md` |
 | Accuracy, boost in discontinuous conduction | 1.114%, 0 non-converged steps | 2% | yes | same |
 | Accuracy, rectifier-inverter drive | 0.089%, 0 non-converged steps | 2% | yes | same |
 | Accuracy, PV boost with NPC inverter, power factor 0.9 | 0.164%, 0 non-converged steps | 2% | yes | same |
-| RTL against the bit-exact model, short list | 28 of 28 tests, word for word, zero overruns | word for word | yes | CI e2518ba |
+| RTL against the bit-exact model, short list | 28 of 28 tests, word for word, zero overruns | word for word | yes | CI 1bfcc48 |
 | RTL against the bit-exact model, full length | 18 of 18 tests, 100,000 steps per circuit, word for word, zero overruns, no non-converged step | word for word | yes | `runs/tb/full_length.md` |
 | Gate-to-DAC latency, every edge | largest 2733.2 ns (drifted clocks), 2716.2 ns otherwise | 3000 ns | yes | `runs/tb/full_length.md` |
 | Protocol models | 33 runs as expected, each under 300 s | no error, broken variants fail | yes | `runs/model/protocol_models.md` |
@@ -75,8 +76,8 @@ run of `.ci/run` recorded in `runs/ci/clean_clone_e2518ba.md`.
 | Solver partition out of context | best 95.45 MHz (run 7), 92.4 and 93.6 MHz on the committed RTL | 120 MHz | no | `runs/ooc/solver_partition.md` |
 | Whole image, place and route on the device | placed, routing unfinished; placement estimate `clk_core` 42.1 MHz, `clk_gate` 86.8 MHz, `clk_eth` 97.9 MHz | every clock, hold too | no | `runs/pnr/whole_image.md` |
 | Logic use after synthesis and packing | 54,194 LUT4 and 9,774 CCU2C, 80,303 of 83,640 logic cells (96%) after packing, 45,050 FF, 50 DP16KD, 104 MULT18X18D | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | `runs/pnr/whole_image.md` |
-| CI wall time, fresh clone | 565 s | 20 minutes | yes | CI e2518ba |
-| Planted faults | 7 caught, 0 missed, 1 equivalent | every fault caught | yes | CI e2518ba |
+| CI wall time, fresh clone | 550 s, 12 of 12 stages | 20 minutes | yes | CI 1bfcc48 |
+| Planted faults | 7 caught, 0 missed, 1 equivalent | every fault caught | yes | CI 1bfcc48 |
 | Line coverage of the RTL, short list | 81.0% (1243 of 1535 lines) | 90% | no | `runs/tb/full_length.md` |
 
 Units and their state:
