@@ -74,7 +74,7 @@ e2518ba" the one before it in `runs/ci/clean_clone_e2518ba.md`.
 | SDRAM controller and capture out of context | 148 to 190 MHz | 133 and 120 MHz | yes | `runs/ooc/sdram_capture.md` |
 | Flash controller, event log, encoder out of context | 124 to 217 MHz | 120 and 200 MHz | yes | `runs/ooc/misc.md` |
 | Solver partition out of context | best 95.45 MHz (run 7), 92.4 and 93.6 MHz on the committed RTL | 120 MHz | no | `runs/ooc/solver_partition.md` |
-| Whole image, place and route on the device | placed, routing unfinished; placement estimate `clk_core` 42.1 MHz, `clk_gate` 86.8 MHz, `clk_eth` 97.9 MHz | every clock, hold too | no | `runs/pnr/whole_image.md` |
+| Whole image, place and route on the device | routed once on an older netlist with five units as stubs: `clk_core` 50.77 MHz, every other clock met, no hold violation; the current netlist placed only, estimate `clk_core` 42.1 MHz | every clock, hold too, four seeds | no | `runs/pnr/whole_image.md` |
 | Logic use after synthesis and packing | 54,194 LUT4 and 9,774 CCU2C, 80,303 of 83,640 logic cells (96%) after packing, 45,050 FF, 50 DP16KD, 104 MULT18X18D | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | `runs/pnr/whole_image.md` |
 | CI wall time, fresh clone | 550 s, 12 of 12 stages | 20 minutes | yes | CI 1bfcc48 |
 | Planted faults | 7 caught, 0 missed, 1 equivalent | every fault caught | yes | CI 1bfcc48 |
@@ -103,10 +103,12 @@ Units and their state:
 
 Each missed target, failing test and unbuilt part, with its reason.
 
-1. **Whole image not routed, timing not met.** Router1 ran 2 h 50 min
-   without finishing and router2 did not converge; the placement estimate puts
-   `clk_core` at 42.1 MHz against 90 (`runs/pnr/whole_image.md`). No
-   bitstream or flash image of the real design exists yet, so hold, the
+1. **Whole image timing not met.** The one routed run (an older netlist with
+   five units still stubs, 3 h 8 min of routing) gives `clk_core` 50.77 MHz
+   against 90 with every other clock met. The current netlist was placed but
+   not routed (router2 did not converge), with `clk_core` estimated at
+   42.1 MHz (`runs/pnr/whole_image.md`). No bitstream or flash image of the
+   real design was made, so hold, the
    routed crossing delays and the four-seed sign-off are open too. The design
    fills 96% of the logic cells, so placement spreads each partition's lanes and the router
    cannot clear congestion quickly. The cause is in the solver partitions

@@ -1,14 +1,17 @@
-# Whole image on the LFE5U-85F: placed, not routed
+# Whole image on the LFE5U-85F: placed and routed once, core clock missed
 
-The whole image was placed on the real device with the committed LPF, and
-no run finished routing in the time this record covers. Timing is far from
-met. The placement picture is `placed_seed1.png`.
+The image was placed and routed once on the real device with the committed
+LPF (run A, seed 1, `routed_run_a_seed1.md`): `clk_core` reaches 50.77 MHz
+against 90, every other clock meets its target, and hold has no violation.
+That netlist is older than the current tree and still had five units as
+stubs. The current netlist was placed (run C, `placed_seed1.png`) but not
+routed.
 
 ## Netlists and runs
 
 | Run | Netlist | Tool settings | Outcome |
 |---|---|---|---|
-| A, seeds 1 and 2 | 15:30, the tree before the flash, event, encoder, SDRAM and capture units replaced their stubs, with the Ethernet bridge wrapped in and an earlier solver | `--placer static`, router1 | placed in about 95 min, routing ran 2 h 50 min and still had 31,750 and 50,410 arcs to route when this record was written |
+| A, seeds 1 and 2 | 15:35, the tree before the flash, event, encoder, SDRAM and capture units replaced their stubs, with the Ethernet bridge wrapped in and an earlier solver | `--placer static`, router1 | seed 1 routed after 11,285 s of routing: `clk_core` 50.77 MHz (target 90), `clk_gate` 167.76 (150), `clk_eth` 146.99 (125), `rgmii_rxc` 158.65 (125), `clk_dac` 208.77 (50), no hold violation; seed 2 still routing when stopped |
 | B, seeds 1 to 3 | 16:57, tree bed6d4d with the solver files then untracked (committed as e2518ba 10 minutes later), SDRAM controller and capture still stubs | `--placer static`, `--router router2` | placed in about 40 min, router2 overuse stayed between 40,000 and 54,000 wires over 12 iterations (70 min), stopped |
 | C, seed 1 | the netlist of run B | `--placer static --no-route` | placed, timing estimated from the placement |
 
