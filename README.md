@@ -107,8 +107,8 @@ Each missed target, failing test and unbuilt part, with its reason.
    five units still stubs, 3 h 8 min of routing) gives `clk_core` 50.77 MHz
    against 90 with every other clock met. The current netlist was placed but
    not routed (router2 did not converge), with `clk_core` estimated at
-   42.1 MHz (`runs/pnr/whole_image.md`). No bitstream or flash image of the
-   real design was made, so hold, the
+   42.1 MHz (`runs/pnr/whole_image.md`). The routed image was packed and its flash
+   image passes the layout check, but it misses the core clock, so hold, the
    routed crossing delays and the four-seed sign-off are open too. The design
    fills 96% of the logic cells, so placement spreads each partition's lanes and the router
    cannot clear congestion quickly. The cause is in the solver partitions
