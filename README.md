@@ -108,8 +108,8 @@ Each missed target, failing test and unbuilt part, with its reason.
    against 90 with every other clock met. The current netlist was placed but
    not routed (router2 did not converge), with `clk_core` estimated at
    42.1 MHz (`runs/pnr/whole_image.md`). The routed image was packed and its flash
-   image passes the layout check, but it misses the core clock, so hold, the
-   routed crossing delays and the four-seed sign-off are open too. The design
+   image passes the layout check, but it misses the core clock. Hold had no
+   violation; the routed crossing delays and the four-seed sign-off are open. The design
    fills 96% of the logic cells, so placement spreads each partition's lanes and the router
    cannot clear congestion quickly. The cause is in the solver partitions
    (next item). This is the first and second attempt at closure (router1 and
