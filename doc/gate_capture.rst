@@ -232,6 +232,28 @@ shoot-through in the same cycle leaves the latch set. The shoot-through ticks
 are counted like any other pattern, and the partition tables send them to
 destination 3. A reset of the gate domain clears the latch.
 
+The compiler sets the SHOOT_MASK bits of the patterns that short a rail and of
+no others. These are the patterns of a half bridge with both gates on, and
+patterns 7, 14 and 15 of an NPC leg, where ``s2`` and ``s3`` are on together
+with ``s1`` or ``s4``. The netlist chapter derives the rule and lists all 16
+NPC patterns. A pattern that shorts nothing, such as ``s1`` alone, neither
+trips nor counts in SHOOT_THROUGH_COUNT, even though no modulator produces it.
+
+The frame of a window that holds a shoot-through carries the group in its
+header, and the step that takes the frame counts it and sends its ticks to
+destination 3 of the group's legs. The flag and the modeled short therefore
+appear in the same step. A leg models the short only while its partition
+keeps the leg's shoot-through slots, and the compiler reports a leg whose
+slots it had to drop. The stimulus ``tests/cases/tb/shoot_through_npc.stim``
+is the ``pv_npc`` PWM with patterns 7, 14 and 15 forced on legs ``a``,
+``b`` and ``c`` for 15 ticks in the windows of steps 2100, 2400 and 2700. It
+also forces a pattern that shorts nothing on each leg 150 steps after its
+short. ``tests/reference/shoot_stimulus.py`` writes it, and
+``tests/reference/test_shoot_through.py`` checks in the bit-exact model that
+SHOOT_THROUGH_COUNT rises in exactly the steps of the three shorts, that the
+leg's output row moves by the shoot-through destination's share of the step
+within 0.5 V, and that the rails carry current in that step.
+
 Forces
 ------
 

@@ -88,7 +88,8 @@ inductor is rejected.
 
 With the gates off, a positive leg current flows through the lower diodes and
 a negative one through the upper diodes. The destinations of a pattern are the
-rail that the output node connects to for each current direction:
+rail that the output node connects to for each current direction. A pattern
+that shorts a rail is a shoot-through in both columns.
 
 .. list-table::
    :header-rows: 1
@@ -105,20 +106,128 @@ rail that the output node connects to for each current direction:
    * - diode
      - ``n``
      - ``p``
-   * - NPC: s1 s2 / s2 s3 / s3 s4
-     - ``p`` / ``o`` / ``n``
-     - ``p`` / ``o`` / ``n``
-   * - NPC: s2 only / s3 only / all off
-     - ``o`` / ``n`` / ``n``
-     - ``p`` / ``o`` / ``p``
-   * - NPC: any other pattern
-     - shoot-through
-     - shoot-through
 
-Pattern bits of gate slots that a leg does not use are ignored. During a
-shoot-through the output node is taken to the middle of the rails ``p`` and
-``n``, the leg current is drawn half from each of them, and ``p`` and ``n``
-are shorted through the resistance given by ``.shoot_through``.
+Pattern bits of gate slots that a leg does not use are ignored.
+
+NPC leg patterns
+~~~~~~~~~~~~~~~~
+
+The pattern of an NPC leg has ``s1`` in bit 0 and ``s4`` in bit 3. Positive
+current reaches the output node through ``s2`` or through the lower diodes.
+With ``s2`` on it comes from ``p`` when ``s1`` is on too, and otherwise from
+``o`` through the upper clamp diode. With ``s2`` off it comes from ``n``.
+Negative current leaves through ``s3`` or through the upper diodes. With
+``s3`` on it goes to ``n`` when ``s4`` is on too, and otherwise to ``o``
+through the lower clamp diode. With ``s3`` off it goes to ``p``.
+
+A pattern shorts a rail only when ``s2`` and ``s3`` are on together with
+``s1`` or ``s4``. With ``s1`` the path runs from ``p`` through the three
+switches and the lower clamp diode to ``o``, with ``s4`` from ``o`` through
+the upper clamp diode and the three switches to ``n``, and with both from
+``p`` to ``n``. Only these three patterns are shoot-throughs, so the
+shoot-through mask of an NPC group is ``0xC080``. Patterns that a modulator
+never produces but that short nothing, such as ``s1`` alone or ``s1`` with
+``s4``, follow the rule above like any other pattern.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - Gates on
+     - Positive current
+     - Negative current
+     - Shorts a rail
+   * - 0
+     - none
+     - ``n``
+     - ``p``
+     - no
+   * - 1
+     - ``s1``
+     - ``n``
+     - ``p``
+     - no
+   * - 2
+     - ``s2``
+     - ``o``
+     - ``p``
+     - no
+   * - 3
+     - ``s1 s2``
+     - ``p``
+     - ``p``
+     - no
+   * - 4
+     - ``s3``
+     - ``n``
+     - ``o``
+     - no
+   * - 5
+     - ``s1 s3``
+     - ``n``
+     - ``o``
+     - no
+   * - 6
+     - ``s2 s3``
+     - ``o``
+     - ``o``
+     - no
+   * - 7
+     - ``s1 s2 s3``
+     - shoot-through
+     - shoot-through
+     - ``p`` to ``o``
+   * - 8
+     - ``s4``
+     - ``n``
+     - ``p``
+     - no
+   * - 9
+     - ``s1 s4``
+     - ``n``
+     - ``p``
+     - no
+   * - 10
+     - ``s2 s4``
+     - ``o``
+     - ``p``
+     - no
+   * - 11
+     - ``s1 s2 s4``
+     - ``p``
+     - ``p``
+     - no
+   * - 12
+     - ``s3 s4``
+     - ``n``
+     - ``n``
+     - no
+   * - 13
+     - ``s1 s3 s4``
+     - ``n``
+     - ``n``
+     - no
+   * - 14
+     - ``s2 s3 s4``
+     - shoot-through
+     - shoot-through
+     - ``o`` to ``n``
+   * - 15
+     - all
+     - shoot-through
+     - shoot-through
+     - ``p`` to ``n``
+
+Shoot-through
+~~~~~~~~~~~~~
+
+During a shoot-through the output node is taken to the middle of the rails
+``p`` and ``n``, the leg current is drawn half from each of them, and ``p``
+and ``n`` are shorted through the resistance given by ``.shoot_through``. A
+leg has one shoot-through destination, so patterns 7 and 14 of an NPC leg,
+which short one half of the link, are modeled as the short from ``p`` to
+``n``. The model then discharges both capacitors of a split link where the
+circuit would discharge one of them.
 
 Machine
 -------

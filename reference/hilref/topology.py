@@ -14,9 +14,43 @@ FINITE_LIMIT = 1e9
 HALFBRIDGE = {0: ("n", "p"), 1: ("p", "p"), 2: ("n", "n"), 3: ("shoot", "shoot")}
 BOOST = {0: ("n", "p"), 1: ("n", "n")}
 DIODE = {0: ("n", "p")}
-NPC = {pattern: ("shoot", "shoot") for pattern in range(16)}
-NPC.update({0b0011: ("p", "p"), 0b0110: ("o", "o"), 0b1100: ("n", "n"),
-            0b0010: ("o", "p"), 0b0100: ("n", "o"), 0b0000: ("n", "p")})
+
+# NPC leg devices as (from, to, gate bit): switches conduct forward only when
+# gated, diodes always. Nodes a and b are the middles of the upper and lower
+# switch pairs, and the clamp diodes run from o to a and from b to o.
+NPC_DEVICES = [("p", "a", 0), ("a", "out", 1), ("out", "b", 2), ("b", "n", 3),
+               ("a", "p", None), ("out", "a", None), ("b", "out", None), ("n", "b", None),
+               ("o", "a", None), ("b", "o", None)]
+RAIL_ORDER = ("p", "o", "n")
+
+
+def npc_reach(pattern, start):
+    edges = [(first, second) for first, second, bit in NPC_DEVICES if bit is None or pattern >> bit & 1]
+    found, frontier = {start}, [start]
+    while frontier:
+        node = frontier.pop()
+        for first, second in edges:
+            if first == node and second not in found:
+                found.add(second)
+                if second not in RAIL_ORDER:
+                    frontier.append(second)
+    return found
+
+
+def npc_destinations(pattern):
+    """Destinations of one pattern, found by tracing forward paths through the devices."""
+    for high, rail in enumerate(RAIL_ORDER):
+        if any(lower in npc_reach(pattern, rail) for lower in RAIL_ORDER[high + 1:]):
+            return ("shoot", "shoot")
+
+    # Positive current takes the highest rail that reaches the output, negative
+    # current the lowest rail that the output reaches.
+    sources = [rail for rail in RAIL_ORDER if "out" in npc_reach(pattern, rail)]
+    sinks = [rail for rail in RAIL_ORDER if rail in npc_reach(pattern, "out")]
+    return (sources[0], sinks[-1])
+
+
+NPC = {pattern: npc_destinations(pattern) for pattern in range(16)}
 DESTINATIONS = {"halfbridge": HALFBRIDGE, "boost": BOOST, "diode": DIODE, "npc": NPC}
 
 CLARKE = np.array([[1.0, 0.0], [-0.5, math.sqrt(3) / 2], [-0.5, -math.sqrt(3) / 2]])
