@@ -272,6 +272,11 @@ def draw(args):
         if not found:
             print(f"plant_faults: no RTL in {FILELIST}, so no RTL rows can be drawn")
             return 1
+        if args.under:
+            found = [path for path in found if path.startswith(tuple(args.under))]
+            if not found:
+                print(f"plant_faults: no design source under {' '.join(args.under)}")
+                return 1
         files += found
     candidates = []
     for path in files:
@@ -415,6 +420,7 @@ def main():
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--count", type=int, default=1)
     drawing.add_argument("--scope", nargs="+", choices=["constraints", "flow", "rtl"], required=True)
+    drawing.add_argument("--under", nargs="+", help="draw RTL lines only from sources under these paths")
     commands.add_parser("prune")
     running = commands.add_parser("run")
     running.add_argument("--jobs", type=int, default=1)

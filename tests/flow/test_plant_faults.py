@@ -149,3 +149,13 @@ def test_rtl_population_follows_nested_lists():
               if line.startswith(("-f ", "-F "))]
     for listing in nested:
         assert any(path.startswith(listing.rsplit("/", 1)[0]) for path in files), listing
+
+
+def test_draw_under_an_empty_path_fails(tmp_path, capsys):
+    table = tmp_path / "faults.csv"
+    table.write_text(TABLE.read_text())
+    args = plant_faults.argparse.Namespace(table=str(table), build=str(tmp_path / "build"), seed=1, count=1,
+                                           scope=["rtl"], under=["rtl/no_such_unit/"])
+    assert plant_faults.draw(args) == 1
+    assert "no design source under rtl/no_such_unit/" in capsys.readouterr().out
+    assert table.read_text() == TABLE.read_text()
