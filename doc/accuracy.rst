@@ -144,7 +144,8 @@ exit status 1.
 You run the comparison with::
 
    python3 scripts/accuracy.py [--duration 0.1] [--cases boost boost_dcm drive pv_npc]
-                               [--jobs 3] [--work DIR] [--hilsim PATH] [--record FILE]
+                               [--inputs 8|12] [--jobs 3] [--work DIR] [--hilsim PATH]
+                               [--record FILE]
 
 The script builds the model with ``make -C model BUILD_DIR=<work>/model``,
 then for each circuit of ``tests/cases`` runs the compiler, ``hilsim`` and
@@ -153,21 +154,37 @@ A state word ``x`` is converted to ``x FS / 2^31`` with the full scale from
 ``<name>.meta.json``, and each figure is
 ``100 sqrt(mean((model - reference)^2)) / FS``. Inductor currents, capacitor
 voltages and machine stator currents are judged. Rotor fluxes are listed and
-not judged, and oscillator states are skipped. ``--record`` writes the run
-record with the commit, the command and the tables.
+not judged, and oscillator states are skipped. ``--inputs 12`` compiles
+44-column images and runs ``hilsim`` with 12 inputs. ``--record`` writes the
+run record with the commit, the command and the tables, which give for each
+partition the non-converged steps, the most passes in a step, the first
+decision and the latest pass end from the ``hilsim`` summary.
 
-The script exits with status 1 when a judged figure is above 2%, and also
-when a netlist is missing, a tool fails or times out, a trace has the wrong
+The script exits with status 1 when a judged figure is above 2% or a
+circuit has a non-converged step, and also when a netlist is missing, a tool fails or times out, a trace has the wrong
 shape or a line that does not parse, a summary line does not parse, the
 model's non-convergence counter disagrees with its trace, the model reports
-an overrun, or the reference reports an impulsive change or an unresolved
-conduction choice. The four circuits take about 100 s of wall time.
+an overrun or lacks a schedule figure, or the reference reports an
+impulsive change or an unresolved conduction choice. The four circuits take about 100 s of wall time.
+
+Machine speed
+~~~~~~~~~~~~~
+
+For a circuit with a machine the script lists the mechanical speed beside the
+states, as ``M.speed`` in rad/s with the speed full scale from ``meta.json``,
+and does not judge it. The model's value is the ``speed`` column of the
+``hilsim`` trace, the MACHINE_SPEED word after the step, and a trace without
+that column fails the run. The run record "Machine speed against the
+reference" gives the ``drive`` figures.
 
 Results
 -------
 
-The latest run is ``runs/accuracy/acceptance_100ms.md``, 100 ms of every
-acceptance circuit:
+The latest runs are recorded in ``runs/accuracy/revised_schedule.md``, 100 ms
+of every acceptance circuit on the revised pass schedule, once with 40-column
+and once with 44-column images. The compiler writes the same image at both
+widths for these circuits, because none of them uses more than 8 inputs, so
+the two runs give the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -175,25 +192,33 @@ acceptance circuit:
    * - Circuit
      - Largest judged RMS error, % of full scale
      - Non-converged steps A / B
-     - Largest passes A / B
+     - Latest pass end A / B
    * - boost
      - 0.033 (L1)
      - 0 / 0
-     - 0 / 0
+     - 36 / 36
    * - boost_dcm
      - 1.114 (C1)
      - 0 / 0
-     - 2 / 0
+     - 71 / 36
    * - drive
      - 0.089 (M1.ialpha)
      - 0 / 0
-     - 2 / 2
+     - 71 / 71
    * - pv_npc
-     - 0.164 (La)
+     - 0.143 (La)
      - 0 / 0
-     - 2 / 2
+     - 73 / 71
+   * - dense
+     - 0.076 (LB3)
+     - 507 / 567
+     - 84 / 84
 
-Every figure meets the 2% target. The C1 figure of ``boost_dcm`` is a steady
+Every acceptance circuit meets the 2% target with no non-converged step,
+and the latest pass end leaves 11 cycles before cycle 84. The dense circuit
+is not an acceptance circuit. Its non-converged steps are split decisions
+that come too late for the split pass, and the run record gives the cause.
+The C1 figure of ``boost_dcm`` is a steady
 1.7 V offset that the switch-function method itself causes, because the
 switched signals are taken at the start of the step, and the inductor current
 falls by up to 1 A within a step while the diode conducts. The same method in
@@ -241,7 +266,6 @@ has a negative test that must fail on a wrong circuit or a wrong expectation.
        overrun, short and unparsed traces, an unparsed summary and a missing
        circuit failing, and a 2 ms run of ``boost`` through all three tools
 
-Not run: the RTL against the reference, the 12-input build, and the
-``dense`` and ``saturation`` circuits, which are not acceptance circuits. The
-machine speed and the output rows are not compared, because ``hilsim`` does
-not trace the speed and the output rows are not part of the target.
+Not run: the RTL against the reference, and the ``saturation`` circuit,
+which is not an acceptance circuit. The output rows are not compared,
+because they are not part of the target.

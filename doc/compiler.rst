@@ -234,10 +234,41 @@ Image contents
 ~~~~~~~~~~~~~~
 
 The image writes every banked register of both partitions (all 40 by 44
-coefficients, shifts, hysteresis, slots, conduction entries, patterns and
-input selects), the gate groups and shoot-through masks, the machine unit and
-the 16 DAC channels, all to bank 0. It then writes the unbanked host input
-values of both partitions and MACHINE_SPEED. It relies on no reset value.
+coefficients, shifts, hysteresis, slots, conduction entries, patterns, input
+selects and the column mask), the gate groups and shoot-through masks, the
+machine unit and the 16 DAC channels, all to bank 0. It then writes the
+unbanked host input values of both partitions and MACHINE_SPEED. It relies on
+no reset value.
+
+The column mask (COLUMN_MASK, ``0x04900`` for columns 0 to 31 and
+``0x04904`` bits 11 to 0 for columns 32 to 43) has bit ``c`` set when column
+``c`` holds a nonzero mantissa in any of the 40 rows. The full pass issues
+only those columns, and a correction pass counts and issues only changed
+source columns whose bit is set, so a sparse circuit reaches its first
+decision earlier. A coefficient that rounds to zero leaves its column out.
+The compiler prints the number of issued columns and the mask of each
+partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Circuit
+     - Issued columns A / B
+   * - boost
+     - 5 / 0
+   * - boost_dcm
+     - 6 / 0
+   * - drive
+     - 14 / 22
+   * - pv_npc
+     - 21 / 19
+   * - dense
+     - 39 / 39
+   * - saturation
+     - 12 / 0
+
+These counts are the same with ``--inputs 12``, because a circuit uses no
+more inputs when more are available.
 
 Circuit description
 -------------------
@@ -273,6 +304,8 @@ Circuit description
      - row, name, shift, ``mantissa_error_max`` (worst relative rounding error of a nonzero coefficient), ``flushed`` (coefficients rounded to zero), ``row_error_lsb`` (sum of the rounding errors at full-scale columns, in row LSB), ``clipped``
    * - ``spectral_radius``
      - of ``Ad`` and of its quantized form
+   * - ``column_mask``, ``columns``
+     - the partition's column mask as 11 hex digits, and the issued columns
    * - ``groups``
      - index, kind, gates, legs, shoot-through mask
    * - ``coupling``
@@ -307,17 +340,19 @@ Limits of the method
 Verification
 ------------
 
-``python3 -m pytest tests/compiler`` runs 76 tests in about 25 s. They cover
+``python3 -m pytest tests/compiler`` runs 96 tests in about 22 s. They cover
 the discretization against the analytic RC and RL steps, shift selection and
-rounding, the image round trip against ``meta.json``, the pattern tables of
+rounding, the image round trip against ``meta.json`` with the column mask
+against the nonzero columns, the pattern tables of
 every leg kind, the hysteresis rule, coupling against the same circuit in one
 partition, the stimulus, a bad-input case for each error class, and an
-independent integer step of the solver chapter (``tests/compiler/stepper.py``)
-that runs the image and stimulus files and must track the double-precision
-model within 0.2% of full scale over 1.5 ms. Each check also has a negative
-test that must fail: forward Euler, a changed row shift, a malformed image, a
-stimulus without dead time, an NPC table without current direction and a run
-with zero hysteresis.
+independent integer step of the solver chapter (``tests/compiler/stepper.py``,
+with the column mask and pass schedule version 1) that runs the image and
+stimulus files and must track the double-precision model within 0.2% of full
+scale over 1.5 ms. Each check also has a negative test that must fail:
+forward Euler, a changed row shift, a used column left out of the mask, a
+malformed image, a stimulus without dead time, an NPC table without current
+direction and a run with zero hysteresis.
 
 The circuits were compiled for 100 ms and the integer step was run on the
 first 20 ms of each image against the double model with
@@ -349,19 +384,22 @@ scale:
      - 0.024
      - 0 / 0
    * - pv_npc
-     - 4 / 5
-     - 3 / 15
-     - 0.0072
+     - 7 / 4
+     - 10 / 14
+     - 0.019
      - 0 / 0
    * - dense
      - 16 / 16
      - 16 / 16
-     - 0.038
-     - 10 / 40 of 20,000
+     - 0.078
+     - 507 / 567 of 20,000
 
-The dense circuit runs out of correction cycles on a few steps, because up to
-twelve groups move at once and interact. The hardware counts those steps, and
-they are expected. ``saturation.cir`` is left out of the table, because its
+The dense circuit runs out of correction cycles while it starts from zero
+states. Up to twelve groups move at once, and when groups split in the
+decision after the first correction pass, the split pass no longer fits
+before cycle 84. The hardware counts those steps, and they are expected. The
+bit-exact model counts the same 507 / 567 steps over 100 ms, all of them in
+the first 9.5 ms. ``saturation.cir`` is left out of the table, because its
 states saturate by design after 1.2 ms and the double model does not.
 
 This compares the image with the compiler's own double-precision model, not

@@ -86,7 +86,7 @@ option with status 2.
    * - ``--summary``
      - print the counters after the run
 
-The trace has a header line and 77 columns of raw words in decimal:
+The trace has a header line and 78 columns of raw words in decimal:
 
 .. list-table::
    :header-rows: 1
@@ -105,6 +105,8 @@ The trace has a header line and 77 columns of raw words in decimal:
      - correction passes issued in the step
    * - ``A.converged``, ``B.converged``
      - 1 when the step's last decision changed no column
+   * - ``speed``
+     - MACHINE_SPEED after the step, the 32-bit speed state
 
 The summary gives one ``name value`` pair a line:
 
@@ -122,8 +124,15 @@ The summary gives one ``name value`` pair a line:
      - system counters as read from the registers
    * - ``A.nonconv``, ``A.saturated``, ``A.passes``
      - partition counters as read from the registers, then B
-   * - ``A.worst_passes``, ``A.worst_cycle``
-     - most correction passes in one step and latest decision cycle, then B
+   * - ``A.worst_passes``
+     - most correction passes in one step, then B
+   * - ``A.first_cycle``
+     - latest first decision of a step, set by the column mask, then B
+   * - ``A.worst_cycle``
+     - latest pass end, the largest cycle at which the last decision of a
+       step completed, then B
+   * - ``A.unresolved``
+     - steps whose last decision was left unresolved, then B
 
 Initial bank
 ------------
@@ -189,15 +198,41 @@ Programming interface
 #. The DAC codes are computed from the new output rows and states.
 
 ``StepResult`` carries, for each partition, the states, output rows, final
-test rows, fractions, the number of correction passes, the cycle at which
-the last decision completed (``NCOL + 8`` when no pass was issued), the
-converged flag and the saturated flag, and also the DAC codes, the four
-machine outputs and the active bank.
+test rows, fractions, the number of correction passes, the cycles at which
+the first and the last decision completed, the converged, unresolved and
+saturated flags, and also the DAC codes, the four machine outputs and the
+active bank.
 
 The arithmetic helpers (``rnd``, ``sat``, ``broadcast``,
-``destination_ticks``, ``interpolate``, ``pass_end``, ``dac_code``,
-``consistent`` and ``decide``) are public so that the unit tests can check
-each rule alone.
+``destination_ticks``, ``interpolate``, ``dac_code``, ``consistent`` and
+``decide``) and the schedule helpers (``issued_columns``, ``column_ready``,
+``last_issue``, ``first_decision``, ``pass_end`` and ``unresolved``) are
+public so that the unit tests can check each rule alone.
+
+Schedule
+--------
+
+The model follows the pass schedule of the solver step chapter, version 1.
+Every figure of it is a named constant in ``model/hil_model.h`` and is used
+only by the schedule helpers in ``model/arith.cpp``, so a new version of the
+schedule changes those two places and the unit tests that check its figures
+(``schedule figures``, ``pass end`` and the budget cases). ``hilsim``
+prints the version it implements when it loads an image.
+
+The full pass issues only the columns whose COLUMN_MASK bit is set, and
+never column ``16 + i`` for ``i >= NIN``. A correction pass streams only
+changed source columns whose bit is set, and only those count as changed
+columns. A column with a clear bit adds nothing to any row, whatever its
+coefficients hold.
+
+The model evaluates every decision in three steps. If the shortest pass
+that could follow it (one changed column) would end after cycle 84, the
+decision is unresolved: every group keeps its fraction, stage and remembered
+point, nothing is issued, and the step is not converged if an enabled group
+with diode-decided ticks was inconsistent. Otherwise, a decision that changes
+no column ends the step as converged. A decision whose pass would end after
+cycle 84 is applied but not issued, its fractions are the next step's first
+guess, and the step is not converged.
 
 Readings the model fixes
 ------------------------
@@ -229,23 +264,27 @@ model takes the reading below, and the RTL must match it.
    * - Slot or input select of inputs 8 to 11 with 8 inputs
      - the value is 0
    * - CONTROL[1]
-     - clears the overrun, missing frame and shoot-through counters at once.
-       The partition counters, DAC_SAT_COUNT, the step counter and the
-       model's tag error count are kept.
+     - clears the overrun, missing frame and shoot-through counters at once,
+       and NONCONV_COUNT, SAT_COUNT and PASS_COUNT of both partitions at the
+       start of the next step, before that step counts. DAC_SAT_COUNT, the
+       step counter and the model's tag error count are kept.
+   * - COLUMN_MASK after reset
+     - 0 in both banks, so a set whose mask is not written issues no column
+       and its steps only add the identity term
    * - CONTROL[0]
      - the machine speed is not a partition state and is kept
-   * - Step that runs out of cycles
-     - keeps the fractions of the decision that was not applied, as the
-       next step's first guess
+   * - Step whose last pass does not fit
+     - keeps the fractions of that decision as the next step's first guess,
+       unless the decision was unresolved
    * - TRIP_STATUS group bits
      - the groups shorted at the first shoot-through tick of the frame, or
        every shorted group when the frame does not say (a frame taken from
        the RTL ports)
 
-Note that an unused source slot still counts as a changed column when its
-value changes. An image should therefore park every unused slot on the
-constant (select 63) with a zero constant, because a slot left at zero
-reads state 0 through group 0 and can lengthen every correction pass.
+Note that an unused source slot whose mask bit is set still counts as a
+changed column when its value changes. The compiler clears the bit of every
+column without a coefficient, and it also parks every unused slot on the
+constant (select 63) with a zero constant.
 
 The stage table's row "stage 1, same sign" cannot be reached through
 ``step()``. A group in stage 1 sits at the end that the sign of its
@@ -310,9 +349,27 @@ line is ``N passed, N failed``. The coefficient sets are written through
    * - group without diode ticks, sign from the full pass
      - a group with ``D = 0`` only follows its sign, taken from the full
        pass alone
-   * - pass end, budget at 40 and 44 columns, budget with interpolation
-     - a pass ending at cycle 84 is issued and one ending at 85 is not, at
-       40 and at 44 columns, with the non-convergence count
+   * - schedule figures, pass end
+     - the ready cycle of every column kind, the last issue and first
+       decision for several masks, pass ends with 0 to 12 splitting groups
+       and both edges of the unresolved rule
+   * - budget at 40 and 44 columns, budget with interpolation
+     - a pass ending at cycle 84 is issued and one ending at 85 is applied
+       but not issued, at 40 and at 44 columns, and a split that leaves no
+       room for one column is unresolved, with the non-convergence count
+   * - many splits
+     - 1 to 12 groups splitting in one decision: 6 fit, 7 and 8 are applied
+       but not issued, 9 and 12 are unresolved
+   * - unresolved decision
+     - a third decision at cycle 75 is followed by a one-column pass, one at
+       76 leaves the group's fraction unchanged and counts the step
+   * - column mask register, in the full pass, in a correction pass
+     - both words and their 12-bit upper half, banking, a closed column
+       that adds nothing, input columns past ``NIN`` never issued, and a
+       closed source column that neither counts nor is streamed
+   * - counters clear at the next step
+     - CONTROL[1] leaves the partition counters until the next step, which
+       then counts alone
    * - commit rule
      - no swap on a tag without a pending commit, swap on the pending bank's
        tag, writes to the active bank refused
@@ -331,9 +388,10 @@ line is ``N passed, N failed``. The coefficient sets are written through
 fails unless it reports its one wrong value as ``0 passed, 1 failed``.
 ``tests/model/check_hilsim.sh`` runs ``hilsim`` for 100,000 steps on the
 hand-made buck image ``tests/model/inputs/buck.img`` with a 10 kHz stimulus
-that it writes, checks the summary, the trace shape and the settled output
-voltage, and checks that seven kinds of bad input are refused.
-``tests/model/model_mutants.py`` plants 13 faults, one at a time, in copies
+that it writes, checks the summary (with the first decision at cycle 36 and
+no unresolved step), the trace shape and the settled output voltage, and
+checks that seven kinds of bad input are refused.
+``tests/model/model_mutants.py`` plants 25 faults, one at a time, in copies
 of the model and fails unless the unit tests catch each.
 
 .. list-table::
@@ -342,13 +400,15 @@ of the model and fails unless the unit tests catch each.
    * - Run
      - Result
    * - unit tests
-     - 31 passed, 0 failed
+     - 38 passed, 0 failed
    * - planted runner failure
      - reported as 0 passed, 1 failed
    * - ``hilsim`` checks
-     - 21 passed, 0 failed, 100,000 steps with trace in 0.9 to 1.4 s
+     - 24 passed, 0 failed
    * - mutants
-     - 13 passed, 0 failed
+     - 25 passed, 0 failed
 
-Not run: the model has not yet been compared with the RTL, and the accuracy
-runs against the ideal-switch reference have not been made with it.
+These are the results of ``make -C model test`` and ``make -C model
+mutants`` on schedule version 1. The accuracy runs on that schedule are
+described in the accuracy chapter. Not run: the model has not been compared
+with the RTL of the revised schedule.

@@ -2,6 +2,7 @@
 
 #include "hil_model.h"
 
+#include <algorithm>
 #include <cstdlib>
 
 namespace hil {
@@ -51,9 +52,55 @@ int interpolate(int fraction, int fraction_a, int32_t test, int32_t test_a)
     return fraction_a + int(rnd(int64_t(fraction - fraction_a) * q, 8));
 }
 
-int pass_end(int decision_cycle, int changed_columns, bool interpolated)
+// Schedule
+
+uint64_t issued_columns(uint64_t column_mask, int num_inputs)
 {
-    return decision_cycle + (interpolated ? 16 : 11) + changed_columns;
+    const uint64_t states = (uint64_t(1) << kStates) - 1;
+    const uint64_t inputs = ((uint64_t(1) << num_inputs) - 1) << kStates;
+    const uint64_t sources = ((uint64_t(1) << kSources) - 1) << (kStates + kInputs);
+    return column_mask & (states | inputs | sources);
+}
+
+int column_ready(int column)
+{
+    if (column < kStates)
+        return kStateReady;
+    if (column < kStates + kInputs)
+        return kInputReady + (column - kStates) / 2;
+    return kSourceReady + column - kStates - kInputs;
+}
+
+int last_issue(uint64_t issued)
+{
+    int cycle = 1;
+    int last = 0;
+    for (int column = 0; column < kColumns; ++column) {
+        if (issued >> column & 1) {
+            cycle = std::max(cycle + 1, column_ready(column));
+            last = cycle;
+        }
+    }
+    return last;
+}
+
+// The floor is set by the diode-decided tick flags of the frame, which come
+// later than the last column of a sparse image.
+int first_decision(uint64_t issued)
+{
+    return std::max(last_issue(issued) + kFirstDecisionLatency, kFirstDecisionFloor);
+}
+
+int pass_end(int decision_cycle, int changed_columns, int splits)
+{
+    if (splits == 0)
+        return decision_cycle + kPassLatency + changed_columns;
+    return decision_cycle + kSplitPassLatency + kSplitGroupCycles * (splits - 1) + changed_columns;
+}
+
+bool unresolved(int decision_cycle, int splits)
+{
+    return pass_end(decision_cycle, 1, splits) > kLastPassCycle;
 }
 
 uint16_t dac_code(int32_t value, int32_t gain, int32_t offset, bool *clamped)

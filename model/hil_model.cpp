@@ -271,6 +271,10 @@ int Model::write_partition(Partition &unit, uint32_t local, uint32_t data)
         tables.pattern[index / 16][index % 16] = uint8_t(data & 0xF);
     } else if (offset >= 0x4800 && offset < 0x4830) {
         tables.input_select[(offset - 0x4800) / 4] = data & 0xF03;
+    } else if (offset == 0x4900) {
+        tables.column_mask = (tables.column_mask & ~uint64_t(0xFFFFFFFF)) | data;
+    } else if (offset == 0x4904) {
+        tables.column_mask = (tables.column_mask & 0xFFFFFFFF) | uint64_t(data & 0xFFF) << 32;
     } else {
         return kError;
     }
@@ -326,6 +330,10 @@ int Model::read_partition(const Partition &unit, uint32_t local, uint32_t &data)
         data = tables.pattern[index / 16][index % 16];
     } else if (offset >= 0x4800 && offset < 0x4830) {
         data = tables.input_select[(offset - 0x4800) / 4];
+    } else if (offset == 0x4900) {
+        data = uint32_t(tables.column_mask);
+    } else if (offset == 0x4904) {
+        data = uint32_t(tables.column_mask >> 32);
     } else {
         return kError;
     }
@@ -563,11 +571,13 @@ int Model::read_machine(uint32_t local, uint32_t &data) const
     }
 }
 
+// The partition counters clear at the next step start, where the RTL applies it.
 void Model::clear_counters()
 {
     overrun_count_ = 0;
     missing_frame_count_ = 0;
     shoot_through_count_ = 0;
+    clear_partition_counters_ = true;
 }
 
 // Image loading
@@ -687,7 +697,7 @@ Model::Latched Model::latch(const Partition &unit, int side) const
 PartitionResult Model::solve(Partition &unit, const Latched &in, const GateFrame &frame)
 {
     const PartitionTables &tables = unit.bank[active_];
-    const int columns = 32 + nin_;
+    const uint64_t issued = issued_columns(tables.column_mask, nin_);
     PartitionResult result;
 
     // destination ticks of every group
@@ -728,19 +738,24 @@ PartitionResult Model::solve(Partition &unit, const Latched &in, const GateFrame
             value[j] = rnd(ticks * signal, 9);
         }
     };
+    auto source_issued = [&](int j) { return (issued >> (kStates + kInputs + j) & 1) != 0; };
 
-    // full pass
+    // full pass over the issued columns
     std::array<int64_t, kSources> streamed{};
     sources(streamed);
+    std::array<int64_t, kColumns> column_value{};
+    for (int c = 0; c < kStates; ++c)
+        column_value[c] = in.bcast[c];
+    for (int i = 0; i < kInputs; ++i)
+        column_value[kStates + i] = in.input[i];
+    for (int j = 0; j < kSources; ++j)
+        column_value[kStates + kInputs + j] = streamed[j];
     std::array<int64_t, kRows> acc{};
     for (int row = 0; row < kRows; ++row) {
         int64_t sum = 0;
-        for (int c = 0; c < kStates; ++c)
-            sum += int64_t(tables.coef[row][c]) * in.bcast[c];
-        for (int i = 0; i < nin_; ++i)
-            sum += int64_t(tables.coef[row][16 + i]) * in.input[i];
-        for (int j = 0; j < kSources; ++j)
-            sum += int64_t(tables.coef[row][28 + j]) * streamed[j];
+        for (int c = 0; c < kColumns; ++c)
+            if (issued >> c & 1)
+                sum += int64_t(tables.coef[row][c]) * column_value[c];
         acc[row] = sum;
     }
 
@@ -751,11 +766,14 @@ PartitionResult Model::solve(Partition &unit, const Latched &in, const GateFrame
     evaluate_tests();
 
     // decisions and correction passes
-    int cycle = columns + 8;
+    int cycle = first_decision(issued);
+    result.first_cycle = cycle;
     bool first = true;
     result.converged = false;
     for (;;) {
-        bool interpolated = false;
+        const std::array<GroupDecision, kGroups> before = group;
+        int splits = 0;
+        bool moved = false;
         for (int g = 0; g < kGroups; ++g) {
             const uint32_t entry = tables.conduction[g];
             const uint32_t row = entry >> 4 & 0xF;
@@ -774,23 +792,36 @@ PartitionResult Model::solve(Partition &unit, const Latched &in, const GateFrame
                 }
                 continue;
             }
-            if (decide(group[g], test, hysteresis) == Move::kInterpolated)
-                interpolated = true;
+            const Move move = decide(group[g], test, hysteresis);
+            if (move != Move::kConsistent)
+                moved = true;
+            if (move == Move::kInterpolated)
+                ++splits;
         }
         first = false;
+
+        // Leave a decision unresolved when not even one column could follow it.
+        if (unresolved(cycle, splits)) {
+            group = before;
+            result.unresolved = moved;
+            result.converged = !moved;
+            if (moved)
+                ++unit.nonconv_count;
+            break;
+        }
 
         std::array<int64_t, kSources> next{};
         sources(next);
         int changed = 0;
         for (int j = 0; j < kSources; ++j)
-            if (next[j] != streamed[j])
+            if (source_issued(j) && next[j] != streamed[j])
                 ++changed;
         if (changed == 0) {
             result.converged = true;
             break;
         }
 
-        const int end = pass_end(cycle, changed, interpolated);
+        const int end = pass_end(cycle, changed, splits);
         if (end > kLastPassCycle) {
             ++unit.nonconv_count;
             break;
@@ -799,10 +830,10 @@ PartitionResult Model::solve(Partition &unit, const Latched &in, const GateFrame
         // stream the changed columns as differences
         for (int j = 0; j < kSources; ++j) {
             const int64_t delta = next[j] - streamed[j];
-            if (delta == 0)
+            if (delta == 0 || !source_issued(j))
                 continue;
             for (int row = 0; row < kRows; ++row)
-                acc[row] += int64_t(tables.coef[row][28 + j]) * delta;
+                acc[row] += int64_t(tables.coef[row][kStates + kInputs + j]) * delta;
         }
         streamed = next;
         ++result.passes;
@@ -864,6 +895,16 @@ void Model::step_machine(const std::array<Latched, 2> &in)
 
 StepResult Model::step(const GateFrame &frame)
 {
+    // partition counters cleared by CONTROL[1]
+    if (clear_partition_counters_) {
+        for (Partition &unit : partition_) {
+            unit.nonconv_count = 0;
+            unit.sat_count = 0;
+            unit.pass_count = 0;
+        }
+        clear_partition_counters_ = false;
+    }
+
     // bank of the step and the frame it uses
     if (frame.complete) {
         if (pending_ && frame.bank_tag == pending_bank_) {

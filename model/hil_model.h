@@ -21,9 +21,19 @@ constexpr int kColumns = 44;
 constexpr int kChannels = 16;
 constexpr int kTicksPerStep = 150;
 
-// schedule figures of the solver step
-constexpr int kLastPassCycle = 84;
 constexpr int kFractionOne = 256;
+
+// solver schedule, in core cycles from the step start
+constexpr int kScheduleVersion = 1;
+constexpr int kStateReady = 2;
+constexpr int kInputReady = 4;         // input i at kInputReady + i / 2
+constexpr int kSourceReady = 13;       // slot j at kSourceReady + j
+constexpr int kFirstDecisionLatency = 8;
+constexpr int kFirstDecisionFloor = 36;
+constexpr int kPassLatency = 8;
+constexpr int kSplitPassLatency = 23;  // one splitting group
+constexpr int kSplitGroupCycles = 1;   // each further splitting group
+constexpr int kLastPassCycle = 84;
 
 enum BusStatus : int { kOk = 0, kError = 1, kBusy = 2 };
 
@@ -42,8 +52,10 @@ struct PartitionResult {
     std::array<int32_t, kTests> test{};
     std::array<uint16_t, kGroups> fraction{};
     int passes = 0;
+    int first_cycle = 0;
     int last_cycle = 0;
     bool converged = true;
+    bool unresolved = false;
     bool saturated = false;
 };
 
@@ -61,7 +73,12 @@ int32_t broadcast(int32_t state);
 int64_t sign_extend(uint32_t field, int width);
 int destination_ticks(int positive, int negative, int fraction);
 int interpolate(int fraction, int fraction_a, int32_t test, int32_t test_a);
-int pass_end(int decision_cycle, int changed_columns, bool interpolated);
+uint64_t issued_columns(uint64_t column_mask, int num_inputs);
+int column_ready(int column);
+int last_issue(uint64_t issued);
+int first_decision(uint64_t issued);
+int pass_end(int decision_cycle, int changed_columns, int splits);
+bool unresolved(int decision_cycle, int splits);
 uint16_t dac_code(int32_t value, int32_t gain, int32_t offset, bool *clamped);
 
 // conduction decision of one group with diode-decided ticks
@@ -114,6 +131,7 @@ private:
         std::array<uint32_t, kGroups> conduction{};
         std::array<std::array<uint8_t, kPatterns>, kGroups> pattern{};
         std::array<uint32_t, kInputs> input_select{};
+        uint64_t column_mask = 0;
     };
 
     struct Partition {
@@ -183,6 +201,7 @@ private:
 
     // system registers
     bool clear_states_ = false;
+    bool clear_partition_counters_ = false;
     uint32_t soft_reset_ = 0;
     std::array<uint32_t, 4> network_{0x0248u, 0x494C0001u, 0xC0A80132u, 16700u};
     uint64_t steps_ = 0;

@@ -15,6 +15,7 @@
 namespace {
 
 constexpr uint32_t kCommit = 0x000010;
+constexpr uint32_t kMachineSpeed = 0x580000;
 
 struct Options {
     std::string image;
@@ -96,7 +97,7 @@ public:
         }
         for (int ch = 0; ch < hil::kChannels; ++ch)
             header += ",dac" + std::to_string(ch);
-        header += ",A.passes,B.passes,A.converged,B.converged\n";
+        header += ",A.passes,B.passes,A.converged,B.converged,speed\n";
         std::fputs(header.c_str(), file_);
     }
 
@@ -106,7 +107,7 @@ public:
             std::fclose(file_);
     }
 
-    void write(uint64_t step, const hil::StepResult &result)
+    void write(uint64_t step, const hil::StepResult &result, uint32_t speed)
     {
         char *cursor = line_;
         put(cursor, int64_t(step), false);
@@ -122,6 +123,7 @@ public:
             put(cursor, side.passes);
         for (const hil::PartitionResult &side : result.partition)
             put(cursor, side.converged ? 1 : 0);
+        put(cursor, int32_t(speed));
         *cursor++ = '\n';
         std::fwrite(line_, 1, size_t(cursor - line_), file_);
     }
@@ -148,7 +150,9 @@ private:
 
 struct Worst {
     int passes = 0;
+    int first_cycle = 0;
     int cycle = 0;
+    uint64_t unresolved = 0;
 };
 
 uint32_t read_register(const hil::Model &model, uint32_t address)
@@ -179,7 +183,8 @@ int main(int argc, char **argv)
         model.load_image(options.image, 1);
         if (model.write(kCommit, 1) != hil::kOk || !model.commit_pending())
             throw std::runtime_error("initial commit of bank 1 refused");
-        std::fprintf(stderr, "hilsim: %s loaded into bank 1, commit pending\n", options.image.c_str());
+        std::fprintf(stderr, "hilsim: %s loaded into bank 1, commit pending, schedule version %d\n",
+                     options.image.c_str(), hil::kScheduleVersion);
 
         std::unique_ptr<Trace> trace;
         if (!options.trace.empty())
@@ -194,10 +199,12 @@ int main(int argc, char **argv)
             for (int side = 0; side < 2; ++side) {
                 const hil::PartitionResult &part = result.partition[side];
                 worst[side].passes = std::max(worst[side].passes, part.passes);
+                worst[side].first_cycle = std::max(worst[side].first_cycle, part.first_cycle);
                 worst[side].cycle = std::max(worst[side].cycle, part.last_cycle);
+                worst[side].unresolved += part.unresolved ? 1 : 0;
             }
             if (trace && k % options.every == 0)
-                trace->write(k, result);
+                trace->write(k, result, read_register(model, kMachineSpeed));
             if ((k + 1) % report == 0)
                 std::fprintf(stderr, "hilsim: step %llu of %llu\n", (unsigned long long)(k + 1),
                              (unsigned long long)options.steps);
@@ -227,7 +234,9 @@ int main(int argc, char **argv)
                 std::printf("%s.saturated %u\n", names[side], read_register(model, base + 4));
                 std::printf("%s.passes %u\n", names[side], read_register(model, base + 8));
                 std::printf("%s.worst_passes %d\n", names[side], worst[side].passes);
+                std::printf("%s.first_cycle %d\n", names[side], worst[side].first_cycle);
                 std::printf("%s.worst_cycle %d\n", names[side], worst[side].cycle);
+                std::printf("%s.unresolved %llu\n", names[side], (unsigned long long)worst[side].unresolved);
             }
         }
     } catch (const std::exception &error) {

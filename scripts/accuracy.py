@@ -114,6 +114,21 @@ def compare(case, meta, model, reference):
             rows.append({"circuit": case, "partition": part, "state": state["name"], "kind": state["kind"],
                          "unit": state["unit"], "fullscale": fullscale, "rms": rms, "largest": largest,
                          "judged": judged(state), "pass": rms <= LIMIT or not judged(state)})
+
+    # machine speed, listed beside the states and not judged
+    machine = meta.get("machine")
+    if machine:
+        name = f"{machine['name']}.speed"
+        if "speed" not in model:
+            raise Failure(f"model trace has no column speed for {name}")
+        if name not in reference:
+            raise Failure(f"reference trace has no column {name}")
+        fullscale = float(machine["speed_fullscale"])
+        error = model["speed"] * fullscale / STATE_SCALE - reference[name]
+        rows.append({"circuit": case, "partition": machine["partition"], "state": name, "kind": "speed",
+                     "unit": "rad/s", "fullscale": fullscale,
+                     "rms": 100 * math.sqrt(float(np.mean(error ** 2))) / fullscale,
+                     "largest": 100 * float(np.max(np.abs(error))) / fullscale, "judged": False, "pass": True})
     if not any(row["judged"] for row in rows):
         raise Failure("no inductor current or capacitor voltage to compare")
     return rows
@@ -136,6 +151,11 @@ def convergence(model, summary):
                           f"its trace {figures[f'{part}.nonconv']}")
     if summary.get("overruns", -1) != 0:
         raise Failure(f"model reports {summary.get('overruns', 'no')} overruns")
+    for part in ("A", "B"):
+        for key in ("first_cycle", "worst_cycle", "unresolved"):
+            if f"{part}.{key}" not in summary:
+                raise Failure(f"model summary has no {part}.{key}")
+            figures[f"{part}.{key}"] = summary[f"{part}.{key}"]
     return figures
 
 
@@ -149,7 +169,8 @@ def run_case(case, options, hilsim):
 
     # compile image, description and stimulus
     run_tool(case, "compile", [sys.executable, "-m", "hilc", netlist, "-o", work, "--name", case,
-                               "--duration", repr(options.duration)], work / "compile.log", python_env("compiler"))
+                               "--duration", repr(options.duration), "--inputs", options.inputs],
+             work / "compile.log", python_env("compiler"))
     image, meta_path, stimulus = (work / f"{case}{suffix}" for suffix in (".img", ".meta.json", ".stim"))
     for path in (image, meta_path, stimulus):
         if not path.exists():
@@ -185,7 +206,8 @@ def run_case(case, options, hilsim):
             f"{row['fullscale']:g} {row['unit']}, largest {row['largest']:7.2f} %"
             f"{'' if row['judged'] else ' (not judged)'}{'' if row['pass'] else '  MISS'}")
     say(f"{case}: non-converged steps A {figures['A.nonconv']} B {figures['B.nonconv']}, "
-        f"largest passes A {figures['A.passes']} B {figures['B.passes']}")
+        f"largest passes A {figures['A.passes']} B {figures['B.passes']}, "
+        f"latest pass end A {figures['A.worst_cycle']} B {figures['B.worst_cycle']}")
     return rows, figures
 
 
@@ -232,15 +254,18 @@ def write_record(path, options, results, failures):
                 result = "not judged"
             lines.append(f"| {case} | {row['partition']}.{row['state']} | {row['fullscale']:g} {row['unit']} | "
                          f"{row['rms']:.3f} | {row['largest']:.2f} | {result} |")
-    lines += ["", "| Circuit | Non-converged steps A / B | Largest passes A / B | Saturated steps A / B | "
-                  "Reference conduction events |", "|---|---|---|---|---|"]
+    lines += ["", f"Columns: {32 + options.inputs} ({options.inputs} external inputs)", "",
+              "| Circuit | Non-converged steps A / B | Largest passes A / B | First decision A / B | "
+              "Latest pass end A / B | Saturated steps A / B | Reference conduction events |",
+              "|---|---|---|---|---|---|---|"]
     for case in options.cases:
         if case not in results:
             continue
         figures = results[case][1]
         lines.append(f"| {case} | {figures['A.nonconv']} / {figures['B.nonconv']} | {figures['A.passes']} / "
-                     f"{figures['B.passes']} | {figures['A.saturated']} / {figures['B.saturated']} | "
-                     f"{figures['events']} |")
+                     f"{figures['B.passes']} | {figures['A.first_cycle']} / {figures['B.first_cycle']} | "
+                     f"{figures['A.worst_cycle']} / {figures['B.worst_cycle']} | "
+                     f"{figures['A.saturated']} / {figures['B.saturated']} | {figures['events']} |")
     if failures:
         lines += ["", "Runs that did not complete:", ""]
         lines += [f"- {case}: {message}" for case, message in failures.items()]
@@ -254,6 +279,8 @@ def main():
     parser.add_argument("--duration", type=float, default=0.1, help="simulated seconds (default 0.1)")
     parser.add_argument("--cases", nargs="+", default=list(CASES), help="circuits in tests/cases")
     parser.add_argument("--jobs", type=int, default=3, choices=(1, 2, 3), help="circuits run side by side")
+    parser.add_argument("--inputs", type=int, default=8, choices=(8, 12),
+                        help="external inputs per partition, 8 for 40 columns or 12 for 44 (default 8)")
     parser.add_argument("--work", type=pathlib.Path, default=ROOT / "build" / "reference" / "accuracy",
                         help="directory for images and traces")
     parser.add_argument("--hilsim", help="use this model binary instead of building one")
@@ -283,10 +310,12 @@ def main():
 
     misses = [f"{row['circuit']} {row['partition']}.{row['state']} {row['rms']:.3f} %"
               for case in results for row in results[case][0] if not row["pass"]]
+    misses += [f"{case} {figures['A.nonconv']} / {figures['B.nonconv']} non-converged steps"
+               for case, (_, figures) in results.items() if figures["A.nonconv"] or figures["B.nonconv"]]
     if options.record:
         write_record(options.record, options, results, failures)
     say(f"{len(results)} of {len(options.cases)} circuits compared in {time.monotonic() - started:.0f} s, "
-        f"{len(misses)} figures above {LIMIT} % of full scale")
+        f"{len(misses)} figures above {LIMIT} % of full scale or with non-converged steps")
     for miss in misses:
         say(f"miss: {miss}")
     for case, message in failures.items():

@@ -217,6 +217,15 @@ def quantize_partition(netlist, partition, tables, warnings):
             shifts[base + i] = result["shift"]
     partition.matrix = matrix
     partition.shifts = shifts
+    partition.column_mask = column_mask(matrix)
+
+
+def column_mask(matrix):
+    """Bit c is set when column c has a nonzero coefficient in any row."""
+    mask = 0
+    for column in np.flatnonzero(np.any(matrix != 0, axis=0)):
+        mask |= 1 << int(column)
+    return mask
 
 
 def machine_settings(partitions, machine_model):
@@ -333,6 +342,8 @@ def register_writes(compiled):
                 put(base + 0x4800 + i * 4, KIND_CODE[item.kind] | index << 8)
             else:
                 put(base + 0x4800 + i * 4, 0)
+        put(base + 0x4900, partition.column_mask & 0xFFFFFFFF)
+        put(base + 0x4904, partition.column_mask >> 32 & 0xFFF)
 
     for g in range(16):
         word, mask = 0, 0
@@ -417,6 +428,8 @@ def compile_netlist(netlist, inputs=8, duration=0.1, estimate=None, log=print):
     compiled.constant = quantize.signal_value(1.0, 2.0)
     for part in "AB":
         quantize_partition(netlist, partitions[part], tables[part], warnings)
+        mask = partitions[part].column_mask
+        log(f"  partition {part}: {bin(mask).count('1')} of {32 + inputs} columns issued, mask {mask:011x}")
     compiled.machine = machine_settings(partitions, machine_model)
     compiled.dac = dac_channels(netlist, partitions)
     compiled.warnings = warnings

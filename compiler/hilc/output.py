@@ -80,8 +80,10 @@ def partition_meta(compiled, part):
                          "mantissa_error_max": result["mantissa_error_max"], "flushed": result["flushed"],
                          "row_error_lsb": result["row_error_lsb"], "clipped": result["clipped"]})
     exact, rounded = spectral_radius(partition, quantized["state"])
+    columns = [c for c in range(44) if partition.column_mask >> c & 1]
     return {"states": states, "inputs": inputs, "sources": sources, "tests": tests, "outputs": outputs,
-            "legs": legs, "rows": rows, "spectral_radius": {"exact": exact, "quantized": rounded}}
+            "legs": legs, "rows": rows, "spectral_radius": {"exact": exact, "quantized": rounded},
+            "column_mask": f"{partition.column_mask:011x}", "columns": columns}
 
 
 def meta(compiled, name):

@@ -4,6 +4,29 @@ import numpy as np
 
 TICKS = 150
 
+# schedule of the solver step, core cycles from the step start
+LAST_PASS_CYCLE = 84
+
+
+def ready(column):
+    if column < 16:
+        return 2
+    if column < 28:
+        return 4 + (column - 16) // 2
+    return 13 + column - 28
+
+
+def first_decision(columns):
+    cycle, last = 1, 0
+    for column in sorted(columns):
+        cycle = max(cycle + 1, ready(column))
+        last = cycle
+    return max(last + 8, 36)
+
+
+def pass_end(decision, changed, splits):
+    return decision + changed + (splits + 22 if splits else 8)
+
 
 class ImageError(Exception):
     pass
@@ -93,7 +116,11 @@ class Partition:
         self.pattern = [[(get(0x4400 + (g * 16 + p) * 4) & 3, (get(0x4400 + (g * 16 + p) * 4) >> 2) & 3) for p in range(16)] for g in range(16)]
         self.select = [(get(0x4800 + i * 4) & 3, (get(0x4800 + i * 4) >> 8) & 15) for i in range(12)]
         self.host = [signed(get(0x80000 + i * 4), 18) for i in range(12)]
-        self.columns = list(range(16)) + list(range(16, 16 + inputs)) + list(range(28, 44))
+        self.mask = get(0x4900) | (get(0x4904) & 0xFFF) << 32
+        usable = list(range(16)) + list(range(16, 16 + inputs)) + list(range(28, 44))
+        self.columns = [c for c in usable if self.mask >> c & 1]
+        self.source_issued = [self.mask >> (28 + j) & 1 == 1 for j in range(16)]
+        self.decision = first_decision(self.columns)
         self.x = [0] * 16
         self.f = [0] * 16
         self.y = [0] * 12
@@ -129,7 +156,7 @@ class Partition:
         return [sum(counts[g][p] for p in range(16) if self.pattern[g][p][0] != self.pattern[g][p][1]) for g in range(16)]
 
     def rows(self, vector):
-        return self.coef[:, self.columns] @ np.array(vector, dtype=np.int64)
+        return self.coef[:, self.columns] @ np.array([vector[c] for c in self.columns], dtype=np.int64)
 
     def step(self, counts, u):
         b = [broadcast(x) for x in self.x]
@@ -137,55 +164,69 @@ class Partition:
         f = list(self.f)
         D = self.decided(counts)
         s = self.sources(self.ticks(counts, f), b, u)
-        acc = self.rows(b + u[:self.nin] + s)
+        acc = self.rows(b + u + s)
         tests = [sat(rnd(int(acc[16 + k]), 14 + self.shift[16 + k]), 18) for k in range(12)]
         enabled = [(g, k) for g, (on, k) in enumerate(self.conduction) if on]
 
-        # groups without diode-decided ticks only track their sign
-        for g, k in enabled:
-            if D[g] == 0:
-                h = self.hysteresis[k]
-                if tests[k] > h:
-                    f[g] = 0
-                elif tests[k] < -h:
-                    f[g] = 256
-
         stage = [0] * 16
         remembered = [(0, 0)] * 16
-        decision = 48 + (self.nin - 8)
+        decision = self.decision
         converged = False
+        first = True
+        self.unresolved = False
         while True:
-            interpolated = False
+            splits = 0
             new_f = list(f)
+            new_stage = list(stage)
+            new_remembered = list(remembered)
+            moved = False
             for g, k in enabled:
+                # groups without diode-decided ticks only track their sign, once
                 if D[g] == 0:
+                    h = self.hysteresis[k]
+                    if first and tests[k] > h:
+                        new_f[g] = 0
+                    elif first and tests[k] < -h:
+                        new_f[g] = 256
                     continue
                 t, h = tests[k], self.hysteresis[k]
                 ok = (f[g] == 0 and t >= -h) or (f[g] == 256 and t <= h) or (0 < f[g] < 256 and -h <= t <= h)
                 if ok:
-                    stage[g] = 0
+                    new_stage[g] = 0
                     continue
+                moved = True
                 fa, ta = remembered[g]
                 if stage[g] == 1 and (t < 0 < ta or ta < 0 < t):
                     den = abs(ta) + abs(t)
                     q = (abs(ta) * 256 + den // 2) // den
                     new_f[g] = fa + rnd((f[g] - fa) * q, 8)
-                    stage[g] = 2
-                    interpolated = True
+                    new_stage[g] = 2
+                    splits += 1
                 else:
-                    remembered[g] = (f[g], t)
+                    new_remembered[g] = (f[g], t)
                     new_f[g] = 256 if t < 0 else 0
-                    stage[g] = 1
+                    new_stage[g] = 1
+
+            first = False
+
+            # no room for even one column after this decision
+            if pass_end(decision, 1, splits) > LAST_PASS_CYCLE:
+                converged = not moved
+                self.unresolved = moved
+                break
+
+            stage, remembered = new_stage, new_remembered
             new_s = self.sources(self.ticks(counts, new_f), b, u)
-            changed = [j for j in range(16) if new_s[j] != s[j]]
+            changed = [j for j in range(16) if new_s[j] != s[j] and self.source_issued[j]]
             if not changed:
+                f = new_f
                 converged = True
                 break
-            end = decision + (16 if interpolated else 11) + len(changed)
-            if end > 84:
+            end = pass_end(decision, len(changed), splits)
+            if end > LAST_PASS_CYCLE:
                 f = new_f
                 break
-            delta = [0] * (16 + self.nin) + [new_s[j] - s[j] for j in range(16)]
+            delta = [0] * 28 + [new_s[j] - s[j] for j in range(16)]
             acc = acc + self.rows(delta)
             s, f = new_s, new_f
             decision = end

@@ -7,7 +7,7 @@ import stepper
 
 from hilc.compile import BASE
 
-BANKED_PER_PARTITION = 40 * 44 + 40 + 12 + 32 + 16 + 256 + 12
+BANKED_PER_PARTITION = 40 * 44 + 40 + 12 + 32 + 16 + 256 + 12 + 2
 UNBANKED_PER_PARTITION = 12
 
 
@@ -28,6 +28,14 @@ def decode_against_meta(writes, meta):
             kind = {"host": 0, "couple": 1, "machine": 2}[item["kind"]]
             if partition.select[item["index"]][0] != kind:
                 raise AssertionError(f"{part} input {item['name']}: kind {partition.select[item['index']][0]}")
+        used = 0
+        for column in range(44):
+            if partition.coef[:, column].any():
+                used |= 1 << column
+        if partition.mask != used:
+            raise AssertionError(f"{part} column mask {partition.mask:011x}, nonzero columns {used:011x}")
+        if description["column_mask"] != f"{used:011x}" or description["columns"] != [c for c in range(44) if used >> c & 1]:
+            raise AssertionError(f"{part} column mask of the description differs")
         for test in description["tests"]:
             if partition.hysteresis[test["index"]] != test["hysteresis"]:
                 raise AssertionError(f"{part} test {test['name']}: hysteresis differs")
@@ -66,6 +74,31 @@ def test_round_trip_check_catches_a_changed_shift(compiled_cases):
     writes[BASE["A"] + 0x4000] ^= 1
     with pytest.raises(AssertionError, match="shift"):
         decode_against_meta(writes, json.loads(meta_path.read_text()))
+
+
+def test_round_trip_check_catches_a_closed_column(compiled_cases):
+    print("negative: a used column left out of the mask fails the check")
+    image, meta_path, _ = compiled_cases["drive"]
+    writes = stepper.read_image(image)
+    meta = json.loads(meta_path.read_text())
+    column = meta["partitions"]["B"]["columns"][-1]
+    assert column >= 32
+    writes[BASE["B"] + 0x4904] &= ~(1 << (column - 32))
+    with pytest.raises(AssertionError, match="column mask"):
+        decode_against_meta(writes, meta)
+
+
+def test_column_mask_per_circuit(compiled_cases):
+    for name, (image, meta_path, _) in compiled_cases.items():
+        meta = json.loads(meta_path.read_text())
+        counts = [len(meta["partitions"][part]["columns"]) for part in "AB"]
+        print(f"{name}: columns issued A {counts[0]}, B {counts[1]}")
+        for part in "AB":
+            description = meta["partitions"][part]
+            columns = description["columns"]
+            assert all(c < 16 + len(description["inputs"]) or c >= 28 for c in columns)
+            assert len(columns) <= 16 + len(description["inputs"]) + len(description["sources"])
+    assert len(json.loads(compiled_cases["dense"][1].read_text())["partitions"]["A"]["columns"]) > 32
 
 
 def test_reader_rejects_bad_images(tmp_path):

@@ -65,6 +65,16 @@ expect tag_errors 0
 expect overruns 0
 expect A.nonconv 0
 expect A.saturated 0
+expect A.first_cycle 36
+expect A.unresolved 0
+
+# the last decision of every step completes between the first decision and cycle 84
+cycle=$(value A.worst_cycle)
+if [ "$cycle" != NONE ] && [ "$cycle" -ge 36 ] && [ "$cycle" -le 84 ]; then
+    pass "A.worst_cycle is $cycle"
+else
+    fail "A.worst_cycle is $cycle, expected 36 to 84"
+fi
 
 passes=$(value A.passes)
 if [ "$passes" != NONE ] && [ "$passes" -gt 0 ]; then
@@ -77,7 +87,7 @@ fi
 lines=$(wc -l < "$work/buck.csv")
 columns=$(head -n 1 "$work/buck.csv" | awk -F, '{ print NF }')
 if [ "$lines" -eq 100001 ]; then pass "trace has 100001 lines"; else fail "trace has $lines lines"; fi
-if [ "$columns" -eq 77 ]; then pass "trace has 77 columns"; else fail "trace has $columns columns"; fi
+if [ "$columns" -eq 78 ]; then pass "trace has 78 columns"; else fail "trace has $columns columns"; fi
 bad_rows=$(awk -F, -v n="$columns" 'NF != n { bad++ } END { print bad + 0 }' "$work/buck.csv")
 if [ "$bad_rows" -eq 0 ]; then pass "every trace row is complete"; else fail "$bad_rows trace rows are short"; fi
 

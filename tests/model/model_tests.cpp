@@ -7,6 +7,7 @@
 #include <exception>
 #include <functional>
 #include <string>
+#include <vector>
 
 using namespace hil;
 
@@ -114,13 +115,18 @@ uint32_t slot_word(int group, int destination, int select)
     return uint32_t(group) | uint32_t(destination) << 4 | uint32_t(select) << 8;
 }
 
-// Parks every slot of a bank on the constant zero, so no slot counts as a changed column.
+uint32_t mask_address(int side, int bank, int word) { return partition_base(side) + bank * 0x10000 + 0x4900 + word * 4; }
+
+// Parks every slot of a bank on the constant zero, so no slot counts as a
+// changed column, and sets every column of the mask.
 void park_slots(Runner &r, Model &model, int side, int bank)
 {
     for (int j = 0; j < kSources; ++j) {
         put(r, model, slot_address(side, bank, j), slot_word(0, 0, 63));
         put(r, model, slot_address(side, bank, j) + 4, 0);
     }
+    put(r, model, mask_address(side, bank, 0), 0xFFFFFFFF);
+    put(r, model, mask_address(side, bank, 1), 0xFFF);
 }
 
 // Commits bank 1 and runs the step that swaps to it.
@@ -456,7 +462,7 @@ void test_split_case(Runner &r)
     CHECK_EQ(r, a.test[0], 0);
     CHECK_EQ(r, a.output[0], 0);
     CHECK_EQ(r, a.passes, 2);
-    CHECK_EQ(r, a.last_cycle, 79);
+    CHECK_EQ(r, a.last_cycle, 84);
     CHECK(r, a.converged);
     CHECK_EQ(r, get(model, fraction_address(0, 0)), 128);
 
@@ -525,79 +531,173 @@ void test_sign_after_full_pass(Runner &r)
     CHECK_EQ(r, result.partition[0].fraction[2], 0);
 }
 
-// Two groups in a chain: the first correction pass moves group 0, whose
-// sources make group 1 inconsistent, and the second pass moves group 1.
-void budget_case(Runner &r, int inputs, int first_columns, int second_columns, bool fits)
+// Groups in a chain: each correction pass moves the next group, because the
+// first source of group g turns the test row of group g + 1 negative.
+// columns[g] slots belong to group g, and output row 0 sums the last
+// group's slots.
+enum class Outcome { kFits, kRefused, kUnresolved };
+
+PartitionResult chain_case(Runner &r, Model &model, const std::vector<int> &columns)
 {
-    Model model(inputs);
     park_slots(r, model, 0, 1);
-    for (int g = 0; g < 2; ++g) {
+    const int groups = int(columns.size());
+    int slot = 0;
+    std::vector<int> first_slot;
+    for (int g = 0; g < groups; ++g) {
         put(r, model, pattern_address(0, 1, g, 0), 0x4);
         put(r, model, conduction_address(0, 1, g), uint32_t(g << 4 | 1));
-    }
-    for (int j = 0; j < first_columns + second_columns; ++j) {
-        const int group = j < first_columns ? 0 : 1;
-        put(r, model, slot_address(0, 1, j), slot_word(group, 1, 63));
-        put(r, model, slot_address(0, 1, j) + 4, 512);
-        if (group == 1)
-            put(r, model, coef_address(0, 1, 28, 28 + j), 16384);
+        first_slot.push_back(slot);
+        for (int n = 0; n < columns[g]; ++n, ++slot) {
+            put(r, model, slot_address(0, 1, slot), slot_word(g, 1, 63));
+            put(r, model, slot_address(0, 1, slot) + 4, 512);
+            if (g == groups - 1)
+                put(r, model, coef_address(0, 1, 28, 28 + slot), 16384);
+        }
     }
     put(r, model, coef_address(0, 1, 16, 16), 16384);
-    put(r, model, coef_address(0, 1, 17, 17), 16384);
-    put(r, model, coef_address(0, 1, 17, 28), uint32_t(-16384) & 0x3FFFF);
     put(r, model, input_value_address(0, 0), uint32_t(-1000) & 0x3FFFF);
+    for (int g = 1; g < groups; ++g) {
+        put(r, model, coef_address(0, 1, 16 + g, 17), 16384);
+        put(r, model, coef_address(0, 1, 16 + g, 28 + first_slot[g - 1]), uint32_t(-16384) & 0x3FFFF);
+    }
     put(r, model, input_value_address(0, 1), 100);
 
     GateFrame frame;
-    frame.count[0][0] = 150;
-    frame.count[1][0] = 150;
-    const StepResult result = first_step(r, model, frame);
-    const PartitionResult &a = result.partition[0];
-    const int columns = 32 + inputs;
-    const int first_end = columns + 8 + 11 + first_columns;
+    for (int g = 0; g < groups; ++g)
+        frame.count[g][0] = 150;
+    return first_step(r, model, frame).partition[0];
+}
 
-    CHECK_EQ(r, a.fraction[0], 256);
-    CHECK_EQ(r, a.fraction[1], 256);
-    if (fits) {
-        CHECK_EQ(r, a.passes, 2);
-        CHECK_EQ(r, a.last_cycle, 84);
+void budget_case(Runner &r, int inputs, const std::vector<int> &columns, Outcome outcome)
+{
+    Model model(inputs);
+    const PartitionResult a = chain_case(r, model, columns);
+    const int groups = int(columns.size());
+    const int last = groups - 1;
+
+    // decision cycles while every pass is issued
+    std::vector<int> decision = {inputs == 12 ? 53 : 49};
+    for (int g = 0; g < groups; ++g)
+        decision.push_back(decision.back() + 8 + columns[g]);
+
+    for (int g = 0; g < last; ++g)
+        CHECK_EQ(r, a.fraction[g], 256);
+    CHECK_EQ(r, a.first_cycle, decision[0]);
+    CHECK_EQ(r, get(model, 0x000020), 0);
+    switch (outcome) {
+    case Outcome::kFits:
+        CHECK_EQ(r, a.passes, groups);
+        CHECK_EQ(r, a.last_cycle, decision[groups]);
         CHECK(r, a.converged);
-        CHECK_EQ(r, a.output[0], 150 * second_columns);
+        CHECK_EQ(r, a.fraction[last], 256);
+        CHECK_EQ(r, a.output[0], 150 * columns[last]);
         CHECK_EQ(r, get(model, counter_address(0, 0)), 0);
-    } else {
-        CHECK_EQ(r, a.passes, 1);
-        CHECK_EQ(r, a.last_cycle, first_end);
+        break;
+    case Outcome::kRefused:
+    case Outcome::kUnresolved:
+        CHECK_EQ(r, a.passes, last);
+        CHECK_EQ(r, a.last_cycle, decision[last]);
         CHECK(r, !a.converged);
+        CHECK_EQ(r, a.unresolved, outcome == Outcome::kUnresolved);
+        CHECK_EQ(r, a.fraction[last], outcome == Outcome::kRefused ? 256 : 0);
+        CHECK_EQ(r, get(model, fraction_address(0, last)), outcome == Outcome::kRefused ? 256 : 0);
         CHECK_EQ(r, a.output[0], 0);
         CHECK_EQ(r, get(model, counter_address(0, 0)), 1);
+        break;
     }
-    CHECK_EQ(r, get(model, 0x000020), 0);
 }
 
 void test_pass_budget(Runner &r)
 {
-    CHECK_EQ(r, pass_end(48, 16, false), 75);
-    CHECK_EQ(r, pass_end(48, 2, false), 61);
-    CHECK_EQ(r, pass_end(61, 2, true), 79);
-    CHECK_EQ(r, pass_end(52, 2, false), 65);
-    CHECK_EQ(r, pass_end(65, 2, true), 83);
+    CHECK_EQ(r, pass_end(49, 16, 0), 73);
+    CHECK_EQ(r, pass_end(49, 2, 0), 59);
+    CHECK_EQ(r, pass_end(59, 2, 1), 84);
+    CHECK_EQ(r, pass_end(59, 2, 2), 85);
+    CHECK_EQ(r, pass_end(53, 4, 0), 65);
+    CHECK_EQ(r, pass_end(36, 4, 0), 48);
+    CHECK_EQ(r, pass_end(48, 4, 2), 76);
+    CHECK_EQ(r, pass_end(40, 1, 12), 75);
 }
 
+// 49 + 8 + 3 + 8 + 4 + 8 + 4 = 84 fits, a fifth column of the third pass does not
 void test_budget_40(Runner &r)
 {
-    budget_case(r, 8, 7, 7, true);
-    budget_case(r, 8, 7, 8, false);
+    budget_case(r, 8, {3, 4, 4}, Outcome::kFits);
+    budget_case(r, 8, {3, 4, 5}, Outcome::kRefused);
 }
 
+// 53 + 8 + 7 + 8 + 8 = 84 fits, 53 + 8 + 8 + 8 + 8 = 85 does not
 void test_budget_44(Runner &r)
 {
-    budget_case(r, 12, 3, 7, true);
-    budget_case(r, 12, 3, 8, false);
+    budget_case(r, 12, {7, 8}, Outcome::kFits);
+    budget_case(r, 12, {8, 8}, Outcome::kRefused);
 }
 
-// Group 0 moves to f = 256 and then interpolates to f = 85, so both passes
-// change the same slots: 63 + 16 + 4 = 83 fits, 64 + 16 + 5 = 85 does not.
-void interpolation_case(Runner &r, int slots, bool fits)
+// Every group g of k ends at f = 256 and then splits to f = 85, all in the
+// same two decisions. The mask opens input 0 and slots 0 to k - 1 only, so
+// the first decision is at 36, the end-point pass ends at 44 + k and the
+// split pass at 66 + 3k. From k = 9 on not even one column could follow the
+// split decision.
+void many_splits_case(Runner &r, int groups, Outcome outcome)
+{
+    Model model;
+    park_slots(r, model, 0, 1);
+    GateFrame frame;
+    for (int g = 0; g < groups; ++g) {
+        put(r, model, pattern_address(0, 1, g, 0), 0x4);
+        put(r, model, conduction_address(0, 1, g), uint32_t(g << 4 | 1));
+        put(r, model, slot_address(0, 1, g), slot_word(g, 1, 63));
+        put(r, model, slot_address(0, 1, g) + 4, 512);
+        put(r, model, coef_address(0, 1, 16 + g, 16), 16384);
+        put(r, model, coef_address(0, 1, 16 + g, 28 + g), 16384);
+        put(r, model, coef_address(0, 1, 28, 28 + g), 16384);
+        frame.count[g][0] = 150;
+    }
+    put(r, model, mask_address(0, 1, 0), (((1u << groups) - 1) << 28) | 1u << 16);
+    put(r, model, mask_address(0, 1, 1), ((1u << groups) - 1) >> 4);
+    put(r, model, input_value_address(0, 0), uint32_t(-50) & 0x3FFFF);
+
+    const PartitionResult a = first_step(r, model, frame).partition[0];
+    CHECK_EQ(r, a.first_cycle, 36);
+    const int split_decision = 44 + groups;
+    switch (outcome) {
+    case Outcome::kFits:
+        CHECK_EQ(r, a.passes, 2);
+        CHECK_EQ(r, a.last_cycle, 66 + 3 * groups);
+        CHECK(r, a.converged);
+        for (int g = 0; g < groups; ++g)
+            CHECK_EQ(r, a.fraction[g], 85);
+        CHECK_EQ(r, a.output[0], 50 * groups);
+        break;
+    case Outcome::kRefused:
+    case Outcome::kUnresolved:
+        CHECK_EQ(r, a.passes, 1);
+        CHECK_EQ(r, a.last_cycle, split_decision);
+        CHECK(r, !a.converged);
+        CHECK_EQ(r, a.unresolved, outcome == Outcome::kUnresolved);
+        for (int g = 0; g < groups; ++g)
+            CHECK_EQ(r, a.fraction[g], outcome == Outcome::kRefused ? 85 : 256);
+        CHECK_EQ(r, a.output[0], 150 * groups);
+        CHECK_EQ(r, get(model, counter_address(0, 0)), 1);
+        break;
+    }
+}
+
+void test_many_splits(Runner &r)
+{
+    many_splits_case(r, 1, Outcome::kFits);
+    many_splits_case(r, 2, Outcome::kFits);
+    many_splits_case(r, 6, Outcome::kFits);
+    many_splits_case(r, 7, Outcome::kRefused);
+    many_splits_case(r, 8, Outcome::kRefused);
+    many_splits_case(r, 9, Outcome::kUnresolved);
+    many_splits_case(r, 12, Outcome::kUnresolved);
+}
+
+// Group 0 moves to f = 256 and then splits to f = 85, so both passes change
+// the same slots. The split pass ends at 80 + 2n, so 2 slots fit, 3 are
+// refused, and from 4 on the split decision at 57 + n is left unresolved.
+void interpolation_case(Runner &r, int slots, Outcome outcome)
 {
     Model model;
     park_slots(r, model, 0, 1);
@@ -615,25 +715,229 @@ void interpolation_case(Runner &r, int slots, bool fits)
     frame.count[0][0] = 150;
     const StepResult result = first_step(r, model, frame);
     const PartitionResult &a = result.partition[0];
-    CHECK_EQ(r, a.fraction[0], 85);
-    if (fits) {
+    const int decision = 49 + 8 + slots;
+    switch (outcome) {
+    case Outcome::kFits:
+        CHECK_EQ(r, a.fraction[0], 85);
         CHECK_EQ(r, a.passes, 2);
-        CHECK_EQ(r, a.last_cycle, 83);
+        CHECK_EQ(r, a.last_cycle, decision + 23 + slots);
         CHECK(r, a.converged);
         CHECK_EQ(r, a.test[0], 0);
-    } else {
+        break;
+    case Outcome::kRefused:
+    case Outcome::kUnresolved:
+        CHECK_EQ(r, a.fraction[0], outcome == Outcome::kRefused ? 85 : 256);
         CHECK_EQ(r, a.passes, 1);
-        CHECK_EQ(r, a.last_cycle, 64);
+        CHECK_EQ(r, a.last_cycle, decision);
         CHECK(r, !a.converged);
+        CHECK_EQ(r, a.unresolved, outcome == Outcome::kUnresolved);
         CHECK_EQ(r, a.test[0], 100);
         CHECK_EQ(r, get(model, counter_address(0, 0)), 1);
+        break;
     }
 }
 
 void test_budget_interpolation(Runner &r)
 {
-    interpolation_case(r, 4, true);
-    interpolation_case(r, 5, false);
+    interpolation_case(r, 2, Outcome::kFits);
+    interpolation_case(r, 3, Outcome::kRefused);
+    interpolation_case(r, 4, Outcome::kUnresolved);
+    interpolation_case(r, 8, Outcome::kUnresolved);
+}
+
+// Schedule figures of version 1
+
+void test_schedule_figures(Runner &r)
+{
+    const uint64_t all = 0xFFFFFFFFFFFull;
+    CHECK_EQ(r, kScheduleVersion, 1);
+    CHECK_EQ(r, issued_columns(all, 8), 0xFFFF0FFFFFFull);
+    CHECK_EQ(r, issued_columns(all, 12), all);
+    CHECK_EQ(r, column_ready(0), 2);
+    CHECK_EQ(r, column_ready(15), 2);
+    CHECK_EQ(r, column_ready(16), 4);
+    CHECK_EQ(r, column_ready(17), 4);
+    CHECK_EQ(r, column_ready(18), 5);
+    CHECK_EQ(r, column_ready(27), 9);
+    CHECK_EQ(r, column_ready(28), 13);
+    CHECK_EQ(r, column_ready(43), 28);
+
+    // last issue cycle and first decision
+    CHECK_EQ(r, last_issue(0), 0);
+    CHECK_EQ(r, last_issue(1), 2);
+    CHECK_EQ(r, last_issue(uint64_t(1) << 43), 28);
+    CHECK_EQ(r, last_issue(uint64_t(1) << 27), 9);
+    CHECK_EQ(r, last_issue(0xFFFF006000Full), 28);
+    CHECK_EQ(r, last_issue(0x3FFF004000Full), 26);
+    CHECK_EQ(r, last_issue(issued_columns(all, 8)), 41);
+    CHECK_EQ(r, last_issue(issued_columns(all, 12)), 45);
+    CHECK_EQ(r, first_decision(0), 36);
+    CHECK_EQ(r, first_decision(0xFFFF006000Full), 36);
+    CHECK_EQ(r, first_decision(0xFFFF000FFFFull), 41);
+    CHECK_EQ(r, first_decision(issued_columns(all, 8)), 49);
+    CHECK_EQ(r, first_decision(issued_columns(all, 12)), 53);
+
+    // shortest pass beyond cycle 84
+    CHECK(r, !unresolved(75, 0));
+    CHECK(r, unresolved(76, 0));
+    CHECK(r, !unresolved(60, 1));
+    CHECK(r, unresolved(61, 1));
+    CHECK(r, !unresolved(59, 2));
+    CHECK(r, unresolved(60, 2));
+    CHECK(r, unresolved(50, 12));
+}
+
+// Column mask
+
+void test_column_mask_register(Runner &r)
+{
+    Model model;
+    put(r, model, mask_address(1, 1, 0), 0xFFFFFFFF);
+    put(r, model, mask_address(1, 1, 1), 0xFFFFFFFF);
+    CHECK_EQ(r, get(model, mask_address(1, 1, 0)), 0xFFFFFFFFu);
+    CHECK_EQ(r, get(model, mask_address(1, 1, 1)), 0xFFFu);
+    put(r, model, mask_address(1, 1, 0), 0x12345678);
+    CHECK_EQ(r, get(model, mask_address(1, 1, 0)), 0x12345678u);
+    CHECK_EQ(r, get(model, mask_address(1, 1, 1)), 0xFFFu);
+    CHECK_EQ(r, get(model, mask_address(1, 0, 0)), 0);
+    CHECK_EQ(r, model.write(mask_address(1, 0, 0), 1), kError);
+    CHECK_EQ(r, model.write(mask_address(1, 1, 2), 1), kError);
+    uint32_t data = 5;
+    CHECK_EQ(r, model.read(mask_address(0, 1, 2), data), kError);
+}
+
+// Output row 0 sums state 1, input 0, input 9 and source 0, and the mask
+// picks which of them the full pass issues.
+void test_column_mask_full_pass(Runner &r)
+{
+    for (int inputs : {8, 12}) {
+        Model model(inputs);
+        park_slots(r, model, 0, 1);
+        put(r, model, slot_address(0, 1, 0), slot_word(0, 0, 63));
+        put(r, model, slot_address(0, 1, 0) + 4, 512);
+        put(r, model, coef_address(0, 1, 1, 16), 16384);
+        for (int column : {1, 16, 25, 28})
+            put(r, model, coef_address(0, 1, 28, column), 16384);
+        put(r, model, input_value_address(0, 0), 1000);
+        put(r, model, input_value_address(0, 9), 3000);
+        put(r, model, mask_address(0, 1, 0), 1u << 16 | 1u << 25 | 1u << 28);
+        put(r, model, mask_address(0, 1, 1), 0);
+
+        GateFrame frame;
+        frame.count[0][0] = 150;
+        StepResult result = first_step(r, model, frame);
+        CHECK_EQ(r, result.partition[0].output[0], 1000 + 150 + (inputs == 12 ? 3000 : 0));
+        CHECK_EQ(r, result.partition[0].first_cycle, 36);
+
+        // state 1 is 1000 now, but its column stays closed
+        result = next_step(model, frame);
+        CHECK_EQ(r, result.partition[0].state[1], 2 * 1000 * 16384);
+        CHECK_EQ(r, result.partition[0].output[0], 1000 + 150 + (inputs == 12 ? 3000 : 0));
+    }
+}
+
+// Group 0 moves from f = 0 to 256 through slot 0 (column 28) and slot 1
+// (column 29). With column 29 closed only one column is changed.
+void test_column_mask_correction(Runner &r)
+{
+    for (bool open : {true, false}) {
+        Model model;
+        park_slots(r, model, 0, 1);
+        put(r, model, pattern_address(0, 1, 0, 0), 0x4);
+        put(r, model, conduction_address(0, 1, 0), 0x01);
+        for (int j = 0; j < 2; ++j) {
+            put(r, model, slot_address(0, 1, j), slot_word(0, 1, 63));
+            put(r, model, slot_address(0, 1, j) + 4, 512);
+            put(r, model, coef_address(0, 1, 28, 28 + j), 16384);
+        }
+        put(r, model, coef_address(0, 1, 16, 16), 16384);
+        put(r, model, input_value_address(0, 0), uint32_t(-1000) & 0x3FFFF);
+        if (!open)
+            put(r, model, mask_address(0, 1, 0), ~(1u << 29));
+
+        GateFrame frame;
+        frame.count[0][0] = 150;
+        const StepResult result = first_step(r, model, frame);
+        const PartitionResult &a = result.partition[0];
+        CHECK_EQ(r, a.fraction[0], 256);
+        CHECK_EQ(r, a.passes, 1);
+        CHECK_EQ(r, a.output[0], open ? 300 : 150);
+        CHECK_EQ(r, a.first_cycle, open ? 49 : 48);
+        CHECK_EQ(r, a.last_cycle, a.first_cycle + 8 + (open ? 2 : 1));
+        CHECK(r, a.converged);
+    }
+
+    // no open column changes, so the move needs no pass
+    Model model;
+    park_slots(r, model, 0, 1);
+    put(r, model, pattern_address(0, 1, 0, 0), 0x4);
+    put(r, model, conduction_address(0, 1, 0), 0x01);
+    put(r, model, slot_address(0, 1, 0), slot_word(0, 1, 63));
+    put(r, model, slot_address(0, 1, 0) + 4, 512);
+    put(r, model, coef_address(0, 1, 28, 28), 16384);
+    put(r, model, coef_address(0, 1, 16, 16), 16384);
+    put(r, model, input_value_address(0, 0), uint32_t(-1000) & 0x3FFFF);
+    put(r, model, mask_address(0, 1, 0), 0xEFFFFFFF);
+    GateFrame frame;
+    frame.count[0][0] = 150;
+    const StepResult result = first_step(r, model, frame);
+    CHECK_EQ(r, result.partition[0].fraction[0], 256);
+    CHECK_EQ(r, result.partition[0].passes, 0);
+    CHECK_EQ(r, result.partition[0].output[0], 0);
+    CHECK(r, result.partition[0].converged);
+}
+
+// Counters clear
+
+void test_counters_clear(Runner &r)
+{
+    Model model;
+    park_slots(r, model, 0, 1);
+    park_slots(r, model, 1, 1);
+    put(r, model, pattern_address(0, 1, 0, 0), 0x4);
+    put(r, model, conduction_address(0, 1, 0), 0x01);
+    put(r, model, slot_address(0, 1, 0), slot_word(0, 1, 63));
+    put(r, model, slot_address(0, 1, 0) + 4, 512);
+    put(r, model, coef_address(0, 1, 16, 16), 16384);
+    put(r, model, coef_address(0, 1, 29, 17), 131071);
+    put(r, model, coef_address(1, 1, 28, 16), 131071);
+    put(r, model, input_value_address(0, 0), uint32_t(-1000) & 0x3FFFF);
+    put(r, model, input_value_address(0, 1), 131071);
+    put(r, model, input_value_address(1, 0), 131071);
+
+    // f follows the sign of the input, so every step moves the group
+    GateFrame frame;
+    frame.count[0][0] = 150;
+    first_step(r, model, frame);
+    put(r, model, input_value_address(0, 0), 1000);
+    next_step(model, frame);
+    CHECK_EQ(r, get(model, counter_address(0, 1)), 2);
+    CHECK_EQ(r, get(model, counter_address(0, 2)), 2);
+    CHECK_EQ(r, get(model, counter_address(1, 1)), 2);
+
+    // the clear waits for the next step, whose own counts then stand alone
+    put(r, model, kControl, 2);
+    CHECK_EQ(r, get(model, counter_address(0, 1)), 2);
+    CHECK_EQ(r, get(model, counter_address(0, 2)), 2);
+    put(r, model, input_value_address(0, 0), uint32_t(-1000) & 0x3FFFF);
+    next_step(model, frame);
+    CHECK_EQ(r, get(model, counter_address(0, 1)), 1);
+    CHECK_EQ(r, get(model, counter_address(0, 2)), 1);
+    CHECK_EQ(r, get(model, counter_address(1, 1)), 1);
+    next_step(model, frame);
+    CHECK_EQ(r, get(model, counter_address(0, 1)), 2);
+    CHECK_EQ(r, get(model, counter_address(0, 2)), 1);
+}
+
+// Unresolved decisions
+
+// Three groups in a chain at 40 columns: the third decision comes at
+// 49 + 16 + 5 + 5 = 75 and one column fits after it, at 76 nothing fits.
+void test_unresolved_decision(Runner &r)
+{
+    budget_case(r, 8, {5, 5, 1}, Outcome::kFits);
+    budget_case(r, 8, {5, 6, 1}, Outcome::kUnresolved);
+    budget_case(r, 8, {5, 6, 5}, Outcome::kUnresolved);
 }
 
 // Banks and commits
@@ -982,6 +1286,7 @@ void test_register_map(Runner &r)
     // clear counters and clear states
     put(r, model, input_value_address(0, 0), 100);
     put(r, model, coef_address(0, 1, 0, 16), 16384);
+    put(r, model, mask_address(0, 1, 0), 1u << 16);
     put(r, model, kCommit, 1);
     GateFrame frame;
     frame.bank_tag = 1;
@@ -1121,6 +1426,13 @@ int main(int argc, char **argv)
         runner.run("budget at 40 columns", test_budget_40);
         runner.run("budget at 44 columns", test_budget_44);
         runner.run("budget with interpolation", test_budget_interpolation);
+        runner.run("many splits", test_many_splits);
+        runner.run("schedule figures", test_schedule_figures);
+        runner.run("column mask register", test_column_mask_register);
+        runner.run("column mask in the full pass", test_column_mask_full_pass);
+        runner.run("column mask in a correction pass", test_column_mask_correction);
+        runner.run("counters clear at the next step", test_counters_clear);
+        runner.run("unresolved decision", test_unresolved_decision);
         runner.run("commit rule", test_commit_rule);
         runner.run("gate frame", test_gate_frame);
         runner.run("missing frame", test_missing_frame);
