@@ -9,11 +9,13 @@ the testbench chapter gives the latest results.
 Top-level testbench
 -------------------
 
-The testbench drives ``hil_core`` in Verilator with gate stimulus at the gate
-pins, decodes the DAC lines at the pins, and compares every DAC code and every
-state word of both partitions with the bit-exact model at every step. It
-measures the gate-to-DAC latency of every gate edge and checks the overrun,
-missing-frame and non-convergence counters.
+The testbench drives ``hil_top`` in Verilator at its pins. It drives the
+oscillator, the gate inputs and RGMII receive, decodes the DAC lines and RGMII
+transmit, reaches the registers only through UDP requests of the host
+protocol, and compares every DAC code and every state word of both partitions
+with the bit-exact model at every step. It measures the gate-to-DAC latency of
+every gate edge and checks the overrun, missing-frame and non-convergence
+counters.
 
 .. list-table::
    :header-rows: 1
@@ -55,9 +57,15 @@ missing-frame and non-convergence counters.
      - both sets word for word across the boundary, one tagged swap
      - DR-9
    * - ``reset_each_domain``
-     - reset of each domain alone in mid-traffic, then an access in the first
-       cycle after the reset ends
+     - reset of each domain alone in mid-traffic, then an access right after
+       the reset ends
      - no phantom transfer, no lost step, access answered correctly
+     - DR-1
+   * - ``reset_sweep_gate``, ``reset_sweep_dac``, ``reset_sweep_rx``,
+       ``reset_sweep_eth``
+     - the reset of a domain at every cycle offset of one transfer of a
+       crossing, with an access after each reset
+     - no phantom or repeated transfer, every offset reached
      - DR-1
    * - ``commit_gate_reset``
      - commit, then a bank write, with the gate domain in reset
@@ -74,10 +82,24 @@ missing-frame and non-convergence counters.
      - bank 0 never goes live, the pending commit completes
      - R2-3
    * - ``drifting_clocks``
-     - core, gate and DAC clocks drifted apart, RXC off by 200 ppm plus the
-       oscillator tolerance
+     - oscillator 50 ppm fast, phase wander on every PLL, RXC off ``clk_eth``
+       by 200 ppm plus the oscillator tolerance either way
      - word for word, no lost frame in the locked mode
      - DR-11
+   * - ``host_link``
+     - ARP, ICMP, short, bad-FCS, runt, oversize, RX_ER and back-to-back
+       frames at the RGMII pins
+     - replies and drops as the Ethernet chapter says, statistics counters
+     - Ethernet chapter
+   * - ``host_protocol``, ``proto_commit_bank_range``
+     - every request type, the check order, sequence and session rules, and
+       the directed tests of the protocol chapter that need no bank change
+     - every status and stored copy as the protocol chapter says
+     - DR-3, R2-4
+   * - ``eth_soft_reset_lockout``
+     - SOFT_RESET[3] written over the link
+     - stepping and DAC frames go on, the eth domain stays held
+     - S-5
 
 Model and compiler
 ------------------
@@ -111,10 +133,15 @@ Protocol
 --------
 
 The host protocol is model-checked with Murphi before the bridge RTL is
-written. Each counterexample becomes a test of the top-level testbench once
-the bridge exists, and the protocol chapter lists them. The stale commit of
-an old session (R2-4) and the retried trigger across an Ethernet reset are
-among them.
+written. Each counterexample becomes a test, and the protocol chapter lists
+them. At the top level ``host_protocol`` runs ``proto_open_epoch0``,
+``proto_late_duplicate``, ``proto_replay_lost_response``,
+``proto_old_session``, ``proto_commit_names_bank`` and
+``proto_replay_tx_busy``, and ``reset_sweep_eth`` runs
+``proto_eth_reset_sweep``. ``proto_stale_commit``,
+``proto_trigger_across_eth_reset``, ``proto_duplicate_in_flight``,
+``proto_duplicate_at_update`` and the gate-domain tests of the chapter run in
+the bridge unit bench only.
 
 Units without a top-level test
 ------------------------------

@@ -11,7 +11,7 @@ ROOT := $(abspath $(TB_DIR)/..)
 BUILD ?= $(ROOT)/build/tb
 RTL_FILES ?= rtl/files.f
 PYTHON ?= python3
-JOBS ?= 1
+JOBS ?= 3
 
 # name of the 16 x 32-bit state storage inside solver_partition
 STATE_STORAGE ?= state
@@ -25,20 +25,26 @@ TB_CASES := $(ROOT)/tests/cases/tb
 CIRCUITS := $(basename $(notdir $(wildcard $(ROOT)/tests/cases/*.cir)))
 
 # -march=native is left out because gcc 12 miscompiles under it here.
-CXX_FLAGS := -O2 -std=c++17 -Wall -Wextra -I$(ROOT)/model -I$(TB_DIR)
-VERILATOR_COMMON := --top-module tb_top +define+TB_STATE_STORAGE=$(STATE_STORAGE) \
+# The PLL models need --timing, and with it C++20 coroutines.
+CXX_FLAGS := -O2 -std=c++20 -Wall -Wextra -I$(ROOT)/model -I$(TB_DIR)
+VERILATOR_COMMON := --top-module tb_top --timing --timescale 1ps/1ps +define+TB_STATE_STORAGE=$(STATE_STORAGE) \
     $(wildcard $(ROOT)/rtl/*/lint.vlt)
-RTL_DEPS := $(addprefix $(ROOT)/,$(shell $(PYTHON) $(TB_DIR)/rtl_list.py $(ROOT) $(RTL_FILES) 2>/dev/null)) \
+
+# hil_top with the shell, and the models at its pins from tb/models.f
+RTL_LIST = $(PYTHON) $(TB_DIR)/rtl_list.py --with-shell $(ROOT) $(RTL_FILES)
+MODEL_FILES := $(shell sed -e 's|//.*||' -e '/^[[:space:]]*$$/d' $(TB_DIR)/models.f)
+TB_VERILOG = $(TB_DIR)/tb_top.sv $(MODEL_FILES) $$($(RTL_LIST))
+RTL_DEPS := $(addprefix $(ROOT)/,$(shell $(RTL_LIST) 2>/dev/null) $(MODEL_FILES)) $(TB_DIR)/models.f \
     $(wildcard $(ROOT)/rtl/files.f $(ROOT)/rtl/*/files.f $(ROOT)/rtl/*/lint.vlt)
-SOURCES := $(TB_DIR)/bench.cpp $(TB_DIR)/tests.cpp
-HEADERS := $(TB_DIR)/bench.h
+SOURCES := $(wildcard $(TB_DIR)/*.cpp)
+HEADERS := $(wildcard $(TB_DIR)/*.h)
 
 .PHONY: all build lint short full coverage icarus cases model clean
 
 all: build
 
-need_rtl = test -f $(ROOT)/$(RTL_FILES) || { echo "$(RTL_FILES) is missing, hil_core cannot be built"; exit 1; }; \
-    $(PYTHON) $(TB_DIR)/rtl_list.py $(ROOT) $(RTL_FILES) > /dev/null
+need_rtl = test -f $(ROOT)/$(RTL_FILES) || { echo "$(RTL_FILES) is missing, hil_top cannot be built"; exit 1; }; \
+    $(RTL_LIST) > /dev/null
 
 # bit-exact model, built apart from the model's own tree
 model: $(MODEL_LIB)
@@ -62,15 +68,13 @@ $(OBJ)/Vtb_top: $(SOURCES) $(HEADERS) $(TB_DIR)/tb_top.sv $(MODEL_LIB) $(RTL_DEP
 	mkdir -p $(OBJ)
 	cd $(ROOT) && verilator --cc --exe --build -j 3 -Wno-fatal -Wno-lint -Wno-style $(VERILATOR_COMMON) \
 	    --Mdir $(OBJ) -o Vtb_top -CFLAGS "$(CXX_FLAGS)" -LDFLAGS "$(MODEL_LIB)" \
-	    $(TB_DIR)/tb_top.sv $$($(PYTHON) $(TB_DIR)/rtl_list.py $(ROOT) $(RTL_FILES)) $(SOURCES) \
-	    > $(BUILD)/build.log 2>&1 || { tail -n 30 $(BUILD)/build.log; exit 1; }
+	    $(TB_VERILOG) $(SOURCES) > $(BUILD)/build.log 2>&1 || { tail -n 30 $(BUILD)/build.log; exit 1; }
 	@grep -c "%Warning" $(BUILD)/build.log | sed 's/^/verilator warnings (see build.log): /' || true
 
 lint: $(OBJ)/Vtb_top
 	@$(need_rtl)
 	mkdir -p $(BUILD)
-	cd $(ROOT) && verilator --lint-only -Wall $(VERILATOR_COMMON) $(TB_DIR)/lint.vlt $(TB_DIR)/tb_top.sv \
-	    $$($(PYTHON) $(TB_DIR)/rtl_list.py $(ROOT) $(RTL_FILES))
+	cd $(ROOT) && verilator --lint-only -Wall $(VERILATOR_COMMON) $(TB_DIR)/lint.vlt $(TB_VERILOG)
 	cd $(ROOT) && verilator --lint-only -Wall --timing --no-sched-zero-delay --top-module icarus_top $(TB_DIR)/lint.vlt \
 	    $(wildcard $(ROOT)/rtl/*/lint.vlt) $(TB_DIR)/icarus_top.sv $$($(PYTHON) $(TB_DIR)/rtl_list.py $(ROOT) $(RTL_FILES))
 	@echo "lint: tb_top and icarus_top clean"
@@ -101,8 +105,7 @@ coverage: $(MODEL_LIB) cases
 	rm -f $(COV)/data/*.dat
 	cd $(ROOT) && verilator --cc --exe --build -j 3 -Wno-fatal -Wno-lint -Wno-style --coverage-line \
 	    $(VERILATOR_COMMON) --Mdir $(COV)/obj -o Vtb_top -CFLAGS "$(CXX_FLAGS)" -LDFLAGS "$(MODEL_LIB)" \
-	    $(TB_DIR)/tb_top.sv $$($(PYTHON) $(TB_DIR)/rtl_list.py $(ROOT) $(RTL_FILES)) $(SOURCES) \
-	    > $(COV)/build.log 2>&1 || { tail -n 30 $(COV)/build.log; exit 1; }
+	    $(TB_VERILOG) $(SOURCES) > $(COV)/build.log 2>&1 || { tail -n 30 $(COV)/build.log; exit 1; }
 	COVERAGE_DIR=$(COV)/data bash $(TB_DIR)/run_list.sh $(COV)/obj/Vtb_top $(TB_CASES)/short.list $(CASES) \
 	    $(TB_CASES) $(LOGS)/coverage $(JOBS) || echo "coverage: some tests failed, coverage is counted anyway"
 	verilator_coverage --write $(COV)/merged.dat $(COV)/data/*.dat

@@ -12,6 +12,8 @@
 #include <sstream>
 
 #include "Vtb_top.h"
+#include "Vtb_top__Dpi.h"
+#include "host.h"
 #include "verilated.h"
 
 namespace tb {
@@ -21,14 +23,11 @@ namespace {
 constexpr double kTickPs = 1.0e6 / 150.0;
 constexpr uint32_t kCommit = 0x000010;
 
-std::string format(const char *pattern, ...) {
-    char buffer[1024];
-    va_list arguments;
-    va_start(arguments, pattern);
-    vsnprintf(buffer, sizeof buffer, pattern, arguments);
-    va_end(arguments);
-    return buffer;
-}
+// the bench that the PLL models report to
+Bench *active_bench = nullptr;
+
+// instance names of the three PLLs in hil_clocks
+const char *const kPllNames[3] = {"u_pll_a", "u_pll_b", "u_pll_c"};
 
 uint32_t wide_bits(const uint32_t *words, int lsb, int width) {
     uint64_t pair = words[lsb / 32];
@@ -49,18 +48,16 @@ std::string counts_text(const std::array<uint8_t, hil::kPatterns> &count) {
     return text.empty() ? "none" : text;
 }
 
-// unit of an address and the clock domain that sits behind it
-const char *unit_domain(uint32_t address) {
-    switch ((address >> 20) & 0xF) {
-    case 3: return "gate";
-    case 4: return "dac";
-    case 6: return "sdram";
-    case 8: return "eth";
-    default: return nullptr;
-    }
-}
-
 }  // namespace
+
+std::string format(const char *pattern, ...) {
+    char buffer[1024];
+    va_list arguments;
+    va_start(arguments, pattern);
+    vsnprintf(buffer, sizeof buffer, pattern, arguments);
+    va_end(arguments);
+    return buffer;
+}
 
 void fail(const std::string &kind, const std::string &message) {
     throw Failure(kind, message);
@@ -89,39 +86,48 @@ void Clock::restart(uint64_t now_ps, double phase) {
 
 Bench::Bench(const Options &options)
     : options_(options), random_(options.seed), pin_ring_(kRing, 0) {
+    active_bench = this;
     context_ = std::make_unique<VerilatedContext>();
     context_->randReset(0);
     top_ = std::make_unique<Vtb_top>(context_.get());
     model_ = std::make_unique<hil::Model>(8);
     max_stall_ = options.max_stall;
 
-    // nominal rates, with phases that keep edges of different clocks apart
-    struct Rate { const char *name; double mhz; double phase; };
-    const Rate rates[kClockCount] = {
-        {"core", 90, 0}, {"gate", 150, 1234}, {"dac", 50, 777}, {"sdram", 100, 333},
-        {"sdram_ps", 100, 2833}, {"eth", 125, 555}, {"rx", 125, 2100},
-    };
-    for (int id = 0; id < kClockCount; id++) {
-        clock_[id].name = rates[id].name;
-        clock_[id].period_ps = 1.0e6 / rates[id].mhz;
-        clock_[id].restart(0, rates[id].phase);
+    // the oscillator, and RXC off clk_eth by the link partner's error
+    clock_[kOsc].name = "osc";
+    clock_[kOsc].period_ps = 40000;
+    clock_[kOsc].restart(0, 0);
+    clock_[kRx].name = "rx";
+    clock_[kRx].period_ps = 8000;
+    clock_[kRx].ppm = options.rx_ppm;
+    clock_[kRx].restart(0, 2100);
+
+    // static phase of each PLL against the oscillator at its first lock
+    const double first_phase[3] = {0, 1234, 555};
+    for (int index = 0; index < 3; index++)
+        pll(index).phase_ps = first_phase[index];
+
+    for (const char *domain : {"core", "gate", "dac", "sdram", "eth", "rx"}) {
+        resets_[domain] = ResetTrack{};
+        markers_[domain] = {0, 0};
     }
 
-    for (const char *domain : {"core", "gate", "dac", "sdram", "eth", "rx"})
-        resets_[domain] = ResetTrack{};
+    auto host = std::make_unique<Host>(*this);
+    host_ = std::move(host);
 
-    top_->power_on_reset = 1;
-    top_->pll_lock = 7;
-    top_->gate_pins = 0;
-    top_->req_valid = 0;
-    top_->req_write = 0;
-    top_->req_addr = 0;
-    top_->req_wdata = 0;
+    top_->clk_osc = 0;
+    top_->gate_in = 0;
+    top_->rgmii_rxc = 0;
+    top_->rgmii_rx_ctl = 0;
+    top_->rgmii_rxd = 0;
     eval();
+    sample(last_);
 }
 
 Bench::~Bench() {
     top_->final();
+    if (active_bench == this)
+        active_bench = nullptr;
 }
 
 void Bench::write_coverage(const std::string &name) {
@@ -135,6 +141,94 @@ void Bench::write_coverage(const std::string &name) {
 #endif
 }
 
+void Bench::attach(std::unique_ptr<Agent> agent) {
+    agents_.push_back(std::move(agent));
+}
+
+bool Bench::host_idle() const {
+    return host_->idle();
+}
+
+// PLL models
+
+Pll &Bench::pll(int index) {
+    if (plls_[index].path.empty())
+        plls_[index].path = kPllNames[index];
+    return plls_[index];
+}
+
+void Bench::set_pll_hold(int index, bool hold) {
+    pll(index).hold = hold;
+}
+
+bool Bench::pll_locked(int index) const {
+    return top_->probe_pll_lock >> index & 1;
+}
+
+void Bench::set_oscillator_ppm(double ppm) {
+    clock_[kOsc].ppm = ppm;
+    clock_[kOsc].restart(now_, clock_[kOsc].phase_ps);
+}
+
+namespace {
+
+std::string pll_error;
+
+int pll_index(int id) {
+    if (!active_bench || id < 0 || id > 2)
+        return -1;
+    return id;
+}
+
+}  // namespace
+
+extern "C" int tb_pll_attach(const char *path) {
+    std::string name = path;
+    for (int index = 0; index < 3; index++)
+        if (name.size() >= strlen(kPllNames[index]) &&
+            name.compare(name.size() - strlen(kPllNames[index]), std::string::npos, kPllNames[index]) == 0)
+            return index;
+    pll_error = "a PLL at " + name + " is not one of the three the harness knows";
+    return -1;
+}
+
+extern "C" int tb_pll_hold(int id) {
+    int index = pll_index(id);
+    return index >= 0 && active_bench->pll(index).hold ? 1 : 0;
+}
+
+// Every lock after the first takes a new random phase, as a real PLL does.
+extern "C" double tb_pll_phase(int id) {
+    int index = pll_index(id);
+    if (index < 0)
+        return 0;
+    Pll &pll = active_bench->pll(index);
+    if (pll.locks++ > 0) {
+        std::uniform_real_distribution<double> phase(0, 4000);
+        pll.phase_ps = phase(active_bench->random());
+    }
+    pll.lock_ps = active_bench->now();
+    printf("  PLL %c locks with a phase of %.0f ps\n", 'A' + index, pll.phase_ps);
+    return pll.phase_ps;
+}
+
+extern "C" double tb_pll_wander(int id, double time_ps) {
+    int index = pll_index(id);
+    if (index < 0)
+        return 0;
+    const Pll &pll = active_bench->pll(index);
+    double offset = -pll.ppm * 1e-6 * (time_ps - static_cast<double>(pll.lock_ps));
+    if (pll.wander_ps != 0)
+        offset += pll.wander_ps * std::sin(2.0 * M_PI * time_ps / pll.wander_period_ps);
+    return offset;
+}
+
+extern "C" void tb_pll_error(int id, const char *message) {
+    pll_error = format("PLL %d: %s", id, message);
+}
+
+// time wheel
+
 void Bench::eval() {
     top_->eval();
 }
@@ -147,100 +241,137 @@ void Bench::start_clock(ClockId id, double phase_ps) {
     clock_[id].restart(now_, phase_ps);
 }
 
-void Bench::set_pll_lock(int pll, bool locked) {
-    pll_lock_[pll] = locked;
-    top_->pll_lock = (pll_lock_[0] ? 1 : 0) | (pll_lock_[1] ? 2 : 0) | (pll_lock_[2] ? 4 : 0);
-    eval();
+void Bench::set_pins(uint32_t level) {
+    uint32_t changed = level ^ pins_;
+    for (int gate = 0; gate < 32; gate++)
+        if (changed >> gate & 1)
+            edges_.push_back(Edge{now_, gate});
+    pins_ = level;
+    top_->gate_in = level;
 }
 
-void Bench::set_power_on_reset(bool level) {
-    top_->power_on_reset = level;
-    eval();
+uint64_t Bench::pin_time(size_t index) const {
+    return stimulus_origin_ps_ +
+           static_cast<uint64_t>(std::llround(static_cast<double>(stimulus_[index].first) * kTickPs));
 }
 
-// time wheel
+void Bench::sample(Sample &into) const {
+    into.clock[kCore] = top_->probe_clk_core;
+    into.clock[kGate] = top_->probe_clk_gate;
+    into.clock[kDac] = top_->probe_clk_dac;
+    into.clock[kEth] = top_->probe_clk_eth;
+    into.req_valid = top_->probe_req_valid;
+    into.req_ready = top_->probe_req_ready;
+    into.req_write = top_->probe_req_write;
+    into.req_addr = top_->probe_req_addr;
+    into.req_wdata = top_->probe_req_wdata;
+    into.rsp_valid = top_->probe_rsp_valid;
+    into.rsp_rdata = top_->probe_rsp_rdata;
+    into.rsp_status = top_->probe_rsp_status;
+    into.dac_sdi = top_->dac_sdi;
+    into.dac_sclk = top_->dac_sclk;
+    into.dac_sync_n = top_->dac_sync_n;
+    into.rst_dac = top_->probe_rst_dac;
+    into.txc = top_->rgmii_txc;
+    into.tx_ctl = top_->rgmii_tx_ctl;
+    into.txd = top_->rgmii_txd;
+}
 
+// One instant: the edges of the harness's clocks and of the PLL models are
+// evaluated first, then the pins that change at the same instant, so that a
+// pin change misses a clock edge at the same picosecond.
 void Bench::advance() {
     uint64_t next = UINT64_MAX;
+    if (top_->eventsPending())
+        next = top_->nextTimeSlot();
     for (auto &clock : clock_)
         if (clock.running)
             next = std::min(next, clock.next_ps);
-
-    uint64_t pin_time = UINT64_MAX;
+    uint64_t pins_due = UINT64_MAX;
     if (stimulus_running_ && stimulus_next_ < stimulus_.size())
-        pin_time = stimulus_origin_ps_ +
-                   static_cast<uint64_t>(std::llround(static_cast<double>(stimulus_[stimulus_next_].first) * kTickPs));
-    next = std::min(next, pin_time);
+        pins_due = pin_time(stimulus_next_);
+    next = std::min(next, pins_due);
     if (next == UINT64_MAX)
         fail("setup", "no clock is running and no pin change is due");
+    if (next < now_)
+        fail("setup", format("time went back from %" PRIu64 " to %" PRIu64 " ps", now_, next));
     now_ = next;
+    context_->time(now_);
 
-    std::array<bool, kClockCount> rise{};
-    std::array<bool, kClockCount> fall{};
-    bool edge = false;
+    Edges edges;
     for (int id = 0; id < kClockCount; id++) {
         Clock &clock = clock_[id];
         if (!clock.running || clock.next_ps != now_)
             continue;
-        edge = true;
         clock.level = !clock.level;
-        (clock.level ? rise : fall)[id] = true;
-        if (clock.level)
-            clock.rises++;
         clock.edge_index++;
         clock.next_ps = std::max(clock.edge_time(clock.edge_index), now_ + 1);
-    }
-
-    if (edge) {
-        // Sample what the I/O registers and the bus see just before the edge.
-        uint32_t gate_sample = pins_;
-        uint16_t sdi = top_->dac_sdi;
-        bool sync_n = top_->dac_sync_n;
-        bool dac_reset = top_->probe_rst_dac;
-        bool accepted = top_->req_valid && top_->req_ready;
-
-        top_->clk_core = clock_[kCore].level;
-        top_->clk_gate = clock_[kGate].level;
-        top_->clk_dac = clock_[kDac].level;
-        top_->clk_sdram = clock_[kSdram].level;
-        top_->clk_sdram_ps = clock_[kSdramPs].level;
-        top_->clk_eth = clock_[kEth].level;
-        top_->clk_rx = clock_[kRx].level;
-        eval();
-
-        bool changed = false;
-        if (rise[kGate]) {
-            top_->gate_pins = gate_sample;
-            on_gate_rise(gate_sample);
-            changed = true;
+        if (id == kOsc) {
+            top_->clk_osc = clock.level;
+            edges.osc_rise = clock.level;
+        } else {
+            top_->rgmii_rxc = clock.level;
+            (clock.level ? edges.rxc_rise : edges.rxc_fall) = true;
         }
-        if (rise[kDac])
-            on_dac_rise(sdi, sync_n, dac_reset);
-        if (fall[kDac])
-            on_dac_fall();
-        if (rise[kCore]) {
-            on_core_rise(accepted);
-            changed = true;
-        }
-        if (changed)
-            eval();
     }
+    eval();
+    if (!pll_error.empty())
+        fail("setup", pll_error);
+    observe_edges(edges);
 
-    // Pins change after the clock edges of the same instant, like a level
-    // that misses the setup window.
-    while (pin_time == now_) {
-        uint32_t level = stimulus_[stimulus_next_].second;
-        uint32_t changed = level ^ pins_;
-        for (int gate = 0; gate < 32; gate++)
-            if (changed >> gate & 1)
-                edges_.push_back(Edge{now_, gate});
-        pins_ = level;
+    // The new pin levels reach the model with the next evaluation, which is
+    // before any later clock edge, so no second evaluation is needed here.
+    while (pins_due == now_) {
+        set_pins(stimulus_[stimulus_next_].second);
         stimulus_next_++;
-        pin_time = stimulus_next_ < stimulus_.size()
-                       ? stimulus_origin_ps_ + static_cast<uint64_t>(std::llround(
-                                                   static_cast<double>(stimulus_[stimulus_next_].first) * kTickPs))
-                       : UINT64_MAX;
+        pins_due = stimulus_next_ < stimulus_.size() ? pin_time(stimulus_next_) : UINT64_MAX;
     }
+}
+
+void Bench::observe_edges(Edges &edges) {
+    Sample now;
+    sample(now);
+    for (int id = 0; id < kDeviceClockCount; id++) {
+        edges.rise[id] = now.clock[id] && !last_.clock[id];
+        edges.fall[id] = !now.clock[id] && last_.clock[id];
+        if (edges.rise[id])
+            device_cycles_[id]++;
+    }
+    edges.txc_rise = now.txc && !last_.txc;
+    edges.txc_fall = !now.txc && last_.txc;
+    const Sample before = last_;
+    last_ = now;
+
+    // resets and transfer markers in the cycles of each domain's own clock
+    if (edges.rise[kGate]) {
+        track_own_reset("gate", top_->probe_rst_gate, device_cycles_[kGate]);
+        if (top_->probe_window_run && top_->probe_window_last)
+            mark("gate", device_cycles_[kGate]);
+    }
+    if (edges.rise[kDac]) {
+        track_own_reset("dac", top_->probe_rst_dac, device_cycles_[kDac]);
+        if (before.dac_sync_n && !now.dac_sync_n)
+            mark("dac", device_cycles_[kDac]);
+    }
+    if (edges.rise[kEth]) {
+        track_own_reset("eth", top_->probe_rst_eth, device_cycles_[kEth]);
+        bool idle = top_->probe_bridge_idle;
+        if (bridge_idle_last_ && !idle)
+            mark("eth", device_cycles_[kEth]);
+        bridge_idle_last_ = idle;
+    }
+    if (edges.rxc_rise)
+        track_own_reset("rx", top_->probe_rst_rx, host_->rx_cycle() + 1);
+
+    if (edges.rise[kGate])
+        on_gate_rise(pins_);
+    if (edges.rise[kDac] || now.dac_sclk != before.dac_sclk || now.dac_sync_n != before.dac_sync_n)
+        on_dac_pins(edges, before, now);
+    if (edges.rise[kCore])
+        on_core_rise(before);
+    host_->observe(*this, edges, before);
+    for (auto &agent : agents_)
+        agent->observe(*this, edges, before);
 }
 
 void Bench::run_for(double microseconds) {
@@ -276,13 +407,18 @@ void Bench::run_steps(uint64_t count) {
     }
 }
 
+// The power-on reset comes from the oscillator count in hil_clocks, and the
+// host opens its session once the Ethernet domains are out of reset.
 void Bench::power_up() {
-    set_power_on_reset(true);
-    run_for(1.0);
-    set_power_on_reset(false);
+    run_until([&] { return top_->probe_pll_lock == 7; }, 20, "lock of all three PLLs");
+    printf("  PLLs locked at %.3f us\n", now_ / 1e6);
     run_until([&] { return !top_->probe_rst_core; }, 50, "release of the core reset");
+    run_until([&] { return !top_->probe_rst_eth && !top_->probe_rst_rx; }, 50, "release of the eth and rx resets");
     run_until([&] { return steps_seen_ >= 2; }, 50, "the first steps after reset");
     printf("  core out of reset at %.3f us, steps running\n", now_ / 1e6);
+    host_->set_client(true);
+    run_until([&] { return host_->session != 0; }, 100, "the host's first session");
+    printf("  host session %u open in epoch %u at %.3f us\n", host_->session, host_->epoch, now_ / 1e6);
 }
 
 // gate domain
@@ -332,19 +468,31 @@ void Bench::on_gate_rise(uint32_t sample) {
 
 // DAC pins
 
-void Bench::on_dac_rise(uint16_t sdi, bool sync_n, bool dac_reset) {
-    bool falling = pin_sync_n_ && !sync_n;
-    bool rising = !pin_sync_n_ && sync_n;
-    pin_sdi_ = sdi;
-    pin_sync_n_ = sync_n;
+// DAC pins
 
-    // Track the dac reset on its own clock as well, because the core clock is
-    // stopped while PLL A is unlocked and the core reset holds the dac domain.
-    track_reset("dac", top_->probe_rst_dac);
+// SCLK rises in the middle of each bit, where the DAC takes it, and nSYNC
+// rises after the 16th bit. The I/O register of nSYNC loads at a rising edge
+// of clk_dac the level that the fabric had before it.
+void Bench::on_dac_pins(const Edges &edges, const Sample &before, const Sample &now) {
+    bool falling = before.dac_sync_n && !now.dac_sync_n;
+    bool rising = !before.dac_sync_n && now.dac_sync_n;
 
-    // the I/O register loads the fabric level sampled before this edge
-    if (falling && dac_reset)
-        fail("dac", format("nSYNC fell at %.3f us while the dac domain was in reset", now_ / 1e6));
+    if (edges.rise[kDac]) {
+        // Track the dac reset on its own clock as well, because the core
+        // clock stops while PLL A is unlocked and the core reset holds the
+        // dac domain.
+        track_reset("dac", top_->probe_rst_dac);
+        if (falling && dac_reset_at_last_edge_)
+            fail("dac", format("nSYNC fell at %.3f us although the dac domain was in reset", now_ / 1e6));
+        dac_reset_at_last_edge_ = before.rst_dac;
+    }
+
+    if (!before.dac_sclk && now.dac_sclk && dac_in_frame_ && !before.dac_sync_n) {
+        for (int channel = 0; channel < hil::kChannels; channel++)
+            dac_frame_.code[channel] =
+                static_cast<uint16_t>(dac_frame_.code[channel] << 1 | (before.dac_sdi >> channel & 1));
+        dac_bits_++;
+    }
 
     if (falling) {
         dac_in_frame_ = true;
@@ -358,10 +506,6 @@ void Bench::on_dac_rise(uint16_t sdi, bool sync_n, bool dac_reset) {
         if (dac_bits_ != 16) {
             std::string message = format("DAC frame at %.3f us had %d SCLK cycles with nSYNC low, not 16",
                                          dac_frame_.start_ps / 1e6, dac_bits_);
-            if (clock_[kDac].origin_ps > static_cast<double>(dac_frame_.start_ps)) {
-                printf("  %s, cut by the stopped DAC clock\n", message.c_str());
-                return;
-            }
             // A reset of the dac domain cuts the frame, and the DAC aborts the short write and keeps its code.
             if (dac_reset_overlaps(dac_frame_.start_ps, now_)) {
                 printf("  %s, cut by a reset of the dac domain\n", message.c_str());
@@ -369,20 +513,10 @@ void Bench::on_dac_rise(uint16_t sdi, bool sync_n, bool dac_reset) {
             }
             fail("dac", message);
         }
+        dac_frames_++;
         match_dac_frame(dac_frame_);
     }
 }
-
-// SCLK is clk_dac inverted at the pin, so its rising edge, where the DAC
-// takes a bit, is the falling edge of clk_dac.
-void Bench::on_dac_fall() {
-    if (!dac_in_frame_ || pin_sync_n_)
-        return;
-    for (int channel = 0; channel < hil::kChannels; channel++)
-        dac_frame_.code[channel] = static_cast<uint16_t>(dac_frame_.code[channel] << 1 | (pin_sdi_ >> channel & 1));
-    dac_bits_++;
-}
-
 void Bench::match_dac_frame(const DacFrame &frame) {
     std::shared_ptr<Step> target;
     for (auto step = step_log_.rbegin(); step != step_log_.rend(); ++step)
@@ -476,35 +610,56 @@ void Bench::track_reset(const std::string &domain, bool level) {
     track.high = level;
 }
 
+void Bench::track_own_reset(const std::string &domain, bool level, uint64_t own_cycle) {
+    ResetTrack &track = resets_[domain];
+    if (level && !track.own_high) {
+        track.own_rise_cycle = own_cycle;
+        track.marker_at_rise = markers_[domain].first;
+        track.marker_ps_at_rise = markers_[domain].second;
+    }
+    if (!level && track.own_high) {
+        track.own_fall_cycle = own_cycle;
+        track.own_falls++;
+    }
+    track.own_high = level;
+}
+
+void Bench::mark(const std::string &domain, uint64_t own_cycle) {
+    markers_[domain] = {own_cycle, now_};
+}
+
 const Bench::ResetTrack &Bench::reset_track(const std::string &domain) const {
     return resets_.at(domain);
 }
 
-void Bench::on_core_rise(bool accepted) {
+
+void Bench::on_core_rise(const Sample &before) {
     core_cycle_++;
     track_resets();
 
     if (top_->probe_rst_core) {
-        if (accepted)
+        if (before.req_valid && before.req_ready)
             fail("reset", format("a bus transfer was accepted at cycle %" PRIu64 " while the core is in reset",
                                  core_cycle_));
         if (armed_)
             disarm("core reset");
         current_.reset();
         pending_frame_.reset();
-        last_complete_.reset();
         closed_.clear();
         window_open_ = false;
         core_was_reset_ = true;
         steps_seen_ = 0;
         fallback_steps_ = 0;
-        if (bus_current_ && bus_current_->accepted)
+        if (transfer_open_)
             fail("reset", "a core reset hit an accepted transfer");
-        bus_drive();
         return;
     }
 
-    bus_after_edge(accepted);
+    bus_monitor(before);
+    if (top_->probe_epoch != epoch_last_) {
+        epoch_last_ = top_->probe_epoch;
+        epoch_change_ps_ = now_;
+    }
 
     // Windows whose frames were caught in a gate reset are gone once the
     // core side of the crossing opens again.
@@ -553,14 +708,54 @@ void Bench::on_core_rise(bool accepted) {
         }
     }
 
-    bus_drive();
-
     if ((core_cycle_ & 63) == 0) {
         audit_dac();
         audit_windows();
     }
 }
 
+// The bridge is the only master. One transfer is outstanding at a time and
+// each is answered once, so a response must follow an accepted request.
+void Bench::bus_monitor(const Sample &before) {
+    if (before.req_valid && before.req_ready) {
+        if (transfer_open_)
+            fail("bus", format("a second transfer was accepted at cycle %" PRIu64 " before the first was answered",
+                               core_cycle_));
+        transfer_open_ = true;
+        open_transfer_ = Transfer{};
+        open_transfer_.write = before.req_write;
+        open_transfer_.address = before.req_addr;
+        open_transfer_.data = before.req_wdata;
+        open_transfer_.accept_cycle = core_cycle_;
+        open_transfer_.accept_ps = now_;
+    }
+    if (!before.rsp_valid) {
+        if (transfer_open_ && core_cycle_ - open_transfer_.accept_cycle > 200000)
+            fail("bus", format("no answer to the transfer accepted at cycle %" PRIu64 " within 200000 cycles",
+                               open_transfer_.accept_cycle));
+        return;
+    }
+    if (!transfer_open_)
+        fail("bus", format("a response arrived at cycle %" PRIu64 " with no transfer outstanding", core_cycle_));
+    transfer_open_ = false;
+    Transfer &transfer = open_transfer_;
+    transfer.rdata = before.rsp_rdata;
+    transfer.status = before.rsp_status;
+    // The response was registered at the edge before, as the core sees it.
+    transfer.response_cycle = core_cycle_ - 1;
+    transfer.response_step_cycle = std::max(step_cycle() - 1, -1);
+    transfer.response_step = current_ ? current_->index : 0;
+    transfer.steps_seen = steps_seen_;
+    transfer.fallback_steps = fallback_steps_;
+    transfer.model_steps = model_steps_;
+    transfers_.push_back(transfer);
+    if (transfers_.size() > 4096)
+        transfers_.pop_front();
+    transfer_count_++;
+    host_->on_transfer(transfer);
+    if (on_transfer)
+        on_transfer(transfer);
+}
 void Bench::audit_windows() {
     if (closed_.empty())
         return;
@@ -614,7 +809,6 @@ void Bench::on_step_start() {
         step->window = pending_frame_;
         step->frame_arrival_cycle = pending_arrival_cycle_;
         pending_frame_.reset();
-        last_complete_ = step->window;
     } else {
         fallback_steps_++;
     }
@@ -896,13 +1090,16 @@ void Bench::report_latency() {
 
 // register bus
 
+
+// register access through the host
+
 std::shared_ptr<BusOp> Bench::queue(bool write, uint32_t address, uint32_t data, const std::string &label) {
     auto op = std::make_shared<BusOp>();
     op->write = write;
     op->address = address;
     op->data = data;
     op->label = label;
-    bus_queue_.push_back(op);
+    host_->queue(op);
     return op;
 }
 
@@ -921,108 +1118,6 @@ uint32_t Bench::read(uint32_t address, int *status) {
     if (status)
         *status = op->status;
     return op->rdata;
-}
-
-void Bench::hold_until_reset_ends(const std::string &domain, std::shared_ptr<BusOp> op) {
-    for (auto queued = bus_queue_.begin(); queued != bus_queue_.end(); ++queued)
-        if (*queued == op) {
-            bus_queue_.erase(queued);
-            break;
-        }
-    held_ops_[domain] = Held{op, resets_[domain].falls};
-}
-
-void Bench::bus_after_edge(bool accepted) {
-    if (!bus_current_) {
-        if (top_->rsp_valid)
-            fail("bus", format("a response arrived at cycle %" PRIu64 " with no request outstanding",
-                               core_cycle_));
-        return;
-    }
-    BusOp &op = *bus_current_;
-    if (accepted && !op.accepted) {
-        op.accepted = true;
-        op.accept_cycle = core_cycle_;
-        op.accept_ps = now_;
-        top_->req_valid = 0;
-    }
-    if (top_->rsp_valid) {
-        if (!op.accepted)
-            fail("bus", format("a response arrived at cycle %" PRIu64 " before its request was accepted",
-                               core_cycle_));
-        op.done = true;
-        op.status = top_->rsp_status;
-        op.rdata = top_->rsp_rdata;
-        op.response_cycle = core_cycle_;
-        op.response_step_cycle = step_cycle();
-        op.response_step = current_ ? current_->index : 0;
-
-        const char *domain = unit_domain(op.address);
-        if (domain) {
-            const ResetTrack &track = resets_[domain];
-            bool reset_all_along = track.high && track.rise_ps <= op.accept_ps;
-            // Registers of a unit on another clock are held on clk_core, so the access is answered at once
-            // and only the crossing waits for the reset to end.
-            if (reset_all_along)
-                printf("  %s of 0x%06x answered from the core-held registers while the %s domain was in reset\n",
-                       op.write ? "write" : "read", op.address, domain);
-        }
-        if (op.check_model) {
-            uint32_t expected = 0;
-            int expected_status = model_->read(op.address, expected);
-            if (op.status != expected_status || op.rdata != expected)
-                fail("bus", format("read of 0x%06x returned 0x%08x status %d, expected 0x%08x status %d", op.address,
-                                   op.rdata, op.status, expected, expected_status));
-        }
-        bus_current_.reset();
-        std::uniform_int_distribution<int> stall(0, std::max(0, max_stall_));
-        stall_left_ = stall(random_);
-    } else if (op.accepted && core_cycle_ - op.accept_cycle > 200000) {
-        fail("bus", format("no answer to the %s of 0x%06x within 200000 cycles", op.write ? "write" : "read",
-                           op.address));
-    }
-}
-
-void Bench::bus_drive() {
-    if (bus_current_)
-        return;
-
-    // held accesses go out in the first cycle after their domain's reset ends
-    for (auto held = held_ops_.begin(); held != held_ops_.end(); ++held) {
-        if (resets_[held->first].falls > held->second.falls && !resets_[held->first].high) {
-            bus_current_ = held->second.op;
-            held_ops_.erase(held);
-            break;
-        }
-    }
-
-    // Nothing else starts while an access waits for a reset to end, so that
-    // the access finds the bus free in the first cycle after it.
-    if (!bus_current_ && held_ops_.empty()) {
-        if (bus_queue_.empty() && background_ && !background_addresses_.empty()) {
-            std::uniform_int_distribution<size_t> pick(0, background_addresses_.size() - 1);
-            auto op = queue(false, background_addresses_[pick(random_)], 0, "background");
-            op->check_model = true;
-        }
-        if (bus_queue_.empty())
-            return;
-        if (stall_left_ > 0) {
-            stall_left_--;
-            return;
-        }
-        bus_current_ = bus_queue_.front();
-        bus_queue_.pop_front();
-    }
-    if (!bus_current_)
-        return;
-
-    BusOp &op = *bus_current_;
-    op.presented = true;
-    op.present_cycle = core_cycle_;
-    top_->req_valid = 1;
-    top_->req_write = op.write;
-    top_->req_addr = op.address;
-    top_->req_wdata = op.data;
 }
 
 // coefficient sets and stimulus
@@ -1085,10 +1180,18 @@ void Bench::model_write(uint32_t address, uint32_t data) {
         fail("setup", format("the model refused the write 0x%06x", address));
 }
 
+// a COMMIT request, which writes the bank and reads the COMMIT register back
 void Bench::commit(int bank) {
-    int status = write(kCommit, static_cast<uint32_t>(bank));
-    if (status != hil::kOk)
-        fail("bus", format("COMMIT %d answered status %d", bank, status));
+    auto op = std::make_shared<BusOp>();
+    op->write = true;
+    op->commit = true;
+    op->address = kCommit;
+    op->data = static_cast<uint32_t>(bank);
+    op->label = "commit";
+    host_->queue(op);
+    wait(op);
+    if (op->status != hil::kOk)
+        fail("bus", format("COMMIT %d answered status %d", bank, op->status));
     model_write(kCommit, static_cast<uint32_t>(bank));
 }
 
@@ -1132,7 +1235,7 @@ void Bench::start_stimulus() {
             target += hil::kTicksPerStep;
         run_until([&] { return gate_tick_ + 1 >= target; }, 10, "the stimulus start");
     }
-    stimulus_origin_ps_ = now_ + static_cast<uint64_t>(clock_[kGate].period_ps / 2);
+    stimulus_origin_ps_ = now_ + static_cast<uint64_t>(kTickPs / 2);
     stimulus_next_ = 0;
     stimulus_running_ = true;
 }
@@ -1146,21 +1249,24 @@ void Bench::check_counters() {
             if (op->status != hil::kOk)
                 fail("counter", format("read of counter 0x%06x answered status %d", address, op->status));
             if (op->response_step_cycle >= 20 && op->response_step_cycle <= 80)
-                return op->rdata;
+                return op;
         }
         fail("counter", format("could not read 0x%06x inside cycles 20 to 80 of a step", address));
     };
 
     // Partition and DAC counters of step k are complete at cycle 20 of step
     // k + 1, and the model has run step k by then; a read that lands outside
-    // cycles 20 to 80 is repeated.
+    // cycles 20 to 80 is repeated. The harness's own counts are taken at the
+    // cycle of each read.
     const ModelCounters empty{};
-    uint32_t overruns = read_in_step(0x000020);
-    uint32_t missing = read_in_step(0x000024);
-    uint64_t fallback = fallback_steps_;
+    uint32_t overruns = read_in_step(0x000020)->rdata;
+    auto missing_read = read_in_step(0x000024);
+    uint32_t missing = missing_read->rdata;
+    uint64_t fallback = missing_read->fallback_steps;
     const ModelCounters &model_now = counter_history_.empty() ? empty : counter_history_.back();
-    uint32_t step_low = read_in_step(0x000018);
-    uint64_t steps = steps_seen_;
+    auto step_read = read_in_step(0x000018);
+    uint32_t step_low = step_read->rdata;
+    uint64_t steps = step_read->steps_seen;
 
     printf("  counter                 image      model\n");
     printf("  OVERRUN_COUNT      %10u %10u\n", overruns, 0u);
@@ -1178,12 +1284,19 @@ void Bench::check_counters() {
     if (step_low != static_cast<uint32_t>(steps))
         fail("counter", format("STEP_LO is %u but %" PRIu64 " steps started since reset", step_low, steps));
 
+    // the model's counters after the steps it had run when each was read
+    auto model_at = [&](const std::shared_ptr<BusOp> &op) -> const ModelCounters & {
+        if (op->model_steps == 0 || counter_history_.size() < op->model_steps)
+            return empty;
+        return counter_history_[op->model_steps - 1];
+    };
     const char *names[3] = {"NONCONV_COUNT", "SAT_COUNT", "PASS_COUNT"};
     for (int side = 0; side < 2; side++) {
         uint32_t base = side ? 0x200000 : 0x100000;
         for (int counter = 0; counter < 3; counter++) {
-            uint32_t value = read_in_step(base + 0x80400 + 4 * counter);
-            const ModelCounters &reference = counter_history_.empty() ? empty : counter_history_.back();
+            auto op = read_in_step(base + 0x80400 + 4 * counter);
+            uint32_t value = op->rdata;
+            const ModelCounters &reference = model_at(op);
             uint32_t expected = counter == 0   ? reference.nonconv[side]
                                 : counter == 1 ? reference.saturated[side]
                                                : reference.passes[side];
@@ -1193,8 +1306,9 @@ void Bench::check_counters() {
                                        expected));
         }
     }
-    uint32_t clamped = read_in_step(0x400100);
-    const ModelCounters &reference = counter_history_.empty() ? empty : counter_history_.back();
+    auto clamp_read = read_in_step(0x400100);
+    uint32_t clamped = clamp_read->rdata;
+    const ModelCounters &reference = model_at(clamp_read);
     printf("  DAC_SAT_COUNT      %10u %10u\n", clamped, reference.dac_clamped);
     if (clamped != reference.dac_clamped)
         fail("counter", format("DAC_SAT_COUNT is %u, the model counted %u", clamped, reference.dac_clamped));
@@ -1211,6 +1325,9 @@ void Bench::check_no_pending_failures() {
     run_for(3.0);
     audit_dac();
     audit_windows();
+    host_->finish(*this);
+    for (auto &agent : agents_)
+        agent->finish(*this);
     if (!deferred_.empty()) {
         if (deferred_.size() > 1)
             printf("  %zu checks failed during the test, the first is reported\n", deferred_.size());

@@ -21,6 +21,8 @@ class VerilatedContext;
 
 namespace tb {
 
+class Host;
+
 // A failed check stops the test; kind names the checker for the negative runs.
 struct Failure : std::runtime_error {
     Failure(const std::string &kind_name, const std::string &what) : std::runtime_error(what), kind(kind_name) {}
@@ -28,8 +30,10 @@ struct Failure : std::runtime_error {
 };
 
 [[noreturn]] void fail(const std::string &kind, const std::string &message);
+std::string format(const char *pattern, ...) __attribute__((format(printf, 1, 2)));
 
-enum ClockId { kCore, kGate, kDac, kSdram, kSdramPs, kEth, kRx, kClockCount };
+// clocks that the harness drives at the pins
+enum ClockId { kOsc, kRx, kClockCount };
 
 struct Clock {
     std::string name;
@@ -43,30 +47,49 @@ struct Clock {
     double origin_ps = 0;
     uint64_t edge_index = 0;
     uint64_t next_ps = 0;
-    uint64_t rises = 0;
 
     uint64_t edge_time(uint64_t index) const;
     void restart(uint64_t now_ps, double phase);
 };
 
+// what the PLL models ask of the harness, one entry per EHXPLLL
+struct Pll {
+    std::string path;
+    bool hold = false;
+    double phase_ps = 0;
+    double wander_ps = 0;
+    double wander_period_ps = 1;
+    double ppm = 0;
+    uint64_t lock_ps = 0;
+    int locks = 0;
+};
+
+// clocks inside the device whose edges the harness follows
+enum DeviceClock { kCore, kGate, kDac, kEth, kDeviceClockCount };
+
+// One register transfer asked for by a test. The host carries it in a request
+// and the bus monitor fills in what the core saw.
 struct BusOp {
     bool write = false;
+    bool commit = false;
     uint32_t address = 0;
     uint32_t data = 0;
     bool check_model = false;
     std::string label;
 
-    bool presented = false;
     bool accepted = false;
     bool done = false;
     int status = -1;
     uint32_t rdata = 0;
-    uint64_t present_cycle = 0;
     uint64_t accept_cycle = 0;
     uint64_t accept_ps = 0;
     uint64_t response_cycle = 0;
     int response_step_cycle = -1;
     uint64_t response_step = 0;
+    uint64_t steps_seen = 0;
+    uint64_t fallback_steps = 0;
+    uint64_t model_steps = 0;
+    int transfers = 0;
 };
 
 struct Window {
@@ -129,6 +152,68 @@ struct ModelCounters {
     std::array<uint32_t, 2> passes{};
 };
 
+// one transfer on the register bus between the bridge and the core
+struct Transfer {
+    bool write = false;
+    uint32_t address = 0;
+    uint32_t data = 0;
+    uint32_t rdata = 0;
+    int status = 0;
+    uint64_t accept_cycle = 0;
+    uint64_t accept_ps = 0;
+    uint64_t response_cycle = 0;
+    int response_step_cycle = -1;
+    uint64_t response_step = 0;
+    uint64_t steps_seen = 0;
+    uint64_t fallback_steps = 0;
+    uint64_t model_steps = 0;
+};
+
+// Pins and signals sampled after every evaluation. The copy from the
+// evaluation before is what a clock edge of this one sees.
+struct Sample {
+    std::array<bool, kDeviceClockCount> clock{};
+    bool req_valid = false;
+    bool req_ready = false;
+    bool req_write = false;
+    uint32_t req_addr = 0;
+    uint32_t req_wdata = 0;
+    bool rsp_valid = false;
+    uint32_t rsp_rdata = 0;
+    int rsp_status = 0;
+    uint16_t dac_sdi = 0;
+    bool dac_sclk = false;
+    bool dac_sync_n = true;
+    bool rst_dac = true;
+    bool txc = false;
+    bool tx_ctl = false;
+    uint8_t txd = 0;
+};
+
+// Which edges the last evaluation brought, for the pin agents.
+struct Edges {
+    std::array<bool, kDeviceClockCount> rise{};
+    std::array<bool, kDeviceClockCount> fall{};
+    bool osc_rise = false;
+    bool rxc_rise = false;
+    bool rxc_fall = false;
+    bool txc_rise = false;
+    bool txc_fall = false;
+};
+
+class Bench;
+
+// A pin-level model or checker that runs beside the harness. It sees every
+// evaluation with the sample before and after it, and gets a last word when
+// the test ends.
+class Agent {
+public:
+    virtual ~Agent() = default;
+    virtual std::string name() const = 0;
+    virtual void observe(Bench &bench, const Edges &edges, const Sample &before) = 0;
+    virtual void finish(Bench &) {}
+};
+
 struct Options {
     std::string test;
     std::string cases;
@@ -139,6 +224,8 @@ struct Options {
     uint32_t seed = 1;
     int max_stall = 3;
     double latency_bound_ns = 3000;
+    double rx_ppm = 250;
+    int offset = -1;
 };
 
 class Bench {
@@ -148,15 +235,21 @@ public:
 
     const Options &options() const { return options_; }
     std::mt19937 &random() { return random_; }
+    Vtb_top &top() { return *top_; }
+    Host &host() { return *host_; }
+    hil::Model &model() { return *model_; }
 
     // clocks and time
     Clock &clock(ClockId id) { return clock_[id]; }
     uint64_t now() const { return now_; }
     uint64_t core_cycle() const { return core_cycle_; }
+    uint64_t cycles(DeviceClock id) const { return device_cycles_[id]; }
     void stop_clock(ClockId id);
     void start_clock(ClockId id, double phase_ps);
-    void set_pll_lock(int pll, bool locked);
-    void set_power_on_reset(bool level);
+    Pll &pll(int index);
+    void set_pll_hold(int index, bool hold);
+    bool pll_locked(int index) const;
+    void set_oscillator_ppm(double ppm);
 
     // running
     void advance();
@@ -164,16 +257,26 @@ public:
     void run_until(const std::function<bool()> &done, double limit_us, const std::string &what);
     void run_steps(uint64_t count);
     void power_up();
+    void attach(std::unique_ptr<Agent> agent);
+    void set_pins(uint32_t level);
 
-    // register bus
+    // register access through the host
     void set_max_stall(int cycles) { max_stall_ = cycles; }
+    int max_stall() const { return max_stall_; }
     std::shared_ptr<BusOp> queue(bool write, uint32_t address, uint32_t data, const std::string &label = "");
     int write(uint32_t address, uint32_t data);
     uint32_t read(uint32_t address, int *status = nullptr);
-    std::shared_ptr<BusOp> wait(std::shared_ptr<BusOp> op, double limit_us = 200);
+    std::shared_ptr<BusOp> wait(std::shared_ptr<BusOp> op, double limit_us = 400);
     void set_background(bool on) { background_ = on; }
-    void hold_until_reset_ends(const std::string &domain, std::shared_ptr<BusOp> op);
-    bool bus_idle() const { return bus_queue_.empty() && !bus_current_; }
+    bool background() const { return background_; }
+    const std::vector<uint32_t> &background_addresses() const { return background_addresses_; }
+    bool host_idle() const;
+
+    // bus monitor
+    const std::deque<Transfer> &transfers() const { return transfers_; }
+    uint64_t transfer_count() const { return transfer_count_; }
+    uint64_t epoch_change_ps() const { return epoch_change_ps_; }
+    std::function<void(const Transfer &)> on_transfer;
 
     // coefficient sets
     void load_image(const std::string &path, int bank, bool banked_only = false, size_t first_line = 0,
@@ -182,7 +285,6 @@ public:
     void commit(int bank);
     void arm(int tag);
     bool armed() const { return armed_; }
-    hil::Model &model() { return *model_; }
     void disarm(const std::string &why);
 
     // stimulus
@@ -195,11 +297,12 @@ public:
     uint64_t model_steps() const { return model_steps_; }
     const std::deque<std::shared_ptr<Step>> &steps() const { return step_log_; }
     std::shared_ptr<Step> current_step() const { return current_; }
+    int step_cycle() const;
     int alignment() const { return alignment_locked_ ? alignment_ : -1; }
-    bool window_open() const { return window_open_; }
     uint64_t gate_ticks() const { return gate_tick_; }
     uint64_t frames_dropped_by_reset() const { return frames_dropped_by_reset_; }
     uint64_t dac_frames_dropped() const { return dac_frames_dropped_; }
+    uint64_t dac_frames() const { return dac_frames_; }
     uint64_t tag_swaps() const { return tag_swaps_; }
     int last_arrival_step_cycle() const { return last_arrival_step_cycle_; }
     uint64_t complete_frames() const { return complete_frames_; }
@@ -223,29 +326,41 @@ public:
 
     void write_coverage(const std::string &name);
 
-    // access to the top for the tests
-    Vtb_top &top() { return *top_; }
-
     struct ResetTrack {
         bool high = true;
         bool seen_high = false;
         uint64_t rise_ps = 0;
         uint64_t fall_ps = 0;
+        uint64_t rise_cycle = 0;
         uint64_t fall_cycle = 0;
         int falls = 0;
+        // the same edges counted in cycles of the domain's own clock, and the
+        // cycle of the domain's last transfer marker at the rise
+        bool own_high = true;
+        int own_falls = 0;
+        uint64_t own_rise_cycle = 0;
+        uint64_t own_fall_cycle = 0;
+        uint64_t marker_at_rise = 0;
+        uint64_t marker_ps_at_rise = 0;
     };
+    // A sweep marks the cycle at which a transfer of a crossing starts, in
+    // the cycles of the domain's own clock.
+    void mark(const std::string &domain, uint64_t own_cycle);
+    uint64_t marker(const std::string &domain) const { return markers_.at(domain).first; }
+    uint64_t marker_ps(const std::string &domain) const { return markers_.at(domain).second; }
     const ResetTrack &reset_track(const std::string &domain) const;
 
 private:
     void eval();
+    void observe_edges(Edges &edges);
+    void sample(Sample &into) const;
     void on_gate_rise(uint32_t sample);
-    void on_dac_rise(uint16_t sdi, bool sync_n, bool dac_reset);
-    void on_dac_fall();
-    void on_core_rise(bool accepted);
-    void bus_drive();
-    void bus_after_edge(bool accepted);
+    void on_dac_pins(const Edges &edges, const Sample &before, const Sample &now);
+    void on_core_rise(const Sample &before);
+    void bus_monitor(const Sample &before);
     void track_resets();
     void track_reset(const std::string &domain, bool level);
+    void track_own_reset(const std::string &domain, bool level, uint64_t own_cycle);
     void on_frame_arrival();
     void on_step_start();
     void finalize(Step &step);
@@ -259,18 +374,22 @@ private:
     void resolve_latency(const Step &step);
     void snapshot_counters();
     bool dac_reset_overlaps(uint64_t from_ps, uint64_t to_ps) const;
-    int step_cycle() const;
+    uint64_t pin_time(size_t index) const;
 
     Options options_;
     std::mt19937 random_;
     std::unique_ptr<VerilatedContext> context_;
     std::unique_ptr<Vtb_top> top_;
     std::unique_ptr<hil::Model> model_;
+    std::unique_ptr<Host> host_;
+    std::vector<std::unique_ptr<Agent>> agents_;
 
     std::array<Clock, kClockCount> clock_;
+    std::array<Pll, 3> plls_;
     uint64_t now_ = 0;
     uint64_t core_cycle_ = 0;
-    std::array<bool, 3> pll_lock_{{true, true, true}};
+    std::array<uint64_t, kDeviceClockCount> device_cycles_{};
+    Sample last_;
 
     // pins
     uint32_t pins_ = 0;
@@ -278,11 +397,11 @@ private:
     size_t stimulus_next_ = 0;
     uint64_t stimulus_origin_ps_ = 0;
     bool stimulus_running_ = false;
-    uint16_t pin_sdi_ = 0;
-    bool pin_sync_n_ = true;
     bool dac_in_frame_ = false;
     int dac_bits_ = 0;
     DacFrame dac_frame_;
+    uint64_t dac_frames_ = 0;
+    bool dac_reset_at_last_edge_ = true;
 
     // gate domain
     static constexpr size_t kRing = 1 << 14;
@@ -303,7 +422,6 @@ private:
     // core domain
     std::shared_ptr<Window> pending_frame_;
     uint64_t pending_arrival_cycle_ = 0;
-    std::shared_ptr<Window> last_complete_;
     std::shared_ptr<Step> current_;
     std::deque<std::shared_ptr<Step>> step_log_;
     uint64_t steps_seen_ = 0;
@@ -317,6 +435,7 @@ private:
     std::array<int, 2> snoop_group_{{-1, -1}};
     int longest_step_ = 92;
     bool core_was_reset_ = true;
+    bool gate_ack_last_ = false;
 
     // model comparison
     bool armed_ = false;
@@ -341,20 +460,20 @@ private:
     std::vector<double> latency_ns_;
     uint64_t edges_unmeasured_ = 0;
 
-    // bus
-    std::deque<std::shared_ptr<BusOp>> bus_queue_;
-    std::shared_ptr<BusOp> bus_current_;
-    int stall_left_ = 0;
+    // bus monitor
+    bool transfer_open_ = false;
+    Transfer open_transfer_;
+    std::deque<Transfer> transfers_;
+    uint64_t transfer_count_ = 0;
+    uint32_t epoch_last_ = 0;
+    uint64_t epoch_change_ps_ = 0;
     int max_stall_ = 3;
     bool background_ = false;
     std::vector<uint32_t> background_addresses_;
-    struct Held {
-        std::shared_ptr<BusOp> op;
-        int falls;
-    };
-    std::map<std::string, Held> held_ops_;
-    bool gate_ack_last_ = false;
+
     std::map<std::string, ResetTrack> resets_;
+    std::map<std::string, std::pair<uint64_t, uint64_t>> markers_;
+    bool bridge_idle_last_ = true;
     std::vector<Failure> deferred_;
 };
 

@@ -66,10 +66,20 @@ def main():
     for path in sorted(per_file):
         covered, total = per_file[path]
         print(f"{path:40} {covered:8} {total:6} {100.0 * covered / total:7.1f}%")
+    per_unit = collections.defaultdict(lambda: [0, 0])
+    for path, (covered, total) in per_file.items():
+        unit = path.split("/")[1] if path.count("/") >= 2 else path
+        per_unit[unit][0] += covered
+        per_unit[unit][1] += total
+    print()
+    print(f"{'unit':40} {'covered':>8} {'lines':>6} {'percent':>8}")
+    for unit in sorted(per_unit):
+        covered, total = per_unit[unit]
+        print(f"{'rtl/' + unit:40} {covered:8} {total:6} {100.0 * covered / total:7.1f}%")
     covered = sum(value[0] for value in per_file.values())
     total = sum(value[1] for value in per_file.values())
     percent = 100.0 * covered / total
-    print(f"RTL line coverage: {covered} of {total} lines, {percent:.1f}%, target {args.target:.0f}%")
+    print(f"RTL line coverage: {covered} of {total} lines, {percent:.2f}%, target {args.target:.0f}%")
     return 0 if percent >= args.target else 1
 
 

@@ -4,7 +4,8 @@
 import os
 import sys
 
-# The FPGA shell sits above hil_core and needs the vendor primitives.
+# The FPGA shell sits above hil_core and needs the vendor primitives, which
+# only the Verilator testbench models.
 SHELL_FILES = {"rtl/top/hil_top.sv", "rtl/top/hil_clocks.sv"}
 
 
@@ -34,12 +35,19 @@ def expand(root, list_path, seen):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: rtl_list.py ROOT FILE_LIST")
-    root, top_list = sys.argv[1], sys.argv[2]
-    files = [name for name in expand(root, top_list, {top_list}) if name not in SHELL_FILES]
-    if not any(os.path.basename(name) == "hil_core.sv" for name in files):
-        sys.exit("rtl_list: hil_core.sv is not in the file list")
+    arguments = sys.argv[1:]
+    with_shell = "--with-shell" in arguments
+    arguments = [argument for argument in arguments if argument != "--with-shell"]
+    if len(arguments) != 2:
+        sys.exit("usage: rtl_list.py [--with-shell] ROOT FILE_LIST")
+    root, top_list = arguments
+    files = expand(root, top_list, {top_list})
+    if not with_shell:
+        files = [name for name in files if name not in SHELL_FILES]
+    wanted = ["hil_core.sv"] + (["hil_top.sv", "hil_clocks.sv"] if with_shell else [])
+    for name in wanted:
+        if not any(os.path.basename(entry) == name for entry in files):
+            sys.exit(f"rtl_list: {name} is not in the file list")
     print(" ".join(files))
 
 

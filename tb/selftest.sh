@@ -43,15 +43,16 @@ printf "# SystemC::Coverage-3\nC '\001t\002line\001f\002rtl/x.sv\001l\0021\001S\
 if python3 "$tb_dir/coverage_summary.py" "$work/low.dat" "$root" --target 90 > "$work/coverage.log" 2>&1; then
     verdict bad "coverage of 50% passed a 90% target"
 else
-    grep -q "1 of 2 lines, 50.0%" "$work/coverage.log" && verdict ok "coverage of 50% fails a 90% target" \
+    grep -q "1 of 2 lines, 50.00%" "$work/coverage.log" && verdict ok "coverage of 50% fails a 90% target" \
         || verdict bad "coverage summary misread the points"
 fi
 
 # the lint catches a planted width mismatch in the testbench top
 sed 's|^endmodule|    logic [1:0] planted_width;\n    assign planted_width = 3'"'"'d5;\nendmodule|' "$tb_dir/tb_top.sv" > "$work/tb_top.sv"
-if (cd "$root" && verilator --lint-only -Wall --top-module tb_top +define+TB_STATE_STORAGE=state \
-        rtl/*/lint.vlt "$tb_dir/lint.vlt" "$work/tb_top.sv" \
-        $(python3 "$tb_dir/rtl_list.py" "$root" rtl/files.f)) > "$work/lint.log" 2>&1; then
+models=$(sed -e 's|//.*||' -e '/^[[:space:]]*$/d' "$tb_dir/models.f")
+if (cd "$root" && verilator --lint-only -Wall --top-module tb_top --timing --timescale 1ps/1ps \
+        +define+TB_STATE_STORAGE=state rtl/*/lint.vlt "$tb_dir/lint.vlt" "$work/tb_top.sv" $models \
+        $(python3 "$tb_dir/rtl_list.py" --with-shell "$root" rtl/files.f)) > "$work/lint.log" 2>&1; then
     verdict bad "lint passed a planted width mismatch"
 else
     grep -q "planted_width" "$work/lint.log" && verdict ok "lint catches a planted width mismatch" \

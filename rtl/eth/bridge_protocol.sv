@@ -80,6 +80,7 @@ module bridge_protocol (
     logic [1:0] slot_full;
     logic [1:0][11:0] slot_length;
     logic [1:0][HEADER-1:0][7:0] slot_header;
+    logic [1:0][31:0] slot_word;
     logic write_slot;
     logic read_slot;
     logic [11:0] rx_count;
@@ -124,11 +125,19 @@ module bridge_protocol (
             end
         end
 
-    // keep the header of each slot by shifting
+    // Keep the header of each slot by shifting, and the first payload word,
+    // which a COMMIT needs for its check.
     for (genvar s = 0; s < 2; s++) begin : g_slot
         always_ff @(posedge clk_eth)
             if (udp_rx_valid && rx_in_header && rx_taking && write_slot == 1'(s))
                 slot_header[s] <= {slot_header[s][HEADER-2:0], udp_rx_data};
+
+        always_ff @(posedge clk_eth)
+            if (udp_rx_valid && rx_first && write_slot == 1'(s))
+                slot_word[s] <= '0;
+            else if (udp_rx_valid && !rx_in_header && rx_count < 12'(HEADER + 4) && rx_taking
+                     && write_slot == 1'(s))
+                slot_word[s] <= {slot_word[s][23:0], udp_rx_data};
     end
 
     always_ff @(posedge clk_eth)
@@ -274,7 +283,7 @@ module bridge_protocol (
                                              && payload_length <= 12'd1024;
                         OP_WRITE: shape_ok <= payload_length[2:0] == '0 && payload_length != '0
                                               && payload_length <= 12'd1024;
-                        OP_COMMIT: shape_ok <= payload_length == 12'd4;
+                        OP_COMMIT: shape_ok <= payload_length == 12'd4 && slot_word[read_slot] <= 32'd1;
                         OP_TRIGGER: shape_ok <= payload_length == '0;
                         OP_CAPTURE_READ: shape_ok <= payload_length == 12'd12;
                         OP_FLASH: shape_ok <= payload_length == 12'd4 || payload_length == 12'd260;

@@ -364,6 +364,7 @@ void test_malformed(BridgeBench& b, Host& h) {
     Request empty_read;
     empty_read.op = READ;
     bad.push_back(empty_read);
+    bad.push_back(commit_bank(2));
     if (corrupting("malformed")) bad[0] = write_list({{0x400150, 1}});
     for (Request& r : bad) {
         size_t bus_before = b.bus_log.size();

@@ -1,0 +1,4 @@
+// Testbench models at the pins of hil_top, one file a line
+tb/ecp5_io.sv
+tb/ecp5_pll.sv
+tb/tb_board.sv
