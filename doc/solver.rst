@@ -20,7 +20,7 @@ vector ``v`` once per step.
      - Issue order
    * - 0 to 15
      - state broadcast values ``b(x0)`` to ``b(x15)``
-     - first, ready at cycle 0
+     - first
    * - 16 to 27
      - external inputs ``u0`` to ``u11``
      - second
@@ -47,8 +47,8 @@ vector ``v`` once per step.
 The external input count ``NIN`` is 8 in the first build and 12 after the
 planned change. With ``NIN = 8`` columns 24 to 27 are never issued and their
 coefficients are ignored, so the memory layout and the register map do not
-change when the design grows. The number of issued columns is
-``NCOL = 32 + NIN``, so 40 or 44.
+change when the design grows. Of the ``32 + NIN`` columns, a step issues only
+those that the column mask of its bank selects (see `Column mask`_).
 
 Number formats
 --------------
@@ -182,7 +182,8 @@ builds as the group's current at the end of the step. The hysteresis is
 ``h[k]``. A group with ``D[g] = 0`` in a step has no diode-decided ticks, so
 its sources do not depend on ``f``. Such a group only tracks the sign of its
 current: after the full pass ``f`` becomes 0 if ``t > h``, 256 if
-``t < -h`` and is kept otherwise, and nothing is corrected.
+``t < -h`` and is kept otherwise, and nothing is corrected. A group whose
+entry names test row 12 to 15 is always consistent.
 
 For a group with ``D[g] > 0`` the result ``t`` of the current assignment is
 consistent when
@@ -191,10 +192,11 @@ consistent when
 * ``f = 256`` and ``t <= h``, or
 * ``0 < f < 256`` and ``-h <= t <= h``.
 
-Each group keeps one remembered point ``(fa, ta)`` and a stage inside the
-step. At the first decision of the step the stage is 0. After every pass each
-inconsistent group moves as follows, and every consistent group keeps its
-``f`` and returns to stage 0.
+Each group keeps a stage and a remembered point ``(fa, ta)`` inside the step.
+At the first decision of the step every stage is 0. At each decision every
+inconsistent group moves as the table shows, and every consistent group keeps
+its ``f`` and returns to stage 0. A group that moves or splits is said to
+move.
 
 .. list-table::
    :header-rows: 1
@@ -207,38 +209,146 @@ inconsistent group moves as follows, and every consistent group keeps its
      - remember ``(f, t)``, set ``f`` to 256 if ``t < 0``, else 0, go to stage 1
    * - 1
      - inconsistent, ``t`` and ``ta`` of opposite sign
-     - interpolate, go to stage 2
+     - split, go to stage 2
    * - 1
      - inconsistent, same sign
      - remember ``(f, t)``, set ``f`` to 256 if ``t < 0``, else 0, stay in
        stage 1
 
-Interpolation puts the current through zero at the end of the step:
+A group in stage 1 moved at the decision just before, so ``ta`` is the value
+its test row had at that decision. The partition keeps a snapshot of the 12
+test values taken at every decision and reads ``ta`` from it, so a remembered
+value never depends on how soon the next decision comes.
+
+A split puts the current through zero at the end of the step:
 
 ``den = |ta| + |t|``,
 ``q = floor((|ta| * 256 + floor(den / 2)) / den)``, 0 to 256,
 ``f = fa + rnd((f - fa) * q, 8)``.
 
-Because ``t`` is linear in ``f`` while no other group moves, one
-interpolation ends the current at zero within the rounding of ``f``. The
-compiler sets ``h`` of a test row at least as large as the test value's
-change for one step of ``f``, so the result is consistent. The same split
-holds a blocked branch at zero current, because its node then averages to
-the open-circuit voltage between the two rails. When the open-circuit
-voltage leaves the rails, the interpolation has no zero inside ``[0, 256]``
-and the group moves to the conducting state at an end point instead. A
-blocked branch therefore needs one test row only.
+``den`` is never zero, because an inconsistent ``t`` is nonzero. Because
+``t`` is linear in ``f`` while no other group moves, one split ends the
+current at zero within the rounding of ``f``. The compiler sets ``h`` of a
+test row at least as large as the test value's change for one step of ``f``,
+so the result is consistent. The same split holds a blocked branch at zero
+current, because its node then averages to the open-circuit voltage between
+the two rails. When the open-circuit voltage leaves the rails, the split has
+no zero inside ``[0, 256]`` and the group moves to the conducting state at an
+end point instead. A blocked branch therefore needs one test row only.
 
-A decision changes a source slot when the slot's new value differs from the
-value last streamed. The first guess of a step is the ``f`` that each group
-held at the end of the previous step, and that ``f`` is stored also when the
-step ran out of cycles before it was applied.
+A decision changes source slot ``j`` when the slot's new value differs from
+the value last streamed and column ``28 + j`` is set in the column mask. The
+number of changed columns is ``n`` and the number of groups that split is
+``k``. The first guess of a step is the ``f`` that each group held at the end
+of the previous step.
+
+Column mask
+-----------
+
+COLUMN_MASK holds one bit per column, banked like every other table. The
+compiler sets the bit of every column that has a nonzero coefficient in any
+row of that bank. The full pass issues only the columns whose bit is set, and
+a correction pass issues only the changed source columns whose bit is set.
+Column ``16 + i`` with ``i >= NIN`` is never issued, whatever its bit. A
+column whose bit is clear adds nothing to any row, so the mask changes the
+timing of a step and never its arithmetic. Note that a bank whose mask was
+never written issues no column at all.
 
 Pass schedule
 -------------
 
 Cycle 0 of a step is the cycle in which the scheduler's start pulse is seen
-by the partition. All cycle numbers below count from there.
+by the partition. All cycle numbers below count from there, and they are the
+cycles in which the RTL does the work. The solver RTL chapter derives each
+figure from the pipeline.
+
+Full pass
+~~~~~~~~~
+
+A column is issued when it is placed in the issue register. It cannot be
+issued before its value exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Ready cycle
+   * - state ``s`` (column ``s``)
+     - 2
+   * - external input ``i`` (column ``16 + i``)
+     - ``floor(i / 2) + 4``, so 4 for inputs 0 and 1 and 9 for inputs 10
+       and 11
+   * - source slot ``j`` (column ``28 + j``)
+     - ``j + 13``
+
+The full pass issues the masked columns in column order, at most one a cycle.
+Each one is issued at ``c = max(c_prev + 1, ready)``, where ``c_prev`` is the
+issue cycle of the masked column before it, or 1 for the first. ``L`` is the
+issue cycle of the last masked column, or 0 when the mask selects none. The
+first decision is made at
+
+``d1 = max(L + 8, 36)``.
+
+The 8 cycles are the path from the issue register to the registered
+decision. The floor of 36 is set by the diode-decided ticks of the 16 groups,
+which the partition reads from the frame after the source slots, and it
+applies whenever ``L`` is 28 or less.
+
+For example, a partition whose mask selects states 0 to 3, inputs 1 and 2 and
+all 16 sources issues the states at cycles 2 to 5, input 1 at 6, input 2 at 7
+and source ``j`` at ``13 + j``. ``L`` is 28, and the first decision is at 36.
+
+Correction passes
+~~~~~~~~~~~~~~~~~
+
+A correction pass streams only the changed columns, as the difference between
+the new and the streamed value, lowest slot first and one a cycle. Every row
+accumulates it, so the result is the same, word for word, as a full pass with
+the new sources. For a decision at cycle ``d`` the pass ends at the cycle
+``e`` of the next decision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decision
+     - Pass end ``e``
+   * - no group splits
+     - ``d + n + 8``
+   * - ``k`` groups split
+     - ``d + n + k + 22``
+
+The split groups enter one split unit in group order, one a cycle, which is
+why ``k`` appears in the second line. ``n`` includes the columns of groups
+that move to an end point in the same decision.
+
+Whether a decision is applied
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A decision is unresolved when even a pass of one column after it could not end
+by cycle 84. That is the case when
+
+* no group splits and ``d >= 76``, or
+* ``k >= 1`` groups split and ``d + k >= 62``.
+
+An unresolved decision changes nothing. Every group keeps the ``f``, the stage
+and the remembered point it had before that decision, no column is issued,
+the loop ends, and the step is not converged if any group moved. This rule is
+decided in the decision cycle from ``d`` and ``k`` alone, so the RTL never
+starts a split that it cannot finish.
+
+Every other decision is applied, which means that the new ``f`` and stages
+are kept and are the first guess of the next step. Then
+
+* with ``n = 0`` the loop ends and the step has converged,
+* with ``n >= 1`` and ``e <= 84`` the pass is issued and the next decision is
+  made at ``e``,
+* with ``n >= 1`` and ``e > 84`` no pass is issued, the loop ends, the step is
+  written back with the sources last streamed, and it is not converged.
+
+A step cannot overrun, because no pass is issued that ends after cycle 84.
+
+Write-back
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -246,44 +356,128 @@ by the partition. All cycle numbers below count from there.
    * - Cycle
      - Work
    * - 0
-     - frame counts, external inputs, coupling values and bank latched
-   * - 1 to 16
-     - state columns issued
-   * - 17 to 16 + NIN
-     - external input columns issued
-   * - 17 + NIN to NCOL
-     - source columns issued
-   * - NCOL + 6
-     - last accumulation
-   * - NCOL + 8
-     - first decision complete (48 at 40 columns, 52 at 44)
-   * - to 84
-     - correction passes while they fit
-   * - 85 to 88
-     - state write-back, output rows, coupling values latched
+     - bank, frame, external inputs and coupling values latched
+   * - 2 to 84
+     - full pass, decisions and correction passes
+   * - 81 to 84
+     - every accumulator read once by the write-back
+   * - 86
+     - states and output rows stored
+   * - 87
+     - broadcast values stored
+   * - 88
+     - ``step_done`` with ``nonconv``, ``saturated`` and ``passes``
 
-A correction pass streams only the changed source columns, as the difference
-between the new and the streamed value. Every row accumulates it, so the
-result is the same, word for word, as a full pass with the new sources. The
-pass after a decision that completes at cycle ``d`` issues its first changed
-column at ``d + 4`` (``d + 9`` if any group interpolated in that decision),
-one column a cycle, and its own decision completes 8 cycles after its last
-issue. With ``n`` changed columns that is
+The accumulators are final by cycle 81, because a pass that ends at
+``e <= 84`` issues its last column by cycle 76 and its last product is
+accumulated 5 cycles later.
 
-``e = d + 11 + n`` without interpolation, ``e = d + 16 + n`` with it.
+Schedule bound
+~~~~~~~~~~~~~~
 
-The pass is issued only if ``e <= 84``. Otherwise the decision is not applied,
-the step is written back with the sources last streamed, and the partition's
-non-convergence counter is incremented once. A decision with no changed
-column ends the loop, and the step has converged. A step cannot overrun,
-because no pass is issued that ends after cycle 84. The overrun counter
-counts any step whose write-back was not complete by cycle 88 of its own
-schedule and must stay at zero.
+The first build needed two passes at most in its acceptance runs, and a
+rectifier pulse end in the drive changes four columns in each of them, the
+second with a split of two groups. A first pass of ``n1`` columns without a
+split and a second of ``n2`` columns fit when
 
-With 40 columns a first correction pass of all 16 source columns fits
-(48 + 11 + 16 = 75), and a pass of 2 columns leaves room for one more with
-interpolation (48 + 13 = 61, 61 + 18 = 79). With 44 columns the window
-shrinks by four cycles (52 + 13 = 65, 65 + 18 = 83).
+* ``d1 + n1 + n2 + 16 <= 84`` if neither splits, and
+* ``d1 + n1 + n2 + k + 30 <= 84`` if the second one splits ``k`` groups.
+
+The table gives the largest sums for the acceptance circuits, compiled with
+8 and with 12 external inputs, and for a mask that selects every column. The
+masked columns of each circuit are the same at both widths, because the
+compiler places the circuit's inputs in the low input columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Masked columns (states, inputs, sources)
+     - ``L``
+     - ``d1``
+     - Largest ``n1 + n2``, no split
+     - Largest ``n1 + n2 + k``, split
+   * - boost
+     - 5 (2, 1, 2)
+     - 14
+     - 36
+     - 32
+     - 18
+   * - boost_dcm
+     - 6 (3, 1, 2)
+     - 14
+     - 36
+     - 32
+     - 18
+   * - drive A
+     - 14 (6, 2, 6)
+     - 18
+     - 36
+     - 32
+     - 18
+   * - drive B
+     - 22 (4, 2, 16)
+     - 28
+     - 36
+     - 32
+     - 18
+   * - pv_npc A
+     - 10 (4, 3, 3)
+     - 15
+     - 36
+     - 32
+     - 18
+   * - pv_npc B
+     - 21 (5, 1, 15)
+     - 27
+     - 36
+     - 32
+     - 18
+   * - dense, either partition
+     - 39 (16, 7, 16)
+     - 40
+     - 48
+     - 20
+     - 6
+   * - every column, 40
+     - 40 (16, 8, 16)
+     - 41
+     - 49
+     - 19
+     - 5
+   * - every column, 44
+     - 44 (16, 12, 16)
+     - 45
+     - 53
+     - 15
+     - 1
+
+The drive's pulse end needs ``4 + 4 + 2 = 10`` against 18, so its second pass
+ends at cycle 76 at both widths. A full mask leaves little room for a split,
+because its last column is issued late. At 44 columns a split after a first
+pass never fits (``n1 + n2 + k`` is at least 3), so such a step is counted as
+not converged whenever a group must split.
+
+Counters
+--------
+
+The partition counts over all steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Increment at cycle 88
+   * - NONCONV_COUNT
+     - 1 when the step did not converge
+   * - SAT_COUNT
+     - 1 when any state write-back or output row saturated
+   * - PASS_COUNT
+     - the number of correction passes the step issued
+
+CONTROL[1] of the system block clears the three counters of both
+partitions. The partition holds the request and zeroes the counters at the
+next step start, so the counts of that step are the first ones added.
 
 Coupling and output rows
 ------------------------
@@ -300,8 +494,8 @@ Bank selection
 --------------
 
 Every table of a partition that the compiler writes is banked: coefficients,
-row shifts, hysteresis, source slots, conduction entries, pattern table and
-external input selects. The bank used by a step is latched at cycle 0 and
+row shifts, hysteresis, source slots, conduction entries, pattern table,
+external input selects and the column mask. The bank used by a step is latched at cycle 0 and
 does not change inside the step. The conduction state ``f`` and the states
 ``x`` are not banked, so a coefficient set change keeps the circuit's state.
 

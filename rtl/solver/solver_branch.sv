@@ -3,17 +3,16 @@
 module solver_branch #(
     parameter int PAIRS = 5
 ) (
-    input  logic                   clk,
-    input  logic [8:0]             read_address,
-    input  logic [17:0]            value,
-    input  logic                   value_enable,
-    input  logic                   clear,
-    input  logic                   write_enable,
-    input  logic [PAIRS-1:0]       write_pair,
-    input  logic                   write_high,
-    input  logic [8:0]             write_address,
-    input  logic [17:0]            write_data,
-    output logic [PAIRS-1:0][35:0] coefficients,
+    input  logic                     clk,
+    input  logic [8:0]               read_address,
+    input  logic [17:0]              value,
+    input  logic                     clear,
+    input  logic                     write_enable,
+    input  logic [PAIRS-1:0]         write_pair,
+    input  logic                     write_high,
+    input  logic [8:0]               write_address,
+    input  logic [17:0]              write_data,
+    output logic [PAIRS-1:0][35:0]   coefficients,
     output logic [2*PAIRS-1:0][47:0] acc
 );
 
@@ -25,10 +24,12 @@ module solver_branch #(
     logic [8:0]       branch_write_address;
     logic [17:0]      branch_write_data;
 
-    // first broadcast stage, the read address comes straight from the column pick
+    // Every branch keeps its own copy of the broadcast registers, placed in its region of
+    // the band. The keep attribute stops synthesis from merging the four copies.
+    (* keep *)
     always_ff @(posedge clk) begin
         branch_address <= read_address;
-        branch_value <= value_enable ? value : '0;
+        branch_value <= value;
         branch_clear <= clear;
         branch_write <= write_enable ? write_pair : '0;
         branch_high <= write_high;
@@ -37,7 +38,6 @@ module solver_branch #(
     end
 
     for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
-        (* keep_hierarchy *)
         solver_lane_pair u_pair (
             .clk          (clk),
             .read_address (branch_address),

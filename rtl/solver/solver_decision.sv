@@ -1,246 +1,346 @@
-// Conduction decision and split fractions
+// Conduction decision and correction loop
 
-module solver_decision (
+module solver_decision
+    import solver_pkg::*;
+(
     input  logic              clk,
     input  logic              rst,
     input  logic              step_start,
     input  logic              step_clear,
-    input  logic              decide,
-    input  logic              first,
+    input  logic [6:0]        cycle,
+
+    input  logic [15:0]       group_enable,
+    input  logic [15:0][3:0]  group_row,
+    input  logic              sweep,
+    input  logic [3:0]        sweep_group,
+    input  logic              sweep_diode,
+    input  logic [15:0][3:0]  slot_group,
+    input  logic [15:0][8:0]  start_fraction,
+    input  logic [15:0]       mask,
+
     input  logic [11:0][17:0] test_value,
     input  logic [11:0]       test_above,
     input  logic [11:0]       test_below,
     input  logic [11:0]       test_negative,
-    input  logic [15:0]       enable,
-    input  logic [15:0][3:0]  test_row,
-    input  logic [15:0]       diode_ticks,
-    input  logic [15:0][3:0]  slot_group,
-    input  logic [15:0]       slot_enable,
-    input  logic [15:0][3:0]  slot_row,
-    input  logic [15:0][8:0]  start_fraction,
+
+    input  logic              full_last,
+    input  logic              pass_last,
+    input  logic              go,
+    input  logic              empty,
+
     input  logic [15:0]       same_at_zero,
     input  logic [15:0]       same_at_full,
-    input  logic [15:0][17:0] change_at_zero,
-    input  logic [15:0][17:0] change_at_full,
+    input  logic [15:0]       split_changed,
+
     output logic              decided,
-    output logic              split,
-    output logic [15:0]       slot_split,
-    output logic [15:0]       slot_changed,
-    output logic [15:0][17:0] slot_change,
-    output logic [7:0][8:0]   wave_next,
-    output logic [15:0][8:0]  fraction
+    output logic              resolve,
+    output logic [15:0]       pass_slots,
+    output logic [15:0]       slot_negative,
+    output logic signed [7:0] room,
+    output logic [15:0]       split_slots,
+    output logic              wave_start,
+    output logic              split_write,
+    output logic [3:0]        split_group,
+    output logic [8:0]        split_fraction,
+
+    output logic [15:0][8:0]  fraction,
+    output logic              nonconv,
+    output logic [4:0]        passes
 );
 
     localparam logic [8:0] FULL = 9'd256;
 
-    logic [11:0] above, below, negative;
-    logic [5:0]  split_wait;
-    logic [7:0][8:0] wave_fraction;
-    logic [15:0] will_split;
+    // Decisions are registered DECISION_LATENCY cycles after the last column. The first one
+    // waits for the diode-decided ticks of every group as well.
+    localparam int FLAG_DELAY = DECISION_LATENCY - 1;
 
-    // each test row compared with its hysteresis, t > h, t < -h and t < 0
-    assign above = test_above;
-    assign below = test_below;
-    assign negative = test_negative;
-
-    function automatic logic consistent(input logic at_zero, input logic at_full,
-                                        input logic is_above, input logic is_below);
-        if (at_zero)
-            consistent = !is_below;
-        else if (at_full)
-            consistent = !is_above;
-        else
-            consistent = !is_above && !is_below;
-    endfunction
-
-    // group state
-    logic [15:0][1:0]  stage;
-    logic [15:0][8:0]  anchor;
-    logic [15:0][17:0] remembered;
-    logic [15:0]       remembered_negative;
-    logic [15:0]       splitting, moved;
-    logic [7:0][17:0]  captured_magnitude;
-    logic [7:0]        captured_negative;
-    logic [7:0][8:0]   split_result;
-    logic              decided_late;
-
-    // split units, each shared by an even and an odd group
-    for (genvar unit = 0; unit < 8; unit++) begin : g_split
-        solver_split u_split (
-            .clk       (clk),
-            .decide    (decide),
-            .second    (decided),
-            .hold      (split_wait[3]),
-            .test_value(test_value),
-            .test_row  (test_row[2 * unit +: 2]),
-            .remembered(remembered[2 * unit +: 2]),
-            .fraction  (fraction[2 * unit +: 2]),
-            .anchor    (anchor[2 * unit +: 2]),
-            .magnitude (captured_magnitude[unit]),
-            .negative  (captured_negative[unit]),
-            .result    (split_result[unit])
-        );
-
-    end
+    logic [FLAG_DELAY-1:0] full_delay, pass_delay;
+    logic                  flags_ready, first_done, loop_done, decide, first;
 
     always_ff @(posedge clk)
-        decided_late <= decided;
+        if (rst || step_start) begin
+            full_delay <= '0;
+            pass_delay <= '0;
+        end else begin
+            full_delay <= {full_delay[FLAG_DELAY-2:0], full_last};
+            pass_delay <= {pass_delay[FLAG_DELAY-2:0], pass_last};
+        end
+
+    always_ff @(posedge clk)
+        if (rst || step_start) begin
+            flags_ready <= 1'b0;
+            first_done <= 1'b0;
+        end else begin
+            if (full_delay[FLAG_DELAY-1])
+                flags_ready <= 1'b1;
+            if (decide)
+                first_done <= 1'b1;
+        end
+
+    assign first = !first_done;
+    assign decide = !loop_done && (first_done
+        ? pass_delay[FLAG_DELAY-1]
+        : (flags_ready || full_delay[FLAG_DELAY-1]) && cycle >= 7'(FIRST_DECISION_FLOOR - 1));
+
+    // snapshot of the test values at each decision
+    logic [11:0][17:0] current_value, previous_value;
+    logic [11:0]       current_negative;
+
+    for (genvar test = 0; test < TESTS; test++) begin : g_snapshot
+        always_ff @(posedge clk)
+            if (decide) begin
+                previous_value[test] <= current_value[test];
+                current_value[test] <= test_value[test];
+            end
+
+        assign current_negative[test] = current_value[test][17];
+    end
+
+    // group state, with registered end-point flags
+    logic [15:0]      diode, zero, full;
+    logic [15:0][1:0] stage;
+    logic [15:0][8:0] anchor;
+
+    // proposals of the decision, applied one cycle later if the decision resolves
+    logic [15:0] move, move_negative, split, keep, follow, follow_full;
+    logic        commit;
 
     for (genvar group = 0; group < 16; group++) begin : g_group
-        localparam bit ODD = group % 2 == 1;
         logic [3:0] row;
-        logic       row_above, row_below, row_negative, ok;
+        logic       above, below, negative, remembered_negative, ok, active, inconsistent, splits;
 
-        assign row = test_row[group];
-        assign row_above = row < 4'd12 && above[row];
-        assign row_below = row < 4'd12 && below[row];
-        assign row_negative = row < 4'd12 && negative[row];
-        assign ok = consistent(fraction[group] == 9'd0, fraction[group] == FULL, row_above, row_below);
-        assign will_split[group] = enable[group] && diode_ticks[group] && !ok && stage[group] == 2'd1
-                                   && row_negative != remembered_negative[group];
+        assign row = group_row[group];
+        assign above = row < 4'd12 && test_above[row];
+        assign below = row < 4'd12 && test_below[row];
+        assign negative = row < 4'd12 && test_negative[row];
+        assign remembered_negative = row < 4'd12 && current_negative[row];
+        assign ok = zero[group] ? !below : full[group] ? !above : !above && !below;
+        assign active = group_enable[group] && diode[group];
+        assign inconsistent = active && !ok;
+        assign splits = inconsistent && stage[group] == 2'd1 && negative != remembered_negative;
+
+        always_ff @(posedge clk)
+            if (decide) begin
+                move[group] <= inconsistent && !splits;
+                move_negative[group] <= negative;
+                split[group] <= splits;
+                keep[group] <= active && ok;
+                follow[group] <= first && group_enable[group] && !diode[group] && (above || below);
+                follow_full[group] <= !above;
+            end
+
+        always_ff @(posedge clk)
+            if (sweep && sweep_group == 4'(group))
+                diode[group] <= sweep_diode;
 
         always_ff @(posedge clk)
             if (rst) begin
                 fraction[group] <= '0;
+                zero[group] <= 1'b1;
+                full[group] <= 1'b0;
                 stage[group] <= '0;
                 anchor[group] <= '0;
-                splitting[group] <= 1'b0;
-                moved[group] <= 1'b0;
             end else if (step_start) begin
                 stage[group] <= '0;
-                splitting[group] <= 1'b0;
-                moved[group] <= 1'b0;
-                if (step_clear)
+                if (step_clear) begin
                     fraction[group] <= '0;
-            end else if (decide) begin
-                splitting[group] <= will_split[group];
-                moved[group] <= 1'b0;
-                if (enable[group] && !diode_ticks[group]) begin
-                    if (first)
-                        fraction[group] <= row_above ? 9'd0 : row_below ? FULL : fraction[group];
-                end else if (enable[group] && !will_split[group]) begin
-                    if (ok) begin
-                        stage[group] <= 2'd0;
-                    end else begin
-                        anchor[group] <= fraction[group];
-                        fraction[group] <= row_negative ? FULL : 9'd0;
-                        stage[group] <= 2'd1;
-                        moved[group] <= 1'b1;
-                    end
-                end else if (will_split[group]) begin
-                    stage[group] <= 2'd2;
+                    zero[group] <= 1'b1;
+                    full[group] <= 1'b0;
                 end
-            end else if (splitting[group] && (ODD ? split_wait[3] : split_wait[2])) begin
-                fraction[group] <= split_result[group / 2];
-            end
-
-        // remember the test value once the shared unit has taken it
-        always_ff @(posedge clk)
-            if (rst) begin
-                remembered[group] <= '0;
-                remembered_negative[group] <= 1'b0;
-            end else if (moved[group] && (ODD ? decided_late : decided)) begin
-                remembered[group] <= captured_magnitude[group / 2];
-                remembered_negative[group] <= captured_negative[group / 2];
+            end else if (commit) begin
+                if (move[group]) begin
+                    anchor[group] <= fraction[group];
+                    fraction[group] <= move_negative[group] ? FULL : 9'd0;
+                    zero[group] <= !move_negative[group];
+                    full[group] <= move_negative[group];
+                    stage[group] <= 2'd1;
+                end else if (split[group]) begin
+                    stage[group] <= 2'd2;
+                end else if (keep[group]) begin
+                    stage[group] <= 2'd0;
+                end else if (follow[group]) begin
+                    fraction[group] <= follow_full[group] ? FULL : 9'd0;
+                    zero[group] <= !follow_full[group];
+                    full[group] <= follow_full[group];
+                end
+            end else if (split_write && split_group == 4'(group)) begin
+                fraction[group] <= split_fraction;
+                zero[group] <= split_fraction == 9'd0;
+                full[group] <= split_fraction == FULL;
             end
     end
 
-    // wait for the split fractions
-    always_ff @(posedge clk)
-        if (rst || step_start)
-            split_wait <= '0;
-        else
-            split_wait <= {split_wait[4:0], decided && split};
+    // Each slot repeats its group's decision on its own copy of the group state, so that its
+    // change flag is registered together with the group's proposal.
+    logic [15:0] slot_move, slot_split, slot_keep, slot_flag;
 
-    // Each slot keeps its own copy of its group's state and repeats the group's decision,
-    // so that its change flag is ready in the same cycle as the group result.
     for (genvar slot = 0; slot < 16; slot++) begin : g_slot
-        logic [3:0] row;
+        logic       copy_enable, copy_diode, copy_zero, copy_full;
+        logic [3:0] copy_row;
         logic [1:0] copy_stage;
-        logic       copy_zero, copy_full, copy_negative, active;
-        logic       row_above, row_below, row_negative, ok, splits, moving;
-
-        assign row = slot_row[slot];
-        assign active = slot_enable[slot] && diode_ticks[slot_group[slot]];
-        assign row_above = row < 4'd12 && above[row];
-        assign row_below = row < 4'd12 && below[row];
-        assign row_negative = row < 4'd12 && negative[row];
-        assign ok = consistent(copy_zero, copy_full, row_above, row_below);
-        assign splits = copy_stage == 2'd1 && row_negative != copy_negative;
-        assign moving = active && !ok;
+        logic       above, below, negative, remembered_negative, ok, inconsistent, splits;
 
         always_ff @(posedge clk)
-            if (rst || step_start) begin
-                copy_stage <= '0;
-                copy_zero <= 1'b0;
-                copy_full <= 1'b0;
-                copy_negative <= 1'b0;
-            end else if (decide) begin
-                if (moving && splits) begin
-                    copy_stage <= 2'd2;
-                end else if (moving) begin
-                    copy_stage <= 2'd1;
-                    copy_negative <= row_negative;
-                    copy_zero <= !row_negative;
-                    copy_full <= row_negative;
-                end else begin
-                    copy_stage <= 2'd0;
-                end
-            end else if (first) begin
+            if (sweep && sweep_group == slot_group[slot]) begin
+                copy_enable <= group_enable[sweep_group];
+                copy_row <= group_row[sweep_group];
+                copy_diode <= sweep_diode;
                 copy_zero <= start_fraction[slot] == 9'd0;
                 copy_full <= start_fraction[slot] == FULL;
-            end else if ((slot < 8 ? split_wait[4] : split_wait[5]) && slot_split[slot]) begin
-                copy_zero <= wave_fraction[slot % 8] == 9'd0;
-                copy_full <= wave_fraction[slot % 8] == FULL;
+            end else if (commit && slot_move[slot]) begin
+                copy_zero <= !slot_negative[slot];
+                copy_full <= slot_negative[slot];
+            end else if (split_write && split_group == slot_group[slot]) begin
+                copy_zero <= split_fraction == 9'd0;
+                copy_full <= split_fraction == FULL;
             end
+
+        always_ff @(posedge clk)
+            if (rst || step_start)
+                copy_stage <= '0;
+            else if (commit)
+                if (slot_move[slot])
+                    copy_stage <= 2'd1;
+                else if (slot_split[slot])
+                    copy_stage <= 2'd2;
+                else if (slot_keep[slot])
+                    copy_stage <= 2'd0;
+
+        assign above = copy_row < 4'd12 && test_above[copy_row];
+        assign below = copy_row < 4'd12 && test_below[copy_row];
+        assign negative = copy_row < 4'd12 && test_negative[copy_row];
+        assign remembered_negative = copy_row < 4'd12 && current_negative[copy_row];
+        assign ok = copy_zero ? !below : copy_full ? !above : !above && !below;
+        assign inconsistent = copy_enable && copy_diode && !ok;
+        assign splits = inconsistent && copy_stage == 2'd1 && negative != remembered_negative;
 
         always_ff @(posedge clk)
             if (decide) begin
-                slot_split[slot] <= moving && splits;
-                if (row_negative)
-                    slot_changed[slot] <= moving && !splits && !same_at_full[slot];
-                else
-                    slot_changed[slot] <= moving && !splits && !same_at_zero[slot];
-                slot_change[slot] <= row_negative ? change_at_full[slot] : change_at_zero[slot];
+                slot_move[slot] <= inconsistent && !splits;
+                slot_negative[slot] <= negative;
+                slot_split[slot] <= splits;
+                slot_keep[slot] <= copy_enable && copy_diode && ok;
+                slot_flag[slot] <= inconsistent && !splits && mask[slot]
+                                   && !(negative ? same_at_full[slot] : same_at_zero[slot]);
             end
-
     end
 
-    // Fractions for the split waves of the source multipliers: multiplier k takes slot k,
-    // then slot k + 8 one cycle later, when every split group holds its new fraction.
-    logic [15:0][8:0] wave_source;
+    assign split_slots = slot_split;
 
-    for (genvar group = 0; group < 16; group++) begin : g_wave_source
-        if (group % 2 == 1) begin : g_odd
-            assign wave_source[group] = split_result[group / 2];
-        end else begin : g_even
-            assign wave_source[group] = fraction[group];
-        end
+    // changed columns of a pass, those of split slots once the wave has formed them
+    assign pass_slots = (slot_split & split_changed) | (~slot_split & slot_flag);
+
+    // judge the decision one cycle after it is registered
+    logic [4:0]        splitting;
+    logic              any_split, any_move, unresolved, split_pending;
+    logic signed [7:0] decision_room, split_room;
+
+    always_comb begin
+        splitting = '0;
+        for (int group = 0; group < 16; group++)
+            splitting = splitting + 5'(split[group]);
     end
 
-    // group of the slot each multiplier takes next, registered ahead
-    logic [7:0][3:0] wave_group;
-
-    for (genvar unit = 0; unit < 8; unit++) begin : g_wave
-        always_ff @(posedge clk)
-            wave_group[unit] <= split_wait[2] ? slot_group[unit] : slot_group[unit + 8];
-
-        assign wave_next[unit] = wave_source[wave_group[unit]];
-
-        always_ff @(posedge clk)
-            if (split_wait[3] || split_wait[4])
-                wave_fraction[unit] <= wave_next[unit];
-    end
-
-    // decision strobe
     always_ff @(posedge clk)
-        if (rst) begin
-            decided <= 1'b0;
-            split <= 1'b0;
-        end else begin
-            decided <= decide;
-            if (decide)
-                split <= |will_split;
+        decided <= decide && !rst && !step_start;
+
+    always_ff @(posedge clk)
+        if (decided) begin
+            any_split <= splitting != 5'd0;
+            any_move <= (move | split) != '0;
+            if (splitting == 5'd0) begin
+                unresolved <= cycle >= 7'(LAST_PASS_END - DECISION_LATENCY);
+                decision_room <= 8'(LAST_PASS_END - DECISION_LATENCY) - $signed({1'b0, cycle});
+            end else begin
+                unresolved <= 8'(cycle) + 8'(splitting) >= 8'(LAST_PASS_END - SPLIT_LATENCY);
+                decision_room <= -8'sd1;
+            end
+            split_room <= 8'(LAST_PASS_END - SPLIT_LATENCY) - $signed({1'b0, cycle}) - $signed({3'd0, splitting});
         end
+
+    assign room = split_pending ? split_room : decision_room;
+
+    // one cycle after the decision: apply it, cancel a split that cannot finish
+    logic decision_judge, split_judge, cancel;
+
+    always_ff @(posedge clk)
+        decision_judge <= decided && !rst && !step_start;
+
+    assign commit = decision_judge && !unresolved;
+    assign cancel = decision_judge && any_split && unresolved;
+
+    // split unit, and the judgement of a split pass when the wave has formed its columns
+    logic [7:0] wave_delay;
+
+    solver_split u_split (
+        .clk           (clk),
+        .rst           (rst || step_start),
+        .start         (decided),
+        .cancel        (cancel),
+        .split         (split),
+        .group_row     (group_row),
+        .anchor        (anchor),
+        .fraction      (fraction),
+        .previous      (previous_value),
+        .current       (current_value),
+        .wave_start    (wave_start),
+        .write         (split_write),
+        .write_group   (split_group),
+        .write_fraction(split_fraction)
+    );
+
+    always_ff @(posedge clk)
+        if (rst || step_start)
+            wave_delay <= '0;
+        else
+            wave_delay <= {wave_delay[6:0], wave_start};
+
+    assign resolve = decided || wave_delay[7];
+
+    always_ff @(posedge clk)
+        if (rst || step_start) begin
+            split_pending <= 1'b0;
+            split_judge <= 1'b0;
+        end else begin
+            if (commit && any_split)
+                split_pending <= 1'b1;
+            else if (split_judge)
+                split_pending <= 1'b0;
+            split_judge <= wave_delay[7];
+        end
+
+    // end of the loop, counted once per step
+    logic step_nonconv;
+    logic [4:0] step_passes;
+
+    always_ff @(posedge clk)
+        if (rst || step_start) begin
+            loop_done <= 1'b0;
+            step_nonconv <= 1'b0;
+            step_passes <= '0;
+        end else begin
+            if (go)
+                step_passes <= step_passes + 5'd1;
+            if (decision_judge && unresolved) begin
+                loop_done <= 1'b1;
+                step_nonconv <= any_move;
+            end else if ((decision_judge && !any_split) || split_judge) begin
+                if (!go)
+                    loop_done <= 1'b1;
+                if (!go && !empty)
+                    step_nonconv <= 1'b1;
+            end
+        end
+
+    assign nonconv = step_nonconv;
+    assign passes = step_passes;
+
+`ifndef SYNTHESIS
+    // Every pass ends by LAST_PASS_END, so its decision is registered by then.
+    always_ff @(posedge clk)
+        if (!rst && decided)
+            assert (cycle <= 7'(LAST_PASS_END))
+                else $error("solver_decision: decision registered at cycle %0d", cycle);
+`endif
 
 endmodule

@@ -18,10 +18,6 @@ module solver_lane_pair (
     (* no_rw_check *) logic [35:0] memory [512];
     logic [35:0] read_data;
 
-    logic [17:0] operand;
-    logic        clear_acc;
-    logic signed [35:0] product [2];
-
     // coefficient memory, one 18-bit half per lane
     always_ff @(posedge clk) begin
         if (write_enable && !write_high)
@@ -35,17 +31,26 @@ module solver_lane_pair (
         coefficients <= read_data;
     end
 
-    // multiply and accumulate
+    // The operand register sits beside the multipliers, one stage after the branch.
+    logic [17:0] operand;
+    logic        clear_operand, clear_product;
+    logic signed [35:0] product [2];
+
+    (* keep *)
     always_ff @(posedge clk) begin
         operand <= value;
-        clear_acc <= clear;
+        clear_operand <= clear;
+    end
+
+    always_ff @(posedge clk) begin
+        clear_product <= clear_operand;
         product[0] <= $signed(operand) * $signed(coefficients[17:0]);
         product[1] <= $signed(operand) * $signed(coefficients[35:18]);
     end
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
         always_ff @(posedge clk)
-            if (clear_acc)
+            if (clear_product)
                 acc[lane] <= '0;
             else
                 acc[lane] <= acc[lane] + 48'($signed(product[lane]));

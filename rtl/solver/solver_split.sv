@@ -1,61 +1,125 @@
-// Split fractions of two switch groups
+// Split unit, one group a cycle
 
 module solver_split (
     input  logic              clk,
-    input  logic              decide,
-    input  logic              second,
-    input  logic              hold,
-    input  logic [11:0][17:0] test_value,
-    input  logic [1:0][3:0]   test_row,
-    input  logic [1:0][17:0]  remembered,  // magnitude of the remembered test value
-    input  logic [1:0][8:0]   fraction,
-    input  logic [1:0][8:0]   anchor,
-    output logic [17:0]       magnitude,
-    output logic              negative,
-    output logic [8:0]        result
+    input  logic              rst,
+    input  logic              start,
+    input  logic              cancel,
+    input  logic [15:0]       split,
+    input  logic [15:0][3:0]  group_row,
+    input  logic [15:0][8:0]  anchor,
+    input  logic [15:0][8:0]  fraction,
+    input  logic [11:0][17:0] previous,
+    input  logic [11:0][17:0] current,
+    output logic              wave_start,
+    output logic              write,
+    output logic [3:0]        write_group,
+    output logic [8:0]        write_fraction
 );
 
-    // The first group enters in the decision cycle and the second one cycle later. The
-    // pipeline runs every cycle, and only a splitting group uses its result, which is ready
-    // in the fourth cycle after the group entered. The last stage holds for one cycle when
-    // told, so that the second group's result stays while the fractions are handed on.
+    // q = floor((|ta| 256 + floor(den / 2)) / den), den = |ta| + |t|, and
+    // f = fa + rnd((f - fa) q, 8). The quotient bits are 7 (stage 3), 6 (stage 4), 5 and 4,
+    // 3 and 2, 1 and 0 (stages 5 to 7), and the rounding bit, which is 1 when twice the
+    // last remainder is at least den. The product (f - fa) q is summed as the bits appear.
 
-    // row of the group that enters next: the first one unless the decision is being made
-    logic [3:0]  row;
-    logic [17:0] test;
-    logic        test_negative;
-    logic [17:0] test_magnitude, anchor_magnitude;
-    logic [18:0] test_sum;
+    // intake in group order
+    logic [15:0] remaining, candidates, pick;
+
+    assign candidates = start ? split : remaining;
+    assign pick = candidates & (~candidates + 16'd1);
+
+    logic        intake_valid, intake_last;
+    logic [15:0] intake_pick;
 
     always_ff @(posedge clk)
-        row <= decide ? test_row[1] : test_row[0];
+        if (rst || cancel) begin
+            remaining <= '0;
+            intake_valid <= 1'b0;
+        end else begin
+            remaining <= candidates & ~pick;
+            intake_valid <= candidates != '0;
+        end
 
-    assign test = row < 4'd12 ? test_value[row] : '0;
-    assign test_negative = test[17];
-    assign anchor_magnitude = remembered[second];
+    always_ff @(posedge clk) begin
+        intake_pick <= pick;
+        intake_last <= (candidates & ~pick) == '0;
+    end
 
-    // |t| and |ta| + |t| as two parallel carry chains: t xor sign, plus the sign as carry in
-    assign test_magnitude = (test ^ {18{test_negative}}) + 18'(test_negative);
-    assign test_sum = 19'(anchor_magnitude) + 19'(test ^ {18{test_negative}}) + 19'(test_negative);
+    // stage 1: the group's row, remembered fraction and fraction
+    logic       valid_1, last_1;
+    logic [3:0] group_1, row_1;
+    logic [8:0] anchor_1, fraction_1;
 
-    // one restoring division step, the borrow of a single subtraction picks the remainder
+    logic [3:0] picked_group, picked_row;
+    logic [8:0] picked_anchor, picked_fraction;
+
+    always_comb begin
+        picked_group = '0;
+        picked_row = '0;
+        picked_anchor = '0;
+        picked_fraction = '0;
+        for (int group = 0; group < 16; group++)
+            if (intake_pick[group]) begin
+                picked_group = picked_group | 4'(group);
+                picked_row = picked_row | group_row[group];
+                picked_anchor = picked_anchor | anchor[group];
+                picked_fraction = picked_fraction | fraction[group];
+            end
+    end
+
+    always_ff @(posedge clk) begin
+        valid_1 <= intake_valid && !rst && !cancel;
+        last_1 <= intake_last;
+        group_1 <= picked_group;
+        row_1 <= picked_row;
+        anchor_1 <= picked_anchor;
+        fraction_1 <= picked_fraction;
+    end
+
+    // stage 2: |ta| from the previous decision's snapshot, |t| from this one's
+    logic        valid_2, last_2;
+    logic [3:0]  group_2;
+    logic [8:0]  anchor_2, fraction_2;
+    logic [17:0] remembered_2, test_2;
+
+    logic [17:0] remembered_value, test_value;
+
+    assign remembered_value = row_1 < 4'd12 ? previous[row_1] : '0;
+    assign test_value = row_1 < 4'd12 ? current[row_1] : '0;
+
+    always_ff @(posedge clk) begin
+        valid_2 <= valid_1 && !rst;
+        last_2 <= last_1;
+        group_2 <= group_1;
+        anchor_2 <= anchor_1;
+        fraction_2 <= fraction_1;
+        remembered_2 <= remembered_value[17] ? 18'(-remembered_value) : remembered_value;
+        test_2 <= test_value[17] ? 18'(-test_value) : test_value;
+    end
+
+    // stage 3: den, bit 7, the step of f and the start of the sum
+    logic               valid_3, last_3, bit_7;
+    logic [3:0]         group_3;
+    logic [18:0]        divisor_3, remainder_3, difference;
+    logic signed [9:0]  step_3;
+    logic signed [19:0] partial_3;
+
+    assign difference = {1'b0, remembered_2} - {1'b0, test_2};
+
+    always_ff @(posedge clk) begin
+        valid_3 <= valid_2 && !rst;
+        last_3 <= last_2;
+        group_3 <= group_2;
+        divisor_3 <= {1'b0, remembered_2} + {1'b0, test_2};
+        bit_7 <= !difference[18];
+        remainder_3 <= difference[18] ? {remembered_2, 1'b0} : difference;
+        step_3 <= $signed({1'b0, fraction_2}) - $signed({1'b0, anchor_2});
+        partial_3 <= $signed({3'd0, anchor_2, 8'd128});
+    end
+
+    // two quotient bits: the largest of 4 r - k den, k = 0 to 3, that is not negative
     /* verilator lint_off UNUSEDSIGNAL */
-    // Bit 19 of the difference is zero whenever the difference is kept.
-    function automatic logic [19:0] divide_step(input logic [18:0] remainder, input logic [18:0] divisor);
-        logic [19:0] twice;
-        logic [20:0] less;
-        twice = {remainder, 1'b0};
-        less = {1'b0, twice} - {2'b0, divisor};
-        if (less[20])
-            divide_step = {1'b0, twice[18:0]};
-        else
-            divide_step = {1'b1, less[18:0]};
-    endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    // two restoring steps at once: the largest of 4 r - k d, k = 0 to 3, that is not negative
-    /* verilator lint_off UNUSEDSIGNAL */
-    // Bits 20 and 19 of a kept difference are zero, because the remainder stays below d.
+    // Bits 20 and 19 of a kept difference are zero, because the remainder stays below den.
     function automatic logic [20:0] radix4_step(input logic [18:0] remainder, input logic [18:0] divisor,
                                                 input logic [20:0] triple);
         logic [20:0] four;
@@ -75,103 +139,141 @@ module solver_split (
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    function automatic logic signed [12:0] times(input logic [2:0] digit,
-                                                 input logic signed [9:0] unit,
-                                                 input logic signed [12:0] unit3,
-                                                 input logic signed [12:0] unit5,
-                                                 input logic signed [12:0] unit7);
+    // digit times the step of f
+    function automatic logic signed [19:0] times(input logic [1:0] digit, input logic signed [9:0] step,
+                                                 input logic signed [11:0] step3);
         case (digit)
-            3'd0: times = '0;
-            3'd1: times = 13'(unit);
-            3'd2: times = 13'(unit) <<< 1;
-            3'd3: times = unit3;
-            3'd4: times = 13'(unit) <<< 2;
-            3'd5: times = unit5;
-            3'd6: times = unit3 <<< 1;
-            default: times = unit7;
+            2'd0: times = '0;
+            2'd1: times = 20'(step);
+            2'd2: times = 20'(step) <<< 1;
+            default: times = 20'(step3);
         endcase
     endfunction
 
-    // quotient bits: 7 to 5, 4 to 2, then 1, 0 and the rounding step
-    logic [17:0] magnitude_a, magnitude_b;
-    logic [18:0] sum_0, sum_1, sum_2;
-    logic [20:0] triple_1, triple_2;
-    logic [18:0] rest_1, rest_2;
-    logic [4:0]  digit_hot;
-    logic [2:0]  quotient_high, quotient_middle;
-    logic signed [9:0]  step_0, step_1, step_2;
-    logic signed [12:0] step3_1, step5_1, step7_1, step3_2, step5_2, step7_2;
-    logic signed [19:0] partial_0, partial_1, partial_2, partial_3;
-    logic [4:0][8:0]    candidate;
+    // stage 4: bit 6, and 3 den for the radix-4 stages
+    logic               valid_4, last_4, bit_6;
+    logic [3:0]         group_4;
+    logic [18:0]        divisor_4, remainder_4;
+    logic [20:0]        triple_4;
+    logic signed [9:0]  step_4;
+    logic signed [11:0] step3_4;
+    logic signed [19:0] partial_4;
+    logic [19:0]        twice;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // bit 19 of a kept difference is zero, because the remainder stays below den
+    logic [20:0]        less_twice;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign twice = {remainder_3, 1'b0};
+    assign less_twice = {1'b0, twice} - {2'b00, divisor_3};
 
     always_ff @(posedge clk) begin
-        magnitude <= test_magnitude;
-        negative <= test_negative;
-        magnitude_a <= anchor_magnitude;
-        magnitude_b <= test_magnitude;
-        sum_0 <= test_sum;
-        step_0 <= $signed({1'b0, fraction[second]}) - $signed({1'b0, anchor[second]});
-        partial_0 <= $signed({3'b0, anchor[second], 8'd128});
+        valid_4 <= valid_3 && !rst;
+        last_4 <= last_3;
+        group_4 <= group_3;
+        divisor_4 <= divisor_3;
+        triple_4 <= {2'b00, divisor_3} + {1'b0, divisor_3, 1'b0};
+        bit_6 <= !less_twice[20];
+        remainder_4 <= less_twice[20] ? twice[18:0] : less_twice[18:0];
+        step_4 <= step_3;
+        step3_4 <= 12'(step_3) + (12'(step_3) <<< 1);
+        partial_4 <= partial_3 + (bit_7 ? 20'(step_3) <<< 7 : 20'sd0);
     end
 
-    // first step: 2|ta| >= |ta| + |t| exactly when |ta| >= |t|. Two quotient bits at a time
-    // then come from three parallel subtractions, which is shorter than two chained steps.
-    logic [18:0] first_less, rest_7;
-    logic [20:0] triple_0;
-    logic [20:0] result_65, result_43, result_10;
-    logic [19:0] result_2;
-    logic [20:0] twice_rest;
+    // stage 5: bits 5 and 4
+    logic               valid_5, last_5;
+    logic [3:0]         group_5;
+    logic [18:0]        divisor_5, remainder_5;
+    logic [20:0]        triple_5, result_5;
+    logic [1:0]         digit_5;
+    logic signed [9:0]  step_5;
+    logic signed [11:0] step3_5;
+    logic signed [19:0] partial_5;
 
-    assign first_less = {1'b0, magnitude_a} - {1'b0, magnitude_b};
-    assign rest_7 = first_less[18] ? {magnitude_a, 1'b0} : first_less;
-    assign triple_0 = {2'b00, sum_0} + {1'b0, sum_0, 1'b0};
+    assign result_5 = radix4_step(remainder_4, divisor_4, triple_4);
 
-    always_comb begin
-        result_65 = radix4_step(rest_7, sum_0, triple_0);
-        result_43 = radix4_step(rest_1, sum_1, triple_1);
-        result_2 = divide_step(result_43[18:0], sum_1);
-        result_10 = radix4_step(rest_2, sum_2, triple_2);
-        twice_rest = {1'b0, result_10[18:0], 1'b0};
-    end
-
-    // f = fa + rnd((f - fa) * q, 8), accumulated as the quotient bits appear
     always_ff @(posedge clk) begin
-        rest_1 <= result_65[18:0];
-        quotient_high <= {!first_less[18], result_65[20:19]};
-        sum_1 <= sum_0;
-        triple_1 <= triple_0;
-        step_1 <= step_0;
-        step3_1 <= (13'(step_0) <<< 1) + 13'(step_0);
-        step5_1 <= (13'(step_0) <<< 2) + 13'(step_0);
-        step7_1 <= (13'(step_0) <<< 3) - 13'(step_0);
-        partial_1 <= partial_0;
-
-        rest_2 <= result_2[18:0];
-        quotient_middle <= {result_43[20:19], result_2[19]};
-        sum_2 <= sum_1;
-        triple_2 <= triple_1;
-        step_2 <= step_1;
-        step3_2 <= step3_1;
-        step5_2 <= step5_1;
-        step7_2 <= step7_1;
-        partial_2 <= partial_1 + (20'(times(quotient_high, step_1, step3_1, step5_1, step7_1)) <<< 5);
-
-        if (!hold) begin
-            digit_hot <= 5'b1 << (3'(result_10[20:19]) + 3'(twice_rest >= {2'b0, sum_2}));
-            for (int digit = 0; digit < 5; digit++)
-                candidate[digit] <= 9'((partial_3 + 20'(times(3'(digit), step_2, step3_2, step5_2, step7_2))) >>> 8);
-        end
+        valid_5 <= valid_4 && !rst;
+        last_5 <= last_4;
+        group_5 <= group_4;
+        divisor_5 <= divisor_4;
+        triple_5 <= triple_4;
+        digit_5 <= result_5[20:19];
+        remainder_5 <= result_5[18:0];
+        step_5 <= step_4;
+        step3_5 <= step3_4;
+        partial_5 <= partial_4 + (bit_6 ? 20'(step_4) <<< 6 : 20'sd0);
     end
 
-    // the fraction for each possible last digit, chosen once the digit is known
-    assign partial_3 = partial_2 + (20'(times(quotient_middle, step_2, step3_2, step5_2, step7_2)) <<< 2);
+    // stage 6: bits 3 and 2
+    logic               valid_6, last_6;
+    logic [3:0]         group_6;
+    logic [18:0]        divisor_6, remainder_6;
+    logic [20:0]        triple_6, result_6;
+    logic [1:0]         digit_6;
+    logic signed [9:0]  step_6;
+    logic signed [11:0] step3_6;
+    logic signed [19:0] partial_6;
 
-    // last digit 2 q1 + q0 + round, 0 to 4, kept one-hot
-    always_comb begin
-        result = '0;
-        for (int digit = 0; digit < 5; digit++)
-            if (digit_hot[digit])
-                result = result | candidate[digit];
+    assign result_6 = radix4_step(remainder_5, divisor_5, triple_5);
+
+    always_ff @(posedge clk) begin
+        valid_6 <= valid_5 && !rst;
+        last_6 <= last_5;
+        group_6 <= group_5;
+        divisor_6 <= divisor_5;
+        triple_6 <= triple_5;
+        digit_6 <= result_6[20:19];
+        remainder_6 <= result_6[18:0];
+        step_6 <= step_5;
+        step3_6 <= step3_5;
+        partial_6 <= partial_5 + (times(digit_5, step_5, step3_5) <<< 4);
     end
+
+    // stage 7: bits 1 and 0
+    logic               valid_7;
+    logic [3:0]         group_7;
+    logic [18:0]        divisor_7, remainder_7;
+    logic [20:0]        result_7;
+    logic [1:0]         digit_7;
+    logic signed [9:0]  step_7;
+    logic signed [11:0] step3_7;
+    logic signed [19:0] partial_7;
+
+    assign result_7 = radix4_step(remainder_6, divisor_6, triple_6);
+
+    always_ff @(posedge clk) begin
+        valid_7 <= valid_6 && !rst;
+        group_7 <= group_6;
+        divisor_7 <= divisor_6;
+        digit_7 <= result_7[20:19];
+        remainder_7 <= result_7[18:0];
+        step_7 <= step_6;
+        step3_7 <= step3_6;
+        partial_7 <= partial_6 + (times(digit_6, step_6, step3_6) <<< 2);
+    end
+
+    // the rounding bit picks one of two sums
+    logic               round_up;
+    logic signed [19:0] sum_down, sum_up, step_up;
+
+    always_comb
+        case (digit_7)
+            2'd0: step_up = 20'(step_7);
+            2'd1: step_up = 20'(step_7) <<< 1;
+            2'd2: step_up = 20'(step3_7);
+            default: step_up = 20'(step_7) <<< 2;
+        endcase
+
+    assign round_up = {remainder_7, 1'b0} >= {1'b0, divisor_7};
+    assign sum_down = partial_7 + times(digit_7, step_7, step3_7);
+    assign sum_up = partial_7 + step_up;
+
+    assign write = valid_7;
+    assign write_group = group_7;
+    assign write_fraction = 9'((round_up ? sum_up : sum_down) >>> 8);
+
+    // the source wave starts two cycles before the last fraction is written
+    assign wave_start = valid_6 && last_6;
 
 endmodule

@@ -4,157 +4,197 @@ module solver_writeback
     import solver_pkg::*;
 (
     input  logic              clk,
-    input  logic [6:0]        cycle,
+    input  logic [6:0]        next_cycle,
     input  logic [15:0][47:0] state_acc,
     input  logic [11:0][47:0] output_acc,
     input  logic [15:0][3:0]  state_shift,
     input  logic [11:0][3:0]  output_shift,
     input  logic [15:0][31:0] state,
-    output logic [1:0]        state_write,
-    output logic [1:0][3:0]   state_row,
-    output logic [1:0][31:0]  state_value,
-    output logic [1:0]        broadcast_write,
-    output logic [1:0][3:0]   broadcast_row,
-    output logic [1:0][17:0]  broadcast_value,
-    output logic [1:0]        output_write,
-    output logic [1:0][3:0]   output_row,
-    output logic [1:0][17:0]  output_value,
+    output logic [3:0]        state_write,
+    output logic [3:0][3:0]   state_row,
+    output logic [3:0][31:0]  state_value,
+    output logic [3:0]        broadcast_write,
+    output logic [3:0][3:0]   broadcast_row,
+    output logic [3:0][17:0]  broadcast_value,
+    output logic [2:0]        output_write,
+    output logic [2:0][3:0]   output_row,
+    output logic [2:0][17:0]  output_value,
     output logic              saturated
 );
 
-    // Two state units take eight rows each and two output units six rows each, one row
-    // per cycle from cycle WRITEBACK_CYCLE on, so every row is stored by cycle 87.
-    logic [2:0] turn;
-    logic       state_turn, output_turn;
+    // Four state units and three output units take four rows each, one a cycle from
+    // WRITEBACK_CYCLE on. A row is stored two cycles after it is taken, so every state and
+    // output row is stored at the end of cycle 86 and every broadcast value at the end of 87.
+    logic [1:0] turn;
+    logic       picking;
 
-    // turn and row counters registered one cycle ahead
     always_ff @(posedge clk) begin
-        turn <= 3'(cycle + 7'd1 - 7'(WRITEBACK_CYCLE));
-        state_turn <= cycle + 7'd1 >= 7'(WRITEBACK_CYCLE) && cycle + 7'd1 < 7'(WRITEBACK_CYCLE + 8);
-        output_turn <= cycle + 7'd1 >= 7'(WRITEBACK_CYCLE) && cycle + 7'd1 < 7'(WRITEBACK_CYCLE + 6);
+        turn <= 2'(next_cycle - 7'(WRITEBACK_CYCLE));
+        picking <= next_cycle >= 7'(WRITEBACK_CYCLE) && next_cycle < 7'(WRITEBACK_CYCLE + 4);
     end
 
-    logic [1:0] state_saturated, output_saturated;
+    logic [3:0] state_saturated;
+    logic [2:0] output_saturated;
 
-    for (genvar unit = 0; unit < 2; unit++) begin : g_state
-        logic        picked, rounded_valid;
-        logic [3:0]  picked_row, rounded_row;
+    for (genvar unit = 0; unit < 4; unit++) begin : g_state
+        logic        picked, windowed, stored;
+        logic [3:0]  picked_row, windowed_row, stored_row;
         logic [47:0] picked_acc;
         logic [3:0]  picked_shift;
-        logic [31:0] picked_state, rounded_state;
+        logic [31:0] picked_state, windowed_state;
         logic [34:0] window;
-        logic [13:0] above;
+        logic        fits, negative;
+        logic [13:0] high_bits;
         logic [15:0] spill;
-        logic        fits, rounded_fits, rounded_negative;
-        logic signed [34:0] rounded;
-        logic signed [35:0] total;
 
         // take the row
         always_ff @(posedge clk) begin
-            picked <= state_turn;
-            picked_row <= {1'(unit), turn};
-            picked_acc <= state_acc[{1'(unit), turn}];
-            picked_shift <= state_shift[{1'(unit), turn}];
-            picked_state <= state[{1'(unit), turn}];
+            picked <= picking;
+            picked_row <= 4'(4 * unit) + 4'(turn);
+            picked_acc <= state_acc[4 * unit + turn];
+            picked_shift <= state_shift[4 * unit + turn];
+            picked_state <= state[4 * unit + turn];
         end
 
-        // rnd(acc, r) = ((acc >>> (r - 1)) + 1) >>> 1, kept to 34 bits plus a flag for larger values
-        assign window = r_window(picked_acc, picked_shift);
-        assign above = picked_acc[46:33] ^ {14{picked_acc[47]}};
+        // bits r - 1 to r + 33 of acc, with bit -1 zero for r = 0, and whether they hold it all
+        assign high_bits = picked_acc[46:33] ^ {14{picked_acc[47]}};
 
         for (genvar bit_index = 0; bit_index < 14; bit_index++) begin : g_spill
-            assign spill[bit_index] = |above[13:bit_index];
+            assign spill[bit_index] = |high_bits[13:bit_index];
         end
         assign spill[15:14] = '0;
-        assign fits = !spill[picked_shift];
+
+        // shift in two steps of four
+        logic [49:0] doubled;
+        logic [37:0] coarse;
+
+        assign doubled = {picked_acc[47], picked_acc, 1'b0};
+
+        always_comb
+            case (picked_shift[3:2])
+                2'd0: coarse = doubled[37:0];
+                2'd1: coarse = doubled[41:4];
+                2'd2: coarse = doubled[45:8];
+                default: coarse = doubled[49:12];
+            endcase
 
         always_ff @(posedge clk) begin
-            rounded <= 35'(($signed({window[34], window}) + 36'sd1) >>> 1);
-            rounded_fits <= fits;
-            rounded_negative <= picked_acc[47];
-            rounded_valid <= picked;
-            rounded_row <= picked_row;
-            rounded_state <= picked_state;
+            windowed <= picked;
+            windowed_row <= picked_row;
+            windowed_state <= picked_state;
+            window <= coarse[{4'd0, picked_shift[1:0]} +: 35];
+            fits <= !spill[picked_shift];
+            negative <= picked_acc[47];
         end
 
-        // add the identity term and saturate
-        assign total = 36'($signed(rounded_state)) + 36'(rounded);
+        // x + rnd(acc, r) = (2 x + w + 1) >> 1 in one adder, then saturate
+        logic signed [36:0] total;
+        logic [31:13]       stored_value;
+
+        assign total = (37'($signed({windowed_state, 1'b1})) + 37'($signed(window))) >>> 1;
+
+        // the sum saturates when its bits above 31 differ from bit 31
+        logic overflow, high;
+
+        assign overflow = total[36:31] != {6{total[36]}};
+        assign high = fits ? !total[36] : !negative;
+
+        always_comb begin
+            state_saturated[unit] = windowed && (!fits || overflow);
+            if (!fits || overflow)
+                state_value[unit] = high ? 32'h7fffffff : 32'h80000000;
+            else
+                state_value[unit] = total[31:0];
+        end
+
+        assign state_write[unit] = windowed;
+        assign state_row[unit] = windowed_row;
 
         always_ff @(posedge clk) begin
-            state_write[unit] <= rounded_valid;
-            state_row[unit] <= rounded_row;
-            if (!rounded_fits) begin
-                state_value[unit] <= rounded_negative ? 32'h80000000 : 32'h7fffffff;
-                state_saturated[unit] <= rounded_valid;
-            end else if (total > 36'sh7fffffff) begin
-                state_value[unit] <= 32'h7fffffff;
-                state_saturated[unit] <= rounded_valid;
-            end else if (total < -36'sh80000000) begin
-                state_value[unit] <= 32'h80000000;
-                state_saturated[unit] <= rounded_valid;
-            end else begin
-                state_value[unit] <= total[31:0];
-                state_saturated[unit] <= 1'b0;
-            end
+            stored <= windowed;
+            stored_row <= windowed_row;
+            stored_value <= state_value[unit][31:13];
         end
 
         // broadcast value, clamped so that the largest state does not wrap
-        logic signed [32:0] broadcast_wide;
+        logic [17:0] rounded;
 
-        assign broadcast_wide = ($signed({state_value[unit][31], state_value[unit]}) + 33'sd8192) >>> 14;
+        assign rounded = stored_value[31:14] + 18'(stored_value[13]);
 
         always_ff @(posedge clk) begin
-            broadcast_write[unit] <= state_write[unit];
-            broadcast_row[unit] <= state_row[unit];
-            broadcast_value[unit] <= broadcast_wide > 33'sd131071 ? 18'h1ffff : broadcast_wide[17:0];
+            broadcast_write[unit] <= stored;
+            broadcast_row[unit] <= stored_row;
+            broadcast_value[unit] <= stored_value[31:13] == 19'h3ffff ? 18'h1ffff : rounded;
         end
     end
 
-    // Bits r - 1 to r + 33 of 2 acc, that is of acc from r - 1, with bit -1 zero for r = 0.
-    function automatic logic [34:0] r_window(input logic [47:0] acc, input logic [3:0] row_shift);
-        logic [49:0] doubled;
-        doubled = {acc[47], acc, 1'b0};
-        r_window = doubled[{2'b00, row_shift} +: 35];
-    endfunction
-
-    for (genvar unit = 0; unit < 2; unit++) begin : g_output
-        logic        picked, rounded_valid;
-        logic [3:0]  picked_row, rounded_row;
-        logic [47:0] picked_acc;
-        logic [3:0]  picked_shift;
-
-        always_ff @(posedge clk) begin
-            picked <= output_turn;
-            picked_row <= 4'(6 * unit) + 4'(turn);
-            picked_acc <= output_acc[6 * unit + turn];
-            picked_shift <= output_shift[6 * unit + turn];
-            rounded_valid <= picked;
-            rounded_row <= picked_row;
-        end
-
-        // Output rows need no hysteresis flags.
+    for (genvar unit = 0; unit < 3; unit++) begin : g_output
+        logic        picked, windowed;
+        logic [3:0]  picked_row, windowed_row;
+        // the bits below the smallest window are not needed
         /* verilator lint_off UNUSEDSIGNAL */
-        logic unused_above, unused_below, unused_negative;
+        logic [47:0] picked_acc;
         /* verilator lint_on UNUSEDSIGNAL */
+        logic [3:0]  picked_shift;
+        logic [18:0] window;
+        logic        fits, negative;
+        logic [15:0] high_bits;
+        logic [16:0] spill;
+        logic [17:0] half;
 
-        solver_row_round u_round (
-            .clk      (clk),
-            .acc      (picked_acc),
-            .shift    (picked_shift),
-            .upper    ('0),
-            .lower    ('0),
-            .upper_off(1'b1),
-            .value    (output_value[unit]),
-            .saturated(output_saturated[unit]),
-            .above    (unused_above),
-            .below    (unused_below),
-            .negative (unused_negative)
-        );
+        always_ff @(posedge clk) begin
+            picked <= picking;
+            picked_row <= 4'(4 * unit) + 4'(turn);
+            picked_acc <= output_acc[4 * unit + turn];
+            picked_shift <= output_shift[4 * unit + turn];
+        end
 
-        assign output_write[unit] = rounded_valid;
-        assign output_row[unit] = rounded_row;
+        // window acc >>> (13 + r), then sat(rnd(acc, 14 + r), 18)
+        assign high_bits = picked_acc[46:31] ^ {16{picked_acc[47]}};
+        assign spill[16] = 1'b0;
+
+        for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_spill
+            assign spill[bit_index] = |high_bits[15:bit_index];
+        end
+
+        logic [33:0] coarse;
+
+        always_comb
+            case (picked_shift[3:2])
+                2'd0: coarse = picked_acc[46:13];
+                2'd1: coarse = {{4{picked_acc[47]}}, picked_acc[46:17]};
+                2'd2: coarse = {{8{picked_acc[47]}}, picked_acc[46:21]};
+                default: coarse = {{12{picked_acc[47]}}, picked_acc[46:25]};
+            endcase
+
+        always_ff @(posedge clk) begin
+            windowed <= picked;
+            windowed_row <= picked_row;
+            window <= coarse[{4'd0, picked_shift[1:0]} +: 19];
+            fits <= !spill[{1'b0, picked_shift}];
+            negative <= picked_acc[47];
+        end
+
+        assign half = 18'((20'($signed(window)) + 20'sd1) >>> 1);
+
+        always_comb begin
+            output_saturated[unit] = windowed;
+            if (!fits)
+                output_value[unit] = negative ? 18'h20000 : 18'h1ffff;
+            else if (window == 19'h3ffff)
+                output_value[unit] = 18'h1ffff;
+            else begin
+                output_value[unit] = half[17:0];
+                output_saturated[unit] = 1'b0;
+            end
+        end
+
+        assign output_write[unit] = windowed;
+        assign output_row[unit] = windowed_row;
     end
 
-    assign saturated = |state_saturated || |(output_saturated & output_write);
+    // saturation of any row, one cycle later
+    always_ff @(posedge clk)
+        saturated <= |state_saturated || |output_saturated;
 
 endmodule

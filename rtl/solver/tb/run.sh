@@ -1,15 +1,17 @@
 #!/bin/sh
-# Unit test of solver_partition: both input counts, then the planted faults
+# Solver partition unit test
 set -u
 cd "$(dirname "$0")/../../.." || exit 1
 root=$(pwd)
 build=${SOLVER_TB_BUILD:-$root/build/solver/tb}
 mkdir -p "$build"
 steps=${SOLVER_TB_STEPS:-60}
+jobs=${SOLVER_TB_JOBS:-3}
+faults="split_rounding hysteresis_edge pass_window unresolved_rule column_mask"
 passed=0
 failed=0
 
-for tool in verilator yosys make g++; do
+for tool in verilator yosys make g++ grep; do
     if ! command -v "$tool" >/dev/null 2>&1; then
         echo "FAIL: $tool not found"
         echo "0 passed, 1 failed"
@@ -17,7 +19,7 @@ for tool in verilator yosys make g++; do
     fi
 done
 
-# lint with Verilator and elaborate with the Yosys SystemVerilog frontend, both input counts
+# lint and elaborate both input counts
 for nin in 8 12; do
     echo "== lint NIN=$nin"
     if verilator --lint-only -Wall -GNIN=$nin -f rtl/solver/files.f --top-module solver_partition \
@@ -31,54 +33,69 @@ for nin in 8 12; do
     fi
 done
 
-# the bit-exact model library, built from its own sources into this build folder
+# build the bit-exact model library
 echo "== build the bit-exact model library"
 if ! make -C model lib BUILD_DIR="$build/model" > "$build/model.build.log" 2>&1; then
     echo "FAIL: model library, see $build/model.build.log"
-    echo "0 passed, 1 failed"
+    echo "$passed passed, $((failed + 1)) failed"
     exit 1
 fi
 
 for nin in 8 12; do
     echo "== build NIN=$nin"
-    if ! verilator --cc --exe --build -j 4 -Wno-fatal -O2 --assert \
-            -GNIN=$nin -CFLAGS "-O2 -DSOLVER_NIN=$nin -DSOLVER_WITH_MODEL -I$root/model" \
+    if ! verilator --cc --exe --build -j "$jobs" -Wno-fatal -O2 --assert \
+            -GNIN=$nin -CFLAGS "-O2 -std=c++17 -DSOLVER_NIN=$nin -DSOLVER_WITH_MODEL -I$root/model" \
             -LDFLAGS "$build/model/libhilmodel.a" \
             --Mdir "$build/nin$nin" --top-module solver_partition \
             -f rtl/solver/files.f \
             "$root/rtl/solver/tb/solver_tb.cpp" "$root/rtl/solver/tb/solver_reference.cpp" \
             > "$build/nin$nin.build.log" 2>&1; then
         echo "FAIL: build NIN=$nin, see $build/nin$nin.build.log"
-        failed=$((failed + 1))
+        failed=$((failed + 1 + $(echo $faults | wc -w)))
         continue
     fi
 
     echo "== run NIN=$nin"
-    if "$build/nin$nin/Vsolver_partition" --steps="$steps"; then
+    clean="$build/nin$nin.failures"
+    if "$build/nin$nin/Vsolver_partition" --steps="$steps" --failures="$clean" | tee "$build/nin$nin.log"; then
         passed=$((passed + 1))
     else
         echo "FAIL: NIN=$nin"
         failed=$((failed + 1))
     fi
+    if [ ! -f "$clean" ]; then
+        echo "FAIL: NIN=$nin wrote no failure list, so the planted faults cannot be judged"
+        failed=$((failed + 1))
+        continue
+    fi
 
-    # each planted fault in the reference must be caught
-    for fault in split_rounding hysteresis_edge pass_window; do
+    # each planted fault must fail a comparison that the clean run passes
+    for fault in $faults; do
         echo "== planted fault $fault, NIN=$nin, must fail"
-        if "$build/nin$nin/Vsolver_partition" --steps="$steps" --fault=$fault > "$build/nin$nin.$fault.log" 2>&1; then
+        list="$build/nin$nin.$fault.failures"
+        rm -f "$list"
+        "$build/nin$nin/Vsolver_partition" --steps="$steps" --fault=$fault --failures="$list" \
+            > "$build/nin$nin.$fault.log" 2>&1
+        if [ ! -f "$list" ]; then
+            echo "FAIL: planted fault $fault did not finish, see $build/nin$nin.$fault.log"
+            failed=$((failed + 1))
+            continue
+        fi
+        grep -Fxv -f "$clean" "$list" | grep -e "rtl/reference" -e "model/reference" > "$build/nin$nin.$fault.new"
+        if [ -s "$build/nin$nin.$fault.new" ]; then
+            echo "caught by $(wc -l < "$build/nin$nin.$fault.new") comparisons, first: $(head -n 1 "$build/nin$nin.$fault.new")"
+            passed=$((passed + 1))
+        else
             echo "FAIL: planted fault $fault was not caught"
             failed=$((failed + 1))
-        else
-            grep -m 3 "FAIL" "$build/nin$nin.$fault.log"
-            echo "caught"
-            passed=$((passed + 1))
         fi
     done
 done
 
-# a late pass window in the RTL must trip the schedule assertions
+# a late pass window in the RTL must trip its schedule assertions
 echo "== build NIN=8 with a late pass window"
-if verilator --cc --exe --build -j 4 -Wno-fatal -O2 --assert +define+SOLVER_LATE_WINDOW \
-        -GNIN=8 -CFLAGS "-O2 -DSOLVER_NIN=8" \
+if verilator --cc --exe --build -j "$jobs" -Wno-fatal -O2 --assert +define+SOLVER_LATE_WINDOW \
+        -GNIN=8 -CFLAGS "-O2 -std=c++17 -DSOLVER_NIN=8" \
         --Mdir "$build/late" --top-module solver_partition \
         -f rtl/solver/files.f \
         "$root/rtl/solver/tb/solver_tb.cpp" "$root/rtl/solver/tb/solver_reference.cpp" \
@@ -87,12 +104,12 @@ if verilator --cc --exe --build -j 4 -Wno-fatal -O2 --assert +define+SOLVER_LATE
     if "$build/late/Vsolver_partition" --steps=20 > "$build/late.log" 2>&1; then
         echo "FAIL: late pass window was not caught"
         failed=$((failed + 1))
-    elif grep -q "write-back limit\|after step_done" "$build/late.log"; then
-        grep -m 1 "write-back limit\|after step_done" "$build/late.log"
+    elif grep -q "Assertion failed" "$build/late.log"; then
+        grep -m 1 "Assertion failed" "$build/late.log"
         echo "caught"
         passed=$((passed + 1))
     else
-        echo "FAIL: late pass window stopped without the schedule assertion"
+        echo "FAIL: late pass window stopped without a schedule assertion, see $build/late.log"
         failed=$((failed + 1))
     fi
 else

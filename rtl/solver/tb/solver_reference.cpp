@@ -2,8 +2,8 @@
 
 #include "solver_reference.h"
 
+#include <algorithm>
 #include <cstdlib>
-#include <cstdio>
 
 namespace solver_tb {
 
@@ -24,16 +24,63 @@ int32_t broadcast(int32_t state) {
     return static_cast<int32_t>(value > 131071 ? 131071 : value);
 }
 
+bool column_issued(uint64_t mask, int column, int nin) {
+    if (column >= 16 + nin && column < 28)
+        return false;
+    return (mask >> column) & 1;
+}
+
+int column_ready(int column) {
+    if (column < 16)
+        return 2;
+    if (column < 28)
+        return (column - 16) / 2 + 4;
+    return column - 28 + 13;
+}
+
+int last_issue(uint64_t mask, int nin) {
+    int previous = 1;
+    int last = 0;
+    for (int c = 0; c < 44; c++) {
+        if (!column_issued(mask, c, nin))
+            continue;
+        previous = std::max(previous + 1, column_ready(c));
+        last = previous;
+    }
+    return last;
+}
+
+int first_decision(uint64_t mask, int nin) {
+    return std::max(last_issue(mask, nin) + 8, 36);
+}
+
+const char *outcome_name(Outcome outcome) {
+    switch (outcome) {
+    case Outcome::converged: return "converged";
+    case Outcome::issued: return "pass issued";
+    case Outcome::not_issued: return "applied, pass too late";
+    case Outcome::unresolved: return "unresolved";
+    }
+    return "?";
+}
+
 namespace {
 
 struct Group {
+    int fraction = 0;
     int stage = 0;
     int anchor = 0;
-    int32_t remembered = 0;
+    int64_t remembered = 0;
 };
 
 int ticks(int positive, int negative, int fraction) {
     return positive + static_cast<int>(round_shift(static_cast<int64_t>(negative - positive) * fraction, 8));
+}
+
+bool is_unresolved(int cycle, int splits) {
+    if (splits == 0)
+        return cycle + 1 + 8 > kLastPassEnd;
+    return cycle + 1 + splits + 22 > kLastPassEnd;
 }
 
 }  // namespace
@@ -41,14 +88,13 @@ int ticks(int positive, int negative, int fraction) {
 StepResult reference_step(const Tables &tables, const StepInput &input, int nin, Partition &partition,
                           Fault fault) {
     StepResult result;
-    const int columns = 32 + nin;
 
     if (input.clear) {
         partition.state.fill(0);
         partition.fraction.fill(0);
     }
 
-    // column values at the start of the step
+    // column values at cycle 0
     std::array<int64_t, 44> value{};
     for (int s = 0; s < 16; s++)
         value[s] = broadcast(partition.state[s]);
@@ -64,7 +110,7 @@ StepResult reference_step(const Tables &tables, const StepInput &input, int nin,
         value[16 + i] = external[i];
     }
 
-    // destination ticks per slot and diode-decided ticks per group
+    // destination ticks of each slot, diode-decided ticks of each group
     std::array<int, 16> positive{}, negative{}, signal{};
     for (int j = 0; j < 16; j++) {
         const Slot &slot = tables.slot[j];
@@ -99,98 +145,123 @@ StepResult reference_step(const Tables &tables, const StepInput &input, int nin,
     for (int j = 0; j < 16; j++) {
         streamed[j] = source(j, partition.fraction[tables.slot[j].group]);
         value[28 + j] = streamed[j];
-#ifdef REF_DUMP
-        std::printf("  ref slot %d: P %d N %d sig %d f %d st %lld\n", j, positive[j], negative[j], signal[j], partition.fraction[tables.slot[j].group], (long long)streamed[j]);
-#endif
     }
 
-    // full pass
+    // full pass over the masked columns
+    std::array<bool, 44> issued{};
+    for (int c = 0; c < 44; c++)
+        issued[c] = column_issued(tables.column_mask, c, nin);
     std::array<int64_t, 40> acc{};
     for (int r = 0; r < 40; r++)
         for (int c = 0; c < 44; c++)
-            if (c < 16 + nin || c >= 28)
+            if (issued[c])
                 acc[r] += static_cast<int64_t>(tables.coef[r][c]) * value[c];
-    (void)columns;
+    result.last_issue = last_issue(tables.column_mask, nin);
+    result.first_decision = first_decision(tables.column_mask, nin);
 
-    auto test_value = [&](int k) {
-        return saturate(round_shift(acc[16 + k], 14 + tables.shift[16 + k]), 18);
-    };
+    auto test_value = [&](int k) { return saturate(round_shift(acc[16 + k], 14 + tables.shift[16 + k]), 18); };
 
     // decisions and correction passes
     std::array<Group, 16> group{};
-    int decision = columns + 8;
+    for (int g = 0; g < 16; g++)
+        group[g].fraction = partition.fraction[g];
+    int cycle = result.first_decision;
     bool first = true;
     while (true) {
-        std::array<int64_t, 12> t{};
+        std::array<int64_t, 12> snapshot{};
         for (int k = 0; k < 12; k++)
-            t[k] = test_value(k);
+            snapshot[k] = test_value(k);
 
-        bool split = false;
-        int splitting = 0;
+        // decide every group on a copy
+        std::array<Group, 16> next = group;
+        Decision decision;
+        decision.cycle = cycle;
         for (int g = 0; g < 16; g++) {
             if (!tables.enable[g])
                 continue;
-            const int k = tables.test_row[g];
-            const int64_t tv = k < 12 ? t[k] : 0;
-            int64_t h = k < 12 ? tables.hysteresis[k] : 0;
-            const bool above = fault == Fault::hysteresis_edge ? tv >= h : tv > h;
-            const bool below = tv < -h;
-            int &f = partition.fraction[g];
+            const int row = tables.test_row[g];
+            const int64_t t = row < 12 ? snapshot[row] : 0;
+            const int64_t h = row < 12 ? tables.hysteresis[row] : 0;
+            const bool above = fault == Fault::hysteresis_edge ? t >= h : t > h;
+            const bool below = t < -h;
+            Group &state = next[g];
             if (!diode[g]) {
                 if (first)
-                    f = above ? 0 : below ? 256 : f;
+                    state.fraction = above ? 0 : below ? 256 : state.fraction;
                 continue;
             }
             bool consistent;
-            if (f == 0)
+            if (state.fraction == 0)
                 consistent = !below;
-            else if (f == 256)
+            else if (state.fraction == 256)
                 consistent = !above;
             else
                 consistent = !above && !below;
-            Group &state = group[g];
             if (consistent) {
                 state.stage = 0;
-            } else if (state.stage == 1 && ((tv < 0) != (state.remembered < 0))) {
+                continue;
+            }
+            decision.moved++;
+            if (state.stage == 1 && ((t < 0) != (state.remembered < 0))) {
                 const int64_t a = std::llabs(state.remembered);
-                const int64_t b = std::llabs(tv);
+                const int64_t b = std::llabs(t);
                 const int64_t den = a + b;
                 int64_t q = (a * 256 + den / 2) / den;
                 if (fault == Fault::split_rounding)
                     q = (a * 256) / den;
-                f = static_cast<int>(state.anchor + round_shift((f - state.anchor) * q, 8));
+                state.fraction =
+                    static_cast<int>(state.anchor + round_shift(static_cast<int64_t>(state.fraction - state.anchor) * q, 8));
                 state.stage = 2;
-                split = true;
-                splitting++;
+                decision.splits++;
             } else {
-                state.anchor = f;
-                state.remembered = static_cast<int32_t>(tv);
-                f = tv < 0 ? 256 : 0;
+                state.anchor = state.fraction;
+                state.remembered = t;
+                state.fraction = t < 0 ? 256 : 0;
                 state.stage = 1;
             }
         }
         first = false;
-        if (split)
-            result.splits++;
-        if (splitting > result.most_splits)
-            result.most_splits = splitting;
+        result.last_decision = cycle;
+        result.most_splits = std::max(result.most_splits, decision.splits);
 
-        std::array<int64_t, 16> change{};
-        int changed = 0;
-        for (int j = 0; j < 16; j++) {
-            change[j] = source(j, partition.fraction[tables.slot[j].group]) - streamed[j];
-            if (change[j] != 0)
-                changed++;
-        }
-        result.last_decision = decision;
-        const int finish = decision + (split ? 16 : 11) + changed;
-        const int last = fault == Fault::pass_window ? 83 : 84;
-        if (changed == 0)
+        // drop the decision when its shortest pass could not end in time
+        if (fault != Fault::unresolved_rule && is_unresolved(cycle, decision.splits)) {
+            decision.outcome = Outcome::unresolved;
+            result.decisions.push_back(decision);
+            result.unresolved = true;
+            result.nonconv = decision.moved > 0;
             break;
-        if (finish > last) {
+        }
+        group = next;
+        if (decision.splits > 0)
+            result.splits++;
+
+        // changed masked source columns
+        std::array<int64_t, 16> change{};
+        for (int j = 0; j < 16; j++) {
+            if (!issued[28 + j] && fault != Fault::column_mask)
+                continue;
+            change[j] = source(j, group[tables.slot[j].group].fraction) - streamed[j];
+            if (change[j] != 0)
+                decision.changed++;
+        }
+        const int last = fault == Fault::pass_window ? kLastPassEnd - 1 : kLastPassEnd;
+        decision.end = decision.splits ? cycle + decision.changed + decision.splits + 22 : cycle + decision.changed + 8;
+        if (decision.changed == 0) {
+            decision.outcome = Outcome::converged;
+            result.decisions.push_back(decision);
+            break;
+        }
+        if (decision.end > last) {
+            decision.outcome = Outcome::not_issued;
+            result.decisions.push_back(decision);
             result.nonconv = true;
             break;
         }
+
+        // correction pass
+        decision.outcome = Outcome::issued;
+        result.decisions.push_back(decision);
         for (int j = 0; j < 16; j++) {
             if (change[j] == 0)
                 continue;
@@ -199,8 +270,10 @@ StepResult reference_step(const Tables &tables, const StepInput &input, int nin,
             streamed[j] += change[j];
         }
         result.passes++;
-        decision = finish;
+        cycle = decision.end;
     }
+    for (int g = 0; g < 16; g++)
+        partition.fraction[g] = group[g].fraction;
 
     // write-back
     for (int s = 0; s < 16; s++) {

@@ -11,14 +11,13 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <functional>
 #include <memory>
 #include <random>
 #include <string>
+#include <vector>
 
 using namespace solver_tb;
-#ifdef DEBUG_DUMP
-void debug_dump(Vsolver_partition *dut);
-#endif
 
 namespace {
 
@@ -28,17 +27,17 @@ namespace {
 
 constexpr int kInputs = SOLVER_NIN;
 constexpr uint32_t kUnbanked = 0x80000;
+constexpr uint32_t kCounters = kUnbanked + 0x400;
+constexpr int kStepCycles = 95;
 
 struct Bench {
     std::unique_ptr<VerilatedContext> context;
     std::unique_ptr<Vsolver_partition> dut;
     std::array<std::array<int, 16>, 16> counts{};
-    uint64_t cycle = 0;
     int failures = 0;
     int checks = 0;
-    uint32_t total_passes = 0;
-    uint32_t total_nonconv = 0;
-    uint32_t total_saturated = 0;
+    std::string first_failure;
+    std::vector<std::string> failed;
 
     Bench() : context(new VerilatedContext), dut(new Vsolver_partition(context.get())) {}
 
@@ -48,6 +47,7 @@ struct Bench {
         dut->eval();
         dut->clk = 1;
         dut->eval();
+
         // frame buffer answers one cycle after the group is named
         for (int word = 0; word < 4; word++) {
             uint32_t packed = 0;
@@ -56,19 +56,21 @@ struct Bench {
             dut->frame_counts[word] = packed;
         }
         dut->eval();
-        cycle++;
     }
 
-    void check(bool ok, const char *what, long long got, long long want) {
+    void check(bool ok, const std::string &what, long long got, long long want) {
         checks++;
-        if (!ok) {
-            failures++;
-            if (failures <= 20)
-                std::printf("  FAIL %s: got %lld want %lld\n", what, got, want);
-        }
+        if (ok)
+            return;
+        failures++;
+        failed.push_back(what);
+        if (first_failure.empty())
+            first_failure = what + ": got " + std::to_string(got) + " want " + std::to_string(want);
+        if (failures <= 20)
+            std::printf("  FAIL %s: got %lld want %lld\n", what.c_str(), got, want);
     }
 
-    // one register transfer, returns the status bit
+    // one register transfer, returns the error bit
     bool access(bool write, uint32_t address, uint32_t data, uint32_t &read) {
         dut->reg_valid = 1;
         dut->reg_write = write;
@@ -85,8 +87,7 @@ struct Bench {
             }
             tick();
         }
-        std::printf("  FAIL register access 0x%05x never answered\n", address);
-        failures++;
+        check(false, "register access never answered", address, 0);
         return true;
     }
 
@@ -122,31 +123,63 @@ void set_field(uint32_t *words, int position, int width, uint32_t value) {
     }
 }
 
-void load_tables(Bench &bench, const Tables &tables, int bank) {
-    const uint32_t base = bank ? 0x10000 : 0;
+// register image of one coefficient set, as offsets within a bank
+std::vector<std::pair<uint32_t, uint32_t>> table_writes(const Tables &tables) {
+    std::vector<std::pair<uint32_t, uint32_t>> writes;
     for (int r = 0; r < 40; r++)
         for (int c = 0; c < 44; c++)
-            bench.write(base + (r * 64 + c) * 4, static_cast<uint32_t>(tables.coef[r][c]) & 0x3ffff);
+            writes.push_back({(r * 64 + c) * 4u, static_cast<uint32_t>(tables.coef[r][c]) & 0x3ffff});
     for (int r = 0; r < 40; r++)
-        bench.write(base + 0x4000 + r * 4, tables.shift[r]);
+        writes.push_back({0x4000u + r * 4, static_cast<uint32_t>(tables.shift[r])});
     for (int k = 0; k < 12; k++)
-        bench.write(base + 0x4100 + k * 4, tables.hysteresis[k]);
+        writes.push_back({0x4100u + k * 4, static_cast<uint32_t>(tables.hysteresis[k])});
     for (int j = 0; j < 16; j++) {
         const Slot &slot = tables.slot[j];
-        bench.write(base + 0x4200 + j * 8, slot.group | (slot.destination << 4) | (slot.select << 8));
-        bench.write(base + 0x4204 + j * 8, static_cast<uint32_t>(slot.constant) & 0x3ffff);
+        writes.push_back({0x4200u + j * 8, static_cast<uint32_t>(slot.group | (slot.destination << 4) | (slot.select << 8))});
+        writes.push_back({0x4204u + j * 8, static_cast<uint32_t>(slot.constant) & 0x3ffff});
     }
     for (int g = 0; g < 16; g++)
-        bench.write(base + 0x4300 + g * 4, (tables.enable[g] ? 1 : 0) | (tables.test_row[g] << 4));
+        writes.push_back({0x4300u + g * 4, static_cast<uint32_t>((tables.enable[g] ? 1 : 0) | (tables.test_row[g] << 4))});
     for (int g = 0; g < 16; g++)
         for (int p = 0; p < 16; p++)
-            bench.write(base + 0x4400 + (g * 16 + p) * 4, tables.positive[g][p] | (tables.negative[g][p] << 2));
+            writes.push_back({0x4400u + (g * 16 + p) * 4,
+                              static_cast<uint32_t>(tables.positive[g][p] | (tables.negative[g][p] << 2))});
     for (int i = 0; i < 12; i++)
-        bench.write(base + 0x4800 + i * 4, tables.input_kind[i] | (tables.input_index[i] << 8));
+        writes.push_back({0x4800u + i * 4, static_cast<uint32_t>(tables.input_kind[i] | (tables.input_index[i] << 8))});
+    writes.push_back({0x4900u, static_cast<uint32_t>(tables.column_mask)});
+    writes.push_back({0x4904u, static_cast<uint32_t>(tables.column_mask >> 32)});
+    return writes;
 }
 
-// run one step and compare it with the reference
-// a register access started at a given cycle of the step, answered while the step runs
+// every column with a nonzero coefficient in some row
+uint64_t compiler_mask(const Tables &tables) {
+    uint64_t mask = 0;
+    for (int r = 0; r < 40; r++)
+        for (int c = 0; c < 44; c++)
+            if (tables.coef[r][c] != 0)
+                mask |= uint64_t{1} << c;
+    return mask;
+}
+
+std::string trace(const StepResult &result) {
+    std::string text = "L " + std::to_string(result.last_issue) + ", decisions";
+    for (const Decision &decision : result.decisions) {
+        char part[128];
+        if (decision.outcome == Outcome::unresolved)
+            std::snprintf(part, sizeof part, " %d (moved %d, k %d, %s", decision.cycle, decision.moved,
+                          decision.splits, outcome_name(decision.outcome));
+        else
+            std::snprintf(part, sizeof part, " %d (moved %d, k %d, n %d, %s", decision.cycle, decision.moved,
+                          decision.splits, decision.changed, outcome_name(decision.outcome));
+        text += part;
+        if (decision.outcome == Outcome::issued || decision.outcome == Outcome::not_issued)
+            text += " to " + std::to_string(decision.end);
+        text += ")";
+    }
+    return text;
+}
+
+// a register access started at a given cycle of the step
 struct MidStep {
     int cycle = -1;
     bool write = false;
@@ -157,90 +190,299 @@ struct MidStep {
     bool error = false;
 };
 
-void run_step(Bench &bench, const Tables &tables, const StepInput &input, int bank, Partition &model,
-              StepResult &expected, Fault fault, const char *name, MidStep *access = nullptr) {
-    for (int i = 0; i < 12; i++)
-        bench.write(kUnbanked + i * 4, static_cast<uint32_t>(input.host[i]) & 0x3ffff);
-    bench.counts = input.counts;
-    for (int i = 0; i < 12; i++)
-        set_field(bench.dut->coupling_in.data(), 18 * i, 18, static_cast<uint32_t>(input.coupling[i]));
-    for (int i = 0; i < 4; i++)
-        set_field(bench.dut->machine_in.data(), 18 * i, 18, static_cast<uint32_t>(input.machine[i]));
+struct StepOptions {
+    MidStep *access = nullptr;
+    int clear_counters_cycle = -1;
+};
 
-    expected = reference_step(tables, input, kInputs, model, fault);
-    bench.total_passes += expected.passes;
-    bench.total_nonconv += expected.nonconv;
-    bench.total_saturated += expected.saturated;
+// The RTL, the reference and, when linked, partition A of the bit-exact model step together.
+class Runner {
+public:
+    Runner(Bench &bench, Fault fault) : bench_(bench), fault_(fault) {}
 
-    bench.dut->step_start = 1;
-    bench.dut->step_bank = bank;
-    bench.dut->step_clear = input.clear;
-    bench.tick();
-    bench.dut->step_start = 0;
-    bench.dut->step_clear = 0;
-    int done_at = -1;
-    bool nonconv = false, saturated = false;
-    int passes = 0;
-    for (int c = 1; c <= 95; c++) {
-        if (access && c == access->cycle) {
-            bench.dut->reg_valid = 1;
-            bench.dut->reg_write = access->write;
-            bench.dut->reg_addr = access->address;
-            bench.dut->reg_wdata = access->data;
-        } else {
-            bench.dut->reg_valid = 0;
-        }
-        if (access && c > access->cycle && access->answered < 0 && bench.dut->reg_ready) {
-            access->answered = c;
-            access->read = bench.dut->reg_rdata;
-            access->error = bench.dut->reg_error;
-        }
-        if (bench.dut->step_done) {
-            if (done_at < 0) {
-                done_at = c;
-                nonconv = bench.dut->nonconv;
-                saturated = bench.dut->saturated;
-                passes = bench.dut->passes;
-            }
-        }
-        bench.tick();
-    }
-
-#ifdef DEBUG_DUMP
-    if (std::strstr(name, "random step 40")) {
-        debug_dump(bench.dut.get());
-        for (int i = 0; i < 12; i++)
-            std::printf("  kind %d index %d host %d coupling %d\n", tables.input_kind[i], tables.input_index[i], input.host[i], input.coupling[i]);
-    }
+    void load(const Tables &tables) {
+        tables_ = tables;
+        bank_ = 1 - bank_;
+        const uint32_t base = bank_ ? 0x10000 : 0;
+        const auto writes = table_writes(tables);
+        for (const auto &[offset, data] : writes)
+            if (bench_.write(base + offset, data))
+                bench_.check(false, "rtl: table write refused at " + std::to_string(base + offset), 1, 0);
+#ifdef SOLVER_WITH_MODEL
+        for (uint32_t unit : {0x100000u, 0x200000u})
+            for (const auto &[offset, data] : writes)
+                if (model_.write(unit | base | offset, data) != hil::kOk)
+                    bench_.check(false, "model: table write refused at " + std::to_string(unit | base | offset), 1, 0);
+        if (model_.write(0x000010, static_cast<uint32_t>(bank_)) != hil::kOk)
+            bench_.check(false, "model: commit refused", 1, 0);
 #endif
-    char what[96];
-    std::snprintf(what, sizeof what, "%s step_done cycle", name);
-    bench.check(done_at == 88, what, done_at, 88);
-    std::snprintf(what, sizeof what, "%s passes", name);
-    bench.check(passes == expected.passes, what, passes, expected.passes);
-    std::snprintf(what, sizeof what, "%s nonconv", name);
-    bench.check(nonconv == expected.nonconv, what, nonconv, expected.nonconv);
-    std::snprintf(what, sizeof what, "%s saturated", name);
-    bench.check(saturated == expected.saturated, what, saturated, expected.saturated);
-    for (int o = 0; o < 12; o++) {
-        const int32_t got = sign_extend(field(bench.dut->out_rows.data(), 18 * o, 18), 18);
-        std::snprintf(what, sizeof what, "%s out_rows[%d]", name, o);
-        bench.check(got == model.output[o], what, got, model.output[o]);
     }
-    for (int s = 0; s < 16; s++) {
-        const int32_t got = sign_extend(field(bench.dut->state_bcast.data(), 18 * s, 18), 18);
-        std::snprintf(what, sizeof what, "%s state_bcast[%d]", name, s);
-        bench.check(got == broadcast(model.state[s]), what, got, broadcast(model.state[s]));
-        const int32_t state = static_cast<int32_t>(bench.read(kUnbanked + 0x100 + s * 4));
-        std::snprintf(what, sizeof what, "%s STATE[%d]", name, s);
-        bench.check(state == model.state[s], what, state, model.state[s]);
+
+    void clear_counters_now() {
+        bench_.dut->clear_counters = 1;
+        bench_.tick();
+        bench_.dut->clear_counters = 0;
+        request_clear();
     }
-    for (int g = 0; g < 16; g++) {
-        const int fraction = static_cast<int>(bench.read(kUnbanked + 0x300 + g * 4));
-        std::snprintf(what, sizeof what, "%s FRACTION[%d]", name, g);
-        bench.check(fraction == model.fraction[g], what, fraction, model.fraction[g]);
+
+    Counters counters() const { return counters_; }
+    const Partition &partition() const { return reference_; }
+    int bank() const { return bank_; }
+
+    StepResult step(const std::string &name, StepInput input, const StepOptions &options = {}) {
+#ifdef SOLVER_WITH_MODEL
+        // coupling and machine values of the model's previous step, as the other units would hold them
+        input.coupling = previous_.partition[1].output;
+        input.machine = previous_.machine;
+#endif
+
+        // reference
+        if (clear_pending_) {
+            counters_ = Counters();
+            clear_pending_ = false;
+        }
+        const StepResult expected = reference_step(tables_, input, kInputs, reference_, fault_);
+        counters_.nonconv += expected.nonconv;
+        counters_.saturated += expected.saturated;
+        counters_.passes += expected.passes;
+
+        // bit-exact model
+#ifdef SOLVER_WITH_MODEL
+        for (int i = 0; i < 12; i++) {
+            model_.write(0x180000 + i * 4, static_cast<uint32_t>(input.host[i]) & 0x3ffff);
+            model_.write(0x280000 + i * 4, static_cast<uint32_t>(input.host[i] ^ 0x155) & 0x3ffff);
+        }
+        if (input.clear)
+            model_.write(0x000008, 1);
+        hil::GateFrame frame;
+        for (int g = 0; g < 16; g++)
+            for (int p = 0; p < 16; p++)
+                frame.count[g][p] = static_cast<uint8_t>(input.counts[g][p]);
+        frame.bank_tag = model_.frame_bank();
+        const hil::StepResult result = model_.step(frame);
+        previous_ = result;
+        if (result.active_bank != bank_)
+            bench_.check(false, name + " model: bank of the step", result.active_bank, bank_);
+#endif
+
+        // RTL
+        for (int i = 0; i < 12; i++)
+            bench_.write(kUnbanked + i * 4, static_cast<uint32_t>(input.host[i]) & 0x3ffff);
+        bench_.counts = input.counts;
+        for (int i = 0; i < 12; i++)
+            set_field(bench_.dut->coupling_in.data(), 18 * i, 18, static_cast<uint32_t>(input.coupling[i]));
+        for (int i = 0; i < 4; i++)
+            set_field(bench_.dut->machine_in.data(), 18 * i, 18, static_cast<uint32_t>(input.machine[i]));
+        const Observed seen = run_rtl(input.clear, options);
+        if (options.clear_counters_cycle >= 0)
+            request_clear();
+
+        // RTL against the reference
+        const std::string rtl = name + " rtl/reference ";
+        bench_.check(seen.done == 88, rtl + "step_done cycle", seen.done, 88);
+        bench_.check(seen.passes == expected.passes, rtl + "passes", seen.passes, expected.passes);
+        bench_.check(seen.nonconv == expected.nonconv, rtl + "nonconv", seen.nonconv, expected.nonconv);
+        bench_.check(seen.saturated == expected.saturated, rtl + "saturated", seen.saturated, expected.saturated);
+        for (int o = 0; o < 12; o++) {
+            bench_.check(seen.output[o] == reference_.output[o], rtl + "out_rows[" + std::to_string(o) + "]",
+                         seen.output[o], reference_.output[o]);
+            const uint32_t word = static_cast<uint32_t>(reference_.output[o]) & 0x3ffff;
+            bench_.check(seen.output_register[o] == word, rtl + "OUTPUT[" + std::to_string(o) + "]",
+                         seen.output_register[o], word);
+        }
+        for (int s = 0; s < 16; s++) {
+            bench_.check(seen.broadcast[s] == broadcast(reference_.state[s]),
+                         rtl + "state_bcast[" + std::to_string(s) + "]", seen.broadcast[s],
+                         broadcast(reference_.state[s]));
+            bench_.check(seen.state[s] == reference_.state[s], rtl + "STATE[" + std::to_string(s) + "]",
+                         seen.state[s], reference_.state[s]);
+        }
+        for (int g = 0; g < 16; g++)
+            bench_.check(seen.fraction[g] == reference_.fraction[g], rtl + "FRACTION[" + std::to_string(g) + "]",
+                         seen.fraction[g], reference_.fraction[g]);
+        const uint32_t want[3] = {counters_.nonconv, counters_.saturated, counters_.passes};
+        const char *counter_names[3] = {"NONCONV_COUNT", "SAT_COUNT", "PASS_COUNT"};
+        for (int c = 0; c < 3; c++)
+            bench_.check(seen.counter[c] == want[c], rtl + counter_names[c], seen.counter[c], want[c]);
+
+#ifdef SOLVER_WITH_MODEL
+        // RTL against the model, and the model against the reference
+        const hil::PartitionResult &model = result.partition[0];
+        const std::string against = name + " rtl/model ";
+        const std::string between = name + " model/reference ";
+        bench_.check(seen.passes == model.passes, against + "passes", seen.passes, model.passes);
+        bench_.check(seen.nonconv == !model.converged, against + "nonconv", seen.nonconv, !model.converged);
+        bench_.check(seen.saturated == model.saturated, against + "saturated", seen.saturated, model.saturated);
+        bench_.check(model.passes == expected.passes, between + "passes", model.passes, expected.passes);
+        bench_.check(!model.converged == expected.nonconv, between + "nonconv", !model.converged, expected.nonconv);
+        bench_.check(model.unresolved == (expected.unresolved && expected.nonconv), between + "unresolved with a move",
+                     model.unresolved, expected.unresolved && expected.nonconv);
+        bench_.check(model.first_cycle == expected.first_decision, between + "first decision", model.first_cycle,
+                     expected.first_decision);
+        for (int o = 0; o < 12; o++) {
+            const std::string word = "out_rows[" + std::to_string(o) + "]";
+            bench_.check(seen.output[o] == model.output[o], against + word, seen.output[o], model.output[o]);
+            bench_.check(model.output[o] == reference_.output[o], between + word, model.output[o], reference_.output[o]);
+        }
+        for (int s = 0; s < 16; s++) {
+            const std::string word = "STATE[" + std::to_string(s) + "]";
+            bench_.check(seen.state[s] == model.state[s], against + word, seen.state[s], model.state[s]);
+            bench_.check(model.state[s] == reference_.state[s], between + word, model.state[s], reference_.state[s]);
+        }
+        for (int g = 0; g < 16; g++) {
+            const std::string word = "FRACTION[" + std::to_string(g) + "]";
+            bench_.check(seen.fraction[g] == model.fraction[g], against + word, seen.fraction[g], model.fraction[g]);
+            bench_.check(model.fraction[g] == reference_.fraction[g], between + word, model.fraction[g],
+                         reference_.fraction[g]);
+        }
+        for (int c = 0; c < 3; c++) {
+            uint32_t value = 0;
+            model_.read(0x100000 + kCounters + 4 * c, value);
+            bench_.check(seen.counter[c] == value, against + counter_names[c], seen.counter[c], value);
+            bench_.check(value == want[c], between + counter_names[c], value, want[c]);
+        }
+#endif
+        return expected;
     }
+
+private:
+    struct Observed {
+        int done = -1;
+        int passes = -1;
+        bool nonconv = false;
+        bool saturated = false;
+        std::array<int32_t, 12> output{};
+        std::array<uint32_t, 12> output_register{};
+        std::array<int32_t, 16> broadcast{};
+        std::array<int32_t, 16> state{};
+        std::array<int, 16> fraction{};
+        std::array<uint32_t, 3> counter{};
+    };
+
+    void request_clear() {
+        clear_pending_ = true;
+#ifdef SOLVER_WITH_MODEL
+        model_.write(0x000008, 2);
+#endif
+    }
+
+    Observed run_rtl(bool clear, const StepOptions &options) {
+        Observed seen;
+        MidStep *access = options.access;
+        bench_.dut->step_start = 1;
+        bench_.dut->step_bank = bank_;
+        bench_.dut->step_clear = clear;
+        bench_.dut->clear_counters = options.clear_counters_cycle == 0;
+        bench_.tick();
+        bench_.dut->step_start = 0;
+        bench_.dut->step_clear = 0;
+        for (int c = 1; c <= kStepCycles; c++) {
+            bench_.dut->clear_counters = c == options.clear_counters_cycle;
+            if (access && c == access->cycle) {
+                bench_.dut->reg_valid = 1;
+                bench_.dut->reg_write = access->write;
+                bench_.dut->reg_addr = access->address;
+                bench_.dut->reg_wdata = access->data;
+            } else {
+                bench_.dut->reg_valid = 0;
+            }
+            if (access && c > access->cycle && access->answered < 0 && bench_.dut->reg_ready) {
+                access->answered = c;
+                access->read = bench_.dut->reg_rdata;
+                access->error = bench_.dut->reg_error;
+            }
+            if (bench_.dut->step_done && seen.done < 0) {
+                seen.done = c;
+                seen.passes = bench_.dut->passes;
+                seen.nonconv = bench_.dut->nonconv;
+                seen.saturated = bench_.dut->saturated;
+            }
+            bench_.tick();
+        }
+        bench_.dut->clear_counters = 0;
+
+        for (int o = 0; o < 12; o++) {
+            seen.output[o] = sign_extend(field(bench_.dut->out_rows.data(), 18 * o, 18), 18);
+            seen.output_register[o] = bench_.read(kUnbanked + 0x200 + o * 4);
+        }
+        for (int s = 0; s < 16; s++) {
+            seen.broadcast[s] = sign_extend(field(bench_.dut->state_bcast.data(), 18 * s, 18), 18);
+            seen.state[s] = static_cast<int32_t>(bench_.read(kUnbanked + 0x100 + s * 4));
+        }
+        for (int g = 0; g < 16; g++)
+            seen.fraction[g] = static_cast<int>(bench_.read(kUnbanked + 0x300 + g * 4));
+        for (int c = 0; c < 3; c++)
+            seen.counter[c] = bench_.read(kCounters + 4 * c);
+        return seen;
+    }
+
+    Bench &bench_;
+    Fault fault_;
+    Tables tables_;
+    int bank_ = 0;
+    Partition reference_;
+    Counters counters_;
+    bool clear_pending_ = false;
+#ifdef SOLVER_WITH_MODEL
+    hil::Model model_{kInputs};
+    hil::StepResult previous_{};
+#endif
+};
+
+// column helpers for the hand-made cases
+constexpr uint64_t bit(int column) { return uint64_t{1} << column; }
+constexpr int input_column(int i) { return 16 + i; }
+constexpr int slot_column(int j) { return 28 + j; }
+
+// Add columns from the list until the last issue reaches the target, so a case sits exactly where it must.
+uint64_t pad_mask(uint64_t mask, int target, const std::vector<int> &candidates) {
+    for (int column : candidates) {
+        if (last_issue(mask, kInputs) >= target)
+            break;
+        mask |= bit(column);
+    }
+    return mask;
 }
+
+// filler columns: free slots from the top, then states, then inputs
+std::vector<int> filler(uint64_t used) {
+    std::vector<int> columns;
+    for (int c = 43; c >= 28; c--)
+        if (!(used & bit(c)))
+            columns.push_back(c);
+    for (int c = 0; c < 16 + kInputs; c++)
+        if (!(used & bit(c)))
+            columns.push_back(c);
+    return columns;
+}
+
+// one diode-decided pattern (0) and one fixed pattern (1) in every group
+void diode_groups(Tables &tables, int groups) {
+    for (int g = 0; g < groups; g++) {
+        for (int p = 0; p < 16; p++) {
+            tables.positive[g][p] = 3;
+            tables.negative[g][p] = 3;
+        }
+        tables.positive[g][0] = 1;
+        tables.negative[g][0] = 2;
+        tables.positive[g][1] = 0;
+        tables.negative[g][1] = 0;
+    }
+    for (int j = 0; j < 16; j++)
+        tables.slot[j] = {0, 3, 63, 0};
+}
+
+StepInput diode_input(int groups) {
+    StepInput input;
+    for (int g = 0; g < groups; g++) {
+        input.counts[g][0] = 60;
+        input.counts[g][1] = 90;
+    }
+    return input;
+}
+
+// slot j follows group g on its negative destination, 0 at f = 0 and 4688 at f = 256
+void diode_slot(Tables &tables, int j, int g) { tables.slot[j] = {g, 2, 63, 40000}; }
 
 // a boost-like group whose diode needs a correction pass and then a split
 Tables hand_tables() {
@@ -260,115 +502,263 @@ Tables hand_tables() {
     tables.enable[0] = true;
     tables.test_row[0] = 0;
     tables.hysteresis[0] = 200;
-    // t0 = s0 - s1 + u0
+
+    // t0 = s0 - s1 + u0, x0 and x1 integrate the slot sources, y0 shows t0
     tables.coef[16][28] = 16384;
     tables.coef[16][29] = -16384;
     tables.coef[16][16] = 16384;
-    // x0 and x1 integrate the slot sources, y0 shows t0
     tables.coef[0][28] = 3000;
     tables.coef[0][0] = -200;
     tables.coef[1][29] = -1500;
     tables.shift[0] = 2;
-    tables.shift[1] = 0;
     tables.coef[28][28] = 16384;
     tables.coef[28][29] = -16384;
     tables.coef[28][16] = 16384;
+    tables.column_mask = compiler_mask(tables);
     return tables;
 }
 
-// Two groups: the split of A moves B, whose own split is decided at nominal cycle 84
-// and can no longer be applied, so the step ends not converged at the edge of the window.
-Tables late_split_tables() {
+StepInput hand_input() {
+    StepInput input;
+    input.counts[0][0] = 60;
+    input.counts[0][1] = 90;
+    input.host[0] = 15000;
+    return input;
+}
+
+// Group 0 moves at the first decision with a slots and splits at the second. Group 1 moves at the first
+// decision with b slots and stays consistent. The first decision is set by the mask through its last issue.
+struct Chain {
     Tables tables;
-    const int a_slots = kInputs == 8 ? 3 : 2;
-    const int b_slots = kInputs == 8 ? 3 : 1;
+    StepInput input;
+};
+
+Chain split_chain(int a, int b, int last) {
+    Chain chain;
+    Tables &tables = chain.tables;
+    diode_groups(tables, 2);
     for (int g = 0; g < 2; g++) {
-        for (int p = 0; p < 16; p++) {
-            tables.positive[g][p] = 3;
-            tables.negative[g][p] = 3;
-        }
-        tables.positive[g][1] = 0;
-        tables.negative[g][1] = 0;
-        tables.positive[g][0] = 1;
-        tables.negative[g][0] = 2;
         tables.enable[g] = true;
         tables.test_row[g] = g;
+        tables.hysteresis[g] = 100;
     }
-    for (int j = 0; j < 16; j++)
-        tables.slot[j] = {0, 3, 63, 0};
-    for (int j = 0; j < a_slots; j++)
-        tables.slot[j] = {0, 2, 63, 40000};
-    for (int j = 0; j < b_slots; j++)
-        tables.slot[8 + j] = {1, 2, 63, 40000};
-    tables.hysteresis[0] = 100;
-    tables.hysteresis[1] = 100;
-    // tA = u0 + sum A, tB = u1 + sum B - sum A
-    tables.coef[16][16] = 16384;
-    tables.coef[17][17] = 16384;
-    for (int j = 0; j < a_slots; j++) {
-        tables.coef[16][28 + j] = 16384;
-        tables.coef[17][28 + j] = -16384;
+    uint64_t mask = bit(input_column(0)) | bit(input_column(1));
+
+    // t0 = u0 + sum of group 0 sources, t1 = u1
+    tables.coef[16][input_column(0)] = 16384;
+    tables.coef[17][input_column(1)] = 16384;
+    for (int j = 0; j < a; j++) {
+        diode_slot(tables, j, 0);
+        tables.coef[16][slot_column(j)] = 16384 / a;
+        tables.coef[28][slot_column(j)] = 16384 / a;
+        mask |= bit(slot_column(j));
     }
-    for (int j = 0; j < b_slots; j++)
-        tables.coef[17][36 + j] = 16384;
-    tables.coef[28][16] = 16384;
-    tables.coef[29][17] = 16384;
-    tables.coef[2][28] = 777;
-    tables.coef[3][36] = -555;
-    return tables;
+    for (int j = a; j < a + b; j++) {
+        diode_slot(tables, j, 1);
+        tables.coef[29][slot_column(j)] = 4096;
+        mask |= bit(slot_column(j));
+    }
+    tables.coef[28][input_column(0)] = 16384;
+    tables.coef[0][slot_column(0)] = 3000;
+    tables.coef[1][slot_column(a)] = -1500;
+    tables.shift[0] = 2;
+
+    // filler columns count in a spare output row, as a compiled set would have them
+    tables.column_mask = pad_mask(mask, last, filler(mask));
+    for (int c = 0; c < 44; c++)
+        if ((tables.column_mask & bit(c)) && !(mask & bit(c)))
+            tables.coef[39][c] = 1;
+
+    chain.input = diode_input(2);
+    chain.input.host[0] = -2300;
+    chain.input.host[1] = -3000;
+    chain.input.clear = true;
+    return chain;
 }
 
-StepInput late_split_input() {
-    StepInput input;
-    for (int g = 0; g < 2; g++) {
-        input.counts[g][0] = 60;
-        input.counts[g][1] = 90;
+// Every group moves at the first decision on one changed column and splits at the second.
+// With 12 inputs group 15 moves with a second column instead and stays consistent.
+Chain many_splits(int extra) {
+    Chain chain;
+    Tables &tables = chain.tables;
+    diode_groups(tables, 16);
+    const int splitting = kInputs == 8 ? 16 : 15;
+    const int rows = kInputs == 8 ? 12 : 11;
+    uint64_t mask = bit(input_column(0)) | bit(input_column(1));
+    for (int j = 0; j <= extra; j++) {
+        diode_slot(tables, j, 0);
+        mask |= bit(slot_column(j));
     }
-    input.host[0] = kInputs == 8 ? -7000 : -4700;
-    input.host[1] = 3000;
-    return input;
-}
-
-// every group but one splits in the same decision; only groups 0 and 1 have slots
-Tables many_split_tables() {
-    Tables tables;
-    for (int g = 0; g < 16; g++) {
-        for (int p = 0; p < 16; p++) {
-            tables.positive[g][p] = 3;
-            tables.negative[g][p] = 3;
-        }
-        tables.positive[g][1] = 0;
-        tables.negative[g][1] = 0;
-        tables.positive[g][0] = 1;
-        tables.negative[g][0] = 2;
+    for (int g = 0; g < splitting; g++) {
         tables.enable[g] = true;
-        tables.test_row[g] = g % 12;
+        tables.test_row[g] = g % rows;
     }
-    for (int j = 0; j < 16; j++)
-        tables.slot[j] = {0, 3, 63, 0};
-    tables.slot[0] = {0, 2, 63, 40000};
-    tables.slot[1] = {1, 2, 63, 40000};
-    for (int k = 0; k < 12; k++) {
-        tables.hysteresis[k] = 100;
-        tables.coef[16 + k][28] = 16384;
-        tables.coef[16 + k][29] = 16384;
-        tables.coef[16 + k][16 + k % kInputs] = 16384;
-        tables.coef[28 + k][16 + k] = 16384;
+
+    // test row r: u0 + group 0 sources + (r - 6) u1 / 8
+    for (int r = 0; r < rows; r++) {
+        tables.hysteresis[r] = 200;
+        tables.coef[16 + r][input_column(0)] = 16384;
+        tables.coef[16 + r][input_column(1)] = 2048 * (r - 6);
+        for (int j = 0; j <= extra; j++)
+            tables.coef[16 + r][slot_column(j)] = 16384 / (extra + 1);
+        tables.coef[28 + r][16 + r % 2] = 16384;
     }
-    tables.coef[0][28] = 1000;
-    tables.coef[1][29] = -1000;
-    return tables;
+    tables.coef[0][slot_column(0)] = 1000;
+
+    // group 15 moves once on its own column: t11 = u2 + s15 / 2
+    if (kInputs == 12) {
+        tables.enable[15] = true;
+        tables.test_row[15] = 11;
+        tables.hysteresis[11] = 200;
+        diode_slot(tables, 15, 15);
+        tables.coef[27][input_column(2)] = 16384;
+        tables.coef[27][slot_column(15)] = 8192;
+        tables.coef[1][slot_column(15)] = -1000;
+        mask |= bit(input_column(2)) | bit(slot_column(15));
+    }
+    tables.column_mask = mask;
+
+    chain.input = diode_input(16);
+    chain.input.host[0] = -2300;
+    chain.input.host[1] = 80;
+    chain.input.host[2] = -2400;
+    chain.input.clear = true;
+    return chain;
 }
 
-StepInput many_split_input() {
-    StepInput input;
+// All 16 groups move to end points on one changed column, then groups 12 to 15 split. Their remembered
+// values are the test values of the first decision, and the pass between is the shortest there is.
+Chain end_points_then_split() {
+    Chain chain;
+    Tables &tables = chain.tables;
+    diode_groups(tables, 16);
+    diode_slot(tables, 0, 15);
     for (int g = 0; g < 16; g++) {
-        input.counts[g][0] = 60;
-        input.counts[g][1] = 90;
+        tables.enable[g] = true;
+        tables.test_row[g] = g < 12 ? g % 8 : g - 4;
     }
-    for (int k = 0; k < 12; k++)
-        input.host[k] = -(4000 + 500 * k);
-    return input;
+
+    // rows 0 to 7 stay below -h, rows 8 to 11 follow the column of group 15
+    for (int r = 0; r < 12; r++) {
+        tables.hysteresis[r] = 200;
+        tables.coef[16 + r][input_column(0)] = 16384 + 128 * r;
+        tables.coef[28 + r][16 + r % 2] = 16384;
+    }
+    for (int r = 8; r < 12; r++) {
+        tables.coef[16 + r][input_column(1)] = 2048 * (r - 9);
+        tables.coef[16 + r][slot_column(0)] = 16384;
+    }
+    tables.coef[0][slot_column(0)] = 1000;
+    tables.column_mask = bit(input_column(0)) | bit(input_column(1)) | bit(slot_column(0));
+
+    chain.input = diode_input(16);
+    chain.input.host[0] = -2300;
+    chain.input.host[1] = 80;
+    chain.input.clear = true;
+    return chain;
+}
+
+// Group 0 moves at the first decision (a columns) and pushes group 1 over at the second (b columns),
+// which pushes group 2 over at the third. Group 2 has one slot, in the mask or not.
+Chain end_point_chain(int a, int b, bool third_masked, bool third_enabled, int last = 40) {
+    Chain chain;
+    Tables &tables = chain.tables;
+    diode_groups(tables, 3);
+    for (int g = 0; g < 3; g++) {
+        tables.enable[g] = g < 2 || third_enabled;
+        tables.test_row[g] = g;
+        tables.hysteresis[g] = 100;
+    }
+    uint64_t mask = bit(input_column(0));
+    tables.coef[16][input_column(0)] = 16384;
+    for (int j = 0; j < a; j++) {
+        diode_slot(tables, j, 0);
+        tables.coef[17][slot_column(j)] = -16384 / a;
+        mask |= bit(slot_column(j));
+    }
+    for (int j = a; j < a + b; j++) {
+        diode_slot(tables, j, 1);
+        tables.coef[18][slot_column(j)] = -16384 / b;
+        mask |= bit(slot_column(j));
+    }
+    diode_slot(tables, a + b, 2);
+    tables.coef[2][slot_column(a + b)] = 2000;
+    tables.coef[30][slot_column(a + b)] = 16384;
+    if (third_masked)
+        mask |= bit(slot_column(a + b));
+    tables.coef[0][slot_column(0)] = 3000;
+    tables.coef[1][slot_column(a)] = -1500;
+    tables.coef[28][input_column(0)] = 16384;
+
+    tables.column_mask = pad_mask(mask, last, filler(mask | bit(slot_column(a + b))));
+    for (int c = 0; c < 44; c++)
+        if ((tables.column_mask & bit(c)) && !(mask & bit(c)))
+            tables.coef[39][c] = 1;
+
+    chain.input = diode_input(3);
+    chain.input.host[0] = -3000;
+    chain.input.clear = true;
+    return chain;
+}
+
+// Slot 1 of group 0 changes with slot 0 but its column is not in the mask, and the only slot of
+// group 1 is not either. Both columns have coefficients, which a masked column must never add.
+Chain mask_gap() {
+    Chain chain;
+    Tables &tables = chain.tables;
+    diode_groups(tables, 2);
+    for (int g = 0; g < 2; g++) {
+        tables.enable[g] = true;
+        tables.test_row[g] = g;
+        tables.hysteresis[g] = 100;
+    }
+    diode_slot(tables, 0, 0);
+    diode_slot(tables, 1, 0);
+    diode_slot(tables, 2, 1);
+    tables.coef[16][input_column(0)] = 16384;
+    tables.coef[16][slot_column(0)] = 16384;
+    tables.coef[16][slot_column(1)] = 16384;
+    tables.coef[17][input_column(1)] = 16384;
+    tables.coef[17][slot_column(2)] = 16384;
+    tables.coef[0][slot_column(0)] = 3000;
+    tables.coef[1][slot_column(1)] = 3000;
+    tables.coef[2][slot_column(2)] = 3000;
+    tables.coef[28][slot_column(1)] = 16384;
+    tables.coef[29][slot_column(2)] = 16384;
+    tables.column_mask = bit(input_column(0)) | bit(input_column(1)) | bit(slot_column(0));
+
+    chain.input = diode_input(2);
+    chain.input.host[0] = -2300;
+    chain.input.host[1] = -3000;
+    chain.input.clear = true;
+    return chain;
+}
+
+// Test values exactly at +h and -h. Group 0 reaches +h at f = 256, group 1 sits at -h at f = 0,
+// and group 2 has no diode-decided ticks and follows the sign of its test value.
+Chain hysteresis_edges() {
+    Chain chain;
+    Tables &tables = chain.tables;
+    diode_groups(tables, 3);
+    diode_slot(tables, 0, 0);
+    for (int g = 0; g < 3; g++) {
+        tables.enable[g] = true;
+        tables.test_row[g] = g;
+        tables.hysteresis[g] = 100 + 50 * g;
+        tables.coef[16 + g][input_column(g)] = 16384;
+        tables.coef[28 + g][input_column(g)] = 16384;
+    }
+    tables.coef[16][slot_column(0)] = 16384;
+    tables.coef[0][slot_column(0)] = 3000;
+    tables.column_mask = bit(input_column(0)) | bit(input_column(1)) | bit(input_column(2)) | bit(slot_column(0));
+
+    chain.input = diode_input(2);
+    chain.input.counts[2][1] = 150;
+    chain.input.host[0] = 100 - 4688;
+    chain.input.host[1] = -150;
+    chain.input.host[2] = -201;
+    chain.input.clear = true;
+    return chain;
 }
 
 // states and outputs driven into saturation in both directions
@@ -388,19 +778,12 @@ Tables saturation_tables() {
     tables.coef[29][16] = -131072;
     tables.coef[30][0] = 16384;
     tables.coef[31][1] = 16384;
+    tables.column_mask = compiler_mask(tables);
     return tables;
 }
 
-StepInput hand_input() {
-    StepInput input;
-    input.counts[0][0] = 60;
-    input.counts[0][1] = 90;
-    input.host[0] = 15000;
-    return input;
-}
-
-// random set with every group enabled on its own test row
-Tables random_tables(std::mt19937 &random, bool wide) {
+// random set with most groups enabled on their own test row
+Tables random_tables(std::mt19937 &random, bool wide, int mask_kind) {
     Tables tables;
     auto uniform = [&](int low, int high) { return std::uniform_int_distribution<int>(low, high)(random); };
     for (int r = 0; r < 40; r++) {
@@ -433,6 +816,22 @@ Tables random_tables(std::mt19937 &random, bool wide) {
         tables.input_kind[i] = uniform(0, 3);
         tables.input_index[i] = uniform(0, 13);
     }
+
+    // full mask, a compiled sparse set, or a sparse mask over coefficients that stay
+    if (mask_kind == 0) {
+        tables.column_mask = kEveryColumn;
+    } else {
+        uint64_t mask = 0;
+        for (int c = 0; c < 44; c++)
+            if (uniform(0, 2) > 0)
+                mask |= bit(c);
+        if (mask_kind == 1)
+            for (int r = 0; r < 40; r++)
+                for (int c = 0; c < 44; c++)
+                    if (!(mask & bit(c)))
+                        tables.coef[r][c] = 0;
+        tables.column_mask = mask;
+    }
     return tables;
 }
 
@@ -460,189 +859,100 @@ StepInput random_input(std::mt19937 &random) {
 
 void register_checks(Bench &bench) {
     std::printf("register port\n");
+
+    // check the column mask reset value before anything writes it
+    for (uint32_t address : {0x04900u, 0x04904u, 0x14900u, 0x14904u}) {
+        uint32_t value = 1;
+        const bool error = bench.access(false, address, 0, value);
+        bench.check(!error && value == 0, "rtl: COLUMN_MASK reads 0 after reset at " + std::to_string(address), value, 0);
+    }
+
     bench.write(0x14000 + 5 * 4, 0xfffffff7);
-    bench.check(bench.read(0x14000 + 5 * 4) == 7, "ROW_SHIFT readback", bench.read(0x14000 + 5 * 4), 7);
+    bench.check(bench.read(0x14000 + 5 * 4) == 7, "rtl: ROW_SHIFT readback", bench.read(0x14000 + 5 * 4), 7);
     bench.write(0x04100 + 11 * 4, 0x1ffff);
-    bench.check(bench.read(0x04100 + 11 * 4) == 0x1ffff, "HYSTERESIS readback", bench.read(0x04100 + 11 * 4),
+    bench.check(bench.read(0x04100 + 11 * 4) == 0x1ffff, "rtl: HYSTERESIS readback", bench.read(0x04100 + 11 * 4),
                 0x1ffff);
     bench.write(0x14200 + 3 * 8, 0x3f2b);
-    bench.check(bench.read(0x14200 + 3 * 8) == 0x3f2b, "SLOT readback", bench.read(0x14200 + 3 * 8), 0x3f2b);
+    bench.check(bench.read(0x14200 + 3 * 8) == 0x3f2b, "rtl: SLOT readback", bench.read(0x14200 + 3 * 8), 0x3f2b);
     bench.write(0x04400 + (7 * 16 + 9) * 4, 0xd);
-    bench.check(bench.read(0x04400 + (7 * 16 + 9) * 4) == 0xd, "PATTERN readback",
+    bench.check(bench.read(0x04400 + (7 * 16 + 9) * 4) == 0xd, "rtl: PATTERN readback",
                 bench.read(0x04400 + (7 * 16 + 9) * 4), 0xd);
     bench.write(0x10000 + (39 * 64 + 43) * 4, 0x2abcd);
     bench.write(0x10000 + (38 * 64 + 43) * 4, 0x15432);
-    bench.check(bench.read(0x10000 + (39 * 64 + 43) * 4) == 0x2abcd, "COEF readback high half",
+    bench.check(bench.read(0x10000 + (39 * 64 + 43) * 4) == 0x2abcd, "rtl: COEF readback high half",
                 bench.read(0x10000 + (39 * 64 + 43) * 4), 0x2abcd);
-    bench.check(bench.read(0x10000 + (38 * 64 + 43) * 4) == 0x15432, "COEF readback low half",
+    bench.check(bench.read(0x10000 + (38 * 64 + 43) * 4) == 0x15432, "rtl: COEF readback low half",
                 bench.read(0x10000 + (38 * 64 + 43) * 4), 0x15432);
+
+    // write both mask words of both banks, unused bits read as zero
+    bench.write(0x04900, 0xa5a5f00f);
+    bench.write(0x04904, 0xfffff5a5);
+    bench.write(0x14900, 0x0ff01234);
+    bench.write(0x14904, 0x00000abc);
+    bench.check(bench.read(0x04900) == 0xa5a5f00f, "rtl: COLUMN_MASK bank 0 low", bench.read(0x04900), 0xa5a5f00f);
+    bench.check(bench.read(0x04904) == 0x5a5, "rtl: COLUMN_MASK bank 0 high", bench.read(0x04904), 0x5a5);
+    bench.check(bench.read(0x14900) == 0x0ff01234, "rtl: COLUMN_MASK bank 1 low", bench.read(0x14900), 0x0ff01234);
+    bench.check(bench.read(0x14904) == 0xabc, "rtl: COLUMN_MASK bank 1 high", bench.read(0x14904), 0xabc);
+
     uint32_t value = 1;
     const bool unmapped = bench.access(false, 0x00000 + (40 * 64) * 4, 0, value);
-    bench.check(unmapped && value == 0, "unmapped COEF row reads zero with error", unmapped, 1);
+    bench.check(unmapped && value == 0, "rtl: unmapped COEF row reads zero with error", unmapped, 1);
     const bool column = bench.access(true, 0x00000 + 44 * 4, 5, value);
-    bench.check(column, "COEF column 44 is unmapped", column, 1);
+    bench.check(column, "rtl: COEF column 44 is unmapped", column, 1);
+    const bool beyond = bench.access(false, 0x04908, 0, value);
+    bench.check(beyond, "rtl: offset 0x04908 is unmapped", beyond, 1);
     const bool read_only = bench.access(true, kUnbanked + 0x100, 5, value);
-    bench.check(read_only, "STATE write is refused", read_only, 1);
-    const bool counter = bench.access(true, kUnbanked + 0x400, 5, value);
-    bench.check(counter, "NONCONV_COUNT write is refused", counter, 1);
+    bench.check(read_only, "rtl: STATE write is refused", read_only, 1);
+    const bool counter = bench.access(true, kCounters, 5, value);
+    bench.check(counter, "rtl: NONCONV_COUNT write is refused", counter, 1);
     bench.write(kUnbanked + 11 * 4, 0x3ffff);
-    bench.check(bench.read(kUnbanked + 11 * 4) == 0x3ffff, "INPUT_VALUE readback", bench.read(kUnbanked + 11 * 4),
-                0x3ffff);
+    bench.check(bench.read(kUnbanked + 11 * 4) == 0x3ffff, "rtl: INPUT_VALUE readback",
+                bench.read(kUnbanked + 11 * 4), 0x3ffff);
 }
 
-#ifdef SOLVER_WITH_MODEL
-// Partition A of the bit-exact model and the RTL on the same sets, frames and inputs.
-// Partition B gets the same tables so that its output rows, the coupling inputs of A, move.
-void model_comparison(Bench &bench, int sets, int steps_per_set) {
-    std::printf("bit-exact model, %d sets of %d steps\n", sets, steps_per_set);
-    hil::Model model(kInputs);
-    std::mt19937 random(777);
-    hil::StepResult previous{};
-    int compared = 0, passes = 0, nonconverged = 0;
-    const uint32_t counter_start[3] = {bench.read(kUnbanked + 0x400), bench.read(kUnbanked + 0x404),
-                                       bench.read(kUnbanked + 0x408)};
-    // the hand-made sets first, then random ones
-    const int special = 4;
-    for (int set = 0; set < special + sets; set++) {
-        const bool wide = set % 3 == 2;
-        Tables tables = set == 0 ? hand_tables() : set == 1 ? late_split_tables() : set == 2 ? many_split_tables()
-                        : set == 3 ? saturation_tables() : random_tables(random, wide);
-        const int bank = 1 - model.active_bank();
-        load_tables(bench, tables, bank);
-        auto model_write = [&](uint32_t offset, uint32_t data) {
-            for (uint32_t base : {0x100000u, 0x200000u})
-                if (model.write(base | (static_cast<uint32_t>(bank) << 16) | offset, data) != hil::kOk) {
-                    std::printf("  FAIL model refused write 0x%06x\n", base | offset);
-                    bench.failures++;
-                }
-        };
-        for (int r = 0; r < 40; r++)
-            for (int c = 0; c < 44; c++)
-                model_write((r * 64 + c) * 4, static_cast<uint32_t>(tables.coef[r][c]) & 0x3ffff);
-        for (int r = 0; r < 40; r++)
-            model_write(0x4000 + r * 4, tables.shift[r]);
-        for (int k = 0; k < 12; k++)
-            model_write(0x4100 + k * 4, tables.hysteresis[k]);
-        for (int j = 0; j < 16; j++) {
-            const Slot &slot = tables.slot[j];
-            model_write(0x4200 + j * 8, slot.group | (slot.destination << 4) | (slot.select << 8));
-            model_write(0x4204 + j * 8, static_cast<uint32_t>(slot.constant) & 0x3ffff);
-        }
-        for (int g = 0; g < 16; g++)
-            model_write(0x4300 + g * 4, (tables.enable[g] ? 1 : 0) | (tables.test_row[g] << 4));
-        for (int g = 0; g < 16; g++)
-            for (int p = 0; p < 16; p++)
-                model_write(0x4400 + (g * 16 + p) * 4, tables.positive[g][p] | (tables.negative[g][p] << 2));
-        for (int i = 0; i < 12; i++)
-            model_write(0x4800 + i * 4, tables.input_kind[i] | (tables.input_index[i] << 8));
-        model.write(0x000010, static_cast<uint32_t>(bank));
-
-        for (int step = 0; step < steps_per_set; step++) {
-            StepInput input = set == 0 ? hand_input() : set == 1 ? late_split_input()
-                              : set == 2 ? many_split_input() : random_input(random);
-            if (set == 3) {
-                input = StepInput();
-                input.host[0] = 131071;
-            }
-            if (set < special && step > 0)
-                for (int g = 0; g < 16; g++)
-                    for (int p = 0; p < 16; p++)
-                        input.counts[g][p] = set == 3 ? 0 : input.counts[g][p];
-            hil::GateFrame frame;
-            for (int g = 0; g < 16; g++)
-                for (int p = 0; p < 16; p++)
-                    frame.count[g][p] = static_cast<uint8_t>(input.counts[g][p]);
-            frame.bank_tag = model.frame_bank();
-            for (int i = 0; i < 12; i++) {
-                model.write(0x180000 + i * 4, static_cast<uint32_t>(input.host[i]) & 0x3ffff);
-                model.write(0x280000 + i * 4, static_cast<uint32_t>(input.host[i] ^ 0x155) & 0x3ffff);
-                bench.write(kUnbanked + i * 4, static_cast<uint32_t>(input.host[i]) & 0x3ffff);
-            }
-            // coupling and machine values of the previous step, as the other units would hold them
-            for (int i = 0; i < 12; i++)
-                set_field(bench.dut->coupling_in.data(), 18 * i, 18,
-                          static_cast<uint32_t>(previous.partition[1].output[i]));
-            for (int i = 0; i < 4; i++)
-                set_field(bench.dut->machine_in.data(), 18 * i, 18, static_cast<uint32_t>(previous.machine[i]));
-            bench.counts = input.counts;
-
-            // each hand-made set and the first random one start from zero states in both
-            const bool clear = set <= special && step == 0;
-            if (clear)
-                model.write(0x000008, 1);
-            const hil::StepResult result = model.step(frame);
-            const hil::PartitionResult &want = result.partition[0];
-
-            bench.dut->step_start = 1;
-            bench.dut->step_bank = model.active_bank();
-            bench.dut->step_clear = clear;
-            bench.tick();
-            bench.dut->step_start = 0;
-            bench.dut->step_clear = 0;
-            int passes_seen = -1;
-            bool nonconv_seen = false;
-            for (int c = 1; c <= 95; c++) {
-                if (bench.dut->step_done) {
-                    passes_seen = bench.dut->passes;
-                    nonconv_seen = bench.dut->nonconv;
-                }
-                bench.tick();
-            }
-            char what[96];
-            std::snprintf(what, sizeof what, "model set %d step %d passes", set, step);
-            bench.check(passes_seen == want.passes, what, passes_seen, want.passes);
-            std::snprintf(what, sizeof what, "model set %d step %d nonconv", set, step);
-            bench.check(nonconv_seen == !want.converged, what, nonconv_seen, !want.converged);
-            for (int s = 0; s < 16; s++) {
-                const int32_t got = static_cast<int32_t>(bench.read(kUnbanked + 0x100 + s * 4));
-                std::snprintf(what, sizeof what, "model set %d step %d STATE[%d]", set, step, s);
-                bench.check(got == want.state[s], what, got, want.state[s]);
-            }
-            for (int o = 0; o < 12; o++) {
-                const int32_t got = sign_extend(field(bench.dut->out_rows.data(), 18 * o, 18), 18);
-                std::snprintf(what, sizeof what, "model set %d step %d out_rows[%d]", set, step, o);
-                bench.check(got == want.output[o], what, got, want.output[o]);
-            }
-            for (int g = 0; g < 16; g++) {
-                const int got = static_cast<int>(bench.read(kUnbanked + 0x300 + g * 4));
-                std::snprintf(what, sizeof what, "model set %d step %d FRACTION[%d]", set, step, g);
-                bench.check(got == want.fraction[g], what, got, want.fraction[g]);
-            }
-            previous = result;
-            compared++;
-            passes += want.passes;
-            nonconverged += !want.converged;
-        }
-    }
-    std::printf("  %d steps compared with the model: passes %d, nonconverged %d\n", compared, passes,
-                nonconverged);
-    const char *names[3] = {"model NONCONV_COUNT", "model SAT_COUNT", "model PASS_COUNT"};
-    for (int counter = 0; counter < 3; counter++) {
-        uint32_t want = 0;
-        model.read(0x180400 + 4 * counter, want);
-        const uint32_t got = bench.read(kUnbanked + 0x400 + 4 * counter) - counter_start[counter];
-        bench.check(got == want, names[counter], got, want);
-    }
+// checks of a case's own shape, so that a case that drifts away from its edge is noticed
+void expect(Bench &bench, const std::string &name, bool ok, const char *what, long long got, long long want) {
+    bench.check(ok, name + " case: " + what, got, want);
 }
-#endif
+
+const Decision *decision_at(const StepResult &result, int index) {
+    return index < static_cast<int>(result.decisions.size()) ? &result.decisions[index] : nullptr;
+}
+
+StepResult run_case(Runner &runner, const std::string &name, const Chain &chain) {
+    runner.load(chain.tables);
+    const StepResult result = runner.step(name, chain.input);
+    std::printf("  %s: %s; passes %d, nonconv %d\n", name.c_str(), trace(result).c_str(), result.passes,
+                result.nonconv);
+    return result;
+}
 
 }  // namespace
 
 int main(int argc, char **argv) {
     Fault fault = Fault::none;
     int random_steps = 60;
-    [[maybe_unused]] int model_sets = 6;
+    const char *failure_list = nullptr;
     for (int a = 1; a < argc; a++) {
-        if (!std::strcmp(argv[a], "--fault=split_rounding"))
+        const std::string option = argv[a];
+        if (option == "--fault=split_rounding")
             fault = Fault::split_rounding;
-        else if (!std::strcmp(argv[a], "--fault=hysteresis_edge"))
+        else if (option == "--fault=hysteresis_edge")
             fault = Fault::hysteresis_edge;
-        else if (!std::strcmp(argv[a], "--fault=pass_window"))
+        else if (option == "--fault=pass_window")
             fault = Fault::pass_window;
-        else if (!std::strncmp(argv[a], "--steps=", 8))
+        else if (option == "--fault=unresolved_rule")
+            fault = Fault::unresolved_rule;
+        else if (option == "--fault=column_mask")
+            fault = Fault::column_mask;
+        else if (option.rfind("--steps=", 0) == 0)
             random_steps = std::atoi(argv[a] + 8);
-        else if (!std::strncmp(argv[a], "--model-sets=", 13))
-            model_sets = std::atoi(argv[a] + 13);
+        else if (option.rfind("--failures=", 0) == 0)
+            failure_list = argv[a] + 11;
+        else {
+            std::printf("unknown option %s\n", argv[a]);
+            return 2;
+        }
     }
 
     Bench bench;
@@ -652,139 +962,320 @@ int main(int argc, char **argv) {
     bench.dut->rst = 0;
     bench.tick();
     std::printf("solver_partition NIN=%d\n", kInputs);
+#ifdef SOLVER_WITH_MODEL
+    std::printf("comparing with the reference and partition A of the bit-exact model\n");
+#else
+    std::printf("comparing with the reference only\n");
+#endif
 
     register_checks(bench);
+    Runner runner(bench, fault);
 
-    // hand-made set: a correction pass, then a split
+    // hand-made set with held register accesses
     std::printf("hand-made coefficient set\n");
-    Tables tables = hand_tables();
-    load_tables(bench, tables, 1);
-    Partition model;
-    StepResult expected;
-    StepInput input = hand_input();
-    input.clear = true;
-    int hand_passes = 0, hand_splits = 0;
-    for (int step = 0; step < 4; step++) {
-        char name[32];
-        std::snprintf(name, sizeof name, "hand step %d", step);
-        // a host value written at cycle 3 waits for the inputs to be taken; a table read waits too
-        MidStep write_value, read_table;
-        write_value.cycle = 3;
-        write_value.write = true;
-        write_value.address = kUnbanked + 0;
-        write_value.data = 12345;
-        read_table.cycle = 5;
-        read_table.address = 0x14000 + 16 * 4;
-        MidStep *access = step == 1 ? &write_value : step == 2 ? &read_table : nullptr;
-        run_step(bench, tables, input, 1, model, expected, fault, name, access);
-        if (step == 1) {
-            bench.check(write_value.answered > 12 && !write_value.error, "INPUT_VALUE write held past cycle 12",
-                        write_value.answered, 13);
-            bench.check(bench.read(kUnbanked + 0) == 12345, "held INPUT_VALUE write took effect",
-                        bench.read(kUnbanked + 0), 12345);
+    {
+        const Tables tables = hand_tables();
+        runner.load(tables);
+        StepInput input = hand_input();
+        input.clear = true;
+        int passes = 0, splits = 0;
+        for (int step = 0; step < 4; step++) {
+            const std::string name = "hand step " + std::to_string(step);
+            // a host value written at cycle 3 waits until the inputs are read, a table read until cycle 35
+            MidStep write_value;
+            write_value.cycle = 3;
+            write_value.write = true;
+            write_value.address = kUnbanked;
+            write_value.data = 12345;
+            MidStep read_table;
+            read_table.cycle = 5;
+            read_table.address = runner.bank() ? 0x14000 : 0x04000;
+            MidStep read_coef;
+            read_coef.cycle = 10;
+            read_coef.address = (runner.bank() ? 0x10000 : 0) + (16 * 64 + 28) * 4;
+            StepOptions options;
+            options.access = step == 1 ? &write_value : step == 2 ? &read_table : step == 3 ? &read_coef : nullptr;
+            const StepResult result = runner.step(name, input, options);
+            std::printf("  step %d: %s; passes %d, f0 %d, y0 %d\n", step, trace(result).c_str(), result.passes,
+                        runner.partition().fraction[0], runner.partition().output[0]);
+            if (options.access)
+                std::printf("  access at cycle %d answered at cycle %d\n", options.access->cycle, options.access->answered);
+            if (step == 1) {
+                bench.check(write_value.answered >= 7 && !write_value.error,
+                            name + " rtl: INPUT_VALUE write held past cycle 6", write_value.answered, 7);
+                bench.check(bench.read(kUnbanked) == 12345, name + " rtl: held INPUT_VALUE write took effect",
+                            bench.read(kUnbanked), 12345);
+            }
+            if (step == 2) {
+                bench.check(read_table.answered >= 35 && !read_table.error, name + " rtl: ROW_SHIFT read held to cycle 35",
+                            read_table.answered, 35);
+                bench.check(read_table.read == static_cast<uint32_t>(tables.shift[0]), name + " rtl: ROW_SHIFT read value",
+                            read_table.read, tables.shift[0]);
+            }
+            if (step == 3)
+                bench.check(read_coef.answered > 0 && !read_coef.error && read_coef.read == 16384,
+                            name + " rtl: COEF read in a step", read_coef.read, 16384);
+            passes += result.passes;
+            splits += result.splits;
+            input.clear = false;
         }
-        if (step == 2)
-            bench.check(read_table.answered > 40 && read_table.read == static_cast<uint32_t>(tables.shift[16]),
-                        "ROW_SHIFT read held while the step reads its tables", read_table.answered, 41);
-        std::printf("  step %d: passes %d splits %d nonconv %d, f0 %d, t-row output %d\n", step, expected.passes,
-                    expected.splits, expected.nonconv, model.fraction[0], model.output[0]);
-        hand_passes += expected.passes;
-        hand_splits += expected.splits;
-        input.clear = false;
+        expect(bench, "hand", passes > 0 && splits > 0, "a correction and a split", passes * 100 + splits, 101);
     }
-    bench.check(hand_passes > 0 && hand_splits > 0, "hand set exercises a correction and a split",
-                hand_passes * 100 + hand_splits, 101);
 
-    std::printf("late split at the edge of the window\n");
-    tables = late_split_tables();
-    load_tables(bench, tables, 0);
-    input = late_split_input();
-    input.clear = true;
-    run_step(bench, tables, input, 0, model, expected, fault, "late split");
-    std::printf("  passes %d splits %d nonconv %d last decision %d\n", expected.passes, expected.splits,
-                expected.nonconv, expected.last_decision);
-    bench.check(expected.passes == 2 && expected.splits == 2 && expected.nonconv && expected.last_decision == 84,
-                "late split case reaches a split decision at 84", expected.last_decision, 84);
+    // an empty mask issues no column
+    std::printf("empty column mask\n");
+    {
+        Tables tables = hand_tables();
+        tables.column_mask = 0;
+        StepInput input = hand_input();
+        input.clear = true;
+        runner.load(tables);
+        const StepResult result = runner.step("empty mask", input);
+        std::printf("  empty mask: %s\n", trace(result).c_str());
+        expect(bench, "empty mask", result.first_decision == 36 && runner.partition().output[0] == 0,
+               "first decision at 36, nothing accumulated", result.first_decision, 36);
+    }
 
-    std::printf("many groups split together\n");
-    tables = many_split_tables();
-    load_tables(bench, tables, 1);
-    input = many_split_input();
-    input.clear = true;
-    run_step(bench, tables, input, 1, model, expected, fault, "many splits");
-    std::printf("  passes %d splits %d nonconv %d, groups splitting in one decision %d\n", expected.passes,
-                expected.splits, expected.nonconv, expected.most_splits);
-    bench.check(expected.most_splits >= 12, "many groups split in one decision", expected.most_splits, 12);
+    // split whose one-column pass ends exactly at 84, and the same a cycle later
+    std::printf("late split\n");
+    {
+        StepResult edge = run_case(runner, "late split at 84", split_chain(1, 2, 41));
+        const Decision *second = decision_at(edge, 1);
+        expect(bench, "late split at 84",
+               edge.first_decision == 49 && second && second->cycle == 60 && second->splits == 1 &&
+                   second->end == 84 && second->outcome == Outcome::issued && !edge.nonconv && edge.passes == 2,
+               "split at 60 issued to 84, converged", second ? second->end : -1, 84);
+        StepResult late = run_case(runner, "late split at 85", split_chain(1, 3, 41));
+        second = decision_at(late, 1);
+        expect(bench, "late split at 85",
+               second && second->cycle == 61 && second->splits == 1 && second->outcome == Outcome::unresolved &&
+                   late.nonconv && runner.partition().fraction[0] == 256,
+               "split at 61 unresolved, f0 stays 256", runner.partition().fraction[0], 256);
+    }
+
+    // 16 groups split in one decision (15 with 12 inputs), at the edge and a cycle later
+    std::printf("many splits\n");
+    {
+        const int splitting = kInputs == 8 ? 16 : 15;
+        StepResult edge = run_case(runner, "many splits", many_splits(0));
+        const Decision *second = decision_at(edge, 1);
+        expect(bench, "many splits",
+               second && second->splits == splitting && second->end == 84 && second->outcome == Outcome::issued &&
+                   !edge.nonconv && edge.passes == 2,
+               "all split in one decision, pass to 84", second ? second->splits : -1, splitting);
+        StepResult late = run_case(runner, "many splits late", many_splits(1));
+        second = decision_at(late, 1);
+        expect(bench, "many splits late",
+               second && second->splits == splitting && second->outcome == Outcome::unresolved && late.nonconv,
+               "unresolved a cycle later", second ? second->cycle + second->splits : -1, 62);
+    }
+
+    // 16 groups to end points on the shortest pass, then a split from the snapshot
+    std::printf("end points then split\n");
+    {
+        StepResult result = run_case(runner, "end points then split", end_points_then_split());
+        const Decision *first = decision_at(result, 0);
+        const Decision *second = decision_at(result, 1);
+        expect(bench, "end points then split",
+               first && first->moved == 16 && first->changed == 1 && second && second->cycle == 45 &&
+                   second->splits == 4 && !result.nonconv,
+               "16 moved on one column, 4 split at 45", second ? second->splits : -1, 4);
+    }
+
+    // decisions at 75 and 76 without a split
+    std::printf("unresolved at the end of the window\n");
+    {
+        struct Variant {
+            const char *name;
+            int a;
+            bool masked;
+            bool enabled;
+        };
+        const Variant variants[] = {
+            {"end of window 75", 6, true, true},        {"end of window 76", 7, true, true},
+            {"end of window 75 unmasked", 6, false, true}, {"end of window 76 unmasked", 7, false, true},
+            {"end of window 76 no move", 7, true, false},
+        };
+        for (const Variant &variant : variants) {
+            const Counters before = runner.counters();
+            StepResult result = run_case(runner, variant.name, end_point_chain(variant.a, 5, variant.masked, variant.enabled));
+            const Decision *third = decision_at(result, 2);
+            const bool late = variant.a == 7;
+            const int fraction = runner.partition().fraction[2];
+            bool ok = third && third->cycle == (late ? 76 : 75);
+            if (late)
+                ok = ok && third->outcome == Outcome::unresolved && fraction == 0 &&
+                     result.nonconv == variant.enabled;
+            else
+                ok = ok && third->outcome != Outcome::unresolved && fraction == 256 && !result.nonconv;
+            expect(bench, variant.name, ok, "third decision and group 2", fraction, late ? 0 : 256);
+            expect(bench, variant.name, runner.counters().nonconv == before.nonconv + (result.nonconv ? 1 : 0),
+                   "NONCONV_COUNT only when a group moved", runner.counters().nonconv, before.nonconv);
+        }
+    }
+
+    // first decision at the floor and just above it
+    std::printf("small column mask\n");
+    {
+        StepResult edge = run_case(runner, "small mask at 84", split_chain(8, 1, 28));
+        const Decision *second = decision_at(edge, 1);
+        expect(bench, "small mask at 84",
+               edge.last_issue == 28 && edge.first_decision == 36 && second && second->end == 84 &&
+                   second->outcome == Outcome::issued && !edge.nonconv,
+               "L 28, first decision 36, split pass to 84", second ? second->end : -1, 84);
+        StepResult late = run_case(runner, "small mask at 85", split_chain(8, 2, 28));
+        second = decision_at(late, 1);
+        expect(bench, "small mask at 85",
+               second && second->end == 85 && second->outcome == Outcome::not_issued && late.nonconv &&
+                   runner.partition().fraction[0] > 0 && runner.partition().fraction[0] < 256,
+               "split applied, pass to 85 not issued", second ? second->end : -1, 85);
+        StepResult above = run_case(runner, "mask with L 29", split_chain(7, 2, 29));
+        second = decision_at(above, 1);
+        expect(bench, "mask with L 29",
+               above.last_issue == 29 && above.first_decision == 37 && second && second->end == 84 &&
+                   second->outcome == Outcome::issued,
+               "first decision 37, split pass to 84", second ? second->end : -1, 84);
+    }
+
+    // test values on the hysteresis
+    std::printf("hysteresis edges\n");
+    {
+        Chain chain = hysteresis_edges();
+        runner.load(chain.tables);
+        const int levels[3] = {-201, 200, 201};
+        const int fractions[3] = {256, 256, 0};
+        for (int step = 0; step < 3; step++) {
+            const std::string name = "hysteresis step " + std::to_string(step);
+            chain.input.host[2] = levels[step];
+            const StepResult result = runner.step(name, chain.input);
+            std::printf("  %s: %s; f0 %d, f1 %d, f2 %d\n", name.c_str(), trace(result).c_str(),
+                        runner.partition().fraction[0], runner.partition().fraction[1], runner.partition().fraction[2]);
+            expect(bench, name,
+                   runner.partition().fraction[0] == 256 && runner.partition().fraction[1] == 0 &&
+                       runner.partition().fraction[2] == fractions[step] && result.splits == 0,
+                   "t = h and t = -h are consistent", runner.partition().fraction[2], fractions[step]);
+            chain.input.clear = false;
+        }
+    }
+
+    // a changed source column left out of the correction passes
+    std::printf("mask gap\n");
+    {
+        StepResult result = run_case(runner, "mask gap", mask_gap());
+        const Decision *first = decision_at(result, 0);
+        expect(bench, "mask gap",
+               first && first->moved == 2 && first->changed == 1 && result.splits == 1 && !result.nonconv &&
+                   runner.partition().state[1] == 0 && runner.partition().state[2] == 0 &&
+                   runner.partition().fraction[1] == 256,
+               "two moved, one column streamed, unmasked rows untouched", first ? first->changed : -1, 1);
+    }
+
+    // counter clear, in a step and between steps
+    std::printf("counter clear\n");
+    {
+        const Chain chain = end_point_chain(7, 5, true, true);
+        runner.load(chain.tables);
+        StepInput input = chain.input;
+        runner.step("clear counters step 0", input);
+        StepOptions options;
+        options.clear_counters_cycle = 40;
+        runner.step("clear counters step 1", input, options);
+        runner.step("clear counters step 2", input);
+        expect(bench, "clear counters", runner.counters().nonconv == 1, "one step counted after the clear",
+               runner.counters().nonconv, 1);
+        runner.step("clear counters step 3", input);
+        runner.clear_counters_now();
+        const uint32_t held = bench.read(kCounters);
+        bench.check(held == runner.counters().nonconv, "clear counters rtl: NONCONV_COUNT held until the step start",
+                    held, runner.counters().nonconv);
+        runner.step("clear counters step 4", input);
+        std::printf("  NONCONV_COUNT %u after a pulse between steps, %u after the next step\n", held,
+                    bench.read(kCounters));
+        expect(bench, "clear counters", runner.counters().nonconv == 1, "cleared before step 4",
+               runner.counters().nonconv, 1);
+    }
 
     std::printf("saturation\n");
-    tables = saturation_tables();
-    load_tables(bench, tables, 1);
-    input = StepInput();
-    input.host[0] = 131071;
-    input.clear = true;
-    for (int step = 0; step < 3; step++) {
-        char name[32];
-        std::snprintf(name, sizeof name, "saturation step %d", step);
-        run_step(bench, tables, input, 1, model, expected, fault, name);
-        std::printf("  step %d: x0 %d b(x0) %d x1 %d y0 %d y1 %d saturated %d\n", step, model.state[0],
-                    broadcast(model.state[0]), model.state[1], model.output[0], model.output[1], expected.saturated);
-        input.clear = false;
-    }
-    bench.check(model.state[0] == 0x7fffffff && broadcast(model.state[0]) == 131071,
-                "saturated state broadcasts +131071", broadcast(model.state[0]), 131071);
-
-    // random sets in both banks
-    std::mt19937 random(12345);
-    int passes = 0, splits = 0, nonconv = 0, saturated = 0;
-    Partition random_model;
-    bool clear = true;
-    for (int step = 0; step < random_steps; step++) {
-        const int bank = (step / 10) & 1;
-        if (step % 10 == 0) {
-            const bool wide = (step / 10) % 3 == 2;
-            tables = random_tables(random, wide);
-            std::printf("random set %d in bank %d%s\n", step / 10, bank, wide ? ", full-range coefficients" : "");
-            load_tables(bench, tables, bank);
+    {
+        runner.load(saturation_tables());
+        StepInput input;
+        input.host[0] = 131071;
+        input.clear = true;
+        for (int step = 0; step < 3; step++) {
+            runner.step("saturation step " + std::to_string(step), input);
+            const Partition &partition = runner.partition();
+            std::printf("  step %d: x0 %d b(x0) %d x1 %d y0 %d y1 %d\n", step, partition.state[0],
+                        broadcast(partition.state[0]), partition.state[1], partition.output[0], partition.output[1]);
+            input.clear = false;
         }
-        input = random_input(random);
-        input.clear = clear;
-        clear = false;
-        char name[32];
-        std::snprintf(name, sizeof name, "random step %d", step);
-        run_step(bench, tables, input, bank, random_model, expected, fault, name);
-        passes += expected.passes;
-        splits += expected.splits;
-        nonconv += expected.nonconv;
-        saturated += expected.saturated;
-    }
-    std::printf("random steps %d: passes %d, split decisions %d, nonconverged %d, saturated %d\n", random_steps,
-                passes, splits, nonconv, saturated);
-
-#ifdef SOLVER_WITH_MODEL
-    // the model runs from its own reset, so it comes after the counter check below
-    const bool with_model = true;
-#else
-    const bool with_model = false;
-#endif
-
-    // counters accumulate over every step since reset
-    std::printf("counters\n");
-    const uint32_t pass_count = bench.read(kUnbanked + 0x408);
-    const uint32_t nonconv_count = bench.read(kUnbanked + 0x400);
-    const uint32_t saturation_count = bench.read(kUnbanked + 0x404);
-    std::printf("  PASS_COUNT %u NONCONV_COUNT %u SAT_COUNT %u\n", pass_count, nonconv_count, saturation_count);
-    bench.check(pass_count == bench.total_passes, "PASS_COUNT", pass_count, bench.total_passes);
-    bench.check(nonconv_count == bench.total_nonconv, "NONCONV_COUNT", nonconv_count, bench.total_nonconv);
-    bench.check(saturation_count == bench.total_saturated, "SAT_COUNT", saturation_count, bench.total_saturated);
-
-    if (with_model) {
-#ifdef SOLVER_WITH_MODEL
-        model_comparison(bench, model_sets, 8);
-#endif
+        expect(bench, "saturation", runner.partition().state[0] == 0x7fffffff, "x0 saturated, broadcast 131071",
+               broadcast(runner.partition().state[0]), 131071);
     }
 
-    const int total_checks = bench.checks;
-    std::printf("%d checks, %d failed\n", total_checks, bench.failures);
-    std::printf("%d passed, %d failed\n", bench.failures == 0 ? 1 : 0, bench.failures == 0 ? 0 : 1);
+    // chains at random lengths and first decisions, so that many decisions fall near the window edges
+    std::printf("random chains\n");
+    {
+        std::mt19937 random(4242);
+        auto uniform = [&](int low, int high) { return std::uniform_int_distribution<int>(low, high)(random); };
+        int outcomes[4] = {};
+        const int count = std::max(random_steps * 2, 20);
+        for (int index = 0; index < count; index++) {
+            Chain chain;
+            if (index % 2 == 0) {
+                chain = split_chain(uniform(1, 8), uniform(0, 6), uniform(13, 16 + kInputs + 17));
+                chain.input.host[0] = uniform(-4600, -400);
+                chain.tables.hysteresis[0] = uniform(40, 300);
+            } else {
+                chain = end_point_chain(uniform(1, 8), uniform(1, 7), uniform(0, 1), uniform(0, 3) > 0, uniform(13, 40));
+            }
+            runner.load(chain.tables);
+            const StepResult result = runner.step("chain " + std::to_string(index), chain.input);
+            outcomes[static_cast<int>(result.decisions.back().outcome)]++;
+        }
+        std::printf("  %d chains, last decision: %d converged, %d not issued, %d unresolved\n", count, outcomes[0],
+                    outcomes[2], outcomes[3]);
+    }
+
+    // random sets in both banks, with full, compiled and loose masks
+    std::mt19937 random(12345);
+    int passes = 0, splits = 0, nonconv = 0, unresolved = 0, saturated = 0;
+    Tables tables;
+    for (int step = 0; step < random_steps; step++) {
+        if (step % 10 == 0) {
+            const int set = step / 10;
+            const bool wide = set % 4 == 2;
+            const int mask_kind = set % 3;
+            tables = random_tables(random, wide, mask_kind);
+            runner.load(tables);
+            std::printf("random set %d in bank %d%s, %s mask, L %d\n", set, runner.bank(),
+                        wide ? ", full-range coefficients" : "",
+                        mask_kind == 0 ? "full" : mask_kind == 1 ? "compiled" : "loose",
+                        last_issue(tables.column_mask, kInputs));
+        }
+        StepInput input = random_input(random);
+        input.clear = step == 0;
+        const StepResult result = runner.step("random step " + std::to_string(step), input);
+        passes += result.passes;
+        splits += result.splits;
+        nonconv += result.nonconv;
+        unresolved += result.unresolved;
+        saturated += result.saturated;
+    }
+    std::printf("random steps %d: passes %d, split decisions %d, not converged %d, unresolved %d, saturated %d\n",
+                random_steps, passes, splits, nonconv, unresolved, saturated);
+
+    if (failure_list) {
+        FILE *file = std::fopen(failure_list, "w");
+        if (!file) {
+            std::printf("cannot write %s\n", failure_list);
+            return 2;
+        }
+        for (const std::string &name : bench.failed)
+            std::fprintf(file, "%s\n", name.c_str());
+        std::fclose(file);
+    }
+    std::printf("%d checks, %d failed\n", bench.checks, bench.failures);
+    if (!bench.first_failure.empty())
+        std::printf("first mismatch: %s\n", bench.first_failure.c_str());
     return bench.failures == 0 ? 0 : 1;
 }
