@@ -2,9 +2,9 @@ Capture and readback
 ====================
 
 Capture writes one record of 16 channels every step into a ring in the
-SDRAM, whatever the link does, and the host reads records back on request.
-This chapter gives the rules that the host sees. The SDRAM chapter describes
-the capture unit, the readback and the controller that implement them.
+SDRAM, whatever the link does, and you read records back with CAPTURE_READ
+requests of the host protocol. The units behind these rules are described in
+the SDRAM chapter.
 
 Records
 -------
@@ -17,10 +17,9 @@ and stores ``sat(rnd(value, 2), 16)``.
 Every record has a record number, a 64-bit count of the steps captured since
 the core domain left reset. Clearing and setting the enable bit does not
 restart the count, so a number never names two records. It never wraps in
-the life of the device, so the host can tell one lap of the ring from the
-next. Record ``n`` is stored at byte address
-``(n mod 2^20) * 32`` of the 256 Mbit part, which holds 1,048,576 records, or
-1.05 s at one record a step.
+the life of the device, so you can tell one lap of the ring from the next.
+Record ``n`` is stored at byte address ``(n mod 2^20) * 32`` of the 256 Mbit
+part, which holds 1,048,576 records, or 1.05 s at one record a step.
 
 The write head ``W`` is the number of the next record whose SDRAM write has
 not yet begun. Record ``n`` can be read when ``F <= n < W``, where the floor
@@ -30,28 +29,121 @@ because the SDRAM domain was reset or the capture FIFO was full. After a
 reset of the SDRAM domain ``W`` and ``F`` read 0 until the next record is
 written, and the records written before the reset are never read again.
 
+Readback
+--------
+
+A CAPTURE_READ request carries 12 bytes of payload, both fields big-endian.
+
 .. list-table::
    :header-rows: 1
 
-   * - SDRAM load at 100 MHz, CL2
-     - MB/s
-   * - capture writes, 32 bytes every 1 us
-     - 32
-   * - readback to Ethernet
-     - 32
-   * - refresh, 8192 rows per 64 ms
-     - about 2 equivalent
-   * - total, against about 140 usable
-     - about 66
+   * - Request bytes
+     - Field
+   * - 0 to 7
+     - number ``n`` of the first record
+   * - 8 to 11
+     - count ``c`` of records, read as 32 when above 32
+
+The payload of the answer is the records ``n`` to ``n + r - 1`` in order,
+``32 r`` bytes, followed by a 20-byte trailer. Its fields are big-endian like
+every protocol field, while the record words stay little-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trailer bytes
+     - Field
+   * - 0 to 7
+     - ``n``, as requested
+   * - 8 to 9
+     - ``r``, the records in the answer
+   * - 10 to 11
+     - flags: bit 0 overwritten, bit 1 not yet written
+   * - 12 to 19
+     - write head ``W`` when the flags were decided
+
+The answer is decided as follows, in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, with ``W`` and ``F`` taken at the request
+     - ``r``
+     - Flags
+   * - ``c = 0``
+     - 0
+     - none
+   * - ``n < F``, which includes every record more than one lap old
+     - 0
+     - overwritten
+   * - ``n >= W``
+     - 0
+     - not yet written
+   * - ``n + c > W``
+     - ``W - n``
+     - not yet written, and overwritten as below
+   * - otherwise
+     - ``c``
+     - overwritten as below
+
+The overwritten flag of an answer with records is decided after its last
+word has been read from the SDRAM. It is set when ``n`` is below the floor
+``F`` at that moment, because capture may have overwritten any record of the
+answer while it was being read. You then discard the records of that answer
+and ask again for newer ones. A replayed answer is the stored copy of the
+first one, so its flags still describe its own data.
+
+The SDRAM domain can be reset while you read. A request that arrives while
+the SDRAM side is closed is answered at once with no records, the not yet
+written flag (none for ``c = 0``) and ``W = 0``. If the reset comes while an
+answer is being sent, the answer is finished with zero words up to the end of
+the record in progress, and its trailer carries the overwritten flag and
+``W = 0``. Either way the request completes, so a reset of the SDRAM domain
+never holds up the bridge.
+
+Readback rate
+~~~~~~~~~~~~~
+
+The protocol has one request outstanding at a time, so the rate of readback
+is 1024 bytes of records per request time. Records leave toward the bridge
+as they are read, one byte per ``clk_eth`` cycle, so only the trailer waits
+for the SDRAM. The table below gives the time of a request of 32 records at
+125 MHz. The bridge copies the answer into its response buffer, and the
+transmitter takes the whole response before it sends, because the IPv4 and
+UDP lengths come first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of a request of 32 records
+     - ``clk_eth`` cycles
+   * - request on the wire, through the receive FIFO and the bridge checks
+     - about 290
+   * - first record word from the SDRAM, then 1044 answer bytes
+     - about 1090
+   * - response of 1060 bytes copied from the bridge to the transmitter
+     - 1060
+   * - checksum, then the frame on the wire with preamble, headers, FCS and gap
+     - about 1140
+   * - total, about 28.6 us
+     - about 3580
+
+That is 35.8 MB/s if your host sends the next request as soon as the
+answer has arrived. Each microsecond that your host takes between an answer
+and its next request costs about 1.2 MB/s, so 32 MB/s needs a host
+turnaround of 3.4 us or less. The fields follow the records, rather than
+lead them, so that records leave while the SDRAM is still being read. With
+the fields in front, each answer would wait for its last SDRAM word, about
+6 us more per request.
 
 Triggers
 --------
 
 A trigger marks a record and never stops capture. The sources are a
 comparator on one channel, an event code (see the event log) and the host.
-The unit stores the record number ``T`` of the trigger, and the host reads
-from ``T - pretrigger`` on. A new trigger is taken only after the host
-re-arms.
+The unit stores the record number ``T`` of the trigger, and you read from
+``T - pretrigger`` on. A new trigger is taken only after you re-arm, and each
+trigger taken is logged as event ``0x0C``.
 
 The comparator takes the stored 16-bit word of its channel as a signed
 number and compares it with TRIGGER_LEVEL, also signed.
@@ -78,38 +170,6 @@ the trigger, and the bit reads 1 until a trigger is taken. Writing 0 to bit
 only once at least PRETRIGGER records have been captured since arming, so
 the records from ``T - pretrigger`` to ``T`` are all of the armed run. A
 source that fires earlier is ignored.
-
-Readback
---------
-
-The host names the first record number and a count of at most 32 records in a
-CAPTURE_READ request. The answer is one UDP packet of up to 1024 bytes of
-records behind this header:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bytes
-     - Field
-   * - 0 to 7
-     - record number of the first record in the packet
-   * - 8 to 9
-     - records in the packet
-   * - 10 to 11
-     - flags: bit 0 overwritten, bit 1 not yet written
-   * - 12 to 19
-     - write head ``W`` at the time the flags were decided
-
-Records at or beyond the write head at the request are not read, and the
-packet is cut at the first of them with bit 1 set. The overwritten flag is
-decided after the packet's last word has been read from the SDRAM. It is set
-when the first record of the packet is older than the floor ``F`` taken at
-that moment, because capture may have overwritten any record of the packet
-while it was being read. The host then discards the packet's data. A request
-for a record older than ``F`` at the request, which includes every record
-more than one lap old, is answered with the flag set and no data. A count
-above 32 is read as 32, and a count of 0 is answered with an empty packet
-and no flag.
 
 Registers
 ---------
@@ -143,3 +203,20 @@ Registers
    * - ``0x80058``, ``0x8005C``
      - WRITE_HEAD
      - ``W``, low word latches the high word
+
+SDRAM load
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDRAM load at 100 MHz, CL2
+     - MB/s
+   * - capture writes, 32 bytes every 1 us
+     - 32
+   * - readback to Ethernet
+     - 32
+   * - refresh, 8192 rows per 64 ms
+     - about 2 equivalent
+   * - total, against about 140 usable
+     - about 66

@@ -8,13 +8,14 @@ ICMP echo requests for its own address, hands the payload of UDP datagrams
 for its own port to ``reg_bridge`` and sends the bridge's answers back to the
 sender. ``reg_bridge`` runs the host protocol of the protocol chapter on
 ``clk_eth`` and is the only master of the register bus on ``clk_core``, which
-it reaches through a pair of asynchronous FIFOs. Both modules have exactly the
-ports of the stubs they replace, and their sources are listed in
-``rtl/eth/files.f``.
+it reaches through a pair of asynchronous FIFOs. ``eth_mac`` also holds the
+MDIO engine and the PHY reset. The capture readback runs beside the MAC in
+``hil_core`` (see the SDRAM chapter), so the read port of ``eth_mac`` toward
+the SDRAM is idle and is kept only until the benches that connect it drop
+it. The sources of both modules are listed in ``rtl/eth/files.f``.
 
-Only 1000 Mb/s RGMII is supported. There is no MDIO engine. ``phy_mdc`` and
-``phy_mdio_oe`` are held low and ``phy_reset_n`` follows the eth domain
-reset, so the PHY comes up with its strapped settings.
+Only 1000 Mb/s RGMII is supported. The PHY comes up with its strapped
+settings, and you can read and change them over MDIO.
 
 Receive path
 ------------
@@ -161,7 +162,58 @@ returns the settings to their reset values.
 The reset MAC address is locally administered. Any other offset, and a write
 to a counter, is answered with ERROR. The counters run in their own clock
 domain and are read through a Gray copy, so they have no reset and you take
-differences between two reads.
+differences between two reads. The PHY management registers follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+     - Reset value
+   * - ``0x800024``
+     - MDIO_COMMAND
+     - RW
+     - [15:0] data to write, [20:16] PHY register, [25:21] PHY address,
+       [26] 1 write, 0 read. A write starts one frame.
+     - 0
+   * - ``0x800028``
+     - MDIO_STATUS
+     - R
+     - [15:0] data of the last read, [16] busy, [17] no PHY drove the
+       turnaround bit of the last read
+     - 0
+   * - ``0x80002C``
+     - PHY_CONTROL
+     - RW
+     - [0] hold ``phy_reset_n`` low
+     - 0
+
+PHY management
+--------------
+
+``mdio_master`` sends clause 22 frames on ``clk_core``, so it works while the
+eth domain is held in reset. MDC runs at 2.5 MHz (36 core cycles) only during
+a frame and is low otherwise. A frame is 32 ones of preamble, the start
+pattern, the operation, the PHY and register addresses, the turnaround and 16
+data bits. Each bit is driven at a falling edge of MDC, so it is stable for
+200 ns on either side of the rising edge at which the PHY takes it.
+
+To read a PHY register you write MDIO_COMMAND with bit 26 clear, wait until
+MDIO_STATUS bit 16 clears (25.6 us after the write) and take the data from
+MDIO_STATUS. A write works the same way with bit 26 set. A write of
+MDIO_COMMAND while a frame runs is answered ERROR and does not disturb the
+frame. In a read the engine releases MDIO for the turnaround, and takes each
+bit that the PHY drives at the next rising edge of MDC from a synchronized
+copy of ``phy_mdio_in``. The copy lags the pin by two or three core cycles,
+well inside the 100 ns that the PHY leaves before it changes the bit. When
+no PHY answers, the pull-up reads as ones and MDIO_STATUS bit 17 is set.
+
+``phy_reset_n`` is low while the eth domain is in reset and while
+PHY_CONTROL bit 0 is set. The bit reaches ``clk_eth`` through two flops, and
+the reset follows it within 30 ns. The PHY's own reset time is yours to wait
+for.
 
 Receive FIFO
 ------------
@@ -220,6 +272,14 @@ Clock crossings and resets
      - eth
      - network settings
      - double buffer, request and acknowledge toggles through two flops
+   * - core
+     - eth
+     - PHY_CONTROL bit 0
+     - level through two flops
+   * - PHY
+     - core
+     - ``phy_mdio_in``
+     - two flops, taken once per MDC period
    * - rx, eth
      - core
      - statistics counters
@@ -253,8 +313,9 @@ follows.
        bridge loses its session and stored answer, ``phy_reset_n`` is low
    * - eth, seen by the core side of the bridge
      - requests still in the request FIFO are read and dropped, a bus
-       transfer in progress runs to its end and its answer is dropped, and
-       the new epoch is sent to the eth side only after that
+       transfer in progress runs to its end and its answer is dropped, the
+       epoch counts the reset only after that transfer is answered, and the
+       new epoch is sent to the eth side only after that
 
 Register bridge
 ---------------
@@ -315,17 +376,10 @@ the following.
   record count of a CAPTURE_READ or the operation byte of a FLASH.
 * A COMMIT writes its whole bank word, of which the COMMIT register uses
   bit 0, so a bank of 2 commits bank 0.
-* The chapter has the core side finish a held transfer before it
-  acknowledges the eth reset. The acknowledge in ``hil_resets`` does not
-  wait, so a transfer in flight runs to its end after the acknowledge, its
-  answer is dropped, and the EPOCH register can count the new epoch while
-  it is still held (180 core cycles at most). The new epoch reaches the
-  Ethernet side only after that transfer, so no request of the new epoch is
-  executed before it and no host can see the difference, but the order of
-  the held write and the EPOCH increment is not the chapter's.
 * The Ethernet side takes the epoch from a notice of the core side after
-  its reset rather than at the end of the reset. Until the notice arrives
-  the check stage holds its request.
+  its reset, as the protocol chapter describes under the reset of the
+  Ethernet domains. Until the notice arrives the check stage holds its
+  request.
 
 Not built
 ---------
@@ -335,11 +389,10 @@ Not built
 
    * - Part
      - State
-   * - MDIO engine
-     - MDC low, MDIO released. The PHY runs on its strapped settings.
-   * - capture readback (``read_*`` toward the SDRAM)
-     - held idle, ``read_valid`` low
-   * - TRIGGER, CAPTURE_READ, FLASH
+   * - CAPTURE_READ in ``reg_bridge``
+     - answered NOT_BUILT. The capture port of ``hil_core`` that serves it
+       is built (see the SDRAM chapter), and ``hil_top`` leaves it open.
+   * - TRIGGER, FLASH
      - answered NOT_BUILT
    * - 10 and 100 Mb/s, jumbo frames, VLAN tags, IPv4 options and fragments,
        multicast
@@ -357,7 +410,14 @@ bad input, where the run must fail on that check. Both benches include the
 reset logic of the image (``hil_resets``), so every reset follows the real
 handshake. The bridge bench also has ``reg_bus`` and ``system_regs``, so
 BUSY, COMMIT and EPOCH come from the real registers, with simple register
-units for the other unit numbers.
+units for the other unit numbers. ``sh rtl/eth/tb/mac_run.sh`` builds and
+runs the MAC bench alone, with each of its 22 named checks on a bad input.
+
+The MAC bench has a PHY model at the MDC and MDIO pins
+(``rtl/eth/tb/mac_mdio_phy.h``). It decodes clause 22 frames at the rising
+edges of MDC, answers reads for PHY address 1 with the turnaround and data
+timing of the standard, and reports a cycle in which both sides drive MDIO,
+a change of MDIO while MDC is high, and every MDC period within a frame.
 
 .. list-table::
    :header-rows: 1
@@ -371,8 +431,11 @@ units for the other unit numbers.
        in and out at 20 and 1000 bytes, bad FCS dropped and counted, wrong
        address, port, MAC and header checksum dropped, settings changed,
        30 frames back to back at 0 and at plus and minus 250 ppm, eth reset
-       at two points of a stream, RXC stopped at four points of a frame
-     - 3282 checks pass
+       at two points of a stream, RXC stopped at four points of a frame,
+       MDIO write, read, read of an absent PHY, a command refused while a
+       frame runs, MDC period and bus timing, PHY_CONTROL, and a read while
+       the eth domain holds the PHY in reset
+     - 3290 checks pass in ``mac_run.sh``
    * - bridge, protocol chapter
      - ``proto_open_epoch0`` (after power-on and after an eth reset),
        ``proto_late_duplicate``, ``proto_replay_lost_response``,
@@ -395,10 +458,12 @@ units for the other unit numbers.
        change, eth reset with a transfer in flight
      - pass, 90586 checks in all
    * - bad inputs
-     - 16 MAC checks and 31 bridge checks, each fed a bad input
+     - 16 MAC checks and 31 bridge checks, each fed a bad input, and all 22
+       MAC checks in ``mac_run.sh``
      - each fails on its own check
 
-Two directed tests are adapted because the capture unit is not built.
+Two directed tests are adapted because the bridge answers TRIGGER with
+NOT_BUILT.
 ``proto_trigger_across_eth_reset`` and ``proto_duplicate_in_flight`` check
 that no bus transfer is made and that the copies are answered with identical
 bytes, instead of counting triggers, and ``proto_duplicate_at_update`` uses a
@@ -437,6 +502,11 @@ Both modules are placed and routed out of context by
      - 185.8, 187.2
      -
      - 210.8, 223.2
+
+The figures above were made before the MDIO engine was added, and
+``flow/ooc_eth/run.sh`` has not been run since. ``mdio_master`` alone,
+placed and routed out of context at 166 MHz on seed 1, reaches 264.0 MHz
+with 84 LUT4 and 116 flip-flops.
 
 Paths between clocks are not timed out of context. The crossings of the unit
 need the routed delay of each Gray pointer bit, toggle and settings word

@@ -19,45 +19,85 @@ counts it.
    * - Code
      - Event
      - Argument
+     - Raised by
    * - ``0x01``
      - step started by the fallback timebase
-     - none
+     - 0
+     - step scheduler
    * - ``0x02``
      - shoot-through pattern in a frame
-     - groups
+     - bit ``g`` for group ``g``
+     - gate frame at its arrival in the core
    * - ``0x03``
      - step not converged
-     - partition
+     - bit 0 partition A, bit 1 partition B
+     - solver partitions
    * - ``0x04``
      - state or output row saturated
-     - partition
+     - bit 0 partition A, bit 1 partition B
+     - solver partitions
    * - ``0x05``
      - step overrun
-     - partition
+     - 0
+     - step scheduler
    * - ``0x06``
      - domain reset ended
      - domain (0 gate, 1 dac, 2 sdram, 3 eth, 4 rx)
+     - ``core_event_sources``
    * - ``0x07``
      - PLL lost lock
      - PLL (0 A, 1 B, 2 C)
+     - ``core_event_sources``
    * - ``0x08``
      - coefficient bank swapped
      - new active bank
+     - commit state of the system registers
    * - ``0x09``
      - bank write answered BUSY
-     - none
+     - 0
+     - register bus
    * - ``0x0A``
      - trip line asserted
-     - trip lines
+     - bit ``n`` for ``trip_out[n]``
+     - ``event_sender`` on ``clk_gate``
    * - ``0x0B``
      - RXC stopped
-     - none
+     - 0
+     - ``event_sender`` on ``clk_eth``
    * - ``0x0C``
      - capture trigger
-     - trigger source
+     - bit 0 comparator, bit 1 event code, bit 2 host
+     - capture unit
    * - ``0x0D``
      - DAC code clamped
      - channels of the step, low 16
+     - not wired, because the analog output unit has no clamp output per
+       step yet
+
+Producers
+---------
+
+A domain reset has ended when the core side of that domain's crossing opens
+again, after the reset handshake of the clocks and resets chapter. So every
+domain logs ``0x06`` once after power-on and once after each core reset, and
+a domain held by SOFT_RESET logs it when you release the bit. Resets that end
+together are logged in domain order.
+
+A loss of lock of PLL B or C is logged when the synchronized lock falls. A
+loss of lock of PLL A resets the core domain and empties the log, so it is
+logged in the first cycle after that reset ends, from a flag that only
+configuration clears. The first release after power-on therefore logs no
+``0x07``. Events of one line leave ``core_event_sources`` at least 24 cycles
+apart, because the log holds one waiting event per line and serves a line
+within 20 cycles.
+
+A trip line is asserted at each rising edge of ``trip_out``, whether the
+shoot-through trip or a TRIP_CONTROL level raised it. The gate domain sends
+the lines that rose and then holds its word for 16 gate cycles (107 ns), so
+lines that rise within that time share one entry. RXC counts as stopped when
+the RXC monitor of the clocks and resets chapter sees no edge for 512 ns,
+and ``0x0B`` is sent on ``clk_eth`` at that moment unless the eth domain is
+in reset. The rx reset that follows logs ``0x06`` for rx when RXC returns.
 
 Sources
 -------
@@ -161,3 +201,55 @@ a bad input or a changed design copy and must fail there.
    * - register rules, and a core reset followed by an access in the first
        cycle after release
      - ERROR for writes and unmapped offsets, empty log after the reset
+
+The same script then builds ``hil_core`` with the event bench
+``rtl/events/tb/hil_core_events_tb.sv``, which drives the register bus port,
+every clock and the PLL locks, idles the gate inputs and the link, and has
+the behavioral SDRAM of the SDRAM chapter. It drains the log after each
+case and counts the entries of each code and argument. Stepping and the DAC
+frames are watched all along, apart from the PLL A and B cases that stop
+their clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+   * - power-on
+     - ``0x06`` once for each of the five domains, no ``0x07``, at least one
+       ``0x01``
+   * - TRIP_CONTROL levels raised on lines 1, 3 and 4, then on line 2
+     - ``0x0A`` with ``0x1A``, then with ``0x04``
+   * - capture enabled, armed and triggered by the host
+     - ``0x0C`` with ``0x4``
+   * - COMMIT of bank 1
+     - ``0x08`` with 1
+   * - gate domain held, COMMIT of bank 0, a bank write held behind it, and
+       PLL C unlocked for 300 ns while the write is held (``epoch_order``)
+     - BUSY, EPOCH one higher only after the BUSY answer, ``0x09``, ``0x07``
+       with 2, ``0x06`` for gate, eth and rx, and fallback steps
+   * - RXC stopped for 4 us in the middle of a frame, then the eth domain
+       held in reset for 10 us with the host silent
+     - ``0x0B`` once, ``0x06`` for rx and not for eth, and in both a step
+       every 92 core cycles or less and a DAC frame after every step
+   * - PLL B unlocked for 2 us with its clocks stopped
+     - ``0x07`` with 1, ``0x06`` for gate, dac and sdram
+   * - PLL A unlocked for 2 us with ``clk_core`` stopped
+     - after the core reset ``0x07`` with 0 and ``0x06`` for every domain
+
+In the run of ``JOBS=1 sh rtl/events/tb/run.sh`` on the shared working tree
+at commit 4f8b0d7, with these producers and the uncommitted work of other
+units, every case passed (172 checks).
+The longest step gap while the gate domain was held was 92 core cycles, the
+longest DAC frame gap 51 DAC cycles, and the held bank write was answered
+27 ns before EPOCH changed. Ten spoiled expectations and five changed design
+copies (the old epoch rule, no transfer tracking in ``hil_core``, no PLL A
+flag, no eth event toggle and the trigger on the wrong line) each failed on
+their own check.
+
+``core_event_sources`` alone, placed and routed out of context at 166 MHz
+on seed 1, reaches 359.7 MHz with 44 LUT4 and 38 flip-flops.
+
+``0x02`` to ``0x05`` are not produced in this bench, because it loads no
+coefficient set. Their sources are checked in the unit benches of the gate
+capture, the solver partition and the step scheduler.

@@ -106,3 +106,17 @@ Where requests meet
      - the commit completes on the first complete frame after the reset
    * - Reset of the gate domain with a half-written inactive bank
      - the inactive bank never becomes active without a commit
+   * - Reset of the eth domain while a bank write is held
+     - the write ends by the swap or as BUSY, its answer is dropped, and
+       EPOCH counts the reset only after that answer
+   * - MDIO_COMMAND written while a frame runs
+     - ERROR, the running frame is not disturbed
+   * - CAPTURE_READ while the SDRAM domain is in reset
+     - answered at once with no records, the not yet written flag and
+       ``W = 0``
+   * - Reset of the SDRAM domain while an answer is sent
+     - the answer ends with zero words to the end of its record and the
+       overwritten flag
+   * - Capture overwriting records that a CAPTURE_READ is reading
+     - the overwritten flag is decided after the last word was read, so it
+       covers every record of the answer

@@ -102,7 +102,7 @@ opcode, and the payload length is the UDP length less 16.
    * - 6
      - CAPTURE_READ
      - first record number, 8 bytes, and record count, 4 bytes, 1 to 32
-     - the readback header and records of the capture chapter
+     - the records and the trailer of the capture chapter
    * - 7
      - FLASH
      - operation (1 erase sector, 2 program page, 3 read page), 1 byte,
@@ -211,13 +211,15 @@ Device epoch
 ------------
 
 The device epoch is held in the core domain and read in the EPOCH register.
-It is 1 after power-on and is incremented when a reset of the Ethernet
-domains ends, so it changes with every loss of the bridge state and never
+It is 1 after power-on and is incremented once a reset of the Ethernet
+domains has ended and the bus transfer that the reset interrupted has been
+answered, so it changes with every loss of the bridge state and never
 repeats while the device is powered. The value 0 is never used, so a host
 that has seen no epoch sends 0 and learns the epoch from the EPOCH answer.
-The Ethernet domain takes its own copy of the epoch when its reset ends.
-The copy cannot change while the domain runs, so no multi-bit value crosses
-while it is in use.
+The Ethernet domain takes its own copy of the epoch from a notice of the
+core side after its reset. The copy changes only before the first request
+of the new epoch is checked, so no multi-bit value crosses while it is in
+use.
 
 Host rules
 ----------
@@ -341,26 +343,31 @@ state and follows the crossing handshake of the clocks and resets chapter.
 
 #. The Ethernet side enters reset, drops its ready on both FIFOs and raises
    the clear request.
-#. The core side stops taking requests from the Ethernet-to-core FIFO and
-   finishes the transfer it holds. A held bank write ends by the swap or by
-   the BUSY limit, so this takes at most 180 core cycles. Its answer is
-   dropped.
-#. The core side clears both FIFOs, increments the epoch and acknowledges.
-#. The Ethernet side leaves reset, takes the new epoch and drops the clear
-   request. Ready returns on both sides after the core side has seen the
-   request drop.
+#. The core side closes, stops taking requests, clears its side of both
+   FIFOs and acknowledges within a few cycles. Requests left in the
+   Ethernet-to-core FIFO are read and dropped. The Ethernet side leaves
+   reset once every partner has acknowledged.
+#. A transfer that the core side holds runs to its end, a held bank write
+   by the swap or by the BUSY limit (180 core cycles at most), and its
+   answer is dropped.
+#. Once the reset has ended and that transfer has been answered, the core
+   increments the epoch. Six cycles later the core side sends the new epoch
+   to the Ethernet side as a notice.
+#. The Ethernet side checks no request until it holds the notice.
 
 Every transfer accepted before the reset is therefore finished in the epoch
-in which it was accepted, and none is executed or answered after it.
+in which it was accepted, and none is executed or answered after it. The
+acknowledge in step 2 is the common handshake of every crossing and does not
+wait for the register bus, so the epoch waits for the held transfer instead,
+and the Ethernet domain is not held in reset for up to 180 core cycles.
 
 Capture readback and flash
 --------------------------
 
-A CAPTURE_READ returns one packet with the readback header and up to 32
-records, as the capture chapter specifies. Its overwritten flag is decided
-after the packet's last word was read from the SDRAM, so a replayed packet
-is still right about its own data, even though the data is as old as the
-first execution.
+A CAPTURE_READ returns one packet with up to 32 records and the trailer of
+the capture chapter. Its overwritten flag is decided after the packet's last
+word was read from the SDRAM, so a replayed packet is still right about its
+own data, even though the data is as old as the first execution.
 
 A FLASH request is carried out as the register sequence of the flash
 chapter, with a WRITE_ENABLE before an erase or a program, and is answered
@@ -407,14 +414,17 @@ response buffers and the transmitter, the FIFO pair to the core, the
 core-side bus master with its held bank write and BUSY answer, the commit
 state, the gate domain's level synchronizer, window start, tagged frames and
 the core's swap, a gate reset at any cycle and an Ethernet reset with the
-handshake above. The host opens a session, triggers, writes bank 1 in two
+handshake above, in which the core acknowledges at once, a held write runs
+on with its answer dropped, and the epoch count and its notice wait for that
+write. The host opens a session, triggers, writes bank 1 in two
 writes, commits it and writes the first word of bank 0, which stays
 half-written. The model checks that no two stages own one execution, that no
 response buffer is written while it is being sent, that executions are in
 order and never repeated, that every answer carries the data of its own
-request, that the gate never counts with a bank that is neither active nor
-pending, that every step uses a frame counted with the active bank, and that
-the host can always finish.
+request, that a held write is done in the epoch in which it was accepted,
+that the gate never counts with a bank that is neither active nor pending,
+that every step uses a frame counted with the active bank, and that the host
+can always finish.
 
 Each model also lists covers, states in which requests collide. A run fails
 if a cover is never reached, so a model cannot pass by never reaching the
@@ -424,8 +434,12 @@ Results
 ~~~~~~~
 
 The runs below were made with ``make -C murphi model`` and two verifier
-threads, on a 15-core machine that other jobs kept at a load of 12 to 18.
-Times are the verifier's wall-clock time. All 33 runs ended as expected.
+threads, on a 15-core machine that other jobs kept at a load of 10 to 14,
+after the pipeline model took the reset order above. Times are the
+verifier's wall-clock time. 34 of the 35 runs ended as expected in that
+pass. ``pipeline/no-ethernet-reset`` missed the new cover as well as the old
+one, as it must without an Ethernet reset, so its expectation was extended
+and the run repeated alone, with the same states and both covers missed.
 
 .. list-table::
    :header-rows: 1
@@ -438,32 +452,32 @@ Times are the verifier's wall-clock time. All 33 runs ended as expected.
    * - ``messages/rounds``
      - 3 rounds, 1 restart, no Ethernet reset
      - 3,705,310
-     - 99 s
+     - 108 s
      - no error, covers reached
    * - ``messages/reset``
      - 1 round, 1 restart, 1 Ethernet reset
      - 2,098,731
-     - 50 s
+     - 52 s
      - no error, covers reached
    * - ``messages/reset-rounds``
      - 3 rounds, no restart, 1 Ethernet reset
      - 4,830,105
-     - 116 s
+     - 134 s
      - no error, covers reached
    * - ``pipeline/design``
      - receive FIFO of 2, 1 gate reset, 1 Ethernet reset
-     - 645,470
-     - 19 s
+     - 660,832
+     - 31 s
      - no error, covers reached
    * - ``pipeline/design-deep``
      - receive FIFO of 3, 2 gate resets, 1 Ethernet reset
-     - 1,675,012
-     - 95 s
+     - 1,713,141
+     - 99 s
      - no error, covers reached
-   * - 28 broken variants
+   * - 30 broken variants
      - as in the counterexample table
-     - 6 to 1,401,357
-     - 0 to 108 s
+     - 6 to 1,434,993
+     - 0 to 90 s
      - each fails on its expected property
 
 Every message size has two request and two response slots, one BUSY answer
@@ -521,8 +535,11 @@ What the models leave out
 Counterexamples and directed tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every counterexample below becomes a directed test of the top-level
-testbench. None of these tests has been written yet.
+Every counterexample below has a directed test. The ``proto_*`` tests run in
+the bridge unit bench of the Ethernet chapter and ``epoch_order`` in the
+``hil_core`` event bench of the events chapter. The ``commit_*`` tests are
+named for the top-level testbench, which runs ``commit_gate_reset``,
+``commit_remap`` and ``gate_reset_bank`` and has none of the others yet.
 
 .. list-table::
    :header-rows: 1
@@ -652,6 +669,19 @@ testbench. None of these tests has been written yet.
        that differs between the banks
      - the swap step is the first with a frame tagged 1, word for word
        against the model
+   * - ``pipeline/epoch-early``
+     - the epoch counts an Ethernet reset that ended while a bank write was
+       held, and the swap then releases the write in the new epoch
+     - ``epoch_order`` in the ``hil_core`` event bench
+     - COMMIT with the gate domain held in reset, a bank write held behind
+       it, and PLL C unlocked for 300 ns while the write is held
+     - BUSY, and EPOCH one higher only after the BUSY answer
+   * - ``pipeline/notice-early``
+     - the notice carries the old epoch, and a request of the old epoch
+       executes in the new bridge state
+     - ``proto_eth_reset_sweep``
+     - as above
+     - EPOCH for the first request after the release
    * - ``messages/no-restart``, ``messages/no-trigger``,
        ``pipeline/patient-host``, ``pipeline/no-gate-reset``,
        ``pipeline/no-ethernet-reset``
@@ -685,9 +715,11 @@ Decisions
   which makes "BUSY, not executed" exact for the writes that follow.
 * A COMMIT of ``A`` while ``B`` is pending is answered ERROR and changes
   nothing. The register map does not list this case yet.
-* The core side finishes or abandons its transfer before it acknowledges an
-  Ethernet reset. Without that, a held write would be done after the epoch
-  changed.
+* The core side acknowledges an Ethernet reset at once, and the epoch counts
+  the reset only after the transfer it held has been answered. Without that
+  wait a held write would be done after the epoch changed
+  (``pipeline/epoch-early``). The notice of the new epoch follows the count
+  (``pipeline/notice-early``).
 * The check stall is decided from the stage occupancy at the start of the
   cycle (``pipeline/stall-early``).
 * Responses are built in the buffer that does not hold the stored copy

@@ -29,7 +29,7 @@ banked table. Unused bits of a written word are ignored and read as zero.
    * - ``0x700000``
      - flash controller
    * - ``0x800000``
-     - network settings
+     - network settings and PHY management
 
 Bus transfers
 -------------
@@ -85,8 +85,10 @@ System
      - [0] clear states, self-clearing, zeroes every state and conduction
        fraction of both partitions at the next step boundary. [1] clear
        counters, self-clearing, zeroes the counters of this block
-       (OVERRUN_COUNT to BUSY_COUNT and LATENCY_MAX). The partition counters
-       and DAC_SAT_COUNT count from reset.
+       (OVERRUN_COUNT to BUSY_COUNT and LATENCY_MAX), and NONCONV_COUNT,
+       SAT_COUNT and PASS_COUNT of both partitions at the next step start
+       (at the start after that when the write meets a step start).
+       DAC_SAT_COUNT counts from reset.
    * - ``0x00000C``
      - SOFT_RESET
      - RW
@@ -132,7 +134,8 @@ System
    * - ``0x000030``
      - EPOCH
      - R
-     - device epoch, incremented when a reset of the eth domain ends
+     - device epoch, incremented once a reset of the eth domain has ended
+       and the bus transfer it interrupted has been answered
    * - ``0x000034``
      - LATENCY_MAX
      - R
@@ -176,6 +179,13 @@ offset ``bank * 0x10000``.
      - INPUT_SELECT
      - external input 0 to 11: [1:0] kind (0 host value, 1 output row of the
        other partition, 2 machine model output), [11:8] index
+   * - ``0x04900``
+     - COLUMN_MASK
+     - bit ``c`` set when the step issues column ``c``, columns 0 to 31,
+       reset 0
+   * - ``0x04904``
+     - COLUMN_MASK
+     - [11:0] the same for columns 32 to 43, reset 0
 
 Unbanked, offset ``0x80000``:
 
@@ -205,7 +215,7 @@ Unbanked, offset ``0x80000``:
    * - ``0x80400``
      - NONCONV_COUNT
      - R
-     - steps that ran out of cycles before converging
+     - steps that did not converge
    * - ``0x80404``
      - SAT_COUNT
      - R
@@ -214,6 +224,9 @@ Unbanked, offset ``0x80000``:
      - PASS_COUNT
      - R
      - correction passes issued, summed over all steps
+
+CONTROL[1] of the system block clears the three counters of both
+partitions at the next step start.
 
 Gate capture
 ------------

@@ -295,51 +295,82 @@ steps while it was open.
 Readback
 ~~~~~~~~
 
-``capture_readback`` runs on ``clk_sdram`` between the Ethernet side and the
-read port of the controller. It takes a request of a first record number and
-a count (at most 32), reads ``W`` and ``write_floor`` and answers as the
-capture chapter says. The data words leave as they return, and the header
-follows the last word, because its overwritten flag is decided only after
-the last word was read. The Ethernet side must keep up to 512 words before
-it sends a packet with the header in front.
+Two units serve a CAPTURE_READ. ``capture_readback`` runs on ``clk_sdram``
+between ``capture_answer`` and the read port of the controller. It takes a
+first record number and a count (at most 32), reads ``W`` and
+``write_floor``, issues the reads record by record in ring order and passes
+each word on as it returns. One cycle after the last word it gives the
+trailer fields, with the overwritten flag decided at that moment as the
+capture chapter says.
+
+``capture_answer`` is the crossing to ``clk_eth`` and the port of the bridge.
+It holds one dual-clock block RAM of 1024 words. Record words go into a ring
+of 512 words as they arrive, and their count crosses to ``clk_eth`` as a
+10-bit Gray pointer, so the Ethernet side sends them toward the bridge while
+the SDRAM side still reads. The 10 trailer words are written above the ring,
+and two cycles after the last of them the answer toggle flips. The Ethernet
+side sends the trailer once it has seen the toggle and sent every record
+word. Each word leaves low byte first, so the trailer fields are stored with
+their bytes swapped.
+
+A request crosses as a toggle, with its first record and count held in
+``clk_eth`` registers until the answer toggle follows. The Ethernet side
+takes a new request only when no answer is outstanding, so the SDRAM side
+never writes a word that the Ethernet side still has to send, and it never
+waits for the Ethernet side. An eth reset in the middle of an answer leaves
+the request outstanding. The SDRAM side finishes it, and the Ethernet side
+drops it and takes its next request once the toggle has followed. While the
+SDRAM side is closed by its own reset, the Ethernet side answers alone as the
+capture chapter says, and during its clear the SDRAM side takes the request
+in flight as answered.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
+   * - Port of ``hil_core``, ``clk_eth``
      - Direction
      - Meaning
-   * - ``request_valid``, ``request_ready``
+   * - ``capture_request_valid``, ``capture_request_ready``
      - in, out
-     - a request is taken in a cycle in which both are high, never in reset
-   * - ``request_first``, ``request_count``
+     - a request is taken in a cycle in which both are high, never while
+       ``rst_eth`` is high or an earlier answer is outstanding
+   * - ``capture_request_first``, ``capture_request_count``
      - in
-     - 64-bit first record number and 6-bit count, above 32 read as 32
-   * - ``write_head``, ``write_floor``
-     - in
-     - from ``capture_unit``, ``clk_sdram``
-   * - ``read_*``
+     - the 64-bit first record number and the 32-bit count of the request
+       payload, as received
+   * - ``capture_answer_valid``, ``capture_answer_ready``
      - out, in
-     - to the read port of the controller
-   * - ``data_valid``, ``data``
+     - one answer byte moves in a cycle in which both are high
+   * - ``capture_answer_data``, ``capture_answer_last``
      - out
-     - one 16-bit word of the packet, channel 0 of the first record first
-   * - ``header_valid``
-     - out
-     - one cycle after the last word, with the fields below
-   * - ``header_first``, ``header_records``, ``header_flags``,
-       ``header_head``
-     - out
-     - the header fields of the capture chapter
+     - the answer payload of the capture chapter, records then trailer,
+       with ``capture_answer_last`` on its last byte
 
-Port changes
-~~~~~~~~~~~~
+The inputs have idle defaults (no request, answer always taken), so an
+instance without a bridge side may leave the port open.
 
-``capture_unit`` has the ports of its stub plus two outputs on ``clk_sdram``,
-``write_head[63:0]`` and ``write_floor[63:0]``. ``capture_readback`` is placed
-in ``hil_core`` between the read request of the Ethernet side and the read
-port of the controller, so that port of the Ethernet side becomes the request
-and header port above.
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Signals
+     - Method
+     - Bound
+   * - eth to sdram
+     - request toggle, first record, count
+     - toggle through 2 flops, fields held until the answer
+     - the fields are written with the toggle flip and read at least two
+       ``clk_sdram`` cycles later
+   * - sdram to eth
+     - record word count
+     - 10-bit Gray pointer, 2 flops
+     - a word is in the block RAM one ``clk_sdram`` cycle before the pointer
+       counts it
+   * - sdram to eth
+     - answer toggle
+     - toggle through 2 flops
+     - flips two cycles after the last trailer word, when the pointer has
+       already passed its register
 
 What was run
 ------------
@@ -349,13 +380,18 @@ Verilator. The testbench holds its own behavioral SDRAM, which checks tRCD,
 tRP, tRAS, tRC, tRFC, tWR, tMRD, the mode register, the initialization, the
 refresh rate (never more than one interval behind 8192 per 64 ms) and the
 data bus, and returns the written words at CAS latency 2 on the edge that the
-budget gives. The capture tests run the capture unit, the readback, the
-controller and this SDRAM behind the reset handshake of ``hil_resets``.
+budget gives. The capture tests run the capture unit, ``capture_readback``,
+``capture_answer``, the controller and this SDRAM behind the reset handshake
+of ``hil_resets``. They send each request on ``clk_eth`` and parse the answer
+bytes as the capture chapter gives them.
+
+The controller tests below were not run again for the readback changes,
+because the controller did not change.
 
 .. list-table::
    :header-rows: 1
 
-   * - Test
+   * - Controller test
      - Result
    * - ``write_read``, 2945 words in runs of 1 to 40, some across rows
      - every word read back
@@ -367,29 +403,74 @@ controller and this SDRAM behind the reset handshake of ``hil_resets``.
      - 109.7 MB/s written and 57.6 MB/s read, 167.3 MB/s in all
    * - ``reset``, reset in mid-traffic and a write in the first cycle after
      - the write waits for the initialization and reads back
-   * - ``basic``, 300 records read back in packets of 1 to 32
-     - every word, WRITE_HEAD 300
+
+The capture tests below are from ``JOBS=2 sh rtl/capture/tb/run.sh`` with
+the capture, SDRAM and common sources of the readback changes, which no
+commit after 468c363 had touched. SDRAM busy is
+the share of ``clk_sdram`` cycles in which the controller has a row open,
+closes it, or waits out tRP, tRFC or tRC before the next ACTIVE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture test
+     - Result
+   * - ``basic``, 300 records read back in requests of 1 to 32 records
+     - every word, WRITE_HEAD 300, 19 answers
    * - ``registers``, ``triggers``
-     - every register, host, event, four comparator modes, pretrigger
-   * - ``reset_sdram``, SDRAM-domain reset in mid-readback, then a request held
-       through it
-     - request taken in the first cycle after the reset, lost records
-       flagged, no record written twice
-   * - ``rates`` of the capture path, 32-record packets back to back
-     - 137.1 MB/s read back while capture keeps up
-   * - ``capture_lap``, a ring of 64 records, 407 packets
-     - 157 clean and correct, 159 older than a lap, 89 flagged after the read,
-       a retry after the wrap flagged
+     - every register, host, event, four comparator modes, pretrigger, and
+       the sources of each trigger event
+   * - ``reset_sdram``, SDRAM reset at 6 points of a slowly read answer, then
+       a request while the SDRAM side is closed and one in the first cycle
+       after it reopens
+     - 3 answers cut after records were sent, each finished with zero words
+       and the overwritten flag, the request while closed answered locally,
+       the next one passed on in that first cycle, lost records flagged, no
+       record written twice
+   * - ``reset_eth``, 12 eth resets at points spread over an answer, each
+       followed by a request in the first cycle after the reset
+     - 12 answers cut, every following answer whole and correct
+   * - ``pll_b``, PLL B unlocked with its clocks stopped while an answer is
+       sent
+     - the answer finished and flagged, 3 requests answered within 60 eth
+       cycles while the clocks were stopped, readback correct after relock
+   * - ``rates``, 300 requests of 32 records back to back
+     - 119.0 MB/s read back while capture writes 32.0 MB/s, SDRAM busy
+       86.0 % of 258,225 cycles
+   * - ``rates`` with 2490 eth cycles between an answer and the next request,
+       the bridge, transmitter and wire time of the capture chapter
+     - 35.9 MB/s read back while capture writes 32.0 MB/s, SDRAM busy
+       40.5 % of 855,571 cycles
+   * - ``capture_lap``, a ring of 64 records, 408 requests
+     - 164 clean and correct, 134 older than a lap, 106 flagged after the
+       read, 4 not yet written, a retry after the wrap flagged, a count of 0
+       answered empty
+
+The SDRAM busy figure of the second ``rates`` line is the load of the
+bandwidth table (capture and readback at about 32 MB/s each, and refresh)
+and is the same 40 % that the table gives. A first version that sent the
+trailer fields in front of the records gave 28.4 MB/s in the second
+``rates`` case, because every answer waited for its last SDRAM word.
 
 Every check is also run once on a bad input and fails as it should: 16
 controllers or testbench settings with a timing parameter, the CAS latency,
 the capture edge, the refresh interval, the power-up time, the bus or the
-data spoiled, and 10 faulty copies of the capture design (among them the
-overwritten flag decided at the request, a read pointer cleared to zero and
-a ready during reset) plus one spoiled expectation. The out-of-context timing is in the run record of the
-capture path.
+data spoiled, 15 faulty copies of the capture design and one of the
+controller (among them the overwritten flag decided at the request, a read
+pointer cleared to zero, no local answer while the SDRAM side is closed, no
+clear of the request in flight, a new request while one is outstanding,
+swapped bytes, and no finish of an answer cut by an SDRAM reset), and two
+spoiled expectations. The out-of-context timing of the capture path in its
+run record predates ``capture_answer``.
+
+``capture_answer`` alone, placed and routed out of context at 166 MHz on
+seed 1, reaches 172.4 MHz on ``clk_eth`` and 179.3 MHz on ``clk_sdram`` with
+481 LUT4, 203 flip-flops and one DP16KD. A first layout, in which the
+unregistered block RAM output fed a multiplexer, reached 154.7 MHz on
+``clk_eth``, so RAM words and local words now have registers of their own.
 
 The budget above was not checked against a data sheet of the chosen part or
-a board. No test of the full ``hil_core`` with these units has been run,
-because the stubs are still in place, and the core-domain reset was not
-tested on its own, because it resets every domain.
+a board. ``hil_top`` does not yet connect the capture port of ``hil_core``
+to the bridge, so synthesis removes the readback units from the image and
+their resources and routed timing are not known. The core-domain reset was
+not tested on its own in the capture bench, because it resets every domain.

@@ -10,6 +10,8 @@ const
   F_SYNC_RESET: 5;
   F_GATE_EDGE: 6;
   F_SWAP_UNTAGGED: 7;
+  F_EPOCH_EARLY: 8;
+  F_NOTICE_EARLY: 9;
   FAULT: F_NONE;
 
   -- With false, only what the host and the solver see is checked
@@ -124,9 +126,12 @@ var
   from_core: answer_t;
   clear_request: boolean;
   clear_ack: boolean;
+  notice_due: boolean;
 
   -- core domain
   epoch: epoch_t;
+  epoch_due: boolean;
+  orphan: boolean;
   active: bank_t;
   pending: boolean;
   pending_bank: bank_t;
@@ -306,8 +311,11 @@ begin
   undefine from_core;
   clear_request := false;
   clear_ack := false;
+  notice_due := false;
 
   epoch := 1;
+  epoch_due := false;
+  orphan := false;
   active := 0;
   pending := false;
   undefine pending_bank;
@@ -583,7 +591,7 @@ ruleset mac_ready: boolean do
     else
       accept := !old_busy;
     end;
-    if accept & !isundefined(rx[0].op) then
+    if accept & !isundefined(rx[0].op) & !isundefined(eth_epoch) then
       check := classify(rx[0], old_session, old_last, old_valid, eth_epoch);
       for i: rx_index_t do
         if i < RX_DEPTH - 1 then
@@ -604,7 +612,7 @@ end;
 -- Core: the bus master takes one register operation
 rule "core takes a register operation"
   !isundefined(to_core.op) & isundefined(held.op) & isundefined(core_answer.status)
-  & !clear_request & !clear_ack
+  & !clear_request & !clear_ack & !orphan
 ==>
 var r: request_t;
 begin
@@ -644,17 +652,29 @@ end;
 
 rule "core answers"
   !isundefined(core_answer.status) & isundefined(from_core.status)
-  & !clear_request & !clear_ack
+  & !clear_request & !clear_ack & !orphan
 ==>
 begin
   from_core := core_answer;
   undefine core_answer;
 end;
 
+-- The answer of a transfer that outlasted an Ethernet reset is dropped
+rule "core drops an orphaned answer"
+  !isundefined(core_answer.status) & orphan
+==>
+begin
+  undefine core_answer;
+  orphan := false;
+end;
+
 rule "held write released by the swap"
   !isundefined(held.op) & !pending
 ==>
 begin
+  if OBSERVE_INTERNAL then
+    assert held.epoch = epoch "held write done after the epoch changed";
+  end;
   core_answer := core_reply(held, bank_write(held));
   undefine held;
 end;
@@ -708,17 +728,21 @@ begin
   end;
 end;
 
--- The core side finishes its transfer, then clears the crossing
+-- The core side clears the crossing and acknowledges at once. A held
+-- transfer runs on, and its answer is dropped.
 rule "core acknowledges the reset"
-  clear_request & !clear_ack & isundefined(held.op)
+  clear_request & !clear_ack
 ==>
 begin
   undefine to_core;
   undefine from_core;
-  undefine core_answer;
-  epoch := epoch + 1;
-  undefine exec_session;
-  undefine exec_seq;
+  if !isundefined(held.op) then
+    orphan := true;
+  else
+    undefine core_answer;
+  end;
+  epoch_due := true;
+  notice_due := true;
   clear_ack := true;
 end;
 
@@ -730,9 +754,11 @@ begin
     epoch := epoch + 1;
     undefine exec_session;
     undefine exec_seq;
+    eth_epoch := epoch;
+  else
+    undefine eth_epoch;
   end;
   eth_reset := false;
-  eth_epoch := epoch;
   clear_request := false;
 end;
 
@@ -741,6 +767,35 @@ rule "core ready returns"
 ==>
 begin
   clear_ack := false;
+end;
+
+-- The epoch counts the reset once it has ended and the held transfer is over
+rule "core counts the epoch"
+  epoch_due & !clear_request
+  & (FAULT = F_EPOCH_EARLY | (isundefined(held.op) & !orphan))
+==>
+begin
+  epoch := epoch + 1;
+  epoch_due := false;
+  undefine exec_session;
+  undefine exec_seq;
+end;
+
+-- The notice of the new epoch follows the count
+rule "core sends the epoch notice"
+  notice_due & !eth_reset & !clear_request & isundefined(held.op) & !orphan
+  & (FAULT = F_NOTICE_EARLY | !epoch_due)
+==>
+begin
+  eth_epoch := epoch;
+  notice_due := false;
+end;
+
+rule "core sends a changed epoch"
+  !notice_due & !eth_reset & !isundefined(eth_epoch) & eth_epoch != epoch
+==>
+begin
+  eth_epoch := epoch;
 end;
 
 -- Gate domain
@@ -817,3 +872,6 @@ cover "gate reset while the inactive bank is half-written"
 
 cover "Ethernet reset while a bank write is held"
   eth_reset & !isundefined(held.op);
+
+cover "Ethernet reset ended while a bank write is held"
+  !eth_reset & epoch_due & !isundefined(held.op);

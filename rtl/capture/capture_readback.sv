@@ -99,19 +99,19 @@ module capture_readback #(
                     ring <= first[RING_BITS-1:0];
                     word <= '0;
                     records_issued <= '0;
-                    if (first < floor_at_request) begin
+                    if (count == '0) begin
+                        header_records <= '0;
+                        header_flags <= '0;
+                        header_valid <= 1'b1;
+                        state <= S_IDLE;
+                    end else if (first < floor_at_request) begin
                         header_records <= '0;
                         header_flags <= FLAG_OVERWRITTEN;
                         header_valid <= 1'b1;
                         state <= S_IDLE;
                     end else if (first >= head_at_request) begin
                         header_records <= '0;
-                        header_flags <= count != '0 ? FLAG_NOT_WRITTEN : '0;
-                        header_valid <= 1'b1;
-                        state <= S_IDLE;
-                    end else if (count == '0) begin
-                        header_records <= '0;
-                        header_flags <= '0;
+                        header_flags <= FLAG_NOT_WRITTEN;
                         header_valid <= 1'b1;
                         state <= S_IDLE;
                     end else begin

@@ -35,7 +35,10 @@ module capture_unit #(
     output logic [15:0]         write_data,
 
     output logic [63:0]         write_head,
-    output logic [63:0]         write_floor
+    output logic [63:0]         write_floor,
+
+    output logic                trigger_event,
+    output logic [2:0]          trigger_source
 );
 
     // settings
@@ -168,28 +171,38 @@ module capture_unit #(
     // triggers
     // An event or host trigger marks the next record that starts. A trigger
     // is taken only once the pretrigger records since arming exist.
-    logic pending;
-    logic record_pending;
+    // sources as {host, event, comparator}
+    logic [2:1] pending;
+    logic [2:1] record_pending;
     logic [20:0] since_arm;
+    logic [2:0] sources;
     logic fire;
 
-    assign fire = record_done && armed && (comparator_on && compare_hit || record_pending)
-               && since_arm >= 21'(pretrigger);
+    assign sources = {record_pending, comparator_on && compare_hit};
+    assign fire = record_done && armed && sources != '0 && since_arm >= 21'(pretrigger);
 
     always_ff @(posedge clk_core)
         if (rst_core) begin
             armed <= 1'b0;
-            pending <= 1'b0;
-            record_pending <= 1'b0;
+            pending <= '0;
+            record_pending <= '0;
             since_arm <= '0;
             trigger_record <= '0;
+            trigger_event <= 1'b0;
+            trigger_source <= '0;
         end else begin
+            trigger_event <= fire;
+            if (fire)
+                trigger_source <= sources;
+
             if (record_start)
-                pending <= 1'b0;
-            if (host_trigger || event_valid && event_on && event_code == trigger_code)
-                pending <= 1'b1;
+                pending <= '0;
+            if (event_valid && event_on && event_code == trigger_code)
+                pending[1] <= 1'b1;
+            if (host_trigger)
+                pending[2] <= 1'b1;
             if (!enable)
-                pending <= 1'b0;
+                pending <= '0;
 
             if (record_start)
                 record_pending <= pending;

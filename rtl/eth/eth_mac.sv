@@ -40,6 +40,8 @@ module eth_mac (
     input  logic        phy_mdio_in,
     output logic        phy_reset_n,
 
+    // The capture readback runs beside the MAC in hil_core. These ports are
+    // kept, idle, until the benches that connect them drop them.
     output logic        read_valid,
     input  logic        read_ready,
     output logic [23:0] read_address,
@@ -59,6 +61,15 @@ module eth_mac (
     logic [31:0] my_ip;
     logic [15:0] my_port;
     logic [4:0][31:0] counters;
+    logic mdio_start;
+    logic mdio_write;
+    logic [4:0] mdio_phy;
+    logic [4:0] mdio_register;
+    logic [15:0] mdio_data;
+    logic mdio_busy;
+    logic [15:0] mdio_read_data;
+    logic mdio_no_answer;
+    logic phy_hold;
 
     // network settings, clk_core to clk_eth
     eth_settings u_settings (
@@ -72,6 +83,15 @@ module eth_mac (
         .reg_rdata(reg_rdata),
         .reg_error(reg_error),
         .counters(counters),
+        .mdio_start(mdio_start),
+        .mdio_write(mdio_write),
+        .mdio_phy(mdio_phy),
+        .mdio_register(mdio_register),
+        .mdio_data(mdio_data),
+        .mdio_busy(mdio_busy),
+        .mdio_read_data(mdio_read_data),
+        .mdio_no_answer(mdio_no_answer),
+        .phy_hold(phy_hold),
         .clk_eth(clk_eth),
         .my_mac(my_mac),
         .my_ip(my_ip),
@@ -213,13 +233,31 @@ module eth_mac (
     eth_event_counter u_answers (.clk_source(clk_eth), .count_event(sent_udp),
                                  .clk_target(clk_core), .count(counters[4]));
 
-    // release the PHY with the eth domain
-    assign phy_mdc = 1'b0;
-    assign phy_mdio_out = 1'b1;
-    assign phy_mdio_oe = 1'b0;
-    assign phy_reset_n = !rst_eth;
+    // PHY management on clk_core, so that it works while the eth domain is held
+    mdio_master u_mdio (
+        .clk(clk_core),
+        .rst(rst_core),
+        .start(mdio_start),
+        .write(mdio_write),
+        .phy(mdio_phy),
+        .register_number(mdio_register),
+        .write_data(mdio_data),
+        .busy(mdio_busy),
+        .read_data(mdio_read_data),
+        .no_answer(mdio_no_answer),
+        .mdc(phy_mdc),
+        .mdio_out(phy_mdio_out),
+        .mdio_oe(phy_mdio_oe),
+        .mdio_in(phy_mdio_in)
+    );
 
-    // hold capture readback idle
+    // PHY reset, with the eth domain or while PHY_CONTROL holds it
+    logic hold_sync;
+
+    sync_bit u_hold (.clk(clk_eth), .in(phy_hold), .out(hold_sync));
+
+    assign phy_reset_n = !rst_eth && !hold_sync;
+
     assign read_valid = 1'b0;
     assign read_address = '0;
 

@@ -16,6 +16,16 @@ module eth_settings #(
     output logic        reg_error,
     input  logic [4:0][31:0] counters,
 
+    output logic        mdio_start,
+    output logic        mdio_write,
+    output logic [4:0]  mdio_phy,
+    output logic [4:0]  mdio_register,
+    output logic [15:0] mdio_data,
+    input  logic        mdio_busy,
+    input  logic [15:0] mdio_read_data,
+    input  logic        mdio_no_answer,
+    output logic        phy_hold,
+
     input  logic        clk_eth,
     output logic [47:0] my_mac,
     output logic [31:0] my_ip,
@@ -29,6 +39,10 @@ module eth_settings #(
     logic [15:0] port;
     logic [31:0] read_word;
     logic read_ok;
+    logic write_ok;
+    logic [26:0] command;
+
+    assign {mdio_write, mdio_phy, mdio_register, mdio_data} = command;
 
     // register file
     always_comb begin
@@ -44,28 +58,43 @@ module eth_settings #(
             20'h00018: read_word = counters[2];
             20'h0001C: read_word = counters[3];
             20'h00020: read_word = counters[4];
+            20'h00024: read_word = {5'd0, command};
+            20'h00028: read_word = {14'd0, mdio_no_answer, mdio_busy, mdio_read_data};
+            20'h0002C: read_word = {31'd0, phy_hold};
             default: read_ok = 1'b0;
         endcase
     end
+
+    // A command is refused while the last one runs, so a frame is never cut.
+    assign write_ok = reg_addr < 20'h00010 || reg_addr == 20'h0002C || reg_addr == 20'h00024 && !mdio_busy;
 
     always_ff @(posedge clk_core)
         if (rst_core) begin
             mac <= RESET_MAC;
             ip <= RESET_IP;
             port <= RESET_PORT;
+            command <= '0;
+            phy_hold <= 1'b0;
+            mdio_start <= 1'b0;
             reg_ready <= 1'b0;
             reg_error <= 1'b0;
             reg_rdata <= '0;
         end else begin
             reg_ready <= reg_valid;
-            reg_error <= reg_valid && (!read_ok || (reg_write && reg_addr >= 20'h00010));
+            reg_error <= reg_valid && (!read_ok || (reg_write && !write_ok));
             reg_rdata <= reg_valid && read_ok && !reg_write ? read_word : '0;
-            if (reg_valid && reg_write)
+            mdio_start <= 1'b0;
+            if (reg_valid && reg_write && write_ok)
                 case (reg_addr)
                     20'h00000: mac[47:32] <= reg_wdata[15:0];
                     20'h00004: mac[31:0] <= reg_wdata;
                     20'h00008: ip <= reg_wdata;
                     20'h0000C: port <= reg_wdata[15:0];
+                    20'h00024: begin
+                        command <= reg_wdata[26:0];
+                        mdio_start <= 1'b1;
+                    end
+                    20'h0002C: phy_hold <= reg_wdata[0];
                     default: ;
                 endcase
         end

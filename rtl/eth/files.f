@@ -5,6 +5,7 @@ rtl/eth/eth_rgmii_rx.sv
 rtl/eth/eth_rx_fifo.sv
 rtl/eth/eth_rx_parse.sv
 rtl/eth/eth_tx.sv
+rtl/eth/mdio_master.sv
 rtl/eth/eth_mac.sv
 rtl/eth/bridge_fifo.sv
 rtl/eth/bridge_core.sv

@@ -1,1 +1,3 @@
 rtl/events/event_log.sv
+rtl/events/event_sender.sv
+rtl/events/core_event_sources.sv

@@ -35,6 +35,8 @@ module system_regs #(
     input  logic [31:0] shoot_through_count,
     input  logic [31:0] latency_max,
     input  logic        busy_answer,
+    input  logic        transfer_busy = 1'b0,
+    input  logic        transfer_done = 1'b0,
     output logic [31:0] epoch
 );
 
@@ -45,6 +47,8 @@ module system_regs #(
     logic gate_reset_sync;
     logic eth_reset_sync;
     logic eth_reset_last;
+    logic epoch_due;
+    logic draining;
     logic [31:0] busy_count;
     logic [31:0] step_hi;
     logic [31:0] read_word;
@@ -140,15 +144,29 @@ module system_regs #(
         end
 
     // epoch and busy count
+    // The epoch counts an eth reset once the reset has ended and the bus
+    // transfer that was in flight at its end has been answered. A held bank
+    // write can outlast the reset by up to 180 cycles, and it belongs to the
+    // epoch in which it was accepted.
     always_ff @(posedge clk)
         if (rst) begin
             eth_reset_last <= 1'b1;
+            epoch_due <= 1'b0;
+            draining <= 1'b0;
             epoch <= '0;
             busy_count <= '0;
         end else begin
             eth_reset_last <= eth_reset_sync;
+            if (eth_reset_sync)
+                epoch_due <= 1'b1;
             if (eth_reset_last && !eth_reset_sync)
+                draining <= transfer_busy && !transfer_done;
+            else if (transfer_done)
+                draining <= 1'b0;
+            if (epoch_due && !eth_reset_sync && !eth_reset_last && !draining) begin
                 epoch <= epoch + 32'd1;
+                epoch_due <= 1'b0;
+            end
             if (clear_counters)
                 busy_count <= '0;
             else if (busy_answer)

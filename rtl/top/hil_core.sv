@@ -37,6 +37,16 @@ module hil_core #(
     input  logic [7:0]  udp_tx_data,
     input  logic        udp_tx_last,
 
+    // capture readback port of the bridge, clk_eth
+    input  logic        capture_request_valid = 1'b0,
+    output logic        capture_request_ready,
+    input  logic [63:0] capture_request_first = '0,
+    input  logic [31:0] capture_request_count = '0,
+    output logic        capture_answer_valid,
+    input  logic        capture_answer_ready = 1'b1,
+    output logic [7:0]  capture_answer_data,
+    output logic        capture_answer_last,
+
     input  logic [31:0] gate_pins,
     output logic [4:0]  trip_out,
     output logic        enc_a,
@@ -103,16 +113,15 @@ module hil_core #(
     logic dac_core_clear;
     logic sdram_core_open;
     logic sdram_core_clear;
-    logic sdram_eth_open;
-    logic sdram_eth_clear;
     logic eth_sdram_open;
-    logic eth_sdram_clear;
     logic eth_rx_open;
     logic eth_rx_clear;
     logic rx_eth_open;
     logic rx_eth_clear;
     logic rx_core_open;
     logic rx_core_clear;
+    logic core_gate_open;
+    logic rx_active;
     logic [3:0] soft_reset;
 
     hil_resets u_resets (
@@ -125,7 +134,7 @@ module hil_core #(
         .power_on_reset(power_on_reset),
         .pll_lock(pll_lock),
         .soft_reset(soft_reset),
-        .rx_active(),
+        .rx_active(rx_active),
         .rst_core(rst_core),
         .rst_gate(rst_gate),
         .rst_dac(rst_dac),
@@ -138,7 +147,7 @@ module hil_core #(
         .sdram_in_reset(sdram_in_reset),
         .eth_in_reset(eth_in_reset),
         .rx_in_reset(rx_in_reset),
-        .core_gate_open(),
+        .core_gate_open(core_gate_open),
         .core_gate_clear(core_gate_clear),
         .core_gate_ack(core_gate_ack),
         .core_dac_open(core_dac_open),
@@ -155,12 +164,12 @@ module hil_core #(
         .dac_core_clear(dac_core_clear),
         .sdram_core_open(sdram_core_open),
         .sdram_core_clear(sdram_core_clear),
-        .sdram_eth_open(sdram_eth_open),
-        .sdram_eth_clear(sdram_eth_clear),
+        .sdram_eth_open(),
+        .sdram_eth_clear(),
         .eth_core_open(eth_core_open),
         .eth_core_clear(eth_core_clear),
         .eth_sdram_open(eth_sdram_open),
-        .eth_sdram_clear(eth_sdram_clear),
+        .eth_sdram_clear(),
         .eth_rx_open(eth_rx_open),
         .eth_rx_clear(eth_rx_clear),
         .rx_eth_open(rx_eth_open),
@@ -264,6 +273,16 @@ module hil_core #(
         .fallback(fallback)
     );
 
+    // bus transfer in flight, so that the epoch counts an eth reset only
+    // after the transfer it interrupted
+    logic transfer_outstanding;
+
+    always_ff @(posedge clk_core)
+        if (rst_core)
+            transfer_outstanding <= 1'b0;
+        else
+            transfer_outstanding <= (transfer_outstanding || req_valid && req_ready) && !rsp_valid;
+
     logic event_select;
     logic system_ready;
     logic [31:0] system_rdata;
@@ -306,6 +325,8 @@ module hil_core #(
         .shoot_through_count(shoot_through_count),
         .latency_max(latency_max),
         .busy_answer(busy_answer),
+        .transfer_busy(req_valid || transfer_outstanding),
+        .transfer_done(rsp_valid),
         .epoch(epoch)
     );
 
@@ -339,6 +360,7 @@ module hil_core #(
         .step_start(step_start),
         .step_bank(step_bank),
         .step_clear(step_clear),
+        .clear_counters(clear_counters),
         .frame_group(frame_group_a),
         .frame_counts(frame_counts_a),
         .coupling_in(out_rows_b),
@@ -364,6 +386,7 @@ module hil_core #(
         .step_start(step_start),
         .step_bank(step_bank),
         .step_clear(step_clear),
+        .clear_counters(clear_counters),
         .frame_group(frame_group_b),
         .frame_counts(frame_counts_b),
         .coupling_in(out_rows_a),
@@ -488,18 +511,17 @@ module hil_core #(
         .enc_z(enc_z)
     );
 
-    // units not built
+    // capture, SDRAM and readback
     logic [7:0] event_code;
     logic event_valid;
     logic capture_write_valid;
     logic capture_write_ready;
     logic [23:0] capture_write_address;
     logic [15:0] capture_write_data;
-    logic readback_valid;
-    logic readback_ready;
-    logic [23:0] readback_address;
-    logic readback_data_valid;
-    logic [15:0] readback_data;
+    logic [63:0] write_head;
+    logic [63:0] write_floor;
+    logic trigger_event;
+    logic [2:0] trigger_source;
 
     capture_unit u_capture (
         .clk_core(clk_core),
@@ -528,76 +550,78 @@ module hil_core #(
         .write_ready(capture_write_ready),
         .write_address(capture_write_address),
         .write_data(capture_write_data),
-        .write_head(),
-        .write_floor()
+        .write_head(write_head),
+        .write_floor(write_floor),
+        .trigger_event(trigger_event),
+        .trigger_source(trigger_source)
     );
 
-    flash_controller u_flash (
-        .clk_core(clk_core),
-        .rst_core(rst_core),
-        .reg_valid(unit_valid[7]),
-        .reg_write(unit_write),
-        .reg_addr(unit_addr),
-        .reg_wdata(unit_wdata),
-        .reg_ready(unit_ready[7]),
-        .reg_rdata(unit_rdata[7]),
-        .reg_error(unit_error[7]),
-        .flash_cs_n(flash_cs_n),
-        .flash_mosi(flash_mosi),
-        .flash_sck(flash_sck),
-        .flash_sck_hiz(flash_sck_hiz),
-        .flash_miso(flash_miso)
-    );
+    logic readback_request_valid;
+    logic readback_request_ready;
+    logic [63:0] readback_first;
+    logic [5:0] readback_count;
+    logic readback_valid;
+    logic readback_ready;
+    logic [23:0] readback_address;
+    logic readback_data_valid;
+    logic [15:0] readback_data;
+    logic answer_data_valid;
+    logic [15:0] answer_data;
+    logic header_valid;
+    logic [63:0] header_first;
+    logic [15:0] header_records;
+    logic [15:0] header_flags;
+    logic [63:0] header_head;
 
-    eth_mac u_mac (
-        .clk_rx(clk_rx),
-        .rst_rx(rst_rx),
-        .rx_open(rx_eth_open),
-        .rx_clear(rx_eth_clear || rx_in_reset),
+    capture_answer u_answer (
         .clk_eth(clk_eth),
         .rst_eth(rst_eth),
-        .eth_open(eth_rx_open && eth_sdram_open),
-        .eth_clear(eth_rx_clear || eth_sdram_clear || eth_in_reset),
-        .rx_event_open(rx_core_open),
-        .rx_event_clear(rx_core_clear || rx_in_reset),
+        .eth_open(eth_sdram_open),
+        .request_valid(capture_request_valid),
+        .request_ready(capture_request_ready),
+        .request_first(capture_request_first),
+        .request_count(capture_request_count),
+        .answer_valid(capture_answer_valid),
+        .answer_ready(capture_answer_ready),
+        .answer_data(capture_answer_data),
+        .answer_last(capture_answer_last),
         .clk_sdram(clk_sdram),
         .rst_sdram(rst_sdram),
-        .sdram_open(sdram_eth_open),
-        .sdram_clear(sdram_eth_clear || sdram_in_reset),
-        .clk_core(clk_core),
-        .rst_core(rst_core),
-        .reg_valid(unit_valid[8]),
-        .reg_write(unit_write),
-        .reg_addr(unit_addr),
-        .reg_wdata(unit_wdata),
-        .reg_ready(unit_ready[8]),
-        .reg_rdata(unit_rdata[8]),
-        .reg_error(unit_error[8]),
-        .rx_data_rise(rgmii_rx_data_rise),
-        .rx_data_fall(rgmii_rx_data_fall),
-        .rx_ctl_rise(rgmii_rx_ctl_rise),
-        .rx_ctl_fall(rgmii_rx_ctl_fall),
-        .tx_data_rise(rgmii_tx_data_rise),
-        .tx_data_fall(rgmii_tx_data_fall),
-        .tx_ctl_rise(rgmii_tx_ctl_rise),
-        .tx_ctl_fall(rgmii_tx_ctl_fall),
-        .phy_mdc(phy_mdc),
-        .phy_mdio_out(phy_mdio_out),
-        .phy_mdio_oe(phy_mdio_oe),
-        .phy_mdio_in(phy_mdio_in),
-        .phy_reset_n(phy_reset_n),
+        .sdram_clear(sdram_in_reset),
+        .readback_valid(readback_request_valid),
+        .readback_ready(readback_request_ready),
+        .readback_first(readback_first),
+        .readback_count(readback_count),
+        .data_valid(answer_data_valid),
+        .data(answer_data),
+        .header_valid(header_valid),
+        .header_first(header_first),
+        .header_records(header_records),
+        .header_flags(header_flags),
+        .header_head(header_head)
+    );
+
+    capture_readback u_readback (
+        .clk_sdram(clk_sdram),
+        .rst_sdram(rst_sdram),
+        .request_valid(readback_request_valid),
+        .request_ready(readback_request_ready),
+        .request_first(readback_first),
+        .request_count(readback_count),
+        .write_head(write_head),
+        .write_floor(write_floor),
         .read_valid(readback_valid),
         .read_ready(readback_ready),
         .read_address(readback_address),
         .read_data_valid(readback_data_valid),
         .read_data(readback_data),
-        .udp_rx_valid(udp_rx_valid),
-        .udp_rx_data(udp_rx_data),
-        .udp_rx_last(udp_rx_last),
-        .udp_tx_valid(udp_tx_valid),
-        .udp_tx_ready(udp_tx_ready),
-        .udp_tx_data(udp_tx_data),
-        .udp_tx_last(udp_tx_last)
+        .data_valid(answer_data_valid),
+        .data(answer_data),
+        .header_valid(header_valid),
+        .header_first(header_first),
+        .header_records(header_records),
+        .header_flags(header_flags),
+        .header_head(header_head)
     );
 
     sdram_controller u_sdram (
@@ -626,6 +650,114 @@ module hil_core #(
         .sdram_dq_in(sdram_dq_in)
     );
 
+    // flash
+    flash_controller u_flash (
+        .clk_core(clk_core),
+        .rst_core(rst_core),
+        .reg_valid(unit_valid[7]),
+        .reg_write(unit_write),
+        .reg_addr(unit_addr),
+        .reg_wdata(unit_wdata),
+        .reg_ready(unit_ready[7]),
+        .reg_rdata(unit_rdata[7]),
+        .reg_error(unit_error[7]),
+        .flash_cs_n(flash_cs_n),
+        .flash_mosi(flash_mosi),
+        .flash_sck(flash_sck),
+        .flash_sck_hiz(flash_sck_hiz),
+        .flash_miso(flash_miso)
+    );
+
+    // Ethernet MAC and PHY management
+    eth_mac u_mac (
+        .clk_rx(clk_rx),
+        .rst_rx(rst_rx),
+        .rx_open(rx_eth_open),
+        .rx_clear(rx_eth_clear || rx_in_reset),
+        .clk_eth(clk_eth),
+        .rst_eth(rst_eth),
+        .eth_open(eth_rx_open),
+        .eth_clear(eth_rx_clear || eth_in_reset),
+        .clk_sdram(clk_sdram),
+        .rst_sdram(rst_sdram),
+        .sdram_open(1'b0),
+        .sdram_clear(1'b1),
+        .rx_event_open(rx_core_open),
+        .rx_event_clear(rx_core_clear || rx_in_reset),
+        .clk_core(clk_core),
+        .rst_core(rst_core),
+        .reg_valid(unit_valid[8]),
+        .reg_write(unit_write),
+        .reg_addr(unit_addr),
+        .reg_wdata(unit_wdata),
+        .reg_ready(unit_ready[8]),
+        .reg_rdata(unit_rdata[8]),
+        .reg_error(unit_error[8]),
+        .rx_data_rise(rgmii_rx_data_rise),
+        .rx_data_fall(rgmii_rx_data_fall),
+        .rx_ctl_rise(rgmii_rx_ctl_rise),
+        .rx_ctl_fall(rgmii_rx_ctl_fall),
+        .tx_data_rise(rgmii_tx_data_rise),
+        .tx_data_fall(rgmii_tx_data_fall),
+        .tx_ctl_rise(rgmii_tx_ctl_rise),
+        .tx_ctl_fall(rgmii_tx_ctl_fall),
+        .phy_mdc(phy_mdc),
+        .phy_mdio_out(phy_mdio_out),
+        .phy_mdio_oe(phy_mdio_oe),
+        .phy_mdio_in(phy_mdio_in),
+        .phy_reset_n(phy_reset_n),
+        .read_valid(),
+        .read_ready(1'b0),
+        .read_address(),
+        .read_data_valid(1'b0),
+        .read_data('0),
+        .udp_rx_valid(udp_rx_valid),
+        .udp_rx_data(udp_rx_data),
+        .udp_rx_last(udp_rx_last),
+        .udp_tx_valid(udp_tx_valid),
+        .udp_tx_ready(udp_tx_ready),
+        .udp_tx_data(udp_tx_data),
+        .udp_tx_last(udp_tx_last)
+    );
+
+    // event sources
+    logic reset_event;
+    logic [15:0] reset_argument;
+    logic pll_event;
+    logic [15:0] pll_argument;
+    logic gate_event_toggle;
+    logic [23:0] gate_event_word;
+    logic eth_event_toggle;
+    logic [23:0] eth_event_word;
+
+    core_event_sources u_core_sources (
+        .clk(clk_core),
+        .rst(rst_core),
+        .pll_lock_b(pll_lock[1]),
+        .pll_lock_c(pll_lock[2]),
+        .domain_open({core_rx_open, core_eth_open, core_sdram_open, core_dac_open, core_gate_open}),
+        .reset_event(reset_event),
+        .reset_argument(reset_argument),
+        .pll_event(pll_event),
+        .pll_argument(pll_argument)
+    );
+
+    event_sender #(.WIDTH(5), .CODE(8'h0A)) u_trip_events (
+        .clk(clk_gate),
+        .rst(rst_gate),
+        .level(trip_out),
+        .toggle(gate_event_toggle),
+        .word(gate_event_word)
+    );
+
+    event_sender #(.WIDTH(1), .CODE(8'h0B), .MASK_ARGUMENT(1'b0)) u_rxc_events (
+        .clk(clk_eth),
+        .rst(rst_eth),
+        .level(!rx_active),
+        .toggle(eth_event_toggle),
+        .word(eth_event_word)
+    );
+
     logic [15:0] core_events;
     logic [15:0][15:0] core_arguments;
 
@@ -640,9 +772,15 @@ module hil_core #(
         core_events[4] = saturated_a || saturated_b;
         core_arguments[4] = {14'd0, saturated_b, saturated_a};
         core_events[5] = overrun;
+        core_events[6] = reset_event;
+        core_arguments[6] = reset_argument;
+        core_events[7] = pll_event;
+        core_arguments[7] = pll_argument;
         core_events[8] = commit_taken;
         core_arguments[8] = {15'd0, pending_bank};
         core_events[9] = busy_answer;
+        core_events[12] = trigger_event;
+        core_arguments[12] = {13'd0, trigger_source};
     end
 
     event_log u_events (
@@ -658,14 +796,14 @@ module hil_core #(
         .step_count(step_count),
         .core_events(core_events),
         .core_arguments(core_arguments),
-        .gate_event_toggle(1'b0),
-        .gate_event_word('0),
+        .gate_event_toggle(gate_event_toggle),
+        .gate_event_word(gate_event_word),
         .dac_event_toggle(1'b0),
         .dac_event_word('0),
         .sdram_event_toggle(1'b0),
         .sdram_event_word('0),
-        .eth_event_toggle(1'b0),
-        .eth_event_word('0),
+        .eth_event_toggle(eth_event_toggle),
+        .eth_event_word(eth_event_word),
         .rx_event_toggle(1'b0),
         .rx_event_word('0),
         .rx_event_open(core_rx_open),

@@ -27,19 +27,25 @@ module capture_unit_tb #(
     logic clk_rx = 1'b0;
 
     always #(CORE_HALF) clk_core = !clk_core;
-    always #(SDRAM_HALF) clk_sdram = !clk_sdram;
-    always #(SDRAM_HALF) clk_sdram_ps = !clk_sdram_ps;
-    always #3333 clk_gate = !clk_gate;
-    always #10000 clk_dac = !clk_dac;
+    // PLL B clocks stop while it is unlocked
+    bit run_b = 1;
+
+    always #(SDRAM_HALF) if (run_b) clk_sdram = !clk_sdram; else clk_sdram = 1'b0;
+    always #(SDRAM_HALF) if (run_b) clk_sdram_ps = !clk_sdram_ps; else clk_sdram_ps = 1'b1;
+    always #3333 if (run_b) clk_gate = !clk_gate; else clk_gate = 1'b0;
+    always #10000 if (run_b) clk_dac = !clk_dac; else clk_dac = 1'b0;
     always #4000 clk_eth = !clk_eth;
     always #4001 clk_rx = !clk_rx;
 
     // resets and the core to sdram crossing, as in hil_core
     logic power_on_reset = 1'b1;
+    logic [2:0] pll_lock = 3'b111;
     logic [3:0] soft_reset = '0;
     logic rst_core;
     logic rst_sdram;
+    logic rst_eth;
     logic sdram_in_reset;
+    logic eth_sdram_open;
     logic core_sdram_open;
     logic core_sdram_clear;
     logic sdram_core_open;
@@ -53,14 +59,14 @@ module capture_unit_tb #(
         .clk_eth(clk_eth),
         .clk_rx(clk_rx),
         .power_on_reset(power_on_reset),
-        .pll_lock(3'b111),
+        .pll_lock(pll_lock),
         .soft_reset(soft_reset),
         .rx_active(),
         .rst_core(rst_core),
         .rst_gate(),
         .rst_dac(),
         .rst_sdram(rst_sdram),
-        .rst_eth(),
+        .rst_eth(rst_eth),
         .rst_rx(),
         .core_in_reset(),
         .gate_in_reset(),
@@ -89,7 +95,7 @@ module capture_unit_tb #(
         .sdram_eth_clear(),
         .eth_core_open(),
         .eth_core_clear(),
-        .eth_sdram_open(),
+        .eth_sdram_open(eth_sdram_open),
         .eth_sdram_clear(),
         .eth_rx_open(),
         .eth_rx_clear(),
@@ -124,6 +130,8 @@ module capture_unit_tb #(
     logic [15:0] write_data;
     logic [63:0] write_head;
     logic [63:0] write_floor;
+    logic trigger_event;
+    logic [2:0] trigger_source;
     logic read_valid;
     logic read_ready;
     logic [23:0] read_address;
@@ -169,13 +177,24 @@ module capture_unit_tb #(
         .write_address(write_address),
         .write_data(write_data),
         .write_head(write_head),
-        .write_floor(write_floor)
+        .write_floor(write_floor),
+        .trigger_event(trigger_event),
+        .trigger_source(trigger_source)
     );
 
+    // readback through the answer buffer, as in hil_core
     logic request_valid = 1'b0;
     logic request_ready;
     logic [63:0] request_first = '0;
-    logic [5:0] request_count = '0;
+    logic [31:0] request_count = '0;
+    logic answer_valid;
+    logic answer_ready;
+    logic [7:0] answer_data;
+    logic answer_last;
+    logic readback_request_valid;
+    logic readback_request_ready;
+    logic [63:0] readback_first;
+    logic [5:0] readback_count;
     logic data_valid;
     logic [15:0] data;
     logic header_valid;
@@ -199,13 +218,50 @@ module capture_unit_tb #(
     assign read_valid = readback_read_valid && read_gate;
     assign readback_read_ready = read_ready && read_gate;
 
-    capture_readback #(.RING_BITS(RING_BITS)) u_readback (
-        .clk_sdram(clk_sdram),
-        .rst_sdram(rst_sdram),
+    // slow_answer takes one answer byte in three
+    logic slow_answer = 1'b0;
+    int answer_gate = 0;
+
+    always @(posedge clk_eth)
+        answer_gate <= answer_gate == 2 ? 0 : answer_gate + 1;
+
+    assign answer_ready = !slow_answer || answer_gate == 0;
+
+    capture_answer u_answer (
+        .clk_eth(clk_eth),
+        .rst_eth(rst_eth),
+        .eth_open(eth_sdram_open),
         .request_valid(request_valid),
         .request_ready(request_ready),
         .request_first(request_first),
         .request_count(request_count),
+        .answer_valid(answer_valid),
+        .answer_ready(answer_ready),
+        .answer_data(answer_data),
+        .answer_last(answer_last),
+        .clk_sdram(clk_sdram),
+        .rst_sdram(rst_sdram),
+        .sdram_clear(sdram_in_reset),
+        .readback_valid(readback_request_valid),
+        .readback_ready(readback_request_ready),
+        .readback_first(readback_first),
+        .readback_count(readback_count),
+        .data_valid(data_valid),
+        .data(data),
+        .header_valid(header_valid),
+        .header_first(header_first),
+        .header_records(header_records),
+        .header_flags(header_flags),
+        .header_head(header_head)
+    );
+
+    capture_readback #(.RING_BITS(RING_BITS)) u_readback (
+        .clk_sdram(clk_sdram),
+        .rst_sdram(rst_sdram),
+        .request_valid(readback_request_valid),
+        .request_ready(readback_request_ready),
+        .request_first(readback_first),
+        .request_count(readback_count),
         .write_head(write_head),
         .write_floor(write_floor),
         .read_valid(readback_read_valid),
@@ -444,58 +500,93 @@ module capture_unit_tb #(
     int packets_late_flag = 0;
     int packets_future = 0;
 
-    // every word the readback returns, cleared by each request
-    logic [15:0] words [$];
+    // answer bytes, cleared by each request and by a reset of the eth domain
+    byte unsigned answer_bytes [$];
+    bit answer_done = 0;
+    int answer_cycles = 0;
 
-    always @(posedge clk_sdram)
-        if (data_valid)
-            words.push_back(data);
-
-    // With through_reset the request is held across a reset of the SDRAM
-    // domain and must be taken in the first cycle after it.
-    longint reset_end_cycle = 0;
-    longint sdram_cycle = 0;
-    longint taken_cycle = 0;
-
-    always @(posedge clk_sdram) begin
-        sdram_cycle++;
-        if (rst_sdram)
-            reset_end_cycle = sdram_cycle;
+    always @(posedge clk_eth) begin
+        answer_cycles++;
+        if (rst_eth) begin
+            answer_bytes.delete();
+        end else if (answer_valid && answer_ready) begin
+            if (answer_done)
+                check(0, "answer", "a byte after the last byte of an answer");
+            answer_bytes.push_back(answer_data);
+            answer_done = answer_last;
+        end
     end
 
+    function automatic longint answer_field(int at, int size);
+        longint value = 0;
+
+        for (int i = 0; i < size; i++)
+            value = (value << 8) | longint'(answer_bytes[at + i]);
+        return value;
+    endfunction
+
+    // requests taken by the SDRAM side, and the eth cycle in which the
+    // eth side took the last request
+    int sdram_requests = 0;
+    int taken_cycle = 0;
+
+    always @(posedge clk_sdram)
+        if (readback_request_valid && readback_request_ready)
+            sdram_requests++;
+
+    always @(posedge clk_eth)
+        if (request_valid && request_ready)
+            taken_cycle = answer_cycles;
+
+    // A request goes in on clk_eth and its answer, records and then the
+    // 20-byte trailer, is parsed once its last byte is in. An answer cut by
+    // a reset of the eth domain returns flags 16'hFFFF.
     task automatic readback(longint first, int count, output logic [15:0] flags, output int got,
-                            input bit through_reset = 0);
+                            input int timeout_cycles = 40000);
         logic [15:0] records_in;
         longint head;
+        int trailer;
+        int waited = 0;
 
-        words.delete();
-        @(negedge clk_sdram);
+        answer_bytes.delete();
+        answer_done = 0;
+        @(negedge clk_eth);
         request_valid = 1'b1;
         request_first = 64'(first);
-        request_count = 6'(count);
-        while (!request_ready && (through_reset || !rst_sdram))
-            @(negedge clk_sdram);
-        taken_cycle = sdram_cycle + 1;
-        @(negedge clk_sdram);
+        request_count = 32'(count);
+        while (!request_ready && waited < timeout_cycles) begin
+            @(negedge clk_eth);
+            waited++;
+        end
+        @(negedge clk_eth);
         request_valid = 1'b0;
-        while (!header_valid && !rst_sdram)
-            @(negedge clk_sdram);
-
-        // a packet cut by a reset of the SDRAM domain is never answered
-        if (!header_valid) begin
+        while (!answer_done && !rst_eth && waited < timeout_cycles) begin
+            @(negedge clk_eth);
+            waited++;
+        end
+        check(waited < timeout_cycles, "answer", $sformatf("no answer to a request for record %0d within %0d cycles",
+                                                          first, timeout_cycles));
+        if (!answer_done) begin
             flags = 16'hFFFF;
             got = 0;
             return;
         end
-        flags = header_flags;
-        records_in = header_records;
-        head = longint'(header_head);
+        check(answer_bytes.size() >= 20, "answer", $sformatf("answer of %0d bytes", answer_bytes.size()));
+        if (answer_bytes.size() < 20) begin
+            flags = 16'hFFFF;
+            got = 0;
+            return;
+        end
+        trailer = answer_bytes.size() - 20;
+        records_in = 16'(answer_field(trailer + 8, 2));
+        flags = 16'(answer_field(trailer + 10, 2));
+        head = answer_field(trailer + 12, 8);
         got = int'(records_in);
         packets++;
 
-        check(header_first == 64'(first), "packet", "header names another first record");
-        check(words.size() == int'(records_in) * 16, "packet",
-              $sformatf("%0d words for %0d records", words.size(), records_in));
+        check(answer_field(trailer, 8) == first, "packet", "trailer names another first record");
+        check(answer_bytes.size() == 20 + int'(records_in) * 32, "packet",
+              $sformatf("%0d bytes for %0d records", answer_bytes.size(), records_in));
         check(int'(records_in) <= count, "packet", "more records than asked for");
         if (flags[0]) begin
             if (records_in == 0)
@@ -513,9 +604,17 @@ module capture_unit_tb #(
                     wrong++;
                     continue;
                 end
-                for (int c = 0; c < 16; c++)
-                    if (r * 16 + c < words.size() && words[r * 16 + c] !== expected_word(first + r, c))
+                for (int c = 0; c < 16; c++) begin
+                    int at;
+                    logic [15:0] word;
+
+                    at = (r * 16 + c) * 2;
+                    if (at + 1 >= answer_bytes.size())
+                        continue;
+                    word = {8'(answer_bytes[at + 1]), 8'(answer_bytes[at])};
+                    if (word !== expected_word(first + r, c))
                         wrong++;
+                end
             end
             check(wrong == 0, "data", $sformatf("unflagged packet of record %0d has %0d wrong words (head %0d)",
                                              first, wrong, head));
@@ -585,9 +684,11 @@ module capture_unit_tb #(
         wait_steps(int'(ring) + 20);
         read_head(head);
 
-        // a record more than one lap old
+        // a record more than one lap old, and a count of zero for it
         readback(head - ring - 5, 8, flags, got);
         check(flags[0] && got == 0, "lap", "a record more than one lap old was not flagged");
+        readback(head - ring - 5, 0, flags, got);
+        check(flags == 0 && got == 0, "lap", $sformatf("a count of zero came back with flags %0h", flags));
 
         // a good read, then the same request after the ring wrapped
         kept = head - 4;
@@ -624,6 +725,24 @@ module capture_unit_tb #(
                  packets, packets_clean, packets_old, packets_late_flag, packets_future);
     endtask
 
+    // every trigger taken is also an event with its sources
+    int trigger_events = 0;
+    logic [2:0] last_source = '0;
+
+    always @(posedge clk_core)
+        if (trigger_event) begin
+            trigger_events++;
+            last_source = trigger_source;
+        end
+
+    task automatic expect_trigger_event(int count, logic [2:0] source, string what);
+        logic [2:0] expected;
+
+        expected = corrupt == "trigger_event" ? ~source : source;
+        check(trigger_events == count && last_source == expected, "trigger_event",
+              $sformatf("%s: %0d trigger events, last source %03b", what, trigger_events, last_source));
+    endtask
+
     task automatic test_triggers();
         longint number;
         longint armed_at;
@@ -643,6 +762,7 @@ module capture_unit_tb #(
         wait_steps(3);
         read_trigger(number);
         check(number == expect_record, "trigger", $sformatf("host trigger at record %0d, expected %0d", number, expect_record));
+        expect_trigger_event(1, 3'b100, "host trigger");
         reg_read_word(CONTROL, value);
         check(value[1] == 1'b0, "trigger", "still armed after a trigger");
 
@@ -672,6 +792,7 @@ module capture_unit_tb #(
         wait_steps(3);
         read_trigger(number);
         check(number == expect_record, "trigger", $sformatf("event trigger at record %0d, expected %0d", number, expect_record));
+        expect_trigger_event(2, 3'b010, "event trigger");
 
         // comparator in every mode on channel 1, which carries the ramp
         for (int mode = 0; mode < 4; mode++) begin
@@ -706,6 +827,7 @@ module capture_unit_tb #(
             end
             check(number == hit, "trigger",
                   $sformatf("comparator mode %0d took record %0d, expected %0d", mode, number, hit));
+            expect_trigger_event(3 + mode, 3'b001, $sformatf("comparator mode %0d", mode));
         end
 
         // pretrigger: a host trigger right after arming is ignored
@@ -780,27 +902,86 @@ module capture_unit_tb #(
             end
         end
 
+    // The eth side answers by itself while the SDRAM domain is in reset, and
+    // a request in the first cycle after the SDRAM side reopens goes to it.
+    int open_cycle = 0;
+    logic eth_sdram_open_last = 1'b0;
+
+    always @(posedge clk_eth) begin
+        if (eth_sdram_open && !eth_sdram_open_last)
+            open_cycle = answer_cycles;
+        eth_sdram_open_last <= eth_sdram_open;
+    end
+
+    int cut_answers = 0;
+
     task automatic test_reset_sdram();
         logic [15:0] flags;
         int got;
+        int requests_before;
+        int start;
         longint head;
         longint first_after;
 
         start_capture();
         wait_steps(80);
+
+        // SDRAM resets at points spread over a slow answer: the answer is
+        // finished by the eth side and flagged when records were sent
+        slow_answer = 1'b1;
+        for (int i = 0; i < 6; i++) begin
+            int late_before;
+
+            late_before = packets_late_flag;
+            reset_countdown = 20 + i * 60;
+            reset_hold = 2 * STEP;
+            readback(recent(40), 32, flags, got);
+            if (packets_late_flag > late_before)
+                cut_answers++;
+            while (reset_countdown != -1 || rst_sdram)
+                @(negedge clk_core);
+            wait_for_sdram();
+            wait_steps(45);
+        end
+        slow_answer = 1'b0;
+        check(cut_answers > 0, "reset", "no answer was cut by an SDRAM reset after records were sent");
+
         reset_countdown = 3 * STEP;
         reset_hold = 20 * STEP;
+
+        // readback in mid-traffic, never held up by the reset
         while (!soft_reset[2])
             readback(recent(40), 32, flags, got);
         while (!rst_sdram)
-            @(negedge clk_sdram);
-        readback(records - 1, 4, flags, got, 1);
-        check(taken_cycle == reset_end_cycle + 1, "reset",
-              $sformatf("request held through the reset taken %0d cycles after it ended", taken_cycle - reset_end_cycle));
+            readback(recent(40), 32, flags, got);
+        while (eth_sdram_open)
+            @(negedge clk_eth);
+
+        // a request while the SDRAM side is closed
+        start = answer_cycles;
+        requests_before = sdram_requests;
+        readback(records - 1, 4, flags, got);
+        check(answer_cycles - start < 60 && sdram_requests == requests_before, "reset",
+              $sformatf("a request during the SDRAM reset took %0d cycles", answer_cycles - start));
+        check(got == 0 && flags == 16'h2 && answer_field(12, 8) == 0 && answer_bytes.size() == 20, "reset",
+              $sformatf("a request during the SDRAM reset got %0d records, flags %0h", got, flags));
+
+        // a request in the first cycle after the SDRAM side reopens
+        while (!eth_sdram_open)
+            @(negedge clk_eth);
+        requests_before = sdram_requests;
+        readback(records - 1, 4, flags, got);
+        check(taken_cycle == open_cycle + 1, "reset",
+              $sformatf("request taken %0d cycles after the SDRAM side reopened", taken_cycle - open_cycle));
+        check(sdram_requests == requests_before + 1, "reset", "the first request after the reset was not passed on");
         check(got == 0 && flags != 0, "reset", $sformatf("a request in the first cycle after reset got %0d records, flags %0h",
                                                         got, flags));
         wait_for_sdram();
         wait_steps(60);
+
+        // just before the next record, when every earlier one is in the SDRAM
+        between_records();
+        repeat (STEP / 2) @(negedge clk_core);
         head = longint'(write_head);
         first_after = longint'(write_floor);
         check(head == records, "reset", $sformatf("write head %0d with %0d records built", head, records));
@@ -809,29 +990,138 @@ module capture_unit_tb #(
         check(flags[0], "reset", "records lost in the reset were not flagged");
         readback(first_after, 32, flags, got);
         check(flags == 0 && got == 32, "reset", $sformatf("records after the reset came back with flags %0h", flags));
-        $display("reset_sdram: capture resumed at record %0d, head %0d, %0d phantom records", first_after, head, phantoms);
+        $display("reset_sdram: %0d of 6 answers cut after records were sent, capture resumed at record %0d, head %0d, %0d phantom records",
+                 cut_answers, first_after, head, phantoms);
+    endtask
+
+    // an eth reset in mid-answer, then a request in the first cycle after it
+    int eth_reset_countdown = -1;
+
+    always @(posedge clk_core)
+        if (eth_reset_countdown > 0) begin
+            eth_reset_countdown--;
+        end else if (eth_reset_countdown == 0) begin
+            soft_reset[3] <= !soft_reset[3];
+            eth_reset_countdown = soft_reset[3] ? -1 : 30;
+        end
+
+    task automatic test_reset_eth();
+        logic [15:0] flags;
+        int got;
+        int cut = 0;
+
+        start_capture();
+        wait_steps(80);
+        for (int i = 0; i < 12; i++) begin
+            longint first;
+
+            // start the reset at a different point of each answer
+            first = recent(40);
+            eth_reset_countdown = 20 + i * 37;
+            readback(first, 32, flags, got);
+            if (flags == 16'hFFFF)
+                cut++;
+            while (!rst_eth)
+                @(negedge clk_eth);
+            while (rst_eth)
+                @(negedge clk_eth);
+
+            // the first cycle after the reset, then a check of the answer
+            readback(recent(40), 32, flags, got);
+            check(flags == 16'h0 && got == 32, "answer",
+                  $sformatf("request after eth reset %0d came back with flags %0h and %0d records", i, flags, got));
+        end
+        check(cut > 0, "answer", "no answer was cut by an eth reset");
+        $display("reset_eth: %0d eth resets, %0d answers cut, every next request answered whole", 12, cut);
+    endtask
+
+    // PLL B loses lock with its clocks stopped while an answer is being
+    // sent, so the SDRAM side can neither finish nor clear
+    task automatic test_pll_b();
+        logic [15:0] flags;
+        int got;
+        int start;
+
+        start_capture();
+        wait_steps(80);
+        slow_answer = 1'b1;
+        fork
+            readback(recent(40), 32, flags, got);
+            begin
+                #(64'd2_000_000);
+                pll_lock[1] = 1'b0;
+                run_b = 0;
+            end
+        join
+        slow_answer = 1'b0;
+        check(flags[0] && got > 0, "reset", $sformatf("the answer cut by PLL B came back with flags %0h and %0d records",
+                                                     flags, got));
+
+        // requests while the clock is stopped
+        for (int i = 0; i < 3; i++) begin
+            start = answer_cycles;
+            readback(100 + i, 4, flags, got);
+            check(answer_cycles - start < 60 && got == 0 && flags == 16'h2, "reset",
+                  $sformatf("a request while PLL B was unlocked took %0d cycles, flags %0h", answer_cycles - start, flags));
+        end
+
+        pll_lock[1] = 1'b1;
+        run_b = 1;
+        while (rst_sdram)
+            @(negedge clk_core);
+        repeat (10) @(posedge clk_sdram);
+        wait_for_sdram();
+        wait_steps(60);
+        readback(recent(40), 32, flags, got);
+        check(flags == 0 && got == 32, "reset", $sformatf("after PLL B locked again a request came back with flags %0h", flags));
+        $display("pll_b: answer cut by PLL B flagged, 3 requests answered while its clocks stopped, readback resumed");
     endtask
 
     // readback at full speed while capture runs
+    // pause is the eth time that the bridge, the transmitter and the wire add
+    // to each request, see the capture chapter
+    int sdram_busy = 0;
+    int sdram_cycles = 0;
+    bit measuring = 0;
+
+    always @(posedge clk_sdram)
+        if (measuring) begin
+            sdram_cycles++;
+            if (u_controller.state != u_controller.S_IDLE || !u_controller.row_free)
+                sdram_busy++;
+        end
+
     task automatic test_rates();
         logic [15:0] flags;
         int got;
         longint start_time;
         longint words = 0;
+        longint records_start;
+        int pause;
         real rate;
+        real write_rate;
+        real busy;
 
+        if (!$value$plusargs("pause=%d", pause))
+            pause = 0;
         start_capture();
         wait_steps(40);
         start_time = $time;
+        records_start = records;
+        measuring = 1;
         for (int i = 0; i < 300; i++) begin
             readback(recent(40), 32, flags, got);
             words += longint'(got) * 16;
+            repeat (pause) @(negedge clk_eth);
         end
+        measuring = 0;
         rate = real'(words) * 2.0 / (real'($time - start_time) / 1.0e6);
+        write_rate = real'(records - records_start) * 32.0 / (real'($time - start_time) / 1.0e6);
+        busy = 100.0 * real'(sdram_busy) / real'(sdram_cycles);
         check(rate >= 32.0, "rate", $sformatf("readback %.1f MB/s", rate));
         check(longint'(write_head) >= records - 2, "rate", "capture fell behind while reading back");
-        $display("rates: readback %.1f MB/s in %0d packets while capture wrote %0d records, head %0d",
-                 rate, packets, records, write_head);
+        $display("rates: readback %.1f MB/s in %0d packets, pause %0d eth cycles, capture %.1f MB/s, SDRAM busy %.1f%% of %0d cycles",
+                 rate, packets, pause, write_rate, busy, sdram_cycles);
     endtask
 
     initial begin
@@ -854,6 +1144,8 @@ module capture_unit_tb #(
             "registers": test_registers();
             "reset_sdram": test_reset_sdram();
             "rates": test_rates();
+            "reset_eth": test_reset_eth();
+            "pll_b": test_pll_b();
             default: check(0, "test", {"unknown test ", test});
         endcase
 

@@ -83,16 +83,27 @@ edge_as_level=$(fault edge_as_level rtl/capture/capture_record.sv \
     "2'd2: hit = above && previous_valid && !was_above;" "2'd2: hit = above;")
 head_high=$(fault head_high rtl/capture/capture_unit.sv "head_high <= head_core[63:32];" "head_high <= head_core[31:0];")
 read_only=$(fault read_only rtl/capture/capture_unit.sv "reg_write && reg_addr[6:2] > 5'h13" "reg_write && reg_addr[6:2] > 5'h17")
-ready_in_reset=$(fault ready_in_reset rtl/capture/capture_readback.sv \
-    "assign request_ready = state == S_IDLE && !rst_sdram;" "assign request_ready = state == S_IDLE;")
 no_cut=$(fault no_cut rtl/capture/capture_readback.sv "cut <= available < 64'(count);" "cut <= 1'b0;")
 single_word=$(fault single_word rtl/sdram/sdram_controller.sv "parameter int MAX_BURST = 32," "parameter int MAX_BURST = 1,")
+count_zero=$(fault count_zero rtl/capture/capture_readback.sv "if (count == '0) begin" "if (1'b0) begin")
+no_local=$(fault no_local rtl/capture/capture_answer.sv \
+    "stream == E_IDLE && (!eth_open || !outstanding);" "stream == E_IDLE && !outstanding;")
+no_absorb=$(fault no_absorb rtl/capture/capture_answer.sv \
+    "            answer_toggle <= request_sync;" "            answer_toggle <= answer_toggle;")
+stale_answer=$(fault stale_answer rtl/capture/capture_answer.sv \
+    "stream == E_IDLE && (!eth_open || !outstanding);" "stream == E_IDLE;")
+byte_order=$(fault byte_order rtl/capture/capture_answer.sv \
+    "answer_data = phase ? word[15:8] : word[7:0];" "answer_data = phase ? word[7:0] : word[15:8];")
+no_finish=$(fault no_finish rtl/capture/capture_answer.sv "if (outstanding && !eth_open) begin" "if (1'b0) begin")
+source_order=$(fault source_order rtl/capture/capture_unit.sv \
+    "trigger_source <= sources;" "trigger_source <= {sources[0], sources[2:1]};")
 
 # builds, a few at a time
 set -- "good $ROOT" "lap $ROOT -GRING_BITS=6" "late_flag $late_flag -GRING_BITS=6" "rounding $rounding" \
     "pointer_zero $pointer_zero" "no_pretrigger $no_pretrigger" "edge_as_level $edge_as_level" \
-    "head_high $head_high" "read_only $read_only" "ready_in_reset $ready_in_reset" "no_cut $no_cut" \
-    "single_word $single_word"
+    "head_high $head_high" "read_only $read_only" "no_cut $no_cut" "single_word $single_word" \
+    "count_zero $count_zero -GRING_BITS=6" "no_local $no_local" "no_absorb $no_absorb" \
+    "stale_answer $stale_answer" "byte_order $byte_order" "no_finish $no_finish" "source_order $source_order"
 running=0
 for variant in "$@"; do
     echo "build ${variant%% *}"
@@ -104,6 +115,10 @@ done
 wait
 
 GOOD="$BUILD/good/good"
+
+# eth cycles that the bridge, the transmitter and the wire add to a request
+# of 32 records (see the capture chapter)
+UDP_PAUSE=2490
 LAP="$BUILD/lap/lap"
 
 # the tests
@@ -111,11 +126,15 @@ expect_pass basic "$GOOD" +test=basic
 expect_pass registers "$GOOD" +test=registers
 expect_pass triggers "$GOOD" +test=triggers
 expect_pass reset_sdram "$GOOD" +test=reset_sdram
+expect_pass reset_eth "$GOOD" +test=reset_eth
+expect_pass pll_b "$GOOD" +test=pll_b
 expect_pass rates "$GOOD" +test=rates
+expect_pass rates "$GOOD" +test=rates +pause=$UDP_PAUSE
 expect_pass capture_lap "$LAP" +test=capture_lap
 
 # each check once on a bad input
 expect_fail negative_expected "FAIL data" "$GOOD" +test=basic +corrupt=expected
+expect_fail negative_trigger_event "FAIL trigger_event" "$GOOD" +test=triggers +corrupt=trigger_event
 expect_fail negative_late_flag "FAIL data" "$BUILD/late_flag/late_flag" +test=capture_lap
 expect_fail negative_rounding "FAIL data" "$BUILD/rounding/rounding" +test=basic
 expect_fail negative_pointer_zero "FAIL phantom" "$BUILD/pointer_zero/pointer_zero" +test=reset_sdram
@@ -123,9 +142,15 @@ expect_fail negative_pretrigger "FAIL trigger" "$BUILD/no_pretrigger/no_pretrigg
 expect_fail negative_edge "FAIL trigger" "$BUILD/edge_as_level/edge_as_level" +test=triggers
 expect_fail negative_head "FAIL head" "$BUILD/head_high/head_high" +test=basic
 expect_fail negative_read_only "FAIL register" "$BUILD/read_only/read_only" +test=registers
-expect_fail negative_ready_in_reset "FAIL reset" "$BUILD/ready_in_reset/ready_in_reset" +test=reset_sdram
 expect_fail negative_cut "FAIL packet" "$BUILD/no_cut/no_cut" +test=basic
 expect_fail negative_rate "FAIL rate" "$BUILD/single_word/single_word" +test=rates
+expect_fail negative_count_zero "FAIL lap" "$BUILD/count_zero/count_zero" +test=capture_lap
+expect_fail negative_local "FAIL reset\|FAIL answer" "$BUILD/no_local/no_local" +test=pll_b
+expect_fail negative_absorb "FAIL reset" "$BUILD/no_absorb/no_absorb" +test=reset_sdram
+expect_fail negative_stale "FAIL " "$BUILD/stale_answer/stale_answer" +test=reset_eth
+expect_fail negative_byte_order "FAIL data" "$BUILD/byte_order/byte_order" +test=basic
+expect_fail negative_finish "FAIL packet\|FAIL answer" "$BUILD/no_finish/no_finish" +test=reset_sdram
+expect_fail negative_source "FAIL trigger_event" "$BUILD/source_order/source_order" +test=triggers
 
 if [ $FAILED -ne 0 ]; then
     echo "capture unit tests FAILED"

@@ -24,6 +24,10 @@ module mac_tb_top (
     output logic        tx_ctl_rise,
     output logic        tx_ctl_fall,
     output logic        phy_reset_n,
+    output logic        phy_mdc,
+    output logic        phy_mdio_out,
+    output logic        phy_mdio_oe,
+    input  logic        phy_mdio_in,
 
     output logic        udp_rx_valid,
     output logic [7:0]  udp_rx_data,
@@ -39,24 +43,18 @@ module mac_tb_top (
 );
 
     logic rst_core;
-    logic rst_sdram;
     logic rst_eth;
     logic rst_rx;
     logic eth_in_reset;
     logic rx_in_reset;
-    logic sdram_in_reset;
     logic eth_rx_open;
     logic eth_rx_clear;
-    logic eth_sdram_open;
-    logic eth_sdram_clear;
     logic rx_eth_open;
     logic rx_eth_clear;
     logic rx_core_open;
     logic rx_core_clear;
-    logic sdram_eth_open;
-    logic sdram_eth_clear;
 
-    // the reset logic of the image, with the sdram domain on clk_core
+    // the reset logic of the image, with the other domains on clk_core
     hil_resets u_resets (
         .clk_core(clk_core),
         .clk_gate(clk_core),
@@ -71,13 +69,13 @@ module mac_tb_top (
         .rst_core(rst_core),
         .rst_gate(),
         .rst_dac(),
-        .rst_sdram(rst_sdram),
+        .rst_sdram(),
         .rst_eth(rst_eth),
         .rst_rx(rst_rx),
         .core_in_reset(),
         .gate_in_reset(),
         .dac_in_reset(),
-        .sdram_in_reset(sdram_in_reset),
+        .sdram_in_reset(),
         .eth_in_reset(eth_in_reset),
         .rx_in_reset(rx_in_reset),
         .core_gate_open(),
@@ -97,12 +95,12 @@ module mac_tb_top (
         .dac_core_clear(),
         .sdram_core_open(),
         .sdram_core_clear(),
-        .sdram_eth_open(sdram_eth_open),
-        .sdram_eth_clear(sdram_eth_clear),
+        .sdram_eth_open(),
+        .sdram_eth_clear(),
         .eth_core_open(),
         .eth_core_clear(),
-        .eth_sdram_open(eth_sdram_open),
-        .eth_sdram_clear(eth_sdram_clear),
+        .eth_sdram_open(),
+        .eth_sdram_clear(),
         .eth_rx_open(eth_rx_open),
         .eth_rx_clear(eth_rx_clear),
         .rx_eth_open(rx_eth_open),
@@ -121,12 +119,12 @@ module mac_tb_top (
         .rx_event_clear(rx_core_clear || rx_in_reset),
         .clk_eth(clk_eth),
         .rst_eth(rst_eth),
-        .eth_open(eth_rx_open && eth_sdram_open),
-        .eth_clear(eth_rx_clear || eth_sdram_clear || eth_in_reset),
+        .eth_open(eth_rx_open),
+        .eth_clear(eth_rx_clear || eth_in_reset),
         .clk_sdram(clk_core),
-        .rst_sdram(rst_sdram),
-        .sdram_open(sdram_eth_open),
-        .sdram_clear(sdram_eth_clear || sdram_in_reset),
+        .rst_sdram(1'b0),
+        .sdram_open(1'b0),
+        .sdram_clear(1'b1),
         .clk_core(clk_core),
         .rst_core(rst_core),
         .reg_valid(reg_valid),
@@ -144,10 +142,10 @@ module mac_tb_top (
         .tx_data_fall(tx_data_fall),
         .tx_ctl_rise(tx_ctl_rise),
         .tx_ctl_fall(tx_ctl_fall),
-        .phy_mdc(),
-        .phy_mdio_out(),
-        .phy_mdio_oe(),
-        .phy_mdio_in(1'b1),
+        .phy_mdc(phy_mdc),
+        .phy_mdio_out(phy_mdio_out),
+        .phy_mdio_oe(phy_mdio_oe),
+        .phy_mdio_in(phy_mdio_in),
         .phy_reset_n(phy_reset_n),
         .read_valid(),
         .read_ready(1'b0),

@@ -5,6 +5,7 @@
 
 #include "Vmac_tb_top.h"
 #include "bench.h"
+#include "mac_mdio_phy.h"
 #include "verilated.h"
 
 std::string corrupt;
@@ -35,9 +36,12 @@ struct MacBench : Bench<Vmac_tb_top> {
     bool reg_done = false;
     uint32_t reg_result = 0;
     bool reg_failed = false;
+    MdioPhy phy{1};
 
     explicit MacBench(Vmac_tb_top& t) : Bench(t) {
         on_core_edge = [this] {
+            phy.step(top.phy_mdc, top.phy_mdio_out, top.phy_mdio_oe, !top.phy_reset_n, core_cycles);
+            top.phy_mdio_in = phy.bus(top.phy_mdio_out, top.phy_mdio_oe);
             top.reg_valid = 0;
             if (reg_busy && top.reg_ready) {
                 reg_busy = false;
@@ -351,6 +355,101 @@ void test_rx_stop(MacBench& b, double at_ns) {
           "receive did not recover after RXC returned");
 }
 
+
+// PHY management
+const uint32_t MDIO_COMMAND = 0x24;
+const uint32_t MDIO_STATUS = 0x28;
+const uint32_t PHY_CONTROL = 0x2c;
+
+uint32_t mdio_command(bool write, int phy, int number, uint16_t data) {
+    return (write ? 1u << 26 : 0u) | uint32_t(phy) << 21 | uint32_t(number) << 16 | data;
+}
+
+// start a frame, then poll MDIO_STATUS until it is no longer busy
+bool mdio_run(MacBench& b, uint32_t command, uint32_t* status) {
+    if (!b.reg_access(true, MDIO_COMMAND, command)) return false;
+    for (int i = 0; i < 200; i++) {
+        b.run_ns(1000);
+        b.reg_access(false, MDIO_STATUS, 0, status);
+        if (!(*status & 0x10000)) return true;
+    }
+    return false;
+}
+
+void test_mdio(MacBench& b) {
+    printf("== MDIO frames against the PHY model\n");
+    uint32_t status = 0;
+    size_t before = b.phy.frames.size();
+
+    // write, then read back
+    bool done = mdio_run(b, mdio_command(true, 1, 4, 0x01e1), &status);
+    uint16_t written = b.phy.read_register(4);
+    if (corrupting("mdio_write")) written ^= 1;
+    check("mdio_write", done && b.phy.frames.size() == before + 1 && written == 0x01e1 &&
+                            b.phy.frames.back().write && b.phy.frames.back().turnaround_ok,
+          "register 4 of PHY 1 reads " + std::to_string(written));
+
+    done = mdio_run(b, mdio_command(false, 1, 2, 0), &status);
+    uint32_t expect = corrupting("mdio_read") ? 0x0023 : 0x0022;
+    check("mdio_read", done && status == expect, "read of register 2 gave status " + std::to_string(status));
+    b.phy.set_register(17, 0xa5c3);
+    done = mdio_run(b, mdio_command(false, 1, 17, 0), &status);
+    check("mdio_read", done && (status & 0xffff) == 0xa5c3 && !(status & 0x20000),
+          "read of register 17 gave status " + std::to_string(status));
+
+    // no PHY at address 5: the pull-up reads as ones and the turnaround bit is flagged
+    done = mdio_run(b, mdio_command(false, corrupting("mdio_no_phy") ? 1 : 5, 2, 0), &status);
+    check("mdio_no_phy", done && status == 0x2ffff, "read of an absent PHY gave status " + std::to_string(status));
+
+    // a command while a frame runs is refused, and the running frame is not cut
+    size_t frames = b.phy.frames.size();
+    b.reg_access(true, MDIO_COMMAND, mdio_command(true, 1, 9, 0x1234));
+    b.run_ns(3000);
+    bool refused = !b.reg_access(true, MDIO_COMMAND, mdio_command(true, 1, 9, 0x5678));
+    if (corrupting("mdio_busy")) refused = !refused;
+    b.run_until([&] { return b.phy.frames.size() > frames; }, 40000);
+    b.run_ns(2000);
+    uint32_t command = 0;
+    b.reg_access(false, MDIO_COMMAND, 0, &command);
+    check("mdio_busy", refused && b.phy.read_register(9) == 0x1234 && b.phy.frames.size() == frames + 1 &&
+                           command == mdio_command(true, 1, 9, 0x1234),
+          "second command was taken or cut the first");
+
+    // MDC at 2.5 MHz and no bus fault
+    bool periods_ok = !b.phy.periods.empty();
+    for (uint64_t p : b.phy.periods)
+        if (p != 36) periods_ok = false;
+    if (corrupting("mdc_timing")) b.phy.errors.push_back("bad input");
+    check("mdc_timing", periods_ok && b.phy.errors.empty(),
+          b.phy.errors.empty() ? "MDC period is not 36 core cycles" : b.phy.errors.front());
+}
+
+void test_phy_control(MacBench& b) {
+    printf("== PHY reset held through PHY_CONTROL\n");
+    uint32_t value = 0;
+    b.phy.set_register(4, 0x0101);
+    b.reg_access(true, PHY_CONTROL, 1);
+    b.run_ns(200);
+    b.reg_access(false, PHY_CONTROL, 0, &value);
+    bool held = !b.top.phy_reset_n && value == 1;
+    b.reg_access(true, PHY_CONTROL, corrupting("phy_control") ? 1 : 0);
+    b.run_ns(200);
+    check("phy_control", held && b.top.phy_reset_n && b.phy.read_register(4) != 0x0101,
+          "PHY_CONTROL did not hold and release the PHY reset");
+
+    // the MDIO engine runs on clk_core, so a frame goes out while the eth domain is held
+    b.top.soft_reset_eth = 1;
+    b.run_until([&] { return b.top.probe_rst_eth; }, 1000);
+    size_t frames = b.phy.frames.size();
+    uint32_t status = 0;
+    bool done = mdio_run(b, mdio_command(false, 1, 2, 0), &status);
+    check("phy_control", done && b.phy.frames.size() == frames && status == 0x2ffff,
+          "a PHY held in reset by the eth domain answered");
+    b.top.soft_reset_eth = 0;
+    b.run_until([&] { return !b.top.probe_rst_eth && !b.top.probe_rst_rx; }, 20000);
+    b.run_ns(500);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -366,6 +465,8 @@ int main(int argc, char** argv) {
 
     test_reset(b);
     test_registers(b);
+    test_mdio(b);
+    test_phy_control(b);
     test_arp(b);
     test_icmp(b, 56);
     test_icmp(b, 1400);
