@@ -1039,12 +1039,19 @@ int Model::write_network(uint32_t offset, uint32_t data)
     case 0x0C:
         network_[3] = data & 0xFFFF;
         return kOk;
+    case 0x24:
+        mdio_command_ = data & 0x7FFFFFF;
+        return kOk;
+    case 0x2C:
+        phy_control_ = data & 1;
+        return kOk;
     default:
         return kError;
     }
 }
 
-// The frame counters read zero because the model sees no Ethernet traffic.
+// The frame counters and MDIO_STATUS read zero because the model sees no
+// Ethernet traffic and no PHY.
 int Model::read_network(uint32_t offset, uint32_t &data) const
 {
     if (offset <= 0x0C) {
@@ -1055,7 +1062,19 @@ int Model::read_network(uint32_t offset, uint32_t &data) const
         data = 0;
         return kOk;
     }
-    return kError;
+    switch (offset) {
+    case 0x24:
+        data = mdio_command_;
+        return kOk;
+    case 0x28:
+        data = 0;
+        return kOk;
+    case 0x2C:
+        data = phy_control_;
+        return kOk;
+    default:
+        return kError;
+    }
 }
 
 }  // namespace hil

@@ -204,6 +204,8 @@ private:
     bool clear_partition_counters_ = false;
     uint32_t soft_reset_ = 0;
     std::array<uint32_t, 4> network_{0x0248u, 0x494C0001u, 0xC0A80132u, 16700u};
+    uint32_t mdio_command_ = 0;
+    uint32_t phy_control_ = 0;
     uint64_t steps_ = 0;
     mutable uint32_t step_hi_latch_ = 0;
     uint32_t overrun_count_ = 0;

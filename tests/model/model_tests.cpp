@@ -1277,6 +1277,15 @@ void test_register_map(Runner &r)
     CHECK_EQ(r, get(model, 0x400004), 32768);
     CHECK_EQ(r, get(model, 0x400008), 32768);
 
+    // PHY management registers of the network block
+    put(r, model, 0x800024, 0xFFFFFFFF);
+    CHECK_EQ(r, get(model, 0x800024), 0x7FFFFFF);
+    put(r, model, 0x80002C, 3);
+    CHECK_EQ(r, get(model, 0x80002C), 1);
+    CHECK_EQ(r, get(model, 0x800028), 0);
+    CHECK_EQ(r, model.write(0x800028, 1), kError);
+    CHECK_EQ(r, model.read(0x800030, data), kError);
+
     // step counter and its high word latch
     for (int n = 0; n < 3; ++n)
         model.step(GateFrame{});
