@@ -101,6 +101,111 @@ counters.
      - stepping and DAC frames go on, the eth domain stays held
      - S-5
 
+Capture, SDRAM and flash at the pins
+------------------------------------
+
+The testbench carries a model of the SDRAM part and of the configuration
+flash at the pins of ``hil_top``. Both check every access in every test,
+and the testbench chapter lists their rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Stimulus
+     - Expected outcome
+     - Covers
+   * - ``capture_stream``
+     - 16 channels captured at every step and read back over UDP, 32
+       records at a time, while the solver steps
+     - every record at the SDRAM pins and every record read back equal to
+       the model's, none lost or returned twice, 32 MB/s written and read
+     - capture chapter, rates
+   * - ``capture_triggers``
+     - comparator in each mode, host and event triggers, pretrigger, arming
+       and disarming
+     - TRIGGER_RECORD as the trigger rules of the capture chapter give it
+     - capture chapter
+   * - ``capture_sdram_reset``
+     - SDRAM-domain reset in mid-traffic
+     - WRITE_HEAD 0 until a new record is written, the records from before
+       the reset flagged overwritten and never read again
+     - DR-1, R2-5
+   * - ``capture_lap``
+     - more than one lap of the ring, in the full list
+     - a retry after the wrap and a record more than one lap old flagged
+       with no data, a packet overwritten while it is read flagged
+     - R2-5
+   * - ``sdram_checks``
+     - every test, and one line per check with a stricter figure
+     - every SDRAM command within the assumed figures of the SDRAM chapter
+     - SDRAM chapter
+   * - ``flash_update``
+     - erase and program of the primary image over the link
+     - pages read back as written, golden image and jump unchanged
+     - DR-2
+   * - ``flash_protect``
+     - ERASE and PROGRAM at and above ``0x400000``
+     - ERROR, FLASH_STATUS[1], CS never falls
+     - DR-2
+   * - ``flash_cut``
+     - link reset, core reset and power cut during an update
+     - golden image and jump unchanged, the flash idle after the cut
+     - DR-2
+
+Outputs, events and the link at the pins
+----------------------------------------
+
+These tests run in the top-level testbench at the pins. The protocol chapter's
+counterexample tests that had run only in the bridge unit bench run here too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Stimulus
+     - Expected outcome
+     - Covers
+   * - ``encoder_trip``
+     - ``drive`` with the encoder at two scales, a gate reset, TRIP_CONTROL
+       levels
+     - A, B and Z equal to the encoder chapter's line generator fed with
+       the model's speed at every gate edge, ENC_RATE by the rule, every
+       trip line at its TRIP_CONTROL level
+     - encoder chapter
+   * - ``shoot_through_npc``
+     - ``pv_npc`` with the short of each NPC leg forced once
+     - each leg word for word through its short, ``trip_out[0]`` 8 gate
+       cycles after the first shorting sample, SHOOT_THROUGH_COUNT,
+       TRIP_STATUS and ``0x02`` in the step that uses the frame
+     - shoot-through flagged and modelled within one step
+   * - ``link_loss``
+     - host silent, a cut frame, RXC stopped in a frame and for long, RXC
+       stopped with a commit pending
+     - no gap in the comparison, no fallback step, a DAC frame every step,
+       the cut requests executed once, the commit swapped at its frame
+     - losing the host or the link never stops stepping or outputs
+   * - ``proto_stale_commit``, ``proto_trigger_across_eth_reset``,
+       ``proto_duplicate_in_flight``, ``proto_duplicate_at_update``
+     - the stimuli of the protocol chapter at the RGMII pins
+     - the outcomes of the protocol chapter
+     - DR-3, R2-4
+   * - ``event_log``, ``event_solver``, ``event_saturated``, and the
+       shoot-through events in ``shoot_through_npc``
+     - every cause of an event that the pins can give
+     - each entry's code, argument and step, EVENT_DROPPED
+     - events chapter
+   * - ``phy_management``
+     - PHY register reads and writes, an absent PHY, PHY_CONTROL, an eth
+       reset
+     - data equal to the PHY model's registers, clause 22 timing at MDC
+       and MDIO, ``phy_reset_n``
+     - Ethernet chapter
+
+A step overrun (``0x05``) cannot be caused from the pins, because every
+circuit meets the schedule, and ``0x0D`` is not wired in the image. Neither
+is produced in a test.
+
 Model and compiler
 ------------------
 

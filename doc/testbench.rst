@@ -520,6 +520,485 @@ existing ones.
   Makefile compiles every ``tb/*.cpp``, so no other file changes. Add its
   lines to the short or the full list, each check with a ``--bad`` line.
 
+SDRAM, flash and capture
+------------------------
+
+``tb/tb_board.sv`` carries a model of the SDRAM part (``tb/sdram_part.sv``)
+and of the configuration flash (``tb/spi_flash.sv``), so every test checks
+the pins of both parts, whether it uses them or not. A model reports a
+violation to the harness through DPI. The test goes on and fails when it
+ends, with the first violation as its verdict, whose kind is ``sdram-`` and
+the name of the check, or ``flash``.
+
+SDRAM part
+~~~~~~~~~~
+
+The SDRAM model takes the command lines at every rising edge of
+``sdram_clk`` and measures time at its pins in picoseconds. It checks every
+command against the command timing table of the SDRAM chapter and against
+the rules below. The figures that the chapter does not give are those of
+the same assumed part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``tRCD``, ``tRP``, ``tRAS``, ``tRC``, ``tRFC``, ``tWR``, ``tMRD``
+     - the figures of the command timing table, each from the command that
+       the table names
+   * - ``tCK``
+     - a clock period no shorter than the tCK at CAS latency 2 of that table
+   * - ``tIS``, ``tIH``
+     - command, address, mask and CKE lines stable for the tIS and tIH of
+       the timing budget around each clock edge, with no board delay
+   * - ``init``
+     - 100 us of clock before the first command, PRECHARGE ALL and then at
+       least two AUTO REFRESH (assumed) before LOAD MODE, and no ACTIVE,
+       READ or WRITE before LOAD MODE
+   * - ``CL``, ``burst``, ``mode``
+     - LOAD MODE writes ``0x020`` to bank 0, which is CAS latency 2, burst
+       length 1, sequential and burst writes
+   * - ``refresh``
+     - from LOAD MODE on, ``n`` AUTO REFRESH commands by ``n + 1``
+       intervals of 64 ms / 8192
+   * - ``row``
+     - ACTIVE to a closed bank only, READ and WRITE to an open row only,
+       AUTO REFRESH and LOAD MODE with every bank closed
+   * - ``bus``
+     - DQ driven by the FPGA at every WRITE, and never by the FPGA and the
+       part at once
+   * - ``command``
+     - no auto precharge, BURST TERMINATE, column above 511 or data mask on
+       a READ
+
+A READ puts its word on DQ from 12.0 ns after the next clock edge to 5.0 ns
+after the edge that follows, and the inverted word before and after that,
+from 4.3 ns after the first of these edges until 11.5 ns after the second.
+These times are the worst case of the timing budget in the SDRAM chapter,
+with the setup and hold of the FPGA's input register taken off the valid
+window, so the FPGA reads the right word only at the capture edge that the
+budget names. The FPGA's output enable is read through the hierarchy
+(``tb_top.u_top.dq_hiz``), because the resolved pins cannot show two
+drivers.
+
+When CKE is low at a clock edge after the part was in use, the part starts
+over, forgets what it held and needs the whole initialization again. A reset
+of the sdram domain and a loss of PLL B reach it that way.
+
+Configuration flash
+~~~~~~~~~~~~~~~~~~~
+
+The flash model is the 128 Mbit part of the flash chapter, with JEDEC ID
+``0xEF4018``. It starts with a factory image that holds a byte pattern in
+the primary image, the golden image and the second multiboot image, the
+jump to ``0x400000`` in the first 24 bytes of the top sector, and erased
+bytes elsewhere. It applies an erase or a program only when CS rises on a
+byte boundary after WRITE_ENABLE. It stays busy for 40 us after an erase
+and 5 us after a program, far below a real part, so that an update fits a
+short run. It fails the test on any of the following.
+
+* SCK is high when CS falls, so the bus is not in SPI mode 0.
+* CS is high for less than 50 ns between commands, or SCK rises less than
+  5 ns after CS falls, or CS rises less than 5 ns after the last SCK rise.
+* An SCK period is shorter than 20 ns.
+* A command other than READ_STATUS arrives while the part is busy.
+* An opcode is not one that the controller uses.
+* An ERASE or PROGRAM at ``0x400000`` or above reaches the pins.
+* A PROGRAM runs past the end of its page.
+
+The harness reads the part's contents through DPI. A test can also cut the
+part's power, which leaves the sector or page that it is erasing or
+programming with random contents.
+
+A field update goes over the link as the register sequence of the flash
+chapter, because the FLASH opcode of the host protocol is answered
+NOT_BUILT in this image.
+
+Capture records
+~~~~~~~~~~~~~~~
+
+The capture tests keep the record that each compared step should produce,
+``sat(rnd(value, 2), 16)`` of each selected signal of the model. Every WRITE
+at the SDRAM pins must be the next word in order, channel 0 to 15 of record
+``n`` at word address ``(n mod 2^20) * 16``, and must equal that record.
+Only a reset of the sdram domain, and the full FIFO while the SDRAM
+initializes after it, may leave a gap. Record 0 belongs to the first step
+whose outputs come after the enable write. The first four records decide
+between that step and its neighbours, and the choice must be unique. A
+record read back with CAPTURE_READ is compared with the same expectation,
+and a stream of reads must return every record exactly once.
+
+The harness also counts the SDRAM traffic at the pins. Rows count as busy
+from ACTIVE to PRECHARGE plus tRP, and a refresh for tRFC, as the bandwidth
+table of the SDRAM chapter counts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it does
+     - Bad input
+   * - ``capture_stream``
+     - ``boost`` with 16 channels (output rows and states of both
+       partitions, and one select that reads zero). Whenever 32 more
+       records are complete at the pins, the host reads them with one
+       CAPTURE_READ. WRITE_HEAD must agree with the pins within two
+       records, and the readback must stay within three packets of the
+       head.
+     - one expected word changed (``record_data``), one packet skipped by
+       the host (``lost_packet``)
+   * - ``capture_triggers``
+     - the comparator in each mode on the channel that crosses its middle
+       most often, with a pretrigger of 40 in the rising mode, a host
+       trigger, a host trigger inside a pretrigger of 60, which is ignored,
+       a write of 0 to the arm bit, an event trigger on code ``0x01`` from a
+       gate reset of 5 us, a trigger without re-arming, and the disarm by
+       clearing the enable bit
+     - TRIGGER_RECORD expected one higher (``trigger_record``)
+   * - ``capture_sdram_reset``
+     - SOFT_RESET[2] for 3 us in mid-traffic, WRITE_HEAD 0 after it, no
+       record read back during the initialization, records from before the
+       reset flagged overwritten with no data, records after it read back
+     - the old records expected readable (``floor``)
+   * - ``capture_lap``
+     - in the full list only, more than one lap of the ring, then a retry
+       of record 100, a record more than one lap old, the oldest record in
+       the ring, which is overwritten while it is read, and a clean read
+     -
+   * - ``sdram_checks``
+     - power-up and capture of zero-valued channels, with every SDRAM
+       check at its figure
+     - one figure or rule made stricter than the controller, one line per
+       check
+   * - ``flash_update``
+     - READ_ID, erase of the first and the last sector of the primary
+       image, three pages programmed and read back over the link, two
+       erased pages read back, golden image and jump unchanged
+     - one byte expected different (``readback``), 120 ns of CS high
+       required (``deselect``)
+   * - ``flash_protect``
+     - ERASE and PROGRAM at 11 addresses from ``0x400000`` to
+       ``0xFFFFFF``, each answered ERROR with FLASH_STATUS[1] and no
+       command at the pins, then an erase below ``0x400000``
+     - golden image taken to start at ``0x3F0000`` and an erase there
+       (``protect_boundary``)
+   * - ``flash_cut``
+     - PLL C lost during a PROGRAM, PLL A lost during a PROGRAM, and the
+       flash's power cut during an ERASE followed by a loss of PLL A. The
+       golden image and the jump must be unchanged after each.
+     - a golden byte changed at the power cut (``golden_spoil``)
+
+After a loss of PLL A the test opens a new session itself. The epoch is 1
+again after a core reset, so a host that last saw epoch 1 gets SESSION for
+its old session, which the host rules of the protocol chapter read as
+another host taking the device.
+
+Results of the memory tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These runs were made on branch ``tb-pins`` at ``ac48cd4`` with the working
+tree's testbench, where CAPTURE_READ is still answered NOT_BUILT because
+the readback engine is not wired to the MAC. The run record of the capture
+and flash tests gives the details.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``flash_update``, ``flash_protect``, ``flash_cut`` and their bad
+       inputs, short and full lists
+     - pass, 22 of 22 protected commands refused with no command at the
+       pins, golden image and jump unchanged after every cut
+   * - ``sdram_checks`` and its 19 bad inputs
+     - pass, each check fails on its own bad input
+   * - ``sdram_checks 20000``
+     - pass, 2674 refreshes, rows busy 21.7% of the time at 31.7 MB/s of
+       capture writes
+   * - ``capture_triggers``, seeds 1 and 2
+     - pass, every record at the SDRAM pins equal to the model, each
+       trigger at the record that the capture chapter gives
+   * - ``capture_stream``, ``capture_sdram_reset`` and their bad inputs
+     - fail, CAPTURE_READ answered NOT_BUILT
+   * - ``drifting_clocks``, both lines of the short list
+     - fail, tRP of 19,999 ps at 50 ppm, because the controller meets the
+       20 ns of tRCD and tRP with exactly two cycles
+   * - ``capture_lap``
+     - not run, it needs the readback and about 1.05 s of simulated time
+   * - ``make -C tb coverage JOBS=3``, with 21 lines of other tests in the
+       same tree
+     - 1729 of 1807 RTL lines, 95.68%, with ``rtl/capture`` at 96.5%,
+       ``rtl/flash`` at 93.4% and ``rtl/sdram`` at 89.2%
+
+Encoder, trip lines, events and the link
+----------------------------------------
+
+Encoder and trip lines
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two checkers in ``tb/line_checks.cpp`` follow the outputs on the left side
+of the device at every rising edge of ``clk_gate``. A test attaches them
+with ``Bench::attach``.
+
+The encoder checker runs its own copy of the line generator of the encoder
+chapter and compares A, B and Z with it at every edge. At each step start it
+forms the step's rate with the rule of the encoder chapter, from the speed
+``b(w)`` that the model gave in the step before and from ENC_LINES and
+ENC_SPEED_SCALE as the bus wrote them. A register write takes effect one core
+edge after the bus accepts it, and a step latches the registers at the edge
+after its start.
+
+The encoder chapter gives the time from the step start to the gate domain
+only as about 66 core cycles. The checker therefore starts with every delay
+from 30 to 130 core cycles, each followed by 0 to 4 gate cycles, runs the
+generator for each delay and drops a delay at the first edge where the pins
+differ from it. The test fails when no delay is left. After a gate reset
+each delay left is tried with the last step that started before the release
+and with each of the four after it, because the first word after a reset is
+the first one that the core side sends once its side of the crossing has
+opened. In every run the delay of 64 core cycles and 3 gate cycles was
+left, which is the select flip at cycle 64 of the encoder's rate unit and its
+synchronizer.
+
+ENC_RATE changes at cycle 62 of a step. A read answered at cycle 64 or later
+is compared with the step's own rate, a read answered before cycle 60 with
+the rate of the step before, and a read in between is repeated.
+
+The trip checker finds the shoot-through patterns in the pin samples itself,
+from the model's GROUP and SHOOT_MASK tables of the active bank and from the
+forces. While TRIP_CONTROL[0] is set, ``trip_out[0]`` must rise exactly
+8 gate cycles after the I/O register takes the first such sample and stay
+high until a TRIP_CLEAR. Otherwise every line must show its TRIP_CONTROL
+level. A write of TRIP_CONTROL or TRIP_CLEAR may take effect at any time
+within 1 us of its bus transfer, and in that time each line may show the old
+or the new value. A gate reset clears the latch, and the lines may stay low
+until 1 us after its release. A pending commit, or a shoot-through that meets
+a TRIP_CLEAR still settling, stops the test as a setup error, because the
+checker cannot tell the outcome.
+
+Event log
+~~~~~~~~~
+
+``tb/event_reader.cpp`` pops the log with READ requests of 64 pairs of
+EVENT_LOW and EVENT_HIGH until a pair reads empty. The tests compare every
+entry with the cause that the harness saw. The step number of an entry is
+the STEP counter when the event occurred, so it relates to the harness's
+step index as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Logged
+     - Step number
+   * - ``0x01``
+     - at the start of the fallback step
+     - the index of that step
+   * - ``0x02``
+     - when the frame arrives in the core, after the ``0x0A`` of the same
+       short
+     - the index of the step that uses the frame
+   * - ``0x03``, ``0x04``
+     - when both partitions have written back
+     - the index of the step plus one
+   * - the others
+     - after their cause
+     - at least the index of the step in which the test caused it
+
+A solver entry is compared only once the model has run its step and the
+step had ended before the log read empty. Later entries wait for the next
+check.
+
+PHY management
+~~~~~~~~~~~~~~
+
+``tb/phy_mdio.sv`` stands for the PHY on MDC and MDIO, beside the board's
+pull-up. It answers clause 22 frames at address 1, holds 32 registers
+(register 0 resets them with bit 15, 1 is the status with the link bit 2,
+2 and 3 an identifier of the model) and drives each read bit 300 ns after
+the rising MDC edge, the longest output delay that clause 22 allows. While
+``phy_reset_n`` is low and for 10 us after it rises the model takes no frame
+and releases MDIO. It reports the faults below through DPI. The test goes on
+and fails at its end with the first of them, whose kind is ``mdio-`` and the
+name of the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``mdc``
+     - an MDC period of at least 400 ns and high and low times of at least
+       160 ns within a frame, less 10 ps for the rounding of the clock
+       models
+   * - ``setup``, ``hold``
+     - MDIO stable 10 ns before and after each rising MDC edge while the
+       FPGA drives it
+   * - ``bus``
+     - never the FPGA and the PHY driving MDIO at once, looked for at every
+       MDC edge and every change of MDIO (the FPGA's enable is read through
+       the hierarchy)
+   * - ``frame``
+     - 32 ones of preamble, start pattern ``01``, a read or write
+       operation and the turnaround ``10`` of a write
+
+Link loss
+~~~~~~~~~
+
+``link_loss`` takes the link away in five ways while the ``boost`` circuit
+runs. After each it checks that every step in between was compared with the
+model, that no step fell back and that every step had its DAC frame. The
+host stays silent, a READ is cut after 40 bytes with RXC running and then
+sent whole, RXC stops 0.3 us into a READ for 20 us, RXC stops with the PHY
+model's link status low for half of the test's steps, and RXC stops at the
+moment the bus takes the write of a COMMIT, so that the commit is pending
+while the link is down.
+
+Protocol
+~~~~~~~~
+
+The four counterexample tests that had run only in the bridge unit bench run
+at the pins. They load no coefficient set, because they check the protocol,
+and every other check of the bench stays on. The Ethernet reset in
+``proto_trigger_across_eth_reset`` is a loss of PLL C, because SOFT_RESET[3]
+written over the link locks the host out. In ``proto_duplicate_at_update`` a
+READ of three addresses holds the bridge while the original waits, and the
+copy follows the original by 0 to 119 RXC cycles. The test measures where the
+copy's last byte falls in the original's pass, aims again at every offset of
+the pass that no round reached, and fails when two offsets in a row are left
+out. The pass start moves by up to three cycles with the crossings of the
+slow READ, so a single offset can stay out.
+
+Tests and bad inputs
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it does
+     - What it checks beyond the comparison
+     - Bad input
+   * - ``encoder_trip``
+     - ``drive`` at its own speed scale with 16384 lines, ENC_LINES 0, then
+       64 lines at ENC_SPEED_SCALE ``0xFFFFFFFF``, a gate reset of 10 us,
+       and five TRIP_CONTROL levels
+     - the encoder lines at every gate edge, ENC_RATE, every trip line
+     - one line more in the rule (``encoder_lines``), ENC_RATE one higher
+       (``encoder_rate``), a settling time of 5 ns (``trip_settle``)
+   * - ``shoot_through_npc``
+     - ``pv_npc`` on ``tests/cases/tb/shoot_through_npc.stim``, with the
+       trip line enabled and cleared after each short. With fewer than 3000
+       steps the stimulus starts late, so that it still ends at its step
+       3000.
+     - each short on the trip line 8 gate cycles after its first sample,
+       SHOOT_THROUGH_COUNT in the step that used the frame, TRIP_STATUS
+       against the model and the pins, ``0x02`` and ``0x0A``, and every step
+       that the model counted holds a trip in its window
+     - the model's SHOOT_MASK of leg a cleared (``shoot_mask``), the count
+       one higher (``shoot_count``), a trip delay of 9 (``trip_delay``)
+   * - ``link_loss``
+     - the five losses above
+     - a step compared, a DAC frame and no fallback for every step, RX_BAD,
+       the cut requests executed once, EPOCH unchanged, the commit swapped
+       at its tagged frame
+     - one compared step more (``link_gap``), RX_BAD two higher
+       (``cut_count``), the commit kept from the model (``commit_model``)
+   * - ``proto_stale_commit``
+     - the stimulus of the protocol chapter, with the banks the other way
+       round because bank 0 is active after power-on
+     - SESSION with the current session, COMMIT at the end
+     - the held COMMIT sent in the new session (``stale_session``)
+   * - ``proto_trigger_across_eth_reset``
+     - OPEN, TRIGGER with its answer dropped, a loss of PLL C, the saved
+       frames again
+     - EPOCH for both, no bus transfer, TRIGGER_RECORD unchanged
+     - the TRIGGER sent with the new epoch and session 1
+       (``trigger_epoch``)
+   * - ``proto_duplicate_in_flight``
+     - TRIGGER and a copy back to back, then COMMIT, a bank write and its
+       copy back to back
+     - identical answers, one bus write held by the commit
+     - the copy sent with the next sequence number
+       (``duplicate_sequence``)
+   * - ``proto_duplicate_at_update``
+     - copies of an OPEN and of a WRITE at every offset of the original's
+       pass
+     - no second execution, each copy answered from the stored copy or
+       dropped
+     - one copy sent as a new request (``update_copy``), gaps in steps of 3
+       (``sweep_stride``)
+   * - ``event_log``
+     - power-on, 300 fallback steps without a read, trip levels, a host
+       trigger, BUSY, SOFT_RESET of dac and sdram, RXC stopped, PLL B, C
+       and A, with no coefficient set loaded
+     - every entry's code, argument and step, EVENT_DROPPED, the empty log
+       and refused writes
+     -
+   * - ``event_solver``, ``event_saturated``
+     - ``dense`` and ``saturation``, the log read every 150 steps
+     - every ``0x03`` and ``0x04`` against the model's step
+     - step numbers taken one higher (``solver_step``)
+   * - ``phy_management``
+     - reads of registers 0 to 3, a write and its read back, the link
+       bit, an absent PHY, a command during a frame, PHY_CONTROL and a
+       loss of PLL C
+     - the data against the model's registers, MDIO_STATUS, every check of
+       the PHY model, ``phy_reset_n``
+     - the data taken one higher (``mdio_data``)
+
+Results of the output and link tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs below were made on branch ``tb-pins`` at ``02ace6a`` with the
+working tree's changes to the testbench and the bridge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make -C tb lint``
+     - clean
+   * - ``make -C tb short``, 102 lines, three at a time
+     - 97 passed and 5 failed in 5 min 43 s. The 32 lines of this section
+       passed, in 209 s of test time. The failed lines are the two
+       ``drifting_clocks`` lines (SDRAM tRP), ``host_protocol``,
+       ``capture_stream`` and ``capture_sdram_reset``.
+   * - ``shoot_through_npc 3000``
+     - passed, the shorts of legs a, b and c in model steps 2102, 2402 and
+       2702, each on ``trip_out[0]`` 8 gate cycles after its first sample
+   * - ``encoder_trip 6000 --seed 2``
+     - passed, 11305 quarter-line moves and 31 index pulses, settling of a
+       trip write at most 56.8 ns
+   * - ``link_loss 3000 --seed 2 --stall 8``
+     - passed, 1588 steps compared with RXC stopped and 288 across the
+       commit pending at the link drop
+   * - ``event_solver 3000``, ``event_saturated 2500``
+     - failed, see below
+
+``0x03`` and ``0x04`` are raised while ``nonconv`` and ``saturated`` of a
+partition are high, and these are levels that hold until the next step
+start. The log therefore takes an entry in many cycles of one step.
+``event_solver`` reads 256 entries of ``0x03`` from 9 steps, with
+EVENT_DROPPED at 94 after 150 steps, and fails with "0x03 twice at step
+number 1759". With both lines raised only in the cycle of ``outputs_done``,
+in a copy of ``hil_core`` outside the repository, ``event_solver`` logged
+12 unconverged steps in 1000 and ``event_saturated`` 1087 saturated steps in
+2000, each equal to the model. Both tests are in the full list and fail
+until ``hil_core`` is changed.
+
+MDC runs at 36 core cycles, which is exactly the 400 ns minimum period of
+clause 22. With the oscillator 50 ppm fast, as in ``drifting_clocks``, the
+period is 399.98 ns and the PHY model's check would fail. ``phy_management``
+has not been run with drifting clocks. ``phy_reset_n`` falls 1169 ns after
+the bus takes the write of PHY_CONTROL.
+
+Not run: the tests of this section with drifting clocks, the line coverage
+with them, and a step overrun (``0x05``) or a DAC clamp event (``0x0D``),
+neither of which the image can produce.
+
 Four-state run
 --------------
 

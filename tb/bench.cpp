@@ -130,6 +130,10 @@ Bench::~Bench() {
         active_bench = nullptr;
 }
 
+Bench *Bench::active() {
+    return active_bench;
+}
+
 void Bench::write_coverage(const std::string &name) {
 #if VM_COVERAGE
     const char *directory = getenv("COVERAGE_DIR");
@@ -968,6 +972,8 @@ void Bench::finalize(Step &step) {
 
     compare_step(step);
     snapshot_counters();
+    if (on_compared)
+        on_compared(step);
     if (step.has_frame)
         check_dac(step);
 }
@@ -1209,6 +1215,7 @@ void Bench::load_stimulus(const std::string &path) {
         fail("setup", path + ": first line is not '# aventurine stimulus 1'");
     stimulus_.clear();
     size_t number = 1;
+    long long previous = -1;
     while (std::getline(file, line)) {
         number++;
         if (line.empty() || line[0] == '#')
@@ -1218,9 +1225,15 @@ void Bench::load_stimulus(const std::string &path) {
         char extra = 0;
         if (sscanf(line.c_str(), "%llu %x %c", &tick, &level, &extra) != 2)
             fail("setup", format("%s line %zu does not parse: '%s'", path.c_str(), number, line.c_str()));
-        if (!stimulus_.empty() && tick <= stimulus_.back().first)
+        if (previous >= 0 && static_cast<long long>(tick) <= previous)
             fail("setup", format("%s line %zu: ticks must increase", path.c_str(), number));
-        stimulus_.push_back({tick, level});
+        previous = static_cast<long long>(tick);
+
+        // A stimulus that starts later keeps the level in force at its new tick 0.
+        if (tick <= stimulus_first_tick_)
+            stimulus_.assign(1, {0, level});
+        else
+            stimulus_.push_back({tick - stimulus_first_tick_, level});
     }
     if (stimulus_.empty())
         fail("setup", path + " has no gate levels");
@@ -1242,18 +1255,22 @@ void Bench::start_stimulus() {
 
 // counters against the model and the specification
 
-void Bench::check_counters() {
-    auto read_in_step = [&](uint32_t address) {
-        for (int attempt = 0; attempt < 20; attempt++) {
-            auto op = wait(queue(false, address, 0));
-            if (op->status != hil::kOk)
-                fail("counter", format("read of counter 0x%06x answered status %d", address, op->status));
-            if (op->response_step_cycle >= 20 && op->response_step_cycle <= 80)
-                return op;
-        }
-        fail("counter", format("could not read 0x%06x inside cycles 20 to 80 of a step", address));
-    };
+std::shared_ptr<BusOp> Bench::read_in_step(uint32_t address) {
+    for (int attempt = 0; attempt < 20; attempt++) {
+        auto op = wait(queue(false, address, 0));
+        if (op->status != hil::kOk)
+            fail("counter", format("read of counter 0x%06x answered status %d", address, op->status));
+        if (op->response_step_cycle >= 20 && op->response_step_cycle <= 80)
+            return op;
+    }
+    fail("counter", format("could not read 0x%06x inside cycles 20 to 80 of a step", address));
+}
 
+const ModelCounters *Bench::model_counters(uint64_t model_step) const {
+    return model_step < counter_history_.size() ? &counter_history_[model_step] : nullptr;
+}
+
+void Bench::check_counters() {
     // Partition and DAC counters of step k are complete at cycle 20 of step
     // k + 1, and the model has run step k by then; a read that lands outside
     // cycles 20 to 80 is repeated. The harness's own counts are taken at the
@@ -1306,6 +1323,20 @@ void Bench::check_counters() {
                                        expected));
         }
     }
+    // The scheduler counts a shoot-through when the frame arrives, so a read
+    // in step k already holds the frame of step k, which the model runs only
+    // at the start of step k + 1.
+    auto shoot_read = read_in_step(0x000028);
+    if (armed_)
+        run_until([&] { return counter_history_.size() > shoot_read->model_steps; }, 10,
+                  "the model step of the SHOOT_THROUGH_COUNT read");
+    const ModelCounters *shoot_step = model_counters(shoot_read->model_steps);
+    const ModelCounters &shoot_model = shoot_step ? *shoot_step : model_now;
+    printf("  SHOOT_THROUGH_COUNT%10u %10u\n", shoot_read->rdata, shoot_model.shoot_through);
+    uint32_t shoot_expected = shoot_model.shoot_through + (options_.bad == "shoot_count" ? 1 : 0);
+    if (shoot_read->rdata != shoot_expected)
+        fail("counter", format("SHOOT_THROUGH_COUNT is %u, the model counted %u", shoot_read->rdata, shoot_expected));
+
     auto clamp_read = read_in_step(0x400100);
     uint32_t clamped = clamp_read->rdata;
     const ModelCounters &reference = model_at(clamp_read);

@@ -233,6 +233,9 @@ public:
     explicit Bench(const Options &options);
     ~Bench();
 
+    // the bench of this run, for the DPI calls of the board models
+    static Bench *active();
+
     const Options &options() const { return options_; }
     std::mt19937 &random() { return random_; }
     Vtb_top &top() { return *top_; }
@@ -277,6 +280,7 @@ public:
     uint64_t transfer_count() const { return transfer_count_; }
     uint64_t epoch_change_ps() const { return epoch_change_ps_; }
     std::function<void(const Transfer &)> on_transfer;
+    std::function<void(const Step &)> on_compared;
 
     // coefficient sets
     void load_image(const std::string &path, int bank, bool banked_only = false, size_t first_line = 0,
@@ -289,6 +293,7 @@ public:
 
     // stimulus
     void load_stimulus(const std::string &path);
+    void set_stimulus_start(uint64_t tick) { stimulus_first_tick_ = tick; }
     void start_stimulus();
 
     // observation
@@ -313,6 +318,8 @@ public:
     // checks
     void defer(const std::string &kind, const std::string &message);
     void check_counters();
+    std::shared_ptr<BusOp> read_in_step(uint32_t address);
+    const ModelCounters *model_counters(uint64_t model_step) const;
     void check_no_pending_failures();
     void report_latency();
     void set_saturation_watch(bool on, int32_t expected_broadcast) {
@@ -395,6 +402,7 @@ private:
     uint32_t pins_ = 0;
     std::vector<std::pair<uint64_t, uint32_t>> stimulus_;
     size_t stimulus_next_ = 0;
+    uint64_t stimulus_first_tick_ = 0;
     uint64_t stimulus_origin_ps_ = 0;
     bool stimulus_running_ = false;
     bool dac_in_frame_ = false;

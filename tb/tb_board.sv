@@ -23,16 +23,49 @@ module tb_board (
     input  logic        phy_reset_n
 );
 
-    // No SDRAM, flash or MDIO model is fitted yet. Undriven data lines read
-    // low, MISO idles high and MDIO has the board's pull-up.
-    for (genvar i = 0; i < 16; i++) begin : g_dq
-        pulldown (sdram_dq[i]);
-    end
-    assign flash_miso = 1'b1;
+    // SDRAM, sharing DQ with the I/O cells of the FPGA
+    // The FPGA's output enable is read through the hierarchy, because the
+    // resolved pins do not tell who drives them.
+    logic [15:0] dq_to_fpga;
+    logic sdram_drives;
+    logic fpga_drives;
+
+    assign fpga_drives = !tb_top.u_top.dq_hiz;
+    assign sdram_dq = sdram_drives ? dq_to_fpga : 16'bz;
+
+    sdram_part u_sdram (
+        .clk(sdram_clk),
+        .cke(sdram_cke),
+        .ras_n(sdram_ras_n),
+        .cas_n(sdram_cas_n),
+        .we_n(sdram_we_n),
+        .a(sdram_a),
+        .ba(sdram_ba),
+        .dqm(sdram_dqm),
+        .dq_pins(sdram_dq),
+        .fpga_drives(fpga_drives),
+        .dq_to_fpga(dq_to_fpga),
+        .sdram_drives(sdram_drives)
+    );
+
+    // configuration flash
+    spi_flash u_flash (
+        .cs_n(flash_cs_n),
+        .sck(flash_sck),
+        .mosi(flash_mosi),
+        .miso(flash_miso)
+    );
+
+    // PHY management, with the board's pull-up on MDIO
+    // The FPGA's MDIO enable is read through the hierarchy to find a cycle in
+    // which both sides drive.
     pullup (phy_mdio);
 
-    logic unused;
-    assign unused = ^{sdram_clk, sdram_cke, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_a, sdram_ba, sdram_dqm,
-                      flash_cs_n, flash_sck, flash_mosi, phy_mdc, phy_reset_n};
+    phy_mdio u_phy (
+        .mdc(phy_mdc),
+        .mdio(phy_mdio),
+        .reset_n(phy_reset_n),
+        .station_drives(tb_top.u_top.mdio_oe)
+    );
 
 endmodule

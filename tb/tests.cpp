@@ -61,6 +61,10 @@ void start_run(Bench &bench, const std::string &circuit, const std::string &stim
     bench.load_image(case_path(bench, (missing ? "missing_" : "") + circuit + ".img"), 1);
     if (bench.options().bad == "coefficient")
         spoil_model(bench, 1);
+    if (bench.options().bad == "shoot_mask") {
+        bench.model_write(0x310104, 0);
+        printf("  bad input: the model's SHOOT_MASK of group 1 (leg a) cleared in bank 1\n");
+    }
     bench.commit(1);
     bench.arm(1);
     bench.load_stimulus(stimulus.empty() ? case_path(bench, circuit + ".stim") : stimulus);
