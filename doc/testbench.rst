@@ -254,7 +254,10 @@ The bus monitor follows every transfer between the bridge and ``hil_core``.
 One transfer is accepted at a time and answered once, none while the core is
 in reset, and each must be the next transfer that the request in flight asks
 for, with its address, direction and data. A transfer with no request in
-flight, or one more than the request asks for, fails the test. The answer of
+flight, or one more than the request asks for, fails the test. A test can
+pause the client to send its own requests, and the transfers of a client
+request already in flight are still checked against it, because an rx reset
+can hold that request in the receive FIFO until after the release. The answer of
 a READ must carry the data of its own transfers, zero for a refused one, and
 a WRITE must count exactly the writes the bus answered OK. The coefficient
 image of 4369 writes goes out in 35 WRITE requests and takes about 1.75 ms of

@@ -517,10 +517,14 @@ void Host::on_transfer(const Transfer &transfer) {
     std::string seen = format("%s of 0x%06x (data 0x%08x) accepted at core cycle %" PRIu64,
                               transfer.write ? "write" : "read", transfer.address, transfer.data,
                               transfer.accept_cycle);
-    if (!client_on_)
-        return;
-    if (!outstanding_)
+    // Keep following a request that was in flight when the client paused.
+    // An rx reset can hold it in the receive FIFO, and it executes after
+    // the release while the test sends its own frames.
+    if (!outstanding_) {
+        if (!client_on_)
+            return;
         fail("bus", "phantom transfer: " + seen + " with no request in flight");
+    }
     Outstanding &current = *outstanding_;
     std::vector<Transfer> expected = expected_transfers(current);
     if (current.executed >= expected.size())
