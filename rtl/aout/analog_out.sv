@@ -206,6 +206,7 @@ module analog_out (
     logic load;
     logic shift;
     logic [15:0] sdi;
+    logic [CHANNELS-1:0][15:0] frame_codes;
 
     // toggle into the DAC clock
     always_ff @(posedge clk_dac)
@@ -251,12 +252,13 @@ module analog_out (
     /* verilator lint_on SYNCASYNCNET */
 
     assign shift = framing && frame_cycle != 4'd15;
+    assign frame_codes = codes[toggle_sync];
 
     for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
         dac_serializer u_serializer (
             .clk(clk_dac),
             .load(load),
-            .code(codes[toggle_sync][ch]),
+            .code(frame_codes[ch]),
             .shift(shift),
             .sdi(sdi[ch])
         );

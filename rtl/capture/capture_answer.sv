@@ -290,7 +290,7 @@ module capture_answer (
                         phase <= 1'b0;
                         current_valid <= 1'b0;
                         current_last <= 1'b0;
-                        stream <= eth_open ? E_RECORDS : E_LOCAL;
+                        stream <= stream_t'(eth_open ? E_RECORDS : E_LOCAL);
                     end
 
                 E_RECORDS:

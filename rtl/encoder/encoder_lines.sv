@@ -28,8 +28,11 @@ module encoder_lines (
     logic up;
     logic down;
     logic signed [33:0] sum;
+    logic [47:0] word;
 
     sync_bit u_select (.clk(clk_gate), .in(link_select), .out(select_sync));
+
+    assign word = link_word[select_sync];
 
     // The word behind a new select was written a core cycle before the
     // select flipped and stays put for a whole step, so it is taken as is.
@@ -42,11 +45,11 @@ module encoder_lines (
             restart <= 1'b1;
             resize <= 1'b0;
         end else if (select_sync != select_seen) begin
-            lines <= link_word[select_sync][47:32];
-            rate <= link_word[select_sync][31:0];
-            last <= {link_word[select_sync][47:32] - 1'b1, 2'b11};
-            restart <= link_word[select_sync][47:32] == 16'd0;
-            resize <= link_word[select_sync][47:32] != lines;
+            lines <= word[47:32];
+            rate <= word[31:0];
+            last <= {word[47:32] - 1'b1, 2'b11};
+            restart <= word[47:32] == 16'd0;
+            resize <= word[47:32] != lines;
         end else begin
             restart <= lines == 16'd0;
             resize <= 1'b0;

@@ -87,7 +87,7 @@ module eth_rgmii_rx
                 default: begin
                     frame_end <= 1'b1;
                     frame_good <= crc == CRC_RESIDUE && !line_error && !too_long && length >= 11'(MIN_FRAME);
-                    state <= valid_in ? WAIT_IDLE : IDLE;
+                    state <= state_t'(valid_in ? WAIT_IDLE : IDLE);
                 end
             endcase
 

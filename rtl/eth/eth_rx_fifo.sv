@@ -68,7 +68,7 @@ module eth_rx_fifo
         case (state)
             WRITING:
                 if (frame_end) begin
-                    state <= frame_good && !overflow ? LENGTH_HIGH : IDLE;
+                    state <= state_t'(frame_good && !overflow ? LENGTH_HIGH : IDLE);
                     dropped <= frame_good && overflow;
                 end else if (byte_valid) begin
                     if (tentative - read_seen == 12'(DEPTH)) begin

@@ -241,7 +241,7 @@ module eth_tx
                     read_address <= kind == KIND_ECHO ? 11'd4 : 11'd0;
                     if (count == 11'(header_bytes) - 11'd1) begin
                         count <= '0;
-                        state <= body_bytes == '0 ? PAD : BODY;
+                        state <= state_t'(body_bytes == '0 ? PAD : BODY);
                     end
                 end
 

@@ -32,6 +32,7 @@ module gate_patterns (
     logic [15:0][3:0][3:0] quarter;
     logic [15:0][3:0][2:0] select_high;
     logic [15:0][15:0] mask;
+    logic [15:0][15:0] mask_table;
     logic bank_select;
     logic bank_quarter;
 
@@ -54,31 +55,32 @@ module gate_patterns (
     // Split the crossbar into two registered steps, eight gates to one and
     // then four to one, because one 32 to 1 mux behind a register that fans
     // out to all 64 slots does not close at 200 MHz.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk)
         bank_quarter <= bank_select;
-        for (int g = 0; g < 16; g++)
-            for (int slot = 0; slot < 4; slot++) begin
+
+    assign mask_table = shoot_table[bank_quarter];
+
+    for (genvar g = 0; g < 16; g++) begin : g_group
+        logic [3:0] bits;
+
+        for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+            always_ff @(posedge clk) begin
                 for (int q = 0; q < 4; q++)
                     quarter[g][slot][q] <= gates[{2'(q), select[g][6*slot +: 3]}];
                 select_high[g][slot] <= {select[g][6*slot+5], select[g][6*slot+3 +: 2]};
             end
-    end
 
-    // form slot bits, apply group forces
-    always_ff @(posedge clk)
-        for (int g = 0; g < 16; g++) begin
-            logic [3:0] bits;
-
-            for (int slot = 0; slot < 4; slot++)
-                bits[slot] = select_high[g][slot][2] && quarter[g][slot][select_high[g][slot][1:0]];
-            pattern[g] <= group_force_en[g] ? group_force_pattern[g] : bits;
-            mask[g] <= shoot_table[bank_quarter][g];
+            // form the slot bit
+            assign bits[slot] = select_high[g][slot][2] && quarter[g][slot][select_high[g][slot][1:0]];
         end
 
-    // flag shoot-through per group
-    always_ff @(posedge clk)
-        for (int g = 0; g < 16; g++)
+        // apply group forces, flag shoot-through
+        always_ff @(posedge clk) begin
+            pattern[g] <= group_force_en[g] ? group_force_pattern[g] : bits;
+            mask[g] <= mask_table[g];
             shoot[g] <= mask[g][pattern[g]];
+        end
+    end
 
     // latch the trip, a shoot-through beats a clear in the same cycle
     always_ff @(posedge clk)

@@ -46,13 +46,17 @@ module gate_regs (
     logic [31:0] read_word;
     logic read_ok;
     logic control_write;
+    logic [4:0] entry;
+    logic [23:0] group_read;
+    logic [23:0] group_write;
 
     // Tables have no reset, because a core reset must not change a table
     // that the gate domain is counting with. They start at zero from the
-    // configuration.
+    // configuration. Bank and group form one index, because Icarus accepts a
+    // variable index only in the last dimension of a packed array.
     /* verilator lint_off PROCASSINIT */
-    logic [1:0][15:0][23:0] group_store = '0;
-    logic [1:0][15:0][15:0] shoot_store = '0;
+    logic [31:0][23:0] group_store = '0;
+    logic [31:0][15:0] shoot_store = '0;
     /* verilator lint_on PROCASSINIT */
 
     assign group_table = group_store;
@@ -65,6 +69,8 @@ module gate_regs (
     assign is_group = !unbanked && reg_addr[18:17] == 2'd0 && reg_addr[15:6] == 10'h000;
     assign is_mask = !unbanked && reg_addr[18:17] == 2'd0 && reg_addr[15:6] == 10'h004;
     assign register = reg_addr[6:2];
+    assign entry = {bank, group};
+    assign group_read = group_store[entry];
 
     always_comb begin
         read_word = '0;
@@ -73,10 +79,9 @@ module gate_regs (
         unbanked_mapped = 1'b1;
         if (is_group) begin
             for (int slot = 0; slot < 4; slot++)
-                read_word[8*slot +: 8] = {group_store[bank][group][6*slot+5], 2'b00,
-                                          group_store[bank][group][6*slot +: 5]};
+                read_word[8*slot +: 8] = {group_read[6*slot+5], 2'b00, group_read[6*slot +: 5]};
         end else if (is_mask) begin
-            read_word = {16'd0, shoot_store[bank][group]};
+            read_word = {16'd0, shoot_store[entry]};
         end else if (unbanked && reg_addr[18:7] == 12'd0) begin
             casez (register)
                 5'h00: read_word = gate_force_en;
@@ -116,13 +121,16 @@ module gate_regs (
         end
 
     // write the banked tables
+    always_comb
+        for (int slot = 0; slot < 4; slot++)
+            group_write[6*slot +: 6] = {reg_wdata[8*slot+7], reg_wdata[8*slot +: 5]};
+
     always_ff @(posedge clk)
         if (reg_valid && reg_write) begin
             if (is_group)
-                for (int slot = 0; slot < 4; slot++)
-                    group_store[bank][group][6*slot +: 6] <= {reg_wdata[8*slot+7], reg_wdata[8*slot +: 5]};
+                group_store[entry] <= group_write;
             if (is_mask)
-                shoot_store[bank][group] <= reg_wdata[15:0];
+                shoot_store[entry] <= reg_wdata[15:0];
         end
 
     // write the unbanked shadows

@@ -95,8 +95,7 @@ module gate_tally #(
         add_pattern <= flush_pattern;
         add_length <= flush_length;
         add_half <= flush_half;
-        for (int g = 0; g < 16; g++)
-            add_base[g] <= read_data[flush_half][g];
+        add_base <= read_data[flush_half];
     end
 
     // keep count memories, one per group and half
@@ -161,8 +160,7 @@ module gate_tally #(
     always_ff @(posedge clk) begin
         copy_data_valid <= copying && copy_lanes && !rst;
         copy_data_step <= copy_step;
-        for (int g = 0; g < 16; g++)
-            copy_data[g] <= read_data[copy_half][g];
+        copy_data <= read_data[copy_half];
     end
 
     // rotate the diagonal onto the pattern lanes

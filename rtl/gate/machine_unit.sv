@@ -57,13 +57,16 @@ module machine_unit (
     logic signed [17:0] kf [2];
     logic signed [17:0] kload [2];
     logic [3:0] rw [2];
+    logic [3:0][4:0] bank_select;
+    logic [3:0][4:0] select_write;
+    logic [4:0] select_read;
 
     // state and pipeline
     logic signed [31:0] speed;
     logic signed [17:0] torque;
     logic speed_written;
     logic [12:0] stage;
-    logic [1:0][15:0][17:0] snapshot;
+    logic [31:0][17:0] snapshot;
     logic [4:0] snapshot_select;
     logic signed [17:0] selected;
 
@@ -97,6 +100,16 @@ module machine_unit (
     assign banked_hit = !reg_addr[19] && reg_addr[18:17] == 2'd0 && reg_addr[15:5] == 11'd0;
     assign unbanked_hit = reg_addr[19] && reg_addr[18:3] == 16'd0;
 
+    // Pick one level of the select table at a time, because Icarus accepts a
+    // variable index only in the last dimension of a packed array.
+    assign bank_select = select[bank];
+    assign select_read = bank_select[index[1:0]];
+
+    always_comb begin
+        select_write = bank_select;
+        select_write[index[1:0]] = {reg_wdata[0], reg_wdata[7:4]};
+    end
+
     always_comb begin
         read_word = '0;
         if (banked_hit)
@@ -105,7 +118,7 @@ module machine_unit (
                 3'd5: read_word = {14'd0, kf[bank]};
                 3'd6: read_word = {14'd0, kload[bank]};
                 3'd7: read_word = {28'd0, rw[bank]};
-                default: read_word = {24'd0, select[bank][index[1:0]][3:0], 3'd0, select[bank][index[1:0]][4]};
+                default: read_word = {24'd0, select_read[3:0], 3'd0, select_read[4]};
             endcase
         else if (unbanked_hit)
             read_word = reg_addr[2] ? {14'd0, torque} : speed;
@@ -126,17 +139,19 @@ module machine_unit (
     always_ff @(posedge clk)
         if (rst) begin
             select <= '0;
-            kte <= '{default: '0};
-            kf <= '{default: '0};
-            kload <= '{default: '0};
-            rw <= '{default: '0};
+            for (int i = 0; i < 2; i++) begin
+                kte[i] <= '0;
+                kf[i] <= '0;
+                kload[i] <= '0;
+                rw[i] <= '0;
+            end
         end else if (reg_valid && reg_write && banked_hit) begin
             case (index)
                 3'd4: kte[bank] <= reg_wdata[17:0];
                 3'd5: kf[bank] <= reg_wdata[17:0];
                 3'd6: kload[bank] <= reg_wdata[17:0];
                 3'd7: rw[bank] <= reg_wdata[3:0];
-                default: select[bank][index[1:0]] <= {reg_wdata[0], reg_wdata[7:4]};
+                default: select[bank] <= select_write;
             endcase
         end
 
@@ -161,7 +176,7 @@ module machine_unit (
         end
 
     assign snapshot_select = step_select[0];
-    assign selected = snapshot[snapshot_select[4]][snapshot_select[3:0]];
+    assign selected = snapshot[snapshot_select];
 
     always_ff @(posedge clk) begin
         if (stage[0])

@@ -57,8 +57,7 @@ expect_fail() {
 RATE="$ROOT/rtl/encoder/encoder_rate.sv"
 LINES="$ROOT/rtl/encoder/encoder_lines.sv"
 
-mutate wrap_late "$LINES" "last <= {link_word\[select_sync\]\[47:32\] - 1'b1, 2'b11};" \
-    "last <= {link_word[select_sync][47:32], 2'b11};"
+mutate wrap_late "$LINES" "last <= {word\[47:32\] - 1'b1, 2'b11};" "last <= {word[47:32], 2'b11};"
 mutate double_step "$LINES" "enc_b <= position\[1:0\] == 2'd0 || position\[1:0\] == 2'd1;" \
     "enc_b <= position[1:0] == 2'd0 || position[1:0] == 2'd2;"
 mutate runs_in_reset "$LINES" "if (rst_gate || gate_clear) begin" "if (1'b0) begin"

@@ -1,0 +1,90 @@
+# Four-state run in Icarus and netlist smoke test
+
+Commands:
+
+```
+make -C tb/fourstate BUILD=... RTL_ROOT=<copy of the tree with the Icarus changes>
+make -C tb/netlist BUILD=... JOBS=3
+```
+
+Icarus 13 could not compile the RTL before this run. Its parser stops at an
+assignment pattern `'{default: '0}` on unpacked arrays, and its elaborator
+takes a variable index only in the last dimension of a packed array
+(`codes[toggle_sync][ch]`, `group_store[bank][group][...]`, and any
+procedural loop variable in front of another select). It also refuses an
+enum target of a `?:` without a cast. The gate, machine, encoder and analog
+output units were rewritten to read or write one whole element at a time
+(`frame_codes = codes[toggle_sync]`, bank and group merged into one index,
+per-group generate loops in `gate_patterns`). Their unit tests give the same
+results as before: encoder and platform suites pass, and the gate suite has
+the same 34 passes and 18 `gate_phase_*` time-outs with and without the
+change. Eight places in six files of the Ethernet and capture units still
+need a cast or a temporary before the tree itself compiles, so the
+four-state figures below come from a copy of the working tree at
+`4f8b0d7-dirty` (RTL sources hash `3ef635ec2599`) with those places changed.
+
+The unit under test is `hil_top` on its pins, with behavioral PLL, DDR and
+`USRMCLK` models and the Yosys models of the I/O registers. The run opens a
+UDP session, loads the non-zero words of the compiled `boost` image into
+bank 1, commits it and records 20 DAC frames. No control output was X or Z
+after its domain's reset:
+
+```
+pin_bench: 144 image writes into bank 1 done at 77.550 us, 4229 zero words skipped
+pin_bench: STEP_LO 95 COMMIT 1 OVERRUN_COUNT 0 MISSING_FRAME_COUNT 2 DAC_SAT_COUNT x
+pin_bench: pass, 582699 control samples without X or Z, 47 DAC frames
+pin_bench: 2048 of 2704 DAC and RGMII data samples taken at their strobes saw X or Z
+```
+
+The data is X because the solver reads its coefficient and table memories
+before anything writes them, and they have no initial value in the RTL. On
+the device they are zero from configuration. On the solver of a tree before
+`4c36998` this also drove `value_go` to X, and the partition's schedule
+assertion fired 3,551 times in 129 us. The rebuilt solver fires none.
+
+With the reset of `framing` removed from a copy of `analog_out.sv` the run
+fails, first at 10.584 us:
+
+```
+pin_bench: dac_sclk, dac_sync_n is 0x at 10.584 us after its reset ended
+pin_bench: FAIL, 49417 of 247749 samples saw X or Z on a control output
+```
+
+The netlist test copied the working tree at `4f8b0d7-dirty` (RTL sources
+`c6e6ff9588ed`) and synthesized it with `make synth` in 6 min 18 s: 106,739
+cells, of them 50,019 LUT4, 43,392 TRELLIS_FF, 6,180 CCU2C, 67 DP16KD, 104
+MULT18X18D and 222 TRELLIS_DPR16X4. An earlier run on `4c36998-dirty`
+stopped at once, because every DP16KD used `RESETMODE "ASYNC"`, which the RAM
+model refused. The model now clears its output asynchronously in that mode.
+Then the netlist and the RTL gave the same traces over 200 steps of `boost`,
+on both trees:
+
+```
+pin_bench: pass, 1471365 control samples without X or Z, 227 DAC frames
+- Verilator: $finish at 307us; walltime 147.518 s; speed 2.082 us/s
+compare_traces: reference has 227 DAC frames and 8 answers, netlist has 235 lines
+compare_traces: pass, 227 DAC frames and 8 answers equal word for word
+```
+
+One LSB added to the first coefficient of partition A (`00100000`,
+`0003ff2e` to `0003ff2f`) in the reference run is caught, first at DAC frame
+76 (`8944` against `8943` on channel 3), with 15 of 235 lines different.
+
+| Run | Before | After |
+|---|---|---|
+| `iverilog -g2012` on the RTL | parse error in `machine_unit`, then 121 elaboration errors | compiles once the eight places outside this change are fixed |
+| Four-state run, control outputs | not run | 582,699 samples, no X or Z |
+| Four-state run, planted reset fault | not run | caught, 49,417 samples X |
+| Netlist against RTL, 200 steps | not run | 227 DAC frames and 8 answers equal |
+| Netlist against RTL, corrupted coefficient | not run | caught, 15 lines differ |
+
+`make -C tb/netlist` took 21 min 8 s from an empty build folder with three
+jobs: synthesis 6 min 18 s, the netlist simulation build 11 min 14 s, the
+netlist run 2 min 28 s and the reference run 2 s. `make -C tb/fourstate`
+took 2 min 3 s for the run and the planted copy. Icarus did not finish
+elaborating the netlist in 35 minutes and was stopped, so the netlist runs in
+Verilator, two-state. The netlist was compared with
+the RTL and not with the bit-exact model, and only on `boost`. The loader
+skips zero words of banked tables in both runs. The flash clock is not
+checked on the netlist, and `sdram_a`, `sdram_ba` and `flash_mosi` are not
+checked anywhere. No reset, stall or drift case was run at pin level.
