@@ -192,14 +192,19 @@ $(BUILD)/pass/planted: $(BUILD)/stamps/planted
 
 # place and route, bitstream and flash
 
-SEEDS ?= $(SEED)
-RUNS ?= runs/pnr
+# Default these with $(or), because the unexport at the top leaves them defined
+# and empty under make 4.4, so ?= would keep them empty.
+SEEDS := $(or $(SEEDS),$(SEED))
+RUNS := $(or $(RUNS),runs/pnr)
 PNR_COMMAND = nextpnr-ecp5 -q $(DEVICE_ARGS) --lpf $(LPF) $(PNR_OPTIONS) --seed $* --json $(NETLIST) \
-    --write $(@D)/routed.json --textcfg $(@D)/routed.config --report $(@D)/report.json -l $(@D)/nextpnr.log
+    --pre-place $(FLOORPLAN) --write $(@D)/routed.json --textcfg $(@D)/routed.config --report $(@D)/report.json \
+    -l $(@D)/nextpnr.log
+FLOORPLAN_CHECK = $(BUILD)/pnr/floorplan.txt
 
-.PHONY: synth pack pnr bitstream flash
+.PHONY: synth pack floorplan place pnr bitstream flash
 synth: $(NETLIST)
 pack: $(BUILD)/pack/report.json
+floorplan: $(FLOORPLAN_CHECK)
 
 pnr:
 	$(OWN_MAKE) -k -j$(words $(SEEDS)) $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/done) \
@@ -209,18 +214,48 @@ pnr:
 	exit $${status:-0}
 
 $(BUILD)/stamps/pnr: FORCE
-	@$(STAMP) $@ --files $(LPF) flow/clocks.tsv scripts/pnr_report.py scripts/timing_check.py \
-	    scripts/placement_png.py --tools nextpnr-ecp5 --text "$(DEVICE_ARGS) $(PNR_OPTIONS)"
-$(BUILD)/pnr/seed%/done: $(NETLIST) $(BUILD)/stamps/pnr
+	@$(STAMP) $@ --files $(LPF) flow/clocks.tsv $(FLOORPLAN) $(FLOORPLAN_TABLE) scripts/pnr_report.py \
+	    scripts/timing_check.py scripts/placement_png.py --tools nextpnr-ecp5 \
+	    --text "$(DEVICE_ARGS) $(PNR_OPTIONS) $(PNR_TIMEOUT)"
+
+# The region check packs the design and refuses an overfilled region before any seed starts.
+$(FLOORPLAN_CHECK): $(NETLIST) $(BUILD)/stamps/pnr
+	mkdir -p $(@D)
+	FLOORPLAN_PACK=1 FLOORPLAN_TABLE=$(FLOORPLAN_TABLE) FLOORPLAN_REPORT=$(@D)/floorplan_check.txt \
+	    nextpnr-ecp5 -q $(DEVICE_ARGS) --lpf $(LPF) --threads 1 --json $(NETLIST) --run $(FLOORPLAN) \
+	    -l $(@D)/floorplan_check.log
+	mv $(@D)/floorplan_check.txt $@
+
+# Each run keeps its own copy of the region table, so an edit during a long route
+# cannot change the table that its placement is checked against.
+$(BUILD)/pnr/seed%/done: $(FLOORPLAN_CHECK)
 	rm -rf $(@D) && mkdir -p $(@D) $(RUNS)
+	cp $(FLOORPLAN_TABLE) $(@D)/floorplan.tsv
 	echo '$(PNR_COMMAND)' > $(@D)/command.txt
-	status=0; $(PNR_COMMAND) || status=$$?; echo $$status > $(@D)/status
-	$(PYTHON) scripts/placement_png.py $(@D)/routed.json $(RUNS)/$*.png --title "$(TOP) seed $*" || rm -f $(RUNS)/$*.png
+	status=0; FLOORPLAN_TABLE=$(@D)/floorplan.tsv FLOORPLAN_REPORT=$(@D)/floorplan.txt \
+	    timeout $(PNR_TIMEOUT) $(PNR_COMMAND) || status=$$?; echo $$status > $(@D)/status
+	$(PYTHON) $(FLOORPLAN) --verify $(@D)/routed.json --table $(@D)/floorplan.tsv | tee $(@D)/regions.txt || true
+	$(PYTHON) scripts/placement_png.py $(@D)/routed.json $(RUNS)/$*.png --title "$(TOP) seed $*" \
+	    --regions $(@D)/floorplan.tsv || rm -f $(RUNS)/$*.png
 	$(PYTHON) scripts/pnr_report.py --log $(@D)/nextpnr.log --report $(@D)/report.json --seed $* \
 	    --device "LFE5U-$(subst k,F,$(DEVICE)) $(PACKAGE) speed $(SPEED)" --placer $(PLACER) --options "$(PNR_OPTIONS)" \
-	    --picture $(RUNS)/$*.png --out $(RUNS)/$*.md
+	    --floorplan $(@D)/floorplan.txt --regions $(@D)/regions.txt --picture $(RUNS)/$*.png --out $(RUNS)/$*.md
 	$(PYTHON) scripts/timing_check.py $(@D)
 	touch $@
+
+# Placement alone shows whether the regions are legal in a fraction of the routing time.
+PLACED = $(BUILD)/place/seed$(SEED)
+place: $(PLACED)/regions.txt
+$(PLACED)/regions.txt: $(FLOORPLAN_CHECK)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(FLOORPLAN_TABLE) $(@D)/floorplan.tsv
+	FLOORPLAN_TABLE=$(@D)/floorplan.tsv FLOORPLAN_REPORT=$(@D)/floorplan.txt timeout $(PNR_TIMEOUT) nextpnr-ecp5 -q \
+	    $(DEVICE_ARGS) --lpf $(LPF) $(PNR_OPTIONS) --seed $(SEED) --json $(NETLIST) --pre-place $(FLOORPLAN) --no-route \
+	    --write $(@D)/placed.json --report $(@D)/report.json -l $(@D)/nextpnr.log
+	$(PYTHON) scripts/placement_png.py $(@D)/placed.json $(@D)/placed.png --title "$(TOP) placed, seed $(SEED)" \
+	    --regions $(@D)/floorplan.tsv
+	@grep -E "Max frequency for clock" $(@D)/nextpnr.log | tail -n 12
+	$(PYTHON) $(FLOORPLAN) --verify $(@D)/placed.json --table $(@D)/floorplan.tsv | tee $@
 
 # For now the golden image is the routed image itself.
 IMAGE = $(BUILD)/pnr/seed$(SEED)
@@ -241,7 +276,8 @@ model:
 
 accuracy:
 	test -f scripts/accuracy.py || { echo "accuracy: scripts/accuracy.py is missing"; exit 1; }
-	$(PYTHON) scripts/accuracy.py
+	$(PYTHON) scripts/accuracy.py --inputs 8 --work $(BUILD)/accuracy/inputs8
+	$(PYTHON) scripts/accuracy.py --inputs 12 --work $(BUILD)/accuracy/inputs12
 
 ooc:
 	ls -d flow/ooc_* > /dev/null 2>&1 || { echo "ooc: no flow/ooc_* scripts yet"; exit 1; }

@@ -19,6 +19,7 @@ recorded in the design review table with their reasons.
    :maxdepth: 1
 
    pin_plan
+   floorplan
    units
    clocks_resets
    solver
@@ -93,37 +94,23 @@ Step schedule
    :header-rows: 1
 
    * - Core cycle
-     - 40 columns (8 inputs)
-     - 44 columns (12 inputs)
+     - Work
    * - 0
      - frame, inputs, coupling and bank latched
-     - same
-   * - 1 to 16
-     - state columns
-     - state columns
-   * - 17 to 24 / 17 to 28
-     - external input columns
-     - external input columns
-   * - 25 to 40 / 29 to 44
-     - source columns
-     - source columns
-   * - 46 / 50
-     - last accumulation
-     - last accumulation
-   * - 48 / 52
-     - first decision complete
-     - first decision complete
-   * - 49 to 84 / 53 to 84
+   * - 2 on
+     - full pass, only the columns of the bank's column mask, each no
+       earlier than its value is ready
+   * - ``max(L + 8, 36)``
+     - first decision, ``L`` the issue cycle of the last column
+   * - to 84
      - correction passes while they fit
-     - correction passes while they fit
-   * - 85 to 88
-     - write-back, outputs and coupling latched
-     - same
+   * - 81 to 88
+     - write-back, outputs and coupling latched, ``step_done`` at 88
 
-A correction pass after a decision that completes at cycle ``d`` completes at
-``d + 11 + n`` for ``n`` changed source columns, or ``d + 16 + n`` when a group
-interpolates a split, and is issued only if that is at most 84. The exact
-rules are in the solver step chapter.
+A correction pass of ``n`` changed source columns after a decision at cycle
+``d`` ends at ``d + n + 8``, or at ``d + n + k + 22`` when ``k`` groups split,
+and is issued only if that is at most 84. The same figures hold with 8 and
+with 12 external inputs. The exact rules are in the solver step chapter.
 
 Latency
 -------

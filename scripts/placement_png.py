@@ -4,10 +4,14 @@
 import argparse
 import collections
 import json
+import os
 import re
 import struct
 import sys
 import zlib
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+import floorplan  # noqa: E402
 
 BEL_RE = re.compile(r"X(\d+)/Y(\d+)/")
 WIDTH, HEIGHT = 600, 500
@@ -138,7 +142,25 @@ def units_of(placed):
                     for x, y, path in placed]
 
 
-def draw(routed, title):
+def outline(canvas, regions):
+    # draw each region's border where a tile's neighbour lies outside it
+    for name, region in regions.items():
+        covered = floorplan.tiles(region["rectangles"])
+        for x, y in covered:
+            left, top = MAP_X + x * TILE, MAP_Y + y * TILE
+            if (x - 1, y) not in covered:
+                canvas.rect(left, top, 1, TILE, INK)
+            if (x + 1, y) not in covered:
+                canvas.rect(left + TILE - 1, top, 1, TILE, INK)
+            if (x, y - 1) not in covered:
+                canvas.rect(left, top, TILE, 1, INK)
+            if (x, y + 1) not in covered:
+                canvas.rect(left, top + TILE - 1, TILE, 1, INK)
+        x0, y0, _, _ = max(region["rectangles"], key=lambda box: (box[2] - box[0] + 1) * (box[3] - box[1] + 1))
+        canvas.text(MAP_X + x0 * TILE + 3, MAP_Y + y0 * TILE + 3, name)
+
+
+def draw(routed, title, regions=None):
     design = json.load(open(routed))
     module = next(iter(design["modules"].values()))
     placed = cell_paths(module)
@@ -161,6 +183,8 @@ def draw(routed, title):
     for (x, y), units in tiles.items():
         unit = units.most_common(1)[0][0]
         canvas.rect(MAP_X + x * TILE, MAP_Y + y * TILE, TILE, TILE, color_of.get(unit, OTHER))
+    if regions:
+        outline(canvas, regions)
     for row in range(0, ROWS, 10):
         canvas.text(MAP_X - 20, MAP_Y + row * TILE - 3, f"{row:2d}")
     for column in range(0, COLUMNS, 20):
@@ -187,11 +211,13 @@ def main():
     parser.add_argument("routed")
     parser.add_argument("out")
     parser.add_argument("--title", default="")
+    parser.add_argument("--regions", help="floorplan table whose regions are outlined")
     args = parser.parse_args()
 
     try:
-        data, legend = draw(args.routed, args.title or args.routed)
-    except (OSError, ValueError, KeyError, StopIteration, json.JSONDecodeError) as error:
+        regions = floorplan.read_table(args.regions) if args.regions else None
+        data, legend = draw(args.routed, args.title or args.routed, regions)
+    except (OSError, ValueError, KeyError, StopIteration, json.JSONDecodeError, floorplan.FloorplanError) as error:
         print(f"placement_png: FAIL: {error}")
         return 1
     with open(args.out, "wb") as handle:

@@ -11,6 +11,8 @@ import sys
 FMAX_RE = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 UTIL_RE = re.compile(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+\d+%")
 HOLD_RE = re.compile(r"(\d+) Hold/min time violations")
+SEGMENT_RE = re.compile(r"^(?:Info|Warning|ERROR):\s+([a-z-]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(?:Source|Net)\s")
+LOGIC_SEGMENTS = ("clk-to-q", "source", "logic", "setup", "hold")
 RESOURCES = [
     ("LUT4", "TRELLIS_COMB"),
     ("flip-flop", "TRELLIS_FF"),
@@ -51,10 +53,25 @@ def match_clock(net, clocks):
 
 
 def parse_log(text):
-    result = {"fmax": {}, "utilization": {}, "hold_violations": 0, "errors": [], "finished": False,
-              "version": None}
+    result = {"fmax": {}, "utilization": {}, "hold_violations": 0, "hold_slacks": [], "errors": [],
+              "finished": False, "version": None}
     in_util = False
+    hold_total = None
     for line in text.splitlines():
+
+        # Each listed hold path ends on its hold segment, whose running total is the path's slack.
+        if "Hold/min time violations (showing" in line:
+            result["hold_slacks"] = []
+        if "Hold/min time violation for" in line:
+            hold_total = 0.0
+        elif hold_total is not None:
+            match = SEGMENT_RE.match(line)
+            if match:
+                hold_total = float(match.group(3))
+            elif re.search(r"ns logic, [-\d.]+ ns routing", line):
+                result["hold_slacks"].append(hold_total)
+                hold_total = None
+
         match = FMAX_RE.search(line)
         if match:
             # a later report, after routing, replaces the estimate after placement
@@ -97,6 +114,81 @@ def merged(log, report):
     return fmax, utilization
 
 
+def worst_paths(report, net):
+    # the critical paths that nextpnr reports from and to one clock
+    paths = []
+    for path in (report or {}).get("critical_paths", []):
+        if path.get("from", "").split(" ", 1)[-1] != net or path.get("to", "").split(" ", 1)[-1] != net:
+            continue
+        logic = sum(step["delay"] for step in path["path"] if step["type"] in LOGIC_SEGMENTS)
+        routing = sum(step["delay"] for step in path["path"] if step["type"] not in LOGIC_SEGMENTS)
+        steps = sum(1 for step in path["path"] if step["type"] == "logic")
+        cells = [step["from"]["cell"] for step in path["path"]] + [path["path"][-1]["to"]["cell"]]
+        paths.append({"start": cells[0], "end": cells[-1], "total": logic + routing, "logic": logic,
+                      "routing": routing, "steps": steps, "units": units_on(cells)})
+    return paths
+
+
+def units_on(cells):
+    # the hierarchy below hil_core, or the top level, of each cell along a path, in order
+    units = []
+    for cell in cells:
+        parts = cell.split(".")
+        if parts[0] == "u_core" and len(parts) > 2:
+            unit = ".".join(parts[:2])
+        else:
+            unit = parts[0] if len(parts) > 1 else "top"
+        if not units or units[-1] != unit:
+            units.append(unit)
+    return units
+
+
+def path_lines(rows, report):
+    lines = []
+    for row in rows:
+        if row["met"]:
+            continue
+        paths = worst_paths(report, row["net"])
+        if not paths:
+            lines.append(f"{row['clock']} misses its target and the report lists no path for it.")
+            continue
+        lines += [f"Worst path of {row['clock']}:", "",
+                  "| From | To | Delay ns | Logic | Routing | Logic steps | Units |", "|---|---|---|---|---|---|---|"]
+        for path in paths:
+            lines.append(f"| `{path['start']}` | `{path['end']}` | {path['total']:.2f} | "
+                         f"{path['logic']:.2f} ns, {path['logic'] / path['total']:.0%} | "
+                         f"{path['routing']:.2f} ns, {path['routing'] / path['total']:.0%} | {path['steps']} | "
+                         f"{' > '.join(path['units'])} |")
+        lines.append("")
+    return lines
+
+
+def hold_text(log):
+    if log is None:
+        return "Hold: no log, so not checked."
+    if not log["finished"]:
+        return "Hold: nextpnr did not finish, so hold was not checked."
+    if not log["hold_violations"]:
+        return ("Hold: 0 violations. nextpnr lists hold paths only when they fail, so a clean run has no "
+                "worst hold slack figure.")
+    worst = min(log["hold_slacks"]) if log["hold_slacks"] else None
+    figure = f"worst listed slack {worst:.2f} ns" if worst is not None else "no slack figure parsed"
+    return f"Hold: {log['hold_violations']} violations, {figure}."
+
+
+def floorplan_lines(fill_path, regions_path):
+    lines = []
+    for label, path in (("Region fill before placement", fill_path), ("Cells against their regions", regions_path)):
+        if not path:
+            continue
+        if not os.path.isfile(path):
+            lines += [f"{label}: no report at {path}.", ""]
+            continue
+        text = [line for line in open(path).read().splitlines() if line.startswith("|") or "floorplan:" in line]
+        lines += [f"{label}:", ""] + text + [""]
+    return lines
+
+
 def commit():
     head = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], capture_output=True, text=True)
     if head.returncode != 0:
@@ -123,7 +215,7 @@ def clock_rows(fmax, clocks):
     return rows
 
 
-def markdown(seed, log, report, clocks, settings, picture):
+def markdown(seed, log, report, clocks, settings, picture, floorplan=(None, None)):
     fmax, utilization = merged(log, report)
     lines = [f"# Place and route, seed {seed}", ""]
     lines += ["| Item | Value |", "|---|---|"]
@@ -145,13 +237,8 @@ def markdown(seed, log, report, clocks, settings, picture):
     if not fmax:
         lines.append("| none | no clock report found | | | | | MISSED |")
     lines.append("")
-    hold = log["hold_violations"] if log else None
-    if hold is None:
-        lines.append("Hold: no log, so not checked.")
-    else:
-        lines.append(f"Hold: {hold} violations. nextpnr lists hold paths only when they fail, so it gives no "
-                     "per-clock hold slack.")
-    lines.append("")
+    lines += path_lines(clock_rows(fmax, clocks), report)
+    lines += [hold_text(log), ""]
 
     lines += ["| Resource | Cell | Used | Available | Share |", "|---|---|---|---|---|"]
     for label, cell in RESOURCES:
@@ -159,6 +246,7 @@ def markdown(seed, log, report, clocks, settings, picture):
             used, available = utilization[cell]["used"], utilization[cell]["available"]
             lines.append(f"| {label} | {cell} | {used} | {available} | {100 * used / max(available, 1):.1f}% |")
     lines.append("")
+    lines += floorplan_lines(*floorplan)
     if log and log["errors"]:
         lines += ["Errors from the log:", "", "```"] + log["errors"][:10] + ["```", ""]
     if picture:
@@ -174,25 +262,35 @@ def summary(folders, clocks):
         log, report = load(os.path.join(folder, "nextpnr.log"), os.path.join(folder, "report.json"))
         fmax, utilization = merged(log, report)
         rows = {row["clock"]: row for row in clock_rows(fmax, clocks)}
-        figures.append((log, rows, utilization, os.path.isfile(os.path.join(folder, "done"))))
+        figures.append((log, rows, utilization, os.path.isfile(os.path.join(folder, "done")), report))
     lines = ["# Place and route, seeds side by side", "", f"Commit {commit()}.", ""]
     lines.append("| Clock | Target MHz | " + " | ".join(f"Seed {seed}" for seed in seeds) + " |")
     lines.append("|---|---|" + "---|" * len(seeds))
     for clock in clocks:
         cells = []
-        for _, rows, _, _ in figures:
+        for _, rows, _, _, _ in figures:
             row = rows.get(clock["clock"])
             cells.append(f"{row['achieved']:.2f}{'' if row['met'] else ' MISSED'}" if row else "none")
         lines.append(f"| {clock['clock']} | {clock['mhz']:g} | " + " | ".join(cells) + " |")
-    hold = [str(log["hold_violations"]) if log else "no log" for log, _, _, _ in figures]
+    hold = [str(log["hold_violations"]) if log and log["finished"] else "not reached" if log else "no log"
+            for log, _, _, _, _ in figures]
     lines.append("| hold violations | 0 | " + " | ".join(hold) + " |")
+    worst = [f"{min(log['hold_slacks']):.2f} ns" if log and log["hold_slacks"] else "none listed"
+             if log and log["finished"] else "not reached" for log, _, _, _, _ in figures]
+    lines.append("| worst hold slack | | " + " | ".join(worst) + " |")
     for label, cell in RESOURCES[:5]:
-        used = [str(utilization.get(cell, {}).get("used", "none")) for _, _, utilization, _ in figures]
+        used = [str(utilization.get(cell, {}).get("used", "none")) for _, _, utilization, _, _ in figures]
         lines.append(f"| {label} | | " + " | ".join(used) + " |")
-    verdict = ["met" if passed else "FAILED" for _, _, _, passed in figures]
+    verdict = ["met" if passed else "FAILED" for _, _, _, passed, _ in figures]
     lines.append("| sign-off check | | " + " | ".join(verdict) + " |")
     lines.append("")
-    return "\n".join(lines), all(passed for _, _, _, passed in figures)
+
+    # worst path of every failing clock, seed by seed
+    for seed, (_, rows, _, _, report) in zip(seeds, figures):
+        failing = [row for row in rows.values() if not row["met"]]
+        if failing:
+            lines += [f"## Seed {seed}", ""] + path_lines(failing, report)
+    return "\n".join(lines), all(passed for _, _, _, passed, _ in figures)
 
 
 def main():
@@ -206,6 +304,8 @@ def main():
     parser.add_argument("--placer", default="")
     parser.add_argument("--options", default="")
     parser.add_argument("--picture")
+    parser.add_argument("--floorplan", help="region fill written by the floorplan script")
+    parser.add_argument("--regions", help="check of the placed cells against their regions")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -227,7 +327,8 @@ def main():
     picture = args.picture if args.picture and os.path.isfile(args.picture) else None
     if picture and os.path.dirname(picture) == os.path.dirname(args.out):
         picture = os.path.basename(picture)
-    text = markdown(args.seed, log, report, read_clocks(args.clocks), settings, picture)
+    text = markdown(args.seed, log, report, read_clocks(args.clocks), settings, picture,
+                    (args.floorplan, args.regions))
     os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
     with open(args.out, "w") as handle:
         handle.write(text)

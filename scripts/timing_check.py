@@ -23,6 +23,7 @@ def setting_on(value):
 
 def check(command_path, status_path, log_path, report_path, routed_path, clocks_path):
     errors = []
+    words = []
 
     # how nextpnr was run
     if not os.path.isfile(command_path):
@@ -55,6 +56,16 @@ def check(command_path, status_path, log_path, report_path, routed_path, clocks_
         for name, wanted in PART.items():
             if str(settings.get(name, "")).strip() != wanted:
                 errors.append(f"routed design has {name} {settings.get(name)!r}, expected {wanted!r}")
+
+    # A floorplanned run must have kept every region cell inside its region.
+    if "--pre-place" in words:
+        folder = os.path.dirname(command_path)
+        for name in ("floorplan.txt", "regions.txt"):
+            path = os.path.join(folder, name)
+            if not os.path.isfile(path):
+                errors.append(f"the run has a pre-place script but no {name}")
+            elif "floorplan: PASS" not in open(path).read():
+                errors.append(f"{name} does not end with a floorplan PASS")
 
     # log and report
     log, report = pnr_report.load(log_path, report_path)

@@ -151,3 +151,119 @@ def test_placement_picture_without_placement_fails(tmp_path):
     unplaced.write_text(json.dumps({"modules": {"top": {"cells": {"a": {"attributes": {}}}, "netnames": {}}}}))
     result = script("placement_png.py", unplaced, tmp_path / "out.png")
     assert result.returncode != 0
+
+
+HOLD_BLOCK = """Info: 2 Hold/min time violations (showing 10 worst paths):
+
+ERROR: Hold/min time violation for clock 'posedge $glbnet$clk_osc$TRELLIS_IO_IN':
+Info:       type curr  total name
+Info:   clk-to-q  0.40  0.40 Source u_core.u_fast.count_TRELLIS_FF_Q.Q
+Info:    routing  0.10  0.50 Net u_core.fast[0] (3,4) -> (3,5)
+Info:                          Sink u_core.u_fast.count_TRELLIS_FF_Q_1.DI
+Info:       hold -0.62 -0.12 Source u_core.u_fast.count_TRELLIS_FF_Q_1.DI
+Info: -0.22 ns logic, 0.10 ns routing
+
+ERROR: Hold/min time violation for clock 'posedge $glbnet$clk_osc$TRELLIS_IO_IN':
+Info:       type curr  total name
+Info:   clk-to-q  0.40  0.40 Source u_core.u_fast.count_TRELLIS_FF_Q.Q
+Info:    routing  0.15  0.55 Net u_core.fast[1] (3,4) -> (3,5)
+Info:                          Sink u_core.u_fast.count_TRELLIS_FF_Q_2.DI
+Info:       hold -0.60 -0.05 Source u_core.u_fast.count_TRELLIS_FF_Q_2.DI
+Info: -0.20 ns logic, 0.15 ns routing
+"""
+
+
+def test_hold_violations_give_count_and_worst_slack(run_copy, tmp_path):
+    folder, clocks = run_copy
+    with open(folder / "nextpnr.log", "a") as log:
+        log.write(HOLD_BLOCK)
+    out = tmp_path / "1.md"
+    script("pnr_report.py", "--log", folder / "nextpnr.log", "--report", folder / "report.json",
+           "--clocks", clocks, "--seed", "1", "--out", out)
+    assert "Hold: 2 violations, worst listed slack -0.12 ns." in out.read_text()
+    summary = tmp_path / "seeds.md"
+    script("pnr_report.py", "--summary", folder, "--clocks", clocks, "--out", summary)
+    text = summary.read_text()
+    assert "| hold violations | 0 | 2 |" in text
+    assert "| worst hold slack | | -0.12 ns |" in text
+    assert timing(folder, clocks).returncode != 0
+
+
+def test_failing_clock_lists_its_worst_path(run_copy, tmp_path):
+    folder, clocks = run_copy
+    fast = clocks.with_name("fast.tsv")
+    fast.write_text(clocks.read_text().replace("\t25\t", "\t2500\t"))
+    out = tmp_path / "1.md"
+    script("pnr_report.py", "--log", folder / "nextpnr.log", "--report", folder / "report.json",
+           "--clocks", fast, "--seed", "1", "--out", out)
+    text = out.read_text()
+    assert "Worst path of clk_osc:" in text
+    row = next(line for line in text.splitlines() if line.startswith("| `u_core."))
+    logic, routing = (float(cell.split(" ns")[0]) for cell in row.split("|")[4:6])
+    total = float(row.split("|")[3])
+    assert abs(logic + routing - total) < 0.02
+    summary = tmp_path / "seeds.md"
+    script("pnr_report.py", "--summary", folder, "--clocks", fast, "--out", summary)
+    assert "Worst path of clk_osc:" in summary.read_text()
+
+    # a met clock lists no path
+    script("pnr_report.py", "--log", folder / "nextpnr.log", "--report", folder / "report.json",
+           "--clocks", clocks, "--seed", "1", "--out", out)
+    assert "Worst path" not in out.read_text()
+
+
+def test_failing_clock_without_a_path_is_said(run_copy, tmp_path):
+    folder, clocks = run_copy
+    report = json.loads((folder / "report.json").read_text())
+    report["critical_paths"] = []
+    (folder / "report.json").write_text(json.dumps(report))
+    fast = clocks.with_name("fast.tsv")
+    fast.write_text(clocks.read_text().replace("\t25\t", "\t2500\t"))
+    out = tmp_path / "1.md"
+    script("pnr_report.py", "--log", folder / "nextpnr.log", "--report", folder / "report.json",
+           "--clocks", fast, "--seed", "1", "--out", out)
+    assert "clk_osc misses its target and the report lists no path for it." in out.read_text()
+
+
+def test_floorplanned_run_needs_its_region_reports(run_copy):
+    folder, clocks = run_copy
+    command = folder / "command.txt"
+    command.write_text(command.read_text().strip() + " --pre-place flow/floorplan.py\n")
+    result = timing(folder, clocks)
+    assert result.returncode != 0
+    assert "no floorplan.txt" in result.stdout and "no regions.txt" in result.stdout
+    (folder / "floorplan.txt").write_text("floorplan: PASS\n")
+    (folder / "regions.txt").write_text("floorplan: FAIL, the placement leaves its regions\n")
+    result = timing(folder, clocks)
+    assert result.returncode != 0
+    assert "regions.txt does not end with a floorplan PASS" in result.stdout
+    (folder / "regions.txt").write_text("floorplan: PASS, 115 cells inside their regions\n")
+    assert timing(folder, clocks).returncode == 0
+
+
+def test_placement_picture_outlines_regions(blink_run, tmp_path):
+    folder, _ = blink_run
+    out = tmp_path / "1.png"
+    plain = tmp_path / "plain.png"
+    table = ROOT / "tests" / "cases" / "flow" / "floorplan_blink.tsv"
+    assert script("placement_png.py", folder / "routed.json", out, "--regions", table).returncode == 0
+    assert script("placement_png.py", folder / "routed.json", plain).returncode == 0
+    assert zlib.decompress(read_png(out)[1][b"IDAT"]) != zlib.decompress(read_png(plain)[1][b"IDAT"])
+    bad = tmp_path / "bad.tsv"
+    bad.write_text("region\tprefixes\n")
+    result = script("placement_png.py", folder / "routed.json", out, "--regions", bad)
+    assert result.returncode != 0
+    assert "header" in result.stdout
+
+
+def test_unfinished_run_reports_no_hold_figure(run_copy, tmp_path):
+    folder, clocks = run_copy
+    log = folder / "nextpnr.log"
+    log.write_text(log.read_text().replace("Program finished normally", "Program stopped"))
+    out = tmp_path / "1.md"
+    script("pnr_report.py", "--log", log, "--report", folder / "report.json", "--clocks", clocks, "--seed", "1",
+           "--out", out)
+    assert "Hold: nextpnr did not finish, so hold was not checked." in out.read_text()
+    summary = tmp_path / "seeds.md"
+    script("pnr_report.py", "--summary", folder, "--clocks", clocks, "--out", summary)
+    assert "| hold violations | 0 | not reached |" in summary.read_text()
