@@ -194,9 +194,9 @@ consistent when
 
 Each group keeps a stage and a remembered point ``(fa, ta)`` inside the step.
 At the first decision of the step every stage is 0. At each decision every
-inconsistent group moves as the table shows, and every consistent group keeps
-its ``f`` and returns to stage 0. A group that moves or splits is said to
-move.
+inconsistent group acts as the table shows, and every consistent group keeps
+its ``f`` and returns to stage 0. A group that goes to an end point or splits
+is said to move.
 
 .. list-table::
    :header-rows: 1
@@ -208,17 +208,20 @@ move.
      - inconsistent
      - remember ``(f, t)``, set ``f`` to 256 if ``t < 0``, else 0, go to stage 1
    * - 1
-     - inconsistent, ``t`` and ``ta`` of opposite sign
+     - inconsistent
      - split, go to stage 2
-   * - 1
-     - inconsistent, same sign
-     - remember ``(f, t)``, set ``f`` to 256 if ``t < 0``, else 0, stay in
-       stage 1
 
-A group in stage 1 moved at the decision just before, so ``ta`` is the value
-its test row had at that decision. The partition keeps a snapshot of the 12
-test values taken at every decision and reads ``ta`` from it, so a remembered
-value never depends on how soon the next decision comes.
+A group in stage 1 is always at the end point that the sign of ``ta`` chose,
+and it is inconsistent there only when ``t`` has the opposite sign (``t > h``
+at 256, ``t < -h`` at 0). A stage 1 group that is inconsistent therefore
+always splits. The RTL applies the stage 0 rule to any other case, which
+cannot occur.
+
+A group in stage 1 moved at the decision just before, so every split of
+decision ``m + 1`` reads ``ta`` as the value its test row had at decision
+``m``. The partition keeps the 12 test values of the last two decisions, so
+this holds however soon decision ``m + 1`` follows and however many groups
+split in it.
 
 A split puts the current through zero at the end of the step:
 
@@ -228,11 +231,17 @@ A split puts the current through zero at the end of the step:
 
 ``den`` is never zero, because an inconsistent ``t`` is nonzero. Because
 ``t`` is linear in ``f`` while no other group moves, one split ends the
-current at zero within the rounding of ``f``. The compiler sets ``h`` of a
-test row at least as large as the test value's change for one step of ``f``,
-so the result is consistent. The same split holds a blocked branch at zero
-current, because its node then averages to the open-circuit voltage between
-the two rails. When the open-circuit voltage leaves the rails, the split has
+current at zero within the rounding of ``f`` and of the tick counts. The
+compiler sets ``h`` of a test row at least as large as the test value's
+change for one step of ``f``. The streamed sources move in whole ticks,
+though, so the value after a split can miss ``h`` by up to about one tick's
+worth of ``t``. When the rounded sources of a split equal the streamed ones,
+``n`` is 0 and the loop ends as converged, although the group may fail its
+consistency test. Its sources are then those that any finer split would
+stream within one tick, so a further pass could not change the step.
+
+The same split holds a blocked branch at zero current, because its node then
+averages to the open-circuit voltage between the two rails. When the open-circuit voltage leaves the rails, the split has
 no zero inside ``[0, 256]`` and the group moves to the conducting state at an
 end point instead. A blocked branch therefore needs one test row only.
 
@@ -241,6 +250,12 @@ the value last streamed and column ``28 + j`` is set in the column mask. The
 number of changed columns is ``n`` and the number of groups that split is
 ``k``. The first guess of a step is the ``f`` that each group held at the end
 of the previous step.
+
+Selects that name nothing read zero: a slot signal select from 28 to 62, a
+select of an input at or beyond ``NIN``, an input select of kind 3, of kind 1
+with index 12 to 15 and of kind 2 with index 4 to 15. A group whose entry
+names test row 12 to 15 keeps its ``f``, with or without diode-decided
+ticks.
 
 Column mask
 -----------
@@ -454,9 +469,10 @@ compiler places the circuit's inputs in the low input columns.
 
 The drive's pulse end needs ``4 + 4 + 2 = 10`` against 18, so its second pass
 ends at cycle 76 at both widths. A full mask leaves little room for a split,
-because its last column is issued late. At 44 columns a split after a first
-pass never fits (``n1 + n2 + k`` is at least 3), so such a step is counted as
-not converged whenever a group must split.
+because its last column is issued late. With every column of a 44-column
+image masked, no split can ever be applied: the earliest split pass ends at
+``53 + 1 + 8 + 1 + 1 + 22 = 86``, so every such decision is unresolved and
+the step is counted as not converged.
 
 Counters
 --------
@@ -477,7 +493,15 @@ The partition counts over all steps.
 
 CONTROL[1] of the system block clears the three counters of both
 partitions. The partition holds the request and zeroes the counters at the
-next step start, so the counts of that step are the first ones added.
+next step start, so the counts of that step are the first ones added. A
+request that reaches the partition in the cycle of a step start takes effect
+at the following step start.
+
+CONTROL[0] clears at the next step start the states, their broadcast values
+and the fractions of both partitions. The broadcast values already read zero
+in that step's cycle 0, where the machine unit latches them. Output rows, the
+coupling values latched from the other partition and the counters keep their
+values.
 
 Coupling and output rows
 ------------------------
@@ -495,9 +519,10 @@ Bank selection
 
 Every table of a partition that the compiler writes is banked: coefficients,
 row shifts, hysteresis, source slots, conduction entries, pattern table,
-external input selects and the column mask. The bank used by a step is latched at cycle 0 and
-does not change inside the step. The conduction state ``f`` and the states
-``x`` are not banked, so a coefficient set change keeps the circuit's state.
+external input selects and the column mask. The bank used by a step is
+latched at cycle 0 and does not change inside the step. The conduction state
+``f`` and the states ``x`` are not banked, so a coefficient set change keeps
+the circuit's state.
 
 Machine unit
 ------------

@@ -1,39 +1,44 @@
 #!/bin/sh
 # Out-of-context timing of solver_partition at 120 MHz
+#
+# usage: flow/ooc_solver/run.sh [NIN] [band]
 set -eu
 cd "$(dirname "$0")/../.."
 
-out=build/solver/ooc
+nin=${1:-8}
+band=${2:-}
+out=${BUILD:-build/solver}/ooc_$nin${band:+_band}
 for tool in yosys nextpnr-ecp5 python3; do
     command -v "$tool" >/dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
 rm -rf "$out"
 mkdir -p "$out"
+export TMPDIR=/tmp
 
-# synthesize
-echo "synthesis"
-yosys -q -l "$out/synth.log" -s flow/ooc_solver/synth.ys
+# synthesize as the whole image does, flat from a plain read_slang
+echo "synthesis, NIN = $nin"
+yosys -q -l "$out/synth.log" -p "read_slang -f rtl/solver/files.f --top solver_partition -G NIN=$nin; \
+    hierarchy -top solver_partition; proc; tee -q -o $out/rtl_stat.txt stat; \
+    synth_ecp5 -top solver_partition; tee -q -o $out/synth_stat.txt stat; write_json $out/solver_partition.json"
+
+# With "band" the cells are held in partition A's band by the floorplan pre-place script.
+# A refused floorplan leaves no routed figure, so the summary then fails.
+floorplan=""
+if [ -n "$band" ]; then
+    floorplan="--pre-place flow/floorplan.py"
+    export FLOORPLAN_TABLE=flow/ooc_solver/band.tsv
+fi
 
 # Timing failure is expected while the target is not met, so the exit status of nextpnr
 # is ignored here and the summary reads the routed figures from the logs instead.
-pnr() {
-    name=$1
-    shift
-    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
-        --json "$out/solver_partition.json" --freq 120 "$@" \
-        --report "$out/report_$name.json" -l "$out/pnr_$name.log" > /dev/null 2>&1 || true
-}
-
-# place and route three seeds side by side, static placer
 for seed in 1 2 3; do
     echo "place and route, static placer, seed $seed"
-    pnr "static_$seed" --placer static --seed "$seed" &
+    FLOORPLAN_REPORT="$out/floorplan_$seed.txt" \
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json "$out/solver_partition.json" \
+        --freq 120 --placer static --seed "$seed" --threads 1 $floorplan \
+        --report "$out/report_static_$seed.json" -l "$out/pnr_static_$seed.log" > /dev/null 2>&1 || true &
 done
 wait
-
-# the default placer once
-echo "place and route, default placer, seed 1"
-pnr default_1 --seed 1
 
 # summarize; fails on any missing figure
 python3 flow/ooc_solver/summary.py "$out" | tee "$out/summary.txt"

@@ -7,7 +7,9 @@ import re
 import sys
 
 MULTIPLIERS = 48
-BLOCK_RAMS = 20
+BLOCK_RAMS = 28
+PACKED_CELLS = 14000
+FREQUENCY = 120
 CELLS = ("LUT4", "CCU2C", "PFUMX", "L6MUX21", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "MULT18X18D")
 
 
@@ -104,7 +106,11 @@ def main():
               f"{usage['MULT18X18D']} | {short(start)} to {short(end)}, {logic:.2f} ns logic, "
               f"{routing:.2f} ns routing |")
     best = max(fmax for _, fmax, _, _ in rows)
-    print(f"best Fmax {best:.2f} MHz against 120 MHz: {'met' if best >= 120 else 'not met'}")
+    worst = min(fmax for _, fmax, _, _ in rows)
+    cells = max(usage["TRELLIS_COMB"] for _, _, usage, _ in rows)
+    print(f"Fmax {worst:.2f} to {best:.2f} MHz against {FREQUENCY} MHz: "
+          f"{'met on every seed' if worst >= FREQUENCY else 'not met'}")
+    print(f"TRELLIS_COMB {cells} against about {PACKED_CELLS}: {'met' if cells <= PACKED_CELLS else 'not met'}")
 
 
 if __name__ == "__main__":

@@ -9,7 +9,7 @@ failed=0
 write_case() {
     mkdir -p "$work/$1"
     printf '=== design hierarchy ===\n       48   $mul\n' > "$work/$1/rtl_stat.txt"
-    printf '=== design hierarchy ===\n     9000   LUT4\n     1000   CCU2C\n     8000   TRELLIS_FF\n       20   DP16KD\n       48   MULT18X18D\n' > "$work/$1/synth_stat.txt"
+    printf '=== design hierarchy ===\n     9000   LUT4\n     1000   CCU2C\n     8000   TRELLIS_FF\n       28   DP16KD\n       48   MULT18X18D\n' > "$work/$1/synth_stat.txt"
     printf 'Info: \t        TRELLIS_COMB: 11000/ 83640 13%%\nInfo: \t          TRELLIS_FF: 8000/ 83640 9%%\nInfo: \t        TRELLIS_RAMW: 10/ 10455 0%%\nInfo: \t              DP16KD: 20/ 208 9%%\nInfo: \t          MULT18X18D: 48/ 156 30%%\nInfo: Max frequency for clock '"'"'clk'"'"': 101.50 MHz (FAIL at 120.00 MHz)\nInfo: Program finished normally.\n' > "$work/$1/pnr_static_1.log"
     printf '{"critical_paths": [{"from": "posedge clk", "to": "posedge clk", "path": [{"type": "clk-to-q", "delay": 0.4, "from": {"cell": "a"}, "to": {"cell": "a"}}, {"type": "routing", "delay": 2.0, "from": {"cell": "a"}, "to": {"cell": "b"}}]}]}\n' > "$work/$1/report_static_1.json"
 }
@@ -48,7 +48,7 @@ rm "$work/no_report/report_static_1.json"
 expect fail no_report
 
 write_case missing_ram
-sed -i 's/20   DP16KD/19   DP16KD/' "$work/missing_ram/synth_stat.txt"
+sed -i 's/28   DP16KD/27   DP16KD/' "$work/missing_ram/synth_stat.txt"
 expect fail missing_ram
 
 rm -rf "$work"

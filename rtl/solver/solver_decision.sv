@@ -101,9 +101,24 @@ module solver_decision
     logic [15:0][1:0] stage;
     logic [15:0][8:0] anchor;
 
-    // proposals of the decision, applied one cycle later if the decision resolves
+    // proposals of the decision, applied two cycles later if the decision resolves
     logic [15:0] move, move_negative, split, keep, follow, follow_full;
     logic        commit;
+
+    // A split fraction reaches the group and the slot copies one cycle after the source
+    // unit, which needs it at once for the wave. Nothing reads it here before the next
+    // decision, so the delay only shortens the path from the split unit.
+    logic       stored_write, stored_zero, stored_full;
+    logic [3:0] stored_group;
+    logic [8:0] stored_fraction;
+
+    always_ff @(posedge clk) begin
+        stored_write <= split_write && !rst && !step_start;
+        stored_group <= split_group;
+        stored_fraction <= split_fraction;
+        stored_zero <= split_fraction == 9'd0;
+        stored_full <= split_fraction == FULL;
+    end
 
     for (genvar group = 0; group < 16; group++) begin : g_group
         logic [3:0] row;
@@ -163,10 +178,10 @@ module solver_decision
                     zero[group] <= !follow_full[group];
                     full[group] <= follow_full[group];
                 end
-            end else if (split_write && split_group == 4'(group)) begin
-                fraction[group] <= split_fraction;
-                zero[group] <= split_fraction == 9'd0;
-                full[group] <= split_fraction == FULL;
+            end else if (stored_write && stored_group == 4'(group)) begin
+                fraction[group] <= stored_fraction;
+                zero[group] <= stored_zero;
+                full[group] <= stored_full;
             end
     end
 
@@ -190,9 +205,9 @@ module solver_decision
             end else if (commit && slot_move[slot]) begin
                 copy_zero <= !slot_negative[slot];
                 copy_full <= slot_negative[slot];
-            end else if (split_write && split_group == slot_group[slot]) begin
-                copy_zero <= split_fraction == 9'd0;
-                copy_full <= split_fraction == FULL;
+            end else if (stored_write && stored_group == slot_group[slot]) begin
+                copy_zero <= stored_zero;
+                copy_full <= stored_full;
             end
 
         always_ff @(posedge clk)
@@ -230,9 +245,12 @@ module solver_decision
     // changed columns of a pass, those of split slots once the wave has formed them
     assign pass_slots = (slot_split & split_changed) | (~slot_split & slot_flag);
 
-    // judge the decision one cycle after it is registered
+    // Judge the decision from registered counts: a pass without a split one cycle after the
+    // decision, whether a split decision is unresolved one cycle later. The decision is
+    // applied two cycles after it is registered, long before the next one.
     logic [4:0]        splitting;
-    logic              any_split, any_move, unresolved, split_pending;
+    logic [6:0]        decision_cycle;
+    logic              any_split, any_move, plain_unresolved, split_unresolved, split_pending;
     logic signed [7:0] decision_room, split_room;
 
     always_comb begin
@@ -246,28 +264,34 @@ module solver_decision
 
     always_ff @(posedge clk)
         if (decided) begin
-            any_split <= splitting != 5'd0;
+            decision_cycle <= cycle;
+            any_split <= split != '0;
             any_move <= (move | split) != '0;
-            if (splitting == 5'd0) begin
-                unresolved <= cycle >= 7'(LAST_PASS_END - DECISION_LATENCY);
-                decision_room <= 8'(LAST_PASS_END - DECISION_LATENCY) - $signed({1'b0, cycle});
-            end else begin
-                unresolved <= 8'(cycle) + 8'(splitting) >= 8'(LAST_PASS_END - SPLIT_LATENCY);
-                decision_room <= -8'sd1;
-            end
-            split_room <= 8'(LAST_PASS_END - SPLIT_LATENCY) - $signed({1'b0, cycle}) - $signed({3'd0, splitting});
+            plain_unresolved <= cycle >= 7'(LAST_PASS_END - DECISION_LATENCY);
+            decision_room <= split != '0 ? -8'sd1 : 8'(LAST_PASS_END - DECISION_LATENCY) - $signed({1'b0, cycle});
         end
 
-    assign room = split_pending ? split_room : decision_room;
-
-    // one cycle after the decision: apply it, cancel a split that cannot finish
-    logic decision_judge, split_judge, cancel;
+    logic [4:0] split_count;
 
     always_ff @(posedge clk)
-        decision_judge <= decided && !rst && !step_start;
+        if (decided)
+            split_count <= splitting;
 
-    assign commit = decision_judge && !unresolved;
-    assign cancel = decision_judge && any_split && unresolved;
+    logic decision_judge, apply_cycle, split_judge, cancel, unresolved;
+
+    always_ff @(posedge clk) begin
+        decision_judge <= decided && !rst && !step_start;
+        apply_cycle <= decision_judge && !rst && !step_start;
+        if (decision_judge) begin
+            split_unresolved <= 8'(decision_cycle) + 8'(split_count) >= 8'(LAST_PASS_END - SPLIT_LATENCY);
+            split_room <= 8'(LAST_PASS_END - SPLIT_LATENCY) - $signed({1'b0, decision_cycle}) - $signed({3'd0, split_count});
+        end
+    end
+
+    assign room = split_pending ? split_room : decision_room;
+    assign unresolved = any_split ? split_unresolved : plain_unresolved;
+    assign commit = apply_cycle && !unresolved;
+    assign cancel = apply_cycle && any_split && split_unresolved;
 
     // split unit, and the judgement of a split pass when the wave has formed its columns
     logic [7:0] wave_delay;
@@ -321,7 +345,7 @@ module solver_decision
         end else begin
             if (go)
                 step_passes <= step_passes + 5'd1;
-            if (decision_judge && unresolved) begin
+            if ((decision_judge && !any_split && plain_unresolved) || cancel) begin
                 loop_done <= 1'b1;
                 step_nonconv <= any_move;
             end else if ((decision_judge && !any_split) || split_judge) begin
@@ -336,10 +360,10 @@ module solver_decision
     assign passes = step_passes;
 
 `ifndef SYNTHESIS
-    // Every pass ends by LAST_PASS_END, so its decision is registered by then.
+    // Every decision must be registered before the write-back has started.
     always_ff @(posedge clk)
         if (!rst && decided)
-            assert (cycle <= 7'(LAST_PASS_END))
+            assert (cycle <= 7'(DONE_CYCLE - 4))
                 else $error("solver_decision: decision registered at cycle %0d", cycle);
 `endif
 

@@ -37,23 +37,29 @@ module solver_issue
     always_ff @(posedge clk)
         for (int column = 0; column < COLUMNS; column++)
             if (column < FIRST_INPUT_COLUMN)
-                ready[column] <= next_cycle + 7'd1 >= 7'(STATE_READY);
+                ready[column] <= next_cycle >= 7'(STATE_READY - 1);
             else if (column < FIRST_INPUT_COLUMN + NIN)
-                ready[column] <= next_cycle + 7'd1 >= 7'(INPUT_READY + (column - FIRST_INPUT_COLUMN) / 2);
+                ready[column] <= next_cycle >= 7'(INPUT_READY - 1 + (column - FIRST_INPUT_COLUMN) / 2);
             else if (column < FIRST_SOURCE_COLUMN)
                 ready[column] <= 1'b0;
             else
-                ready[column] <= next_cycle + 7'd1 >= 7'(SOURCE_READY + column - FIRST_SOURCE_COLUMN);
+                ready[column] <= next_cycle >= 7'(SOURCE_READY - 1 + column - FIRST_SOURCE_COLUMN);
 
-    // pick the lowest candidate
-    logic [43:0] candidates, full_candidates, pick;
+    // Pick the lowest candidate, of the full pass or of a correction pass, which never
+    // overlap. The correction pick works on the 16 source columns only, to keep it short.
+    logic [43:0] candidates, full_candidates, full_pick, pick;
+    logic [15:0] pass_candidates, pass_pick;
     logic [5:0]  pick_column;
     logic        pick_last;
 
     assign full_candidates = remaining & ready;
-    assign candidates = full_candidates | {resolve ? resolve_slots : pending[43:28], 28'd0};
-    assign pick = candidates & (~candidates + 44'd1);
-    assign pick_last = (candidates & (candidates - 44'd1)) == '0;
+    assign pass_candidates = resolve ? resolve_slots : pending[43:28];
+    assign candidates = full_candidates | {pass_candidates, 28'd0};
+    assign full_pick = full_candidates & (~full_candidates + 44'd1);
+    assign pass_pick = pass_candidates & (~pass_candidates + 16'd1);
+    assign pick = full_pick | {pass_pick, 28'd0};
+    assign pick_last = full_candidates != '0 ? (full_candidates & (full_candidates - 44'd1)) == '0
+                                             : (pass_candidates & (pass_candidates - 16'd1)) == '0;
 
     always_comb begin
         pick_column = '0;

@@ -32,17 +32,21 @@ module solver_partition
     output logic [4:0]        passes
 );
 
-    // step cycle, 1 in the cycle after step_start
-    logic [6:0] cycle, next_cycle;
+    // Step cycle, 1 in the cycle after step_start. The number of the next cycle is kept
+    // in a register as well, so that the phases of every unit are one mux away from it.
+    logic [6:0] cycle, next_cycle, ahead;
     logic       bank;
 
-    assign next_cycle = step_start ? 7'd1 : (cycle == 7'd0 || cycle == 7'd127) ? cycle : cycle + 7'd1;
+    assign next_cycle = step_start ? 7'd1 : ahead;
 
     always_ff @(posedge clk)
-        if (rst)
+        if (rst) begin
             cycle <= '0;
-        else
+            ahead <= '0;
+        end else begin
             cycle <= next_cycle;
+            ahead <= next_cycle == 7'd0 || next_cycle == 7'd127 ? next_cycle : next_cycle + 7'd1;
+        end
 
     always_ff @(posedge clk)
         if (step_start)
@@ -457,7 +461,9 @@ module solver_partition
                 out_rows[row] <= output_value[UNIT];
     end
 
-    assign state_bcast = broadcast;
+    // A clearing step shows zero broadcast values already in its cycle 0, where the
+    // machine unit latches them.
+    assign state_bcast = step_start && step_clear ? '0 : broadcast;
 
     // step end and counters
     logic step_saturated, clear_pending;
@@ -499,11 +505,11 @@ module solver_partition
         end
 
 `ifndef SYNTHESIS
-    // Every pass ends by LAST_PASS_END, so no column is issued after the write-back has
-    // started to read the accumulators.
+    // A column issued at cycle c is in every accumulator read from c + 5 on, and the
+    // write-back reads them from WRITEBACK_CYCLE, so no column may follow cycle 76.
     always_ff @(posedge clk)
         if (!rst && value_valid)
-            assert (cycle <= 7'(LAST_PASS_END - DECISION_LATENCY + 1))
+            assert (cycle <= 7'(WRITEBACK_CYCLE - 4))
                 else $error("solver_partition: column issued at cycle %0d", cycle - 7'd1);
 `endif
 

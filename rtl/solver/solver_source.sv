@@ -173,7 +173,7 @@ module solver_source #(
 
     always_ff @(posedge clk) begin
         sweep_phase <= next_cycle >= 7'd19 && next_cycle <= 7'd34;
-        sweep_counter <= 4'(next_cycle - 7'd19);
+        sweep_counter <= next_cycle == 7'd19 ? 4'd0 : sweep_counter + 4'd1;
     end
 
     assign sweep = sweep_phase;
@@ -236,7 +236,6 @@ module solver_source #(
     for (genvar unit = 0; unit < 8; unit++) begin : g_multiplier
         logic        next_active, next_high, next_wave;
         logic [1:0]  next_operation;
-        logic [6:0]  offset;
         logic [3:0]  operand_slot;
         logic        active, high, in_wave;
         logic [1:0]  operation;
@@ -248,7 +247,7 @@ module solver_source #(
         logic [17:0] source_value;
 
         // operation of the next cycle, registered one cycle ahead
-        assign offset = next_cycle + 7'd1 - 7'(unit + 7);
+        localparam logic [6:0] FIRST = 7'(unit + 6);
 
         always_ff @(posedge clk)
             if (rst) begin
@@ -263,13 +262,13 @@ module solver_source #(
                 next_operation <= (wave_start || wave[0]) ? TICKS_TIMES_FRACTION : TICKS_TIMES_SIGNAL;
             end else begin
                 next_wave <= 1'b0;
-                next_high <= offset >= 7'd8;
+                next_high <= next_cycle >= FIRST + 7'd8;
                 next_active <= 1'b1;
-                case (offset)
-                    7'd0, 7'd8: next_operation <= TICKS_TIMES_FRACTION;
-                    7'd3, 7'd11: next_operation <= TICKS_TIMES_SIGNAL;
-                    7'd4, 7'd12: next_operation <= POSITIVE_TIMES_SIGNAL;
-                    7'd5, 7'd13: next_operation <= NEGATIVE_TIMES_SIGNAL;
+                case (next_cycle)
+                    FIRST, FIRST + 7'd8: next_operation <= TICKS_TIMES_FRACTION;
+                    FIRST + 7'd3, FIRST + 7'd11: next_operation <= TICKS_TIMES_SIGNAL;
+                    FIRST + 7'd4, FIRST + 7'd12: next_operation <= POSITIVE_TIMES_SIGNAL;
+                    FIRST + 7'd5, FIRST + 7'd13: next_operation <= NEGATIVE_TIMES_SIGNAL;
                     default: next_active <= 1'b0;
                 endcase
             end

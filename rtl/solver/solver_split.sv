@@ -28,7 +28,7 @@ module solver_split (
     assign candidates = start ? split : remaining;
     assign pick = candidates & (~candidates + 16'd1);
 
-    logic        intake_valid, intake_last;
+    logic        intake_valid, intake_last, halted;
     logic [15:0] intake_pick;
 
     always_ff @(posedge clk)
@@ -39,6 +39,13 @@ module solver_split (
             remaining <= candidates & ~pick;
             intake_valid <= candidates != '0;
         end
+
+    // A cancelled decision writes nothing, even for the groups already in the unit.
+    always_ff @(posedge clk)
+        if (rst || start)
+            halted <= 1'b0;
+        else if (cancel)
+            halted <= 1'b1;
 
     always_ff @(posedge clk) begin
         intake_pick <= pick;
@@ -269,11 +276,11 @@ module solver_split (
     assign sum_down = partial_7 + times(digit_7, step_7, step3_7);
     assign sum_up = partial_7 + step_up;
 
-    assign write = valid_7;
+    assign write = valid_7 && !halted;
     assign write_group = group_7;
     assign write_fraction = 9'((round_up ? sum_up : sum_down) >>> 8);
 
     // the source wave starts two cycles before the last fraction is written
-    assign wave_start = valid_6 && last_6;
+    assign wave_start = valid_6 && last_6 && !halted;
 
 endmodule

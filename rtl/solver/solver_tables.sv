@@ -332,29 +332,46 @@ module solver_tables (
     always_ff @(posedge clk)
         coef_write <= store && target == COEF;
 
-    // read value of a table word, taken the cycle after its address
-    logic [31:0] table_value;
-    logic [5:0]  read_select;
-    logic [35:0] read_pattern;
+    // A table word for the register port is registered straight from its memory,
+    // because the block RAM output is slow, and its field is taken one cycle later.
+    logic [31:0]      table_value;
+    logic [5:0]       read_select;
+    logic [35:0]      read_pattern, host_value;
+    // the slot and misc words have unused bits between their fields
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [35:0]      host_slot, host_misc_word;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [3:0][35:0] host_pattern;
+    logic [11:0]      host_select;
+    logic             fetching, extracting;
 
-    assign read_select = entry[0] ? select_data[23:18] : select_data[5:0];
-    assign read_pattern = pattern_data[pattern[3:2]];
+    always_ff @(posedge clk)
+        if (fetching) begin
+            host_slot <= slot_data;
+            host_pattern <= pattern_data;
+            host_value <= value_data;
+            host_select <= {select_data[23:18], select_data[5:0]};
+            host_misc_word <= misc_data;
+        end
+
+    assign read_select = entry[0] ? host_select[11:6] : host_select[5:0];
+    assign read_pattern = host_pattern[pattern[3:2]];
 
     always_comb
         case (target)
-            SLOT: table_value = {18'd0, slot_data[29:24], 2'd0, slot_data[23:22], slot_data[21:18]};
-            SLOT_CONST: table_value = 32'(slot_data[17:0]);
-            PATTERN: table_value = 32'(read_pattern[9 * pattern[1:0] +: 4]);
-            INPUT_VALUE: table_value = 32'(entry[0] ? value_data[35:18] : value_data[17:0]);
+            SLOT: table_value = {18'd0, host_slot[29:24], 2'd0, host_slot[23:22], host_slot[21:18]};
+            SLOT_CONST: table_value = 32'(host_slot[17:0]);
+            PATTERN: table_value = 32'(read_pattern[{1'b0, pattern[1:0], 3'b000} + 6'(pattern[1:0]) +: 4]);
+            INPUT_VALUE: table_value = 32'(entry[0] ? host_value[35:18] : host_value[17:0]);
             INPUT_SELECT: table_value = {20'd0, read_select[5:2], 6'd0, read_select[1:0]};
-            HYSTERESIS: table_value = 32'(misc_data[16:0]);
-            CONDUCTION: table_value = {24'd0, misc_data[31:28], 3'd0, misc_data[27]};
-            default: table_value = 32'(host_misc[4] && entry < 6'd16 ? misc_data[3:0] : misc_data[21:18]);
+            HYSTERESIS: table_value = 32'(host_misc_word[16:0]);
+            CONDUCTION: table_value = {24'd0, host_misc_word[31:28], 3'd0, host_misc_word[27]};
+            default: table_value = 32'(host_misc[4] && entry < 6'd16 ? host_misc_word[3:0] : host_misc_word[21:18]);
         endcase
 
     // Every request is answered once. A table read waits until the step has read its
     // tables, and a host input value written while the step takes its inputs waits too.
-    logic decoded, table_read, fetching, table_target;
+    logic decoded, table_read, table_target;
 
     assign table_target = target != UNMAPPED && target != COEF && target != COLUMN_MASK && target != VALUE;
     assign held = target == INPUT_VALUE && request_write && hold_inputs;
@@ -367,6 +384,7 @@ module solver_tables (
             decoded <= 1'b0;
             execute <= 1'b0;
             fetching <= 1'b0;
+            extracting <= 1'b0;
             coef_read <= 1'b0;
             reg_ready <= 1'b0;
             reg_error <= 1'b0;
@@ -381,6 +399,9 @@ module solver_tables (
                 execute <= 1'b1;
             if (fetching) begin
                 fetching <= 1'b0;
+                extracting <= 1'b1;
+            end else if (extracting) begin
+                extracting <= 1'b0;
                 busy <= 1'b0;
                 reg_ready <= 1'b1;
                 reg_error <= 1'b0;

@@ -1,72 +1,77 @@
 # Solver partition, out of context
 
-`solver_partition` (`NIN = 8`) was synthesized alone and placed and routed out of context on the LFE5U-85F-8BG381 against 120 MHz, the 90 MHz core clock with a third of margin. Each run is `flow/ooc_solver/run.sh`, which runs `synth_ecp5` with wide LUTs (`flow/ooc_solver/synth.ys`), then `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 120` with the static placer on seeds 1, 2 and 3 side by side and with the default placer on seed 1, and finally `flow/ooc_solver/summary.py` on the logs. The target is not met. The best routed figure is 95.45 MHz (run 7, static placer, seed 1), which clears the 90 MHz core clock by 6% out of context.
+The partition was rebuilt on the revised schedule for area and for 120 MHz out of context (the 90 MHz core clock with a third of margin). Neither target is met. The last run packs 21,638 TRELLIS_COMB against about 14,000 and routes at 105.1 to 109.5 MHz on three seeds against 120. The first build packed 30,259 and reached 95.45 MHz at best.
 
-Every run was made on a tree whose solver files were not yet committed or were ahead of the commit:
+Each timing run is `flow/ooc_solver/run.sh` (plain `read_slang` and `synth_ecp5` as the whole image does, then `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 120 --placer static` on seeds 1, 2 and 3 side by side, then `flow/ooc_solver/summary.py`). The per-module figures come from `flow/ooc_solver/breakdown.sh`, which synthesizes with the hierarchy kept and packs every module alone with `nextpnr-ecp5 --pack-only`. A module's own figure is its packed count less those of the modules below it, so a module with almost no logic of its own (the branch) can show a small negative figure. Every run used `NIN = 8` unless the table says otherwise.
 
-| Run | Tree | Solver files |
-|---|---|---|
-| 0 | 2ebcbec | untracked, first version |
-| 1 | 5b94d3a | untracked |
-| 2 | d7e8371 | untracked |
-| 3 | 6b92080 | untracked |
-| 4 | bed6d4d | untracked |
-| 5 | e2518ba | `solver_partition.sv` modified |
-| 6 | e1a7f4f | `solver_partition.sv`, `solver_registers.sv` modified |
-| 7 | 127e043 | five solver sources modified |
-| 8 | 127e043 | five solver sources modified, the pick as run 7 describes |
+## Before and after
 
-## Figures
+| Figure | First build | Rebuilt | Target |
+|---|---|---|---|
+| TRELLIS_COMB after packing | 30,259 | 21,638 | about 14,000 |
+| TRELLIS_FF | 15,953 | 13,663 | |
+| DP16KD | 20 | 28 | 28 |
+| MULT18X18D | 48 | 48 | 48 |
+| TRELLIS_RAMW | 83 | 0 | |
+| Fmax, static placer, seeds 1, 2, 3 (MHz) | 95.45, 92.07, 91.10 | 105.12, 105.17, 109.52 | 120 on each |
 
-| Run | Change | LUT4 | CCU2C | FF | Static 1 | Static 2 | Static 3 | Default |
-|---|---|---|---|---|---|---|---|---|
-| 0 | first version | 31,873 | 5,534 | 19,053 | 59.09 | stopped | stopped | stopped, 44 placed |
-| 1 | tables in distributed memory, branch-local read address, shared split units | 19,408 | 3,678 | 14,897 | 60.77 | 63.69 | 66.54 | 71.15 |
-| 2 | registered step phases, split capture on parallel carry chains | 19,019 | 3,825 | 15,072 | 73.16 | 70.68 | 77.86 | stopped |
-| 3 | go from a registered room, streamed values one cycle later | 19,410 | 3,839 | 15,107 | 77.63 | 83.04 | 74.37 | stopped |
-| 4 | hysteresis flags in the rounding stage, radix-4 split steps, registered multiplier operands | 19,150 | 4,287 | 15,767 | 82.84 | 81.62 | 83.76 | stopped |
-| 5 | go one cycle after the count, multiplier schedule two cycles ahead | 19,212 | 4,285 | 15,814 | stopped | 77.47 | 87.02 | stopped |
-| 6 | register reads from registered table outputs | 19,192 | 4,286 | 15,905 | 79.13 | 88.50 | 87.64 | stopped |
-| 7 | split digit one-hot, wave select registered, split change flag by equality | 19,365 | 4,285 | 15,953 | 95.45 | 92.07 | 91.10 | 87.70 |
-| 8 | pick of the lowest slot by prefix OR, column number per slot | 19,546 | 4,278 | 15,952 | 92.40 | 93.60 | not run | not run |
+The first build's figures are run 7 of this record's earlier version (tree 127e043 with five solver sources modified). The rebuilt figures are run 5 below.
 
-Fmax in MHz after routing. Every run has 48 MULT18X18D and 20 DP16KD. From run 1 on, the summary also counts 48 multiplications in the RTL before mapping, so none became LUTs. "Stopped" marks a run that was ended to free the machine for the next one, once its result was no longer needed.
+## Per module, hierarchy kept
+
+Packed cells of each module's own logic, `NIN = 8`. "Before" is the committed first build (solver sources of 7fe9c9a), "after" the tree of run 5.
+
+| Module | Before, TRELLIS_COMB | Before, FF | After, TRELLIS_COMB | After, FF | EBR | MULT |
+|---|---|---|---|---|---|---|
+| solver_partition | 5,878 | 2,644 | 1,840 | 2,166 | | |
+| registers / tables | 1,807 | 228 | 1,576 | 443 | 0 / 8 | |
+| source | 5,245 | 3,655 | 5,197 | 3,049 | | 8 |
+| issue | | | 1,306 | 154 | | |
+| decision | 3,181 | 1,153 | 2,961 | 1,204 | | |
+| split (8 units / 1 unit) | 9,337 | 2,896 | 1,610 | 561 | | |
+| row round, 14 / test row, 12 | 4,620 | 308 | 3,624 | 504 | | |
+| write-back | 2,604 | 541 | 3,178 | 956 | | |
+| branch, 4 | -24 | 244 | -28 | 244 | | |
+| lane pair, 20 | 2,160 | 4,460 | 2,160 | 4,480 | 20 | 40 |
+| sum | 34,808 | 16,129 | 23,424 | 13,761 | 20 / 28 | 48 |
+
+With `NIN = 12` the sums are 35,079 before and 23,617 after. Kept hierarchy costs about 1,800 cells against the flat run, because nothing is optimized across module boundaries.
+
+## Runs
+
+| Run | Tree | Change | TRELLIS_COMB | Fmax by seed (MHz) | Worst path |
+|---|---|---|---|---|---|
+| 1 | 04d2ef0, solver sources rewritten | first rebuilt version, cheaper test rows and write-back | 21,559 | 93.83, 90.78, 95.34 | split flags through the count of splitting groups into the unresolved flag, 3.43 ns logic, 7.22 ns routing |
+| 2 | 4f8b0d7, solver sources modified | one end-point subtractor per slot, judge of a split decision a cycle later, narrow correction pick | 21,527 | stopped, 86.83, 89.72 | step counter through the next-cycle number into phase registers of every unit |
+| 3 | 4f8b0d7, solver sources modified | next cycle number held in a register | 21,644 | 101.88, 93.10, 87.93 | last split stage through the fraction compare into the slot copies, 2.48 ns logic, 7.34 ns routing |
+| 4 | 4f8b0d7, solver sources modified | split fraction reaches the group and slot copies a cycle late | 21,628 | 102.59, 100.58, 103.68 | pattern memory output through the register read mux, 5.47 ns logic, 4.28 ns routing |
+| 5 | 4f8b0d7, solver sources modified | table word for the register port registered before its field is taken | 21,638 | 105.12, 105.17, 109.52 | change flags of a decision through the correction pick into the issue register, 2.67 ns logic, 6.84 ns routing |
+| 6 | as run 5, `NIN = 12` | none | 21,796 | 104.03, 109.10, 105.91 | as run 5, and a test row flag into a slot's change flag (seed 3), 1.85 ns logic, 7.59 ns routing |
+
+Seed 1 of run 2 was stopped to free its core, once seeds 2 and 3 had shown the path.
+
+```
+Info: 	        TRELLIS_COMB:   21638/  83640    25%
+ERROR: Max frequency for clock 'clk': 105.12 MHz (FAIL at 120.00 MHz)
+```
 
 ## Causes and fixes
 
-The first version ran at 59 MHz. Its worst path went from the step counter through the schedule comparisons of the source multipliers into their operand multiplexers and the multiplier itself, and its logic was 43,000 LUT4 equivalents, so the tables moved to distributed memory read one entry per cycle, the source unit rounded once per multiplier instead of once per slot, and the split units were shared by pairs of groups.
+Area fell by 8,600 cells, nearly all from replacing the eight split units with one. The other units kept about their first size. The tables moved to eight block RAMs, but their register port and readback muxes still take 1,576 cells. The source unit needs per slot a streamed value, both end points, a change, a signal and the tick counts, with a subtractor, an adder and equality flags each, and its four products a slot come through eight operand muxes. The twelve test rows each shift the accumulator by their row shift and compare it twice, and the write-back now has seven units instead of four, which is the price of a schedule without earliness. The largest units left are the source (5,197), the test rows (3,624), the write-back (3,178) and the decision (2,961). Halving the test rows by sharing each between two rows, or dropping the slot copies of the decision, would each cost a cycle in every pass of the schedule and would still leave the partition well above 14,000.
 
-In run 1 the worst paths started at the step counter again (counter, table address multiplexer, distributed memory, input selection) or ran through the split unit's capture stage (12-way multiplexer, negation, subtraction). Every phase of the step became a register computed from the next cycle number, the input selection got a register behind the table read, and `|t|` and `|ta| + |t|` became two parallel carry chains with the sign as carry in.
+Every worst path is mostly routing, because an unconstrained placement spreads the 21,600 cells over the die. The logic-heavy paths were shortened one at a time. The count of splitting groups now reaches the unresolved flag one cycle after the decision, the phases of every unit come from a registered next cycle number, and the slot copies take a split fraction one cycle after the source unit. Run 4 was limited by the register port's read of a table (the block RAM output through the field mux), so the table word is now registered before its field is taken. Run 5 is limited by the first column of a correction pass (the decision's change flags through the pick into the issue register, seeds 1 and 3) and by the quarter sums of a slot's ticks (seed 2), both about 70% routing. A further cycle on either path would lengthen every pass of the schedule, and a floorplan that keeps the decision and the issue register together needs the partition to fit its band first.
 
-Run 2 was limited by the decision to go, where the changed flags went through a population count and an adder into the enables of all 288 streamed-value flip-flops. The room left for a pass is now kept in a register, so go compares the count only, and the streamed values are updated one cycle later.
+## Band check
 
-Run 3 was limited by the decision stage itself, from the test row value through the hysteresis comparisons to the group and slot state. The comparisons moved into the rounding stage of the test rows, where they run on the shifted accumulator beside the rounding carry chain (`t > h` when `w >= 2h + 1`, `t < -h` when `w < -2h - 1`). The same run replaced the three chained division steps per stage by radix-4 steps with three parallel subtractions, and registered the operands of the source multipliers.
-
-Run 4 showed the go path again (now count, compare, pass enable) and the schedule logic feeding the new operand registers. The count is registered and go is decided in the next cycle, and the multiplier schedule is registered two cycles ahead. Run 5 then showed the register port's read path through a distributed memory and two multiplexers.
-
-Run 6 was limited by two paths into the source multipliers during a split. One took the new fraction of a group through the 16-way selection of each multiplier's slot group into its operand register, the other took the product through the rounding adder and a subtraction into the change flag. The last digit of the split is now kept one-hot, the selection's slot group is registered one cycle ahead, and the change flag compares for equality instead of subtracting. About 80% of each of these paths is routing.
-
-Run 7 is limited by the first column of a correction pass. The changed flags of the resolving cycle go through the pick of the lowest slot (a carry chain), the column number and the read address multiplexer into the four branch registers. Run 8, the state of the sources at the end, picks by a prefix OR and takes the column number as a constant per slot. It ran two seeds only, and its figures are within the spread of run 7. Its worst paths are the decision stage (a test row flag through the group's stage logic into the enables of its state) and the full-pass selection of the value root, both near 10.8 ns with 80% routing. Further steps would need a floorplan that keeps the loop's units together, or another cycle in the loop, which the schedule does not leave.
-
-## Worst paths of run 7
-
-One path per seed, from the nextpnr reports:
-
-| Seed | From | To | Delay | Routing |
-|---|---|---|---|---|
-| 1 | `split_resolve` | `g_branch[1].u_branch.branch_address` | 10.48 ns | 8.21 ns |
-| 2 | `u_decision.slot_split` | `g_branch[0].u_branch.branch_address` | 10.86 ns | 8.40 ns |
-| 3 | `u_decision.split` | `g_branch[1].u_branch.branch_address` | 10.98 ns | 8.66 ns |
+Partition A's band from the floorplan table was applied to the run-2 netlist with `flow/floorplan.py` (`flow/ooc_solver/band.tsv`, same rectangles). The script refuses it, so no banded run exists.
 
 ```
-Info: 2.27 ns logic, 8.21 ns routing
-ERROR: Max frequency for clock 'clk': 95.45 MHz (FAIL at 120.00 MHz)
-Info:         TRELLIS_COMB:   30259/  83640    36%
-Info:           TRELLIS_FF:   15953/  83640    19%
+| partition_a | ... | TRELLIS_COMB | 20364 | 20120 | 101.2% | 70% | OVER |
+floorplan: REFUSED
 ```
 
-In the routed slack histogram of seed 1, between 700 and 900 endpoints lie below -0.19 ns, the worst at -2.1 ns. Run 7 uses 30,259 TRELLIS_COMB, 15,953 flip-flops, 83 TRELLIS_RAMW, 20 DP16KD and 48 MULT18X18D.
+At the band's 70% limit a partition may hold about 14,100 of these cells, which is the area target.
 
 ## Not checked
 
-The default placer was run to the end in runs 1 and 7 only. It gave 71 MHz against 61 to 67 MHz for the static placer in run 1, and 87.70 MHz against 91 to 95 MHz in run 7, where its worst path is the same first column of a correction pass, ending at the value root. Synthesis without wide LUTs (`-nowidelut`) gave the same LUT4 count on the partition and was not placed. Hold was not checked, and no run used a floorplan that keeps the lanes on one multiplier row, so the broadcast and write-back distances of the full device are not in these figures.
+No run used a floorplan, and hold was not checked.
