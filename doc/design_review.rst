@@ -214,3 +214,164 @@ Findings of the specification
        answer at once. Only the unit's crossing is held while either side is
        in reset, and it carries the value over afterwards.
      - ``reset_each_domain`` in the short list, passed at e2518ba
+
+Findings of the solver revision
+-------------------------------
+
+The first solver build matched the model but did not fit the device, so the
+architecture was revised (one split unit, banked tables in block RAM, a
+registered issue stage, floorplan bands) and the revision was reviewed
+before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - After the first pass without a split the old pipeline was 7 cycles
+       ahead of its nominal schedule, and the write-back start and the
+       late-split limit used all 7. One more register for the issue stage
+       reads rows 0, 1, 8 and 9 before their last products land, and
+       charging it to the old nominal schedule refuses the second pass of
+       boost_dcm at 44 columns and of the drive at 40.
+     - high
+     - The nominal schedule is what the RTL does, every stage included. The
+       cycles are won back before the first decision: the full pass issues
+       only the columns of the column mask, each at its ready cycle, so the
+       first decision is at ``max(L + 8, 36)``.
+     - solver unit bench cases ``late split at 84 and 85``, ``small mask``
+       and ``mask with L 29``; every acceptance circuit at 40 and 44 columns
+       with no non-converged step (runs/accuracy/revised_schedule.md)
+   * - SR-2
+     - Forming ``rnd(TP s, 9)`` and ``rnd(TN s, 9)`` after an end-point
+       decision needs the source multipliers again, so the change flags come
+       3 or 4 cycles later and the drive at 40 columns needs cycle 86.
+     - high
+     - Both end-point differences of every slot are formed during the full
+       pass and kept, so an end-point decision flags its columns at once and
+       its pass ends at ``d + n + 8``.
+     - drive at 40 columns, no non-converged step, latest pass end 71
+       (runs/accuracy/revised_schedule.md)
+   * - SR-3
+     - With one split unit, 16 groups that split late finish after
+       ``step_done``, and a group whose remembered value is captured after
+       the next decision uses a stale value.
+     - medium
+     - A pass after ``k`` splitting groups ends at ``d + n + k + 22``. A
+       decision whose one-column pass cannot end by cycle 84 is left
+       unresolved and changes nothing. The split unit reads the remembered
+       values from a snapshot of the previous decision's test values.
+     - solver unit bench cases ``many splits``, ``end points then split``
+       and ``end of window 75 and 76``, word for word with the model
+   * - SR-4
+     - At 44 columns a pass followed by a split pass fits only for 5 columns
+       or fewer, and a rectifier pulse end in the drive changes 4 columns in
+       each, so every pulse end would be counted as not converged.
+     - high
+     - The column mask starts the drive's first decision at cycle 36
+       instead of 52.
+     - drive at 44 columns over 100 ms, no non-converged step, latest pass
+       end 71 (runs/accuracy/revised_schedule.md)
+
+Findings of the revised solver step chapter
+-------------------------------------------
+
+The revised solver step chapter and the register map were reviewed with
+concrete cases before the RTL was compared with the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RS-1
+     - COLUMN_MASK had no address in the register map, so a bank loaded
+       through the map could not set it and would issue no column.
+     - high
+     - COLUMN_MASK at offsets ``0x04900`` and ``0x04904`` of each bank,
+       reset 0.
+     - ``register port`` case of the solver unit bench; every top-level
+       acceptance test loads its mask over the link
+   * - RS-2
+     - The drive's second decision at 48 splits two groups. If the snapshot
+       of test values were retaken at 48, the second group, read at 49,
+       would get ``q = 128`` instead of 160.
+     - high
+     - Every split of a decision reads the test values of the decision
+       before it, held while the split unit takes its groups.
+     - ``end points then split`` (16 groups move at 36, four split at 45)
+       and ``many splits`` in the solver unit bench
+   * - RS-3
+     - The sources are rounded to whole ticks, so one split can leave up to
+       1.4 ticks' worth of test value. A split whose rounded sources equal
+       the streamed ones gives ``n = 0`` and ends the loop as converged
+       although the group fails its consistency test.
+     - medium
+     - None in this revision. The sources streamed are those a finer split
+       would stream within one tick, and the acceptance circuits meet the
+       accuracy bar. Listed as an open weakness.
+     - not covered
+   * - RS-4
+     - The register map said that the partition counters count from reset,
+       the step chapter that CONTROL[1] clears them.
+     - medium
+     - CONTROL[1] clears the three partition counters at the next step
+       start, in both chapters.
+     - ``counter clear`` case of the solver unit bench
+   * - RS-5
+     - Read literally, the bank bits of the address decode made the system
+       and analog output registers banked, so a COMMIT write would be
+       refused while bank 0 is active.
+     - medium
+     - The register map states that bits 19 and 16 are decoded only by the
+       units that have banked tables.
+     - every top-level test commits a bank over the link
+   * - RS-6
+     - CONTROL[0] did not say whether the broadcast values are cleared, so
+       a state of ``0x40000000`` could issue 65536 in the next step in one
+       implementation and 0 in the other.
+     - medium
+     - The step chapter states what the clear zeroes.
+     - not yet run at the top level
+   * - RS-7
+     - Each destination is rounded on its own, so the ticks of a
+       three-level leg can add up to 151 for 44 of the 257 values of ``f``.
+     - low
+     - None. The model and the RTL agree word for word, and the error is
+       one tick against the reference, inside the accuracy bar.
+     - NPC accuracy run (runs/accuracy/revised_schedule.md)
+   * - RS-8
+     - It was not stated whether a product accumulated at cycle 81 is seen
+       by a write-back read in cycle 81.
+     - low
+     - The RTL chapter states the cycle from which a column is part of
+       every accumulator read.
+     - ``late split at 84 and 85`` in the solver unit bench
+   * - RS-9
+     - Slot selects 28 to 62, input selects out of range and a conduction
+       entry naming test row 12 to 15 had no defined result.
+     - low
+     - Each reads zero, and a group whose entry names row 12 to 15 keeps
+       its ``f``.
+     - random sets of the solver unit bench
+   * - RS-10
+     - An INPUT_VALUE write in cycle 0, a MACHINE_SPEED write and a STATE
+       read in cycle 86 had no stated outcome.
+     - low
+     - The interface chapter gives the outcome of each.
+     - ``hand-made set, held accesses`` in the solver unit bench
+   * - RS-11
+     - The row "stage 1, inconsistent, same sign" can never be reached,
+       because the end-point consistency test covers that case.
+     - low
+     - The row is removed from the step chapter.
+     - not applicable

@@ -84,6 +84,9 @@ Where requests meet
    * - STATE, OUTPUT, FRACTION read during write-back
      - order free between the old and the new value of that one word. A
        consistent set of words needs reads within one step, from cycle 0 to 84
+   * - MACHINE_SPEED write and the machine unit's update in one step
+     - the host write wins. The step's new speed, computed from the old
+       value, is dropped, and the outputs of that step still follow it
    * - Counter read and increment in the same cycle
      - the read returns the value before the increment
    * - STEP_LO read

@@ -5,7 +5,11 @@ The register bus has 32-bit byte addresses and 32-bit data and runs on
 ``clk_core``. Every register is a 32-bit word at an address that is a multiple
 of four. Bits 23 to 20 select the unit, bit 19 separates the unbanked
 registers (1) from the banked tables (0), and bit 16 selects the bank of a
-banked table. Unused bits of a written word are ignored and read as zero.
+banked table. Only the units that have banked tables (both partitions, gate
+capture and the machine unit) decode bits 19 and 16. Every register of the
+system block, the analog output and the network block is unbanked, whatever
+those two bits hold, so a COMMIT write is never treated as a bank write.
+Unused bits of a written word are ignored and read as zero.
 
 .. list-table::
    :header-rows: 1

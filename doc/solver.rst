@@ -385,7 +385,9 @@ Write-back
 
 The accumulators are final by cycle 81, because a pass that ends at
 ``e <= 84`` issues its last column by cycle 76 and its last product is
-accumulated 5 cycles later.
+accumulated 5 cycles later. A column issued in cycle ``c`` is part of every
+accumulator value that the write-back reads in cycle ``c + 5`` or later, so
+the read of cycle 81 already holds a column issued at 76.
 
 Schedule bound
 ~~~~~~~~~~~~~~

@@ -112,6 +112,12 @@ Solver partition
      - 1
      - zero the states and fractions before the step, sampled with
        ``step_start``
+   * - ``clear_counters``
+     - in
+     - 1
+     - one-cycle pulse from CONTROL[1]. NONCONV_COUNT, SAT_COUNT and
+       PASS_COUNT are zeroed at the next ``step_start``, and a pulse in a
+       ``step_start`` cycle takes effect at the following one
    * - ``frame_group``
      - out
      - 4
