@@ -194,14 +194,17 @@ PHY management
 --------------
 
 ``mdio_master`` sends clause 22 frames on ``clk_core``, so it works while the
-eth domain is held in reset. MDC runs at 2.5 MHz (36 core cycles) only during
-a frame and is low otherwise. A frame is 32 ones of preamble, the start
-pattern, the operation, the PHY and register addresses, the turnaround and 16
-data bits. Each bit is driven at a falling edge of MDC, so it is stable for
-200 ns on either side of the rising edge at which the PHY takes it.
+eth domain is held in reset. MDC runs at 2.37 MHz (38 core cycles, 422 ns)
+only during a frame and is low otherwise. The period is two cycles longer
+than 400 ns, the clause 22 minimum, because the oscillator may run 50 ppm
+fast and 36 cycles would then be 399.98 ns. A frame is 32 ones of preamble,
+the start pattern, the operation, the PHY and register addresses, the
+turnaround and 16 data bits. Each bit is driven at a falling edge of MDC, so
+it is stable for 211 ns on either side of the rising edge at which the PHY
+takes it.
 
 To read a PHY register you write MDIO_COMMAND with bit 26 clear, wait until
-MDIO_STATUS bit 16 clears (25.6 us after the write) and take the data from
+MDIO_STATUS bit 16 clears (27.0 us after the write) and take the data from
 MDIO_STATUS. A write works the same way with bit 26 set. A write of
 MDIO_COMMAND while a frame runs is answered ERROR and does not disturb the
 frame. In a read the engine releases MDIO for the turnaround, and takes each

@@ -28,9 +28,16 @@ Targets
    * - ``make pack``
      - ``nextpnr-ecp5 --pack-only`` with the LPF
      - ``build/flow/pack/report.json``
+   * - ``make floorplan``
+     - packs the netlist and checks every region of the floorplan table
+     - ``build/flow/pnr/floorplan.txt``, the fill of each region
+   * - ``make place``
+     - placement of the committed seed with the floorplan, no routing
+     - ``build/flow/place/seed1/placed.png``, ``regions.txt``
    * - ``make pnr``
-     - full place and route on the committed seed, or on
-       ``SEEDS="1 2 3 4"`` side by side, one core each
+     - full place and route with ``flow/floorplan.py`` run before placement,
+       on the committed seed or on ``SEEDS="1 2 3 4"`` side by side, one core
+       each
      - ``runs/pnr/<seed>.md``, ``<seed>.png``, ``seeds.md``
    * - ``make bitstream``
      - ``ecppack`` of the committed seed's routed image
@@ -151,6 +158,16 @@ Settings
    * - Threads
      - ``--threads 1``
      - one core a seed, so four seeds run side by side
+   * - Router
+     - ``--router router1``
+     - router2 did not converge on the whole image
+   * - Floorplan
+     - ``flow/floorplan_wide.tsv``
+     - one band per partition, until the partitions fit the bands of
+       ``flow/floorplan.tsv`` (see the floorplan chapter)
+   * - Time limit
+     - 36,000 s per seed
+     - the static placer has no iteration limit
    * - Flash part
      - 128 Mbit, 64 KB sectors
      - the specification's assumed figure
@@ -172,14 +189,17 @@ Place and route sign-off
 * the routed design is for ``lfe5u_85f``, ``CABGA381``, speed 8,
 * every clock that nextpnr reports matches one row of ``flow/clocks.tsv``,
   reaches that row's target, and was constrained within 0.1% of it,
-* every clock marked ``required`` has a figure, and
-* no hold violation is reported.
+* every clock marked ``required`` has a figure,
+* no hold violation is reported, and
+* a run made with ``--pre-place`` has ``floorplan.txt`` and ``regions.txt``
+  ending in ``floorplan: PASS``.
 
-nextpnr lists hold paths only when they fail, so the report gives a count of
-violations and no per-clock hold slack. ``scripts/pnr_report.py`` writes the
+nextpnr lists hold paths only when they fail, so the report gives the count
+and, when there are violations, the worst listed slack, and the worst path of
+each failing clock with its logic and routing shares. ``scripts/pnr_report.py`` writes the
 excerpt to ``runs/pnr/<seed>.md`` with the commit, and
 ``scripts/placement_png.py`` draws the placement (600 x 500 pixels, colored
-by the units inside ``hil_core``).
+by the units inside ``hil_core``, with the regions of the table outlined).
 
 Flash layout
 ------------
@@ -308,8 +328,7 @@ and counts them.
    * - ``bitstream``, ``flash``
      - the routed image of the committed seed
 
-A run whose target does not exist fails with a message that names it. None of
-the ``tb`` targets exists yet.
+A run whose target does not exist fails with a message that names it.
 
 What was run
 ------------

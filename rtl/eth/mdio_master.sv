@@ -1,7 +1,7 @@
 // MDIO management frames
 
 module mdio_master #(
-    parameter int HALF_PERIOD = 18
+    parameter int HALF_PERIOD = 19
 ) (
     input  logic        clk,
     input  logic        rst,

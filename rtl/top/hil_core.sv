@@ -767,9 +767,9 @@ module hil_core #(
         core_events[1] = missing_frame;
         core_events[2] = frame_valid && frame_shoot_through != 16'd0;
         core_arguments[2] = frame_shoot_through;
-        core_events[3] = nonconv_a || nonconv_b;
+        core_events[3] = outputs_done && (nonconv_a || nonconv_b);
         core_arguments[3] = {14'd0, nonconv_b, nonconv_a};
-        core_events[4] = saturated_a || saturated_b;
+        core_events[4] = outputs_done && (saturated_a || saturated_b);
         core_arguments[4] = {14'd0, saturated_b, saturated_a};
         core_events[5] = overrun;
         core_events[6] = reset_event;

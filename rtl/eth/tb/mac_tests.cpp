@@ -418,10 +418,10 @@ void test_mdio(MacBench& b) {
     // MDC at 2.5 MHz and no bus fault
     bool periods_ok = !b.phy.periods.empty();
     for (uint64_t p : b.phy.periods)
-        if (p != 36) periods_ok = false;
+        if (p != 38) periods_ok = false;
     if (corrupting("mdc_timing")) b.phy.errors.push_back("bad input");
     check("mdc_timing", periods_ok && b.phy.errors.empty(),
-          b.phy.errors.empty() ? "MDC period is not 36 core cycles" : b.phy.errors.front());
+          b.phy.errors.empty() ? "MDC period is not 38 core cycles" : b.phy.errors.front());
 }
 
 void test_phy_control(MacBench& b) {
