@@ -427,13 +427,14 @@ tables it wrote. It checks every complete frame through both read ports.
    * - gate reset, 300 cycles and 13 short ones across a step
      - no frame while ``core_ack`` is high, exactly one incomplete frame, first
        complete frame at cycle 89 or 90, the bank taken again, an access in
-       the first cycle after the reset takes effect
+       the first cycle after the reset takes effect, exactly one
+       acknowledge from the core side per reset
    * - core reset
      - recovery, alignment and counts after it
    * - phases
      - all of the above at eight phases of ``clk_gate`` against ``clk_core``
 
-Every check is also run once on a bad input and must fail: each of the 25
+Every check is also run once on a bad input and must fail: each of the 26
 checks of the gate testbench and the 8 of the machine testbench with a
 corrupted expectation, a write to the bank in use (the assertion) and a build
 with ``FIRST_WINDOW = 116`` (alignment).
@@ -444,9 +445,9 @@ with ``FIRST_WINDOW = 116`` (alignment).
    * - Run
      - Result
    * - gate testbench, eight phases of ``clk_gate``
-     - 36009 checks passed at each phase, first complete frame after every
+     - 36023 checks passed at each phase, first complete frame after every
        reset at cycle 89
-   * - gate testbench on bad inputs, 27 runs
+   * - gate testbench on bad inputs, 28 runs
      - every run failed with the expected message
    * - machine testbench, 400 steps
      - 2831 checks passed

@@ -20,6 +20,7 @@ module gate_capture_tb #(
     logic rst_core;
     logic rst_gate;
     logic gate_in_reset;
+    logic gate_reset_status;
     logic core_ack;
 
     logic [31:0] gate_pins = '0;
@@ -69,13 +70,15 @@ module gate_capture_tb #(
         .partner_ack(core_ack),
         .rst(rst_gate),
         .crossing_clear(gate_in_reset),
-        .in_reset()
+        .in_reset(gate_reset_status)
     );
 
+    // The core side must follow in_reset and not the crossing clear, which
+    // waits for this side's acknowledge and would never rise.
     crossing_side u_core_side (
         .clk(clk_core),
         .rst(rst_core),
-        .partner_in_reset(gate_in_reset),
+        .partner_in_reset(gate_reset_status),
         .open(),
         .clear(),
         .ack(core_ack)
@@ -226,6 +229,7 @@ module gate_capture_tb #(
     logic seen_tag_one = 1'b0;
     logic core_reset_in_read = 1'b0;
     logic core_ack_last = 1'b0;
+    int ack_rises = 0;
 
     // present a group, take its counts in the next cycle
     task automatic read_frame(output count_table_t counts_a, output count_table_t counts_b);
@@ -248,6 +252,7 @@ module gate_capture_tb #(
         if (core_ack && !core_ack_last) begin
             first_after_reset = 1'b1;
             expect_incomplete = 1'b1;
+            ack_rises++;
         end
         if (rst_core)
             core_reset_in_read = 1'b1;
@@ -397,6 +402,7 @@ module gate_capture_tb #(
         logic [31:0] word;
         logic error;
         int frames_before;
+        int acks_before;
 
         // bank 0: half bridges, an NPC leg, a single gate
         group_word = '0;
@@ -536,11 +542,14 @@ module gate_capture_tb #(
         repeat (37) @(negedge clk_core);
         frames_in_reset = 0;
         incomplete_frames = 0;
+        acks_before = ack_rises;
         gate_soft = 1'b1;
         repeat (300) @(negedge clk_core);
         gate_soft = 1'b0;
         while (core_ack)
             @(negedge clk_core);
+        check("handshake", ack_rises == acks_before + 1 - int'(corrupted("handshake")),
+              $sformatf("core side acknowledged the gate reset %0d times", ack_rises - acks_before));
         reg_put(20'h80058, 32'h5);
         reg_put(20'h80008, 32'h0000_0040);
         group_force_en = 16'h0040;
@@ -556,9 +565,14 @@ module gate_capture_tb #(
             repeat (offset) @(negedge clk_core);
             frames_in_reset = 0;
             incomplete_frames = 0;
+            acks_before = ack_rises;
             gate_soft = 1'b1;
             repeat (40) @(negedge clk_core);
             gate_soft = 1'b0;
+            while (core_ack)
+                @(negedge clk_core);
+            check("handshake", ack_rises == acks_before + 1 - int'(corrupted("handshake")),
+                  $sformatf("core side acknowledged the gate reset %0d times", ack_rises - acks_before));
             wait_frames(3);
             check("in_reset", frames_in_reset == int'(corrupted("in_reset")), $sformatf("%0d frames while the gate domain was in reset", frames_in_reset));
             check("incomplete", incomplete_frames == 1 + int'(corrupted("incomplete")), $sformatf("%0d incomplete frames after the reset", incomplete_frames));
