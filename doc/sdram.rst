@@ -106,10 +106,10 @@ parameter of the controller.
      - Cycles at 100 MHz
    * - tRCD, ACTIVE to READ or WRITE
      - 20 ns
-     - 2
+     - 3
    * - tRP, PRECHARGE to ACTIVE or REFRESH
      - 20 ns
-     - 2
+     - 3
    * - tRAS, ACTIVE to PRECHARGE
      - 44 ns
      - 5
@@ -132,30 +132,34 @@ parameter of the controller.
 Bandwidth
 ~~~~~~~~~
 
+tRCD and tRP take three cycles although two cycles are exactly 20 ns. The
+oscillator may run 50 ppm fast, and two cycles of ``clk_sdram`` are then
+19.999 ns, so two would break the assumed figure. The cost is about three
+percent of the cycles.
+
 A capture record is written in one transaction: ACTIVE at cycle 0, WRITE at
-cycles 2 to 17, PRECHARGE at 19 after tWR and the next ACTIVE at 21. That is
-21 cycles for 32 bytes. A readback transaction of 32 words takes ACTIVE at
-0, READ at 2 to 33, PRECHARGE at 34 and the next ACTIVE at 36, or 36 cycles
-for 64 bytes. A refresh costs tRFC plus at most tRP, 9 cycles in 750.
+cycles 3 to 18, PRECHARGE at 20 after tWR and the next ACTIVE at 23. That is
+23 cycles for 32 bytes. A readback transaction of 32 words takes ACTIVE at
+0, READ at 3 to 34, PRECHARGE at 35 and the next ACTIVE at 38, or 38 cycles
+for 64 bytes. A refresh costs tRFC plus at most tRP, 10 cycles in 750.
 
 .. list-table::
    :header-rows: 1
 
    * - Load at 100 MHz
      - Share of the cycles
-   * - capture writes, 32 MB/s, one 21-cycle record per microsecond
-     - 21 %
-   * - readback, 32 MB/s, 36 cycles per 64 bytes
-     - 18 %
-   * - refresh, 9 cycles per 750
-     - 1.2 %
+   * - capture writes, 32 MB/s, one 23-cycle record per microsecond
+     - 23 %
+   * - readback, 32 MB/s, 38 cycles per 64 bytes
+     - 19 %
+   * - refresh, 10 cycles per 750
+     - 1.3 %
    * - total
-     - 40 %
+     - 43 %
 
-With only 16-word transactions on both ports, about 20.5 cycles per 32 bytes
-and the refresh share, the part moves about 154 MB/s, which is the usable
-figure against which the 66 MB/s of the load is set (the capture chapter
-states about 140).
+With only 16-word transactions on both ports, about 22.5 cycles per 32 bytes
+and the refresh share, the part moves about 140 MB/s, which is the usable
+figure of the specification, against which the 64 MB/s of the load is set.
 
 Timing budget of the SDRAM pins
 -------------------------------

@@ -47,7 +47,7 @@ build good
 build short_rcd -GT_RCD=1
 build short_rp -GT_RP=1
 build short_ras -GT_RAS=3
-build short_rc -GT_RC=4 -GT_RAS=3
+build short_rc -GT_RC=4 -GT_RAS=3 -GT_RCD=2 -GT_RP=2
 build short_rfc -GT_RFC=5
 build short_wr -GT_WR=1
 build short_mrd -GT_MRD=1
