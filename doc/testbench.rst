@@ -47,8 +47,8 @@ Python 3 with the compiler's packages. Everything is built under
    * - Command
      - What it does
    * - ``make -C tb lint``
-     - Verilator ``-Wall`` on the testbench files and ``icarus_top`` (the RTL
-       is linted by its own stage), and the harness compiled with ``-Werror``
+     - Verilator ``-Wall`` on the testbench files (the RTL is linted by its
+       own stage), and the harness compiled with ``-Werror``
    * - ``make -C tb short``
      - the testbench self-checks, then every line of
        ``tests/cases/tb/short.list``, three at a time (``JOBS``). This is
@@ -61,7 +61,10 @@ Python 3 with the compiler's packages. Everything is built under
      - the short list on a build with ``--coverage-line``, then the covered
        share of the RTL's lines per file and per unit against the 90% target
    * - ``make -C tb icarus``
-     - a four-state run of ``hil_core`` in Icarus (``iverilog -g2012``)
+     - the four-state run of ``hil_top`` in Icarus (``iverilog -g2012``), in
+       ``tb/fourstate``
+   * - ``make -C tb netlist``
+     - the smoke test on the synthesized netlist, in ``tb/netlist``
 
 A list line is a test name, a step count and options. ``--seed`` changes the
 pauses of the host between requests, the moments of the resets and the
@@ -1005,35 +1008,56 @@ neither of which the image can produce.
 Four-state run
 --------------
 
-``tb/icarus_top.sv`` runs ``hil_core`` with all clocks for 30 us after the core
-reset, makes one read and one write, and checks at every core, gate and DAC
-clock edge that ``trip_out``, ``dac_sync_n``, ``dac_sdi``, ``enc_a``,
-``enc_b``, ``enc_z``, ``rsp_valid`` and ``req_ready`` are neither X nor Z.
-
-Icarus 13 cannot compile the RTL yet, so the run has not been made. The
-constructs it refuses are listed below. The first is a parse error that stops
-the compile, and the others were found by compiling a copy with that line
-changed.
+``make -C tb/fourstate`` runs ``hil_top`` in Icarus Verilog 13
+(``iverilog -g2012``) from power-on, with X in every register and memory that
+has no initial value. ``tb/fourstate/ecp5_models.sv`` models the PLLs, the DDR
+registers and ``USRMCLK``, and the I/O registers use ``ecp5/cells_sim.v`` of
+the installed Yosys. The testbench drives only the pins. It opens a UDP
+session over RGMII, reads ID, VERSION and EPOCH, writes TRIP_CONTROL, loads
+the non-zero words of the ``boost`` image into bank 1, commits it and records
+20 DAC frames. From the end of each domain's reset it samples that domain's
+control outputs every nanosecond, and any X or Z fails the run.
 
 .. list-table::
    :header-rows: 1
 
-   * - Place
-     - Construct
-   * - ``rtl/gate/machine_unit.sv`` 127 to 130
-     - assignment pattern ``'{default: '0}``, syntax error
-   * - ``rtl/solver/solver_registers.sv`` 102
-     - ``cond ? SLOT_CONST : SLOT`` into an enum variable, "requires an
-       explicit cast"
-   * - ``rtl/solver/solver_source.sv`` 89, 91, 114,
-       ``rtl/solver/solver_decision.sv`` 41 to 43,
-       ``rtl/solver/solver_partition.sv`` 472,
-       ``rtl/gate/gate_regs.sv`` 76, 77, 79, 123,
-       ``rtl/gate/gate_patterns.sv`` 57, 59,
-       ``rtl/gate/gate_tally.sv`` 103, 134
-     - a variable index into a multi-dimensional packed array inside a
-       procedural block (``row[pattern][1:0]``), "Array index expressions
-       must be constant here"
+   * - Domain
+     - Control outputs checked
+   * - gate
+     - ``enc_a``, ``enc_b``, ``enc_z``, ``trip_out``
+   * - eth
+     - ``rgmii_txc``, ``rgmii_tx_ctl``, ``phy_mdc``, ``phy_mdio`` (pulled
+       up), ``phy_reset_n``
+   * - dac
+     - ``dac_sclk``, ``dac_sync_n``
+   * - sdram
+     - ``sdram_clk``, ``sdram_cke``, ``sdram_ras_n``, ``sdram_cas_n``,
+       ``sdram_we_n``, ``sdram_dqm``, ``sdram_dq`` (pulled down)
+   * - core
+     - ``flash_cs_n``, the flash clock and its tristate
+
+``dac_sdi`` and ``rgmii_txd`` are counted at their strobes but not judged,
+because the solver reads its memories before they are written.
+``make -C tb/fourstate planted`` removes the reset of ``framing`` in a copy of
+``analog_out.sv`` and passes only when ``dac_sync_n`` is caught.
+``RTL_ROOT=`` runs both on another copy of the tree. The figures are in
+``runs/tb/fourstate_netlist.md``.
+
+Netlist smoke test
+------------------
+
+``make -C tb/netlist`` copies the tree, synthesizes the copy with ``make
+synth``, writes a Verilog netlist with ``write_verilog -noattr`` and runs the
+same testbench on the copied RTL and on the netlist for 200 steps of
+``boost``. ``compare_traces.py`` compares every DAC frame and bridge answer
+word for word, including the final read of counters, states and output rows.
+The netlist uses the Yosys cell models, and ``ecp5_blocks.sv`` models
+``DP16KD`` and ``MULT18X18D`` in the modes that the Yosys mappings write and
+stops on any other. Both runs are two-state Verilator builds, because Icarus
+does not finish elaborating the netlist and a four-state reference would read
+X from the solver memories. ``make -C tb/netlist planted`` changes one
+coefficient of partition A by one and passes only when the traces differ. The
+test takes about 21 minutes with ``JOBS=3``.
 
 Results
 -------

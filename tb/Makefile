@@ -39,7 +39,7 @@ RTL_DEPS := $(addprefix $(ROOT)/,$(shell $(RTL_LIST) 2>/dev/null) $(MODEL_FILES)
 SOURCES := $(wildcard $(TB_DIR)/*.cpp)
 HEADERS := $(wildcard $(TB_DIR)/*.h)
 
-.PHONY: all build lint short full coverage icarus cases model clean
+.PHONY: all build lint short full coverage icarus netlist cases model clean
 
 all: build
 
@@ -75,9 +75,7 @@ lint: $(OBJ)/Vtb_top
 	@$(need_rtl)
 	mkdir -p $(BUILD)
 	cd $(ROOT) && verilator --lint-only -Wall $(VERILATOR_COMMON) $(TB_DIR)/lint.vlt $(TB_VERILOG)
-	cd $(ROOT) && verilator --lint-only -Wall --timing --no-sched-zero-delay --top-module icarus_top $(TB_DIR)/lint.vlt \
-	    $(wildcard $(ROOT)/rtl/*/lint.vlt) $(TB_DIR)/icarus_top.sv $$($(PYTHON) $(TB_DIR)/rtl_list.py $(ROOT) $(RTL_FILES))
-	@echo "lint: tb_top and icarus_top clean"
+	@echo "lint: tb_top clean"
 	g++ -fsyntax-only $(CXX_FLAGS) -Werror -isystem $$(verilator --getenv VERILATOR_ROOT)/include \
 	    -isystem $$(verilator --getenv VERILATOR_ROOT)/include/vltstd -isystem $(OBJ) $(SOURCES)
 	@echo "lint: harness compiles without warnings"
@@ -111,17 +109,11 @@ coverage: $(MODEL_LIB) cases
 	verilator_coverage --write $(COV)/merged.dat $(COV)/data/*.dat
 	$(PYTHON) $(TB_DIR)/coverage_summary.py $(COV)/merged.dat $(ROOT) --target 90
 
-# four-state run in Icarus Verilog
+# four-state run in Icarus Verilog and the smoke test on the synthesized netlist
 icarus:
-	@$(need_rtl)
-	mkdir -p $(BUILD)/icarus
-	cd $(ROOT) && iverilog -g2012 -o $(BUILD)/icarus/sim -s icarus_top $(TB_DIR)/icarus_top.sv \
-	    $$($(PYTHON) $(TB_DIR)/rtl_list.py $(ROOT) $(RTL_FILES)) > $(BUILD)/icarus/compile.log 2>&1 \
-	    || { echo "icarus: iverilog -g2012 cannot compile the RTL, errors at:"; \
-	         grep -E "error" $(BUILD)/icarus/compile.log | cut -d: -f1,2 | sort -u -t: -k1,1 -k2,2n | sed 's/^/    /'; \
-	         echo "icarus: full messages in $(BUILD)/icarus/compile.log"; exit 1; }
-	vvp -n $(BUILD)/icarus/sim | tee $(BUILD)/icarus/run.log
-	@tail -n 1 $(BUILD)/icarus/run.log | grep -q "^icarus: pass" || { echo "icarus: the four-state run failed"; exit 1; }
+	$(MAKE) -C $(TB_DIR)/fourstate BUILD=$(BUILD)/fourstate
+netlist:
+	$(MAKE) -C $(TB_DIR)/netlist BUILD=$(BUILD)/netlist
 
 clean:
 	rm -rf $(BUILD)
