@@ -129,7 +129,10 @@ UDP lengths come first.
      - about 3580
 
 That is 35.8 MB/s if your host sends the next request as soon as the
-answer has arrived. Each microsecond that your host takes between an answer
+answer has arrived. The bridge unit bench of the Ethernet chapter measures
+27.7 us for a request of 32 records, from the first preamble byte of the
+request to the end of the answer frame, with an SDRAM read port that takes a
+word every cycle. Each microsecond that your host takes between an answer
 and its next request costs about 1.2 MB/s, so 32 MB/s needs a host
 turnaround of 3.4 us or less. The fields follow the records, rather than
 lead them, so that records leave while the SDRAM is still being read. With

@@ -364,21 +364,29 @@ is never compared against an epoch that is about to change.
    * - COMMIT
      - write of the COMMIT register, then its read
      - the status of the write
-   * - TRIGGER, CAPTURE_READ, FLASH
+   * - CAPTURE_READ
+     - none, the answer is copied from the capture port of ``hil_core``
+     - OK
+   * - TRIGGER, FLASH
      - none
      - NOT_BUILT (9)
 
+A CAPTURE_READ must carry 12 bytes, the first record number (8 bytes) and the
+count (4 bytes), both big-endian, and any other length is MALFORMED. The
+bridge holds both fields on the capture port until it is taken, copies the
+answer bytes behind the 16-byte header up to the port's last byte, answers
+OK and stores the response like any other.
+
 The protocol chapter has no status for a unit that is not built. The bridge
-checks TRIGGER, CAPTURE_READ and FLASH like every other request, including
-their payload lengths (0, 12, and 4 or 260 bytes), and executes them with
-status 9 and no payload. They use up their sequence number and are stored,
+checks TRIGGER and FLASH like every other request, including their payload
+lengths (0, and 4 or 260 bytes), and executes them with status 9 and no
+payload. They use up their sequence number and are stored,
 so a copy gets the stored NOT_BUILT. Other departures from the chapter are
 the following.
 
 * The zero bytes of a request header are not checked, and neither are the
   record count of a CAPTURE_READ or the operation byte of a FLASH.
-* A COMMIT writes its whole bank word, of which the COMMIT register uses
-  bit 0, so a bank of 2 commits bank 0.
+* A COMMIT of a bank other than 0 or 1 is answered MALFORMED.
 * The Ethernet side takes the epoch from a notice of the core side after
   its reset, as the protocol chapter describes under the reset of the
   Ethernet domains. Until the notice arrives the check stage holds its
@@ -392,9 +400,6 @@ Not built
 
    * - Part
      - State
-   * - CAPTURE_READ in ``reg_bridge``
-     - answered NOT_BUILT. The capture port of ``hil_core`` that serves it
-       is built (see the SDRAM chapter), and ``hil_top`` leaves it open.
    * - TRIGGER, FLASH
      - answered NOT_BUILT
    * - 10 and 100 Mb/s, jumbo frames, VLAN tags, IPv4 options and fragments,
@@ -454,15 +459,16 @@ a change of MDIO while MDC is high, and every MDC period within a frame.
      - pass
    * - bridge, other cases
      - WRITE list and READ, duplicate after and during execution, GAP,
-       sequence 0, repeated OPEN, host restart, not built, six malformed
-       requests, 128 writes and 256 reads, a refused read and a refused write
+       sequence 0, repeated OPEN, host restart, not built, seven malformed
+       requests, CAPTURE_READ (8 cases, a count of zero, a copy after and
+       during execution, 11, 13 and 0 payload bytes), 128 writes and 256
+       reads, a refused read and a refused write
        in a list, COMMIT, BUSY behind a pending commit, COMMIT of the active
        bank while pending, requests back to back, eth reset with the epoch
        change, eth reset with a transfer in flight
-     - pass, 90586 checks in all
+     - pass, 100621 checks in all
    * - bad inputs
-     - 16 MAC checks and 31 bridge checks, each fed a bad input, and all 22
-       MAC checks in ``mac_run.sh``
+     - 22 MAC checks and 35 bridge checks, each fed a bad input
      - each fails on its own check
 
 Two directed tests are adapted because the bridge answers TRIGGER with

@@ -474,7 +474,8 @@ unregistered block RAM output fed a multiplexer, reached 154.7 MHz on
 ``clk_eth``, so RAM words and local words now have registers of their own.
 
 The budget above was not checked against a data sheet of the chosen part or
-a board. ``hil_top`` does not yet connect the capture port of ``hil_core``
-to the bridge, so synthesis removes the readback units from the image and
-their resources and routed timing are not known. The core-domain reset was
+a board. ``hil_top`` connects the capture port of ``hil_core`` to the
+bridge, and synthesis keeps the readback path: 828 LUT4, 173 CCU2C, 666
+flip-flops and one DP16KD more than without it. Its routed timing in the
+whole image is not yet known. The core-domain reset was
 not tested on its own in the capture bench, because it resets every domain.

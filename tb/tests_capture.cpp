@@ -144,17 +144,20 @@ Packet capture_read(Bench &bench, uint64_t first, uint32_t count) {
                                status_name(response.status)));
     const Bytes &payload = response.payload;
     if (payload.size() < 20)
-        fail("readback", format("CAPTURE_READ answer of %zu bytes has no readback header", payload.size()));
-    packet.first = get64(payload, 0);
-    packet.records = get16(payload, 8);
-    packet.flags = static_cast<uint16_t>(get16(payload, 10));
-    packet.head = get64(payload, 12);
-    if (payload.size() != 20 + 32 * static_cast<size_t>(packet.records))
+        fail("readback", format("CAPTURE_READ answer of %zu bytes has no readback trailer", payload.size()));
+
+    // the 20-byte trailer follows the records
+    const size_t trailer = payload.size() - 20;
+    packet.first = get64(payload, trailer);
+    packet.records = get16(payload, trailer + 8);
+    packet.flags = static_cast<uint16_t>(get16(payload, trailer + 10));
+    packet.head = get64(payload, trailer + 12);
+    if (trailer != 32 * static_cast<size_t>(packet.records))
         fail("readback", format("CAPTURE_READ answer of %zu bytes for %u records", payload.size(), packet.records));
     for (uint32_t index = 0; index < packet.records; index++) {
         Record record;
         for (int channel = 0; channel < hil::kChannels; channel++) {
-            size_t at = 20 + 32 * index + 2 * channel;
+            size_t at = 32 * index + 2 * channel;
             record[channel] = static_cast<uint16_t>(payload[at] | payload[at + 1] << 8);
         }
         packet.data.push_back(record);

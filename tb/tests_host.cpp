@@ -320,8 +320,7 @@ void host_protocol(Bench &bench) {
         fail("protocol", format("COMMIT answered the register as %u", answer.word(0)));
 
     printf("  units not built\n");
-    for (auto request : {opcode_only(kTrigger, 0), opcode_only(kCaptureRead, 12), opcode_only(kFlash, 4),
-                         opcode_only(kFlash, 260)}) {
+    for (auto request : {opcode_only(kTrigger, 0), opcode_only(kFlash, 4), opcode_only(kFlash, 260)}) {
         transfers = bench.transfer_count();
         Response first = next(request);
         expect_status(first, kStatusNotBuilt, format("opcode %d with %zu payload bytes", request.op,

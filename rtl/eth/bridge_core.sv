@@ -69,7 +69,7 @@ module bridge_core (
                     if (rsp_valid) begin
                         status <= rsp_status;
                         data <= rsp_rdata;
-                        state <= orphan ? IDLE : ANSWER;
+                        state <= state_t'(orphan ? IDLE : ANSWER);
                         orphan <= 1'b0;
                     end
 

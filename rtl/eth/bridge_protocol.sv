@@ -19,7 +19,16 @@ module bridge_protocol (
     output logic [64:0] request,
     input  logic        answer_empty,
     input  logic [34:0] answer,
-    output logic        answer_read
+    output logic        answer_read,
+
+    output logic        capture_request_valid,
+    input  logic        capture_request_ready,
+    output logic [63:0] capture_request_first,
+    output logic [31:0] capture_request_count,
+    input  logic        capture_answer_valid,
+    output logic        capture_answer_ready,
+    input  logic [7:0]  capture_answer_data,
+    input  logic        capture_answer_last
 );
 
     localparam logic [7:0] VERSION = 8'd1;
@@ -146,7 +155,8 @@ module bridge_protocol (
 
     // protocol state: session S, last sequence Q and the stored copy
     typedef enum logic [3:0] {
-        IDLE, FIELDS, COMPARE, CLASSIFY, READ_BODY, ISSUE, COLLECT, PUT_DATA, HEADER_BYTES, UPDATE
+        IDLE, FIELDS, COMPARE, CLASSIFY, READ_BODY, ISSUE, COLLECT, PUT_DATA, CAPTURE_ASK, CAPTURE_COPY,
+        HEADER_BYTES, UPDATE
     } stage_t;
     typedef enum logic [1:0] {C_EXECUTE, C_REPLAY, C_REJECT} class_t;
 
@@ -183,6 +193,7 @@ module bridge_protocol (
     logic built;
     logic op_write;
     logic op_read;
+    logic op_capture;
     logic final_word;
     logic read_done;
 
@@ -191,7 +202,7 @@ module bridge_protocol (
     logic [8:0] done_count;
     logic [11:0] body_offset;
     logic [3:0] body_byte;
-    logic [63:0] body_word;
+    logic [95:0] body_word;
     logic [7:0] body_ram;
     logic [7:0] body_read;
     logic commit_readback;
@@ -275,7 +286,8 @@ module bridge_protocol (
                     seq_next <= request_seq == next_seq;
                     op_write <= request_op == OP_WRITE;
                     op_read <= request_op == OP_READ;
-                    built <= request_op != OP_TRIGGER && request_op != OP_CAPTURE_READ && request_op != OP_FLASH;
+                    op_capture <= request_op == OP_CAPTURE_READ;
+                    built <= request_op != OP_TRIGGER && request_op != OP_FLASH;
                     request_count <= request_op == OP_WRITE ? payload_length[11:3] : payload_length[10:2];
                     case (request_op)
                         OP_OPEN: shape_ok <= payload_length == '0;
@@ -349,26 +361,41 @@ module bridge_protocol (
                     end
                 end
 
-                // fetch an address and data pair, a read address or the bank,
-                // two cycles behind the address of each byte
+                // fetch an address and data pair, a read address, the bank or
+                // the capture fields, two cycles behind the address of each byte
                 READ_BODY: begin
                     if (body_byte >= 4'd2)
-                        body_word <= {body_word[55:0], body_read};
-                    if (body_byte == (op_write ? 4'd9 : 4'd5)) begin
+                        body_word <= {body_word[87:0], body_read};
+                    if (body_byte == (op_write ? 4'd9 : op_capture ? 4'd13 : 4'd5)) begin
                         body_byte <= '0;
-                        stage <= ISSUE;
+                        stage <= op_capture ? CAPTURE_ASK : ISSUE;
                     end else begin
                         body_byte <= body_byte + 4'd1;
-                        if (body_byte < (op_write ? 4'd8 : 4'd4))
+                        if (body_byte < (op_write ? 4'd8 : op_capture ? 4'd12 : 4'd4))
                             body_offset <= body_offset + 12'd1;
                     end
                 end
+
+                CAPTURE_ASK:
+                    if (capture_request_ready)
+                        stage <= CAPTURE_COPY;
+
+                // copy the records and the trailer behind the header
+                CAPTURE_COPY:
+                    if (capture_answer_valid) begin
+                        response_write <= 1'b1;
+                        response_address <= {buffer, response_length[10:0]};
+                        response_data <= capture_answer_data;
+                        response_length <= response_length + 12'd1;
+                        if (capture_answer_last)
+                            stage <= HEADER_BYTES;
+                    end
 
                 ISSUE:
                     if (!request_full) begin
                         request_write <= 1'b1;
                         if (op_write)
-                            request <= {1'b1, body_word};
+                            request <= {1'b1, body_word[63:0]};
                         else if (op_read)
                             request <= {1'b0, body_word[31:0], 32'd0};
                         else
@@ -388,7 +415,7 @@ module bridge_protocol (
                             end else begin
                                 done_count <= done_count + 9'd1;
                                 final_word <= done_count + 9'd2 == request_count;
-                                stage <= final_word ? PUT_DATA : READ_BODY;
+                                stage <= stage_t'(final_word ? PUT_DATA : READ_BODY);
                             end
                         end else if (op_read) begin
                             // a refused read gives a zero word and ERROR for the request
@@ -420,7 +447,7 @@ module bridge_protocol (
                     put_byte <= put_byte + 2'd1;
                     response_length <= response_length + 12'd1;
                     if (put_byte == 2'd3)
-                        stage <= op_read && !read_done ? READ_BODY : HEADER_BYTES;
+                        stage <= stage_t'(op_read && !read_done ? READ_BODY : HEADER_BYTES);
                 end
 
                 // write the response header in front of its payload
@@ -465,6 +492,12 @@ module bridge_protocol (
                     end
             endcase
         end
+
+    // capture readback port
+    assign capture_request_valid = stage == CAPTURE_ASK;
+    assign capture_request_first = body_word[95:32];
+    assign capture_request_count = body_word[31:0];
+    assign capture_answer_ready = stage == CAPTURE_COPY;
 
     // send a buffer or a rejection header
     logic fetch_active;
@@ -530,7 +563,11 @@ module bridge_protocol (
         end
 
     assign udp_tx_valid = queue_count != '0;
-    assign udp_tx_data = queue[queue_head][7:0];
-    assign udp_tx_last = queue[queue_head][8];
+    // Icarus takes a variable index only in the last dimension of a packed array.
+    logic [8:0] queue_entry;
+
+    assign queue_entry = queue[queue_head];
+    assign udp_tx_data = queue_entry[7:0];
+    assign udp_tx_last = queue_entry[8];
 
 endmodule

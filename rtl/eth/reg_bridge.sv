@@ -19,6 +19,15 @@ module reg_bridge (
     output logic [7:0]  udp_tx_data,
     output logic        udp_tx_last,
 
+    output logic        capture_request_valid,
+    input  logic        capture_request_ready,
+    output logic [63:0] capture_request_first,
+    output logic [31:0] capture_request_count,
+    input  logic        capture_answer_valid,
+    output logic        capture_answer_ready,
+    input  logic [7:0]  capture_answer_data,
+    input  logic        capture_answer_last,
+
     output logic        req_valid,
     input  logic        req_ready,
     output logic        req_write,
@@ -60,7 +69,15 @@ module reg_bridge (
         .request(request),
         .answer_empty(answer_empty),
         .answer(answer_head),
-        .answer_read(answer_read)
+        .answer_read(answer_read),
+        .capture_request_valid(capture_request_valid),
+        .capture_request_ready(capture_request_ready),
+        .capture_request_first(capture_request_first),
+        .capture_request_count(capture_request_count),
+        .capture_answer_valid(capture_answer_valid),
+        .capture_answer_ready(capture_answer_ready),
+        .capture_answer_data(capture_answer_data),
+        .capture_answer_last(capture_answer_last)
     );
 
     // register requests and answers between the clocks

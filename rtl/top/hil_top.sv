@@ -166,7 +166,7 @@ module hil_top (
 
     USRMCLK u_flash_clock (.USRMCLKI(flash_sck), .USRMCLKTS(flash_sck_hiz));
 
-    // register bridge, not built: holds the bus idle
+    // register bridge and capture readback port
     logic req_valid;
     logic req_ready;
     logic req_write;
@@ -189,6 +189,14 @@ module hil_top (
     logic udp_tx_ready;
     logic [7:0] udp_tx_data;
     logic udp_tx_last;
+    logic capture_request_valid;
+    logic capture_request_ready;
+    logic [63:0] capture_request_first;
+    logic [31:0] capture_request_count;
+    logic capture_answer_valid;
+    logic capture_answer_ready;
+    logic [7:0] capture_answer_data;
+    logic capture_answer_last;
 
     reg_bridge u_bridge (
         .clk_eth(clk_eth),
@@ -207,6 +215,14 @@ module hil_top (
         .udp_tx_ready(udp_tx_ready),
         .udp_tx_data(udp_tx_data),
         .udp_tx_last(udp_tx_last),
+        .capture_request_valid(capture_request_valid),
+        .capture_request_ready(capture_request_ready),
+        .capture_request_first(capture_request_first),
+        .capture_request_count(capture_request_count),
+        .capture_answer_valid(capture_answer_valid),
+        .capture_answer_ready(capture_answer_ready),
+        .capture_answer_data(capture_answer_data),
+        .capture_answer_last(capture_answer_last),
         .req_valid(req_valid),
         .req_ready(req_ready),
         .req_write(req_write),
@@ -249,6 +265,14 @@ module hil_top (
         .udp_tx_ready(udp_tx_ready),
         .udp_tx_data(udp_tx_data),
         .udp_tx_last(udp_tx_last),
+        .capture_request_valid(capture_request_valid),
+        .capture_request_ready(capture_request_ready),
+        .capture_request_first(capture_request_first),
+        .capture_request_count(capture_request_count),
+        .capture_answer_valid(capture_answer_valid),
+        .capture_answer_ready(capture_answer_ready),
+        .capture_answer_data(capture_answer_data),
+        .capture_answer_last(capture_answer_last),
         .gate_pins(gate_pins),
         .trip_out(trip_out),
         .enc_a(enc_a),

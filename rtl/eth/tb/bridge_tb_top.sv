@@ -9,6 +9,9 @@ module bridge_tb_top (
 
     input  logic        commit_taken,
     input  logic        unit_delay_long,
+    input  logic [63:0] capture_head,
+    input  logic [63:0] capture_floor,
+    input  logic        sdram_slow,
 
     input  logic [3:0]  rx_data_rise,
     input  logic [3:0]  rx_data_fall,
@@ -27,6 +30,8 @@ module bridge_tb_top (
     output logic        probe_bus_write,
     output logic [31:0] probe_bus_address,
     output logic [31:0] probe_bus_data,
+    output logic        probe_sdram_read,
+    output logic        probe_capture_request,
 
     output logic        probe_rst_core,
     output logic        probe_rst_eth,
@@ -43,13 +48,10 @@ module bridge_tb_top (
     logic eth_rx_open;
     logic eth_rx_clear;
     logic eth_sdram_open;
-    logic eth_sdram_clear;
     logic rx_eth_open;
     logic rx_eth_clear;
     logic rx_core_open;
     logic rx_core_clear;
-    logic sdram_eth_open;
-    logic sdram_eth_clear;
     logic core_eth_open;
     logic core_eth_clear;
     logic eth_core_open;
@@ -104,12 +106,12 @@ module bridge_tb_top (
         .dac_core_clear(),
         .sdram_core_open(),
         .sdram_core_clear(),
-        .sdram_eth_open(sdram_eth_open),
-        .sdram_eth_clear(sdram_eth_clear),
+        .sdram_eth_open(),
+        .sdram_eth_clear(),
         .eth_core_open(eth_core_open),
         .eth_core_clear(eth_core_clear),
         .eth_sdram_open(eth_sdram_open),
-        .eth_sdram_clear(eth_sdram_clear),
+        .eth_sdram_clear(),
         .eth_rx_open(eth_rx_open),
         .eth_rx_clear(eth_rx_clear),
         .rx_eth_open(rx_eth_open),
@@ -128,12 +130,8 @@ module bridge_tb_top (
         .rx_event_clear(rx_core_clear || rx_in_reset),
         .clk_eth(clk_eth),
         .rst_eth(rst_eth),
-        .eth_open(eth_rx_open && eth_sdram_open),
-        .eth_clear(eth_rx_clear || eth_sdram_clear || eth_in_reset),
-        .clk_sdram(clk_core),
-        .rst_sdram(rst_sdram),
-        .sdram_open(sdram_eth_open),
-        .sdram_clear(sdram_eth_clear || sdram_in_reset),
+        .eth_open(eth_rx_open),
+        .eth_clear(eth_rx_clear || eth_in_reset),
         .clk_core(clk_core),
         .rst_core(rst_core),
         .reg_valid(unit_valid[8]),
@@ -156,11 +154,6 @@ module bridge_tb_top (
         .phy_mdio_oe(),
         .phy_mdio_in(1'b1),
         .phy_reset_n(phy_reset_n),
-        .read_valid(),
-        .read_ready(1'b0),
-        .read_address(),
-        .read_data_valid(1'b0),
-        .read_data(16'd0),
         .udp_rx_valid(udp_rx_valid),
         .udp_rx_data(udp_rx_data),
         .udp_rx_last(udp_rx_last),
@@ -192,6 +185,15 @@ module bridge_tb_top (
     logic active_bank;
     logic commit_pending;
     logic busy_answer;
+    logic transfer_outstanding;
+    logic capture_request_valid;
+    logic capture_request_ready;
+    logic [63:0] capture_request_first;
+    logic [31:0] capture_request_count;
+    logic capture_answer_valid;
+    logic capture_answer_ready;
+    logic [7:0] capture_answer_data;
+    logic capture_answer_last;
 
     reg_bridge u_bridge (
         .clk_eth(clk_eth),
@@ -217,7 +219,15 @@ module bridge_tb_top (
         .req_wdata(req_wdata),
         .rsp_valid(rsp_valid),
         .rsp_rdata(rsp_rdata),
-        .rsp_status(rsp_status)
+        .rsp_status(rsp_status),
+        .capture_request_valid(capture_request_valid),
+        .capture_request_ready(capture_request_ready),
+        .capture_request_first(capture_request_first),
+        .capture_request_count(capture_request_count),
+        .capture_answer_valid(capture_answer_valid),
+        .capture_answer_ready(capture_answer_ready),
+        .capture_answer_data(capture_answer_data),
+        .capture_answer_last(capture_answer_last)
     );
 
     reg_bus #(.UNITS(UNITS)) u_bus (
@@ -239,8 +249,16 @@ module bridge_tb_top (
         .pll_lock(3'b111), .gate_in_reset(1'b0), .eth_in_reset(eth_in_reset),
         .timed_by_frames(1'b1), .fallback(1'b0), .step_count(64'd0),
         .overrun_count(32'd0), .missing_frame_count(32'd0), .shoot_through_count(32'd0),
-        .latency_max(32'd0), .busy_answer(busy_answer), .epoch(epoch)
+        .latency_max(32'd0), .busy_answer(busy_answer),
+        .transfer_busy(req_valid || transfer_outstanding), .transfer_done(rsp_valid), .epoch(epoch)
     );
+
+    // track the bus transfer in flight, as hil_core does
+    always_ff @(posedge clk_core)
+        if (rst_core)
+            transfer_outstanding <= 1'b0;
+        else
+            transfer_outstanding <= (transfer_outstanding || req_valid && req_ready) && !rsp_valid;
 
     for (genvar u = 1; u < 8; u++) begin : g_unit
         tb_register_unit u_unit (
@@ -250,6 +268,72 @@ module bridge_tb_top (
         );
     end
 
+    // capture readback as in hil_core, the sdram domain on clk_core
+    logic readback_request_valid;
+    logic readback_request_ready;
+    logic [63:0] readback_first;
+    logic [5:0] readback_count;
+    logic read_valid;
+    logic read_ready;
+    logic [23:0] read_address;
+    logic read_data_valid;
+    logic [15:0] read_data;
+    logic answer_data_valid;
+    logic [15:0] answer_data;
+    logic header_valid;
+    logic [63:0] header_first;
+    logic [15:0] header_records;
+    logic [15:0] header_flags;
+    logic [63:0] header_head;
+
+    capture_answer u_answer (
+        .clk_eth(clk_eth), .rst_eth(rst_eth), .eth_open(eth_sdram_open),
+        .request_valid(capture_request_valid), .request_ready(capture_request_ready),
+        .request_first(capture_request_first), .request_count(capture_request_count),
+        .answer_valid(capture_answer_valid), .answer_ready(capture_answer_ready),
+        .answer_data(capture_answer_data), .answer_last(capture_answer_last),
+        .clk_sdram(clk_core), .rst_sdram(rst_sdram), .sdram_clear(sdram_in_reset),
+        .readback_valid(readback_request_valid), .readback_ready(readback_request_ready),
+        .readback_first(readback_first), .readback_count(readback_count),
+        .data_valid(answer_data_valid), .data(answer_data),
+        .header_valid(header_valid), .header_first(header_first), .header_records(header_records),
+        .header_flags(header_flags), .header_head(header_head)
+    );
+
+    capture_readback u_readback (
+        .clk_sdram(clk_core), .rst_sdram(rst_sdram),
+        .request_valid(readback_request_valid), .request_ready(readback_request_ready),
+        .request_first(readback_first), .request_count(readback_count),
+        .write_head(capture_head), .write_floor(capture_floor),
+        .read_valid(read_valid), .read_ready(read_ready), .read_address(read_address),
+        .read_data_valid(read_data_valid), .read_data(read_data),
+        .data_valid(answer_data_valid), .data(answer_data),
+        .header_valid(header_valid), .header_first(header_first), .header_records(header_records),
+        .header_flags(header_flags), .header_head(header_head)
+    );
+
+    // SDRAM read port: each word is a function of its address and arrives
+    // four cycles after it is taken. sdram_slow takes one read in eight.
+    logic [2:0] read_turn;
+    logic [3:0] read_pipe;
+    logic [3:0][15:0] read_pipe_data;
+
+    assign read_ready = !sdram_slow || read_turn == '0;
+    assign read_data_valid = read_pipe[3];
+    assign read_data = read_pipe_data[3];
+
+    always_ff @(posedge clk_core)
+        if (rst_sdram) begin
+            read_turn <= '0;
+            read_pipe <= '0;
+        end else begin
+            read_turn <= read_turn + 3'd1;
+            read_pipe <= {read_pipe[2:0], read_valid && read_ready};
+            read_pipe_data <= {read_pipe_data[2:0], read_address[15:0] ^ {read_address[23:16], 8'h3c}};
+        end
+
+    assign probe_sdram_read = read_valid && read_ready;
+    assign probe_capture_request = readback_request_valid && readback_request_ready;
     assign probe_epoch = epoch;
     assign probe_active_bank = active_bank;
     assign probe_commit_pending = commit_pending;

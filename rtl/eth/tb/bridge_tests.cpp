@@ -88,9 +88,13 @@ struct BridgeBench : Bench<Vbridge_tb_top> {
     std::vector<uint64_t> bus_cycles;
     uint32_t last_epoch = 0;
     uint64_t epoch_changed = 0;
+    uint64_t sdram_reads = 0;
+    uint64_t capture_requests = 0;
 
     explicit BridgeBench(Vbridge_tb_top& t) : Bench(t) {
         on_core_edge = [this] {
+            if (top.probe_sdram_read) sdram_reads++;
+            if (top.probe_capture_request) capture_requests++;
             if (top.probe_bus_request) {
                 bus_log.push_back({top.probe_bus_write, {top.probe_bus_address, top.probe_bus_data}});
                 bus_cycles.push_back(core_cycles);
@@ -325,17 +329,13 @@ void test_restart(BridgeBench& b, Host& h) {
 }
 
 void test_not_built(BridgeBench& b, Host& h) {
-    printf("== TRIGGER, CAPTURE_READ and FLASH are executed as not built\n");
+    printf("== TRIGGER and FLASH are executed as not built\n");
     Request trigger;
     trigger.op = TRIGGER;
-    Request capture;
-    capture.op = CAPTURE_READ;
-    capture.body = Bytes(12, 0);
-    capture.body[11] = 1;
     Request flash;
     flash.op = FLASH;
     flash.body = {3, 0, 0, 0};
-    for (const Request& r : {trigger, capture, flash}) {
+    for (const Request& r : {trigger, flash}) {
         size_t bus_before = b.bus_log.size();
         Response a = h.send(r);
         if (corrupting("not_built")) a.status = OK;
@@ -344,6 +344,162 @@ void test_not_built(BridgeBench& b, Host& h) {
     }
     Response next = h.send(read_words(0x400140, 1));
     check("not_built", next.status == OK, "request after them: " + text(next));
+}
+
+// capture readback through the real answer and readback units
+Request capture_read(uint64_t first, uint32_t count) {
+    Request r;
+    r.op = CAPTURE_READ;
+    put32(r.body, uint32_t(first >> 32));
+    put32(r.body, uint32_t(first));
+    put32(r.body, count);
+    return r;
+}
+
+uint16_t sdram_word(uint32_t address) { return (address & 0xffff) ^ ((((address >> 16) & 0xff) << 8) | 0x3c); }
+
+// records and trailer as the capture chapter decides them, with W and F fixed
+Bytes capture_payload(uint64_t first, uint32_t count, uint64_t head, uint64_t floor) {
+    uint32_t wanted = count > 32 ? 32 : count;
+    uint64_t records = 0;
+    uint16_t flags = 0;
+    if (wanted == 0) {
+    } else if (first < floor) {
+        flags = 1;
+    } else if (first >= head) {
+        flags = 2;
+    } else if (first + wanted > head) {
+        records = head - first;
+        flags = 2;
+    } else {
+        records = wanted;
+    }
+    Bytes out;
+    for (uint64_t n = first; n < first + records; n++) {
+        for (uint32_t w = 0; w < 16; w++) {
+            uint16_t word = sdram_word(uint32_t(((n % (1u << 20)) << 4) | w));
+            out.push_back(word & 0xff);
+            out.push_back(word >> 8);
+        }
+    }
+    put32(out, uint32_t(first >> 32));
+    put32(out, uint32_t(first));
+    put16(out, uint16_t(records));
+    put16(out, flags);
+    put32(out, uint32_t(head >> 32));
+    put32(out, uint32_t(head));
+    return out;
+}
+
+std::string trailer_text(const Response& a) {
+    if (a.data.size() < 20) return text(a) + ", payload " + std::to_string(a.data.size()) + " bytes";
+    size_t t = a.data.size() - 20;
+    return text(a) + ", payload " + std::to_string(a.data.size()) + " bytes, r " + std::to_string(get16(a.data, t + 8)) +
+           " flags " + std::to_string(get16(a.data, t + 10)) + " W " + std::to_string(get32(a.data, t + 16));
+}
+
+void set_capture(BridgeBench& b, uint64_t head, uint64_t floor) {
+    b.top.capture_head = head;
+    b.top.capture_floor = floor;
+}
+
+void test_capture_read(BridgeBench& b, Host& h) {
+    printf("== CAPTURE_READ copies records and trailer into its response\n");
+    struct Case {
+        uint64_t first;
+        uint32_t count;
+        uint64_t head;
+        uint64_t floor;
+        bool slow;
+    };
+    const uint64_t lap = 1ull << 20;
+    const Case cases[] = {
+        {100, 32, 5000, 0, false},                     // full answer
+        {4990, 20, 5000, 0, false},                    // cut at W
+        {200, 1000, 5000, 0, false},                   // count read as 32
+        {1, 1, 5000, 0, false},                        // one record
+        {300, 32, 5000, 0, true},                      // slow SDRAM
+        {lap + 40, 32, lap + 100, 100, false},         // past the end of the ring
+        {10, 5, 5000, 100, false},                     // below F
+        {6000, 5, 5000, 0, false},                     // at or above W
+    };
+    for (const Case& c : cases) {
+        set_capture(b, c.head, c.floor);
+        b.top.sdram_slow = c.slow;
+        uint64_t reads_before = b.sdram_reads;
+        uint64_t start = b.now_fs;
+        Response a = h.send(capture_read(c.first, c.count));
+        double took_us = (b.now_fs - start) * 1e-9;
+        Bytes expected = capture_payload(c.first, c.count, c.head, c.floor);
+        uint64_t records = (expected.size() - 20) / 32;
+        if (corrupting("capture_read") && !expected.empty()) expected[0] ^= 1;
+        check("capture_read", a.status == OK && a.op == CAPTURE_READ && a.seq == h.seq && a.data == expected &&
+                                  b.sdram_reads - reads_before == 16 * records,
+              "n " + std::to_string(c.first) + " c " + std::to_string(c.count) + ": " + trailer_text(a) +
+                  ", SDRAM reads " + std::to_string(b.sdram_reads - reads_before));
+        printf("n %llu c %u: %llu records, %zu payload bytes, %.2f us from request to answer\n",
+               (unsigned long long)c.first, c.count, (unsigned long long)records, a.data.size(), took_us);
+    }
+    b.top.sdram_slow = 0;
+
+    printf("== CAPTURE_READ of zero records answers the trailer alone\n");
+    set_capture(b, 5000, 0);
+    uint64_t requests_before = b.capture_requests;
+    uint64_t reads_before = b.sdram_reads;
+    Response zero = h.send(capture_read(100, 0));
+    Bytes expected = capture_payload(100, corrupting("capture_zero") ? 1 : 0, 5000, 0);
+    check("capture_zero", zero.status == OK && zero.data == expected && zero.data.size() == 20 &&
+                              b.capture_requests == requests_before + 1 && b.sdram_reads == reads_before,
+          trailer_text(zero));
+
+    printf("== a copy of a CAPTURE_READ gets the stored response, also while it executes\n");
+    Response first = h.send(capture_read(400, 32));
+    set_capture(b, 6000, 1000);
+    requests_before = b.capture_requests;
+    Response again = h.send(capture_read(400, 32), false);
+    if (corrupting("capture_duplicate")) again.raw.back() ^= 1;
+    check("capture_duplicate", first.status == OK && first.data == capture_payload(400, 32, 5000, 0) &&
+                                   same(first, again) && b.capture_requests == requests_before,
+          "first " + trailer_text(first) + ", copy " + trailer_text(again));
+
+    b.top.sdram_slow = 1;
+    h.seq++;
+    Request slow = with(capture_read(1500, 32), h.session, h.seq, h.epoch);
+    requests_before = b.capture_requests;
+    reads_before = b.sdram_reads;
+    b.send_request(slow);
+    b.send_request(slow);
+    Response one = b.receive();
+    Response two = b.receive();
+    b.top.sdram_slow = 0;
+    if (corrupting("capture_duplicate")) two.raw.push_back(0);
+    check("capture_duplicate", one.status == OK && one.data == capture_payload(1500, 32, 6000, 1000) && same(one, two) &&
+                                   b.capture_requests == requests_before + 1 && b.sdram_reads == reads_before + 512,
+          "while executing: " + trailer_text(one) + ", " + trailer_text(two) + ", readback requests " +
+              std::to_string(b.capture_requests - requests_before));
+
+    printf("== CAPTURE_READ with a payload other than 12 bytes is malformed\n");
+    std::vector<Request> bad;
+    Request shorter = capture_read(100, 1);
+    shorter.body.pop_back();
+    bad.push_back(shorter);
+    Request longer = capture_read(100, 1);
+    longer.body.push_back(0);
+    bad.push_back(longer);
+    Request empty;
+    empty.op = CAPTURE_READ;
+    bad.push_back(empty);
+    if (corrupting("capture_malformed")) bad[0] = capture_read(100, 1);
+    for (Request& r : bad) {
+        requests_before = b.capture_requests;
+        Response a = b.transact(with(r, h.session, h.seq + 1, h.epoch));
+        check("capture_malformed", a.status == MALFORMED && a.data.empty() && b.capture_requests == requests_before,
+              trailer_text(a));
+        if (a.status == OK) h.seq++;
+    }
+    Response next = h.send(capture_read(100, 2));
+    check("capture_malformed", next.status == OK && next.data == capture_payload(100, 2, 6000, 1000),
+          "request after them: " + trailer_text(next));
 }
 
 void test_malformed(BridgeBench& b, Host& h) {
@@ -851,6 +1007,9 @@ int main(int argc, char** argv) {
     top->soft_reset_eth = 0;
     top->commit_taken = 0;
     top->unit_delay_long = 0;
+    top->capture_head = 0;
+    top->capture_floor = 0;
+    top->sdram_slow = 0;
 
     start(b);
     proto_open_epoch0(b, host);
@@ -864,6 +1023,7 @@ int main(int argc, char** argv) {
     proto_old_session(b, host);
     test_restart(b, host);
     test_not_built(b, host);
+    test_capture_read(b, host);
     test_malformed(b, host);
     test_lists(b, host);
     test_commit_busy(b, host);

@@ -18,7 +18,7 @@ ETH=$(sed "s|^|$ROOT/|" "$ROOT/rtl/eth/files.f" | tr '\n' ' ')
 build() {
     name=$1; top=$2; shift 2
     echo "build $name"
-    verilator --cc --exe --build -j 4 -O2 -Wall -Wno-fatal --top-module "$top" \
+    verilator --cc --exe --build -j 3 -O2 -Wall -Wno-fatal --top-module "$top" \
         -CFLAGS "-O2 -std=c++17 -I$TB" --Mdir "$BUILD/$name" -o "$name" \
         "$ROOT/rtl/eth/lint.vlt" "$ROOT/rtl/top/lint.vlt" $COMMON $ETH "$@" \
         > "$BUILD/$name.build.log" 2>&1 || { echo "FAIL build $name, see $BUILD/$name.build.log"; exit 1; }
@@ -47,17 +47,20 @@ expect_fail() {
 }
 
 build mac_tests mac_tb_top "$TB/mac_tb_top.sv" "$TB/mac_tests.cpp"
-build bridge_tests bridge_tb_top "$ROOT/rtl/regs/reg_bus.sv" "$ROOT/rtl/regs/system_regs.sv" \
-    "$TB/tb_register_unit.sv" "$TB/bridge_tb_top.sv" "$TB/bridge_tests.cpp"
+build bridge_tests bridge_tb_top "$ROOT/rtl/capture/lint.vlt" "$ROOT/rtl/regs/reg_bus.sv" \
+    "$ROOT/rtl/regs/system_regs.sv" "$ROOT/rtl/capture/capture_ram.sv" "$ROOT/rtl/capture/capture_answer.sv" \
+    "$ROOT/rtl/capture/capture_readback.sv" "$TB/tb_register_unit.sv" "$TB/bridge_tb_top.sv" "$TB/bridge_tests.cpp"
 
 expect_pass mac "$BUILD/mac_tests/mac_tests"
-for check in reset_release phy_reset reset_values reg_error tx_ctl arp arp_other icmp udp_rx udp_tx crc_drop \
-             filter settings stream eth_reset rx_stop; do
+for check in reset_release phy_reset reset_values reg_error mdio_write mdio_read mdio_no_phy mdio_busy \
+             mdc_timing phy_control tx_ctl arp arp_other icmp udp_rx udp_tx crc_drop filter settings stream \
+             eth_reset rx_stop; do
     expect_fail "mac_negative_$check" "$check" "$BUILD/mac_tests/mac_tests"
 done
 
 expect_pass bridge "$BUILD/bridge_tests/bridge_tests"
-for check in reset_release epoch open write read duplicate old gap session restart not_built malformed lists \
+for check in reset_release epoch open write read duplicate old gap session restart not_built capture_read \
+             capture_zero capture_duplicate capture_malformed malformed lists \
              read_error write_stop commit busy stall eth_reset orphan proto_open_epoch0 \
              proto_late_duplicate proto_replay_lost_response proto_old_session proto_stale_commit \
              proto_commit_names_bank proto_trigger_across_eth_reset proto_duplicate_in_flight \
