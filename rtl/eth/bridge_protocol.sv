@@ -368,7 +368,7 @@ module bridge_protocol (
                         body_word <= {body_word[87:0], body_read};
                     if (body_byte == (op_write ? 4'd9 : op_capture ? 4'd13 : 4'd5)) begin
                         body_byte <= '0;
-                        stage <= op_capture ? CAPTURE_ASK : ISSUE;
+                        stage <= stage_t'(op_capture ? CAPTURE_ASK : ISSUE);
                     end else begin
                         body_byte <= body_byte + 4'd1;
                         if (body_byte < (op_write ? 4'd8 : op_capture ? 4'd12 : 4'd4))
