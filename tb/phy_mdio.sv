@@ -119,7 +119,7 @@ module phy_mdio #(
 
     function void tb_phy_spoil(input string check);
         if (check == "mdc")
-            period_limit = MDC_PERIOD_PS + 1000;
+            period_limit = MDC_PERIOD_PS + 30_000;
         else if (check == "setup")
             setup_limit = 250_000;
         else if (check == "hold")

@@ -176,9 +176,9 @@ module sdram_part #(
 
     function int tb_sdram_spoil(input string name);
         case (name)
-            "tRCD": t_rcd = 21_000;
-            "tRP": t_rp = 21_000;
-            "tRAS": t_ras = 200_000;
+            "tRCD": t_rcd = 31_000;
+            "tRP": t_rp = 31_000;
+            "tRAS": t_ras = 210_000;
             "tRC": t_rc = 600_000;
             "tRFC": t_rfc = 75_000;
             "tWR": t_wr = 25_000;
