@@ -125,10 +125,12 @@ test-tb-planted:
 	$(PEER_MAKE) -C tb lint
 	$(PEER_MAKE) -C tb planted
 
+# The short list runs six tests at a time, so that it stays within the CI time.
+TB_JOBS ?= 6
 $(BUILD)/pass/tb: $(BUILD)/stamps/tb
 	test -f tb/Makefile || { echo "tb/Makefile is missing, so the testbench cannot run"; exit 1; }
 	$(PEER_MAKE) -C tb lint
-	$(PEER_MAKE) -C tb short
+	$(PEER_MAKE) -C tb short JOBS=$(TB_JOBS)
 	@mkdir -p $(@D) && touch $@
 
 
