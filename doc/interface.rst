@@ -87,6 +87,9 @@ Where requests meet
    * - MACHINE_SPEED write and the machine unit's update in one step
      - the host write wins. The step's new speed, computed from the old
        value, is dropped, and the outputs of that step still follow it
+   * - CAPTURE_CONTROL enable write and a step's ``outputs_done``
+     - record 0 is the first step whose ``outputs_done`` comes at least one
+       core cycle after the bus accepts the write
    * - Counter read and increment in the same cycle
      - the read returns the value before the increment
    * - STEP_LO read

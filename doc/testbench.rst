@@ -631,7 +631,10 @@ at the SDRAM pins must be the next word in order, channel 0 to 15 of record
 Only a reset of the sdram domain, and the full FIFO while the SDRAM
 initializes after it, may leave a gap. Record 0 belongs to the first step
 whose outputs come after the enable write. The first four records decide
-between that step and its neighbours, and the choice must be unique. A
+between that step and its neighbours, and the first step that matches is
+taken. The check starts at the bus response of the enable write rather
+than at its answer over the link, and a WRITE at the pins before that
+response fails the test. A
 record read back with CAPTURE_READ is compared with the same expectation,
 and a stream of reads must return every record exactly once.
 
@@ -653,7 +656,9 @@ table of the SDRAM chapter counts them.
        records, and the readback must stay within three packets of the
        head.
      - one expected word changed (``record_data``), one packet skipped by
-       the host (``lost_packet``)
+       the host (``lost_packet``), record 1 expected first
+       (``record_slot``), capture enabled three steps before the checked
+       enable (``early_enable``)
    * - ``capture_triggers``
      - the comparator in each mode on the channel that crosses its middle
        most often, with a pretrigger of 40 in the rising mode, a host

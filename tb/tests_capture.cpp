@@ -228,12 +228,13 @@ public:
         for (int channel = 0; channel < hil::kChannels; channel++)
             bench_.queue(true, kCaptureSelect + 4 * static_cast<uint32_t>(channel),
                          static_cast<uint32_t>(select_[channel]), "CAPTURE_SELECT");
-        auto op = bench_.wait(bench_.queue(true, kCaptureControl, kEnable, "capture enable"));
-        if (op->status != hil::kOk)
-            fail("bus", "capture enable refused");
-        enable_ps_ = op->accept_ps;
         sdram_falls_ = bench_.reset_track("sdram").falls;
-        printf("  capture enabled at %.3f us\n", enable_ps_ / 1e6);
+        enable_op_ = bench_.queue(true, kCaptureControl, kEnable, "capture enable");
+        bench_.wait(enable_op_);
+        if (enable_op_->status != hil::kOk)
+            fail("bus", "capture enable refused");
+        printf("  capture enabled at %.3f us, answered over the link at %.3f us, %" PRIu64 " SDRAM words by then\n",
+               enable_ps() / 1e6, bench_.now() / 1e6, words_);
     }
 
     // records whose SDRAM write is complete, from record 0
@@ -247,6 +248,7 @@ public:
         spoil_record_ = record;
         spoil_channel_ = channel;
     }
+    void start_at(uint64_t record) { next_record_ = record; }
 
     // the expected record of record number n, if its step was compared
     const Record *expected(uint64_t record) const {
@@ -329,9 +331,17 @@ private:
 
     // Words arrive in order, channel 0 to 15 of record n at word address
     // (n mod 2^20) * 16. Only a reset of the sdram domain may leave a gap.
+    // Take the writes from the bus response of the enable on, not from its
+    // answer over the link. An enable accepted just before outputs_done has
+    // record 0 in the SDRAM before that answer arrives.
     void on_write(uint32_t address, uint16_t data) {
-        if (enable_ps_ == 0)
-            return;
+        if (!enable_op_ || !enable_op_->accepted)
+            fail("capture", format("SDRAM word %u of ring slot %u written at %.3f us, before the capture enable "
+                                   "reached the core",
+                                   address & 15, address >> 4, bench_.now() / 1e6));
+        if (words_++ == 0)
+            printf("  first SDRAM write at %.3f us, word %u of ring slot %u\n", bench_.now() / 1e6, address & 15,
+                   address >> 4);
         uint64_t slot = address >> 4;
         int channel = static_cast<int>(address & 15);
         uint64_t want_slot = next_record_ % kRingRecords;
@@ -376,7 +386,7 @@ private:
         std::vector<int64_t> fits;
         int64_t estimate = -1;
         for (auto &[step, done_ps] : outputs_done_ps_)
-            if (done_ps > enable_ps_) {
+            if (done_ps > enable_ps()) {
                 estimate = static_cast<int64_t>(step);
                 break;
             }
@@ -438,8 +448,11 @@ private:
     std::map<uint64_t, Record> written_;
     std::set<uint64_t> received_;
     Record partial_{};
-    uint64_t enable_ps_ = 0;
+    uint64_t enable_ps() const { return enable_op_ ? enable_op_->accept_ps : 0; }
+
+    std::shared_ptr<BusOp> enable_op_;
     int sdram_falls_ = 0;
+    uint64_t words_ = 0;
     uint64_t next_record_ = 0;
     int next_channel_ = 0;
     uint64_t lost_ = 0;
@@ -514,6 +527,15 @@ void capture_stream(Bench &bench) {
     CaptureChecker checker(bench, kSelect);
     if (bench.options().bad == "record_data")
         checker.spoil(5, 3);
+    if (bench.options().bad == "record_slot") {
+        printf("  bad input: record 1 expected as the first at the SDRAM pins\n");
+        checker.start_at(1);
+    }
+    if (bench.options().bad == "early_enable") {
+        printf("  bad input: capture enabled by an unchecked write three steps early\n");
+        write_ok(bench, kCaptureControl, kEnable, "early capture enable");
+        bench.run_steps(3);
+    }
     checker.enable();
     bench.run_steps(40);
     sdram_monitor.start_window(bench.now());
@@ -933,7 +955,8 @@ extern "C" void tb_sdram_command(int command, int bank, int row, int column, int
                                static_cast<uint16_t>(data));
 }
 
-Registration capture_stream_test("capture_stream", capture_stream, {"record_data", "lost_packet"});
+Registration capture_stream_test("capture_stream", capture_stream,
+                                 {"record_data", "lost_packet", "record_slot", "early_enable"});
 Registration capture_triggers_test("capture_triggers", capture_triggers, {"trigger_record"});
 Registration capture_sdram_reset_test("capture_sdram_reset", capture_sdram_reset, {"floor"});
 Registration capture_lap_test("capture_lap", capture_lap);

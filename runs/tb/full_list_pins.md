@@ -49,7 +49,7 @@ passed.
 | Line | Cause |
 |---|---|
 | `capture_stream 100000` | CAPTURE_READ answered NOT_BUILT, the bridge had no capture port at this commit |
-| `capture_stream 20000 --seed 2 --stall 24` | the first SDRAM write after capture was enabled went to ring slot 1, where the bench expected record 0 in slot 0 |
+| `capture_stream 20000 --seed 2 --stall 24` | a fault of the bench: it ignored SDRAM writes until the enable write was answered over the link, so record 0, written to slot 0 at 1,720.888 us, was missed and the first write it saw was slot 1. The RTL wrote record 0, step 1708, to slot 0 as the capture chapter requires. Fixed in the bench at a later commit, after which the line passes (20,065 records checked at the pins, records 0 to 20,031 read back once each at 32.0 MB/s) |
 | `capture_sdram_reset`, two seeds | NOT_BUILT, as above |
 | `capture_lap 1048900` | NOT_BUILT, as above |
 
