@@ -389,8 +389,8 @@ budget gives. The capture tests run the capture unit, ``capture_readback``,
 of ``hil_resets``. They send each request on ``clk_eth`` and parse the answer
 bytes as the capture chapter gives them.
 
-The controller tests below were not run again for the readback changes,
-because the controller did not change.
+The controller tests below are from ``sh rtl/sdram/tb/run.sh`` with tRCD
+and tRP at three cycles (commit 0e435fd).
 
 .. list-table::
    :header-rows: 1
@@ -400,17 +400,17 @@ because the controller did not change.
    * - ``write_read``, 2945 words in runs of 1 to 40, some across rows
      - every word read back
    * - ``rates``, a 16-word write and a 16-word read every microsecond
-     - 32.0 and 31.9 MB/s, longest wait 44 cycles for a write, 30 for a read
+     - 32.0 and 31.9 MB/s, longest wait 47 cycles for a write, 31 for a read
    * - ``refresh_load``, the same for 12 ms of records
      - 1608 refreshes, largest refresh debt 0.89 intervals
    * - ``saturate``, both ports always full
-     - 109.7 MB/s written and 57.6 MB/s read, 167.3 MB/s in all
+     - 102.3 MB/s written and 54.2 MB/s read, 156.6 MB/s in all
    * - ``reset``, reset in mid-traffic and a write in the first cycle after
      - the write waits for the initialization and reads back
 
 The capture tests below are from ``JOBS=2 sh rtl/capture/tb/run.sh`` with
-the capture, SDRAM and common sources of the readback changes, which no
-commit after 468c363 had touched. SDRAM busy is
+the sources of commit 0e435fd, with tRCD and tRP at three cycles, and the
+slow reads of the lap case paced in words. SDRAM busy is
 the share of ``clk_sdram`` cycles in which the controller has a row open,
 closes it, or waits out tRP, tRFC or tRC before the next ACTIVE.
 
@@ -439,27 +439,29 @@ closes it, or waits out tRP, tRFC or tRC before the next ACTIVE.
      - the answer finished and flagged, 3 requests answered within 60 eth
        cycles while the clocks were stopped, readback correct after relock
    * - ``rates``, 300 requests of 32 records back to back
-     - 119.0 MB/s read back while capture writes 32.0 MB/s, SDRAM busy
-       86.0 % of 258,225 cycles
+     - 118.1 MB/s read back while capture writes 32.0 MB/s, SDRAM busy
+       91.4 % of 260,028 cycles
    * - ``rates`` with 2490 eth cycles between an answer and the next request,
        the bridge, transmitter and wire time of the capture chapter
-     - 35.9 MB/s read back while capture writes 32.0 MB/s, SDRAM busy
-       40.5 % of 855,571 cycles
+     - 35.8 MB/s read back while capture writes 32.0 MB/s, SDRAM busy
+       43.6 % of 857,107 cycles
    * - ``capture_lap``, a ring of 64 records, 408 requests
-     - 164 clean and correct, 134 older than a lap, 106 flagged after the
-       read, 4 not yet written, a retry after the wrap flagged, a count of 0
-       answered empty
+     - 159 clean and correct, 156 older than a lap, 89 flagged after the
+       read (every packet read at 2 words per 40 cycles among them), 4 not
+       yet written, a retry after the wrap flagged, a count of 0 answered
+       empty
 
 The SDRAM busy figure of the second ``rates`` line is the load of the
 bandwidth table (capture and readback at about 32 MB/s each, and refresh)
-and is the same 40 % that the table gives. A first version that sent the
+and is close to the 43 % that the table gives. A first version that sent the
 trailer fields in front of the records gave 28.4 MB/s in the second
 ``rates`` case, because every answer waited for its last SDRAM word.
 
 Every check is also run once on a bad input and fails as it should: 16
 controllers or testbench settings with a timing parameter, the CAS latency,
 the capture edge, the refresh interval, the power-up time, the bus or the
-data spoiled, 15 faulty copies of the capture design and one of the
+data spoiled, 16 faulty copies of the capture design (one of them a read
+that waits for one word more than it asked for) and one of the
 controller (among them the overwritten flag decided at the request, a read
 pointer cleared to zero, no local answer while the SDRAM side is closed, no
 clear of the request in flight, a new request while one is outstanding,

@@ -203,18 +203,27 @@ module capture_unit_tb #(
     logic [15:0] header_flags;
     logic [63:0] header_head;
 
-    // slow_reads opens the read port for 4 cycles in 40, so that
-    // capture overtakes a packet while it is being read
+    // slow_reads lets 2 read words through in every 40 cycles, so that
+    // capture overtakes a packet while it is being read. The pace is counted
+    // in words, because an open window of a few cycles is shorter than tRCD
+    // plus the words whenever the ACTIVE comes late, and the row then closes
+    // without a READ.
     logic readback_read_valid;
     logic readback_read_ready;
     logic slow_reads = 1'b0;
     logic read_gate;
     int gate_count = 0;
+    int read_credit = 0;
 
-    always @(posedge clk_sdram)
+    always @(posedge clk_sdram) begin
         gate_count <= gate_count == 39 ? 0 : gate_count + 1;
+        if (gate_count == 39)
+            read_credit <= 2;
+        else if (read_valid && read_ready)
+            read_credit <= read_credit - 1;
+    end
 
-    assign read_gate = !slow_reads || gate_count < 4;
+    assign read_gate = !slow_reads || read_credit > 0;
     assign read_valid = readback_read_valid && read_gate;
     assign readback_read_ready = read_ready && read_gate;
 

@@ -97,13 +97,15 @@ byte_order=$(fault byte_order rtl/capture/capture_answer.sv \
 no_finish=$(fault no_finish rtl/capture/capture_answer.sv "if (outstanding && !eth_open) begin" "if (1'b0) begin")
 source_order=$(fault source_order rtl/capture/capture_unit.sv \
     "trigger_source <= sources;" "trigger_source <= {sources[0], sources[2:1]};")
+extra_word=$(fault extra_word rtl/capture/capture_readback.sv "{count, 4'd0};" "{count, 4'd1};")
 
 # builds, a few at a time
 set -- "good $ROOT" "lap $ROOT -GRING_BITS=6" "late_flag $late_flag -GRING_BITS=6" "rounding $rounding" \
     "pointer_zero $pointer_zero" "no_pretrigger $no_pretrigger" "edge_as_level $edge_as_level" \
     "head_high $head_high" "read_only $read_only" "no_cut $no_cut" "single_word $single_word" \
     "count_zero $count_zero -GRING_BITS=6" "no_local $no_local" "no_absorb $no_absorb" \
-    "stale_answer $stale_answer" "byte_order $byte_order" "no_finish $no_finish" "source_order $source_order"
+    "stale_answer $stale_answer" "byte_order $byte_order" "no_finish $no_finish" "source_order $source_order" \
+    "extra_word $extra_word -GRING_BITS=6"
 running=0
 for variant in "$@"; do
     echo "build ${variant%% *}"
@@ -151,6 +153,7 @@ expect_fail negative_stale "FAIL " "$BUILD/stale_answer/stale_answer" +test=rese
 expect_fail negative_byte_order "FAIL data" "$BUILD/byte_order/byte_order" +test=basic
 expect_fail negative_finish "FAIL packet\|FAIL answer" "$BUILD/no_finish/no_finish" +test=reset_sdram
 expect_fail negative_source "FAIL trigger_event" "$BUILD/source_order/source_order" +test=triggers
+expect_fail negative_hang "FAIL answer" "$BUILD/extra_word/extra_word" +test=capture_lap
 
 if [ $FAILED -ne 0 ]; then
     echo "capture unit tests FAILED"
