@@ -28,21 +28,21 @@ Findings of the first review
        holds a domain in reset until every partner side has closed and
        acknowledged, the crossing is cleared on the clock, and frames carry a
        complete flag.
-     - ``reset_each_domain`` in the short list, passed at e2518ba (runs/ci), 16 seeds in runs/tb. ``hil_resets_tb`` checks that no side clears while its partner is open. A reset at every cycle of a transfer is not swept.
+     - ``reset_each_domain`` in the short list and five seeds in the full list, and the sweeps ``reset_sweep_gate``, ``_dac``, ``_rx`` and ``_eth`` over every offset of their crossings' transfers in the full list, passed at dba4fb8 (runs/tb/full_list_pins.md). ``hil_resets_tb`` checks that no side clears while its partner is open. An sdram sweep and the core-to-gate and core-to-dac settings crossings are not swept.
    * - DR-2
      - With the golden image at address 0 an update never boots, and with the
        primary at 0 and no jump an interrupted update leaves the part blank.
      - high
      - Primary at 0, golden at ``0x400000``, jump in the top sector, and the
        flash controller refuses the golden region and the top sector.
-     - ``scripts/flash_layout.py`` in CI, passed at e2518ba. ``flash_protect`` in the flash unit bench, passed outside CI. The device's own fallback is not simulated.
+     - ``scripts/flash_layout.py`` in CI. ``flash_protect`` and ``flash_cut`` (link reset, core reset and a power cut mid-update leave the golden image and the jump intact) at the pins in the short list, passed at dba4fb8. The device's own fallback is not simulated.
    * - DR-3
      - A late duplicate of commit 10 arriving after request 11 executes again
        and swaps the banks back.
      - high
      - Session number, device epoch, execute only the next sequence, replay
        only the last, reject older, and a commit names its bank.
-     - the message model of the protocol chapter, passed (runs/model). The bridge unit bench ``proto_*`` tests, passed outside CI. Not yet run at the top level.
+     - the message model of the protocol chapter, passed (runs/model). ``host_protocol`` (``proto_old_session``, ``proto_open_epoch0``, ``proto_late_duplicate``) and the ``proto_*`` tests at the pins in the short list, passed at dba4fb8 (runs/tb/pins_checks.md).
    * - DR-4
      - A commit pending while the gate domain is held in reset never
        completes, and the bank write behind it blocks the only bus master.
@@ -149,7 +149,7 @@ Findings of the second review
      - Every request carries the epoch and a mismatch is refused. Only an
        explicit OPEN with a larger session number opens a session, and
        requests of any other session are refused.
-     - the message model with the delayed session 7 COMMIT as a cover, passed (runs/model), and ``proto_stale_commit`` in the bridge unit bench, passed outside CI
+     - the message model with the delayed session 7 COMMIT as a cover, passed (runs/model), and ``proto_stale_commit`` and ``proto_trigger_across_eth_reset`` at the pins in the short list, passed at dba4fb8
    * - R2-5
      - A capture address cannot tell one lap of the ring from the next, so a
        retried readback returns newer data without a flag.
@@ -157,9 +157,9 @@ Findings of the second review
      - Readback by a 64-bit record number that never wraps, returned in every
        packet, with the overwritten flag decided after the packet's last word
        was read.
-     - ``capture_lap`` in the capture unit bench, passed outside CI. The
-       readback engine is not yet wired to the MAC, so it has not run at the
-       top level.
+     - ``capture_lap`` in the capture unit bench, passed outside CI at
+       b4b6341 (runs/tb/capture_lap_trcd3.md). The top-level ``capture_lap``
+       of the full list needs about two hours and has not run.
 
 Findings of the specification
 -----------------------------

@@ -245,8 +245,8 @@ them. At the top level ``host_protocol`` runs ``proto_open_epoch0``,
 ``proto_replay_tx_busy``, and ``reset_sweep_eth`` runs
 ``proto_eth_reset_sweep``. ``proto_stale_commit``,
 ``proto_trigger_across_eth_reset``, ``proto_duplicate_in_flight``,
-``proto_duplicate_at_update`` and the gate-domain tests of the chapter run in
-the bridge unit bench only.
+``proto_duplicate_at_update`` also run at the pins in the short list, and
+the gate-domain tests of the chapter run in the bridge unit bench only.
 
 Units without a top-level test
 ------------------------------

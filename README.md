@@ -30,9 +30,13 @@ Runs outside CI, each one make target:
 | `make model` | the Murphi models of the host protocol and the bridge pipeline |
 | `make accuracy` | the bit-exact model against the ideal-switch reference, 100 ms per circuit |
 | `make ooc` | out-of-context timing of each unit |
-| `make pnr SEEDS="1 2 3 4"` | place and route of the whole image on the real device, seeds side by side |
+| `make floorplan`, `make place` | the region check of the floorplan table, and placement alone with the regions |
+| `make pnr SEEDS="1 2 3 4"` | place and route of the whole image with the floorplan, seeds side by side |
 | `make bitstream flash` | `ecppack` of the routed image and the `ecpmulti` flash image |
-| `make -C tb full` | full-length testbench runs |
+| `make -C tb full` | full-length testbench runs at the pins |
+| `make -C tb coverage` | line coverage of the RTL from the short list |
+| `make -C tb icarus` | the four-state run of `hil_top` in Icarus |
+| `make -C tb netlist` | the smoke test on the synthesized netlist |
 | `make release` | every full-size run from a clean checkout |
 
 ## Layout
@@ -45,7 +49,7 @@ Runs outside CI, each one make target:
 | `model/` | the bit-exact model and `hilsim` (C++) |
 | `reference/` | the ideal-switch reference `hilref` (Python) |
 | `murphi/` | the protocol models |
-| `tb/` | the top-level Verilator testbench |
+| `tb/` | the top-level Verilator testbench at the pins of `hil_top`, the four-state run (`tb/fourstate`) and the netlist smoke test (`tb/netlist`) |
 | `flow/`, `scripts/` | synthesis, place and route, checks |
 | `tests/` | unit tests, test circuits in `tests/cases/`, planted faults |
 | `doc/` | the specification |
@@ -53,135 +57,178 @@ Runs outside CI, each one make target:
 
 ## Status
 
-Figures name the run record they come from. "CI 1bfcc48" is the fresh-clone
-run of `.ci/run` recorded in `runs/ci/clean_clone_1bfcc48.md`, and "CI
-e2518ba" the one before it in `runs/ci/clean_clone_e2518ba.md`.
+Figures name the run record they come from and the tree it names. "CI
+<commit>" is a fresh-clone run of `.ci/run` recorded in `runs/ci/`.
 
 | Item | Figure | Target | Met | Source |
 |---|---|---|---|---|
-| Pin plan, 115 ports with LOCATE and IO_TYPE | pin check passes | every port placed, one VCCIO per bank | yes | commit 34d171b, CI 1bfcc48 |
-| Accuracy, boost, 100 ms at 10 kHz | 0.033% of full scale RMS, worst state | 2% | yes | `runs/accuracy/acceptance_100ms.md` |
-| Accuracy, boost in discontinuous conduction | 1.114%, 0 non-converged steps | 2% | yes | same |
-| Accuracy, rectifier-inverter drive | 0.089%, 0 non-converged steps | 2% | yes | same |
-| Accuracy, PV boost with NPC inverter, power factor 0.9 | 0.164%, 0 non-converged steps | 2% | yes | same |
-| RTL against the bit-exact model, short list | 28 of 28 tests, word for word, zero overruns | word for word | yes | CI 1bfcc48 |
-| RTL against the bit-exact model, full length | 18 of 18 tests, 100,000 steps per circuit, word for word, zero overruns, no non-converged step | word for word | yes | `runs/tb/full_length.md` |
-| Gate-to-DAC latency, every edge | largest 2733.2 ns (drifted clocks), 2716.2 ns otherwise | 3000 ns | yes | `runs/tb/full_length.md` |
-| Protocol models | 33 runs as expected, each under 300 s | no error, broken variants fail | yes | `runs/model/protocol_models.md` |
+| Pin plan, 115 ports with LOCATE and IO_TYPE | pin check passes | every port placed, one VCCIO per bank | yes | commit 34d171b, CI_PENDING |
+| Accuracy at 40 columns, boost, 100 ms at 10 kHz | 0.033% of full scale RMS, worst state, 0 non-converged steps | 2%, 0 | yes | `runs/accuracy/revised_schedule.md` |
+| Accuracy at 40 columns, boost in discontinuous conduction | 1.114%, 0 non-converged | 2%, 0 | yes | same |
+| Accuracy at 40 columns, rectifier-inverter drive | 0.089%, 0 non-converged | 2%, 0 | yes | same |
+| Accuracy at 40 columns, PV boost with NPC inverter | 0.143%, 0 non-converged | 2%, 0 | yes | same |
+| Accuracy at 44 columns (12 inputs), the same four circuits | identical to 40 columns, 0 non-converged | 2%, 0 | yes | same |
+| Latest pass end of any step, acceptance circuits | 36 (boost), 71 (boost DCM, drive), 73 (PV NPC) | 84 | yes | same |
+| Dense circuit, non-converged steps in 100,000 | 507 (A) and 567 (B), at 40 and 44 columns | reported, no bar | | same |
+| Machine speed against the reference, drive | RMS 0.0132 rad/s, 0.007% of 200 rad/s | reported, not judged | | `runs/accuracy/machine_speed.md` |
+| Shoot-through on every pv_npc leg | flagged and modelled in its own step on each leg | within one step | yes | `runs/accuracy/shoot_through.md`, `shoot_through_npc` in the short list |
+| Solver partition against its own reference and the model | 15 of 15 cases, 37,853 checks per input count | word for word | yes | `rtl/solver/tb/run.sh` at f3b4cd7, `doc/solver_rtl.rst` |
+| RTL against the bit-exact model, short list at the pins | SHORT_PENDING | word for word | SHORT_MET | SHORT_SOURCE |
+| RTL against the bit-exact model, full list at the pins | 36 of 41 lines; every acceptance circuit 100,000 steps word for word, zero overruns; five capture lines failed (NOT_BUILT at that commit, and one ring-slot failure) | word for word, every line | no | `runs/tb/full_list_pins.md`, commit dba4fb8 |
+| Gate-to-DAC latency, every edge | largest 2,724.4 ns (drifted clocks), 2,716.7 ns otherwise, 196,759 edges | 3000 ns | yes | same |
+| Four-state run (Icarus) of `hil_top` | 582,699 control samples without X or Z; a planted register without reset caught | no X or Z on a control output after reset | yes | `make -C tb icarus` at 612c887 with the cast of 99154fd, `runs/tb/fourstate_netlist.md` |
+| Smoke test of the synthesized netlist | 200 boost steps, DAC frames and bridge answers equal to the RTL word for word; a one-LSB coefficient change caught | passes | yes | `runs/tb/fourstate_netlist.md`, tree 4f8b0d7 with uncommitted changes |
+| Line coverage of the RTL, short list | 95.63% (1,903 of 1,990 lines) | 90% | yes | `runs/tb/coverage_pins.md`, commit a4aeecc |
+| Protocol models | 35 runs as expected, including the new epoch-order variants | no error, broken variants fail | yes | `runs/model/epoch_order.md` |
+| Solver partition out of context, `NIN = 8` | 105.12, 105.17, 109.52 MHz (seeds 1 to 3) | 120 MHz | no | `runs/ooc/solver_partition.md`, run 5 |
+| Solver partition out of context, `NIN = 12` | 104.03, 109.10, 105.91 MHz | 120 MHz | no | same, run 6 |
+| Solver partition size after packing | 21,638 cells (21,796 with 12 inputs), 28 DP16KD, 48 MULT18X18D | about 14,000 cells, 70% of its band | no | same |
 | Gate capture out of context | 213 to 227 MHz gate, 148 to 159 MHz core | 200 and 120 MHz | yes | `runs/ooc/gate_capture.md` |
 | Machine unit out of context | 145 to 148 MHz | 120 MHz | yes | same |
-| Ethernet MAC and bridge out of context | 176 to 223 MHz | 166 MHz | yes | `runs/ooc/eth.md` |
+| Ethernet MAC and bridge out of context | 176 to 223 MHz (before the capture port) | 166 MHz | yes | `runs/ooc/eth.md` |
+| Capture answer, MDIO engine, event sources out of context | 172.4 and 179.3, 264.0, 359.7 MHz | 166, 120, 120 MHz | yes | `doc/sdram.rst`, `doc/ethernet.rst`, `doc/events.rst` |
 | SDRAM controller and capture out of context | 148 to 190 MHz | 133 and 120 MHz | yes | `runs/ooc/sdram_capture.md` |
 | Flash controller, event log, encoder out of context | 124 to 217 MHz | 120 and 200 MHz | yes | `runs/ooc/misc.md` |
-| Solver partition out of context | best 95.45 MHz (run 7), 92.4 and 93.6 MHz on the committed RTL | 120 MHz | no | `runs/ooc/solver_partition.md` |
-| Whole image, place and route on the device | routed once on an older netlist with five units as stubs: `clk_core` 50.77 MHz, every other clock met, no hold violation; the current netlist placed only, estimate `clk_core` 42.1 MHz | every clock, hold too, four seeds | no | `runs/pnr/whole_image.md` |
-| Logic use after synthesis and packing | 54,194 LUT4 and 9,774 CCU2C, 80,303 of 83,640 logic cells (96%) after packing, 45,050 FF, 50 DP16KD, 104 MULT18X18D | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | `runs/pnr/whole_image.md` |
-| CI wall time, fresh clone | 550 s, 12 of 12 stages | 20 minutes | yes | CI 1bfcc48 |
-| Planted faults | 7 caught, 0 missed, 1 equivalent | every fault caught | yes | CI 1bfcc48 |
-| Line coverage of the RTL, short list | 81.0% (1243 of 1535 lines) | 90% | no | `runs/tb/full_length.md` |
+| Whole image, place and route with the floorplan | attempt 2 on seeds 1 to 4: placed legally, every constrained cell in its band, routing not finished (stopped); placement estimates `clk_core` 44.2 to 48.5 MHz, `clk_gate` 77.2 to 86.3, `clk_eth` 73.3 to 78.7, `rgmii_rxc` 88.7 to 98.4, `clk_sdram` 117.9 to 136.0, `clk_dac` 122.2 to 132.2 | every clock, hold too, committed seed and one of three others | no | `runs/pnr/floorplan_attempt2.md` |
+| Logic use after packing | 66,150 of 83,640 logic cells (79%), 42,952 FF, 67 DP16KD, 104 MULT18X18D | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | same |
+| CI wall time, fresh clone | CI_TIME_PENDING | 20 minutes | CI_TIME_MET | CI_PENDING |
+| Planted faults | PLANTED_PENDING | every fault caught | PLANTED_MET | CI_PENDING |
 
 Units and their state:
 
 | Unit | State |
 |---|---|
-| Solver partitions A and B | built, word for word with the model, timing not met |
-| Gate capture, switch groups, fault injection, trip | built |
-| Machine unit | built |
-| Encoder emulation | built, not covered by the top-level testbench beyond lint and reset |
-| Analog output, 16 DAC serializers | built |
+| Solver partitions A and B | rebuilt on the revised schedule, word for word with the model, timing and size not met |
+| Gate capture, switch groups, fault injection, trip | built, in the top-level bench at the pins |
+| Machine unit, encoder emulation | built, A, B, Z and trips checked at the pins every gate edge |
+| Analog output, 16 DAC serializers | built, DAC lines decoded at the pins |
 | Step scheduler, register bus, commit state, system registers | built |
-| Ethernet MAC, ARP, ICMP, UDP, register bridge | built and in the image, tested in their own unit bench only |
-| SDRAM controller, capture and trigger | built and in the image, tested in their own unit benches only |
-| Capture readback to Ethernet | not built: the readback engine exists but is not wired between the MAC and the controller |
-| Flash controller | built, tested in its own unit bench only |
-| Event log | built, six event codes have no producer wired |
-| MDIO engine | not built, MDC and MDIO idle |
-| Grow each partition to 12 external inputs | not started; the memory layout, register map and schedule leave room for it |
+| Ethernet MAC, ARP, ICMP, UDP, register bridge, MDIO engine | built, every register access of the top-level bench goes over RGMII at the pins |
+| SDRAM controller, capture and trigger, capture readback | built, checked at the SDRAM pins by a model with the assumed part's timing |
+| Flash controller | built, field update and protection checked at the pins with a SPI flash model |
+| Event log | built, every code wired except 0x0D (DAC clamp), which waits for a clamp output of the analog unit |
+| Grow each partition to 12 external inputs | the partition, model and compiler run at 12 inputs (44 columns) with the same step; the whole image is built and routed at 8 |
 
 
 ## Known issues
 
 Each missed target, failing test and unbuilt part, with its reason.
 
-1. **Whole image timing not met.** The one routed run (an older netlist with
-   five units still stubs, 3 h 8 min of routing) gives `clk_core` 50.77 MHz
-   against 90 with every other clock met. The current netlist was placed but
-   not routed (router2 did not converge), with `clk_core` estimated at
-   42.1 MHz (`runs/pnr/whole_image.md`). The routed image was packed and its flash
-   image passes the layout check, but it misses the core clock. Hold had no
-   violation; the routed crossing delays and the four-seed sign-off are open. The design
-   fills 96% of the logic cells, so placement spreads each partition's lanes and the router
-   cannot clear congestion quickly. The cause is in the solver partitions
-   (next item). This is the first and second attempt at closure (router1 and
-   router2 on the static placer); the target is not relaxed.
-2. **Solver partition misses 120 MHz out of context and is about three times
-   its LUT estimate.** The best routed figure is 95.45 MHz. The worst paths
-   run from the changed-column flags through the lowest-slot pick into the
-   branch read addresses, about 80% routing. Most of the area is the split
-   units: the specification gives a split five cycles however many groups
-   split, so all 16 groups must be able to split at once, which takes 8 split
-   units of about 1,000 LUT4 each. A bound on simultaneous splits or cycles
-   per split in the pass budget would cut it, and that is a change of the
-   specification and the model, not yet made.
-3. **Logic use above the estimate.** The design fills 80,303 of 83,640 logic
-   cells against the 45,000-LUT estimate, mostly in the two partitions (about
-   27,700 each against 10,000), gate capture (about 7,800 against 5,000,
-   mostly the crossbar, the bank mux and the two read ports) and analog output
-   (about 4,100 against 2,500, two 64-to-1 selection muxes). The estimates
-   are not a limit, and the design was neither padded nor cut.
-4. **Line coverage 81.0% against 90%.** The top-level testbench does not
-   drive Ethernet traffic, flash accesses or capture readback, so the MAC,
-   the flash controller and the capture unit are covered at 26% to 78%
-   (`runs/tb/full_length.md`).
-5. **Icarus four-state run does not compile.** `make -C tb icarus` fails:
-   Icarus 13 rejects `'{default: '0}` in `rtl/gate/machine_unit.sv`, an enum
-   conditional without a cast in `rtl/solver/solver_registers.sv`, and variable
-   indices into multi-dimensional packed arrays in several solver and gate
-   files. No four-state result exists.
-6. **No netlist smoke test.** The release target calls `make -C tb netlist`,
-   which is not written.
-7. **Crossing delays not bounded in routed timing.** Every crossing is
-   listed and synchronized (clocks and resets chapter), but no routed run has
-   bounded the data-path delays of the crossings, and nextpnr reports hold
-   only as violations, not as per-clock slack.
-8. **Capture readback not wired.** The readback engine exists in
-   `rtl/capture`, but the MAC's readback port stays idle, so CAPTURE_READ is
-   answered NOT_BUILT and `capture_lap` runs only in the capture unit bench.
-9. **Host protocol not tested at the top level.** The `proto_*` tests of the
-   protocol chapter and the Ethernet-side DR-1 cases run in the bridge unit
-   bench, not in the top-level testbench, which drives the register bus
-   directly.
-10. **DR-1 sweep incomplete.** `reset_each_domain` places resets at a few
-   points per seed (16 seeds run), not at every cycle of a transfer.
-11. **Epoch order at an Ethernet reset departs from the protocol chapter.**
-    The EPOCH register can step up to 180 core cycles before a held write of
-    the old epoch ends. The bridge holds the new epoch back from the Ethernet
-    side until that write is done, so no host can observe it, but the RTL
-    does not follow the chapter's order.
-12. **Message model cut down.** The full message-model size (three rounds, a
-    restart and an Ethernet reset in one run) did not finish in 600 s. It
-    runs as three sizes that cover every pair, and the combination of all
-    three is not checked.
-13. **NPC shoot-through rule too broad.** The netlist chapter treats every NPC
-    pattern outside its table as a shoot-through, including patterns that
-    short nothing (s1 alone). Open-loop PWM never produces them, but a
-    controller under test could, and the trip would then be false.
-14. **pv_npc models shoot-through on one leg only.** The circuit runs out of
-    source slots, so legs b and c drop their shoot-through terms with a
-    compiler warning.
-15. **Machine speed and rotor fluxes not judged for accuracy.** `hilsim`
-    does not trace the speed, and the fluxes are not inductor currents or
-    capacitor voltages.
-16. **Golden image.** The flash image uses the routed primary image as its
-    golden image, and the second multiboot slot is a copy of it, because
-    `ecpmulti` requires one. The device's own fallback cannot be simulated.
-17. **Initial conditions.** A state cannot be loaded, so the compiler accepts
+1. **Whole image not routed on the rebuilt netlist.** Attempt 2 (one band per
+   partition, `flow/floorplan_wide.tsv`) placed seeds 1 to 4 legally with no
+   cell outside its region, at 79% of the logic cells, but router1 did not
+   finish: seeds 1 and 2 were still routing with about 79,000 and 162,000
+   arcs to go when they were stopped, and seeds 3 and 4 were stopped after
+   40 minutes of routing because they progressed about 20 times slower. The
+   placement estimates are `clk_core` 44 to 48 MHz against 90, `clk_gate` 77
+   to 86 against 150, `clk_eth` 73 to 79 and `rgmii_rxc` 89 to 98 against
+   125 (`runs/pnr/floorplan_attempt2.md`). The band of partition A spans the
+   top rows and pushed the MAC away from bank 0 and gate capture away from
+   its pins. Attempt 3 holds the MAC, DAC serializers, gate capture and
+   SDRAM controller at their banks; see item 2 of that record for its state.
+   The one routed run of the project is still the older netlist of
+   `runs/pnr/routed_run_a_seed1.md` (`clk_core` 50.77 MHz, every other clock
+   met). Hold, the routed crossing delays and the four-seed sign-off are
+   open.
+2. **Solver partition misses 120 MHz out of context and its size.** The
+   rebuilt partition routes at 105.12, 105.17 and 109.52 MHz (`NIN = 8`) and
+   104.03 to 109.10 MHz (`NIN = 12`) against 120, and packs into 21,638 cells
+   (21,796) against about 14,000, which is 101% of its band of
+   `flow/floorplan.tsv` against a 70% limit. Two well-founded attempts are
+   recorded: the first build (30,259 cells, 95.45 MHz) and the rebuild with
+   one split unit, tables in block RAM and a registered issue stage. The
+   remaining worst paths are about 70% routing (change flags into the issue
+   register, the tick sums, a test-row flag into a slot flag), and the
+   largest units are the source unit (5,197 cells), the 12 test rows (3,624),
+   the write-back (3,178) and the decision (2,961). Sharing each test-row
+   unit between two rows (about 1,800 cells) and dropping the per-slot
+   decision copies (about 700) would each add a cycle to every pass, which
+   is a schedule change not made here (`runs/ooc/solver_partition.md`).
+3. **Logic use above the estimate.** The image packs into 66,150 of 83,640
+   logic cells against the 45,000-LUT estimate, mostly in the two
+   partitions (21,300 each against 10,000), gate capture (about 8,300
+   against 5,000) and analog output (about 4,200 against 2,500). Gate
+   capture and analog output were not reduced, because no routed run has
+   yet shown them on a critical or congested path. The estimates are not a
+   limit, and the design was neither padded nor cut.
+4. **Dense circuit non-convergence grew.** On the revised schedule a split
+   pass costs `22 + k` cycles, so the dense circuit has 507 and 567
+   non-converged steps in 100,000 (10 and 40 on the first schedule at 40
+   columns), each a second decision with a split late in the window. With a
+   full mask of 44 columns no split can be applied at all (first decision
+   53, earliest split pass end 86). The acceptance circuits are unaffected
+   (first decision 36). Shortening the split overhead would add logic depth
+   on paths that already miss timing.
+5. **Split residual (RS-3).** A split whose rounded sources equal the
+   streamed ones ends the loop as converged although the group may fail its
+   consistency test, and one split can leave up to 1.4 ticks' worth of test
+   value (design review, RS-3). Not changed in this revision.
+6. **Capture at the pins, full length.** After the bridge began to serve
+   CAPTURE_READ (612c887) the full-list capture lines were run again only
+   in part: `capture_stream 20000 --seed 2 --stall 24` and both
+   `capture_sdram_reset` seeds pass, `capture_stream 100000` was not run
+   again, and the top-level `capture_lap` (about 1.05 s of simulated time,
+   about two hours of one core) was never run. The lap case passes in the
+   capture unit bench (`runs/tb/capture_lap_trcd3.md`).
+7. **Readback rate.** 32 MB/s read back at the same time as 32 MB/s
+   captured is shown at the pins only at the capture rate (the test reads
+   as records complete, 32.0 MB/s). In the bridge bench a 32-record request
+   takes 27.7 us from preamble to the end of the answer, about 37 MB/s with
+   no host turnaround, so the specified rate needs a host that answers
+   within about 3.4 us.
+8. **Planted faults in the bridge, SDRAM controller, capture unit and flash
+   controller not drawn.** Each RTL row costs a testbench build in the CI's
+   planted stage, and the short list alone now takes most of the 20-minute
+   budget, so no further rows were drawn. `scripts/plant_faults.py draw
+   --under` restricts a draw to one unit for when they are.
+9. **Unit benches outside CI.** The unit benches in `rtl/*/tb` run by hand.
+   The gate bench had been deadlocking since a change of `domain_reset`
+   until this session found and fixed its wiring
+   (`runs/tb/gate_unit_bench.md`).
+10. **Crossing delays not bounded in routed timing.** Every crossing is
+    listed and synchronized (clocks and resets chapter), but no routed run
+    of the current netlist exists to bound them, and nextpnr reports hold
+    only as violations.
+11. **Device restart in epoch 1.** After a core reset EPOCH is 1 again, so a
+    host whose last session was in epoch 1 gets SESSION and cannot tell a
+    restart from another host taking the device. The protocol chapter needs
+    a rule (for example an epoch that is not 1 after a core reset).
+12. **SOFT_RESET[3] over the link locks the host out.** Writing it holds the
+    eth domain and the bridge in reset until a core reset
+    (`eth_soft_reset_lockout` records this).
+13. **Reset sweeps.** The sweeps cover the gate, dac, rx and eth domains at
+    every offset of their crossings' transfers. An sdram reset sweep and the
+    core-to-gate and core-to-dac settings crossings are not swept, and an
+    access in the first core cycle after a gate, dac or sdram reset cannot
+    be placed from the pins (the next transfer lands about 25 cycles later).
+14. **Event codes.** 0x0D (DAC clamp) has no producer, because the analog
+    unit has no clamp output, and 0x05 (overrun) is never produced in a
+    test, because no circuit overruns. The RTL counts a shoot-through on an
+    incomplete frame, the model only on complete ones; no test covers it.
+15. **Shoot-through drains the link too little.** A modelled short of a
+    pv_npc leg drops the DC link by 0.05 to 0.77 V where the reference drops
+    17 to 20 V, because the coefficients of the link capacitor rows are
+    clipped (`runs/accuracy/shoot_through.md`).
+16. **Four-state run judges control outputs only.** The DAC and RGMII data
+    are X in Icarus because the solver reads its memories before anything
+    writes them.
+17. **Netlist smoke test.** It runs in Verilator (two-state), because Icarus
+    did not finish elaborating the netlist, compares with the RTL rather
+    than the model, on 200 steps of boost only, and last ran on tree 4f8b0d7
+    with uncommitted changes (`runs/tb/fourstate_netlist.md`).
+18. **TRIGGER and FLASH requests.** The bridge answers both NOT_BUILT; the
+    field update works through the FLASH registers.
+19. **Message model cut down.** The full message-model size did not finish
+    in 600 s; it runs as three sizes that cover every pair.
+20. **Golden image.** The flash image uses the routed primary image as its
+    golden image, and the device's own fallback cannot be simulated.
+21. **Initial conditions.** A state cannot be loaded, so the compiler accepts
     only `ic=0`.
-18. **Assumed figures.** The SDRAM and flash timing budgets, the DAC's
-    behaviour on a cut frame and the 128 Mbit flash are assumed and marked as
-    such in their chapters.
-19. **Planted-fault table history.** The first five rows were drawn and run
+22. **Assumed figures.** The SDRAM part (tRCD and tRP now take three cycles,
+    because two undercut 20 ns with a 50 ppm fast oscillator), the flash
+    timing, the DAC's behaviour on a cut frame and the PHY's MDC limit are
+    assumed and marked in their chapters.
+23. **Planted-fault table history.** The first five rows were drawn and run
     once before the table was committed.
-20. **12 external inputs.** The later change to 12 inputs per partition is
-    not built.
-
+24. **12 external inputs.** The partition, model and compiler run at 12
+    inputs; the whole image is built and placed at 8 only.
