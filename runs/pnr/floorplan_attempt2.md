@@ -87,7 +87,12 @@ strip of columns 2 to 29 from row 11 to 57 next to banks 7 and 6, and the
 SDRAM controller at the right edge next to banks 2 and 3. Partition A
 takes the rest of rows 2 to 45 (77.7% of its LUT sites) and partition B
 rows 46 to 93 (52%). The region check passes with every region under its
-limit. ATTEMPT3_STATE
+limit. Its four seeds started at 23:22. Each finished the analytic
+placement by 23:35 and was still in strict legalization, with no output,
+at 00:50, when this record was written. A first widened table of attempt 1,
+which also held the edge units in regions, failed to legalize after 31
+minutes, so the regions of the edge units may be what the legalizer cannot
+satisfy. Whether attempt 3 legalizes is not known yet.
 
 ## Not checked
 
