@@ -125,7 +125,7 @@ Each missed target, failing test and unbuilt part, with its reason.
    125 (`runs/pnr/floorplan_attempt2.md`). The band of partition A spans the
    top rows and pushed the MAC away from bank 0 and gate capture away from
    its pins. Attempt 3 holds the MAC, DAC serializers, gate capture and
-   SDRAM controller at their banks; see item 2 of that record for its state.
+   SDRAM controller at their banks, and its state is in the same record.
    The one routed run of the project is still the older netlist of
    `runs/pnr/routed_run_a_seed1.md` (`clk_core` 50.77 MHz, every other clock
    met). Hold, the routed crossing delays and the four-seed sign-off are
