@@ -62,7 +62,7 @@ Figures name the run record they come from and the tree it names. "CI
 
 | Item | Figure | Target | Met | Source |
 |---|---|---|---|---|
-| Pin plan, 115 ports with LOCATE and IO_TYPE | pin check passes | every port placed, one VCCIO per bank | yes | commit 34d171b, CI cfe41f4 |
+| Pin plan, 115 ports with LOCATE and IO_TYPE | pin check passes | every port placed, one VCCIO per bank | yes | commit 34d171b, CI 404d973 |
 | Accuracy at 40 columns, boost, 100 ms at 10 kHz | 0.033% of full scale RMS, worst state, 0 non-converged steps | 2%, 0 | yes | `runs/accuracy/revised_schedule.md` |
 | Accuracy at 40 columns, boost in discontinuous conduction | 1.114%, 0 non-converged | 2%, 0 | yes | same |
 | Accuracy at 40 columns, rectifier-inverter drive | 0.089%, 0 non-converged | 2%, 0 | yes | same |
@@ -73,11 +73,11 @@ Figures name the run record they come from and the tree it names. "CI
 | Machine speed against the reference, drive | RMS 0.0132 rad/s, 0.007% of 200 rad/s | reported, not judged | | `runs/accuracy/machine_speed.md` |
 | Shoot-through on every pv_npc leg | flagged and modelled in its own step on each leg | within one step | yes | `runs/accuracy/shoot_through.md`, `shoot_through_npc` in the short list |
 | Solver partition against its own reference and the model | 15 of 15 cases, 37,853 checks per input count | word for word | yes | `rtl/solver/tb/run.sh` at f3b4cd7, `doc/solver_rtl.rst` |
-| RTL against the bit-exact model, short list at the pins | 107 of 107 lines, word for word, zero overruns, every bad input caught by its check | word for word | yes | CI cfe41f4 (`runs/ci/clean_clone_cfe41f4.md`) |
+| RTL against the bit-exact model, short list at the pins | 107 of 107 lines, word for word, zero overruns, every bad input caught by its check | word for word | yes | CI 404d973 |
 | RTL against the bit-exact model, full list at the pins | 36 of 41 lines; every acceptance circuit 100,000 steps word for word, zero overruns; five capture lines failed (NOT_BUILT at that commit, and one ring-slot failure) | word for word, every line | no | `runs/tb/full_list_pins.md`, commit dba4fb8 |
 | Gate-to-DAC latency, every edge | largest 2,724.4 ns (drifted clocks), 2,716.7 ns otherwise, 196,759 edges | 3000 ns | yes | same |
 | Four-state run (Icarus) of `hil_top` | 582,699 control samples without X or Z; a planted register without reset caught | no X or Z on a control output after reset | yes | `make -C tb icarus` at 612c887 with the cast of 99154fd, `runs/tb/fourstate_netlist.md` |
-| Smoke test of the synthesized netlist | 200 boost steps, DAC frames and bridge answers equal to the RTL word for word; a one-LSB coefficient change caught | passes | yes | `runs/tb/fourstate_netlist.md`, tree 4f8b0d7 with uncommitted changes |
+| Smoke test of the synthesized netlist | 200 boost steps, 227 DAC frames and 8 bridge answers equal to the RTL word for word; a one-LSB coefficient change caught | passes | yes | `make -C tb netlist` at a63e7ed, `runs/tb/fourstate_netlist.md` |
 | Line coverage of the RTL, short list | 95.63% (1,903 of 1,990 lines) | 90% | yes | `runs/tb/coverage_pins.md`, commit a4aeecc |
 | Protocol models | 35 runs as expected, including the new epoch-order variants | no error, broken variants fail | yes | `runs/model/epoch_order.md` |
 | Solver partition out of context, `NIN = 8` | 105.12, 105.17, 109.52 MHz (seeds 1 to 3) | 120 MHz | no | `runs/ooc/solver_partition.md`, run 5 |
@@ -91,8 +91,8 @@ Figures name the run record they come from and the tree it names. "CI
 | Flash controller, event log, encoder out of context | 124 to 217 MHz | 120 and 200 MHz | yes | `runs/ooc/misc.md` |
 | Whole image, place and route with the floorplan | attempt 2 on seeds 1 to 4: placed legally, every constrained cell in its band, routing not finished (stopped); placement estimates `clk_core` 44.2 to 48.5 MHz, `clk_gate` 77.2 to 86.3, `clk_eth` 73.3 to 78.7, `rgmii_rxc` 88.7 to 98.4, `clk_sdram` 117.9 to 136.0, `clk_dac` 122.2 to 132.2 | every clock, hold too, committed seed and one of three others | no | `runs/pnr/floorplan_attempt2.md` |
 | Logic use after packing | 66,150 of 83,640 logic cells (79%), 42,952 FF, 67 DP16KD, 104 MULT18X18D | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | same |
-| CI wall time, fresh clone | 17 min 4 s at cfe41f4 on a machine shared with four place-and-route runs; synth 486 s, tb 535 s, planted 766 s | 20 minutes | yes | CI cfe41f4 |
-| Planted faults | CI cfe41f4: 5 caught, F008 missed, 1 equivalent. F008 was then shown equivalent at the pins and F010 drawn in the bridge: 3 caught of F001, F005, F010 in a separate run | every fault caught | yes, from dd7d2dd | CI cfe41f4, `tests/planted/faults.csv` |
+| CI wall time, fresh clone | 18 min 3 s, 12 of 12 stages, on a machine shared with place and route and testbench runs; synth 550 s, tb 621 s, planted 806 s | 20 minutes | yes | CI 404d973 (`runs/ci/clean_clone_404d973.md`) |
+| Planted faults | 6 caught, 0 missed, 2 equivalent (F004, and F008, shown equivalent at the pins, with F010 drawn in the bridge in its place) | every fault caught | yes | CI 404d973; CI cfe41f4 had missed F008 |
 
 Units and their state:
 
@@ -214,8 +214,8 @@ Each missed target, failing test and unbuilt part, with its reason.
     writes them.
 17. **Netlist smoke test.** It runs in Verilator (two-state), because Icarus
     did not finish elaborating the netlist, compares with the RTL rather
-    than the model, on 200 steps of boost only, and last ran on tree 4f8b0d7
-    with uncommitted changes (`runs/tb/fourstate_netlist.md`).
+    than the model, on 200 steps of boost only, and last ran
+    at a63e7ed (`runs/tb/fourstate_netlist.md`).
 18. **TRIGGER and FLASH requests.** The bridge answers both NOT_BUILT; the
     field update works through the FLASH registers.
 19. **Message model cut down.** The full message-model size did not finish

@@ -88,3 +88,20 @@ the RTL and not with the bit-exact model, and only on `boost`. The loader
 skips zero words of banked tables in both runs. The flash clock is not
 checked on the netlist, and `sdram_a`, `sdram_ba` and `flash_mosi` are not
 checked anywhere. No reset, stall or drift case was run at pin level.
+
+## Runs on the committed tree
+
+`make -C tb icarus` at 612c887 with the enum cast of 99154fd (which it
+needed, the capture branch of the bridge's request stage): pass, 582,699
+control samples without X or Z, 47 DAC frames, the planted register without
+reset caught.
+
+`make -C tb netlist JOBS=3` at a63e7ed, from an empty build folder on the
+shared machine, 27 min 60 s: the netlist has 95,169 LUT4, TRELLIS_FF,
+DP16KD and MULT18X18D instances, and
+
+```
+compare_traces: pass, 227 DAC frames and 8 answers equal word for word
+compare_traces: FAIL, 15 of 235 lines differ
+netlist: the corrupted coefficient was caught
+```
