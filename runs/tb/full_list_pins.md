@@ -56,3 +56,27 @@ passed.
 The bridge serves CAPTURE_READ from commit 612c887 on. The full-list capture
 lines were not run again on that tree in this record, and `capture_lap`
 needs about 1.05 s of simulated time, about two hours of one core.
+
+## Second run, commit a63e7ed
+
+The full list without `capture_lap` was run again on commit a63e7ed, where
+the bridge serves CAPTURE_READ and the capture checker starts at the enable's
+bus response, with `tb/run_list.sh` and five jobs (30 min 41 s on the shared
+machine). All 40 lines passed:
+
+```
+[34/40] PASS capture_stream (654.7 s)
+  SDRAM over 100019.6 us: 1600312 words written (32.0 MB/s), 1600512 read (32.0 MB/s), 150036 rows opened, 13336 refreshes, busy 41.4% of the time
+  readback over the link: 100032 records, 32.0 MB/s of records, 1600512 SDRAM reads
+  100065 records written at the SDRAM pins, 100065 checked against the model, 0 lost to resets, record 0 is step 1706
+  records 0 to 100031 read back once each
+40 passed, 0 failed
+```
+
+Capture wrote 32.0 MB/s and the host read 32.0 MB/s back over UDP at the
+same time as stepping, over 100 ms, with no record lost or read twice, and
+the SDRAM was busy 41.4% of the time, against the 43% of the SDRAM chapter's
+bandwidth table. The acceptance circuits again matched the model word for
+word over 100,000 steps with zero overruns, and the largest latency was
+2,724.4 ns with drifted clocks. `capture_lap` (about 1.05 s of simulated
+time) was not run.
