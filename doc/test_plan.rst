@@ -203,8 +203,60 @@ counterexample tests that had run only in the bridge unit bench run here too.
      - Ethernet chapter
 
 A step overrun (``0x05``) cannot be caused from the pins, because every
-circuit meets the schedule, and ``0x0D`` is not wired in the image. Neither
-is produced in a test.
+circuit meets the schedule, so no test produces it. ``event_dac_clamp``
+checks ``0x0D`` and fails until the analog output unit logs it.
+
+Crossing sweeps at the pins
+---------------------------
+
+These tests reset a domain at every cycle of one transfer of the SDRAM,
+readback and settings crossings, and check the state that the unit chapters
+give for the time after the reset. The table also holds the two event tests
+that need a shortened window or a clamped DAC code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Stimulus
+     - Expected outcome
+     - Covers
+   * - ``reset_sweep_sdram``
+     - SOFT_RESET[2] at every SDRAM cycle of a capture record's transfer,
+       with capture and readback running
+     - WRITE_HEAD 0 after the reset, the records from before it flagged
+       overwritten, the records from the floor on read back equal to the
+       model, one ``0x06``, no fallback step and no lost DAC frame
+     - DR-1, R2-5
+   * - ``reset_sweep_readback``
+     - PLL B lost at every SDRAM cycle of a CAPTURE_READ of two records
+     - the answer whole, cut with the overwritten flag, or local, never
+       held up, and readback clean after the initialization
+     - DR-1, R2-5
+   * - ``reset_sweep_gate_settings``
+     - PLL B lost at every gate cycle of the settings word of a TRIP_CONTROL
+       write
+     - the level last written on the trip lines after the reset, no torn
+       level
+     - DR-1
+   * - ``reset_sweep_dac``
+     - SOFT_RESET[1] at every DAC cycle from before the codes are written to
+       the end of their frame
+     - DAC settings unchanged, frames lost only to the reset
+     - DR-1
+   * - ``reset_sweep_core_settings``
+     - PLL A lost at every core cycle of a gate settings transfer and of a
+       DAC code transfer
+     - reset values of the gate and DAC settings in force afterwards
+     - DR-1
+   * - ``shoot_through_incomplete``
+     - a short of an NPC leg in the shortened window after a gate reset
+     - the trip as for any short, SHOOT_THROUGH_COUNT and ``0x02`` unchanged
+     - gate capture chapter
+   * - ``event_dac_clamp``
+     - DAC settings that clamp three channels of ``boost``
+     - one ``0x0D`` per clamped step with its channels
+     - events chapter
 
 Model and compiler
 ------------------

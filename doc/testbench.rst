@@ -360,9 +360,10 @@ follows, also in the domain's own cycles.
      - 34 gate cycles
    * - dac
      - SOFT_RESET[1]
-     - core to dac codes and the frame they start, from four DAC cycles
-       before ``dac_sync_n`` falls
-     - 22 DAC cycles
+     - core to dac codes and the frame they start, from ten DAC cycles
+       before ``dac_sync_n`` falls, which is before the first code of the
+       step is written
+     - 28 DAC cycles
    * - rx
      - stopping RXC
      - rx to eth receive FIFO, from the first preamble byte of a READ
@@ -1183,11 +1184,241 @@ The following were found with this testbench.
 * SOFT_RESET[3] written over the link locks the host out until a core reset
   (``eth_soft_reset_lockout``).
 
-Not run or not built: an sdram reset sweep, sweeps against the core-to-gate
-and core-to-dac settings crossings (a SOFT_RESET write cannot be placed
-within the few cycles of their transfers from the pins), a bus access in the
+Not run or not built at the time of that run: the sdram reset sweep and the
+settings sweeps, which now run as described in `Sweeps of the SDRAM and
+settings crossings`_, a bus access in the
 first core cycle after a SOFT_RESET reset, ``proto_stale_commit``,
 ``proto_trigger_across_eth_reset``, ``proto_duplicate_in_flight`` and
 ``proto_duplicate_at_update`` at the top level (they run in the bridge unit
 bench), the acceptance circuits over 100 ms with this testbench, the smoke test on
 the synthesized netlist and the four-state run.
+
+Sweeps of the SDRAM and settings crossings
+------------------------------------------
+
+These sweeps reset a domain at every cycle of one transfer of a crossing
+that the reset table above leaves out, and then check the state that the
+chapters of the units give for the time after the reset. Offsets of the
+sdram domain count ``clk_sdram`` cycles. The harness has no probe of that
+clock, but ``clk_sdram`` is ``CLKOS`` of PLL B at twice the rate of
+``clk_dac`` and in phase with it, so the harness counts an SDRAM edge at
+every edge of ``clk_dac``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Reset
+     - Crossing, and where offset 0 is
+     - Offsets
+   * - ``reset_sweep_sdram``
+     - SOFT_RESET[2]
+     - core to sdram capture records, from the first SDRAM edge after the
+       core edge at which the capture unit takes ``outputs_done``, through
+       the record's build, its FIFO slot, the writer's load and the 16
+       writes, to the read pointer back in the core domain
+     - 90 SDRAM cycles
+   * - ``reset_sweep_readback``
+     - PLL B
+     - eth to sdram and back, a CAPTURE_READ of two records, from the first
+       SDRAM edge after the bridge leaves idle for the request
+     - 120 SDRAM cycles
+   * - ``reset_sweep_gate_settings``
+     - PLL B
+     - core to gate unbanked settings, the word sent for a TRIP_CONTROL
+       write, from the first gate edge after the core edge that accepts it
+     - 16 gate cycles
+   * - ``reset_sweep_dac``
+     - SOFT_RESET[1]
+     - core to dac codes and the frame they start, from ten DAC cycles
+       before ``dac_sync_n`` falls, which is before the first code of the
+       step is written into the buffer
+     - 28 DAC cycles
+   * - ``reset_sweep_core_settings``
+     - PLL A
+     - the gate settings word of a TRIP_CONTROL write from the core edge
+       that accepts it, and the DAC codes from the core edge of
+       ``outputs_done`` to the end of their frame
+     - 10 and 50 core cycles
+
+A SOFT_RESET write is aimed by the delay learned from the attempts before,
+as in the other sweeps. A PLL is unlocked so that a chosen edge of its
+primary output is the last one that the design sees. The PLL model also
+stops at a rising edge of the oscillator, so the harness lets such an edge
+pass first when it would come before the chosen one. PLL A and PLL B keep
+their phase between locks and 9 core cycles span 10 SDRAM cycles, so a
+SOFT_RESET write, which acts at a core edge, cannot reach one SDRAM offset
+in ten. When ``reset_sweep_sdram`` has missed a target twice it relocks
+PLL B, which takes a new random phase, and goes on.
+
+Two of these crossings cannot meet a SOFT_RESET write. The bridge serves one
+request at a time and issues no bus transfer while it copies a CAPTURE_READ
+answer, so a reset of the sdram domain alone never falls inside a readback
+pass. A SOFT_RESET write right behind a TRIP_CONTROL write in one WRITE is
+accepted 20 core cycles after it and the gate reset starts 35 gate cycles
+after that accept, while the new level has reached the trip lines after 9.
+These two sweeps unlock PLL B instead, which resets the gate, dac and sdram
+domains together and stops their clocks. The core domain has no reset of its
+own in the clocks and resets chapter, so its side of the gate and DAC
+crossings is reset by PLL A, together with every other domain.
+
+Capture runs in ``reset_sweep_sdram`` and ``reset_sweep_readback`` with the
+16 channels of ``capture_stream``, and the host reads every record once, 32
+to a request, while the steps run. Record 0 is placed against the steps by
+its contents as in the capture tests. The SDRAM monitor of the capture tests
+is local to ``tb/tests_capture.cpp``, so these sweeps judge capture through
+CAPTURE_READ and WRITE_HEAD only. The SDRAM starts over after every reset of
+its domain, and the first record that finds room in the capture FIFO
+afterwards is written about 201 us after the release, so every attempt waits
+out 239 us.
+
+After every reset the tests check the following, besides the comparison of
+every step with the model, which goes on across the fallback steps of a gate
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Checked after every reset
+   * - ``reset_sweep_sdram``
+     - WRITE_HEAD reads 0 in the bridge's next transfer after the release. A
+       CAPTURE_READ during the initialization gets no records, the not yet
+       written flag and W 0. Afterwards the records from before the reset
+       get no records and the overwritten flag, and the first record whose
+       step ended 203 us or more after the release reads back equal to the
+       model with the three after it. The log holds one ``0x06`` with
+       argument 2 and no ``0x01``, ``0x05``, ``0x07`` or ``0x0B``, and no
+       step falls back and no DAC frame is lost.
+   * - ``reset_sweep_readback``
+     - The swept CAPTURE_READ is answered within 100 us, and the answer is
+       whole with every record equal to the model, or cut with one or two
+       records, the overwritten flag and W 0, or local with no records, the
+       not yet written flag and W 0. The next CAPTURE_READ after the release
+       gets no records and the not yet written flag, the records from the
+       floor on read back equal to the model, and the log holds ``0x07``
+       with argument 1 and ``0x06`` for gate, dac and sdram in that order.
+   * - ``reset_sweep_gate_settings``
+     - ``trip_out[4:1]`` shows TRIP_CONTROL[8:5] as last written 1.2 us after
+       the gate reset ends, and the trip checker sees no value on the lines
+       other than the old level, the new one, or zero while the gate domain
+       is in reset and for 1 us after it.
+   * - ``reset_sweep_dac``
+     - DAC_SELECT, DAC_GAIN and DAC_OFFSET of every channel read as the
+       model's, and a reset of ``t`` us loses at most ``t + 2`` DAC frames.
+   * - ``reset_sweep_core_settings``
+     - No coefficient set is loaded, because a core reset clears the states
+       and the model cannot follow it. Channel 5 has DAC_OFFSET ``0x1234`` and
+       TRIP_CONTROL[8:5] is ``0xF`` before every reset. Every DAC frame of the
+       first 8 steps after it must carry 32768 on every channel, which is the
+       reset offset over zero outputs, and ``trip_out[4:1]`` must be 0.
+
+Shoot-through in a shortened window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``shoot_through_incomplete`` runs ``pv_npc`` with TRIP_CONTROL[0] set and
+holds the gate domain for 3 us. In the shortened window after the release
+the harness forces pattern 7 of leg ``a`` (gates 4 to 6 high, gate 7 low) on
+the pins for 15 ticks from tick 40, through ``Bench::force_pins``. The gate
+capture chapter has the step that takes a frame count its shoot-through, and
+the scheduler takes no incomplete frame, so the test expects
+SHOOT_THROUGH_COUNT unchanged and equal to the model's and no ``0x02``. The
+trip latch works on the patterns, so it expects ``trip_out[0]`` 8 gate
+cycles after the first shorting sample, TRIP_STATUS ``0x00020001`` and one
+``0x0A`` with argument 1. The chapter does not say whether ``0x02`` belongs
+to a frame that no step takes, while the events chapter raises it at the
+arrival of any frame with a shoot-through. The test holds ``0x02`` to the
+rule of the counter, because the counters count the same events as the log.
+Note that a short in the shortened window is flagged on the trip line but
+never modelled, because no step uses its frame.
+
+DAC code clamp event
+~~~~~~~~~~~~~~~~~~~~
+
+``event_dac_clamp`` runs ``boost`` with the DAC settings of
+``tests/cases/tb/dac_clamp.set``, written before the commit so that the
+model holds them from its first step. Once the start-up has charged the
+output, channel 0 clamps high and channel 3 low while the switch is off, and
+channel 5 clamps high from about 11 V of output. The harness works out the
+clamped channels of every compared step from the model's values and
+settings with the code rule of the register map. Every step with a clamped
+channel must have exactly one ``0x0D`` whose argument is those channels, and
+no other step may have one. The scaling ends 11 core cycles after
+``outputs_done``, in the next step when the step runs its full 90 cycles,
+so the entry must carry the number of the step that runs then (the
+harness's index plus 2 in the locked mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Bad input
+   * - ``reset_sweep_sdram``
+     - a record expected one higher (``sdram_record``), WRITE_HEAD expected
+       at the struck record (``sdram_head``), the first record after the
+       floor expected lost (``sdram_floor``), ``0x06`` expected with
+       argument 3 (``sdram_event``), one fallback step or lost frame
+       expected (``sdram_gap``), offset 1 left out of the record
+       (``sweep_offset``)
+   * - ``reset_sweep_readback``
+     - the flags of cut and local answers swapped (``readback_flags``)
+   * - ``reset_sweep_gate_settings``
+     - the level from before the write expected (``settings_level``)
+   * - ``reset_sweep_dac``
+     - the model's DAC_GAIN of channel 5 taken one higher (``dac_settings``)
+   * - ``reset_sweep_core_settings``
+     - channel 5 expected at ``0x1234`` after the reset (``reset_offset``)
+   * - ``shoot_through_incomplete``
+     - the short put into the first complete window (``complete_window``),
+       which fails the counter and the ``0x02`` check, a trip delay of 9
+       (``incomplete_trip``), TRIP_STATUS expected with group 2
+       (``incomplete_status``)
+   * - ``event_dac_clamp``
+     - channel 15 added to every expected argument (``clamp_argument``). A
+       run that logs no ``0x0D`` cannot judge it and fails as a setup error.
+
+The full list holds every sweep at its full length and one line per bad
+input. The short list holds the four sweeps cut after a few offsets.
+``shoot_through_incomplete`` and ``event_dac_clamp`` are in the full list
+only, because they fail on this image.
+
+Results of the crossing sweeps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These runs were made at commit ``a0a3c41`` with the working tree's changes
+to the testbench, on seed 1, on the 15-core machine shared with other jobs.
+The run record "Reset sweeps of the SDRAM, readback and settings crossings"
+gives the details.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``reset_sweep_sdram 200``
+     - pass, 90 of 90 offsets in 195 attempts with 52 relocks of PLL B,
+       80759 steps compared, 7244 records read back, 208 or 209 records lost
+       or unreadable per reset, 424.8 s
+   * - ``reset_sweep_readback 200``
+     - pass, 120 of 120 offsets in 156 attempts. Answers were local with the
+       reset at SDRAM cycles 0 to 45 of the pass, cut at 32 to 92 and whole
+       from 74 on, 302.2 s
+   * - ``reset_sweep_gate_settings 200``
+     - pass, 16 of 16 offsets in 17 attempts, 13.8 s
+   * - ``reset_sweep_dac 200``
+     - pass, 28 of 28 offsets in 39 attempts, at most 7 DAC frames lost to
+       one reset, 16.6 s
+   * - ``reset_sweep_core_settings 0``
+     - pass, 10 of 10 and 50 of 50 offsets in 10 and 53 attempts, 37.1 s
+   * - ``shoot_through_incomplete 200``
+     - fails, SHOOT_THROUGH_COUNT 1 and a ``0x02`` for the shortened window
+       where the model counts 0. ``trip_out[0]`` rose 8 gate cycles after
+       the first shorting sample and TRIP_STATUS read ``0x00020001``
+   * - ``event_dac_clamp 3000``
+     - fails, no ``0x0D`` in the log
+   * - the 14 bad-input lines
+     - 13 caught by their checks. ``clamp_argument`` fails as a setup error
+       because nothing logs ``0x0D``
+   * - ``make -C tb short``, three at a time
+     - 111 passed, 0 failed in 9 min 30 s, of which the four new lines took
+       107 s of test time

@@ -246,12 +246,22 @@ void Bench::start_clock(ClockId id, double phase_ps) {
 }
 
 void Bench::set_pins(uint32_t level) {
+    stimulus_level_ = level;
+    level = (level & ~force_mask_) | (force_level_ & force_mask_);
     uint32_t changed = level ^ pins_;
     for (int gate = 0; gate < 32; gate++)
         if (changed >> gate & 1)
             edges_.push_back(Edge{now_, gate});
     pins_ = level;
     top_->gate_in = level;
+}
+
+// A forced gate keeps its level against the stimulus until the force is
+// lifted, and the pin samples record what the device saw.
+void Bench::force_pins(uint32_t mask, uint32_t level) {
+    force_mask_ = mask;
+    force_level_ = level;
+    set_pins(stimulus_level_);
 }
 
 uint64_t Bench::pin_time(size_t index) const {
@@ -351,6 +361,12 @@ void Bench::observe_edges(Edges &edges) {
         track_own_reset("gate", top_->probe_rst_gate, device_cycles_[kGate]);
         if (top_->probe_window_run && top_->probe_window_last)
             mark("gate", device_cycles_[kGate]);
+    }
+    // clk_sdram is CLKOS of PLL B at twice the rate of clk_dac (CLKOS2) with
+    // the same phase, so it rises at every edge of clk_dac.
+    if (edges.rise[kDac] || edges.fall[kDac]) {
+        sdram_cycles_++;
+        track_own_reset("sdram", top_->probe_rst_sdram, sdram_cycles_);
     }
     if (edges.rise[kDac]) {
         track_own_reset("dac", top_->probe_rst_dac, device_cycles_[kDac]);
@@ -561,6 +577,9 @@ bool Bench::dac_reset_overlaps(uint64_t from_ps, uint64_t to_ps) const {
 
 void Bench::audit_dac() {
     for (auto &step : step_log_) {
+        // A step that a core reset cut before its outputs owes no frame.
+        if (!step->outputs_done && step != current_ && step->start_ps + 2500000 < now_)
+            step->dac_checked = true;
         if (!step->outputs_done || step->has_frame || step->dac_checked)
             continue;
         if (step->outputs_done_ps + 2500000 > now_)
@@ -654,8 +673,13 @@ void Bench::on_core_rise(const Sample &before) {
         core_was_reset_ = true;
         steps_seen_ = 0;
         fallback_steps_ = 0;
-        if (transfer_open_)
-            fail("reset", "a core reset hit an accepted transfer");
+        // The core reset holds the eth domain too, so the bridge forgets a
+        // transfer that the reset caught before its answer.
+        if (transfer_open_) {
+            printf("  a core reset caught the transfer accepted at core cycle %" PRIu64 " before its answer\n",
+                   open_transfer_.accept_cycle);
+            transfer_open_ = false;
+        }
         return;
     }
 
@@ -706,6 +730,10 @@ void Bench::on_core_rise(const Sample &before) {
                                         'A' + side, current_->index, step_cycle()));
             (side ? current_->done_b : current_->done_a) = true;
         }
+        // The capture unit starts a record at the core edge after outputs_done.
+        if (outputs_done_last_)
+            mark("sdram", sdram_cycles_);
+        outputs_done_last_ = top_->probe_outputs_done;
         if (top_->probe_outputs_done && !current_->outputs_done) {
             current_->outputs_done = true;
             current_->outputs_done_ps = now_;
@@ -732,6 +760,8 @@ void Bench::bus_monitor(const Sample &before) {
         open_transfer_.data = before.req_wdata;
         open_transfer_.accept_cycle = core_cycle_;
         open_transfer_.accept_ps = now_;
+        if (on_accept)
+            on_accept(open_transfer_);
     }
     if (!before.rsp_valid) {
         if (transfer_open_ && core_cycle_ - open_transfer_.accept_cycle > 200000)

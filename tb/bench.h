@@ -247,6 +247,7 @@ public:
     uint64_t now() const { return now_; }
     uint64_t core_cycle() const { return core_cycle_; }
     uint64_t cycles(DeviceClock id) const { return device_cycles_[id]; }
+    uint64_t sdram_cycles() const { return sdram_cycles_; }
     void stop_clock(ClockId id);
     void start_clock(ClockId id, double phase_ps);
     Pll &pll(int index);
@@ -262,6 +263,7 @@ public:
     void power_up();
     void attach(std::unique_ptr<Agent> agent);
     void set_pins(uint32_t level);
+    void force_pins(uint32_t mask, uint32_t level);
 
     // register access through the host
     void set_max_stall(int cycles) { max_stall_ = cycles; }
@@ -280,6 +282,7 @@ public:
     uint64_t transfer_count() const { return transfer_count_; }
     uint64_t epoch_change_ps() const { return epoch_change_ps_; }
     std::function<void(const Transfer &)> on_transfer;
+    std::function<void(const Transfer &)> on_accept;
     std::function<void(const Step &)> on_compared;
 
     // coefficient sets
@@ -396,10 +399,14 @@ private:
     uint64_t now_ = 0;
     uint64_t core_cycle_ = 0;
     std::array<uint64_t, kDeviceClockCount> device_cycles_{};
+    uint64_t sdram_cycles_ = 0;
     Sample last_;
 
     // pins
     uint32_t pins_ = 0;
+    uint32_t stimulus_level_ = 0;
+    uint32_t force_mask_ = 0;
+    uint32_t force_level_ = 0;
     std::vector<std::pair<uint64_t, uint32_t>> stimulus_;
     size_t stimulus_next_ = 0;
     uint64_t stimulus_first_tick_ = 0;
@@ -443,6 +450,7 @@ private:
     std::array<int, 2> snoop_group_{{-1, -1}};
     int longest_step_ = 92;
     bool core_was_reset_ = true;
+    bool outputs_done_last_ = false;
     bool gate_ack_last_ = false;
 
     // model comparison

@@ -3,6 +3,7 @@
 #include <algorithm>
 #include <cinttypes>
 #include <cstdio>
+#include <fstream>
 #include <map>
 #include <memory>
 #include <vector>
@@ -12,6 +13,7 @@
 #include "bench.h"
 #include "event_reader.h"
 #include "host.h"
+#include "line_checks.h"
 #include "tests.h"
 #include "verilated.h"
 
@@ -337,6 +339,223 @@ void event_solver(Bench &bench, const std::string &circuit) {
     finish_run(bench);
 }
 
+// A shoot-through in the shortened first window after a gate reset. The
+// gate capture chapter has the step that takes a frame count its
+// shoot-through, and the scheduler takes no incomplete frame, so
+// SHOOT_THROUGH_COUNT and the 0x02 that goes with it stay as they were, like
+// the model's count. The trip latch works on the patterns and trips as
+// always. The bad input puts the short into the first complete window.
+void shoot_through_incomplete(Bench &bench) {
+    const std::string &bad = bench.options().bad;
+    start_run(bench, "pv_npc", "");
+    auto trip_agent = std::make_unique<TripChecker>(8, 1000);
+    const TripChecker &trips = *trip_agent;
+    bench.attach(std::move(trip_agent));
+    write_ok(bench, kTripClear, 1, true);
+    write_ok(bench, kTripControl, 0x001, true);
+    bench.run_steps(20);
+    uint32_t count_before = bench.read_in_step(0x000028)->rdata;
+    drain_events(bench);
+
+    printf("  gate domain reset for 3 us\n");
+    uint64_t start = bench.steps_seen();
+    soft_reset(bench, 1);
+    bench.run_for(3);
+
+    // The shortened window passes before the answer of the release write
+    // reaches the host, so the write is not waited for.
+    auto release = bench.queue(true, kSoftReset, 0, "release of the gate reset");
+    bench.model_write(kSoftReset, 0);
+
+    // Pattern 7 of leg a (gates 4 to 7, group 1) shorts the rail. It goes on
+    // the pins for 15 ticks from tick 40 of the window, which is the window's
+    // pin sample taken two gate cycles before its tick.
+    bool complete = bad == "complete_window";
+    Vtb_top &top = bench.top();
+    bench.run_until(
+        [&] { return top.probe_window_run && top.probe_window_start && top.probe_window_complete == complete; }, 20,
+        complete ? "the first complete window" : "the shortened window");
+    uint64_t window_start = bench.gate_ticks();
+    bench.run_until([&] { return bench.gate_ticks() >= window_start + 38; }, 2, "tick 40 of the window");
+    bench.force_pins(0xF0, 0x70);
+    size_t trips_before = trips.trips().size();
+    bench.run_until([&] { return bench.gate_ticks() >= window_start + 53; }, 2, "the end of the short");
+    bool window_complete = top.probe_window_complete;
+    bench.force_pins(0, 0);
+    printf("    short of leg a at ticks 40 to 54 of a window marked %s\n",
+           window_complete ? "complete" : "incomplete");
+    if (window_complete != complete)
+        fail("setup", "the short did not land in the window it was aimed at");
+    bench.wait(release);
+    bench.run_steps(4);
+
+    // the trip, as for any short
+    if (trips.trips().size() != trips_before + 1)
+        fail("trip", format("%zu trips latched by the short", trips.trips().size() - trips_before));
+    const TripChecker::Trip &trip = trips.trips().back();
+    uint64_t delay = trip.rise_cycle ? trip.rise_cycle - trip.sample_cycle : 0;
+    uint64_t expected_delay = bad == "incomplete_trip" ? 9 : 8;
+    printf("    trip_out[0] rose %" PRIu64 " gate cycles after the first shorting sample, groups 0x%04x\n", delay,
+           trip.groups);
+    if (delay != expected_delay)
+        bench.defer("trip", format("trip_out[0] rose %" PRIu64 " gate cycles after the first shorting sample, "
+                                   "expected %" PRIu64,
+                                   delay, expected_delay));
+    uint32_t status = bench.read(kTripStatus);
+    uint32_t expected_status = 1u | (bad == "incomplete_status" ? 0x4u : trip.groups) << 16;
+    printf("    TRIP_STATUS 0x%08x\n", status);
+    if (status != expected_status)
+        bench.defer("trip", format("TRIP_STATUS is 0x%08x, expected 0x%08x", status, expected_status));
+
+    // counted only by a step that takes the frame
+    auto read = bench.read_in_step(0x000028);
+    bench.run_steps(2);
+    const ModelCounters *model = bench.model_counters(read->model_steps);
+    if (!model)
+        fail("setup", "the model did not run the step of the SHOOT_THROUGH_COUNT read");
+    printf("    SHOOT_THROUGH_COUNT %u before the reset, %u after it, model %u\n", count_before, read->rdata,
+           model->shoot_through);
+    if (read->rdata != count_before || read->rdata != model->shoot_through)
+        bench.defer("counter", format("SHOOT_THROUGH_COUNT went from %u to %u over the %s window, the model "
+                                      "counted %u",
+                                      count_before, read->rdata, complete ? "complete" : "shortened",
+                                      model->shoot_through));
+    auto entries = drain_events(bench);
+    try {
+        expect_events(entries, {0x02, 0x0A}, {{0x0A, 0x01}}, start, "the short");
+    } catch (const Failure &failure) {
+        bench.defer(failure.kind, failure.what());
+    }
+
+    write_ok(bench, kTripClear, 1, true);
+    bench.run_steps(5);
+    bench.check_no_pending_failures();
+    finish_run(bench);
+}
+
+// DAC settings from a file of address and value lines
+void apply_settings(Bench &bench, const std::string &name) {
+    std::ifstream file(tb_case_path(bench, name));
+    if (!file)
+        fail("setup", "cannot read " + name);
+    std::string line;
+    while (std::getline(file, line)) {
+        unsigned address = 0;
+        unsigned data = 0;
+        if (line.empty() || line[0] == '#')
+            continue;
+        if (sscanf(line.c_str(), "%x %x", &address, &data) != 2)
+            fail("setup", name + " line does not parse: " + line);
+        write_ok(bench, address, data, true);
+        printf("  0x%06x = 0x%05x\n", address, data);
+    }
+}
+
+// The channels of a step's DAC codes that the model clamped, coded as the
+// events chapter gives the argument of 0x0D.
+uint32_t clamped_channels(Bench &bench, const hil::StepResult &result) {
+    uint32_t channels = 0;
+    for (uint32_t channel = 0; channel < hil::kChannels; channel++) {
+        uint32_t select = 0;
+        uint32_t gain = 0;
+        uint32_t offset = 0;
+        bench.model().read(0x400000 + channel * 16, select);
+        bench.model().read(0x400004 + channel * 16, gain);
+        bench.model().read(0x400008 + channel * 16, offset);
+        int32_t value = 0;
+        if (select < 12)
+            value = result.partition[0].output[select];
+        else if (select >= 16 && select < 28)
+            value = result.partition[1].output[select - 16];
+        else if (select >= 32 && select < 48)
+            value = hil::broadcast(result.partition[0].state[select - 32]);
+        else if (select >= 48)
+            value = hil::broadcast(result.partition[1].state[select - 48]);
+        bool clamped = false;
+        hil::dac_code(value, static_cast<int32_t>(hil::sign_extend(gain, 18)),
+                      static_cast<int32_t>(hil::sign_extend(offset, 18)), &clamped);
+        channels |= static_cast<uint32_t>(clamped) << channel;
+    }
+    return channels;
+}
+
+// A step whose DAC codes clamp logs 0x0D with the clamped channels. The
+// scaling ends 11 core cycles after outputs_done, in the next step when the
+// step runs the full 90 cycles, so the entry carries the number of the step
+// running then.
+void event_dac_clamp(Bench &bench) {
+    const std::string &bad = bench.options().bad;
+    bench.power_up();
+    bench.load_image(case_path(bench, "boost.img"), 1);
+    apply_settings(bench, "dac_clamp.set");
+    bench.commit(1);
+    bench.arm(1);
+    bench.load_stimulus(case_path(bench, "boost.stim"));
+    bench.start_stimulus();
+
+    std::map<uint64_t, uint32_t> expected;
+    std::map<uint32_t, uint64_t> masks;
+    bench.on_compared = [&](const Step &step) {
+        uint32_t channels = clamped_channels(bench, step.result);
+        if (!channels)
+            return;
+        bool late = step.outputs_done_ps + static_cast<uint64_t>(11 * 1e6 / 90.0) >= bench.now();
+        expected[step.index + (late ? 2 : 1)] = channels ^ (bad == "clamp_argument" ? 0x8000u : 0u);
+        masks[channels]++;
+    };
+    bench.run_until([&] { return bench.armed(); }, 30, "the first step on bank 1");
+    drain_events(bench);
+    uint64_t from = bench.steps_seen() + 2;
+    expected.clear();
+
+    size_t logged = 0;
+    std::map<uint64_t, uint32_t> seen;
+    while (bench.model_steps() < bench.options().steps) {
+        bench.run_steps(150);
+        uint64_t empty_step = 0;
+        auto entries = drain_events(bench, &empty_step);
+        print_events(entries, "drained");
+        uint64_t to = empty_step;
+        for (auto &entry : entries) {
+            if (entry.code != 0x0D)
+                continue;
+            logged++;
+            if (!seen.emplace(entry.step, static_cast<uint32_t>(entry.argument)).second)
+                fail("event", format("0x0D twice at step number %" PRIu64, entry.step));
+        }
+        if (bad == "clamp_argument" && logged == 0)
+            fail("setup", "no 0x0D was logged, so the bad input cannot be judged");
+        for (auto &entry : entries) {
+            uint64_t step = entry.step;
+            uint32_t channels = static_cast<uint32_t>(entry.argument);
+            if (entry.code != 0x0D || step < from)
+                continue;
+            auto want = expected.find(step);
+            if (want == expected.end() || want->second != channels)
+                fail("event", format("0x0D with channels 0x%04x at step number %" PRIu64 ", the model clamped %s",
+                                     channels, step,
+                                     want == expected.end() ? "nothing in that step"
+                                                            : format("channels 0x%04x", want->second).c_str()));
+        }
+        for (auto &[step, channels] : expected) {
+            if (step < from || step >= to)
+                continue;
+            if (!seen.count(step))
+                fail("event", format("the model clamped channels 0x%04x at step number %" PRIu64
+                                     ", the log has no 0x0D",
+                                     channels, step));
+        }
+        from = to;
+    }
+    bench.on_compared = nullptr;
+    for (auto &[channels, steps] : masks)
+        printf("  channels 0x%04x clamped in %" PRIu64 " steps\n", channels, steps);
+    if (masks.empty())
+        fail("setup", "no DAC code clamped, so the stimulus does not reach 0x0D");
+    printf("  %zu entries of 0x0D, each at its step with its channels\n", logged);
+    finish_run(bench);
+}
+
 // PHY management
 
 uint32_t mdio_command(bool write, int phy, int register_number, uint32_t data) {
@@ -488,6 +707,9 @@ extern "C" void tb_phy_frame(int write, int phy, int register_number, int data, 
 Registration event_log_test("event_log", event_log, {"event_argument", "fallback_step", "full_count"});
 Registration event_solver_test("event_solver", [](Bench &bench) { event_solver(bench, "dense"); }, {"solver_step"});
 Registration event_saturated_test("event_saturated", [](Bench &bench) { event_solver(bench, "saturation"); });
+Registration shoot_through_incomplete_test("shoot_through_incomplete", shoot_through_incomplete,
+                                           {"complete_window", "incomplete_trip", "incomplete_status"});
+Registration event_dac_clamp_test("event_dac_clamp", event_dac_clamp, {"clamp_argument"});
 Registration phy_management_test("phy_management", phy_management,
                                   {"mdio_data", "mdio_mdc", "mdio_setup", "mdio_hold", "mdio_frame", "mdio_bus"});
 
