@@ -32,6 +32,15 @@ adds one to DAC_SAT_COUNT. DAC_SELECT picks the value as below.
    * - 12 to 15, 28 to 31
      - zero, so the channel shows its offset
 
+Each channel also has a clamp flag, written with its code, that tells
+whether the step's code was clamped. In the cycle of ``dac_load``, 12 core
+cycles after ``outputs_done``, ``clamp_channels`` takes the 16 flags and
+``clamp_event`` is high for one cycle if any of them is set. The core logs
+this as event ``0x0D`` with ``clamp_channels`` as the argument, so a step
+with clamped codes gives exactly one entry. The flags, the event and
+DAC_SAT_COUNT do not depend on the DAC domain, and a step whose frame is not
+sent while that domain is in reset still reports its clamps.
+
 After a reset every channel selects output row 0 of partition A with gain
 32768 and offset 32768. A settings write during a scaling pass changes the
 channels that the pass has not reached yet. Each register is written whole,
@@ -72,6 +81,17 @@ Ports
      - core
      - one cycle, the codes were handed to the DAC clock, ends the
        LATENCY_MAX measurement
+   * - ``clamp_event``
+     - out
+     - core
+     - one cycle, in the cycle of ``dac_load`` whether or not the DAC side
+       is open, a code of the step was clamped
+   * - ``clamp_channels[15:0]``
+     - out
+     - core
+     - bit ``c`` set if the code of channel ``c`` was clamped in the last
+       step, from the cycle of ``clamp_event`` to the same cycle of the next
+       step
    * - ``core_open``, ``core_clear``
      - in
      - core
@@ -202,7 +222,22 @@ LUT4, 76 CCU2C, 1,714 flip-flops, 2 MULT18X18D and no EBR, against the architect
 2 EBR and 2 multipliers. About 2,200 of the LUT4 are the two 64-to-1
 selection multiplexers of 18 bits. Keeping the settings in distributed RAM
 instead of flip-flops was tried and saved only 160 LUT4, so the settings stay
-in flip-flops.
+in flip-flops. That figure predates the clamp flags, which add 33 flip-flops
+and 23 LUT4 in a synthesis of the unit alone (3,959 LUT4 and 1,747
+flip-flops).
+
+Timing
+------
+
+The unit is placed and routed out of context with ``clk_core`` at 120 MHz
+and ``clk_dac`` at 66.7 MHz, a third above 90 and 50 MHz. On commit a0a3c41
+with the clamp flags added, ``clk_core`` reached 121.45, 121.43 and
+120.45 MHz on seeds 1 to 3, and ``clk_dac`` at least 204.0 MHz. The unit
+without the flags reached 122.06, 119.76 and 113.60 MHz on the same seeds,
+so whether 120 MHz is met depends on placement. The critical path is the
+64-to-1 selection from ``dac_select`` and ``pair`` into ``s1_value``, with
+about 2 ns of logic and 6 ns of routing. The report lines are kept in the
+run record of the analog output's out-of-context timing.
 
 Verification
 ------------
@@ -216,6 +251,13 @@ the data lines are low between frames and that no frame comes without
 DAC_SAT_COUNT, a DAC reset in the middle of a frame, a DAC reset with
 ``clk_dac`` stopped in the cycle after a frame starts, and steps of 89
 cycles.
+
+For every ``outputs_done`` the testbench also works out from its model which
+channels clamp. It expects ``clamp_event`` exactly 12 cycles later, in the
+cycle of ``dac_load`` while the DAC side is open, with those channels on
+``clamp_channels``, and no event for a step without a clamped code. The
+mixed and clamped settings clamp channels of both multipliers, and steps
+taken while the DAC domain is in reset are checked too.
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +276,25 @@ cycles.
      - 320.0 ns
 
 The measured rise depends on the phase of the two clocks and ranges from
-502 to 522 ns. The testbench and its seven planted faults run with
-``rtl/common/tb/run_unit_tests.py``. No gate-level or post-route simulation
-of the DAC lines has been run.
+502 to 522 ns. The testbench and its nine planted faults run with
+``rtl/common/tb/run_unit_tests.py``. ``rtl/aout/tb/run.sh`` runs the
+testbench and then three cases that must fail on a clamp check: the model's
+flag of channel 9 inverted (``+bad=clamp_channels``), a design copy that takes
+every flag from the first multiplier, and one that raises the event on every
+step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of ``rtl/aout/tb/run.sh`` on a0a3c41 with the clamp flags
+     - Result
+   * - testbench
+     - passed, 10 clamp events for 10 steps with clamped codes
+   * - flag of channel 9 inverted
+     - failed, clamp event missing for channels ``0200``
+   * - every flag from the first multiplier
+     - failed, clamped channels ``6060`` where ``c260`` was expected
+   * - event on every step
+     - failed, clamp event raised for channels ``0000``
+
+No gate-level or post-route simulation of the DAC lines has been run.

@@ -25,7 +25,7 @@ counts it.
      - 0
      - step scheduler
    * - ``0x02``
-     - shoot-through pattern in a frame
+     - shoot-through pattern in a complete frame
      - bit ``g`` for group ``g``
      - gate frame at its arrival in the core
    * - ``0x03``
@@ -70,9 +70,8 @@ counts it.
      - capture unit
    * - ``0x0D``
      - DAC code clamped
-     - channels of the step, low 16
-     - not wired, because the analog output unit has no clamp output per
-       step yet
+     - bit ``c`` for channel ``c``
+     - analog output unit
 
 Producers
 ---------
@@ -90,6 +89,17 @@ configuration clears. The first release after power-on therefore logs no
 ``0x07``. Events of one line leave ``core_event_sources`` at least 24 cycles
 apart, because the log holds one waiting event per line and serves a line
 within 20 cycles.
+
+A step in which at least one DAC code was clamped logs ``0x0D`` once, 12 core
+cycles after ``outputs_done``, with the channels whose code was clamped. The
+next step starts by cycle 92, so the entry carries a step number one higher
+than the ``0x03`` and ``0x04`` entries of the same step. ``0x0D`` is
+logged whether or not the DAC domain is in reset, like DAC_SAT_COUNT, so
+over any span of steps DAC_SAT_COUNT rises by the number of argument bits of
+the ``0x0D`` entries, as long as none was dropped. A shoot-through in the
+incomplete first window after a gate reset logs no ``0x02``, because that
+frame carries no groups, as the shoot-through section of the gate capture
+chapter explains.
 
 A trip line is asserted at each rising edge of ``trip_out``, whether the
 shoot-through trip or a TRIP_CONTROL level raised it. The gate domain sends
@@ -224,6 +234,11 @@ their clocks.
      - ``0x0C`` with ``0x4``
    * - COMMIT of bank 1
      - ``0x08`` with 1
+   * - DAC_OFFSET of channel 3 set above the code range for 4 us, then that
+       of channel 12 set below it for 4 us, then both restored
+     - ``0x0D`` with ``0x0008``, then with ``0x1008``, the argument bits
+       adding up to the rise of DAC_SAT_COUNT, and each entry with the step
+       number current at its event, one above that of its scaling pass
    * - gate domain held, COMMIT of bank 0, a bank write held behind it, and
        PLL C unlocked for 300 ns while the write is held (``epoch_order``)
      - BUSY, EPOCH one higher only after the BUSY answer, ``0x09``, ``0x07``
@@ -239,7 +254,11 @@ their clocks.
 
 In the run of ``JOBS=1 sh rtl/events/tb/run.sh`` on the shared working tree
 at commit 4f8b0d7, with these producers and the uncommitted work of other
-units, every case passed (172 checks).
+units, every case passed (172 checks). The clamp case was added later and
+run on commit a0a3c41 with the clamp flags, where the bench passed 209
+checks and logged 8 entries of ``0x0D`` for 12 clamped codes. A spoiled
+count and a design copy that takes every clamp flag from the first
+multiplier each failed on the clamp check.
 The longest step gap while the gate domain was held was 92 core cycles, the
 longest DAC frame gap 51 DAC cycles, and the held bank write was answered
 27 ns before EPOCH changed. Ten spoiled expectations and five changed design

@@ -123,7 +123,8 @@ Frame and crossing
      - bank whose group tables counted the window
    * - 16 to 1
      - shoot-through
-     - groups that saw a pattern with a SHOOT_MASK bit set in the window
+     - groups that saw a pattern with a SHOOT_MASK bit set in a complete
+       window, zero for an incomplete one
    * - 0
      - half
      - half of the frame buffer that holds the counts
@@ -239,20 +240,33 @@ with ``s1`` or ``s4``. The netlist chapter derives the rule and lists all 16
 NPC patterns. A pattern that shorts nothing, such as ``s1`` alone, neither
 trips nor counts in SHOOT_THROUGH_COUNT, even though no modulator produces it.
 
-The frame of a window that holds a shoot-through carries the group in its
-header, and the step that takes the frame counts it and sends its ticks to
-destination 3 of the group's legs. The flag and the modeled short therefore
-appear in the same step. A leg models the short only while its partition
-keeps the leg's shoot-through slots, and the compiler reports a leg whose
-slots it had to drop. The stimulus ``tests/cases/tb/shoot_through_npc.stim``
-is the ``pv_npc`` PWM with patterns 7, 14 and 15 forced on legs ``a``,
-``b`` and ``c`` for 15 ticks in the windows of steps 2100, 2400 and 2700. It
-also forces a pattern that shorts nothing on each leg 150 steps after its
-short. ``tests/reference/shoot_stimulus.py`` writes it, and
+The frame of a complete window that holds a shoot-through carries the group in
+its header, and the step that takes the frame counts it in
+SHOOT_THROUGH_COUNT, logs event ``0x02`` and sends its ticks to destination 3
+of the group's legs. The flag and the modeled short therefore appear in the
+same step. A leg models the short only while its partition keeps the leg's
+shoot-through slots, and the compiler reports a leg whose slots it had to
+drop. The stimulus ``tests/cases/tb/shoot_through_npc.stim`` is the ``pv_npc``
+PWM with patterns 7, 14 and 15 forced on legs ``a``, ``b`` and ``c`` for 15
+ticks in the windows of steps 2100, 2400 and 2700. It also forces a pattern
+that shorts nothing on each leg 150 steps after its short.
+``tests/reference/shoot_stimulus.py`` writes it, and
 ``tests/reference/test_shoot_through.py`` checks in the bit-exact model that
 SHOOT_THROUGH_COUNT rises in exactly the steps of the three shorts, that the
 leg's output row moves by the shoot-through destination's share of the step
 within 0.5 V, and that the rails carry current in that step.
+
+An incomplete frame always carries zero shoot-through groups. The core never
+uses its counts, so a short in the shortened first window after a gate reset
+is not modeled, and it is not counted or logged either, as in the bit-exact
+model. It still sets the trip latch and TRIP_STATUS and raises
+``trip_out[0]`` when TRIP_CONTROL[0] is set, because these act in the gate
+domain at the tick. The bit-exact model sees no incomplete window, so
+TRIP_STATUS after such a short can only be checked against the pins. The
+unit testbench holds a shorting pattern on group 1 through a gate reset and
+checks that the incomplete frame carries no group and that the complete
+frames on either side carry group 1. With the groups of the incomplete
+window left in its header, that check fails.
 
 Forces
 ------
@@ -431,10 +445,13 @@ tables it wrote. It checks every complete frame through both read ports.
        acknowledge from the core side per reset
    * - core reset
      - recovery, alignment and counts after it
+   * - shoot-through held across a gate reset
+     - the incomplete frame carries no group, the complete frames on either
+       side carry it
    * - phases
      - all of the above at eight phases of ``clk_gate`` against ``clk_core``
 
-Every check is also run once on a bad input and must fail: each of the 26
+Every check is also run once on a bad input and must fail: each of the 27
 checks of the gate testbench and the 8 of the machine testbench with a
 corrupted expectation, a write to the bank in use (the assertion) and a build
 with ``FIRST_WINDOW = 116`` (alignment).
@@ -445,9 +462,9 @@ with ``FIRST_WINDOW = 116`` (alignment).
    * - Run
      - Result
    * - gate testbench, eight phases of ``clk_gate``
-     - 36023 checks passed at each phase, first complete frame after every
+     - 39255 checks passed at each phase, first complete frame after every
        reset at cycle 89
-   * - gate testbench on bad inputs, 28 runs
+   * - gate testbench on bad inputs, 29 runs
      - every run failed with the expected message
    * - machine testbench, 400 steps
      - 2831 checks passed

@@ -204,7 +204,7 @@ counterexample tests that had run only in the bridge unit bench run here too.
 
 A step overrun (``0x05``) cannot be caused from the pins, because every
 circuit meets the schedule, so no test produces it. ``event_dac_clamp``
-checks ``0x0D`` and fails until the analog output unit logs it.
+checks ``0x0D``.
 
 Crossing sweeps at the pins
 ---------------------------

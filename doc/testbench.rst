@@ -1337,9 +1337,12 @@ DAC code clamp event
 
 ``event_dac_clamp`` runs ``boost`` with the DAC settings of
 ``tests/cases/tb/dac_clamp.set``, written before the commit so that the
-model holds them from its first step. Once the start-up has charged the
-output, channel 0 clamps high and channel 3 low while the switch is off, and
-channel 5 clamps high from about 11 V of output. The harness works out the
+model holds them from its first step. Channel 0 shows the inductor current
+and clamps high, and channel 3 shows minus the current and clamps low, in
+four bursts of the start-up overshoot (model steps 1115 to 1427). The bursts
+are short, so the host drains the log faster than it fills. A setting that
+clamps in every step would outrun the drain, which takes several
+microseconds an entry over the link. The harness works out the
 clamped channels of every compared step from the model's values and
 settings with the code rule of the register map. Every step with a clamped
 channel must have exactly one ``0x0D`` whose argument is those channels, and
@@ -1379,8 +1382,7 @@ harness's index plus 2 in the locked mode).
 
 The full list holds every sweep at its full length and one line per bad
 input. The short list holds the four sweeps cut after a few offsets.
-``shoot_through_incomplete`` and ``event_dac_clamp`` are in the full list
-only, because they fail on this image.
+``event_dac_clamp`` and ``shoot_through_incomplete`` are in both lists.
 
 Results of the crossing sweeps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1419,6 +1421,13 @@ gives the details.
    * - the 14 bad-input lines
      - 13 caught by their checks. ``clamp_argument`` fails as a setup error
        because nothing logs ``0x0D``
+   * - after the clamp producer and the complete-window rule of the gate
+       frame, ``shoot_through_incomplete 200`` with its three bad inputs
+     - pass, all three caught
+   * - same tree, ``event_dac_clamp 3000`` and ``1500`` with the settings
+       above, and ``clamp_argument`` at 1500 steps
+     - pass, 88 entries of ``0x0D`` with channels ``0x0009``, each at its
+       step, and the bad input caught by the event check
    * - ``make -C tb short``, three at a time
      - 111 passed, 0 failed in 9 min 30 s, of which the four new lines took
        107 s of test time

@@ -523,8 +523,6 @@ void event_dac_clamp(Bench &bench) {
             if (!seen.emplace(entry.step, static_cast<uint32_t>(entry.argument)).second)
                 fail("event", format("0x0D twice at step number %" PRIu64, entry.step));
         }
-        if (bad == "clamp_argument" && logged == 0)
-            fail("setup", "no 0x0D was logged, so the bad input cannot be judged");
         for (auto &entry : entries) {
             uint64_t step = entry.step;
             uint32_t channels = static_cast<uint32_t>(entry.argument);
@@ -548,6 +546,8 @@ void event_dac_clamp(Bench &bench) {
         from = to;
     }
     bench.on_compared = nullptr;
+    if (bad == "clamp_argument" && logged == 0)
+        fail("setup", "no 0x0D was logged, so the bad input cannot be judged");
     for (auto &[channels, steps] : masks)
         printf("  channels 0x%04x clamped in %" PRIu64 " steps\n", channels, steps);
     if (masks.empty())

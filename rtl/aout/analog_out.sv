@@ -26,6 +26,8 @@ module analog_out (
     input  logic [15:0][17:0]   state_bcast_b,
     input  logic                clear_counters,
     output logic                dac_load,
+    output logic                clamp_event,
+    output logic [15:0]         clamp_channels,
 
     output logic [15:0]         dac_sdi,
     output logic                dac_sync_n
@@ -121,6 +123,7 @@ module analog_out (
     logic s3_last;
     logic [LANES-1:0][15:0] lane_code;
     logic [LANES-1:0] clamped;
+    logic [CHANNELS-1:0] clamp_flags;
 
     // scaling pipeline, two channels a cycle on two multipliers
     always_ff @(posedge clk_core)
@@ -176,6 +179,24 @@ module analog_out (
                     codes[half][ch] <= lane_code[ch / PAIRS];
         end
     end
+
+    // note the clamped channels of the pass
+    for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_clamp
+        always_ff @(posedge clk_core)
+            if (s2_valid && s2_pair == 3'(ch % PAIRS))
+                clamp_flags[ch] <= clamped[ch / PAIRS];
+    end
+
+    // raise the clamp event once per step
+    always_ff @(posedge clk_core)
+        if (rst_core)
+            clamp_event <= 1'b0;
+        else
+            clamp_event <= s3_last && |clamp_flags;
+
+    always_ff @(posedge clk_core)
+        if (s3_last)
+            clamp_channels <= clamp_flags;
 
     always_ff @(posedge clk_core)
         if (rst_core || clear_counters)

@@ -67,10 +67,12 @@ module gate_frame (
     end
 
     // Load the header, then flip the toggle a cycle later from a flag that
-    // the reset clears at once, as in gate_link.
+    // the reset clears at once, as in gate_link. Clear the shoot-through
+    // groups of an incomplete frame, whose counts the core never uses, so
+    // that a short is only counted in a step that models it.
     always_ff @(posedge clk_gate)
         if (closed)
-            header <= {closed_complete, closed_bank, closed_shoot, write_half};
+            header <= {closed_complete, closed_bank, closed_complete ? closed_shoot : 16'd0, write_half};
 
     /* verilator lint_off SYNCASYNCNET */
     always_ff @(posedge clk_gate or posedge rst_gate)

@@ -432,6 +432,9 @@ module hil_core #(
     );
 
     // analog output
+    logic dac_clamp_event;
+    logic [15:0] dac_clamp_channels;
+
     analog_out u_analog (
         .clk_core(clk_core),
         .rst_core(rst_core),
@@ -455,6 +458,8 @@ module hil_core #(
         .state_bcast_b(state_bcast_b),
         .clear_counters(clear_counters),
         .dac_load(dac_load),
+        .clamp_event(dac_clamp_event),
+        .clamp_channels(dac_clamp_channels),
         .dac_sdi(dac_sdi),
         .dac_sync_n(dac_sync_n)
     );
@@ -781,6 +786,8 @@ module hil_core #(
         core_events[9] = busy_answer;
         core_events[12] = trigger_event;
         core_arguments[12] = {13'd0, trigger_source};
+        core_events[13] = dac_clamp_event;
+        core_arguments[13] = dac_clamp_channels;
     end
 
     event_log u_events (

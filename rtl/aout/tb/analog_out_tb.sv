@@ -30,6 +30,8 @@ module analog_out_tb;
     logic [15:0][17:0] state_bcast_b = '0;
     logic clear_counters = 1'b0;
     logic dac_load;
+    logic clamp_event;
+    logic [15:0] clamp_channels;
     logic [15:0] dac_sdi;
     logic dac_sync_n;
 
@@ -75,16 +77,75 @@ module analog_out_tb;
         endcase
     endfunction
 
+    function automatic longint unclamped_code(input int ch);
+        real scaled = $floor(real'(longint'(signal(select[ch])) * longint'(gain[ch])) / 131072.0 + 0.5);
+
+        return longint'(scaled) + longint'(offset[ch]);
+    endfunction
+
+    function automatic logic [15:0] clamp_mask();
+        logic [15:0] mask = '0;
+
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+            longint code = unclamped_code(ch);
+
+            mask[ch] = code < 0 || code > 65535;
+        end
+        return mask;
+    endfunction
+
     task automatic predict();
         for (int ch = 0; ch < CHANNELS; ch++) begin
-            real scaled = $floor(real'(longint'(signal(select[ch])) * longint'(gain[ch])) / 131072.0 + 0.5);
-            longint code = longint'(scaled) + longint'(offset[ch]);
+            longint code = unclamped_code(ch);
 
             if (code < 0 || code > 65535)
                 expected_clamps++;
             expected[ch] = code < 0 ? 0 : code > 65535 ? 65535 : int'(code);
         end
     endtask
+
+    // clamp event of every step against the model, in the cycle of dac_load
+    localparam int CLAMP_CYCLE = 12;
+    string bad;
+    int since_done = -1;
+    logic [15:0] step_mask;
+    bit clamp_seen;
+    int clamp_events = 0;
+    int clamp_steps = 0;
+    logic [15:0] lanes_clamped = '0;
+
+    initial
+        if (!$value$plusargs("bad=%s", bad))
+            bad = "";
+
+    always @(posedge clk_core) begin
+        if (outputs_done) begin
+            step_mask = clamp_mask();
+            if (bad == "clamp_channels")
+                step_mask[9] = !step_mask[9];
+            clamp_seen = 1'b0;
+            since_done = 0;
+            if (step_mask != '0)
+                clamp_steps++;
+        end else if (since_done >= 0) begin
+            since_done++;
+        end
+        if (clamp_event) begin
+            clamp_events++;
+            check(since_done == CLAMP_CYCLE && !clamp_seen,
+                  $sformatf("clamp event %0d cycles after outputs_done", since_done));
+            check(!core_open || dac_load, "clamp event in the cycle of dac_load");
+            check(clamp_channels == step_mask,
+                  $sformatf("clamped channels %04x, expected %04x", clamp_channels, step_mask));
+            lanes_clamped |= clamp_channels;
+            clamp_seen = 1'b1;
+        end
+        if (since_done == CLAMP_CYCLE + 1) begin
+            check(clamp_seen == (step_mask != '0),
+                  $sformatf("clamp event %0s for channels %04x", clamp_seen ? "raised" : "missing", step_mask));
+            since_done = -1;
+        end
+    end
 
     // register port
     task automatic access(input bit write, input logic [19:0] address, input logic [31:0] data,
@@ -275,6 +336,8 @@ module analog_out_tb;
         check(!error && rdata == 32'(expected_clamps),
               $sformatf("DAC_SAT_COUNT %0d, expected %0d", rdata, expected_clamps));
         check(expected_clamps > clamps_before, "the case clamps at least one code");
+        check(lanes_clamped[7:0] != '0 && lanes_clamped[15:8] != '0,
+              $sformatf("clamp events of both multipliers, channels %04x", lanes_clamped));
         clear_counters = 1'b1;
         @(negedge clk_core);
         clear_counters = 1'b0;
@@ -341,6 +404,9 @@ module analog_out_tb;
         #1us;
         for (int ch = 0; ch < CHANNELS; ch++)
             check(received[ch] == 16'(expected[ch]), $sformatf("last of fast steps, channel %0d", ch));
+
+        $display("analog_out_tb: %0d clamp events in %0d steps with clamped codes", clamp_events, clamp_steps);
+        check(clamp_events == clamp_steps && clamp_events > 0, "one clamp event for every step with clamped codes");
 
         if (errors != 0)
             $fatal(1, "analog_out_tb: FAIL, %0d errors", errors);

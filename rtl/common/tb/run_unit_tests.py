@@ -81,6 +81,8 @@ FAULTS = [
      "assign crossing_clear = in_reset && (&ack_sync);", "assign crossing_clear = in_reset;"),
     ("aout", "rtl/aout/analog_out.sv",
      "always_ff @(posedge clk_dac or posedge rst_dac)", "always_ff @(posedge clk_dac)"),
+    ("aout", "rtl/aout/analog_out.sv", "clamp_flags[ch] <= clamped[ch / PAIRS];", "clamp_flags[ch] <= clamped[0];"),
+    ("aout", "rtl/aout/analog_out.sv", "clamp_event <= s3_last && |clamp_flags;", "clamp_event <= s3_last;"),
 ]
 
 

@@ -12,6 +12,9 @@ module hil_core_events_tb;
     localparam logic [31:0] BANKED_WRITE = 32'h100000;
     localparam logic [31:0] TRIP_CONTROL = 32'h380010;
     localparam logic [31:0] CAPTURE_CONTROL = 32'h680040;
+    localparam logic [31:0] DAC_OFFSET_3 = 32'h400038;
+    localparam logic [31:0] DAC_OFFSET_12 = 32'h4000C8;
+    localparam logic [31:0] DAC_SAT_COUNT = 32'h400100;
 
     // clocks, each one stoppable as when its PLL loses lock
     logic clk_core = 1'b0;
@@ -224,6 +227,7 @@ module hil_core_events_tb;
     typedef struct {
         logic [7:0] code;
         logic [15:0] argument;
+        logic [31:0] step;
     } event_t;
 
     event_t logged [$];
@@ -237,7 +241,7 @@ module hil_core_events_tb;
             read_word(EVENT_HIGH, high);
             if (high[15:8] == 8'd0)
                 break;
-            logged.push_back('{high[15:8], high[31:16]});
+            logged.push_back('{high[15:8], high[31:16], low});
         end
     endtask
 
@@ -353,6 +357,77 @@ module hil_core_events_tb;
         check(value == 32'h1, "commit", $sformatf("COMMIT reads %0h after the swap", value));
         drain_log();
         expect_events("commit", 8'h08, 1, 1, "swap to bank 1");
+        logged.delete();
+    endtask
+
+    // note the step of every clamp event and of the scaling pass that raised it
+    logic [31:0] pass_step = '0;
+    logic [31:0] clamp_steps [$];
+    int clamp_in_next_step = 0;
+
+    always @(posedge clk_core) begin
+        if (dut.outputs_done)
+            pass_step <= dut.step_count[31:0];
+        if (dut.dac_clamp_event) begin
+            clamp_steps.push_back(dut.step_count[31:0]);
+            if (dut.step_count[31:0] == pass_step + 32'd1)
+                clamp_in_next_step++;
+        end
+    end
+
+    // Offsets beyond either end of the code range clamp every step, since
+    // no coefficient set is loaded and the selected output row stays zero.
+    task automatic test_dac_clamp();
+        logic [31:0] count_before;
+        logic [31:0] count_after;
+        int clamped_codes;
+        int both;
+        int stray;
+
+        drain_log();
+        logged.delete();
+        clamp_steps.delete();
+        clamp_in_next_step = 0;
+        read_word(DAC_SAT_COUNT, count_before);
+        write_word(DAC_OFFSET_3, 32'd70000);
+        wait_us(4);
+        write_word(DAC_OFFSET_12, 32'h3FFFF);
+        wait_us(4);
+        write_word(DAC_OFFSET_3, 32'd32768);
+        write_word(DAC_OFFSET_12, 32'd32768);
+        wait_us(2);
+        read_word(DAC_SAT_COUNT, count_after);
+        drain_log();
+
+        // add up the channels of every entry against DAC_SAT_COUNT
+        clamped_codes = 0;
+        both = 0;
+        stray = 0;
+        foreach (logged[i])
+            if (logged[i].code == 8'h0D) begin
+                clamped_codes += $countones(logged[i].argument);
+                both += int'(logged[i].argument == 16'h1008);
+                stray += int'((logged[i].argument & ~16'h1008) != 16'h0 || logged[i].argument == 16'h0);
+            end
+        if (corrupting("clamp"))
+            clamped_codes++;
+        check(clamped_codes == int'(count_after - count_before), "clamp",
+              $sformatf("0x0D entries name %0d clamped codes, DAC_SAT_COUNT rose by %0d", clamped_codes,
+                        count_after - count_before));
+        check(count_of(8'h0D, 16'h0008) >= 3 && both >= 3 && stray == 0, "clamp",
+              $sformatf("%0d entries for channel 3, %0d for channels 3 and 12, %0d others",
+                        count_of(8'h0D, 16'h0008), both, stray));
+
+        // every entry carries the step after its scaling pass
+        check(count_of(8'h0D) == clamp_steps.size() && clamp_in_next_step == clamp_steps.size(), "clamp",
+              $sformatf("%0d entries for %0d clamp events, %0d of them in the step after their pass",
+                        count_of(8'h0D), clamp_steps.size(), clamp_in_next_step));
+        foreach (logged[i])
+            if (logged[i].code == 8'h0D && clamp_steps.size() != 0)
+                check(logged[i].step == clamp_steps.pop_front(), "clamp",
+                      $sformatf("0x0D entry with step %0d", logged[i].step));
+        $display("dac_clamp: %0d entries of 0x0D for %0d clamped codes, %0d of them for channels 3 and 12",
+                 count_of(8'h0D), clamped_codes, both);
         logged.delete();
     endtask
 
@@ -496,6 +571,7 @@ module hil_core_events_tb;
         test_power_on();
         test_trip_and_trigger();
         test_commit();
+        test_dac_clamp();
         test_epoch_order();
         test_link_loss();
         test_pll_b();

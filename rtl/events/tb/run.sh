@@ -112,11 +112,12 @@ no_transfer=$(fault no_transfer rtl/top/hil_core.sv ".transfer_busy(req_valid ||
 pll_a_lost=$(fault pll_a_lost rtl/events/core_event_sources.sv "{2'b00, rst_last && core_ran}" "3'b000")
 no_rxc=$(fault no_rxc rtl/top/hil_core.sv ".eth_event_toggle(eth_event_toggle)," ".eth_event_toggle(1'b0),")
 trigger_line=$(fault trigger_line rtl/top/hil_core.sv "core_events[12] = trigger_event;" "core_events[11] = trigger_event;")
+clamp_lane=$(fault clamp_lane rtl/aout/analog_out.sv "clamp_flags[ch] <= clamped[ch / PAIRS];" "clamp_flags[ch] <= clamped[0];")
 [ -e "$BUILD/build_failed" ] && exit 1
 
 # one build at a time, each on JOBS threads
 for variant in "core $ROOT" "epoch_early $epoch_early" "no_transfer $no_transfer" "pll_a_lost $pll_a_lost" \
-               "no_rxc $no_rxc" "trigger_line $trigger_line"; do
+               "no_rxc $no_rxc" "trigger_line $trigger_line" "clamp_lane $clamp_lane"; do
     # shellcheck disable=SC2086
     build_core $variant
 done
@@ -128,7 +129,7 @@ if "$BUILD/core/core" > "$BUILD/core.log" 2>&1; then
 else
     echo "FAIL core"; grep -h -m 8 "FAIL\|Error" "$BUILD/core.log"; FAILED=1
 fi
-for check in reset_ended pll fallback trip trigger commit busy epoch rxc running; do
+for check in reset_ended pll fallback trip trigger commit clamp busy epoch rxc running; do
     expect_fail "core_negative_$check" "FAIL $check" "$BUILD/core/core" +corrupt=$check
 done
 expect_fail core_negative_epoch_early "FAIL epoch" "$BUILD/epoch_early/epoch_early"
@@ -136,6 +137,7 @@ expect_fail core_negative_no_transfer "FAIL epoch" "$BUILD/no_transfer/no_transf
 expect_fail core_negative_pll_a_lost "FAIL pll" "$BUILD/pll_a_lost/pll_a_lost"
 expect_fail core_negative_no_rxc "FAIL rxc" "$BUILD/no_rxc/no_rxc"
 expect_fail core_negative_trigger_line "FAIL trigger" "$BUILD/trigger_line/trigger_line"
+expect_fail core_negative_clamp_lane "FAIL clamp" "$BUILD/clamp_lane/clamp_lane"
 
 if [ $FAILED -ne 0 ]; then
     echo "event log unit tests FAILED"

@@ -112,6 +112,8 @@ module gate_capture_tb #(
 
         if (m == 2)
             return static_level;
+        if (m == 3)
+            return levels(t, 0) | 32'h3;
         v = '0;
         p = t % TICKS;
         v[0] = p < 60;
@@ -225,6 +227,7 @@ module gate_capture_tb #(
     int complete_frames = 0;
     int incomplete_frames = 0;
     int frames_in_reset = 0;
+    int shorted_incomplete = 0;
     int tag_one_frames = 0;
     logic seen_tag_one = 1'b0;
     logic core_reset_in_read = 1'b0;
@@ -260,6 +263,12 @@ module gate_capture_tb #(
             frames_in_reset++;
         if (frame_valid && !frame_complete)
             incomplete_frames++;
+        if (frame_valid && !frame_complete && !rst_core) begin
+            check("incomplete_shoot", (frame_shoot_through == '0) != corrupted("incomplete_shoot"),
+                  $sformatf("incomplete frame carries shoot-through groups %h", frame_shoot_through));
+            if (mode == 3)
+                shorted_incomplete++;
+        end
         if (frame_valid && expect_incomplete && !rst_core) begin
             check("incomplete_first", frame_complete == corrupted("incomplete_first"),
                   "first frame after a gate reset was marked complete");
@@ -577,6 +586,30 @@ module gate_capture_tb #(
             check("in_reset", frames_in_reset == int'(corrupted("in_reset")), $sformatf("%0d frames while the gate domain was in reset", frames_in_reset));
             check("incomplete", incomplete_frames == 1 + int'(corrupted("incomplete")), $sformatf("%0d incomplete frames after the reset", incomplete_frames));
         end
+
+        // shoot-through held across a gate reset
+        $display("shoot-through in the first window after a gate reset");
+        check_counts = 1'b0;
+        mode = 3;
+        wait_frames(2);
+        check_counts = 1'b1;
+        wait_frames(1);
+        shorted_incomplete = 0;
+        gate_soft = 1'b1;
+        repeat (40) @(negedge clk_core);
+        gate_soft = 1'b0;
+        while (core_ack)
+            @(negedge clk_core);
+        wait_frames(3);
+        check("incomplete_shoot", shorted_incomplete == 1,
+              $sformatf("%0d incomplete frames with the short held", shorted_incomplete));
+        check_counts = 1'b0;
+        mode = 0;
+
+        // clear the trip that the held short latched
+        reg_put(20'h80014, 32'h1);
+        wait_frames(2);
+        check_counts = 1'b1;
 
         // core reset, which takes the gate domain with it
         $display("core reset");

@@ -55,7 +55,7 @@ done
 # each check once on a bad input
 for check in sum ports counts shoot incomplete_first alignment locked reg_write reg_read readback read_only \
         unmapped unused_bits frames gate_level trip_levels trip_latency trip_out trip_status trip_held trip_clear \
-        tag handshake in_reset incomplete tag_after_reset; do
+        tag handshake in_reset incomplete tag_after_reset incomplete_shoot; do
     expect_fail "negative_$check" "FAIL $check" "$GATE_BIN" +corrupt=$check
 done
 expect_fail negative_active_bank "changed during a window" "$GATE_BIN" +write_active
