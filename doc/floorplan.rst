@@ -18,8 +18,7 @@ placement (``--pre-place``). It reads a region table, assigns the packed
 cells to regions by hierarchical name prefix, checks each region and refuses
 the run when a check fails. ``flow/floorplan.tsv`` holds the bands derived
 below. The partitions of the current netlist do not fit these bands, so for
-now the flow uses ``flow/floorplan_wide.tsv`` (see `Bands for the current
-netlist`_).
+now the flow uses ``flow/floorplan_halves.tsv`` (see `Column halves`_).
 
 Device
 ------
@@ -256,6 +255,42 @@ of 83,279 LUTs. A first version kept the edge regions of
 was legalized (run record *Floorplan attempt 1*). With the smaller
 partitions of commit 4f8b0d7 the edge regions could come back, which has not
 been tried.
+
+Column halves
+-------------
+
+In the wide bands partition B had multiplier row 58 as its only multiplier
+row, and the placer filled all 52 of its sites (48 for the partition and 4
+for the machine unit). Neither router converged on that placement. The
+table the flow now uses, ``flow/floorplan_halves.tsv``, splits the die by
+columns instead, so that each partition holds half of every multiplier and
+EBR row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Tiles
+     - LUT sites
+     - Multiplier sites
+     - EBR sites
+   * - ``partition_a``
+     - columns 2 to 61, rows 2 to 93
+     - 40,800
+     - 78
+     - 104
+   * - ``partition_b``
+     - columns 62 to 124, rows 2 to 93
+     - 42,840
+     - 78
+     - 104
+
+With the current partitions the halves are filled to 52.3% and 49.9% of
+their LUT sites and 61.5% of their multiplier sites. The limit is 80%. The
+edge units are left free. The first runs with this table routed on every
+seed with router1 (run record *Floorplan attempt 4*). A few flip-flops
+that sample the other partition's outputs are packed into a slice with a
+LUT of that partition and end one or two columns across the boundary.
 
 Checks
 ------

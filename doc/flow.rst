@@ -160,11 +160,13 @@ Settings
      - one core a seed, so four seeds run side by side
    * - Router
      - ``--router router1``
-     - router2 did not converge on the whole image
+     - router2 did not converge on the whole image with any floorplan tried,
+       router1 routed the column halves in about 38 minutes
    * - Floorplan
-     - ``flow/floorplan_wide.tsv``
-     - one band per partition, until the partitions fit the bands of
-       ``flow/floorplan.tsv`` (see the floorplan chapter)
+     - ``flow/floorplan_halves.tsv``
+     - one column half per partition, with half of every multiplier and EBR
+       row, until the partitions fit the bands of ``flow/floorplan.tsv`` (see
+       the floorplan chapter)
    * - Time limit
      - 36,000 s per seed
      - the static placer has no iteration limit

@@ -15,16 +15,18 @@ SYNTH_OPTIONS = -widelut
 # place and route
 SEED = 1
 PLACER = static
-# Route with router1, because router2 did not converge on the whole image.
+# Route with router1, because router2 did not converge on the whole image with
+# any floorplan tried.
 ROUTER = router1
 PNR_OPTIONS = --placer $(PLACER) --router $(ROUTER) --threads 1
 # Stop a seed after 10 hours, because the static placer has no iteration limit
 # and never ends when it cannot spread the cells.
 PNR_TIMEOUT = 36000
 FLOORPLAN = flow/floorplan.py
-# Use the widened bands until both partitions pack to their target, because the
-# current partitions overfill the bands of flow/floorplan.tsv.
-FLOORPLAN_TABLE = flow/floorplan_wide.tsv
+# Use the column halves until both partitions pack to their target, because the
+# current partitions overfill the bands of flow/floorplan.tsv and the wide bands
+# fill multiplier row 58.
+FLOORPLAN_TABLE = flow/floorplan_halves.tsv
 
 # flash, 128 Mbit configuration part
 FLASH_MBIT = 128

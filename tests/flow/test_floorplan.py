@@ -129,8 +129,9 @@ def test_committed_tables_read():
     regions = floorplan.read_table(ROOT / "flow" / "floorplan.tsv")
     assert set(regions) == {"partition_a", "partition_b", "gate", "mac", "dac", "sdram", "machine"}
     assert regions["partition_a"]["limit"] == regions["partition_b"]["limit"] == 0.7
-    regions = floorplan.read_table(ROOT / "flow" / "floorplan_wide.tsv")
-    assert {"partition_a", "partition_b"} <= set(regions)
+    for name in ("floorplan_wide.tsv", "floorplan_halves.tsv"):
+        regions = floorplan.read_table(ROOT / "flow" / name)
+        assert {"partition_a", "partition_b"} <= set(regions)
 
 
 # end to end, nextpnr running the script on the blink design
