@@ -89,8 +89,9 @@ Figures name the run record they come from and the tree it names. "CI
 | Capture answer, MDIO engine, event sources out of context | 172.4 and 179.3, 264.0, 359.7 MHz | 166, 120, 120 MHz | yes | `doc/sdram.rst`, `doc/ethernet.rst`, `doc/events.rst` |
 | SDRAM controller and capture out of context | 148 to 190 MHz | 133 and 120 MHz | yes | `runs/ooc/sdram_capture.md` |
 | Flash controller, event log, encoder out of context | 124 to 217 MHz | 120 and 200 MHz | yes | `runs/ooc/misc.md` |
-| Whole image, place and route with the floorplan | attempt 2 on seeds 1 to 4: placed legally, every constrained cell in its band, routing not finished (stopped); placement estimates `clk_core` 44.2 to 48.5 MHz, `clk_gate` 77.2 to 86.3, `clk_eth` 73.3 to 78.7, `rgmii_rxc` 88.7 to 98.4, `clk_sdram` 117.9 to 136.0, `clk_dac` 122.2 to 132.2 | every clock, hold too, committed seed and one of three others | no | `runs/pnr/floorplan_attempt2.md` |
-| Logic use after packing | 66,150 of 83,640 logic cells (79%), 42,952 FF, 67 DP16KD, 104 MULT18X18D | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | same |
+| Whole image, place and route with the floorplan | attempt 4 (column halves, router1), seeds 1 and 2 routed: `clk_core` 71.48 and 74.51 MHz, `clk_gate` 140.51 and 155.98, `clk_sdram` 74.32 and 79.00, `clk_eth` 101.31 and 106.26, `rgmii_rxc` 138.29 and 151.65, `clk_dac` 167.11 and 150.58, no hold violation; a few sampling flip-flops one or two columns outside their half | every clock, hold too, committed seed and one of three others | no | `runs/pnr/floorplan_attempt4.md`, netlist of a0a3c41 |
+| Routed crossing delays | at most 5.28 ns between clocks (`clk_eth` to `clk_core`), each below its receiving period; pads up to 8.05 ns | bounded | yes, on the two routed seeds | same |
+| Logic use after packing | 67,598 of 83,640 logic cells (80.8%), 43,956 FF, 68 DP16KD, 104 MULT18X18D | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | same |
 | CI wall time, fresh clone | 18 min 3 s, 12 of 12 stages, on a machine shared with place and route and testbench runs; synth 550 s, tb 621 s, planted 806 s | 20 minutes | yes | CI 404d973 (`runs/ci/clean_clone_404d973.md`) |
 | Planted faults | 6 caught, 0 missed, 2 equivalent (F004, and F008, shown equivalent at the pins, with F010 drawn in the bridge in its place) | every fault caught | yes | CI 404d973; CI cfe41f4 had missed F008 |
 
@@ -106,7 +107,7 @@ Units and their state:
 | Ethernet MAC, ARP, ICMP, UDP, register bridge, MDIO engine | built, every register access of the top-level bench goes over RGMII at the pins |
 | SDRAM controller, capture and trigger, capture readback | built, checked at the SDRAM pins by a model with the assumed part's timing |
 | Flash controller | built, field update and protection checked at the pins with a SPI flash model |
-| Event log | built, every code wired except 0x0D (DAC clamp), which waits for a clamp output of the analog unit |
+| Event log | built, every code wired; 0x0D (DAC clamp) from the analog unit, checked by `event_dac_clamp` |
 | Grow each partition to 12 external inputs | the partition, model and compiler run at 12 inputs (44 columns) with the same step; the whole image is built and routed at 8 |
 
 
@@ -114,22 +115,21 @@ Units and their state:
 
 Each missed target, failing test and unbuilt part, with its reason.
 
-1. **Whole image not routed on the rebuilt netlist.** Attempt 2 (one band per
-   partition, `flow/floorplan_wide.tsv`) placed seeds 1 to 4 legally with no
-   cell outside its region, at 79% of the logic cells, but router1 did not
-   finish: seeds 1 and 2 were still routing with about 79,000 and 162,000
-   arcs to go when they were stopped, and seeds 3 and 4 were stopped after
-   40 minutes of routing because they progressed about 20 times slower. The
-   placement estimates are `clk_core` 44 to 48 MHz against 90, `clk_gate` 77
-   to 86 against 150, `clk_eth` 73 to 79 and `rgmii_rxc` 89 to 98 against
-   125 (`runs/pnr/floorplan_attempt2.md`). The band of partition A spans the
-   top rows and pushed the MAC away from bank 0 and gate capture away from
-   its pins. Attempt 3 holds the MAC, DAC serializers, gate capture and
-   SDRAM controller at their banks, and its state is in the same record.
-   The one routed run of the project is still the older netlist of
-   `runs/pnr/routed_run_a_seed1.md` (`clk_core` 50.77 MHz, every other clock
-   met). Hold, the routed crossing delays and the four-seed sign-off are
-   open.
+1. **Whole image misses `clk_core`, `clk_sdram`, `clk_eth` and, on one
+   seed, `clk_gate`.** Attempt 4 (`flow/floorplan_halves.tsv`, router1)
+   routed seeds 1 and 2 of the netlist of a0a3c41: `clk_core` 71.48 and
+   74.51 MHz against 90, `clk_sdram` 74.32 and 79.00 against 100, `clk_eth`
+   101.31 and 106.26 against 125, `clk_gate` 140.51 (seed 1) and 155.98
+   against 150 (`runs/pnr/floorplan_attempt4.md`). The worst paths are the
+   scheduler's combinational `step_start` and `step_clear` across the die
+   (82% routing), three 64-bit carry chains in series between the capture
+   writer's floor and the readback decision, and the eth reset and a
+   synchronizer output through the capture answer's fetch logic. Earlier
+   attempts: run A (old netlist, no floorplan, 50.77 MHz), attempt 2 (wide
+   bands, router1 and router2 did not converge because partition B filled
+   multiplier row 58), attempt 3 (edge-unit regions, not legalized). A few
+   flip-flops that sample the other partition end one or two columns outside
+   their half, so the region check of `make pnr` fails.
 2. **Solver partition misses 120 MHz out of context and its size.** The
    rebuilt partition routes at 105.12, 105.17 and 109.52 MHz (`NIN = 8`) and
    104.03 to 109.10 MHz (`NIN = 12`) against 120, and packs into 21,638 cells
@@ -183,10 +183,10 @@ Each missed target, failing test and unbuilt part, with its reason.
    The gate bench had been deadlocking since a change of `domain_reset`
    until this session found and fixed its wiring
    (`runs/tb/gate_unit_bench.md`).
-10. **Crossing delays not bounded in routed timing.** Every crossing is
-    listed and synchronized (clocks and resets chapter), but no routed run
-    of the current netlist exists to bound them, and nextpnr reports hold
-    only as violations.
+10. **Crossing delays bounded on two seeds only.** Attempt 4 gives the
+    routed delay of every pair of clocks on seeds 1 and 2 (at most 5.28 ns,
+    each below its receiving period). nextpnr reports hold only as
+    violations (none), so no hold slack figure exists.
 11. **Device restart in epoch 1.** After a core reset EPOCH is 1 again, so a
     host whose last session was in epoch 1 gets SESSION and cannot tell a
     restart from another host taking the device. The protocol chapter needs
@@ -194,15 +194,21 @@ Each missed target, failing test and unbuilt part, with its reason.
 12. **SOFT_RESET[3] over the link locks the host out.** Writing it holds the
     eth domain and the bridge in reset until a core reset
     (`eth_soft_reset_lockout` records this).
-13. **Reset sweeps.** The sweeps cover the gate, dac, rx and eth domains at
-    every offset of their crossings' transfers. An sdram reset sweep and the
-    core-to-gate and core-to-dac settings crossings are not swept, and an
-    access in the first core cycle after a gate, dac or sdram reset cannot
-    be placed from the pins (the next transfer lands about 25 cycles later).
-14. **Event codes.** 0x0D (DAC clamp) has no producer, because the analog
-    unit has no clamp output, and 0x05 (overrun) is never produced in a
-    test, because no circuit overruns. The RTL counts a shoot-through on an
-    incomplete frame, the model only on complete ones; no test covers it.
+13. **Reset sweeps.** The sweeps cover the gate, dac, rx, eth and sdram
+    domains at every offset of their crossings' transfers, and the
+    core-to-gate and core-to-dac settings crossings
+    (`runs/tb/reset_sweeps.md`). A SOFT_RESET cannot land inside a settings
+    transfer or a readback request from the pins, so those sweeps reset the
+    receiving side with PLL B (gate, dac and sdram together) and the core
+    side with PLL A (every domain). An access in the first core cycle after
+    a gate, dac or sdram reset cannot be placed from the pins (the next
+    transfer lands about 25 cycles later).
+14. **Event codes.** 0x05 (overrun) is never produced in a test, because no
+    circuit overruns. A short in the shortened first window after a gate
+    reset trips the line but is neither counted nor modelled, because no
+    step takes an incomplete frame (gate capture chapter). A 0x0D entry
+    carries the number of the step after the one that clamped, because the
+    scaling ends after the next step has started.
 15. **Shoot-through drains the link too little.** A modelled short of a
     pv_npc leg drops the DC link by 0.05 to 0.77 V where the reference drops
     17 to 20 V, because the coefficients of the link capacitor rows are
