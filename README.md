@@ -74,7 +74,7 @@ Figures name the run record they come from and the tree it names. "CI
 | Shoot-through on every pv_npc leg | flagged and modelled in its own step on each leg | within one step | yes | `runs/accuracy/shoot_through.md`, `shoot_through_npc` in the short list |
 | Solver partition against its own reference and the model | 15 of 15 cases, 37,853 checks per input count | word for word | yes | `rtl/solver/tb/run.sh` at f3b4cd7, `doc/solver_rtl.rst` |
 | RTL against the bit-exact model, short list at the pins | 107 of 107 lines, word for word, zero overruns, every bad input caught by its check | word for word | yes | CI 404d973 |
-| RTL against the bit-exact model, full list at the pins | 40 of 40 lines without `capture_lap`; every acceptance circuit 100,000 steps word for word, zero overruns; capture 32.0 MB/s written and 32.0 MB/s read back over UDP for 100 ms with no record lost or repeated, SDRAM busy 41.4% | word for word, every line | yes, except `capture_lap`, not run | `runs/tb/full_list_pins.md`, commit a63e7ed |
+| RTL against the bit-exact model, full list at the pins | 40 of 40 lines without `capture_lap`; every acceptance circuit 100,000 steps word for word, zero overruns; capture 32.0 MB/s written and 32.0 MB/s read back over UDP for 100 ms with no record lost or repeated, SDRAM busy 41.4%; `capture_lap` alone: 1,049,008 steps word for word, the ring wrapped, records older than a lap flagged overwritten | word for word, every line | yes | `runs/tb/full_list_pins.md` (a63e7ed), `runs/tb/capture_lap_pins.md` (a0a3c41) |
 | Gate-to-DAC latency, every edge | largest 2,724.4 ns (drifted clocks), 2,716.7 ns otherwise, 196,759 edges | 3000 ns | yes | same |
 | Four-state run (Icarus) of `hil_top` | 582,699 control samples without X or Z; a planted register without reset caught | no X or Z on a control output after reset | yes | `make -C tb icarus` at 612c887 with the cast of 99154fd, `runs/tb/fourstate_netlist.md` |
 | Smoke test of the synthesized netlist | 200 boost steps, 227 DAC frames and 8 bridge answers equal to the RTL word for word; a one-LSB coefficient change caught | passes | yes | `make -C tb netlist` at a63e7ed, `runs/tb/fourstate_netlist.md` |
@@ -163,10 +163,10 @@ Each missed target, failing test and unbuilt part, with its reason.
    streamed ones ends the loop as converged although the group may fail its
    consistency test, and one split can leave up to 1.4 ticks' worth of test
    value (design review, RS-3). Not changed in this revision.
-6. **Top-level `capture_lap` not run.** It needs about 1.05 s of simulated
-   time, about two hours of one core. The lap case passes in the capture
-   unit bench (`runs/tb/capture_lap_trcd3.md`), and every other line of the
-   full list passed at a63e7ed (`runs/tb/full_list_pins.md`).
+6. **Full list not rerun as a whole since a63e7ed.** `capture_lap` passed
+   alone at a0a3c41 (`runs/tb/capture_lap_pins.md`), and the new sweep,
+   clamp and shoot-through lines ran alone (`runs/tb/reset_sweeps.md`); the
+   other 40 lines last ran together at a63e7ed.
 7. **Readback rate.** 32 MB/s read back at the same time as 32 MB/s
    captured is shown at the pins at the capture rate (the test reads as
    records complete, 32.0 MB/s over 100 ms); the link's own maximum was not

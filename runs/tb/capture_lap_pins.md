@@ -1,0 +1,41 @@
+# Capture lap at the pins
+
+`capture_lap` of the full list ran alone at the top level on commit a0a3c41,
+seed 1, with `--steps 1048900`, in a copy of that commit:
+
+    make -C tb build cases
+    build/tb/obj/Vtb_top --test capture_lap --steps 1048900 --cases build/tb/cases --tb-cases tests/cases/tb
+
+It was started directly rather than through `tb/run_list.sh`, because the
+list runner stops a test after 1,800 s and this one needs about 1.5 hours.
+It shared the 15-core machine with place-and-route and other testbench runs.
+
+## Result
+
+PASS in 5,503.8 s of wall time for 1,050.7 ms of simulated time. The boost
+circuit ran 1,050,707 steps, 1,049,008 of them compared word for word with
+the bit-exact model, while the capture unit wrote one record a step into the
+ring of 2^20 records and wrapped it.
+
+```
+  1048910 records written
+  retry of record 100 after the wrap: 0 records, flags 0x1, head 1048912
+  record 287, more than a lap old: 0 records, flags 0x1
+  record 341, the oldest in the ring: 0 records, flags 0x1, head 1048918
+  records 1048819 to 1048850 inside the lap read back clean
+  1048947 records written at the SDRAM pins, 1048947 checked against the model, 0 lost to resets, record 0 is step 1706
+  latency: 2001 edges, min 1723.3 ns, mean 2219.8 ns, max 2716.7 ns, bound 3000 ns, 0 edges outside compared windows
+PASS capture_lap (5503.8 s)
+```
+
+A request for a record more than a lap old, and a retry of an early record
+after the wrap, were answered with no records and the overwritten flag
+(0x1), as the capture chapter specifies for the lap case (design review
+R2-5). Every record written at the SDRAM pins equalled the model's record
+of its step. Counters matched the model (OVERRUN_COUNT 0, two fallback steps
+before the first frame).
+
+## Not checked
+
+Only seed 1 ran, without drifting clocks and without the DAC clamp, the
+sweep and the capture readback timing changes that came after a0a3c41.
