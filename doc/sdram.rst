@@ -265,7 +265,9 @@ streams the 16 channel words to the write port at word address
 The write head ``W`` becomes ``n + 1`` when the first word of record ``n`` is
 taken by the controller, which is no later than the WRITE command of that
 word. ``write_floor`` is the oldest record still readable, the larger of
-``W - 2^20`` and the number of the first record written after a gap.
+``W - 2^20`` and the number of the first record written after a gap. It
+leaves the writer through a register, so in every cycle it gives the floor of
+the cycle before, while ``W`` is current.
 
 Neither Gray pointer is ever reset. A reset of either domain closes the
 crossing through the handshake of the clocks and resets chapter, and while
@@ -301,21 +303,31 @@ Readback
 
 Two units serve a CAPTURE_READ. ``capture_readback`` runs on ``clk_sdram``
 between ``capture_answer`` and the read port of the controller. It takes a
-first record number and a count (at most 32), reads ``W`` and
-``write_floor``, issues the reads record by record in ring order and passes
-each word on as it returns. One cycle after the last word it gives the
-trailer fields, with the overwritten flag decided at that moment as the
-capture chapter says.
+first record number and a count (at most 32), reads ``W`` in the cycle of
+the request and ``write_floor`` one cycle later, so both belong to the cycle
+of the request. It compares them with the first record in the next cycle,
+decides the answer in the one after, issues the reads record by record in
+ring order and passes each word on as it returns. In the cycle in which the
+last word leaves, it takes ``W`` for the trailer. In the next cycle it decides
+the overwritten flag against the floor of that same cycle, as the capture
+chapter says, and the trailer fields follow two cycles after the last word.
+No two 64-bit compares or subtractions are chained in one ``clk_sdram`` cycle
+on this path.
 
 ``capture_answer`` is the crossing to ``clk_eth`` and the port of the bridge.
 It holds one dual-clock block RAM of 1024 words. Record words go into a ring
 of 512 words as they arrive, and their count crosses to ``clk_eth`` as a
 10-bit Gray pointer, so the Ethernet side sends them toward the bridge while
-the SDRAM side still reads. The 10 trailer words are written above the ring,
-and two cycles after the last of them the answer toggle flips. The Ethernet
-side sends the trailer once it has seen the toggle and sent every record
-word. Each word leaves low byte first, so the trailer fields are stored with
-their bytes swapped.
+the SDRAM side still reads. The Ethernet side converts the synchronized
+pointer to binary in a register and compares it with its own read address in
+another, so a record word becomes visible two ``clk_eth`` cycles after it
+leaves the synchronizer. The 10 trailer words are written above the ring,
+and two cycles after the last of them the answer toggle flips. That is at
+least 12 ``clk_sdram`` cycles after the last record word, far more than the
+two extra ``clk_eth`` cycles of the pointer, so the Ethernet side never sees
+the toggle before the last record word. It sends the trailer once it has seen
+the toggle and sent every record word. Each word leaves low byte first, so
+the trailer fields are stored with their bytes swapped.
 
 A request crosses as a toggle, with its first record and count held in
 ``clk_eth`` registers until the answer toggle follows. The Ethernet side

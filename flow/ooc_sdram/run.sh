@@ -10,12 +10,12 @@ for tool in yosys nextpnr-ecp5 python3; do
     command -v "$tool" >/dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
 
-# synthesize the three blocks
+# synthesize the four blocks
 echo "synthesis"
 yosys -q -l "$out/synth.log" -s flow/ooc_sdram/synth.ys
 
 # place and route side by side, one core each
-for block in sdram_controller capture_unit capture_readback; do
+for block in sdram_controller capture_unit capture_readback capture_answer; do
     echo "place and route $block, seed $seed"
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 133 \
         --pre-pack flow/ooc_sdram/clocks.py --threads 1 --seed "$seed" \
@@ -35,4 +35,4 @@ if python3 flow/ooc_sdram/summary.py "$out/empty" sdram_controller > "$out/negat
 fi
 
 # summarize; fails on a missing figure or a missed clock
-python3 flow/ooc_sdram/summary.py "$out" sdram_controller capture_unit capture_readback
+python3 flow/ooc_sdram/summary.py "$out" sdram_controller capture_unit capture_readback capture_answer

@@ -7,7 +7,7 @@ import re
 import sys
 
 # the clock targets of the runs, a third above the clocks of the image
-TARGETS = {"clk_sdram": 133.0, "clk_core": 120.0}
+TARGETS = {"clk_sdram": 133.0, "clk_core": 120.0, "clk_eth": 166.0}
 
 
 def utilization(report):

@@ -15,3 +15,9 @@ read_slang -f rtl/capture/files.f --top capture_readback
 synth_ecp5 -top capture_readback
 tee -q -o build/sdram/ooc/capture_readback_stat.txt stat
 write_json build/sdram/ooc/capture_readback.json
+design -reset
+
+read_slang rtl/common/sync_bit.sv -f rtl/capture/files.f --top capture_answer
+synth_ecp5 -top capture_answer
+tee -q -o build/sdram/ooc/capture_answer_stat.txt stat
+write_json build/sdram/ooc/capture_answer.json

@@ -199,7 +199,8 @@ module capture_answer (
 
     stream_t stream;
     logic [9:0] fetch;
-    logic [9:0] write_binary;
+    logic [9:0] write_binary = '0;
+    logic words_waiting = 1'b0;
     logic fetch_moved;
     logic [15:0] current;
     logic [15:0] local_current;
@@ -209,6 +210,8 @@ module capture_answer (
     logic current_last;
     logic phase;
     logic take;
+    logic idle_ready;
+    logic start;
     logic accept;
     logic word_done;
     logic word_ready;
@@ -220,7 +223,6 @@ module capture_answer (
     logic [15:0] local_next;
     logic local_last;
 
-    assign write_binary = from_gray(write_sync);
     assign take = request_valid && request_ready;
     assign accept = answer_valid && answer_ready;
     assign word_done = !current_valid || accept && phase;
@@ -229,7 +231,13 @@ module capture_answer (
     // A request that finds the SDRAM side closed is answered here at once
     // with a trailer of no records, so a reset of the SDRAM domain never
     // holds up the bridge.
-    assign request_ready = !rst_eth && stream == E_IDLE && (!eth_open || !outstanding);
+    assign idle_ready = stream == E_IDLE && (!eth_open || !outstanding);
+    assign request_ready = !rst_eth && idle_ready;
+
+    // Start the stream without the reset term of request_ready. The reset
+    // clears the stream registers anyway, and the term would otherwise sit on
+    // the path from the reset tree to the enable of fetch.
+    assign start = request_valid && idle_ready;
 
     // Words from the block RAM go straight into their own register, and the
     // local words into another, to keep the unregistered RAM output off a
@@ -243,8 +251,18 @@ module capture_answer (
     assign local_next = pad_left != '0 ? 16'd0
                       : trailer_word(local_index, held_first, local_records, local_flags, 64'd0);
     assign local_last = pad_left == '0 && local_index == 4'(TRAILER_WORDS - 1);
-    assign word_ready = stream == E_RECORDS && fetch != write_binary && !fetch_moved
+    assign word_ready = stream == E_RECORDS && words_waiting && !fetch_moved
                      || stream == E_TRAILER && fetch != 10'(TRAILER_WORDS) && !fetch_moved;
+
+    // Register the pointer and its compare with fetch to keep the
+    // synchronizers off the fetch decision. The compare is read only while
+    // fetch_moved is low, when fetch has not changed since it was taken, and
+    // the two cycles of lag cannot end an answer early because the answer
+    // toggle follows the last record word by more than ten SDRAM cycles.
+    always_ff @(posedge clk_eth) begin
+        write_binary <= from_gray(write_sync);
+        words_waiting <= fetch != write_binary;
+    end
 
     always_ff @(posedge clk_eth)
         if (take) begin
@@ -279,7 +297,7 @@ module capture_answer (
 
             case (stream)
                 E_IDLE:
-                    if (take) begin
+                    if (start) begin
                         words_sent <= '0;
                         pad_left <= '0;
                         local_index <= '0;
@@ -311,7 +329,7 @@ module capture_answer (
                         fetch <= fetch + 10'd1;
                         fetch_moved <= 1'b1;
                         words_sent <= words_sent + 10'd1;
-                    end else if (!outstanding && fetch == write_binary && !fetch_moved) begin
+                    end else if (!outstanding && !words_waiting && !fetch_moved) begin
                         stream <= E_TRAILER;
                         fetch <= '0;
                         fetch_moved <= 1'b1;

@@ -35,18 +35,22 @@ module capture_readback #(
 
     typedef enum logic [2:0] {
         S_IDLE,
+        S_COMPARE,
         S_DECIDE,
         S_READ,
         S_DRAIN,
-        S_FINISH
+        S_FINISH,
+        S_FLAG
     } state_t;
 
     state_t state;
     logic [63:0] first;
     logic [5:0] count;
     logic [63:0] head_at_request;
-    logic [63:0] floor_at_request;
+    logic below_floor;
+    logic not_written;
     logic [63:0] available;
+    logic short;
     logic [5:0] records;
     logic cut;
     logic [RING_BITS-1:0] ring;
@@ -55,7 +59,7 @@ module capture_readback #(
     logic [9:0] words_left;
 
     assign request_ready = state == S_IDLE && !rst_sdram;
-    assign available = head_at_request - first;
+    assign short = available[63:6] == '0 && available[5:0] < count;
 
     // reads, record by record, in ring order
     assign read_valid = state == S_READ;
@@ -68,7 +72,9 @@ module capture_readback #(
             first <= '0;
             count <= '0;
             head_at_request <= '0;
-            floor_at_request <= '0;
+            below_floor <= 1'b0;
+            not_written <= 1'b0;
+            available <= '0;
             records <= '0;
             cut <= 1'b0;
             ring <= '0;
@@ -87,12 +93,21 @@ module capture_readback #(
             case (state)
                 S_IDLE:
                     if (request_valid) begin
-                        state <= S_DECIDE;
+                        state <= S_COMPARE;
                         first <= request_first;
                         count <= request_count > 6'd32 ? 6'd32 : request_count;
                         head_at_request <= write_head;
-                        floor_at_request <= write_floor;
                     end
+
+                // write_floor lags write_head by a cycle, so the floor of the
+                // request cycle arrives here
+                S_COMPARE: begin
+                    below_floor <= first < write_floor;
+                    not_written <= first >= head_at_request;
+                    available <= head_at_request - first;
+                    state <= S_DECIDE;
+                end
+
                 S_DECIDE: begin
                     header_first <= first;
                     header_head <= head_at_request;
@@ -104,20 +119,20 @@ module capture_readback #(
                         header_flags <= '0;
                         header_valid <= 1'b1;
                         state <= S_IDLE;
-                    end else if (first < floor_at_request) begin
+                    end else if (below_floor) begin
                         header_records <= '0;
                         header_flags <= FLAG_OVERWRITTEN;
                         header_valid <= 1'b1;
                         state <= S_IDLE;
-                    end else if (first >= head_at_request) begin
+                    end else if (not_written) begin
                         header_records <= '0;
                         header_flags <= FLAG_NOT_WRITTEN;
                         header_valid <= 1'b1;
                         state <= S_IDLE;
                     end else begin
-                        records <= available < 64'(count) ? 6'(available) : count;
-                        cut <= available < 64'(count);
-                        words_left <= available < 64'(count) ? {available[5:0], 4'd0} : {count, 4'd0};
+                        records <= short ? available[5:0] : count;
+                        cut <= short;
+                        words_left <= short ? {available[5:0], 4'd0} : {count, 4'd0};
                         state <= S_READ;
                     end
                 end
@@ -134,12 +149,17 @@ module capture_readback #(
                 S_DRAIN:
                     if (words_left == '0 || words_left == 10'd1 && read_data_valid)
                         state <= S_FINISH;
-                default: begin
-                    // decided only now that the last word is in
+
+                // decide only now that the last word is in, with the head of
+                // this cycle and, a cycle later, the floor of this cycle
+                S_FINISH: begin
                     header_records <= 16'(records);
+                    header_head <= write_head;
+                    state <= S_FLAG;
+                end
+                default: begin
                     header_flags <= (cut ? FLAG_NOT_WRITTEN : '0)
                                   | (first < write_floor ? FLAG_OVERWRITTEN : '0);
-                    header_head <= write_head;
                     header_valid <= 1'b1;
                     state <= S_IDLE;
                 end

@@ -134,23 +134,32 @@ module capture_writer #(
     logic [63:0] lap_floor;
 
     // A record cut off in the middle leaves its slot half written, so nothing
-    // up to it is readable.
+    // up to it is readable. The lap floor is set beside the head from the
+    // same record number to keep one 64-bit chain from feeding another.
+    // Record n moves the head to n + 1, which is above one lap when
+    // n >= 2^RING_BITS.
     always_ff @(posedge clk)
         if (rst) begin
             write_head <= '0;
+            lap_floor <= '0;
             gap_floor <= '0;
         end else if (sdram_clear && state == S_STREAM && (index != 4'd0 || write_ready)) begin
             gap_floor <= write_head;
         end else if (state == S_STREAM && write_ready && index == 4'd0) begin
             write_head <= number + 64'd1;
+            lap_floor <= number[63:RING_BITS] != '0 ? number - 64'(2 ** RING_BITS - 1) : '0;
             if (number != write_head)
                 gap_floor <= number;
         end
 
-    assign lap_floor = write_head > 64'(2 ** RING_BITS) ? write_head - 64'(2 ** RING_BITS) : '0;
-
-    always_comb
-        write_floor = gap_floor > lap_floor ? gap_floor : lap_floor;
+    // The floor leaves through a register, so write_floor in a cycle is the
+    // floor of the cycle before, while write_head is current. A reader that
+    // pairs the two must take the floor one cycle after the head.
+    always_ff @(posedge clk)
+        if (rst)
+            write_floor <= '0;
+        else
+            write_floor <= gap_floor > lap_floor ? gap_floor : lap_floor;
 
     // head snapshot for the core clock
     (* async_reg = "true" *) logic request_meta = 1'b0;

@@ -547,6 +547,76 @@ module capture_unit_tb #(
         if (request_valid && request_ready)
             taken_cycle = answer_cycles;
 
+    // decisions of the readback against the floor of their own cycle
+    // The floor of a cycle is the larger of the gap floor and one lap below
+    // the head, as the writer holds them in that cycle. A request is decided
+    // on the head and floor of the cycle in which the readback takes it. The
+    // overwritten flag of an answer with records uses those of the cycle in
+    // which its last word leaves the readback.
+    logic [63:0] floor_before = '0;
+    logic reset_before = 1'b1;
+    logic [63:0] request_head = '0;
+    logic [63:0] request_floor = '0;
+    logic [63:0] request_records = '0;
+    logic [63:0] last_word_head = '0;
+    logic [63:0] last_word_floor = '0;
+    int decisions = 0;
+
+    function automatic logic [63:0] floor_of(logic [63:0] head, logic [63:0] gap);
+        logic [63:0] lap;
+
+        lap = head > 64'(2 ** RING_BITS) ? head - 64'(2 ** RING_BITS) : '0;
+        return gap > lap ? gap : lap;
+    endfunction
+
+    always @(posedge clk_sdram) begin
+        logic [63:0] floor;
+        logic [15:0] flags;
+        logic [63:0] records;
+
+        floor = floor_of(write_head, dut.u_writer.gap_floor);
+
+        // check the floor port, one cycle behind
+        if (!rst_sdram)
+            check(write_floor == (reset_before ? '0 : floor_before), "floor",
+                  $sformatf("write_floor %0d, floor of the cycle before %0d", write_floor, floor_before));
+
+        // note the head and floor of each decision cycle
+        if (readback_request_valid && readback_request_ready) begin
+            request_head = write_head;
+            request_floor = floor;
+            request_records = 64'(readback_count > 6'd32 ? 6'd32 : readback_count);
+        end
+        if (data_valid) begin
+            last_word_head = write_head;
+            last_word_floor = floor;
+        end
+
+        // compare each header with the rules
+        if (header_valid && !rst_sdram) begin
+            decisions++;
+            if (request_records == 0 || header_first < request_floor || header_first >= request_head) begin
+                records = '0;
+                flags = request_records == 0 ? 16'd0 : header_first < request_floor ? 16'd1 : 16'd2;
+                check(header_head == request_head, "decision",
+                      $sformatf("head %0d in the header, %0d at the request", header_head, request_head));
+            end else begin
+                records = request_head - header_first < request_records ? request_head - header_first
+                                                                        : request_records;
+                flags = {14'd0, records < request_records, header_first < last_word_floor};
+                check(header_head == last_word_head, "decision",
+                      $sformatf("head %0d in the header, %0d at the last word", header_head, last_word_head));
+            end
+            check(64'(header_records) == records && header_flags == flags, "decision",
+                  $sformatf("record %0d: %0d records, flags %0h against %0d, %0h (floor %0d at the request, %0d at the last word)",
+                            header_first, header_records, header_flags, records, flags, request_floor,
+                            last_word_floor));
+        end
+
+        floor_before = floor;
+        reset_before = rst_sdram;
+    end
+
     // A request goes in on clk_eth and its answer, records and then the
     // 20-byte trailer, is parsed once its last byte is in. An answer cut by
     // a reset of the eth domain returns flags 16'hFFFF.
@@ -1158,6 +1228,7 @@ module capture_unit_tb #(
             default: check(0, "test", {"unknown test ", test});
         endcase
 
+        $display("%s: %0d readback decisions checked against the floor of their cycle", test, decisions);
         check(phantoms == 0, "phantom", $sformatf("%0d records written twice or out of order", phantoms));
         check(u_board.u_sdram.errors == 0, "sdram", $sformatf("%0d SDRAM model errors", u_board.u_sdram.errors));
         if (failures == 0) begin

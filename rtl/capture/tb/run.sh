@@ -74,7 +74,7 @@ expect_fail() {
 
 # faulty copies of the design, one change each
 late_flag=$(fault late_flag rtl/capture/capture_readback.sv \
-    "(first < write_floor ? FLAG_OVERWRITTEN" "(first < floor_at_request ? FLAG_OVERWRITTEN")
+    "(first < write_floor ? FLAG_OVERWRITTEN" "(below_floor ? FLAG_OVERWRITTEN")
 rounding=$(fault rounding rtl/capture/capture_record.sv "+ 19'sd2) >>> 2" "+ 19'sd0) >>> 2")
 pointer_zero=$(fault pointer_zero rtl/capture/capture_writer.sv \
     "            read_binary <= write_binary;" "            read_binary <= '0;")
@@ -83,7 +83,11 @@ edge_as_level=$(fault edge_as_level rtl/capture/capture_record.sv \
     "2'd2: hit = above && previous_valid && !was_above;" "2'd2: hit = above;")
 head_high=$(fault head_high rtl/capture/capture_unit.sv "head_high <= head_core[63:32];" "head_high <= head_core[31:0];")
 read_only=$(fault read_only rtl/capture/capture_unit.sv "reg_write && reg_addr[6:2] > 5'h13" "reg_write && reg_addr[6:2] > 5'h17")
-no_cut=$(fault no_cut rtl/capture/capture_readback.sv "cut <= available < 64'(count);" "cut <= 1'b0;")
+no_cut=$(fault no_cut rtl/capture/capture_readback.sv "cut <= short;" "cut <= 1'b0;")
+floor_stale=$(fault floor_stale rtl/capture/capture_writer.sv \
+    "            write_floor <= gap_floor > lap_floor" "            if (state == S_IDLE) write_floor <= gap_floor > lap_floor")
+floor_equal=$(fault floor_equal rtl/capture/capture_readback.sv \
+    "below_floor <= first < write_floor;" "below_floor <= first <= write_floor;")
 single_word=$(fault single_word rtl/sdram/sdram_controller.sv "parameter int MAX_BURST = 32," "parameter int MAX_BURST = 1,")
 count_zero=$(fault count_zero rtl/capture/capture_readback.sv "if (count == '0) begin" "if (1'b0) begin")
 no_local=$(fault no_local rtl/capture/capture_answer.sv \
@@ -105,7 +109,7 @@ set -- "good $ROOT" "lap $ROOT -GRING_BITS=6" "late_flag $late_flag -GRING_BITS=
     "head_high $head_high" "read_only $read_only" "no_cut $no_cut" "single_word $single_word" \
     "count_zero $count_zero -GRING_BITS=6" "no_local $no_local" "no_absorb $no_absorb" \
     "stale_answer $stale_answer" "byte_order $byte_order" "no_finish $no_finish" "source_order $source_order" \
-    "extra_word $extra_word -GRING_BITS=6"
+    "extra_word $extra_word -GRING_BITS=6" "floor_stale $floor_stale -GRING_BITS=6" "floor_equal $floor_equal -GRING_BITS=6"
 running=0
 for variant in "$@"; do
     echo "build ${variant%% *}"
@@ -154,6 +158,8 @@ expect_fail negative_byte_order "FAIL data" "$BUILD/byte_order/byte_order" +test
 expect_fail negative_finish "FAIL packet\|FAIL answer" "$BUILD/no_finish/no_finish" +test=reset_sdram
 expect_fail negative_source "FAIL trigger_event" "$BUILD/source_order/source_order" +test=triggers
 expect_fail negative_hang "FAIL answer" "$BUILD/extra_word/extra_word" +test=capture_lap
+expect_fail negative_floor_port "FAIL floor" "$BUILD/floor_stale/floor_stale" +test=capture_lap
+expect_fail negative_floor_decision "FAIL decision" "$BUILD/floor_equal/floor_equal" +test=capture_lap
 
 if [ $FAILED -ne 0 ]; then
     echo "capture unit tests FAILED"
