@@ -89,7 +89,7 @@ Figures name the run record they come from and the tree it names. "CI
 | Capture answer, MDIO engine, event sources out of context | 172.4 and 179.3, 264.0, 359.7 MHz | 166, 120, 120 MHz | yes | `doc/sdram.rst`, `doc/ethernet.rst`, `doc/events.rst` |
 | SDRAM controller and capture out of context | 148 to 190 MHz | 133 and 120 MHz | yes | `runs/ooc/sdram_capture.md` |
 | Flash controller, event log, encoder out of context | 124 to 217 MHz | 120 and 200 MHz | yes | `runs/ooc/misc.md` |
-| Whole image, place and route with the floorplan | attempt 4 (column halves, router1), seeds 1 and 2 routed: `clk_core` 71.48 and 74.51 MHz, `clk_gate` 140.51 and 155.98, `clk_sdram` 74.32 and 79.00, `clk_eth` 101.31 and 106.26, `rgmii_rxc` 138.29 and 151.65, `clk_dac` 167.11 and 150.58, no hold violation; a few sampling flip-flops one or two columns outside their half | every clock, hold too, committed seed and one of three others | no | `runs/pnr/floorplan_attempt4.md`, netlist of a0a3c41 |
+| Whole image, place and route with the floorplan | attempt 4 (column halves, router1), seeds 1 to 4 routed: `clk_core` 70.78 to 74.51 MHz, `clk_gate` 139.86 to 155.98 (met on seed 2 only), `clk_sdram` 74.32 to 79.00, `clk_eth` 101.31 to 117.41, `rgmii_rxc` 138.29 to 151.65, `clk_dac` 150.58 to 177.53, no hold violation; 2 to 6 sampling flip-flops one or two columns outside their half | every clock, hold too, committed seed and one of three others | no | `runs/pnr/floorplan_attempt4.md`, netlist of a0a3c41 |
 | Routed crossing delays | at most 5.28 ns between clocks (`clk_eth` to `clk_core`), each below its receiving period; pads up to 8.05 ns | bounded | yes, on the two routed seeds | same |
 | Logic use after packing | 67,598 of 83,640 logic cells (80.8%), 43,956 FF, 68 DP16KD, 104 MULT18X18D | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | same |
 | CI wall time, fresh clone | 18 min 3 s, 12 of 12 stages, on a machine shared with place and route and testbench runs; synth 550 s, tb 621 s, planted 806 s | 20 minutes | yes | CI 404d973 (`runs/ci/clean_clone_404d973.md`) |
@@ -117,10 +117,10 @@ Each missed target, failing test and unbuilt part, with its reason.
 
 1. **Whole image misses `clk_core`, `clk_sdram`, `clk_eth` and, on one
    seed, `clk_gate`.** Attempt 4 (`flow/floorplan_halves.tsv`, router1)
-   routed seeds 1 and 2 of the netlist of a0a3c41: `clk_core` 71.48 and
-   74.51 MHz against 90, `clk_sdram` 74.32 and 79.00 against 100, `clk_eth`
-   101.31 and 106.26 against 125, `clk_gate` 140.51 (seed 1) and 155.98
-   against 150 (`runs/pnr/floorplan_attempt4.md`). The worst paths are the
+   routed seeds 1 to 4 of the netlist of a0a3c41: `clk_core` 70.78 to
+   74.51 MHz against 90, `clk_sdram` 74.32 to 79.00 against 100, `clk_eth`
+   101.31 to 117.41 against 125, `clk_gate` 139.86 to 155.98 against 150
+   (met on seed 2 only) (`runs/pnr/floorplan_attempt4.md`). The worst paths are the
    scheduler's combinational `step_start` and `step_clear` across the die
    (82% routing), three 64-bit carry chains in series between the capture
    writer's floor and the readback decision, and the eth reset and a

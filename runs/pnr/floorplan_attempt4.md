@@ -56,19 +56,24 @@ and the estimated wire length fell from about 570,000 to 480,000.
 
 ## Results
 
-| Clock | Target MHz | Seed 1 | Seed 2 |
-|---|---|---|---|
-| `clk_core` | 90 | 71.48 | 74.51 |
-| `clk_gate` | 150 | 140.51 | 155.98 |
-| `clk_sdram` | 100 | 74.32 | 79.00 |
-| `clk_eth` | 125 | 101.31 | 106.26 |
-| `rgmii_rxc` | 125 | 138.29 | 151.65 |
-| `clk_dac` | 50 | 167.11 | 150.58 |
-| `clk_osc` | 25 | 362.06 | 423.19 |
-| hold violations | 0 | 0 | 0 |
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `clk_core` | 90 | 71.48 | 74.51 | 70.78 | 71.34 |
+| `clk_gate` | 150 | 140.51 | 155.98 | 141.74 | 139.86 |
+| `clk_sdram` | 100 | 74.32 | 79.00 | 78.98 | 77.05 |
+| `clk_eth` | 125 | 101.31 | 106.26 | 104.53 | 117.41 |
+| `rgmii_rxc` | 125 | 138.29 | 151.65 | 139.00 | 140.90 |
+| `clk_dac` | 50 | 167.11 | 150.58 | 177.53 | 176.71 |
+| `clk_osc` | 25 | 362.06 | 423.19 | 342.70 | 397.14 |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+| cells outside their half | 0 | 5 | 2 | 6 | 3 |
 
-Seeds 3 and 4 were started an hour later on the same table and are
-reported below when they finish.
+Seeds 3 and 4 were started an hour after seeds 1 and 2, on the same
+netlist and table, and finished at 04:33 and 04:32. Their worst `clk_core`
+path is the same as on seeds 1 and 2 (14.13 and 14.02 ns, 82% and 83%
+routing). On seed 4 the worst `clk_gate` path runs from `u_patterns` in row
+21 to `u_tally` in row 88. Gate capture has no region and was placed in
+pieces over the whole left half, from row 2 to row 93.
 
 Worst paths:
 
