@@ -118,11 +118,11 @@ $(BUILD)/pass/lint: $(BUILD)/stamps/rtl
 
 $(BUILD)/stamps/tb: FORCE
 	@$(STAMP) $@ --dirs tb rtl model compiler tests/cases --tools verilator g++
-# planted faults run the planted list, a shorter cut of the short list
+# A planted copy runs the planted list, a shorter cut of the short list. It skips the
+# testbench lint, because a copy changes no testbench file and its RTL is linted by test-lint.
 .PHONY: test-tb-planted
 test-tb-planted:
 	test -f tb/Makefile || { echo "tb/Makefile is missing, so the testbench cannot run"; exit 1; }
-	$(PEER_MAKE) -C tb lint
 	$(PEER_MAKE) -C tb planted
 
 # The short list runs six tests at a time, so that it stays within the CI time.

@@ -117,8 +117,8 @@ that collects no test (exit 5) fails its stage.
      - the flash layout check on the blink design
      - 13 s
    * - ``planted``
-     - the planted faults, three at a time, each RTL fault on the planted
-       testbench list
+     - the planted faults, three rows at a time, each RTL row on a testbench
+       built from its copy through ccache
      - 405 s
 
 The times are those of a run of ``.ci/run`` in a fresh clone with an empty
@@ -251,7 +251,9 @@ recorded in each row, from the LPF, ``flow/settings.mk`` and the RTL in
 ``rtl/files.f``, and picks each line's fault from a fixed list of operators:
 ``invert_condition``, ``swap_operands``, ``change_constant``,
 ``swap_logic_operator``, ``drop_locate``, ``change_io_type``,
-``change_flow_option`` and ``add_waiver_option``. Each row of
+``change_flow_option`` and ``add_waiver_option``. ``--under`` limits an RTL
+draw to the sources in one folder, for example ``--under rtl/sdram``, and the
+draw leaves out the stand-ins for unbuilt units (``*_stub.sv``). Each row of
 ``tests/planted/faults.csv`` names the checks that must catch it. The table
 is committed before a run. Later draws only add rows. A row leaves the table
 only when its line is gone (``plant_faults.py prune``) or, for RTL, when the
@@ -259,9 +261,49 @@ planted line does not elaborate, which the draw tests itself. A fault shown to
 be equivalent keeps its row with status ``equivalent`` and a reason, and
 another is drawn.
 
-The ``planted`` stage copies the tree into ``build/flow/planted``, runs every
-named check on an unplanted copy first, then plants each fault in its own copy
-and fails unless one of its checks fails.
+The ``planted`` stage takes one snapshot of the tree into
+``build/flow/planted``, plants each fault in its own copy of it, three rows at
+a time, and fails unless one of each row's checks fails on its copy. A check
+counts for a row only where it passes on an unplanted copy. The quick checks
+of this baseline run before the rows. Its testbench check runs beside them
+and is judged when every row has finished.
+
+An RTL row runs ``lint`` and ``tb``. Its ``tb`` check builds the testbench
+from the copy's own RTL and runs the planted list, a shorter cut of the short
+list (testbench chapter, planted list). The copies avoid most of a full
+testbench build in the following ways.
+
+* The unplanted copy builds the testbench and compiles the circuits before
+  any RTL row builds. Every copy takes the compiled circuits and the model
+  library from it with their dates, because no row changes the compiler or
+  the model.
+* Every C++ compile goes through ccache. The stage sets ``OBJCACHE=ccache``,
+  which Verilator's own makefile puts in front of each compile, and keeps the
+  cache in ``build/flow/planted/ccache``. ``CCACHE_BASEDIR`` turns the paths
+  inside ``build/flow/planted`` into relative ones, so every copy finds the
+  objects of the unplanted copy.
+* Verilator joins its output into as many files as it has build jobs (three
+  here), so a planted line would recompile a third of the model. The stage
+  builds with ``OUTPUT_GROUPS=0``, which keeps the 26 generated files apart.
+  A planted line changes one of them, so a copy recompiles one file and links.
+* ``tb/Makefile`` names ``tb/tb_top.sv`` by its path inside the tree. With an
+  absolute path, three of the generated files would hold the copy's folder
+  and differ in every copy.
+* The copies skip the testbench lint, because they change no testbench file
+  and ``lint`` checks their RTL. The ``tb`` stage still runs it.
+
+A ``tb`` check catches a fault only when the planted list closes with a
+failure count above zero. A copy that stops before its tests run fails the
+stage, so that a broken build never passes for a catch. The stage removes the
+calling make's variables (``BUILD`` among them) from the environment of every
+copy, so each copy keeps its results in its own ``build`` folder. Without
+ccache the stage prints a warning and every copy compiles its testbench in
+full.
+
+The table below gives the outcome of every row in the stage run of the run
+record ``runs/ci/planted_faults.md``, made on a0a3c41 with the planted-fault
+changes on four cores. The stage took 530 s there, against 1357 s for the same
+rows and list with the runner of a0a3c41, which built every copy in full.
 
 .. list-table::
    :header-rows: 1
@@ -280,27 +322,37 @@ and fails unless one of its checks fails.
      - caught by ``pins``
    * - F004
      - placer ``heap``
-     - equivalent, missed by ``flowcheck`` and ``flash``
+     - equivalent, not run
    * - F005
      - package ``CABGA382``
      - caught by ``flowcheck`` and ``flash``
    * - F007
-     - ``||`` to ``&&`` in a reset acknowledge of ``hil_resets``
-     - not caught, the baseline of ``tb`` fails
+     - ``||`` to ``&&`` in the gate domain's reset acknowledge of
+       ``hil_resets``
+     - caught by ``tb``, nine of the ten tests fail
    * - F008
      - ``&&`` to ``||`` in ``req_ready`` of ``reg_bus``
-     - not caught, the baseline of ``tb`` fails
-   * - F009
-     - ``18'd0`` to ``18'd1`` in the solver's source unit
-     - not caught, the baseline of ``tb`` fails
+     - equivalent at the pins, not run
+   * - F010
+     - sequence number 2 expected after an OPEN in the bridge protocol
+     - caught by ``tb``, every test fails
+   * - F011
+     - tRP counter of the SDRAM controller started at 2
+     - caught by ``tb`` (``drifting_clocks``)
+   * - F012
+     - capture answer marks every record word as the last, so it ends after
+       one word
+     - caught by ``tb`` (``capture_stream``)
+   * - F013
+     - header-byte test of the flash controller's shift state inverted
+     - caught by ``tb`` (``flash_update``)
 
-F006 left the table because its line in the solver's register block was
-rewritten. The RTL rows name ``lint`` and ``tb``. Lint does not see these faults, and
-``make -C tb short`` took 284 s and failed 14 of its 28 tests on the
-unplanted tree, so the stage fails until the testbench passes and catches
-them. A check counts for a fault only where it passes on the unplanted copy,
-and every copy is taken from one snapshot of the tree. The draw
-leaves out the stand-ins for unbuilt units (``*_stub.sv``).
+F006 and F009 left the table because their lines in the solver were
+rewritten. F011, F012 and F013 were drawn with
+``--under`` and seeds 11, 12 and 13. The first run of those rows missed all
+three, because the planted list had no test of the SDRAM timing, the capture
+readback or the flash. The three lines of the short list that catch them were
+then added to the planted list.
 
 Release
 -------

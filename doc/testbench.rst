@@ -499,6 +499,35 @@ binary, the coverage summary must fail 50% against 90%, and the lint must
 catch a planted width mismatch. The short list also holds a run with a
 missing image, which must fail as a setup error.
 
+Planted list
+------------
+
+The planted stage builds the testbench from every copy of the design that
+carries a planted RTL fault and runs ``tests/cases/tb/planted.list`` on it
+(flow chapter, planted faults). The list is a shorter cut of the short list
+without bad inputs, and every line must pass on the unplanted tree. A line
+joins it only from the short list, and only when a planted row is missed
+without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lines
+     - What they catch
+   * - ``accept_boost``, ``accept_drive``, ``full_capacity``,
+       ``reset_each_domain``, ``commit_gate_reset``, ``gate_reset_realign``,
+       ``gate_reset_bank``
+     - faults in the solver path, the bridge and the resets, through the
+       comparison with the model
+   * - ``drifting_clocks 500 --rx-ppm -250``
+     - SDRAM command timing one cycle short. At 100 MHz a tRP of two cycles
+       is exactly 20 ns and passes ``sdram_checks``, but with the oscillator
+       50 ppm fast the SDRAM model measures 19,999 ps.
+   * - ``capture_stream 300``
+     - capture records and their readback
+   * - ``flash_update 0``
+     - the flash command sequence
+
 Adding models and tests
 -----------------------
 

@@ -7,10 +7,10 @@ import glob
 import os
 import random
 import re
-import shlex
 import shutil
 import subprocess
 import sys
+import threading
 import time
 from concurrent.futures import ThreadPoolExecutor
 
@@ -169,7 +169,7 @@ def read_table(path):
 def write_table(path, rows):
     os.makedirs(os.path.dirname(path), exist_ok=True)
     with open(path, "w", newline="") as handle:
-        writer = csv.DictWriter(handle, fieldnames=FIELDS, lineterminator="\n")
+        writer = csv.DictWriter(handle, fieldnames=FIELDS, lineterminator="\r\n")
         writer.writeheader()
         writer.writerows(rows)
 
@@ -321,18 +321,61 @@ def prune(args):
 
 
 # The testbench check of a planted fault runs the planted list, a shorter cut of the
-# short list, so that three RTL faults fit in the CI time.
+# short list, on a testbench built from its own copy.
 TARGET_OF_CHECK = {"tb": "test-tb-planted"}
+PRINT_LOCK = threading.Lock()
 
 
-def run_check(tree, check, log_path, python):
-    target = TARGET_OF_CHECK.get(check, f"test-{check}")
-    command = ["make", "--no-print-directory", "-C", tree, target, f"PYTHON={python}"]
+def say(text):
+    with PRINT_LOCK:
+        print(f"plant_faults: {text}", flush=True)
+
+
+def check_environment(build):
+    # Drop the calling make's flags and folders, whose BUILD would send every copy's
+    # results to one place.
+    env = {name: value for name, value in os.environ.items()
+           if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES", "BUILD", "RTL_FILES")}
+
+    # Verilator's makefile puts OBJCACHE in front of every compile, and the base folder
+    # makes the paths of every copy relative, so the copies share their unchanged objects.
+    # Ungrouped output keeps a planted line to one recompiled file.
+    if shutil.which("ccache") is None:
+        say("ccache not found, so every RTL copy compiles its testbench in full")
+        return env
+    env.update(OBJCACHE="ccache", CCACHE_DIR=os.path.join(build, "ccache"), CCACHE_BASEDIR=build,
+               OUTPUT_GROUPS="0")
+    return env
+
+
+def run_make(directory, targets, log_path, python, env):
+    command = ["make", "--no-print-directory", "-C", directory, *targets, f"PYTHON={python}"]
     with open(log_path, "w") as log:
         log.write(" ".join(command) + "\n")
         log.flush()
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=env)
     return result.returncode
+
+
+def list_outcome(log_path):
+    # the closing count of the planted list and the tests that failed in it
+    text = open(log_path, errors="replace").read()
+    counts = re.findall(r"^(\d+) passed, (\d+) failed$", text, re.M)
+    failed = re.findall(r"^\[\d+/\d+\] FAIL (\S+)", text, re.M)
+    return (int(counts[-1][1]) if counts else None), sorted(set(failed))
+
+
+def copy_testbench_inputs(base, tree):
+    # The circuits and the model library come from the compiler and the model, which no
+    # row changes. Their dates are kept, so make finds them up to date in the copy.
+    for folder in ("cases", "model"):
+        source = os.path.join(base, "build", "tb", folder)
+        if os.path.isdir(source):
+            shutil.copytree(source, os.path.join(tree, "build", "tb", folder), dirs_exist_ok=True)
+
+
+def testbench_last(checks):
+    return sorted(checks, key=lambda check: check == "tb")
 
 
 def run(args):
@@ -352,62 +395,141 @@ def run(args):
         if row["operator"] not in OPERATORS:
             print(f"plant_faults: FAIL, {row['id']} has operator {row['operator']}, not in the fixed list")
             return 1
-    os.makedirs(args.build, exist_ok=True)
+    build = os.path.realpath(args.build)
+    os.makedirs(build, exist_ok=True)
+    env = check_environment(build)
+    stage_start = time.time()
 
     # Copy every tree from one snapshot, because the working tree can change while
     # the checks run and a change between copies would pass for a catch.
     checks = sorted({check for row in active for check in row["checks"].split()})
-    snapshot = os.path.join(args.build, "snapshot")
+    snapshot = os.path.join(build, "snapshot")
     copy_tree(ROOT, snapshot)
-    base = os.path.join(args.build, "base")
+    base = os.path.join(build, "base")
     copy_tree(snapshot, base)
 
-    # baseline, a check counts only where it passes on the unplanted tree
-    print(f"plant_faults: baseline runs {', '.join(checks)} on an unplanted copy")
-    usable = set()
-    for check in checks:
+    # build the testbench and compile the circuits once, on the unplanted copy
+    testbench = {"built": False}
+    testbench_ready = threading.Event()
+
+    def prepare():
         start = time.time()
-        status = run_check(base, check, os.path.join(args.build, f"base-{check}.log"), args.python)
-        print(f"plant_faults: baseline {check}: {'pass' if status == 0 else 'FAIL'} in {time.time() - start:.0f} s")
+        say("building the testbench and the circuits on the unplanted copy")
+        status = run_make(os.path.join(base, "tb"), ["-j", "2", "build", "cases"],
+                          os.path.join(build, "base-prepare.log"), args.python, env)
+        testbench["built"] = status == 0
+        say(f"unplanted testbench {'built' if status == 0 else 'FAILED to build'} in {time.time() - start:.0f} s")
+        testbench_ready.set()
+
+    # A check counts for a row only where it passes on the unplanted copy. The quick
+    # checks are decided before the rows start, the testbench beside them.
+    print(f"plant_faults: baseline runs {', '.join(checks)} on an unplanted copy")
+    if "tb" in checks:
+        threading.Thread(target=prepare, daemon=True).start()
+    usable = set()
+    for check in [check for check in checks if check != "tb"]:
+        start = time.time()
+        status = run_make(base, [TARGET_OF_CHECK.get(check, f"test-{check}")],
+                          os.path.join(build, f"base-{check}.log"), args.python, env)
+        say(f"baseline {check}: {'pass' if status == 0 else 'FAIL'} in {time.time() - start:.0f} s")
         if status == 0:
             usable.add(check)
 
+    def baseline_testbench():
+        testbench_ready.wait()
+        if not testbench["built"]:
+            say("baseline tb: FAIL, the unplanted testbench does not build")
+            return False
+        start = time.time()
+        status = run_make(base, [TARGET_OF_CHECK["tb"]], os.path.join(build, "base-tb.log"), args.python, env)
+        say(f"baseline tb: {'pass' if status == 0 else 'FAIL'} in {time.time() - start:.0f} s")
+        return status == 0
+
     def one(row):
-        folder = os.path.join(args.build, row["id"])
-        tree = os.path.join(folder, "tree")
-        runnable = [check for check in row["checks"].split() if check in usable]
+        runnable = [check for check in row["checks"].split() if check in usable or check == "tb"]
         if not runnable:
-            return row, None, f"not run, the baseline of {row['checks']} fails"
+            return {"where": f"not run, the baseline of {row['checks']} fails"}
+        start = time.time()
+        folder = os.path.join(build, row["id"])
+        tree = os.path.join(folder, "tree")
+        os.makedirs(folder, exist_ok=True)
         copy_tree(snapshot, tree)
         try:
             number = apply(tree, row)
         except LookupError as error:
-            return row, None, f"{error}, run scripts/plant_faults.py prune"
-        caught = []
-        for check in runnable:
-            if run_check(tree, check, os.path.join(folder, f"{check}.log"), args.python) != 0:
-                caught.append(check)
+            return {"where": f"{error}, run scripts/plant_faults.py prune"}
+        result = {"where": f"{row['file']}:{number}", "ran": [], "failed": [], "broken": [], "tests": []}
+        for check in testbench_last(runnable):
+            log_path = os.path.join(folder, f"{check}.log")
+            if check == "tb":
+                testbench_ready.wait()
+                if not testbench["built"]:
+                    continue
+                copy_testbench_inputs(base, tree)
+            result["ran"].append(check)
+            status = run_make(tree, [TARGET_OF_CHECK.get(check, f"test-{check}")], log_path, args.python, env)
+            if status == 0:
+                continue
+            if check != "tb":
+                result["failed"].append(check)
+                continue
+
+            # A testbench failure counts only from the closing count of its list, so a
+            # build that breaks on something other than the planted line is no catch.
+            failures, tests = list_outcome(log_path)
+            if failures:
+                result["failed"].append(check)
+                result["tests"] = tests
+            else:
+                result["broken"].append(check)
         if not args.keep:
             shutil.rmtree(tree, ignore_errors=True)
-        return row, caught, f"{row['file']}:{number}"
+        say(f"{row['id']} ran {' '.join(result['ran']) or 'nothing'} in {time.time() - start:.0f} s")
+        return result
 
-    results = []
+    # take the quick rows first, so that they finish while the testbench is built
+    order = sorted(active, key=lambda row: "tb" in row["checks"].split())
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for row, caught, where in pool.map(one, active):
-            if caught is None:
-                print(f"plant_faults: {row['id']} FAIL, {where}")
-            elif caught:
-                print(f"plant_faults: {row['id']} {where} {row['operator']}: caught by {', '.join(caught)}")
-            else:
-                print(f"plant_faults: {row['id']} {where} {row['operator']}: MISSED by {row['checks']} "
-                      f"(logs in {os.path.join(args.build, row['id'])})")
-            results.append(bool(caught))
+        base_future = pool.submit(baseline_testbench) if "tb" in checks else None
+        futures = {row["id"]: pool.submit(one, row) for row in order}
+        if base_future and base_future.result():
+            usable.add("tb")
+        results = {name: future.result() for name, future in futures.items()}
+
+    caught_count = missed = 0
+    for row in active:
+        result = results[row["id"]]
+        if "ran" not in result:
+            say(f"{row['id']} FAIL, {result['where']}")
+            missed += 1
+            continue
+        counted = [check for check in result["ran"] if check in usable]
+        if not counted:
+            say(f"{row['id']} FAIL, not counted, the baseline of {row['checks']} fails")
+            missed += 1
+            continue
+        broken = [check for check in result["broken"] if check in counted]
+        if broken:
+            say(f"{row['id']} FAIL, {', '.join(broken)} stopped before its tests ran "
+                f"(logs in {os.path.join(build, row['id'])})")
+            missed += 1
+            continue
+        caught = [check for check in result["failed"] if check in counted]
+        if caught:
+            tests = f" ({', '.join(result['tests'])})" if result["tests"] else ""
+            say(f"{row['id']} {result['where']} {row['operator']}: caught by {', '.join(caught)}{tests}")
+            caught_count += 1
+        else:
+            uncounted = [check for check in row["checks"].split() if check not in counted]
+            note = f", {' '.join(uncounted)} not counted" if uncounted else ""
+            say(f"{row['id']} {result['where']} {row['operator']}: MISSED by {', '.join(counted)}{note} "
+                f"(logs in {os.path.join(build, row['id'])})")
+            missed += 1
     for row in rows:
         if row["status"] == "equivalent":
-            print(f"plant_faults: {row['id']} {row['file']}:{row['line']} equivalent, not run: {row['note']}")
-    missed = results.count(False)
-    print(f"plant_faults: {results.count(True)} caught, {missed} missed, "
-          f"{len(rows) - len(active)} equivalent")
+            say(f"{row['id']} {row['file']}:{row['line']} equivalent, not run: {row['note']}")
+    say(f"{caught_count} caught, {missed} missed, {len(rows) - len(active)} equivalent "
+        f"in {time.time() - stage_start:.0f} s")
     return 1 if missed else 0
 
 

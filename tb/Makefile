@@ -33,7 +33,7 @@ VERILATOR_COMMON := --top-module tb_top --timing --timescale 1ps/1ps +define+TB_
 # hil_top with the shell, and the models at its pins from tb/models.f
 RTL_LIST = $(PYTHON) $(TB_DIR)/rtl_list.py --with-shell $(ROOT) $(RTL_FILES)
 MODEL_FILES := $(shell sed -e 's|//.*||' -e '/^[[:space:]]*$$/d' $(TB_DIR)/models.f)
-TB_VERILOG = $(TB_DIR)/tb_top.sv $(MODEL_FILES) $$($(RTL_LIST))
+TB_VERILOG = tb/tb_top.sv $(MODEL_FILES) $$($(RTL_LIST))
 RTL_DEPS := $(addprefix $(ROOT)/,$(shell $(RTL_LIST) 2>/dev/null) $(MODEL_FILES)) $(TB_DIR)/models.f \
     $(wildcard $(ROOT)/rtl/files.f $(ROOT)/rtl/*/files.f $(ROOT)/rtl/*/lint.vlt)
 SOURCES := $(wildcard $(TB_DIR)/*.cpp)
@@ -63,10 +63,15 @@ $(CASES)/%.img: $(ROOT)/tests/cases/%.cir $(wildcard $(ROOT)/compiler/hilc/*.py)
 
 # Verilated testbench
 build: $(OBJ)/Vtb_top
+
+# OUTPUT_GROUPS=0 compiles every Verilator file on its own, so that with ccache a
+# one-line RTL change recompiles one file. The planted faults build this way.
+OUTPUT_GROUPS ?=
 $(OBJ)/Vtb_top: $(SOURCES) $(HEADERS) $(TB_DIR)/tb_top.sv $(MODEL_LIB) $(RTL_DEPS)
 	@$(need_rtl)
 	mkdir -p $(OBJ)
-	cd $(ROOT) && verilator --cc --exe --build -j 3 -Wno-fatal -Wno-lint -Wno-style $(VERILATOR_COMMON) \
+	cd $(ROOT) && verilator --cc --exe --build -j 3 $(if $(OUTPUT_GROUPS),--output-groups $(OUTPUT_GROUPS)) \
+	    -Wno-fatal -Wno-lint -Wno-style $(VERILATOR_COMMON) \
 	    --Mdir $(OBJ) -o Vtb_top -CFLAGS "$(CXX_FLAGS)" -LDFLAGS "$(MODEL_LIB)" \
 	    $(TB_VERILOG) $(SOURCES) > $(BUILD)/build.log 2>&1 || { tail -n 30 $(BUILD)/build.log; exit 1; }
 	@grep -c "%Warning" $(BUILD)/build.log | sed 's/^/verilator warnings (see build.log): /' || true

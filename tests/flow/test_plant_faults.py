@@ -159,3 +159,11 @@ def test_draw_under_an_empty_path_fails(tmp_path, capsys):
     assert plant_faults.draw(args) == 1
     assert "no design source under rtl/no_such_unit/" in capsys.readouterr().out
     assert table.read_text() == TABLE.read_text()
+
+
+def test_list_without_closing_count_is_no_outcome(tmp_path):
+    log = tmp_path / "tb.log"
+    log.write_text("[1/3] start accept_boost 1500\nverilator: error, the build stopped\n")
+    assert plant_faults.list_outcome(str(log)) == (None, [])
+    log.write_text("[1/2] FAIL accept_boost [model] word 3\n[2/2] PASS accept_drive (1.0 s)\n1 passed, 1 failed\n")
+    assert plant_faults.list_outcome(str(log)) == (1, ["accept_boost"])

@@ -93,7 +93,7 @@ Figures name the run record they come from and the tree it names. "CI
 | Routed crossing delays | at most 5.28 ns between clocks (`clk_eth` to `clk_core`), each below its receiving period; pads up to 8.05 ns | bounded | yes, on the two routed seeds | same |
 | Logic use after packing | 67,598 of 83,640 logic cells (80.8%), 43,956 FF, 68 DP16KD, 104 MULT18X18D | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | same |
 | CI wall time, fresh clone | 18 min 3 s, 12 of 12 stages, on a machine shared with place and route and testbench runs; synth 550 s, tb 621 s, planted 806 s | 20 minutes | yes | CI 404d973 (`runs/ci/clean_clone_404d973.md`) |
-| Planted faults | 6 caught, 0 missed, 2 equivalent (F004, and F008, shown equivalent at the pins, with F010 drawn in the bridge in its place) | every fault caught | yes | CI 404d973; CI cfe41f4 had missed F008 |
+| Planted faults | 9 caught, 0 missed, 2 equivalent (F004, F008), with F010 in the bridge and F011 to F013 in the SDRAM controller, capture unit and flash controller; stage 528 s on four cores | every fault caught | yes | `runs/ci/planted_faults.md` (a0a3c41 with the new runner) |
 
 Units and their state:
 
@@ -174,14 +174,16 @@ Each missed target, failing test and unbuilt part, with its reason.
    takes 27.7 us from preamble to the end of the answer, about 37 MB/s with
    no host turnaround, so the specified rate needs a host that answers
    within about 3.4 us.
-8. **Planted faults in the bridge, SDRAM controller, capture unit and flash
-   controller not drawn.** Each RTL row costs a testbench build in the CI's
-   planted stage, and the short list alone now takes most of the 20-minute
-   budget, so no further rows were drawn. `scripts/plant_faults.py draw
-   --under` restricts a draw to one unit for when they are.
+8. **Planted stage relies on ccache for its time.** Each RTL row's copy
+   recompiles only the file its line changes when ccache is present (`.ci/run`
+   installs it). Without it the stage builds every copy in full, which was
+   not run and would exceed the CI budget.
 9. **Unit benches outside CI.** The unit benches in `rtl/*/tb` run by hand.
-   The gate bench had been deadlocking since a change of `domain_reset`
-   until this session found and fixed its wiring
+   One run of each, one after another on four cores, took 3,306 s in all
+   (sdram 339 s, capture 1,123 s, flash 277 s, encoder 136 s, events 436 s,
+   gate 238 s, eth 100 s, MAC 21 s, common 476 s, solver 160 s), more than
+   the CI budget (`runs/ci/planted_faults.md`). The gate bench had been
+   deadlocking since a change of `domain_reset` until its wiring was fixed
    (`runs/tb/gate_unit_bench.md`).
 10. **Crossing delays bounded on two seeds only.** Attempt 4 gives the
     routed delay of every pair of clocks on seeds 1 and 2 (at most 5.28 ns,
@@ -232,7 +234,7 @@ Each missed target, failing test and unbuilt part, with its reason.
     because two undercut 20 ns with a 50 ppm fast oscillator), the flash
     timing, the DAC's behaviour on a cut frame and the PHY's MDC limit are
     assumed and marked in their chapters.
-23. **Planted-fault table history.** The first five rows were drawn and run
-    once before the table was committed.
+23. **Planted-fault table history.** The first five rows, and F011 to
+    F013, were drawn and run once before the table was committed.
 24. **12 external inputs.** The partition, model and compiler run at 12
     inputs; the whole image is built and placed at 8 only.
