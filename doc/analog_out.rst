@@ -3,7 +3,8 @@ Analog output
 
 The analog output turns 16 selected solver signals into 16-bit DAC codes once
 per step and sends them to 16 serial DACs in one frame with a common
-``dac_sync_n``. The scaling runs on ``clk_core`` and starts when both
+``dac_sync_n``. The scaling runs on ``clk_core`` and starts with the
+scheduler's registered ``outputs_done`` (cycle 89), one cycle after both
 partitions have reported ``step_done`` (cycle 88). It uses two multipliers,
 one for channels 0 to 7 and one for channels 8 to 15, so the 16 codes take
 eight cycles plus a three-stage pipeline. The codes are written into the half
@@ -63,7 +64,8 @@ Ports
    * - ``outputs_done``
      - in
      - core
-     - one cycle, both partitions have written back
+     - one cycle, both partitions have written back, from the unit's own
+       copy of the scheduler's register
    * - ``out_rows_a``, ``out_rows_b``
      - in
      - core
@@ -144,9 +146,11 @@ Latency
 -------
 
 The table gives the worst case from a gate pin to the DAC update edge. The
-first five rows belong to the gate capture and the solver and are the
-architecture's figures. The last four are this unit's real pipeline, checked
-by its testbench.
+first six rows belong to the gate capture, the scheduler and the solver and
+are the architecture's figures, except the start register, which the
+architecture does not have. The last four are this unit's real pipeline,
+checked by its testbench, with the registered ``outputs_done`` counted in
+the scaling row.
 
 .. list-table::
    :header-rows: 1
@@ -166,12 +170,16 @@ by its testbench.
    * - frame toggle into the core clock
      - 33
      - 33
+   * - start decision to ``step_start`` at the units (one core cycle)
+     - 0
+     - 11
    * - solver step, to the end of cycle 88
      - 989
      - 989
-   * - selection and scaling, to the toggle edge (11 core cycles)
+   * - ``outputs_done`` register, selection and scaling, to the toggle edge
+       (12 core cycles)
      - 133
-     - 122
+     - 133
    * - toggle into the DAC clock (first edge and second flop)
      - 60
      - 40
@@ -183,12 +191,13 @@ by its testbench.
      - 340
    * - total, against 3000
      - 2638
-     - 2587
+     - 2609
 
 LATENCY_MAX counts core cycles from the ``frame_valid`` of the frame that
-started a step to that step's ``dac_load``. In the locked mode it reads
-100 (88 cycles to ``step_done`` and 12 to ``dac_load``), and more for a frame
-that waited for cycle 89.
+started a step to that step's ``dac_load``. In the locked mode it reads 102
+(one cycle to ``step_start``, 88 to ``step_done``, one to ``outputs_done`` and
+12 to ``dac_load``), and more for a frame that waited for the scheduler's
+cycle 89.
 
 Special cases
 -------------
@@ -262,7 +271,7 @@ taken while the DAC domain is in reset are checked too.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, from the end of cycle 88
+   * - Figure, from the end of the ``outputs_done`` cycle
      - Measured
      - Bound checked
    * - toggle edge

@@ -178,9 +178,10 @@ What a reset of one domain does
      - every other domain is held too. This happens only at power-on and when
        PLL A loses lock.
      - bank 0 is active with nothing pending, the counters are zero, and the
-       first step is started by the fallback timebase 92 cycles after
-       release, so MISSING_FRAME_COUNT reads at least 1. EPOCH becomes 1 when
-       the eth reset that follows ends.
+       fallback timebase decides the first step 92 cycles after release. The
+       units see its ``step_start`` one cycle later, and MISSING_FRAME_COUNT
+       reads at least 1. EPOCH becomes 1 when the eth reset that follows
+       ends.
    * - gate
      - no frame arrives, so the scheduler starts a step every 90 cycles with
        the counts of the last complete frame and counts each as a missing
@@ -188,9 +189,10 @@ What a reset of one domain does
        write behind it is answered BUSY after 180 cycles.
      - the gate unit takes ``target_bank``, waits for the next
        ``step_marker`` edge and opens a shortened, incomplete window, so the
-       next complete frame arrives at cycle 89 or 90 of a fallback step and
-       the scheduler returns to the locked mode. A pending commit completes on
-       the first complete frame.
+       next complete frame arrives at cycle 89 or 90 of a fallback step,
+       counted by the scheduler from its decision, and the scheduler returns
+       to the locked mode. A pending commit completes on the first complete
+       frame.
    * - dac
      - ``dac_sync_n`` is high and the data lines are low at the fabric side
        from the moment ``rst_dac`` is asserted, and at the pins from the next

@@ -375,3 +375,42 @@ concrete cases before the RTL was compared with the model.
      - low
      - The row is removed from the step chapter.
      - not applicable
+
+Departures found in the routed image
+------------------------------------
+
+The first routed image of the rebuilt solver showed failing paths that no
+unit's out-of-context run could show, because they run between units. The
+fixes depart from the architecture as below. These rows come from the run
+records, not from a separate review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RI-1
+     - The architecture starts a step in the cycle its frame arrives. The
+       combinational ``step_start`` and ``step_clear`` from the gate frame
+       reached both partitions, the machine unit and the capture unit across
+       the die, 13.4 to 14.1 ns with 82% routing against 11.1 ns on every
+       seed of attempt 4.
+     - high
+     - The scheduler registers the start, bank, clear and ``outputs_done``,
+       one copy a receiving unit. Every unit starts one cycle later, which
+       adds 22.2 ns to the latency table (2,756 ns nominal against 3,000).
+     - scheduler unit bench, short list, ``runs/ooc/core_paths.md``, run
+       record *Floorplan attempt 5*
+   * - RI-2
+     - The capture writer's floor and the readback's overwritten test were
+       three 64-bit carry chains in one 10 ns cycle (13.46 ns routed).
+     - medium
+     - The floor is a register and the readback decides one cycle later
+       against the floor of the same cycle as before. The answer's trailer
+       leaves one ``clk_sdram`` cycle later.
+     - capture unit bench (floor and header checks), short list,
+       ``runs/ooc/sdram_capture.md``

@@ -100,11 +100,12 @@ Latency
 The frame toggle flips 24 gate cycles (160 ns) after the window's last tick,
 where the latency budget of the specification allows two cycles (13 ns) for
 the frame close and copy. The crossbar and the pattern register also add
-three gate cycles (20 ns) after the two synchronizer flops. The worst-case
-gate-to-DAC figure of that budget therefore grows from 2638 ns to 2805 ns,
-and to 2965 ns with a 24-bit DAC frame, both below 3000 ns. The copy cannot
-be shorter than 16 cycles while the counters are written by pattern and the
-buffer is read by group.
+three gate cycles (20 ns) after the two synchronizer flops, and the start
+and completion registers of the step scheduler add two core cycles (22 ns).
+The worst-case gate-to-DAC figure of that budget therefore grows from
+2638 ns to 2827 ns, and to 2987 ns with a 24-bit DAC frame, both below
+3000 ns. The copy cannot be shorter than 16 cycles while the counters are
+written by pattern and the buffer is read by group.
 
 Frame and crossing
 ------------------
@@ -174,7 +175,9 @@ After a gate-domain reset the window counter waits for the first edge of
 ``step_marker``, then opens a shortened first window of ``FIRST_WINDOW``
 ticks (114), marked incomplete. The next window is complete, and its frame
 must reach the core at cycle 89 of a fallback step, where cycle 0 is the
-scheduler's start cycle and the marker flips at the end of cycle 0.
+scheduler's decision cycle and the marker flips at the end of cycle 0. The
+units see ``step_start`` one cycle after the decision, so for them the frame
+arrives at cycle 88 or 89.
 
 Count gate edges from the first one that samples the flipped marker, which
 comes ``u`` gate periods after the core edge that flipped it, with ``0 < u <=

@@ -76,6 +76,14 @@ An incomplete frame, whose window was cut by a reset of the gate domain, is
 never used. Stepping therefore never depends on the gate domain, and the
 model and the DACs keep their rate while the gate domain is in reset.
 
+The cycles of this table are counted by the scheduler from its start
+decision, which it takes in the cycle in which the frame arrives. The
+decision is registered before it leaves the scheduler, so every unit sees
+``step_start`` one core cycle later, and that cycle is cycle 0 of the step
+schedule below. A cycle ``n`` of the scheduler is therefore cycle ``n - 1``
+of the units. The step scheduler section of the units chapter lists the
+registered outputs and their timing.
+
 After a reset of the gate domain the windows must return in phase with the
 running steps. A frame that arrived in the middle of a step would either cut
 the step short or wait for most of a step, which adds up to 878 ns to the
@@ -132,20 +140,30 @@ cycle counts behind each figure.
      - 160
    * - frame toggle into the core clock
      - 33
+   * - start decision to ``step_start`` at the units, one core cycle
+     - 11
    * - solver step, to the end of cycle 88
      - 989
+   * - ``outputs_done`` registered in the scheduler, one core cycle
+     - 11
    * - output selection and scaling, DAC toggle, code load and DAC frame to
        the nSYNC rising edge (assumed 16-bit DAC)
      - 522
    * - total, against 3000
-     - 2734
+     - 2756
 
 The architecture budgeted 2638 ns with a frame copy of two gate cycles. The
 built frame copy walks the 16 groups of the buffer and takes 24 cycles, which
-adds 147 ns, and the output path is 45 ns shorter than budgeted. A DAC with a
-24-bit frame would add 160 ns, for 2894 ns. The output rows are end-of-step
-values, so the DACs show ``x(k+1)`` of the step that used the newest frame.
+adds 147 ns, and the output path is 45 ns shorter than budgeted. The start
+and completion registers of the scheduler add two core cycles (22.2 ns), so
+that no unit sees logic from the frame or from the other partition. A DAC
+with a 24-bit frame would add 160 ns, for 2916 ns. The output rows are
+end-of-step values, so the DACs show ``x(k+1)`` of the step that used the
+newest frame.
 
 The acceptance figure is the per-edge latency measured in the Verilator runs,
-not this table. The largest measured so far is 2716.2 ns (testbench short
-list, every acceptance circuit, see the testbench chapter).
+not this table. The largest measured before the two registers were added is
+2724.4 ns (full list at the pins, drifting clocks, run record *Full list at
+the pins*). The registers delay the DAC toggle by 22.2 ns, which the DAC clock
+turns into 20 or 40 ns at the nSYNC edge, so that figure becomes at most
+2764.4 ns, below 3000 ns. The full list has not been run with the registers.

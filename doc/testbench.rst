@@ -288,9 +288,9 @@ the harness does the following at the next step start:
 The first difference stops the test with the step, the partition, the word,
 the expected and the got value. A model tag error also fails.
 
-The harness checks the schedule from the step starts. A frame that arrives at
-cycle 89 or later must start the step in the same cycle, an earlier one at
-cycle 89. A fallback step starts at cycle 92 after a frame-timed step and at
+The harness checks the schedule from the step starts, which the scheduler
+registers one cycle after its decision. A frame that arrives at cycle 88 or
+later must start the step in the next cycle, an earlier one at cycle 89. A fallback step starts at cycle 92 after a frame-timed step and at
 cycle 90 after a fallback step. No step is shorter than 89 or longer than 92
 cycles, and both partitions signal ``step_done`` by cycle 88. Every window
 the gate domain closes must arrive as one frame with its complete flag and
@@ -447,9 +447,9 @@ Tests
      - BUSY expected by 170 cycles
    * - ``gate_reset_realign``
      - gate reset of 20 us
-     - fallback steps of 90 cycles, first complete frame at cycle 89 or 90,
+     - fallback steps of 90 cycles, first complete frame at cycle 88 or 89,
        no step cut short, locked mode afterwards
-     - cycle 88 expected
+     - cycle 87 expected
    * - ``gate_reset_bank``
      - gate reset with bank 0 half written, then a gate reset with a commit
        pending

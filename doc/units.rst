@@ -53,6 +53,13 @@ bus decodes bits 23 to 20 of the address, checks the bank rules of the
 register map and passes the unit its offset. A unit answers every request
 exactly once, one or more cycles after it.
 
+The bus holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` in one copy per
+unit slot, marked ``keep``, so that each copy is placed next to its unit and
+no register drives the address decoders of every unit across the die. The
+system registers and the event log share the copy of slot 0, and the machine
+unit and the encoder the copy of slot 5. The copies hold the request from its
+acceptance until the next one.
+
 .. list-table::
    :header-rows: 1
 
@@ -102,7 +109,8 @@ Solver partition
    * - ``step_start``
      - in
      - 1
-     - cycle 0 of a step
+     - cycle 0 of a step, from the partition's own copy of the scheduler's
+       start register
    * - ``step_bank``
      - in
      - 1
@@ -158,6 +166,73 @@ Solver partition
 
 Both partitions read the frame in the same cycles, so each has its own read
 port on the frame buffer.
+
+Step scheduler
+--------------
+
+The scheduler decides a step start in the cycle in which a complete frame
+arrives, or its fallback timebase runs out, and registers the decision before
+any unit sees it. Every unit that starts with the step gets its own copy of
+the start register, and of the bank and clear registers that go with it, so
+each copy can be placed next to its unit and no unit sees logic from
+``frame_valid``. The copies carry the ``keep`` attribute, because synthesis
+would otherwise merge them into one register whose fanout spans both
+partitions. Cycle numbers below are those of the units, where cycle 0 is the
+cycle in which ``step_start`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Registers
+     - Meaning
+   * - ``step_start``
+     - out
+     - one each for partition A, partition B, the machine unit and the
+       encoder, and the scheduler's own for the step counter
+     - cycle 0 of a step, one cycle after the decision
+   * - ``step_bank``
+     - out
+     - one each for partition A, partition B and the machine unit
+     - bank of the step, valid with ``step_start``
+   * - ``step_clear``
+     - out
+     - one each for partition A and partition B
+     - the step zeroes the states and fractions, valid with ``step_start``
+   * - ``commit_taken``
+     - out
+     - one, read by the system registers and the event log
+     - one cycle with ``step_start`` when the step takes the pending bank
+   * - ``step_marker``
+     - out
+     - one, synchronized by the gate domain
+     - toggles at the end of the decision cycle, so it has already toggled
+       in cycle 0
+   * - ``step_done_a``, ``step_done_b``
+     - in
+     - in the partitions
+     - the partition's write-back is complete, at cycle 88
+   * - ``outputs_done``
+     - out
+     - one each for the analog output and the capture unit, and one for the
+       event lines of the core
+     - one cycle at cycle 89, the cycle after both partitions' ``step_done``
+   * - ``missing_frame``, ``overrun``
+     - out
+     - one each, read by the event log
+     - one cycle, with ``step_start`` of a fallback step, or at cycle 89 of a
+       step whose write-back was late
+   * - ``step_count``
+     - out
+     - one, read by the system registers and the event log
+     - counts a step at the end of its cycle 0
+
+A step of 89 cycles has its ``outputs_done`` in the same cycle as the next
+``step_start``. ``nonconv`` and ``saturated`` hold through that cycle,
+because the partitions clear them at its end, and the analog output and the
+capture unit read the output rows and broadcast values only in the cycles
+after ``outputs_done``.
 
 Gate capture
 ------------

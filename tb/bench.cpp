@@ -701,6 +701,12 @@ void Bench::on_core_rise(const Sample &before) {
 
     if (top_->probe_frame_valid)
         on_frame_arrival();
+    // A registered outputs_done at cycle 89 comes with the start of a step that
+    // follows after 89 cycles, so it is taken for the ending step first.
+    if (current_ && top_->probe_outputs_done && !current_->outputs_done) {
+        current_->outputs_done = true;
+        current_->outputs_done_ps = now_;
+    }
     if (top_->probe_step_start)
         on_step_start();
 
@@ -734,7 +740,7 @@ void Bench::on_core_rise(const Sample &before) {
         if (outputs_done_last_)
             mark("sdram", sdram_cycles_);
         outputs_done_last_ = top_->probe_outputs_done;
-        if (top_->probe_outputs_done && !current_->outputs_done) {
+        if (top_->probe_outputs_done && !current_->outputs_done && current_->start_cycle != core_cycle_) {
             current_->outputs_done = true;
             current_->outputs_done_ps = now_;
         }
@@ -857,11 +863,13 @@ void Bench::on_step_start() {
                                     longest_step_));
         if (step->frame_timed) {
             int arrival = static_cast<int>(step->frame_arrival_cycle - current_->start_cycle);
-            if (arrival >= 89 && step->frame_arrival_cycle != core_cycle_)
+            // The scheduler decides in the cycle of a frame at cycle 88 or later and
+            // registers the start, so the next step starts one cycle after it.
+            if (arrival >= 88 && step->frame_arrival_cycle + 1 != core_cycle_)
                 fail("schedule", format("frame arrived at cycle %d of step %" PRIu64 " but the next step started at "
                                         "cycle %d",
                                         arrival, current_->index, length));
-            if (arrival < 89 && length != 89)
+            if (arrival < 88 && length != 89)
                 fail("schedule", format("frame waiting since cycle %d of step %" PRIu64 " started the next step at "
                                         "cycle %d, not 89",
                                         arrival, current_->index, length));

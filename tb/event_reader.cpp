@@ -33,8 +33,12 @@ std::vector<EventEntry> drain_events(Bench &bench, uint64_t *empty_step, size_t 
         }
         bench.wait(ops.back(), 600);
 
-        // Pops after an empty read still return the events logged since.
+        // Pops after an empty read still return the events logged since. The
+        // drain ends after the first batch with an empty read, because whether
+        // the last read of a batch finds the log empty depends on the phase of
+        // the reads against the steps.
         bool empty = false;
+        uint64_t empty_at = 0;
         for (size_t index = 0; index < ops.size(); index += 2) {
             if (ops[index]->status != hil::kOk || ops[index + 1]->status != hil::kOk)
                 fail("bus", "a read of the event log was refused");
@@ -43,17 +47,20 @@ std::vector<EventEntry> drain_events(Bench &bench, uint64_t *empty_step, size_t 
             entry.step = static_cast<uint64_t>(high & 0xFF) << 32 | ops[index]->rdata;
             entry.code = static_cast<int>(high >> 8 & 0xFF);
             entry.argument = static_cast<int>(high >> 16);
-            empty = entry.code == 0;
-            if (empty && (entry.step != 0 || entry.argument != 0))
+            bool none = entry.code == 0;
+            if (none && (entry.step != 0 || entry.argument != 0))
                 fail("event", "an empty log read as " + event_text(entry));
-            if (!empty)
+            if (none && !empty) {
+                empty = true;
+                empty_at = ops[index]->response_step;
+            } else if (!none)
                 entries.push_back(entry);
         }
         if (entries.size() > limit)
             fail("event", format("the log gave more than %zu entries", limit));
         if (empty) {
             if (empty_step)
-                *empty_step = ops.back()->response_step;
+                *empty_step = empty_at;
             return entries;
         }
     }

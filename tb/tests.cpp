@@ -256,10 +256,10 @@ void gate_reset_realign(Bench &bench) {
 
     int arrival = bench.first_frames_after_gate_reset.front();
     bool bad = bench.options().bad == "realign_cycle";
-    bool ok = bad ? arrival == 88 : (arrival == 89 || arrival == 90);
+    bool ok = bad ? arrival == 87 : (arrival == 88 || arrival == 89);
     if (!ok)
         fail("schedule", "first complete frame after the gate reset arrived at cycle " + std::to_string(arrival) +
-                             (bad ? ", expected 88" : ", expected 89 or 90"));
+                             (bad ? ", expected 87" : ", expected 88 or 89"));
     const auto &log = bench.steps();
     for (auto step = log.rbegin(); step != log.rend() && step - log.rbegin() < 30; ++step)
         if (step != log.rbegin() && !(*step)->frame_timed)

@@ -22,9 +22,9 @@ module reg_bus #(
     output logic                  busy_answer,
 
     output logic [UNITS-1:0]      unit_valid,
-    output logic                  unit_write,
-    output logic [19:0]           unit_addr,
-    output logic [31:0]           unit_wdata,
+    output logic [UNITS-1:0]      unit_write,
+    output logic [UNITS-1:0][19:0] unit_addr,
+    output logic [UNITS-1:0][31:0] unit_wdata,
     input  logic [UNITS-1:0]      unit_ready,
     input  logic [UNITS-1:0][31:0] unit_rdata,
     input  logic [UNITS-1:0]      unit_error
@@ -39,6 +39,7 @@ module reg_bus #(
     state_t state;
     logic [3:0] unit;
     logic [7:0] hold_cycles;
+    logic held_bank;
     logic mapped;
     logic banked_write;
 
@@ -48,15 +49,39 @@ module reg_bus #(
     assign mapped = req_addr[31:24] == 8'd0 && req_addr[1:0] == 2'd0 && 32'(req_addr[23:20]) < UNITS;
     assign banked_write = req_write && !req_addr[19] && BANKED[req_addr[23:20]];
 
+    // copy the request once per unit
+    // Each unit gets its own request registers, so that each copy can sit next
+    // to its unit and no register drives the decoders of every unit across the
+    // die. The keep attribute stops synthesis from merging the copies.
+    for (genvar slot = 0; slot < UNITS; slot++) begin : g_copy
+        logic write_copy;
+        logic [19:0] addr_copy;
+        logic [31:0] wdata_copy;
+
+        (* keep *)
+        always_ff @(posedge clk)
+            if (rst) begin
+                write_copy <= 1'b0;
+                addr_copy <= '0;
+                wdata_copy <= '0;
+            end else if (state == IDLE && req_valid) begin
+                write_copy <= req_write;
+                addr_copy <= req_addr[19:0];
+                wdata_copy <= req_wdata;
+            end
+
+        assign unit_write[slot] = write_copy;
+        assign unit_addr[slot] = addr_copy;
+        assign unit_wdata[slot] = wdata_copy;
+    end
+
     always_ff @(posedge clk)
         if (rst) begin
             state <= IDLE;
             unit <= '0;
             hold_cycles <= '0;
+            held_bank <= 1'b0;
             unit_valid <= '0;
-            unit_write <= 1'b0;
-            unit_addr <= '0;
-            unit_wdata <= '0;
             rsp_valid <= 1'b0;
             rsp_rdata <= '0;
             rsp_status <= OK;
@@ -70,9 +95,7 @@ module reg_bus #(
                 IDLE:
                     if (req_valid) begin
                         unit <= req_addr[23:20];
-                        unit_write <= req_write;
-                        unit_addr <= req_addr[19:0];
-                        unit_wdata <= req_wdata;
+                        held_bank <= req_addr[16];
                         hold_cycles <= '0;
 
                         if (!mapped) begin
@@ -94,7 +117,7 @@ module reg_bus #(
                 // bank write waits for the swap
                 HOLD:
                     if (!commit_pending) begin
-                        if (unit_addr[16] == active_bank) begin
+                        if (held_bank == active_bank) begin
                             rsp_valid <= 1'b1;
                             rsp_rdata <= '0;
                             rsp_status <= ERROR;

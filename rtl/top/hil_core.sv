@@ -180,9 +180,9 @@ module hil_core #(
 
     // register bus
     logic [UNITS-1:0] unit_valid;
-    logic unit_write;
-    logic [19:0] unit_addr;
-    logic [31:0] unit_wdata;
+    logic [UNITS-1:0] unit_write;
+    logic [UNITS-1:0][19:0] unit_addr;
+    logic [UNITS-1:0][31:0] unit_wdata;
     logic [UNITS-1:0] unit_ready;
     logic [UNITS-1:0][31:0] unit_rdata;
     logic [UNITS-1:0] unit_error;
@@ -223,13 +223,26 @@ module hil_core #(
     logic [15:0] frame_shoot_through;
     logic clear_states;
     logic clear_counters;
+    // The scheduler's own start register drives its step counter, so nothing
+    // here reads it. It is brought out for the testbench to watch.
+    /* verilator lint_off UNUSEDSIGNAL */
     logic step_start;
-    logic step_bank;
-    logic step_clear;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic step_start_a;
+    logic step_start_b;
+    logic step_start_machine;
+    logic step_start_encoder;
+    logic step_bank_a;
+    logic step_bank_b;
+    logic step_bank_machine;
+    logic step_clear_a;
+    logic step_clear_b;
     logic step_marker;
     logic step_done_a;
     logic step_done_b;
     logic outputs_done;
+    logic outputs_done_analog;
+    logic outputs_done_capture;
     logic dac_load;
     logic missing_frame;
     logic overrun;
@@ -255,12 +268,21 @@ module hil_core #(
         .clear_states(clear_states),
         .clear_counters(clear_counters),
         .step_start(step_start),
-        .step_bank(step_bank),
-        .step_clear(step_clear),
+        .step_start_a(step_start_a),
+        .step_start_b(step_start_b),
+        .step_start_machine(step_start_machine),
+        .step_start_encoder(step_start_encoder),
+        .step_bank_a(step_bank_a),
+        .step_bank_b(step_bank_b),
+        .step_bank_machine(step_bank_machine),
+        .step_clear_a(step_clear_a),
+        .step_clear_b(step_clear_b),
         .step_marker(step_marker),
         .step_done_a(step_done_a),
         .step_done_b(step_done_b),
         .outputs_done(outputs_done),
+        .outputs_done_analog(outputs_done_analog),
+        .outputs_done_capture(outputs_done_capture),
         .dac_load(dac_load),
         .missing_frame(missing_frame),
         .overrun(overrun),
@@ -291,7 +313,7 @@ module hil_core #(
     logic [31:0] event_rdata;
     logic event_error;
 
-    assign event_select = unit_addr[19:4] == 16'h0010;
+    assign event_select = unit_addr[0][19:4] == 16'h0010;
     assign unit_ready[0] = system_ready || event_ready;
     assign unit_rdata[0] = event_ready ? event_rdata : system_rdata;
     assign unit_error[0] = event_ready ? event_error : system_error;
@@ -300,9 +322,9 @@ module hil_core #(
         .clk(clk_core),
         .rst(rst_core),
         .reg_valid(unit_valid[0] && !event_select),
-        .reg_write(unit_write),
-        .reg_addr(unit_addr),
-        .reg_wdata(unit_wdata),
+        .reg_write(unit_write[0]),
+        .reg_addr(unit_addr[0]),
+        .reg_wdata(unit_wdata[0]),
         .reg_ready(system_ready),
         .reg_rdata(system_rdata),
         .reg_error(system_error),
@@ -351,15 +373,15 @@ module hil_core #(
         .clk(clk_core),
         .rst(rst_core),
         .reg_valid(unit_valid[1]),
-        .reg_write(unit_write),
-        .reg_addr(unit_addr),
-        .reg_wdata(unit_wdata),
+        .reg_write(unit_write[1]),
+        .reg_addr(unit_addr[1]),
+        .reg_wdata(unit_wdata[1]),
         .reg_ready(unit_ready[1]),
         .reg_rdata(unit_rdata[1]),
         .reg_error(unit_error[1]),
-        .step_start(step_start),
-        .step_bank(step_bank),
-        .step_clear(step_clear),
+        .step_start(step_start_a),
+        .step_bank(step_bank_a),
+        .step_clear(step_clear_a),
         .clear_counters(clear_counters),
         .frame_group(frame_group_a),
         .frame_counts(frame_counts_a),
@@ -377,15 +399,15 @@ module hil_core #(
         .clk(clk_core),
         .rst(rst_core),
         .reg_valid(unit_valid[2]),
-        .reg_write(unit_write),
-        .reg_addr(unit_addr),
-        .reg_wdata(unit_wdata),
+        .reg_write(unit_write[2]),
+        .reg_addr(unit_addr[2]),
+        .reg_wdata(unit_wdata[2]),
         .reg_ready(unit_ready[2]),
         .reg_rdata(unit_rdata[2]),
         .reg_error(unit_error[2]),
-        .step_start(step_start),
-        .step_bank(step_bank),
-        .step_clear(step_clear),
+        .step_start(step_start_b),
+        .step_bank(step_bank_b),
+        .step_clear(step_clear_b),
         .clear_counters(clear_counters),
         .frame_group(frame_group_b),
         .frame_counts(frame_counts_b),
@@ -406,9 +428,9 @@ module hil_core #(
         .clk_core(clk_core),
         .rst_core(rst_core),
         .reg_valid(unit_valid[3]),
-        .reg_write(unit_write),
-        .reg_addr(unit_addr),
-        .reg_wdata(unit_wdata),
+        .reg_write(unit_write[3]),
+        .reg_addr(unit_addr[3]),
+        .reg_wdata(unit_wdata[3]),
         .reg_ready(unit_ready[3]),
         .reg_rdata(unit_rdata[3]),
         .reg_error(unit_error[3]),
@@ -445,13 +467,13 @@ module hil_core #(
         .dac_open(dac_core_open),
         .dac_clear(dac_core_clear || dac_in_reset),
         .reg_valid(unit_valid[4]),
-        .reg_write(unit_write),
-        .reg_addr(unit_addr),
-        .reg_wdata(unit_wdata),
+        .reg_write(unit_write[4]),
+        .reg_addr(unit_addr[4]),
+        .reg_wdata(unit_wdata[4]),
         .reg_ready(unit_ready[4]),
         .reg_rdata(unit_rdata[4]),
         .reg_error(unit_error[4]),
-        .outputs_done(outputs_done),
+        .outputs_done(outputs_done_analog),
         .out_rows_a(out_rows_a),
         .out_rows_b(out_rows_b),
         .state_bcast_a(state_bcast_a),
@@ -473,7 +495,7 @@ module hil_core #(
     logic [31:0] encoder_rdata;
     logic encoder_error;
 
-    assign encoder_select = unit_addr[19:8] == 12'h801;
+    assign encoder_select = unit_addr[5][19:8] == 12'h801;
     assign unit_ready[5] = machine_ready || encoder_ready;
     assign unit_rdata[5] = encoder_ready ? encoder_rdata : machine_rdata;
     assign unit_error[5] = encoder_ready ? encoder_error : machine_error;
@@ -482,14 +504,14 @@ module hil_core #(
         .clk(clk_core),
         .rst(rst_core),
         .reg_valid(unit_valid[5] && !encoder_select),
-        .reg_write(unit_write),
-        .reg_addr(unit_addr),
-        .reg_wdata(unit_wdata),
+        .reg_write(unit_write[5]),
+        .reg_addr(unit_addr[5]),
+        .reg_wdata(unit_wdata[5]),
         .reg_ready(machine_ready),
         .reg_rdata(machine_rdata),
         .reg_error(machine_error),
-        .step_start(step_start),
-        .step_bank(step_bank),
+        .step_start(step_start_machine),
+        .step_bank(step_bank_machine),
         .state_bcast_a(state_bcast_a),
         .state_bcast_b(state_bcast_b),
         .machine_out(machine_out)
@@ -500,13 +522,13 @@ module hil_core #(
         .rst_core(rst_core),
         .core_clear(core_gate_clear),
         .reg_valid(unit_valid[5] && encoder_select),
-        .reg_write(unit_write),
-        .reg_addr(unit_addr),
-        .reg_wdata(unit_wdata),
+        .reg_write(unit_write[5]),
+        .reg_addr(unit_addr[5]),
+        .reg_wdata(unit_wdata[5]),
         .reg_ready(encoder_ready),
         .reg_rdata(encoder_rdata),
         .reg_error(encoder_error),
-        .step_start(step_start),
+        .step_start(step_start_encoder),
         .speed(machine_out[2]),
         .clk_gate(clk_gate),
         .rst_gate(rst_gate),
@@ -538,13 +560,13 @@ module hil_core #(
         .sdram_open(sdram_core_open),
         .sdram_clear(sdram_core_clear || sdram_in_reset),
         .reg_valid(unit_valid[6]),
-        .reg_write(unit_write),
-        .reg_addr(unit_addr),
-        .reg_wdata(unit_wdata),
+        .reg_write(unit_write[6]),
+        .reg_addr(unit_addr[6]),
+        .reg_wdata(unit_wdata[6]),
         .reg_ready(unit_ready[6]),
         .reg_rdata(unit_rdata[6]),
         .reg_error(unit_error[6]),
-        .outputs_done(outputs_done),
+        .outputs_done(outputs_done_capture),
         .out_rows_a(out_rows_a),
         .out_rows_b(out_rows_b),
         .state_bcast_a(state_bcast_a),
@@ -660,9 +682,9 @@ module hil_core #(
         .clk_core(clk_core),
         .rst_core(rst_core),
         .reg_valid(unit_valid[7]),
-        .reg_write(unit_write),
-        .reg_addr(unit_addr),
-        .reg_wdata(unit_wdata),
+        .reg_write(unit_write[7]),
+        .reg_addr(unit_addr[7]),
+        .reg_wdata(unit_wdata[7]),
         .reg_ready(unit_ready[7]),
         .reg_rdata(unit_rdata[7]),
         .reg_error(unit_error[7]),
@@ -692,9 +714,9 @@ module hil_core #(
         .clk_core(clk_core),
         .rst_core(rst_core),
         .reg_valid(unit_valid[8]),
-        .reg_write(unit_write),
-        .reg_addr(unit_addr),
-        .reg_wdata(unit_wdata),
+        .reg_write(unit_write[8]),
+        .reg_addr(unit_addr[8]),
+        .reg_wdata(unit_wdata[8]),
         .reg_ready(unit_ready[8]),
         .reg_rdata(unit_rdata[8]),
         .reg_error(unit_error[8]),
@@ -794,9 +816,9 @@ module hil_core #(
         .clk_core(clk_core),
         .rst_core(rst_core),
         .reg_valid(unit_valid[0] && event_select),
-        .reg_write(unit_write),
-        .reg_addr(unit_addr),
-        .reg_wdata(unit_wdata),
+        .reg_write(unit_write[0]),
+        .reg_addr(unit_addr[0]),
+        .reg_wdata(unit_wdata[0]),
         .reg_ready(event_ready),
         .reg_rdata(event_rdata),
         .reg_error(event_error),

@@ -36,9 +36,9 @@ module reg_bus_tb;
     logic [31:0] epoch;
 
     logic [UNITS-1:0] unit_valid;
-    logic unit_write;
-    logic [19:0] unit_addr;
-    logic [31:0] unit_wdata;
+    logic [UNITS-1:0] unit_write;
+    logic [UNITS-1:0][19:0] unit_addr;
+    logic [UNITS-1:0][31:0] unit_wdata;
     logic [UNITS-1:0] unit_ready;
     logic [UNITS-1:0][31:0] unit_rdata;
     logic [UNITS-1:0] unit_error;
@@ -54,7 +54,7 @@ module reg_bus_tb;
 
     system_regs #(.NIN(8)) dut_system (
         .clk(clk), .rst(rst),
-        .reg_valid(unit_valid[0]), .reg_write(unit_write), .reg_addr(unit_addr), .reg_wdata(unit_wdata),
+        .reg_valid(unit_valid[0]), .reg_write(unit_write[0]), .reg_addr(unit_addr[0]), .reg_wdata(unit_wdata[0]),
         .reg_ready(unit_ready[0]), .reg_rdata(unit_rdata[0]), .reg_error(unit_error[0]),
         .active_bank(active_bank), .commit_pending(commit_pending), .pending_bank(pending_bank),
         .target_bank(target_bank), .commit_taken(commit_taken),
@@ -89,12 +89,12 @@ module reg_bus_tb;
                 delay[u] <= delay[u] - 1;
                 if (delay[u] == 1) begin
                     unit_ready[u] <= 1'b1;
-                    if (unit_write) begin
-                        memory[u][int'(unit_addr)] = unit_wdata;
+                    if (unit_write[u]) begin
+                        memory[u][int'(unit_addr[u])] = unit_wdata[u];
                         unit_writes[u]++;
                         unit_rdata[u] <= '0;
                     end else begin
-                        unit_rdata[u] <= memory[u].exists(int'(unit_addr)) ? memory[u][int'(unit_addr)] : 32'hDEAD_0000;
+                        unit_rdata[u] <= memory[u].exists(int'(unit_addr[u])) ? memory[u][int'(unit_addr[u])] : 32'hDEAD_0000;
                     end
                 end
             end
@@ -115,6 +115,12 @@ module reg_bus_tb;
         end
     endtask
 
+    // compare the copies of the request
+    always @(posedge clk)
+        if (!rst)
+            check(unit_write == {UNITS{unit_write[0]}} && unit_addr == {UNITS{unit_addr[0]}}
+                  && unit_wdata == {UNITS{unit_wdata[0]}}, "every copy of the request is equal");
+
     // one bus transfer; returns status and data and the cycles from acceptance to answer
     task automatic transfer(input bit write, input logic [31:0] address, input logic [31:0] data,
                             output logic [1:0] status, output logic [31:0] rdata);
@@ -130,6 +136,11 @@ module reg_bus_tb;
         @(negedge clk);
         accepted = cycle;
         req_valid = 1'b0;
+
+        // The request lines may change once the transfer is accepted.
+        req_write = !write;
+        req_addr = ~address;
+        req_wdata = ~data;
         while (!rsp_valid)
             @(negedge clk);
         status = rsp_status;

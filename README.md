@@ -103,7 +103,7 @@ Units and their state:
 | Gate capture, switch groups, fault injection, trip | built, in the top-level bench at the pins |
 | Machine unit, encoder emulation | built, A, B, Z and trips checked at the pins every gate edge |
 | Analog output, 16 DAC serializers | built, DAC lines decoded at the pins |
-| Step scheduler, register bus, commit state, system registers | built |
+| Step scheduler, register bus, commit state, system registers | built; start, bank, clear and `outputs_done` registered with one copy per receiving unit, register bus request copied per unit |
 | Ethernet MAC, ARP, ICMP, UDP, register bridge, MDIO engine | built, every register access of the top-level bench goes over RGMII at the pins |
 | SDRAM controller, capture and trigger, capture readback | built, checked at the SDRAM pins by a model with the assumed part's timing |
 | Flash controller | built, field update and protection checked at the pins with a SPI flash model |
@@ -238,3 +238,11 @@ Each missed target, failing test and unbuilt part, with its reason.
     F013, were drawn and run once before the table was committed.
 24. **12 external inputs.** The partition, model and compiler run at 12
     inputs; the whole image is built and placed at 8 only.
+25. **Paths between units left unregistered.** `frame_counts` and
+    `frame_group` between the frame buffer and the partitions (the solver
+    schedule has no spare cycle), the partitions' `state_bcast`, which is
+    zeroed in cycle 0 from `step_clear` and feeds the analog output and the
+    machine unit, the bus's `reg_valid` and responses (a register would add a
+    bus cycle), and `rst_core`, which has 4,679 loads (placement estimates in
+    `runs/ooc/core_paths.md`). Registering `state_bcast` needs a partition
+    change, and `rst_core` one register copy per unit.
