@@ -75,7 +75,7 @@ Figures name the run record they come from and the tree it names. "CI
 | Solver partition against its own reference and the model | 15 of 15 cases, 37,853 checks per input count | word for word | yes | `rtl/solver/tb/run.sh` at f3b4cd7, `doc/solver_rtl.rst` |
 | RTL against the bit-exact model, short list at the pins | 107 of 107 lines, word for word, zero overruns, every bad input caught by its check | word for word | yes | CI 404d973 |
 | RTL against the bit-exact model, full list at the pins | 40 of 40 lines without `capture_lap`; every acceptance circuit 100,000 steps word for word, zero overruns; capture 32.0 MB/s written and 32.0 MB/s read back over UDP for 100 ms with no record lost or repeated, SDRAM busy 41.4%; `capture_lap` alone: 1,049,008 steps word for word, the ring wrapped, records older than a lap flagged overwritten | word for word, every line | yes | `runs/tb/full_list_pins.md` (a63e7ed), `runs/tb/capture_lap_pins.md` (a0a3c41) |
-| Gate-to-DAC latency, every edge | largest 2,724.4 ns (drifted clocks), 2,716.7 ns otherwise, 196,759 edges | 3000 ns | yes | same |
+| Gate-to-DAC latency, every edge | largest 2,724.4 ns (drifted clocks), 2,716.7 ns otherwise, 196,759 edges, before the registered start; 2,736.7 ns at most in the short list after it (nominal 2,756 ns with the two added registers) | 3000 ns | yes | same; short list at 1421710 |
 | Four-state run (Icarus) of `hil_top` | 582,699 control samples without X or Z; a planted register without reset caught | no X or Z on a control output after reset | yes | `make -C tb icarus` at 612c887 with the cast of 99154fd, `runs/tb/fourstate_netlist.md` |
 | Smoke test of the synthesized netlist | 200 boost steps, 227 DAC frames and 8 bridge answers equal to the RTL word for word; a one-LSB coefficient change caught | passes | yes | `make -C tb netlist` at a63e7ed, `runs/tb/fourstate_netlist.md` |
 | Line coverage of the RTL, short list | 95.63% (1,903 of 1,990 lines) | 90% | yes | `runs/tb/coverage_pins.md`, commit a4aeecc |
@@ -89,9 +89,10 @@ Figures name the run record they come from and the tree it names. "CI
 | Capture answer, MDIO engine, event sources out of context | 172.4 and 179.3, 264.0, 359.7 MHz | 166, 120, 120 MHz | yes | `doc/sdram.rst`, `doc/ethernet.rst`, `doc/events.rst` |
 | SDRAM controller and capture out of context | 148 to 190 MHz | 133 and 120 MHz | yes | `runs/ooc/sdram_capture.md` |
 | Flash controller, event log, encoder out of context | 124 to 217 MHz | 120 and 200 MHz | yes | `runs/ooc/misc.md` |
-| Whole image, place and route with the floorplan | attempt 4 (column halves, router1), seeds 1 to 4 routed: `clk_core` 70.78 to 74.51 MHz, `clk_gate` 139.86 to 155.98 (met on seed 2 only), `clk_sdram` 74.32 to 79.00, `clk_eth` 101.31 to 117.41, `rgmii_rxc` 138.29 to 151.65, `clk_dac` 150.58 to 177.53, no hold violation; 2 to 6 sampling flip-flops one or two columns outside their half | every clock, hold too, committed seed and one of three others | no | `runs/pnr/floorplan_attempt4.md`, netlist of a0a3c41 |
-| Routed crossing delays | at most 5.28 ns between clocks (`clk_eth` to `clk_core`), each below its receiving period; pads up to 8.05 ns | bounded | yes, on the two routed seeds | same |
-| Logic use after packing | 67,598 of 83,640 logic cells (80.8%), 43,956 FF, 68 DP16KD, 104 MULT18X18D | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | same |
+| Whole image, place and route with the floorplan | attempt 5b (registered step start, column halves, router1), seeds 1 and 3 routed: `clk_core` 91.95 (met) and 88.09 MHz, `clk_gate` 152.58 and 157.78 (met), `clk_sdram` 120.76 and 117.66 (met), `rgmii_rxc` 133.39 and 127.37 (met), `clk_dac` met, `clk_eth` 109.64 and 96.56 (missed), no hold violation; seeds 2 and 4 not finished at the time of writing | every clock, hold too, committed seed and one of three others | no, `clk_eth` on every seed | `runs/pnr/floorplan_attempt5.md`, RTL of 1421710 |
+| Whole image, all four seeds of one netlist | attempt 4 on the netlist of a0a3c41: `clk_core` 70.78 to 74.51 MHz, `clk_gate` 139.86 to 155.98, `clk_sdram` 74.32 to 79.00, `clk_eth` 101.31 to 117.41, `rgmii_rxc` 138.29 to 151.65, `clk_dac` 150.58 to 177.53, no hold violation | as above | no | `runs/pnr/floorplan_attempt4.md` |
+| Routed crossing delays | at most 3.40 ns between clocks in attempt 5b (5.28 ns in attempt 4), each below its receiving period; pads up to 10.62 ns | bounded | yes, on the routed seeds | `runs/pnr/floorplan_attempt5.md`, `runs/pnr/floorplan_attempt4.md` |
+| Logic use after packing | 67,557 of 83,640 logic cells (80.8%), 44,610 FF, 68 DP16KD, 104 MULT18X18D | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | `runs/pnr/floorplan_attempt5.md` |
 | CI wall time, fresh clone | 18 min 3 s, 12 of 12 stages, on a machine shared with place and route and testbench runs; synth 550 s, tb 621 s, planted 806 s | 20 minutes | yes | CI 404d973 (`runs/ci/clean_clone_404d973.md`) |
 | Planted faults | 9 caught, 0 missed, 2 equivalent (F004, F008), with F010 in the bridge and F011 to F013 in the SDRAM controller, capture unit and flash controller; stage 528 s on four cores | every fault caught | yes | `runs/ci/planted_faults.md` (a0a3c41 with the new runner) |
 
@@ -115,28 +116,31 @@ Units and their state:
 
 Each missed target, failing test and unbuilt part, with its reason.
 
-1. **Whole image misses `clk_core`, `clk_sdram`, `clk_eth` and, on one
-   seed, `clk_gate`.** Attempt 4 (`flow/floorplan_halves.tsv`, router1)
-   routed seeds 1 to 4 of the netlist of a0a3c41: `clk_core` 70.78 to
-   74.51 MHz against 90, `clk_sdram` 74.32 to 79.00 against 100, `clk_eth`
-   101.31 to 117.41 against 125, `clk_gate` 139.86 to 155.98 against 150
-   (met on seed 2 only) (`runs/pnr/floorplan_attempt4.md`). The worst paths are the
-   scheduler's combinational `step_start` and `step_clear` across the die
-   (82% routing), three 64-bit carry chains in series between the capture
-   writer's floor and the readback decision, and the eth reset and a
-   synchronizer output through the capture answer's fetch logic. Earlier
-   attempts: run A (old netlist, no floorplan, 50.77 MHz), attempt 2 (wide
-   bands, router1 and router2 did not converge because partition B filled
-   multiplier row 58), attempt 3 (edge-unit regions, not legalized). A few
-   flip-flops that sample the other partition end one or two columns outside
-   their half, so the region check of `make pnr` fails.
+1. **Whole image misses `clk_eth` on every seed, and `clk_core` on one of
+   the two finished seeds.** Attempt 5b (registered step start, capture
+   floor and answer changes, `flow/floorplan_halves.tsv`, router1) routed
+   seeds 1 and 3 of the RTL of 1421710: `clk_core` 91.95 MHz (met) and
+   88.09, `clk_eth` 109.64 and 96.56 against 125, every other clock met, no
+   hold violation (`runs/pnr/floorplan_attempt5.md`). Seeds 2 and 4 had not
+   finished routing when it was recorded. `clk_eth` is limited by the fanout
+   of the eth domain's reset register into the capture answer and the
+   register bridge (84% and 91% routing), after three attempts (4, 5a, 5b)
+   that fixed other eth paths. `clk_core` on seed 3 is limited by the analog
+   output's 64-to-1 selection (11.35 ns, 84% routing). The planned fixes are
+   one reset register copy for each unit and a selection registered one
+   cycle ahead. Attempt 4 gives all four seeds of the older netlist
+   (`runs/pnr/floorplan_attempt4.md`). A few flip-flops that sample the
+   other partition end one or two columns outside their half, so the
+   region check of `make pnr` fails. A region for gate capture next to its
+   pins did not legalize (three tables tried).
 2. **Solver partition misses 120 MHz out of context and its size.** The
    rebuilt partition routes at 105.12, 105.17 and 109.52 MHz (`NIN = 8`) and
    104.03 to 109.10 MHz (`NIN = 12`) against 120, and packs into 21,638 cells
    (21,796) against about 14,000, which is 101% of its band of
    `flow/floorplan.tsv` against a 70% limit. Two well-founded attempts are
    recorded: the first build (30,259 cells, 95.45 MHz) and the rebuild with
-   one split unit, tables in block RAM and a registered issue stage. The
+   one split unit, tables in block RAM and a registered issue stage. A third
+   attempt, without a schedule change, has not landed. The
    remaining worst paths are about 70% routing (change flags into the issue
    register, the tick sums, a test-row flag into a slot flag), and the
    largest units are the source unit (5,197 cells), the 12 test rows (3,624),
