@@ -89,7 +89,7 @@ Figures name the run record they come from and the tree it names. "CI
 | Capture answer, MDIO engine, event sources out of context | 172.4 and 179.3, 264.0, 359.7 MHz | 166, 120, 120 MHz | yes | `doc/sdram.rst`, `doc/ethernet.rst`, `doc/events.rst` |
 | SDRAM controller and capture out of context | 148 to 190 MHz | 133 and 120 MHz | yes | `runs/ooc/sdram_capture.md` |
 | Flash controller, event log, encoder out of context | 124 to 217 MHz | 120 and 200 MHz | yes | `runs/ooc/misc.md` |
-| Whole image, place and route with the floorplan | attempt 5b (registered step start, column halves, router1), seeds 1 and 3 routed: `clk_core` 91.95 (met) and 88.09 MHz, `clk_gate` 152.58 and 157.78 (met), `clk_sdram` 120.76 and 117.66 (met), `rgmii_rxc` 133.39 and 127.37 (met), `clk_dac` met, `clk_eth` 109.64 and 96.56 (missed), no hold violation; seeds 2 and 4 not finished at the time of writing | every clock, hold too, committed seed and one of three others | no, `clk_eth` on every seed | `runs/pnr/floorplan_attempt5.md`, RTL of 1421710 |
+| Whole image, place and route with the floorplan | attempt 5b (registered step start, column halves, router1), seeds 1 to 3 routed: `clk_core` 91.95 (met), 88.14 and 88.09 MHz, `clk_gate` 152.58 (met), 125.58 and 157.78 (met), `clk_sdram` 117.66 to 121.92 (met), `rgmii_rxc` and `clk_dac` met, `clk_eth` 96.56 to 113.38 (missed), no hold violation; seed 4 not finished at the time of writing | every clock, hold too, committed seed and one of three others | no, `clk_eth` on every seed | `runs/pnr/floorplan_attempt5.md`, RTL of 1421710 |
 | Whole image, all four seeds of one netlist | attempt 4 on the netlist of a0a3c41: `clk_core` 70.78 to 74.51 MHz, `clk_gate` 139.86 to 155.98, `clk_sdram` 74.32 to 79.00, `clk_eth` 101.31 to 117.41, `rgmii_rxc` 138.29 to 151.65, `clk_dac` 150.58 to 177.53, no hold violation | as above | no | `runs/pnr/floorplan_attempt4.md` |
 | Routed crossing delays | at most 3.40 ns between clocks in attempt 5b (5.28 ns in attempt 4), each below its receiving period; pads up to 10.62 ns | bounded | yes, on the routed seeds | `runs/pnr/floorplan_attempt5.md`, `runs/pnr/floorplan_attempt4.md` |
 | Logic use after packing | 67,557 of 83,640 logic cells (80.8%), 44,610 FF, 68 DP16KD, 104 MULT18X18D | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | `runs/pnr/floorplan_attempt5.md` |
@@ -116,16 +116,18 @@ Units and their state:
 
 Each missed target, failing test and unbuilt part, with its reason.
 
-1. **Whole image misses `clk_eth` on every seed, and `clk_core` on one of
-   the two finished seeds.** Attempt 5b (registered step start, capture
-   floor and answer changes, `flow/floorplan_halves.tsv`, router1) routed
-   seeds 1 and 3 of the RTL of 1421710: `clk_core` 91.95 MHz (met) and
-   88.09, `clk_eth` 109.64 and 96.56 against 125, every other clock met, no
-   hold violation (`runs/pnr/floorplan_attempt5.md`). Seeds 2 and 4 had not
-   finished routing when it was recorded. `clk_eth` is limited by the fanout
+1. **Whole image misses `clk_eth` on every seed, `clk_core` on two of three
+   and `clk_gate` on one of three.** Attempt 5b (registered step start,
+   capture floor and answer changes, `flow/floorplan_halves.tsv`, router1)
+   routed seeds 1 to 3 of the RTL of 1421710: `clk_core` 91.95 MHz (met),
+   88.14 and 88.09, `clk_eth` 96.56 to 113.38 against 125, `clk_gate`
+   125.58 on seed 2 (met on 1 and 3), every other clock met, no hold
+   violation (`runs/pnr/floorplan_attempt5.md`). Seed 4 had not finished
+   routing when it was recorded. `clk_gate` on seed 2 is limited by the gate
+   domain's reset fanout (91% routing). `clk_eth` is limited by the fanout
    of the eth domain's reset register into the capture answer and the
-   register bridge (84% and 91% routing), after three attempts (4, 5a, 5b)
-   that fixed other eth paths. `clk_core` on seed 3 is limited by the analog
+   register bridge (82% to 91% routing), after three attempts (4, 5a, 5b)
+   that fixed other eth paths. `clk_core` on seeds 2 and 3 is limited by the analog
    output's 64-to-1 selection (11.35 ns, 84% routing). The planned fixes are
    one reset register copy for each unit and a selection registered one
    cycle ahead. Attempt 4 gives all four seeds of the older netlist

@@ -18,21 +18,21 @@ of its half as before.
 
 ## Results
 
-| Clock | Target MHz | 5a seed 1 | 5a seed 2 | 5b seed 1 | 5b seed 3 |
-|---|---|---|---|---|---|
-| `clk_core` | 90 | 76.00 | 69.60 | **91.95** | 88.09 |
-| `clk_gate` | 150 | 127.89 | 133.39 | **152.58** | **157.78** |
-| `clk_sdram` | 100 | **110.80** | **121.89** | **120.76** | **117.66** |
-| `clk_eth` | 125 | 120.09 | 101.40 | 109.64 | 96.56 |
-| `rgmii_rxc` | 125 | 152.00 | 155.23 | 133.39 | 127.37 |
-| `clk_dac` | 50 | 176.37 | 181.09 | 179.57 | 151.93 |
-| `clk_osc` | 25 | 397.14 | 353.48 | 362.06 | 392.31 |
-| hold violations | 0 | 0 | 0 | 0 | 0 |
-| cells outside their half | 0 | 2 | 2 | 5 | 4 |
+| Clock | Target MHz | 5a seed 1 | 5a seed 2 | 5b seed 1 | 5b seed 2 | 5b seed 3 |
+|---|---|---|---|---|---|---|
+| `clk_core` | 90 | 76.00 | 69.60 | **91.95** | 88.14 | 88.09 |
+| `clk_gate` | 150 | 127.89 | 133.39 | **152.58** | 125.58 | **157.78** |
+| `clk_sdram` | 100 | **110.80** | **121.89** | **120.76** | **121.92** | **117.66** |
+| `clk_eth` | 125 | 120.09 | 101.40 | 109.64 | 113.38 | 96.56 |
+| `rgmii_rxc` | 125 | 152.00 | 155.23 | 133.39 | 162.42 | 127.37 |
+| `clk_dac` | 50 | 176.37 | 181.09 | 179.57 | 151.47 | 151.93 |
+| `clk_osc` | 25 | 397.14 | 353.48 | 362.06 | 385.80 | 392.31 |
+| hold violations | 0 | 0 | 0 | 0 | 0 | 0 |
+| cells outside their half | 0 | 2 | 2 | 5 | 1 | 4 |
 
-Met figures are in bold. Seeds 2 and 4 of set 5b were still routing when
-this record was written (about 10,000 and 55,000 arcs to go after 2,860 s);
-their figures are not in it. Router1 took 2,720 s on seed 1 of 5b, with 745 s
+Met figures are in bold. Seed 4 of set 5b was still routing when this
+record was written (about 36,000 arcs to go after 3,320 s); its figures are
+not in it. Router1 took 2,720 s on seed 1 of 5b, with 745 s
 of annealing before.
 
 ```
@@ -44,8 +44,8 @@ Info: Max frequency for clock '$glbnet$clk_core': 91.95 MHz (PASS at 90.00 MHz)
 The registered start (design review RI-1) removed the `frame_valid` path
 that limited every seed of attempt 4 and still limits set 5a (13.16 and 14.37
 ns, 85% routing, into the issue stage of a partition). With it, seed 1 of 5b
-meets `clk_core` and seed 3 misses by 2.1%. The worst `clk_core` path of seed
-3 is now inside the analog output unit:
+meets `clk_core` and seeds 2 and 3 miss by 2.1%. The worst `clk_core` path
+of seeds 2 and 3 is now inside the analog output unit:
 
 | Clock | Set, seed | Path | Delay | Logic | Routing |
 |---|---|---|---|---|---|
@@ -53,14 +53,15 @@ meets `clk_core` and seed 3 misses by 2.1%. The worst `clk_core` path of seed
 | `clk_eth` | 5b, 1 | eth domain reset into the capture answer's `local_flags` | 9.12 ns | 1.48 ns | 7.65 ns |
 | `clk_eth` | 5b, 3 | eth domain reset into the register bridge's `stage` | 10.36 ns | 0.94 ns | 9.42 ns |
 | `clk_gate` | 5a, 1 | gate domain reset into `u_tally.current` | 7.82 ns | 0.76 ns | 7.06 ns |
+| `clk_gate` | 5b, 2 | the same | 7.96 ns | 0.76 ns | 7.21 ns |
 
 The capture floor change (RI-2) brought `clk_sdram` from 74 to 79 MHz in
 attempt 4 to 110.8 to 121.9 MHz on every seed of both sets. `clk_eth` still
 misses on every seed, now on the fanout of the eth reset register into
 the capture answer and the bridge, which the answer change did not touch.
-`clk_gate` meets on both seeds of 5b and misses on both of 5a, so it follows
-the placement more than the netlist. Its paths in 5a start at the gate
-domain's reset register.
+`clk_gate` meets on seeds 1 and 3 of 5b and misses on seed 2 and on both
+seeds of 5a, so it follows the placement more than the netlist. Its failing
+paths start at the gate domain's reset register.
 
 The next changes are one register copy of each domain reset for each unit
 (gate, eth, core), with the release order of the clocks and resets chapter
@@ -94,7 +95,7 @@ Each is below the period of its receiving clock. Paths to and from the pads
 
 ## Not checked
 
-Seeds 2 and 4 of 5b, hold slack (nextpnr lists only violations, and there
+Seed 4 of 5b, hold slack (nextpnr lists only violations, and there
 were none), and a bitstream of these runs. The region check of `make pnr`
 fails on every seed because of the few sampling flip-flops across the half
 boundary, as in attempt 4. A region for gate capture next to its pins was
