@@ -62,7 +62,7 @@ Figures name the run record they come from and the tree it names. "CI
 
 | Item | Figure | Target | Met | Source |
 |---|---|---|---|---|
-| Pin plan, 115 ports with LOCATE and IO_TYPE | pin check passes | every port placed, one VCCIO per bank | yes | commit 34d171b, CI 404d973 |
+| Pin plan, 115 ports with LOCATE and IO_TYPE | pin check passes | every port placed, one VCCIO per bank | yes | commit 34d171b, CI 6085ef4 |
 | Accuracy at 40 columns, boost, 100 ms at 10 kHz | 0.033% of full scale RMS, worst state, 0 non-converged steps | 2%, 0 | yes | `runs/accuracy/revised_schedule.md` |
 | Accuracy at 40 columns, boost in discontinuous conduction | 1.114%, 0 non-converged | 2%, 0 | yes | same |
 | Accuracy at 40 columns, rectifier-inverter drive | 0.089%, 0 non-converged | 2%, 0 | yes | same |
@@ -73,9 +73,9 @@ Figures name the run record they come from and the tree it names. "CI
 | Machine speed against the reference, drive | RMS 0.0132 rad/s, 0.007% of 200 rad/s | reported, not judged | | `runs/accuracy/machine_speed.md` |
 | Shoot-through on every pv_npc leg | flagged and modelled in its own step on each leg | within one step | yes | `runs/accuracy/shoot_through.md`, `shoot_through_npc` in the short list |
 | Solver partition against its own reference and the model | 15 of 15 cases, 37,853 checks per input count | word for word | yes | `rtl/solver/tb/run.sh` at f3b4cd7, `doc/solver_rtl.rst` |
-| RTL against the bit-exact model, short list at the pins | 107 of 107 lines, word for word, zero overruns, every bad input caught by its check | word for word | yes | CI 404d973 |
-| RTL against the bit-exact model, full list at the pins | 40 of 40 lines without `capture_lap`; every acceptance circuit 100,000 steps word for word, zero overruns; capture 32.0 MB/s written and 32.0 MB/s read back over UDP for 100 ms with no record lost or repeated, SDRAM busy 41.4%; `capture_lap` alone: 1,049,008 steps word for word, the ring wrapped, records older than a lap flagged overwritten | word for word, every line | yes | `runs/tb/full_list_pins.md` (a63e7ed), `runs/tb/capture_lap_pins.md` (a0a3c41) |
-| Gate-to-DAC latency, every edge | largest 2,724.4 ns (drifted clocks), 2,716.7 ns otherwise, 196,759 edges, before the registered start; 2,736.7 ns at most in the short list after it (nominal 2,756 ns with the two added registers) | 3000 ns | yes | same; short list at 1421710 |
+| RTL against the bit-exact model, short list at the pins | 113 of 113 lines, word for word, zero overruns, every bad input caught by its check | word for word | yes | CI 6085ef4 |
+| RTL against the bit-exact model, full list at the pins | 60 of 60 lines without `capture_lap` at 1421710: every acceptance circuit 100,045 steps word for word, zero overruns, capture 32.0 MB/s written and read back over UDP for 100 ms, SDRAM busy 41.4%, every sweep offset reached; `capture_lap` alone at a0a3c41: 1,049,008 steps word for word, the ring wrapped, records older than a lap flagged overwritten | word for word, every line | yes, `capture_lap` not rerun after the capture changes | `runs/tb/full_list_1421710.md`, `runs/tb/capture_lap_pins.md` |
+| Gate-to-DAC latency, every edge | largest 2,744.4 ns over the full list at 1421710 (nominal 2,756 ns with the two registers of the registered start; 2,724.4 ns before them) | 3000 ns | yes | `runs/tb/full_list_1421710.md` |
 | Four-state run (Icarus) of `hil_top` | 582,699 control samples without X or Z; a planted register without reset caught | no X or Z on a control output after reset | yes | `make -C tb icarus` at 612c887 with the cast of 99154fd, `runs/tb/fourstate_netlist.md` |
 | Smoke test of the synthesized netlist | 200 boost steps, 227 DAC frames and 8 bridge answers equal to the RTL word for word; a one-LSB coefficient change caught | passes | yes | `make -C tb netlist` at a63e7ed, `runs/tb/fourstate_netlist.md` |
 | Line coverage of the RTL, short list | 95.63% (1,903 of 1,990 lines) | 90% | yes | `runs/tb/coverage_pins.md`, commit a4aeecc |
@@ -89,12 +89,12 @@ Figures name the run record they come from and the tree it names. "CI
 | Capture answer, MDIO engine, event sources out of context | 172.4 and 179.3, 264.0, 359.7 MHz | 166, 120, 120 MHz | yes | `doc/sdram.rst`, `doc/ethernet.rst`, `doc/events.rst` |
 | SDRAM controller and capture out of context | 148 to 190 MHz | 133 and 120 MHz | yes | `runs/ooc/sdram_capture.md` |
 | Flash controller, event log, encoder out of context | 124 to 217 MHz | 120 and 200 MHz | yes | `runs/ooc/misc.md` |
-| Whole image, place and route with the floorplan | attempt 5b (registered step start, column halves, router1), seeds 1 to 3 routed: `clk_core` 91.95 (met), 88.14 and 88.09 MHz, `clk_gate` 152.58 (met), 125.58 and 157.78 (met), `clk_sdram` 117.66 to 121.92 (met), `rgmii_rxc` and `clk_dac` met, `clk_eth` 96.56 to 113.38 (missed), no hold violation; seed 4 not finished at the time of writing | every clock, hold too, committed seed and one of three others | no, `clk_eth` on every seed | `runs/pnr/floorplan_attempt5.md`, RTL of 1421710 |
+| Whole image, place and route with the floorplan | attempt 5b (registered step start, column halves, router1), seeds 1 to 4: `clk_core` 91.95 (met), 88.14, 88.09, 88.99 MHz; `clk_gate` 152.58 (met), 125.58, 157.78 (met), 142.82; `clk_sdram` 120.76, 121.92, 117.66 (met), 94.19; `clk_eth` 109.64, 113.38, 96.56, 118.15 (missed); `rgmii_rxc` and `clk_dac` met; no hold violation | every clock, hold too, committed seed and one of three others | no, `clk_eth` on every seed | `runs/pnr/floorplan_attempt5.md`, RTL of 1421710 |
 | Whole image, all four seeds of one netlist | attempt 4 on the netlist of a0a3c41: `clk_core` 70.78 to 74.51 MHz, `clk_gate` 139.86 to 155.98, `clk_sdram` 74.32 to 79.00, `clk_eth` 101.31 to 117.41, `rgmii_rxc` 138.29 to 151.65, `clk_dac` 150.58 to 177.53, no hold violation | as above | no | `runs/pnr/floorplan_attempt4.md` |
-| Routed crossing delays | at most 3.40 ns between clocks in attempt 5b (5.28 ns in attempt 4), each below its receiving period; pads up to 10.62 ns | bounded | yes, on the routed seeds | `runs/pnr/floorplan_attempt5.md`, `runs/pnr/floorplan_attempt4.md` |
+| Routed crossing delays | at most 3.40 ns between clocks on seeds 1 and 3 of attempt 5b (5.28 ns in attempt 4), each below its receiving period; pads up to 10.62 ns | bounded | yes, on the seeds tabled | `runs/pnr/floorplan_attempt5.md`, `runs/pnr/floorplan_attempt4.md` |
 | Logic use after packing | 67,557 of 83,640 logic cells (80.8%), 44,610 FF, 68 DP16KD, 104 MULT18X18D | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | `runs/pnr/floorplan_attempt5.md` |
-| CI wall time, fresh clone | 18 min 3 s, 12 of 12 stages, on a machine shared with place and route and testbench runs; synth 550 s, tb 621 s, planted 806 s | 20 minutes | yes | CI 404d973 (`runs/ci/clean_clone_404d973.md`) |
-| Planted faults | 9 caught, 0 missed, 2 equivalent (F004, F008), with F010 in the bridge and F011 to F013 in the SDRAM controller, capture unit and flash controller; stage 528 s on four cores | every fault caught | yes | `runs/ci/planted_faults.md` (a0a3c41 with the new runner) |
+| CI wall time, fresh clone | 9 min 47 s, 12 of 12 stages, on a machine shared with place and route and the full list; synth 427 s, tb 518 s, planted 413 s | 20 minutes | yes | CI 6085ef4 (`runs/ci/clean_clone_6085ef4.md`); CI 1421710 failed the planted stage |
+| Planted faults | 9 caught, 0 missed, 2 equivalent (F004, F008), with F010 in the bridge and F011 to F013 in the SDRAM controller, capture unit and flash controller | every fault caught | yes | CI 6085ef4, `runs/ci/planted_faults.md` |
 
 Units and their state:
 
@@ -116,25 +116,28 @@ Units and their state:
 
 Each missed target, failing test and unbuilt part, with its reason.
 
-1. **Whole image misses `clk_eth` on every seed, `clk_core` on two of three
-   and `clk_gate` on one of three.** Attempt 5b (registered step start,
-   capture floor and answer changes, `flow/floorplan_halves.tsv`, router1)
-   routed seeds 1 to 3 of the RTL of 1421710: `clk_core` 91.95 MHz (met),
-   88.14 and 88.09, `clk_eth` 96.56 to 113.38 against 125, `clk_gate`
-   125.58 on seed 2 (met on 1 and 3), every other clock met, no hold
-   violation (`runs/pnr/floorplan_attempt5.md`). Seed 4 had not finished
-   routing when it was recorded. `clk_gate` on seed 2 is limited by the gate
-   domain's reset fanout (91% routing). `clk_eth` is limited by the fanout
-   of the eth domain's reset register into the capture answer and the
-   register bridge (82% to 91% routing), after three attempts (4, 5a, 5b)
-   that fixed other eth paths. `clk_core` on seeds 2 and 3 is limited by the analog
-   output's 64-to-1 selection (11.35 ns, 84% routing). The planned fixes are
-   one reset register copy for each unit and a selection registered one
-   cycle ahead. Attempt 4 gives all four seeds of the older netlist
+1. **Whole image misses `clk_eth` on every seed and `clk_core` on three of
+   four.** Attempt 5b (registered step start, capture floor and answer
+   changes, `flow/floorplan_halves.tsv`, router1) routed seeds 1 to 4 of the
+   RTL of 1421710: `clk_core` 91.95 MHz on seed 1 (met), 88.14, 88.09 and
+   88.99 on the others, `clk_eth` 96.56 to 118.15 against 125, `clk_gate`
+   met on seeds 1 and 3 (125.58 and 142.82 on 2 and 4), `clk_sdram` met on
+   seeds 1 to 3 (94.19 on 4), no hold violation
+   (`runs/pnr/floorplan_attempt5.md`). `clk_eth` is limited by the fanout of
+   the eth domain's reset register into the capture answer and the register
+   bridge (80% to 91% routing), after three attempts (4, 5a, 5b) that fixed
+   other eth paths, and `clk_gate` on its failing seeds by the gate domain's
+   reset or the spread of gate capture. `clk_core` is limited by the analog
+   output's 64-to-1 selection (seeds 2 and 3, 84% routing) and partition B's
+   issue stage (seed 4, 72% routing), `clk_sdram` on seed 4 by the SDRAM
+   controller's burst counter into the capture writer's gap floor (83%
+   routing). The planned fixes are one reset register copy for each unit, a
+   selection registered one cycle ahead, and a region for gate capture.
+   Attempt 4 gives all four seeds of the older netlist
    (`runs/pnr/floorplan_attempt4.md`). A few flip-flops that sample the
-   other partition end one or two columns outside their half, so the
-   region check of `make pnr` fails. A region for gate capture next to its
-   pins did not legalize (three tables tried).
+   other partition end one or two columns outside their half, so the region
+   check of `make pnr` fails. A region for gate capture next to its pins did
+   not legalize (three tables tried).
 2. **Solver partition misses 120 MHz out of context and its size.** The
    rebuilt partition routes at 105.12, 105.17 and 109.52 MHz (`NIN = 8`) and
    104.03 to 109.10 MHz (`NIN = 12`) against 120, and packs into 21,638 cells
@@ -169,10 +172,10 @@ Each missed target, failing test and unbuilt part, with its reason.
    streamed ones ends the loop as converged although the group may fail its
    consistency test, and one split can leave up to 1.4 ticks' worth of test
    value (design review, RS-3). Not changed in this revision.
-6. **Full list not rerun as a whole since a63e7ed.** `capture_lap` passed
-   alone at a0a3c41 (`runs/tb/capture_lap_pins.md`), and the new sweep,
-   clamp and shoot-through lines ran alone (`runs/tb/reset_sweeps.md`); the
-   other 40 lines last ran together at a63e7ed.
+6. **`capture_lap` not rerun on the final tree.** It passed alone at
+   a0a3c41 (`runs/tb/capture_lap_pins.md`, about 1.5 hours); the capture
+   writer, readback and answer changed after it. The other 60 lines of the
+   full list passed at 1421710 (`runs/tb/full_list_1421710.md`).
 7. **Readback rate.** 32 MB/s read back at the same time as 32 MB/s
    captured is shown at the pins at the capture rate (the test reads as
    records complete, 32.0 MB/s over 100 ms); the link's own maximum was not
@@ -191,9 +194,10 @@ Each missed target, failing test and unbuilt part, with its reason.
    the CI budget (`runs/ci/planted_faults.md`). The gate bench had been
    deadlocking since a change of `domain_reset` until its wiring was fixed
    (`runs/tb/gate_unit_bench.md`).
-10. **Crossing delays bounded on two seeds only.** Attempt 4 gives the
-    routed delay of every pair of clocks on seeds 1 and 2 (at most 5.28 ns,
-    each below its receiving period). nextpnr reports hold only as
+10. **Crossing delays tabled on some seeds only.** Attempts 4 and 5 give
+    the routed delay of every pair of clocks on seeds 1 and 2 (attempt 4)
+    and 1 and 3 (attempt 5b), at most 5.28 ns, each below its receiving
+    period. nextpnr reports hold only as
     violations (none), so no hold slack figure exists.
 11. **Device restart in epoch 1.** After a core reset EPOCH is 1 again, so a
     host whose last session was in epoch 1 gets SESSION and cannot tell a

@@ -18,21 +18,20 @@ of its half as before.
 
 ## Results
 
-| Clock | Target MHz | 5a seed 1 | 5a seed 2 | 5b seed 1 | 5b seed 2 | 5b seed 3 |
-|---|---|---|---|---|---|---|
-| `clk_core` | 90 | 76.00 | 69.60 | **91.95** | 88.14 | 88.09 |
-| `clk_gate` | 150 | 127.89 | 133.39 | **152.58** | 125.58 | **157.78** |
-| `clk_sdram` | 100 | **110.80** | **121.89** | **120.76** | **121.92** | **117.66** |
-| `clk_eth` | 125 | 120.09 | 101.40 | 109.64 | 113.38 | 96.56 |
-| `rgmii_rxc` | 125 | 152.00 | 155.23 | 133.39 | 162.42 | 127.37 |
-| `clk_dac` | 50 | 176.37 | 181.09 | 179.57 | 151.47 | 151.93 |
-| `clk_osc` | 25 | 397.14 | 353.48 | 362.06 | 385.80 | 392.31 |
-| hold violations | 0 | 0 | 0 | 0 | 0 | 0 |
-| cells outside their half | 0 | 2 | 2 | 5 | 1 | 4 |
+| Clock | Target MHz | 5a seed 1 | 5a seed 2 | 5b seed 1 | 5b seed 2 | 5b seed 3 | 5b seed 4 |
+|---|---|---|---|---|---|---|---|
+| `clk_core` | 90 | 76.00 | 69.60 | **91.95** | 88.14 | 88.09 | 88.99 |
+| `clk_gate` | 150 | 127.89 | 133.39 | **152.58** | 125.58 | **157.78** | 142.82 |
+| `clk_sdram` | 100 | **110.80** | **121.89** | **120.76** | **121.92** | **117.66** | 94.19 |
+| `clk_eth` | 125 | 120.09 | 101.40 | 109.64 | 113.38 | 96.56 | 118.15 |
+| `rgmii_rxc` | 125 | 152.00 | 155.23 | 133.39 | 162.42 | 127.37 | 136.07 |
+| `clk_dac` | 50 | 176.37 | 181.09 | 179.57 | 151.47 | 151.93 | 188.82 |
+| `clk_osc` | 25 | 397.14 | 353.48 | 362.06 | 385.80 | 392.31 | 343.05 |
+| hold violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| cells outside their half | 0 | 2 | 2 | 5 | 1 | 4 | 3 |
 
-Met figures are in bold. Seed 4 of set 5b was still routing when this
-record was written (about 36,000 arcs to go after 3,320 s); its figures are
-not in it. Router1 took 2,720 s on seed 1 of 5b, with 745 s
+Met figures are in bold. Seed 4 of set 5b finished last, after about 4,300 s
+of routing. Router1 took 2,720 s on seed 1 of 5b, with 745 s
 of annealing before.
 
 ```
@@ -44,8 +43,9 @@ Info: Max frequency for clock '$glbnet$clk_core': 91.95 MHz (PASS at 90.00 MHz)
 The registered start (design review RI-1) removed the `frame_valid` path
 that limited every seed of attempt 4 and still limits set 5a (13.16 and 14.37
 ns, 85% routing, into the issue stage of a partition). With it, seed 1 of 5b
-meets `clk_core` and seeds 2 and 3 miss by 2.1%. The worst `clk_core` path
-of seeds 2 and 3 is now inside the analog output unit:
+meets `clk_core` and seeds 2 to 4 miss by 1.1 to 2.1%. The worst `clk_core`
+path of seeds 2 and 3 is now inside the analog output unit, and of seed 4
+inside partition B's issue stage:
 
 | Clock | Set, seed | Path | Delay | Logic | Routing |
 |---|---|---|---|---|---|
@@ -54,13 +54,17 @@ of seeds 2 and 3 is now inside the analog output unit:
 | `clk_eth` | 5b, 3 | eth domain reset into the register bridge's `stage` | 10.36 ns | 0.94 ns | 9.42 ns |
 | `clk_gate` | 5a, 1 | gate domain reset into `u_tally.current` | 7.82 ns | 0.76 ns | 7.06 ns |
 | `clk_gate` | 5b, 2 | the same | 7.96 ns | 0.76 ns | 7.21 ns |
+| `clk_core` | 5b, 4 | partition B's issue stage, `ready` into `issue_column` | 11.24 ns | 3.10 ns | 8.14 ns |
+| `clk_sdram` | 5b, 4 | SDRAM controller `burst_count` into the capture writer's `gap_floor` | 10.62 ns | 1.84 ns | 8.78 ns |
 
 The capture floor change (RI-2) brought `clk_sdram` from 74 to 79 MHz in
-attempt 4 to 110.8 to 121.9 MHz on every seed of both sets. `clk_eth` still
+attempt 4 to 110.8 to 121.9 MHz on five of six seeds. Seed 4 of 5b reached
+94.19 MHz on a path from the SDRAM controller's burst counter into the
+writer's gap floor, 83% routing. `clk_eth` still
 misses on every seed, now on the fanout of the eth reset register into
 the capture answer and the bridge, which the answer change did not touch.
-`clk_gate` meets on seeds 1 and 3 of 5b and misses on seed 2 and on both
-seeds of 5a, so it follows the placement more than the netlist. Its failing
+`clk_gate` meets on seeds 1 and 3 of 5b and misses on seeds 2 and 4 and on
+both seeds of 5a, so it follows the placement more than the netlist. Its failing
 paths start at the gate domain's reset register.
 
 The next changes are one register copy of each domain reset for each unit
@@ -95,7 +99,7 @@ Each is below the period of its receiving clock. Paths to and from the pads
 
 ## Not checked
 
-Seed 4 of 5b, hold slack (nextpnr lists only violations, and there
+Hold slack (nextpnr lists only violations, and there
 were none), and a bitstream of these runs. The region check of `make pnr`
 fails on every seed because of the few sampling flip-flops across the half
 boundary, as in attempt 4. A region for gate capture next to its pins was
