@@ -25,22 +25,46 @@ Modules
      - register port, the eight table memories, the column mask
    * - ``solver_source``
      - slot and frame reads, destination ticks, the 8 source multipliers,
-       the streamed value, both end-point values and the next change of
+       the streamed value, both end-point values and the split value of
        every slot
    * - ``solver_issue``
-     - column pick, issue register, value register, the judgement of a pass
+     - column pick, issue register, value register with the change of a
+       correction column, the judgement of a pass
    * - ``solver_branch``, ``solver_lane_pair``
      - four broadcast branches of five lane pairs, each pair with its
        coefficient memory, two multipliers and two accumulators
    * - ``solver_test_row``
-     - window, rounding and hysteresis flags of one test row
+     - window and hysteresis flags of one test row
    * - ``solver_decision``, ``solver_split``
      - group and slot decisions, the snapshot, the correction loop and the
        split unit
    * - ``solver_writeback``
      - four state units and three output units
    * - ``solver_pkg``
-     - constants of the schedule
+     - constants of the schedule, and ``solver_select``, the select cell
+       described below
+
+Select cells
+------------
+
+Yosys maps a binary select of four or more inputs to generic wide LUTs, at
+four LUT4 for every 4:1 step, although the slice muxes can do the upper select
+bits without a LUT. ``solver_select`` builds a select of 4, 8, 12 or 16 inputs
+from the slice itself, with the first select bit in a LUT4, the second in the
+PFUMX and the third and fourth in L6MUX21, so a 16:1 select takes eight LUT4
+instead of about twenty. The partition uses it for the row picks and shifts of
+the write-back and the test rows, the value register, the operands of the
+source multipliers, the flag selects of the decision, the split unit's intake
+and the register readback. In simulation the cell is a plain indexed select,
+and for ``read_slang`` the three ECP5 cells are declared as black boxes, which
+``synth_ecp5`` replaces with its own models.
+
+Only a synthesized netlist exercises these cells, so two checks cover them.
+``flow/ooc_solver/select_check.sh`` proves every select size equivalent to a
+plain select with the Yosys cell models, and refutes a copy with a wrong LUT.
+``flow/ooc_solver/netlist_bench.sh`` runs the unit bench on the synthesized
+partition and on a copy in which one LUT of the state column select is an AND
+gate, which must fail.
 
 Tables
 ------
@@ -107,10 +131,10 @@ read starts at cycle 1 from the registered bank.
      - frame and pattern row of slot ``j``'s group read
    * - 19 to 32
      - frame and pattern rows of groups 2 to 15 read
-   * - ``j + 5``, ``j + 6``
-     - ``TP``, ``TN`` and ``TN - TP`` of slot ``j`` summed in quarters,
-       then stored
-   * - ``j + 7`` to ``j + 14``
+   * - ``j + 5`` to ``j + 7``
+     - ``TP`` and ``TN`` of slot ``j`` summed in pairs of patterns, then in
+       halves, then stored with ``TN - TP``
+   * - ``j + 8`` to ``j + 14``
      - source multiplier work of slot ``j`` (table below)
    * - 19 to 34
      - group ``g`` hands its conduction entry and diode-decided flag to the
@@ -132,9 +156,9 @@ one cycle after its operands.
    * - Operands loaded at the end of
      - Product
      - Result registered at the end of
-   * - ``j + 7``
+   * - ``j + 8``
      - ``(TN - TP) f``, with ``f`` of the previous step
-     - ``T = TP + rnd(p, 8)`` at ``j + 9``
+     - none, ``T = TP + rnd(p, 8)`` is formed from the product in ``j + 10``
    * - ``j + 10``
      - ``T s``
      - streamed value ``rnd(p, 9)`` at ``j + 12``
@@ -145,16 +169,25 @@ one cycle after its operands.
      - ``TN s``
      - value at ``f = 256`` at ``j + 14``
 
-The signal ``s`` of slot ``j`` is chosen at cycle ``j + 9``, when inputs 10
-and 11 have just been stored. The streamed value is visible at ``j + 13``,
-which is the ready cycle of source column ``28 + j``. Input ``i`` is visible
-at ``floor(i / 2) + 4`` and the states at cycle 1. A state column is ready at
-cycle 2 because the pick runs one cycle ahead of the issue register.
+The ``T s`` operands take ``T`` straight from the product, as in a split
+wave. The partial sums of a slot's ticks are 8 bits wide, because only the
+low 8 bits of a total are kept. The signal ``s`` of slot ``j`` is chosen at
+cycle ``j + 9``, when inputs 10 and 11 have just been stored. The streamed
+value is visible at ``j + 13``, which is the ready cycle of source column
+``28 + j``. Input ``i`` is visible at ``floor(i / 2) + 4`` and the states at
+cycle 1. A state column is ready at cycle 2 because the pick runs one cycle
+ahead of the issue register.
 
 The flags that tell whether each end point equals the streamed value follow
-one cycle after the values, by cycle 30 for slot 15. At a decision each
-slot's change is formed from the chosen end point less the streamed value,
-and a split slot's change from its new value when the wave forms it.
+one cycle after the values, by cycle 30 for slot 15. A slot's new value is
+its split value once the wave has formed it, and otherwise the end point that
+the decision chose. The issue stage forms the change of a correction column
+from the new value less the streamed value, and the slot takes the new value
+as its streamed value one cycle later. Nothing reads a streamed value again
+before the next decision, so the delay only keeps the verdict of a pass off
+the slots' enables. A slot's streamed value is written from one bus, because
+the full pass forms one streamed value a cycle (cycles 12 to 27) and a pass
+issues one column a cycle, never in the same cycle.
 
 Column pipeline
 ---------------
@@ -166,7 +199,8 @@ Column pipeline
      - Register
      - Placed
    * - ``t``
-     - issue register, one-hot column and column number
+     - issue register, source slot, column number and its index among the
+       states, inputs or sources
      - center
    * - ``t + 1``
      - value register, branch read address
@@ -184,10 +218,10 @@ Column pipeline
      - accumulator
      - lane pairs
    * - ``t + 6``
-     - test row window and its fit flag
+     - test row window, its spill flag and sign
      - test rows
    * - ``t + 7``
-     - test value and the flags ``t > h``, ``t < -h``, ``t < 0``
+     - the flags ``t > h`` or ``t < -h`` (one flag) and ``t < 0``
      - test rows
    * - ``t + 8``
      - decision and the change flag of every slot
@@ -214,7 +248,10 @@ hierarchy.
 The test rows compare the 19-bit window ``w`` of ``acc >>> (13 + r)`` with
 the hysteresis, where ``t > h`` when ``w >= 2h + 1``, ``t < -h`` when
 ``w < -2h - 1`` and ``t < 0`` when ``w < -1``. A value that saturates takes
-the flags of its sign, and ``t > h`` is never true for ``h = 131071``.
+the flags of its sign, and ``t > h`` is never true for ``h = 131071``. The
+decision gets ``t > h`` and ``t < -h`` as one flag, because ``t > h`` never
+holds with ``t < 0`` and ``t < -h`` always does. A test row does not round its
+value, because only the split unit needs it.
 
 Decision
 --------
@@ -224,10 +261,13 @@ Each group keeps its fraction, stage, remembered fraction and flags for
 repeats the group's decision in the same cycle, so its change flag (the
 group moves, the column is masked and the candidate value differs from the
 streamed one) is registered with the group's proposal. At each decision the
-12 test values are copied into a snapshot, and the snapshot of the decision
-before moves into a second register. A group in stage 1 takes the sign of
-its remembered value from the first snapshot in the decision cycle, and the
-split unit reads ``ta`` from the second.
+12 test windows with their spill flags and signs, and the 12 flags
+``t < 0``, are copied into a snapshot, and the snapshot of the decision
+before moves into a second register. The window of the decision cycle gives
+the same value as the flags, because no column reaches the accumulators
+between the last column's window and the decision. A group in stage 1 takes
+the sign of its remembered value from the first snapshot in the decision
+cycle, and the split unit reads ``ta`` from the second.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +309,8 @@ picked from the decision's split flags.
      - its test row, ``fa`` and ``f``
    * - 2
      - ``d + 2 + i``
-     - ``|ta|`` and ``|t|`` from the two snapshots
+     - ``|ta|`` and ``|t|`` rounded from the windows of the two snapshots,
+       ``|rnd(w, 1)| = ((w ^ s) + 1) >> 1`` with ``s`` the sign of ``w``
    * - 3
      - ``d + 3 + i``
      - ``den``, quotient bit 7 (``|ta| >= |t|``), first remainder
@@ -346,8 +387,11 @@ Registers
 ---------
 
 A request is answered three cycles after ``reg_valid`` at the earliest. A
-table read waits until cycle 33 and then takes three more cycles, because the
-memory word is registered before its field is taken. A COEF read waits for a
+read of a register without a table (the values, the counters and
+COLUMN_MASK) is answered a cycle later, because the selected value is
+registered before its field is taken. A table read waits until cycle 33 and
+then takes three more cycles, because the memory word is registered before
+its field is taken. A COEF read waits for a
 cycle without a column in the issue register. Unmapped offsets
 and writes to read-only registers answer ``reg_error`` and change nothing.
 A ``clear_counters`` pulse is held and zeroes NONCONV_COUNT, SAT_COUNT and
@@ -356,8 +400,8 @@ PASS_COUNT at the next ``step_start``.
 Resources
 ---------
 
-The figures are those of the last out-of-context run with ``NIN = 8``
-(``flow/ooc_solver/run.sh``, run 5 of the out-of-context record), flat
+The figures are those of the final tree of attempt 3 with ``NIN = 8``
+(``flow/ooc_solver/run.sh``, run 15 of the out-of-context record), flat
 synthesis from a plain ``read_slang``.
 
 .. list-table::
@@ -367,10 +411,10 @@ synthesis from a plain ``read_slang``.
      - Used
      - Target
    * - TRELLIS_COMB after packing
-     - 21,638
+     - 17,450
      - about 14,000, not met
    * - TRELLIS_FF
-     - 13,663
+     - 13,692
      -
    * - DP16KD
      - 28
@@ -379,18 +423,21 @@ synthesis from a plain ``read_slang``.
      - 48, for the 48 multiplications of the RTL
      - 48
    * - Fmax, static placer, seeds 1, 2 and 3
-     - 105.12, 105.17 and 109.52 MHz
+     - 118.96, 116.43 and 113.48 MHz
      - 120 MHz on each, not met
 
-With ``NIN = 12`` (run 6) the partition packs 21,796 TRELLIS_COMB and routes
-at 104.03, 109.10 and 105.91 MHz.
+With ``NIN = 12`` (run 16) the partition packs 17,595 TRELLIS_COMB and routes
+at 107.48, 115.04 and 112.21 MHz. Held in rows 2 to 45 (run 17) it routes at
+108.20, 117.41 and 107.77 MHz, and it fills the band of the floorplan
+chapter to 82%, above that band's 70% limit.
 
 The 48 multipliers are the 40 lanes and the 8 source multipliers, and none
 is built from LUTs. Per module, the source unit, the test rows, the
-write-back and the decision are the largest (see the out-of-context record).
-Both timing paths left are about 70% routing, the first column of a
-correction pass (the decision's change flags through the pick into the issue
-register) and the quarter sums of a slot's ticks.
+write-back and the lanes are the largest (see the out-of-context record).
+The worst paths left are about 70% routing: the value register's selects over
+the slot registers and its subtraction, the first column of a correction pass
+into the issue register and, with 12 inputs, a lane operand into its
+multiplier.
 
 Verification
 ------------
@@ -414,5 +461,11 @@ step chapter and partition A of the bit-exact model.
    * - planted faults
      - 5 of 5 reference faults caught per input count, and a build with a
        pass limit of 90 stops on the column assertion at cycle 77
+   * - ``flow/ooc_solver/select_check.sh``
+     - 8 passed, 0 failed, selects of 4, 8, 12 and 16 inputs proven, and a
+       copy with a wrong LUT refuted at each size
+   * - ``flow/ooc_solver/netlist_bench.sh`` with ``NIN = 8``
+     - 37,853 checks and 0 failed on the synthesized netlist, and the copy
+       with an AND gate in the state column select fails 1,353 of them
    * - ``flow/ooc_solver/test_summary.sh``
      - 6 passed, 0 failed

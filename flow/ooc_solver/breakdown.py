@@ -18,22 +18,26 @@ def load(path):
         return json.load(handle)["modules"]
 
 
+# select cells are counted with the module that uses them
+FOLDED = ("solver_select",)
+
+
 def design_module(modules, name):
     return name in modules and not modules[name]["attributes"].get("blackbox")
+
+
+def kind(name):
+    """Module name without the instance path that elaboration appends."""
+    return name.split("$")[0]
 
 
 def children(modules, name):
     """Instances of design modules inside a module, with their counts."""
     counts = {}
     for cell in modules[name]["cells"].values():
-        if design_module(modules, cell["type"]):
+        if design_module(modules, cell["type"]) and kind(cell["type"]) not in FOLDED:
             counts[cell["type"]] = counts.get(cell["type"], 0) + 1
     return counts
-
-
-def kind(name):
-    """Module name without the instance path that elaboration appends."""
-    return name.split("$")[0]
 
 
 def reachable(modules, top):

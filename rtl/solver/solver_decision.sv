@@ -18,9 +18,8 @@ module solver_decision
     input  logic [15:0][8:0]  start_fraction,
     input  logic [15:0]       mask,
 
-    input  logic [11:0][17:0] test_value,
-    input  logic [11:0]       test_above,
-    input  logic [11:0]       test_below,
+    input  logic [11:0][20:0] test_sample,
+    input  logic [11:0]       test_outside,
     input  logic [11:0]       test_negative,
 
     input  logic              full_last,
@@ -32,7 +31,6 @@ module solver_decision
     input  logic [15:0]       same_at_full,
     input  logic [15:0]       split_changed,
 
-    output logic              decided,
     output logic              resolve,
     output logic [15:0]       pass_slots,
     output logic [15:0]       slot_negative,
@@ -82,18 +80,25 @@ module solver_decision
         ? pass_delay[FLAG_DELAY-1]
         : (flags_ready || full_delay[FLAG_DELAY-1]) && cycle >= 7'(FIRST_DECISION_FLOOR - 1));
 
-    // snapshot of the test values at each decision
-    logic [11:0][17:0] current_value, previous_value;
+    // Snapshot of the test rows at each decision, as windows that the split unit rounds. The
+    // accumulators do not change between the last column's window and the decision, so the
+    // window of the decision cycle gives the same value as the flags.
+    logic [11:0][20:0] current_sample, previous_sample;
     logic [11:0]       current_negative;
 
-    for (genvar test = 0; test < TESTS; test++) begin : g_snapshot
-        always_ff @(posedge clk)
-            if (decide) begin
-                previous_value[test] <= current_value[test];
-                current_value[test] <= test_value[test];
-            end
+    always_ff @(posedge clk)
+        if (decide) begin
+            previous_sample <= current_sample;
+            current_sample <= test_sample;
+            current_negative <= test_negative;
+        end
 
-        assign current_negative[test] = current_value[test][17];
+    // Flags of each test row for the group and slot copies, t > h or t < -h, t < 0 and the
+    // sign at the last decision. A copy of a row from 12 to 15 reads zero.
+    logic [11:0][2:0] row_flags;
+
+    for (genvar test = 0; test < TESTS; test++) begin : g_flags
+        assign row_flags[test] = {test_outside[test], test_negative[test], current_negative[test]};
     end
 
     // group state, with registered end-point flags
@@ -116,19 +121,22 @@ module solver_decision
         stored_write <= split_write && !rst && !step_start;
         stored_group <= split_group;
         stored_fraction <= split_fraction;
-        stored_zero <= split_fraction == 9'd0;
-        stored_full <= split_fraction == FULL;
     end
 
-    for (genvar group = 0; group < 16; group++) begin : g_group
-        logic [3:0] row;
-        logic       above, below, negative, remembered_negative, ok, active, inconsistent, splits;
+    assign stored_zero = stored_fraction == 9'd0;
+    assign stored_full = stored_fraction == FULL;
 
-        assign row = group_row[group];
-        assign above = row < 4'd12 && test_above[row];
-        assign below = row < 4'd12 && test_below[row];
-        assign negative = row < 4'd12 && test_negative[row];
-        assign remembered_negative = row < 4'd12 && current_negative[row];
+    for (genvar group = 0; group < 16; group++) begin : g_group
+        logic outside, above, below, negative, remembered_negative, ok, active, inconsistent, splits;
+
+        solver_select #(.WIDTH(3), .BITS(4), .INPUTS(12)) u_flags (
+            .data(row_flags),
+            .select(group_row[group]),
+            .out({outside, negative, remembered_negative})
+        );
+
+        assign above = outside && !negative;
+        assign below = outside && negative;
         assign ok = zero[group] ? !below : full[group] ? !above : !above && !below;
         assign active = group_enable[group] && diode[group];
         assign inconsistent = active && !ok;
@@ -140,7 +148,7 @@ module solver_decision
                 move_negative[group] <= negative;
                 split[group] <= splits;
                 keep[group] <= active && ok;
-                follow[group] <= first && group_enable[group] && !diode[group] && (above || below);
+                follow[group] <= first && group_enable[group] && !diode[group] && outside;
                 follow_full[group] <= !above;
             end
 
@@ -193,7 +201,7 @@ module solver_decision
         logic       copy_enable, copy_diode, copy_zero, copy_full;
         logic [3:0] copy_row;
         logic [1:0] copy_stage;
-        logic       above, below, negative, remembered_negative, ok, inconsistent, splits;
+        logic       outside, above, below, negative, remembered_negative, ok, inconsistent, splits;
 
         always_ff @(posedge clk)
             if (sweep && sweep_group == slot_group[slot]) begin
@@ -221,10 +229,14 @@ module solver_decision
                 else if (slot_keep[slot])
                     copy_stage <= 2'd0;
 
-        assign above = copy_row < 4'd12 && test_above[copy_row];
-        assign below = copy_row < 4'd12 && test_below[copy_row];
-        assign negative = copy_row < 4'd12 && test_negative[copy_row];
-        assign remembered_negative = copy_row < 4'd12 && current_negative[copy_row];
+        solver_select #(.WIDTH(3), .BITS(4), .INPUTS(12)) u_flags (
+            .data(row_flags),
+            .select(copy_row),
+            .out({outside, negative, remembered_negative})
+        );
+
+        assign above = outside && !negative;
+        assign below = outside && negative;
         assign ok = copy_zero ? !below : copy_full ? !above : !above && !below;
         assign inconsistent = copy_enable && copy_diode && !ok;
         assign splits = inconsistent && copy_stage == 2'd1 && negative != remembered_negative;
@@ -250,7 +262,7 @@ module solver_decision
     // applied two cycles after it is registered, long before the next one.
     logic [4:0]        splitting;
     logic [6:0]        decision_cycle;
-    logic              any_split, any_move, plain_unresolved, split_unresolved, split_pending;
+    logic              decided, any_split, any_move, plain_unresolved, split_unresolved, split_pending;
     logic signed [7:0] decision_room, split_room;
 
     always_comb begin
@@ -305,8 +317,8 @@ module solver_decision
         .group_row     (group_row),
         .anchor        (anchor),
         .fraction      (fraction),
-        .previous      (previous_value),
-        .current       (current_value),
+        .previous      (previous_sample),
+        .current       (current_sample),
         .wave_start    (wave_start),
         .write         (split_write),
         .write_group   (split_group),

@@ -14,7 +14,11 @@ module solver_issue
     input  logic [15:0][17:0] state_broadcast,
     input  logic [11:0][17:0] input_value,
     input  logic [15:0][17:0] streamed,
-    input  logic [15:0][17:0] pass_change,
+    input  logic [15:0][17:0] at_zero,
+    input  logic [15:0][17:0] at_full,
+    input  logic [15:0][17:0] split_value,
+    input  logic [15:0]       slot_negative,
+    input  logic [15:0]       split_slots,
 
     input  logic              resolve,
     input  logic [15:0]       resolve_slots,
@@ -22,6 +26,8 @@ module solver_issue
     output logic              go,
     output logic              empty,
 
+    output logic [15:0]       advance,
+    output logic [17:0]       target,
     output logic [5:0]        issue_column,
     output logic              issue_valid,
     output logic [17:0]       value,
@@ -61,11 +67,22 @@ module solver_issue
     assign pick_last = full_candidates != '0 ? (full_candidates & (full_candidates - 44'd1)) == '0
                                              : (pass_candidates & (pass_candidates - 16'd1)) == '0;
 
+    // column number, and its index among the states, the inputs or the sources
+    logic [3:0] pick_index;
+
     always_comb begin
         pick_column = '0;
+        pick_index = '0;
         for (int column = 0; column < COLUMNS; column++)
-            if (pick[column])
+            if (pick[column]) begin
                 pick_column = pick_column | 6'(column);
+                if (column < FIRST_INPUT_COLUMN)
+                    pick_index = pick_index | 4'(column);
+                else if (column < FIRST_SOURCE_COLUMN)
+                    pick_index = pick_index | 4'(column - FIRST_INPUT_COLUMN);
+                else
+                    pick_index = pick_index | 4'(column - FIRST_SOURCE_COLUMN);
+            end
     end
 
     // count of a pass, judged against the room one cycle after its columns are known
@@ -90,8 +107,9 @@ module solver_issue
     assign empty = counted == 5'd0;
 
     // issue register
-    logic [43:0] issue_pick;
-    logic        issue_correction, issue_last;
+    logic [15:0] issue_slots;
+    logic [3:0]  issue_index;
+    logic        issue_correction, issue_last, issue_input, issue_source;
 
     always_ff @(posedge clk)
         if (rst || step_start) begin
@@ -99,7 +117,7 @@ module solver_issue
             pending <= '0;
             pass_go <= 1'b0;
             issue_valid <= 1'b0;
-            issue_pick <= '0;
+            issue_slots <= '0;
         end else begin
             remaining <= remaining & ~pick;
             if (judged && !go) begin
@@ -113,11 +131,14 @@ module solver_issue
                 pass_go <= go && !(issue_last && issue_correction);
             else if (issue_valid && issue_last && issue_correction)
                 pass_go <= 1'b0;
-            issue_pick <= pick;
+            issue_slots <= pick[COLUMNS-1:FIRST_SOURCE_COLUMN];
         end
 
     always_ff @(posedge clk) begin
         issue_column <= pick_column;
+        issue_index <= pick_index;
+        issue_input <= pick[FIRST_SOURCE_COLUMN-1:FIRST_INPUT_COLUMN] != '0;
+        issue_source <= pick[COLUMNS-1:FIRST_SOURCE_COLUMN] != '0;
         issue_correction <= full_candidates == '0;
         issue_last <= pick_last;
     end
@@ -127,20 +148,47 @@ module solver_issue
 
     assign issued = issue_valid && (!issue_correction || pass_go || go);
 
-    // value register, beside the issue register
-    logic [17:0] value_next;
+    // A source column of a correction pass carries its new value less the streamed one, and
+    // the slot streams the new value from then on. The new value is the split value of a
+    // slot that splits, otherwise the end point that the decision chose. The slot takes it a
+    // cycle later, because nothing reads a streamed value again before the next decision.
+    logic [17:0] value_next, state_value, input_choice, slot_streamed, slot_zero, slot_full, slot_split;
+    logic [15:0][1:0] kinds;
+    logic        split_kind, negative_kind;
 
-    always_comb begin
-        value_next = '0;
-        for (int column = 0; column < 16; column++)
-            if (issue_pick[column])
-                value_next = value_next | state_broadcast[column];
-        for (int index = 0; index < 12; index++)
-            if (issue_pick[FIRST_INPUT_COLUMN + index])
-                value_next = value_next | input_value[index];
-        for (int slot = 0; slot < 16; slot++)
-            if (issue_pick[FIRST_SOURCE_COLUMN + slot])
-                value_next = value_next | (issue_correction ? pass_change[slot] : streamed[slot]);
+    for (genvar slot = 0; slot < 16; slot++) begin : g_kind
+        assign kinds[slot] = {split_slots[slot], slot_negative[slot]};
+    end
+
+    solver_select #(.WIDTH(18), .BITS(4)) u_state (.data(state_broadcast), .select(issue_index), .out(state_value));
+    solver_select #(.WIDTH(18), .BITS(4), .INPUTS(12)) u_input (
+        .data(input_value),
+        .select(issue_index),
+        .out(input_choice)
+    );
+    solver_select #(.WIDTH(18), .BITS(4)) u_streamed (.data(streamed), .select(issue_index), .out(slot_streamed));
+    solver_select #(.WIDTH(18), .BITS(4)) u_zero (.data(at_zero), .select(issue_index), .out(slot_zero));
+    solver_select #(.WIDTH(18), .BITS(4)) u_full (.data(at_full), .select(issue_index), .out(slot_full));
+    solver_select #(.WIDTH(18), .BITS(4)) u_split (.data(split_value), .select(issue_index), .out(slot_split));
+    solver_select #(.WIDTH(2), .BITS(4)) u_kind (
+        .data(kinds),
+        .select(issue_index),
+        .out({split_kind, negative_kind})
+    );
+
+    // Every column goes through one subtraction, which takes nothing off a column that is not
+    // the source of a correction pass.
+    logic [17:0] new_value, minuend, subtrahend;
+
+    assign new_value = split_kind ? slot_split : negative_kind ? slot_full : slot_zero;
+    assign minuend = issue_source ? (issue_correction ? new_value : slot_streamed)
+                   : issue_input ? input_choice : state_value;
+    assign subtrahend = issue_source && issue_correction ? slot_streamed : '0;
+    assign value_next = minuend - subtrahend;
+
+    always_ff @(posedge clk) begin
+        advance <= issued && issue_correction && !rst ? issue_slots : '0;
+        target <= new_value;
     end
 
     always_ff @(posedge clk)

@@ -184,17 +184,25 @@ module solver_partition
     logic [1:0][17:0] chosen;
 
     for (genvar half = 0; half < 2; half++) begin : g_input
-        logic [1:0] kind;
-        logic [3:0] index;
+        logic [1:0]  kind;
+        logic [3:0]  index;
+        logic [17:0] coupling_choice, machine_choice;
 
         assign kind = pair_select[half][1:0];
         assign index = pair_select[half][5:2];
 
+        solver_select #(.WIDTH(18), .BITS(4), .INPUTS(12)) u_coupling (
+            .data(coupling_sample),
+            .select(index),
+            .out(coupling_choice)
+        );
+        solver_select #(.WIDTH(18)) u_machine (.data(machine_sample), .select(index[1:0]), .out(machine_choice));
+
         always_comb
             case (kind)
                 2'd0: chosen[half] = pair_host[half];
-                2'd1: chosen[half] = index < 4'd12 ? coupling_sample[index] : '0;
-                2'd2: chosen[half] = index < 4'd4 ? machine_sample[index[1:0]] : '0;
+                2'd1: chosen[half] = coupling_choice;
+                2'd2: chosen[half] = index < 4'd4 ? machine_choice : '0;
                 default: chosen[half] = '0;
             endcase
     end
@@ -214,9 +222,9 @@ module solver_partition
     logic [3:0]        split_group;
     logic [8:0]        split_fraction;
     logic [15:0]       split_slots, split_changed;
-    logic              decided, commit;
-    logic [15:0]       pass_slots, slot_negative, same_at_zero, same_at_full;
-    logic [15:0][17:0] pass_change, streamed;
+    logic [15:0]       pass_slots, slot_negative, same_at_zero, same_at_full, advance;
+    logic [15:0][17:0] streamed, at_zero, at_full, split_value;
+    logic [17:0]       target;
 
     solver_source #(.NIN(NIN)) u_source (
         .clk           (clk),
@@ -243,12 +251,12 @@ module solver_partition
         .split_slots   (split_slots),
         .mask          (column_mask[43:28]),
         .split_changed (split_changed),
-        .decided       (decided),
-        .slot_negative (slot_negative),
-        .commit        (commit),
-        .commit_slots  (pass_slots),
+        .advance       (advance),
+        .target        (target),
         .streamed      (streamed),
-        .pass_change   (pass_change),
+        .at_zero       (at_zero),
+        .at_full       (at_full),
+        .split_value   (split_value),
         .same_at_zero  (same_at_zero),
         .same_at_full  (same_at_full)
     );
@@ -269,12 +277,18 @@ module solver_partition
         .state_broadcast(broadcast),
         .input_value    (input_value),
         .streamed       (streamed),
-        .pass_change    (pass_change),
+        .at_zero        (at_zero),
+        .at_full        (at_full),
+        .split_value    (split_value),
+        .slot_negative  (slot_negative),
+        .split_slots    (split_slots),
         .resolve        (resolve),
         .resolve_slots  (pass_slots),
         .room           (room),
         .go             (go),
         .empty          (empty),
+        .advance        (advance),
+        .target         (target),
         .issue_column   (issue_column),
         .issue_valid    (issue_valid),
         .value          (value),
@@ -283,9 +297,6 @@ module solver_partition
         .full_last      (full_last),
         .pass_last      (pass_last)
     );
-
-    // the streamed values follow every pass that goes
-    assign commit = go;
 
     // lanes, in four branches along the band
     logic [8:0]        read_address;
@@ -336,17 +347,32 @@ module solver_partition
             coef_read_done <= coef_delay[2];
         end
 
-    logic [35:0] coef_word;
+    // Row r of the coefficients is the half r % 2 of lane pair r / 2, so the pairs' words
+    // are read as 40 rows of 18 bits.
+    logic [39:0][17:0] coef_rows;
+    logic [17:0]       coef_low, coef_middle, coef_high;
 
-    assign coef_word = coefficients[coef_row[5:1]];
+    assign coef_rows = coefficients;
+
+    solver_select #(.WIDTH(18), .BITS(4)) u_coef_low (.data(coef_rows[15:0]), .select(coef_row[3:0]), .out(coef_low));
+    solver_select #(.WIDTH(18), .BITS(4)) u_coef_middle (
+        .data(coef_rows[31:16]),
+        .select(coef_row[3:0]),
+        .out(coef_middle)
+    );
+    solver_select #(.WIDTH(18), .BITS(3)) u_coef_high (
+        .data(coef_rows[39:32]),
+        .select(coef_row[2:0]),
+        .out(coef_high)
+    );
 
     always_ff @(posedge clk)
         if (coef_delay[2])
-            coef_read_data <= coef_row[0] ? coef_word[35:18] : coef_word[17:0];
+            coef_read_data <= coef_row[5] ? coef_high : coef_row[4] ? coef_middle : coef_low;
 
     // test rows
-    logic [11:0][17:0] test_value;
-    logic [11:0]       test_above, test_below, test_negative;
+    logic [11:0][20:0] test_sample;
+    logic [11:0]       test_outside, test_negative;
 
     for (genvar test = 0; test < TESTS; test++) begin : g_test
         solver_test_row u_test (
@@ -354,9 +380,8 @@ module solver_partition
             .acc       (acc[FIRST_TEST_ROW + test]),
             .shift     (test_shift[test]),
             .hysteresis(hysteresis[test]),
-            .value     (test_value[test]),
-            .above     (test_above[test]),
-            .below     (test_below[test]),
+            .sample    (test_sample[test]),
+            .outside   (test_outside[test]),
             .negative  (test_negative[test])
         );
     end
@@ -379,9 +404,8 @@ module solver_partition
         .slot_group    (slot_group),
         .start_fraction(start_fraction),
         .mask          (column_mask[43:28]),
-        .test_value    (test_value),
-        .test_above    (test_above),
-        .test_below    (test_below),
+        .test_sample   (test_sample),
+        .test_outside  (test_outside),
         .test_negative (test_negative),
         .full_last     (full_last),
         .pass_last     (pass_last),
@@ -390,7 +414,6 @@ module solver_partition
         .same_at_zero  (same_at_zero),
         .same_at_full  (same_at_full),
         .split_changed (split_changed),
-        .decided       (decided),
         .resolve       (resolve),
         .pass_slots    (pass_slots),
         .slot_negative (slot_negative),

@@ -34,18 +34,18 @@ module solver_source #(
     input  logic [15:0]       mask,
     output logic [15:0]       split_changed,
 
-    input  logic              decided,
-    input  logic [15:0]       slot_negative,
-    input  logic              commit,
-    input  logic [15:0]       commit_slots,
+    input  logic [15:0]       advance,
+    input  logic [17:0]       target,
     output logic [15:0][17:0] streamed,
-    output logic [15:0][17:0] pass_change,
+    output logic [15:0][17:0] at_zero,
+    output logic [15:0][17:0] at_full,
+    output logic [15:0][17:0] split_value,
     output logic [15:0]       same_at_zero,
     output logic [15:0]       same_at_full
 );
 
     // Slot j is read from its table at cycle j + 1. Its group's counts are read at j + 3,
-    // summed at j + 5 and stored at j + 6. The frame is read for the diode-decided ticks of
+    // summed from j + 5 and stored at j + 7. The frame is read for the diode-decided ticks of
     // groups 0 and 1 at cycles 1 and 2 and of groups 2 to 15 at cycles 19 to 32.
 
     // table and frame read addresses
@@ -88,10 +88,14 @@ module solver_source #(
             frame_group <= pattern_group;
 
     // slot group and first fraction of each slot
+    logic [8:0] group_fraction;
+
+    solver_select #(.WIDTH(9), .BITS(4)) u_fraction (.data(fraction), .select(entry_group), .out(group_fraction));
+
     always_ff @(posedge clk)
         if (slot_read_phase) begin
             slot_group[entry_index] <= entry_group;
-            start_fraction[entry_index] <= fraction[entry_group];
+            start_fraction[entry_index] <= group_fraction;
         end else if (split_write) begin
             for (int slot = 0; slot < 16; slot++)
                 if (slot_group[slot] == split_group)
@@ -113,42 +117,44 @@ module solver_source #(
         row <= pattern_row;
     end
 
-    // ticks of the slot's destination, in quarters
-    logic [3:0][9:0] positive_sum, negative_sum, positive_part, negative_part;
-    logic [3:0]      sum_slot;
-    logic            sum_valid;
+    // Ticks of the slot's destination, summed in pairs, then halves, then whole. The totals
+    // are 8 bits, so every partial sum is kept to 8 bits.
+    logic [7:0][7:0] positive_pair, negative_pair;
+    logic [1:0][7:0] positive_half, negative_half;
+    logic [1:0]      sum_valid;
+    logic [1:0][3:0] sum_slot;
 
-    always_comb
-        for (int quarter = 0; quarter < 4; quarter++) begin
-            positive_sum[quarter] = '0;
-            negative_sum[quarter] = '0;
-            for (int pattern = 4 * quarter; pattern < 4 * quarter + 4; pattern++) begin
-                if (row[4 * pattern +: 2] == read_destination[1])
-                    positive_sum[quarter] = positive_sum[quarter] + 10'(frame_counts[8 * pattern +: 8]);
-                if (row[4 * pattern + 2 +: 2] == read_destination[1])
-                    negative_sum[quarter] = negative_sum[quarter] + 10'(frame_counts[8 * pattern +: 8]);
-            end
+    always_ff @(posedge clk)
+        for (int pair = 0; pair < 8; pair++) begin
+            positive_pair[pair] <= (row[8 * pair +: 2] == read_destination[1] ? frame_counts[16 * pair +: 8] : 8'd0)
+                                   + (row[8 * pair + 4 +: 2] == read_destination[1] ? frame_counts[16 * pair + 8 +: 8] : 8'd0);
+            negative_pair[pair] <= (row[8 * pair + 2 +: 2] == read_destination[1] ? frame_counts[16 * pair +: 8] : 8'd0)
+                                   + (row[8 * pair + 6 +: 2] == read_destination[1] ? frame_counts[16 * pair + 8 +: 8] : 8'd0);
         end
 
     always_ff @(posedge clk) begin
-        positive_part <= positive_sum;
-        negative_part <= negative_sum;
-        sum_slot <= read_index[1];
-        sum_valid <= read_slot[1];
+        for (int half = 0; half < 2; half++) begin
+            positive_half[half] <= positive_pair[4 * half] + positive_pair[4 * half + 1]
+                                   + positive_pair[4 * half + 2] + positive_pair[4 * half + 3];
+            negative_half[half] <= negative_pair[4 * half] + negative_pair[4 * half + 1]
+                                   + negative_pair[4 * half + 2] + negative_pair[4 * half + 3];
+        end
+        sum_slot <= {sum_slot[0], read_index[1]};
+        sum_valid <= {sum_valid[0], read_slot[1]};
     end
 
     logic [15:0][7:0] positive_ticks, negative_ticks;
     logic [15:0][8:0] tick_change;
     logic [7:0]       positive_total, negative_total;
 
-    assign positive_total = 8'(positive_part[0] + positive_part[1] + positive_part[2] + positive_part[3]);
-    assign negative_total = 8'(negative_part[0] + negative_part[1] + negative_part[2] + negative_part[3]);
+    assign positive_total = positive_half[0] + positive_half[1];
+    assign negative_total = negative_half[0] + negative_half[1];
 
     always_ff @(posedge clk)
-        if (sum_valid) begin
-            positive_ticks[sum_slot] <= positive_total;
-            negative_ticks[sum_slot] <= negative_total;
-            tick_change[sum_slot] <= 9'(negative_total) - 9'(positive_total);
+        if (sum_valid[1]) begin
+            positive_ticks[sum_slot[1]] <= positive_total;
+            negative_ticks[sum_slot[1]] <= negative_total;
+            tick_change[sum_slot[1]] <= 9'(negative_total) - 9'(positive_total);
         end
 
     // diode-decided ticks of the group read two cycles before
@@ -200,11 +206,20 @@ module solver_source #(
 
     assign select = select_delay[SIGNAL_DELAY-1];
 
+    logic [17:0] state_choice, input_choice;
+
+    solver_select #(.WIDTH(18), .BITS(4)) u_state (.data(state_broadcast), .select(select[3:0]), .out(state_choice));
+    solver_select #(.WIDTH(18), .BITS(4), .INPUTS(12)) u_input (
+        .data(input_value),
+        .select(select[3:0]),
+        .out(input_choice)
+    );
+
     always_comb
-        if (select < 6'd16)
-            selected = state_broadcast[select[3:0]];
-        else if (select < 6'(16 + NIN))
-            selected = input_value[4'(select - 6'd16)];
+        if (select[5:4] == 2'd0)
+            selected = state_choice;
+        else if (select[5:4] == 2'd1 && select[3:0] < 4'(NIN))
+            selected = input_choice;
         else if (select == 6'd63)
             selected = constant_delay[SIGNAL_DELAY-1];
         else
@@ -214,10 +229,11 @@ module solver_source #(
         if (signal_valid[SIGNAL_DELAY-1])
             signal[index_delay[SIGNAL_DELAY-1]] <= selected;
 
-    // Each multiplier serves slots m and m + 8. In the step it forms (TN - TP) f at m + 7,
+    // Each multiplier serves slots m and m + 8. In the step it forms (TN - TP) f at m + 8,
     // T s at m + 10, TP s at m + 11 and TN s at m + 12 (operand cycles), and the same eight
     // cycles later for slot m + 8. A split wave forms (TN - TP) f for slots 0 to 7 and
-    // 8 to 15, then T s for both, in four cycles.
+    // 8 to 15, then T s for both, in four cycles. T s always takes T straight from the
+    // product of two cycles before.
     localparam logic [1:0] TICKS_TIMES_FRACTION = 2'd0;
     localparam logic [1:0] TICKS_TIMES_SIGNAL = 2'd1;
     localparam logic [1:0] POSITIVE_TIMES_SIGNAL = 2'd2;
@@ -231,19 +247,31 @@ module solver_source #(
         else
             wave <= {wave[1:0], wave_start};
 
-    logic [15:0][17:0] at_zero, at_full;
+    // The full pass forms one streamed value a cycle and a pass issues one column a cycle,
+    // never both in one cycle, so every slot takes its streamed value from one bus.
+    logic [7:0]       streaming;
+    logic [7:0][17:0] formed;
+    logic [17:0]      full_value, streamed_next;
+
+    always_comb begin
+        full_value = '0;
+        for (int unit = 0; unit < 8; unit++)
+            if (streaming[unit])
+                full_value = full_value | formed[unit];
+    end
+
+    assign streamed_next = streaming != '0 ? full_value : target;
 
     for (genvar unit = 0; unit < 8; unit++) begin : g_multiplier
         logic        next_active, next_high, next_wave;
         logic [1:0]  next_operation;
-        logic [3:0]  operand_slot;
-        logic        active, high, in_wave;
+        logic        active, high, in_wave, fraction_operand;
         logic [1:0]  operation;
         logic signed [17:0] operand_a, operand_b;
         logic signed [26:0] product;
         logic        product_valid, product_high, product_wave;
         logic [1:0]  product_operation;
-        logic [7:0]  ticks, ticks_held;
+        logic [7:0]  ticks;
         logic [17:0] source_value;
 
         // operation of the next cycle, registered one cycle ahead
@@ -265,7 +293,7 @@ module solver_source #(
                 next_high <= next_cycle >= FIRST + 7'd8;
                 next_active <= 1'b1;
                 case (next_cycle)
-                    FIRST, FIRST + 7'd8: next_operation <= TICKS_TIMES_FRACTION;
+                    FIRST + 7'd1, FIRST + 7'd9: next_operation <= TICKS_TIMES_FRACTION;
                     FIRST + 7'd3, FIRST + 7'd11: next_operation <= TICKS_TIMES_SIGNAL;
                     FIRST + 7'd4, FIRST + 7'd12: next_operation <= POSITIVE_TIMES_SIGNAL;
                     FIRST + 7'd5, FIRST + 7'd13: next_operation <= NEGATIVE_TIMES_SIGNAL;
@@ -279,27 +307,39 @@ module solver_source #(
                 high <= 1'b0;
                 in_wave <= 1'b0;
                 operation <= TICKS_TIMES_FRACTION;
+                fraction_operand <= 1'b1;
             end else begin
                 active <= next_active;
                 high <= next_high;
                 in_wave <= next_wave;
                 operation <= next_operation;
+                fraction_operand <= next_operation == TICKS_TIMES_FRACTION;
             end
 
-        assign operand_slot = high ? 4'(unit + 8) : 4'(unit);
+        // operands, registered so that the multiplier sees registers only, the tick operand
+        // chosen by the operation and the slot
+        logic [8:0]  tick_operand, fraction_low;
+        logic [17:9] signal_high;
 
-        // operands, registered so that the multiplier sees registers only
+        solver_select #(.WIDTH(9), .BITS(3)) u_ticks (
+            .data({{1'b0, negative_ticks[unit + 8]}, {1'b0, negative_ticks[unit]},
+                   {1'b0, positive_ticks[unit + 8]}, {1'b0, positive_ticks[unit]},
+                   {1'b0, ticks}, {1'b0, ticks},
+                   tick_change[unit + 8], tick_change[unit]}),
+            .select({operation, high}),
+            .out(tick_operand)
+        );
+        solver_select #(.WIDTH(9)) u_low (
+            .data({start_fraction[unit + 8], start_fraction[unit], signal[unit + 8][8:0], signal[unit][8:0]}),
+            .select({fraction_operand, high}),
+            .out(fraction_low)
+        );
+
+        assign signal_high = fraction_operand ? '0 : high ? signal[unit + 8][17:9] : signal[unit][17:9];
+
         always_ff @(posedge clk) begin
-            case (operation)
-                TICKS_TIMES_FRACTION: operand_a <= 18'($signed(tick_change[operand_slot]));
-                TICKS_TIMES_SIGNAL: operand_a <= 18'($signed({1'b0, in_wave ? ticks : ticks_held}));
-                POSITIVE_TIMES_SIGNAL: operand_a <= 18'($signed({1'b0, positive_ticks[operand_slot]}));
-                default: operand_a <= 18'($signed({1'b0, negative_ticks[operand_slot]}));
-            endcase
-            if (operation == TICKS_TIMES_FRACTION)
-                operand_b <= 18'($signed({1'b0, start_fraction[operand_slot]}));
-            else
-                operand_b <= signal[operand_slot];
+            operand_a <= 18'($signed(tick_operand));
+            operand_b <= {signal_high, fraction_low};
         end
 
         // the operation travels with its operands and then with its product
@@ -318,14 +358,11 @@ module solver_source #(
             product_operation <= operand_operation;
         end
 
-        // T = TP + rnd((TN - TP) f, 8), kept for the step's T s two cycles later
+        // T = TP + rnd((TN - TP) f, 8), for the T s of the next cycle
         logic [3:0] product_slot;
 
         assign product_slot = product_high ? 4'(unit + 8) : 4'(unit);
         assign ticks = 8'(positive_ticks[product_slot] + 8'(($signed(product[17:0]) + 18'sd128) >>> 8));
-
-        always_ff @(posedge clk)
-            ticks_held <= ticks;
 
         // rnd(p, 9) for every source value
         assign source_value = 18'((product + 27'sd256) >>> 9);
@@ -341,31 +378,27 @@ module solver_source #(
                         default: ;
                     endcase
 
-            // Change of the slot for the next pass: the chosen end point at a decision, or the
-            // new value of a split slot when the wave forms it, less the streamed value.
-            logic        wave_value;
-            logic [17:0] target, difference;
+            // value of a split slot, formed by the wave
+            logic wave_value;
 
             assign wave_value = product_valid && product_high == half[0] && product_wave
                                 && product_operation == TICKS_TIMES_SIGNAL && split_slots[SLOT];
-            assign target = wave_value ? source_value : slot_negative[SLOT] ? at_full[SLOT] : at_zero[SLOT];
-            assign difference = target - streamed[SLOT];
 
-            always_ff @(posedge clk) begin
-                if (decided || wave_value)
-                    pass_change[SLOT] <= difference;
-                if (wave_value)
-                    split_changed[SLOT] <= difference != '0 && mask[SLOT];
-            end
-
-            // streamed value, first from the full pass and then from every issued pass
             always_ff @(posedge clk)
-                if (product_valid && product_high == half[0] && !product_wave
-                        && product_operation == TICKS_TIMES_SIGNAL)
-                    streamed[SLOT] <= source_value;
-                else if (commit && commit_slots[SLOT])
-                    streamed[SLOT] <= streamed[SLOT] + pass_change[SLOT];
+                if (wave_value) begin
+                    split_value[SLOT] <= source_value;
+                    split_changed[SLOT] <= source_value != streamed[SLOT] && mask[SLOT];
+                end
+
+            // The streamed value comes from the full pass, then takes the new value when the
+            // slot's column of a pass is issued.
+            always_ff @(posedge clk)
+                if ((streaming[unit] && product_high == half[0]) || advance[SLOT])
+                    streamed[SLOT] <= streamed_next;
         end
+
+        assign streaming[unit] = product_valid && !product_wave && product_operation == TICKS_TIMES_SIGNAL;
+        assign formed[unit] = source_value;
     end
 
     // Whether each end point equals the streamed value. A pass changes the streamed values

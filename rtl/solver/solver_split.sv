@@ -9,8 +9,8 @@ module solver_split (
     input  logic [15:0][3:0]  group_row,
     input  logic [15:0][8:0]  anchor,
     input  logic [15:0][8:0]  fraction,
-    input  logic [11:0][17:0] previous,
-    input  logic [11:0][17:0] current,
+    input  logic [11:0][20:0] previous,
+    input  logic [11:0][20:0] current,
     output logic              wave_start,
     output logic              write,
     output logic [3:0]        write_group,
@@ -28,8 +28,15 @@ module solver_split (
     assign candidates = start ? split : remaining;
     assign pick = candidates & (~candidates + 16'd1);
 
-    logic        intake_valid, intake_last, halted;
-    logic [15:0] intake_pick;
+    logic       intake_valid, intake_last, halted;
+    logic [3:0] intake_group, pick_group;
+
+    always_comb begin
+        pick_group = '0;
+        for (int group = 0; group < 16; group++)
+            if (pick[group])
+                pick_group = pick_group | 4'(group);
+    end
 
     always_ff @(posedge clk)
         if (rst || cancel) begin
@@ -48,7 +55,7 @@ module solver_split (
             halted <= 1'b1;
 
     always_ff @(posedge clk) begin
-        intake_pick <= pick;
+        intake_group <= pick_group;
         intake_last <= (candidates & ~pick) == '0;
     end
 
@@ -57,30 +64,20 @@ module solver_split (
     logic [3:0] group_1, row_1;
     logic [8:0] anchor_1, fraction_1;
 
-    logic [3:0] picked_group, picked_row;
-    logic [8:0] picked_anchor, picked_fraction;
+    logic [15:0][21:0] entries;
+    logic [21:0]       picked;
 
-    always_comb begin
-        picked_group = '0;
-        picked_row = '0;
-        picked_anchor = '0;
-        picked_fraction = '0;
-        for (int group = 0; group < 16; group++)
-            if (intake_pick[group]) begin
-                picked_group = picked_group | 4'(group);
-                picked_row = picked_row | group_row[group];
-                picked_anchor = picked_anchor | anchor[group];
-                picked_fraction = picked_fraction | fraction[group];
-            end
+    for (genvar group = 0; group < 16; group++) begin : g_entry
+        assign entries[group] = {group_row[group], anchor[group], fraction[group]};
     end
+
+    solver_select #(.WIDTH(22), .BITS(4)) u_entry (.data(entries), .select(intake_group), .out(picked));
 
     always_ff @(posedge clk) begin
         valid_1 <= intake_valid && !rst && !cancel;
         last_1 <= intake_last;
-        group_1 <= picked_group;
-        row_1 <= picked_row;
-        anchor_1 <= picked_anchor;
-        fraction_1 <= picked_fraction;
+        group_1 <= intake_group;
+        {row_1, anchor_1, fraction_1} <= picked;
     end
 
     // stage 2: |ta| from the previous decision's snapshot, |t| from this one's
@@ -89,10 +86,29 @@ module solver_split (
     logic [8:0]  anchor_2, fraction_2;
     logic [17:0] remembered_2, test_2;
 
-    logic [17:0] remembered_value, test_value;
+    // Each sample is {sign, spill flag, window w}, so rows 12 to 15 read zero. For a window that
+    // fits, |t| = |rnd(w, 1)| is ((w ^ s) + 1) >> 1 with s the sign of w, which stays below
+    // 2^19, and only w = 2^18 - 1 needs the clamp.
+    function automatic logic [17:0] magnitude(input logic [20:0] sample);
+        logic [18:0] window, folded;
+        window = sample[18:0];
+        folded = window ^ {19{window[18]}};
+        if (sample[19])
+            magnitude = sample[20] ? 18'h20000 : 18'h1ffff;
+        else if (window == 19'h3ffff)
+            magnitude = 18'h1ffff;
+        else
+            magnitude = 18'((folded + 19'd1) >> 1);
+    endfunction
 
-    assign remembered_value = row_1 < 4'd12 ? previous[row_1] : '0;
-    assign test_value = row_1 < 4'd12 ? current[row_1] : '0;
+    logic [20:0] remembered_sample, test_sample;
+
+    solver_select #(.WIDTH(21), .BITS(4), .INPUTS(12)) u_remembered (
+        .data(previous),
+        .select(row_1),
+        .out(remembered_sample)
+    );
+    solver_select #(.WIDTH(21), .BITS(4), .INPUTS(12)) u_test (.data(current), .select(row_1), .out(test_sample));
 
     always_ff @(posedge clk) begin
         valid_2 <= valid_1 && !rst;
@@ -100,8 +116,8 @@ module solver_split (
         group_2 <= group_1;
         anchor_2 <= anchor_1;
         fraction_2 <= fraction_1;
-        remembered_2 <= remembered_value[17] ? 18'(-remembered_value) : remembered_value;
-        test_2 <= test_value[17] ? 18'(-test_value) : test_value;
+        remembered_2 <= magnitude(remembered_sample);
+        test_2 <= magnitude(test_sample);
     end
 
     // stage 3: den, bit 7, the step of f and the start of the sum

@@ -143,11 +143,35 @@ module solver_tables (
     // register values read without a table
     logic [43:0] mask [2];
 
+    logic [31:0] state_value;
+    logic [17:0] output_value;
+    logic [8:0]  fraction_value;
+
+    solver_select #(.WIDTH(32), .BITS(4)) u_state (.data(state), .select(entry[3:0]), .out(state_value));
+    solver_select #(.WIDTH(18), .BITS(4), .INPUTS(12)) u_output (
+        .data(output_rows),
+        .select(entry[3:0]),
+        .out(output_value)
+    );
+    solver_select #(.WIDTH(9), .BITS(4)) u_fraction (.data(fraction), .select(entry[3:0]), .out(fraction_value));
+
+    // The selected values are registered before the field is taken, so a value read takes
+    // one cycle more than a write.
+    logic [31:0] state_read;
+    logic [17:0] output_read;
+    logic [8:0]  fraction_read;
+
+    always_ff @(posedge clk) begin
+        state_read <= state_value;
+        output_read <= output_value;
+        fraction_read <= fraction_value;
+    end
+
     always_comb
         case (address[15:8])
-            8'h01: value_next = state[entry[3:0]];
-            8'h02: value_next = 32'(output_rows[entry[3:0]]);
-            8'h03: value_next = 32'(fraction[entry[3:0]]);
+            8'h01: value_next = state_read;
+            8'h02: value_next = 32'(output_read);
+            8'h03: value_next = 32'(fraction_read);
             8'h04: value_next = address[3] ? pass_count : address[2] ? saturation_count : nonconv_count;
             default: value_next = address[2] ? {20'd0, mask[host_bank][43:32]} : mask[host_bank][31:0];
         endcase
@@ -371,7 +395,7 @@ module solver_tables (
 
     // Every request is answered once. A table read waits until the step has read its
     // tables, and a host input value written while the step takes its inputs waits too.
-    logic decoded, table_read, table_target;
+    logic decoded, table_read, table_target, value_wait;
 
     assign table_target = target != UNMAPPED && target != COEF && target != COLUMN_MASK && target != VALUE;
     assign held = target == INPUT_VALUE && request_write && hold_inputs;
@@ -382,6 +406,7 @@ module solver_tables (
         if (rst) begin
             busy <= 1'b0;
             decoded <= 1'b0;
+            value_wait <= 1'b0;
             execute <= 1'b0;
             fetching <= 1'b0;
             extracting <= 1'b0;
@@ -393,6 +418,7 @@ module solver_tables (
             reg_ready <= 1'b0;
             coef_read <= 1'b0;
             decoded <= reg_valid && !busy;
+            value_wait <= decoded;
             if (reg_valid && !busy)
                 busy <= 1'b1;
             if (decoded)
@@ -426,7 +452,7 @@ module solver_tables (
                         execute <= 1'b0;
                         fetching <= 1'b1;
                     end
-                end else if (!held) begin
+                end else if (!held && !(value_wait && !request_write)) begin
                     execute <= 1'b0;
                     busy <= 1'b0;
                     reg_ready <= 1'b1;

@@ -8,63 +8,60 @@ module solver_test_row (
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic [3:0]  shift,
     input  logic [16:0] hysteresis,
-    output logic [17:0] value,
-    output logic        above,
-    output logic        below,
+    output logic [20:0] sample,
+    output logic        outside,
     output logic        negative
 );
 
-    // window acc >>> (13 + r) and whether it fits in 19 bits
+    // window acc >>> (13 + r) and whether it spills out of 19 bits
     logic [18:0] window;
-    logic        fits, sign;
-    logic [15:0] high_bits;
-    logic [16:0] spill;
+    logic        spilled, sign;
+    logic [15:0] high_bits, beyond;
 
     assign high_bits = acc[46:31] ^ {16{acc[47]}};
-    assign spill[16] = 1'b0;
+    assign beyond = 16'hffff << shift;
 
-    for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_spill
-        assign spill[bit_index] = |high_bits[15:bit_index];
-    end
+    // shift in two steps of four
+    logic [21:0] coarse;
+    logic [18:0] fine;
 
-    // shift in two steps of four, which is cheaper than one of sixteen
-    logic [33:0] coarse;
-
-    always_comb
-        case (shift[3:2])
-            2'd0: coarse = acc[46:13];
-            2'd1: coarse = {{4{acc[47]}}, acc[46:17]};
-            2'd2: coarse = {{8{acc[47]}}, acc[46:21]};
-            default: coarse = {{12{acc[47]}}, acc[46:25]};
-        endcase
+    solver_select #(.WIDTH(22)) u_coarse (
+        .data({acc[46:25], acc[42:21], acc[38:17], acc[34:13]}),
+        .select(shift[3:2]),
+        .out(coarse)
+    );
+    solver_select #(.WIDTH(19)) u_fine (
+        .data({coarse[21:3], coarse[20:2], coarse[19:1], coarse[18:0]}),
+        .select(shift[1:0]),
+        .out(fine)
+    );
 
     always_ff @(posedge clk) begin
-        window <= coarse[{4'd0, shift[1:0]} +: 19];
-        fits <= !spill[{1'b0, shift}];
+        window <= fine;
+        spilled <= (high_bits & beyond) != '0;
         sign <= acc[47];
     end
 
     // Compare with the hysteresis on the window rather than on the rounded value: with w the
     // window, t > h when w >= 2h + 1, t < -h when w < -2h - 1 and t < 0 when w < -1. A value
     // that saturates takes the flags of its sign, and t > h is never true for h = 131071.
+    // The decision gets t > h or t < -h as one flag, because t > h never holds with t < 0
+    // and t < -h always does.
     logic signed [19:0] wide, upper, lower;
-    logic [17:0]        half;
+    logic               above, below;
 
     assign wide = 20'($signed(window));
     assign upper = $signed({2'b00, hysteresis, 1'b1});
     assign lower = $signed(~{2'b00, hysteresis, 1'b0});
-    assign half = 18'((wide + 20'sd1) >>> 1);
+    assign above = hysteresis != 17'h1ffff && (spilled ? !sign : wide >= upper);
+    assign below = spilled ? sign : wide < lower;
 
     always_ff @(posedge clk) begin
-        above <= hysteresis != 17'h1ffff && (fits ? wide >= upper : !sign);
-        below <= fits ? wide < lower : sign;
-        negative <= fits ? window[18] && window != 19'h7ffff : sign;
-        if (!fits)
-            value <= sign ? 18'h20000 : 18'h1ffff;
-        else if (window == 19'h3ffff)
-            value <= 18'h1ffff;
-        else
-            value <= half[17:0];
+        outside <= above || below;
+        negative <= spilled ? sign : window[18] && window != 19'h7ffff;
     end
+
+    // The test value itself is only needed by the split unit, which rounds it from the window.
+    assign sample = {sign, spilled, window};
 
 endmodule

@@ -44,46 +44,53 @@ module solver_writeback
         logic [31:0] picked_state, windowed_state;
         logic [34:0] window;
         logic        fits, negative;
-        logic [13:0] high_bits;
-        logic [15:0] spill;
+        logic [13:0] high_bits, beyond;
 
         // take the row
+        logic [47:0] row_acc;
+        logic [3:0]  row_shift;
+        logic [31:0] row_state;
+
+        solver_select #(.WIDTH(48)) u_acc (.data(state_acc[4 * unit +: 4]), .select(turn), .out(row_acc));
+        solver_select #(.WIDTH(4)) u_shift (.data(state_shift[4 * unit +: 4]), .select(turn), .out(row_shift));
+        solver_select #(.WIDTH(32)) u_state (.data(state[4 * unit +: 4]), .select(turn), .out(row_state));
+
         always_ff @(posedge clk) begin
             picked <= picking;
             picked_row <= 4'(4 * unit) + 4'(turn);
-            picked_acc <= state_acc[4 * unit + turn];
-            picked_shift <= state_shift[4 * unit + turn];
-            picked_state <= state[4 * unit + turn];
+            picked_acc <= row_acc;
+            picked_shift <= row_shift;
+            picked_state <= row_state;
         end
 
         // bits r - 1 to r + 33 of acc, with bit -1 zero for r = 0, and whether they hold it all
         assign high_bits = picked_acc[46:33] ^ {14{picked_acc[47]}};
-
-        for (genvar bit_index = 0; bit_index < 14; bit_index++) begin : g_spill
-            assign spill[bit_index] = |high_bits[13:bit_index];
-        end
-        assign spill[15:14] = '0;
+        assign beyond = 14'h3fff << picked_shift;
 
         // shift in two steps of four
         logic [49:0] doubled;
         logic [37:0] coarse;
+        logic [34:0] fine;
 
         assign doubled = {picked_acc[47], picked_acc, 1'b0};
 
-        always_comb
-            case (picked_shift[3:2])
-                2'd0: coarse = doubled[37:0];
-                2'd1: coarse = doubled[41:4];
-                2'd2: coarse = doubled[45:8];
-                default: coarse = doubled[49:12];
-            endcase
+        solver_select #(.WIDTH(38)) u_coarse (
+            .data({doubled[49:12], doubled[45:8], doubled[41:4], doubled[37:0]}),
+            .select(picked_shift[3:2]),
+            .out(coarse)
+        );
+        solver_select #(.WIDTH(35)) u_fine (
+            .data({coarse[37:3], coarse[36:2], coarse[35:1], coarse[34:0]}),
+            .select(picked_shift[1:0]),
+            .out(fine)
+        );
 
         always_ff @(posedge clk) begin
             windowed <= picked;
             windowed_row <= picked_row;
             windowed_state <= picked_state;
-            window <= coarse[{4'd0, picked_shift[1:0]} +: 35];
-            fits <= !spill[picked_shift];
+            window <= fine;
+            fits <= (high_bits & beyond) == '0;
             negative <= picked_acc[47];
         end
 
@@ -131,48 +138,56 @@ module solver_writeback
     for (genvar unit = 0; unit < 3; unit++) begin : g_output
         logic        picked, windowed;
         logic [3:0]  picked_row, windowed_row;
-        // the bits below the smallest window are not needed
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic [47:0] picked_acc;
-        /* verilator lint_on UNUSEDSIGNAL */
+        logic [34:0] picked_acc;
         logic [3:0]  picked_shift;
         logic [18:0] window;
         logic        fits, negative;
-        logic [15:0] high_bits;
-        logic [16:0] spill;
+        logic [15:0] high_bits, beyond;
         logic [17:0] half;
+
+        // take the row, bits 47 to 13 of its accumulator
+        logic [3:0][34:0] unit_acc;
+        logic [34:0]      row_acc;
+        logic [3:0]       row_shift;
+
+        for (genvar row = 0; row < 4; row++) begin : g_row
+            assign unit_acc[row] = output_acc[4 * unit + row][47:13];
+        end
+
+        solver_select #(.WIDTH(35)) u_acc (.data(unit_acc), .select(turn), .out(row_acc));
+        solver_select #(.WIDTH(4)) u_shift (.data(output_shift[4 * unit +: 4]), .select(turn), .out(row_shift));
 
         always_ff @(posedge clk) begin
             picked <= picking;
             picked_row <= 4'(4 * unit) + 4'(turn);
-            picked_acc <= output_acc[4 * unit + turn];
-            picked_shift <= output_shift[4 * unit + turn];
+            picked_acc <= row_acc;
+            picked_shift <= row_shift;
         end
 
         // window acc >>> (13 + r), then sat(rnd(acc, 14 + r), 18)
-        assign high_bits = picked_acc[46:31] ^ {16{picked_acc[47]}};
-        assign spill[16] = 1'b0;
+        assign high_bits = picked_acc[33:18] ^ {16{picked_acc[34]}};
+        assign beyond = 16'hffff << picked_shift;
 
-        for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_spill
-            assign spill[bit_index] = |high_bits[15:bit_index];
-        end
+        logic [21:0] coarse;
+        logic [18:0] fine;
 
-        logic [33:0] coarse;
-
-        always_comb
-            case (picked_shift[3:2])
-                2'd0: coarse = picked_acc[46:13];
-                2'd1: coarse = {{4{picked_acc[47]}}, picked_acc[46:17]};
-                2'd2: coarse = {{8{picked_acc[47]}}, picked_acc[46:21]};
-                default: coarse = {{12{picked_acc[47]}}, picked_acc[46:25]};
-            endcase
+        solver_select #(.WIDTH(22)) u_coarse (
+            .data({picked_acc[33:12], picked_acc[29:8], picked_acc[25:4], picked_acc[21:0]}),
+            .select(picked_shift[3:2]),
+            .out(coarse)
+        );
+        solver_select #(.WIDTH(19)) u_fine (
+            .data({coarse[21:3], coarse[20:2], coarse[19:1], coarse[18:0]}),
+            .select(picked_shift[1:0]),
+            .out(fine)
+        );
 
         always_ff @(posedge clk) begin
             windowed <= picked;
             windowed_row <= picked_row;
-            window <= coarse[{4'd0, picked_shift[1:0]} +: 19];
-            fits <= !spill[{1'b0, picked_shift}];
-            negative <= picked_acc[47];
+            window <= fine;
+            fits <= (high_bits & beyond) == '0;
+            negative <= picked_acc[34];
         end
 
         assign half = 18'((20'($signed(window)) + 20'sd1) >>> 1);

@@ -80,9 +80,9 @@ Figures name the run record they come from and the tree it names. "CI
 | Smoke test of the synthesized netlist | 200 boost steps, 227 DAC frames and 8 bridge answers equal to the RTL word for word; a one-LSB coefficient change caught | passes | yes | `make -C tb netlist` at a63e7ed, `runs/tb/fourstate_netlist.md` |
 | Line coverage of the RTL, short list | 95.63% (1,903 of 1,990 lines) | 90% | yes | `runs/tb/coverage_pins.md`, commit a4aeecc |
 | Protocol models | 35 runs as expected, including the new epoch-order variants | no error, broken variants fail | yes | `runs/model/epoch_order.md` |
-| Solver partition out of context, `NIN = 8` | 105.12, 105.17, 109.52 MHz (seeds 1 to 3) | 120 MHz | no | `runs/ooc/solver_partition.md`, run 5 |
-| Solver partition out of context, `NIN = 12` | 104.03, 109.10, 105.91 MHz | 120 MHz | no | same, run 6 |
-| Solver partition size after packing | 21,638 cells (21,796 with 12 inputs), 28 DP16KD, 48 MULT18X18D | about 14,000 cells, 70% of its band | no | same |
+| Solver partition out of context, `NIN = 8` | 118.96, 116.43, 113.48 MHz (seeds 1 to 3), attempt 3 | 120 MHz | no | `runs/ooc/solver_partition.md`, run 15 |
+| Solver partition out of context, `NIN = 12` | 107.48, 115.04, 112.21 MHz | 120 MHz | no | same, run 16 |
+| Solver partition size after packing | 17,450 cells (17,595 with 12 inputs), 28 DP16KD, 48 MULT18X18D; 82% of its band of `flow/floorplan.tsv` | about 14,000 cells, 70% of its band | no | same |
 | Gate capture out of context | 213 to 227 MHz gate, 148 to 159 MHz core | 200 and 120 MHz | yes | `runs/ooc/gate_capture.md` |
 | Machine unit out of context | 145 to 148 MHz | 120 MHz | yes | same |
 | Ethernet MAC and bridge out of context | 176 to 223 MHz (before the capture port) | 166 MHz | yes | `runs/ooc/eth.md` |
@@ -100,7 +100,7 @@ Units and their state:
 
 | Unit | State |
 |---|---|
-| Solver partitions A and B | rebuilt on the revised schedule, word for word with the model, timing and size not met |
+| Solver partitions A and B | rebuilt on the revised schedule and reduced in attempt 3, word for word with the model, timing and size not met |
 | Gate capture, switch groups, fault injection, trip | built, in the top-level bench at the pins |
 | Machine unit, encoder emulation | built, A, B, Z and trips checked at the pins every gate edge |
 | Analog output, 16 DAC serializers | built, DAC lines decoded at the pins |
@@ -138,24 +138,29 @@ Each missed target, failing test and unbuilt part, with its reason.
    other partition end one or two columns outside their half, so the region
    check of `make pnr` fails. A region for gate capture next to its pins did
    not legalize (three tables tried).
-2. **Solver partition misses 120 MHz out of context and its size.** The
-   rebuilt partition routes at 105.12, 105.17 and 109.52 MHz (`NIN = 8`) and
-   104.03 to 109.10 MHz (`NIN = 12`) against 120, and packs into 21,638 cells
-   (21,796) against about 14,000, which is 101% of its band of
-   `flow/floorplan.tsv` against a 70% limit. Two well-founded attempts are
-   recorded: the first build (30,259 cells, 95.45 MHz) and the rebuild with
-   one split unit, tables in block RAM and a registered issue stage. A third
-   attempt, without a schedule change, has not landed. The
-   remaining worst paths are about 70% routing (change flags into the issue
-   register, the tick sums, a test-row flag into a slot flag), and the
-   largest units are the source unit (5,197 cells), the 12 test rows (3,624),
-   the write-back (3,178) and the decision (2,961). Sharing each test-row
-   unit between two rows (about 1,800 cells) and dropping the per-slot
-   decision copies (about 700) would each add a cycle to every pass, which
-   is a schedule change not made here (`runs/ooc/solver_partition.md`).
-3. **Logic use above the estimate.** The image packs into 66,150 of 83,640
-   logic cells against the 45,000-LUT estimate, mostly in the two
-   partitions (21,300 each against 10,000), gate capture (about 8,300
+2. **Solver partition misses 120 MHz out of context and its size.** Three
+   well-founded attempts are recorded (`runs/ooc/solver_partition.md`): the
+   first build (30,259 cells, 95.45 MHz), the rebuild with one split unit,
+   tables in block RAM and a registered issue stage (21,638 cells, 105.1 to
+   109.5 MHz), and attempt 3 without a schedule change (selects built from
+   the slice muxes, one subtraction at the value register instead of 32
+   per-slot adders, rounding moved out of the test rows, registered value
+   readback and tick sums). The best figures are 17,450 cells (17,595 at
+   `NIN = 12`), 82% of its band of `flow/floorplan.tsv` against 70%, and
+   113.48 to 118.96 MHz (`NIN = 8`, 107.48 to 115.04 at `NIN = 12`) against
+   120, limited by paths that are 63% to 75% routing (index into the value
+   register, decision into the column). Further cuts (shared test rows, no
+   slot copies, fewer write-back units, narrower accumulators) would add a
+   cycle to every pass or narrow a function, so none was made. The whole
+   image routed in attempts 4 and 5 still has the rebuilt partition of
+   attempt 2; attempt 3's partition has not been routed in the whole image.
+   Its select cells rely on `SYNTHESIS` stand-ins of LUT4, PFUMX and L6MUX21
+   in `solver_pkg.sv`, and the four-state Icarus run was not repeated with
+   them.
+3. **Logic use above the estimate.** With attempt 3's partition the image
+   packs into 58,955 of 83,640 logic cells (70%, `make test-pack`) against
+   the 45,000-LUT estimate, mostly in the two partitions (about 17,400 each
+   against 10,000), gate capture (about 8,300
    against 5,000) and analog output (about 4,200 against 2,500). Gate
    capture and analog output were not reduced, because no routed run has
    yet shown them on a critical or congested path. The estimates are not a
