@@ -93,7 +93,7 @@ Figures name the run record they come from and the tree it names. "CI
 | Whole image, all four seeds of one netlist | attempt 4 on the netlist of a0a3c41: `clk_core` 70.78 to 74.51 MHz, `clk_gate` 139.86 to 155.98, `clk_sdram` 74.32 to 79.00, `clk_eth` 101.31 to 117.41, `rgmii_rxc` 138.29 to 151.65, `clk_dac` 150.58 to 177.53, no hold violation | as above | no | `runs/pnr/floorplan_attempt4.md` |
 | Routed crossing delays | at most 3.40 ns between clocks on seeds 1 and 3 of attempt 5b (5.28 ns in attempt 4), each below its receiving period; pads up to 10.62 ns | bounded | yes, on the seeds tabled | `runs/pnr/floorplan_attempt5.md`, `runs/pnr/floorplan_attempt4.md` |
 | Logic use after packing | 67,557 of 83,640 logic cells (80.8%), 44,610 FF, 68 DP16KD, 104 MULT18X18D | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | `runs/pnr/floorplan_attempt5.md` |
-| CI wall time, fresh clone | 9 min 47 s, 12 of 12 stages, on a machine shared with place and route and the full list; synth 427 s, tb 518 s, planted 413 s | 20 minutes | yes | CI 6085ef4 (`runs/ci/clean_clone_6085ef4.md`); CI 1421710 failed the planted stage |
+| CI wall time, fresh clone | 11 min 25 s, 12 of 12 stages, short list 113 of 113, planted 9 caught, 0 missed; synth 495 s, tb 615 s, planted 419 s | 20 minutes | yes | CI 24de00c (`runs/ci/clean_clone_24de00c.md`); CI 1421710 failed the planted stage |
 | Planted faults | 9 caught, 0 missed, 2 equivalent (F004, F008), with F010 in the bridge and F011 to F013 in the SDRAM controller, capture unit and flash controller | every fault caught | yes | CI 6085ef4, `runs/ci/planted_faults.md` |
 
 Units and their state:
@@ -155,10 +155,10 @@ Each missed target, failing test and unbuilt part, with its reason.
    image routed in attempts 4 and 5 still has the rebuilt partition of
    attempt 2; attempt 3's partition has not been routed in the whole image.
    Its select cells rely on `SYNTHESIS` stand-ins of LUT4, PFUMX and L6MUX21
-   in `solver_pkg.sv`, and the four-state Icarus run was not repeated with
-   them.
+   in `solver_pkg.sv`; the four-state Icarus run passed with them (587,219
+   control samples without X or Z, planted reset fault caught).
 3. **Logic use above the estimate.** With attempt 3's partition the image
-   packs into 58,955 of 83,640 logic cells (70%, `make test-pack`) against
+   packs into 60,560 of 83,640 logic cells (72%, pack stage of CI 24de00c) against
    the 45,000-LUT estimate, mostly in the two partitions (about 17,400 each
    against 10,000), gate capture (about 8,300
    against 5,000) and analog output (about 4,200 against 2,500). Gate
