@@ -123,6 +123,13 @@ drops its acknowledge and opens one cycle later. So no port accepts a
 transfer while the logic behind it is in reset, and no side sees a transfer
 that was never made.
 
+``rst`` itself drives only a few loads. Every unit, every block of gate
+capture and the crossing sides of each domain take their own copy of it
+(``reset_copy``), a kept register that asserts with ``rst`` and releases one
+cycle after it, so the reset reaches each unit from a register placed next to
+it. The status that partners see is the crossing sides' copy, so a partner
+never opens a crossing while the units on this side are still held.
+
 Note that ``*_in_reset`` therefore rises some cycles after ``rst`` of the
 same domain. The reset of a domain, as the testbench and the table below use
 the term, lasts while its ``rst`` is high.

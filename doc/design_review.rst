@@ -414,3 +414,25 @@ records, not from a separate review.
        leaves one ``clk_sdram`` cycle later.
      - capture unit bench (floor and header checks), short list,
        ``runs/ooc/sdram_capture.md``
+   * - RI-3
+     - Each domain reset was one register. Its fanout limited ``clk_eth``
+       on every seed of attempt 5 (9.12 to 10.36 ns into the capture answer
+       and the register bridge, over 80% routing) and ``clk_gate`` on two
+       seeds (7.96 ns into the gate tally).
+     - medium
+     - Every unit, every block of gate capture and the crossing sides take
+       a kept copy of their domain reset, which asserts with it and releases
+       one cycle later. The status that partners see is the crossing sides'
+       copy, so no partner opens a crossing before the units behind it run.
+     - short list, unit benches of the resets and of gate capture, run
+       record *Floorplan attempt 6*
+   * - RI-4
+     - The analog output chose each lane's value from 64 signals with a
+       code read from its 16-entry table in the same cycle (11.35 ns routed
+       on seed 3 of attempt 5).
+     - low
+     - The lane's code is read one cycle ahead into a register, so the
+       selection starts from it. The DAC codes leave in the same cycle as
+       before. A DAC_SELECT write that lands during the eight scaling cycles
+       of a step can take effect one channel pair later.
+     - short list, analog output bench, run record *Floorplan attempt 6*

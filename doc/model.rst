@@ -264,9 +264,9 @@ model takes the reading below, and the RTL must match it.
    * - Slot or input select of inputs 8 to 11 with 8 inputs
      - the value is 0
    * - CONTROL[1]
-     - clears the overrun, missing frame and shoot-through counters at once,
-       and NONCONV_COUNT, SAT_COUNT and PASS_COUNT of both partitions at the
-       start of the next step, before that step counts. DAC_SAT_COUNT, the
+     - clears the overrun, missing frame, shoot-through and DAC_SAT_COUNT
+       counters at once, and NONCONV_COUNT, SAT_COUNT and PASS_COUNT of both
+       partitions at the start of the next step, before that step counts. The
        step counter and the model's tag error count are kept.
    * - COLUMN_MASK after reset
      - 0 in both banks, so a set whose mask is not written issues no column

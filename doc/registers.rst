@@ -92,7 +92,7 @@ System
        (OVERRUN_COUNT to BUSY_COUNT and LATENCY_MAX), and NONCONV_COUNT,
        SAT_COUNT and PASS_COUNT of both partitions at the next step start
        (at the start after that when the write meets a step start).
-       DAC_SAT_COUNT counts from reset.
+       DAC_SAT_COUNT of the analog output block is zeroed at the write.
    * - ``0x00000C``
      - SOFT_RESET
      - RW

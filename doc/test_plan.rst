@@ -195,6 +195,13 @@ counterexample tests that had run only in the bridge unit bench run here too.
      - every cause of an event that the pins can give
      - each entry's code, argument and step, EVENT_DROPPED
      - events chapter
+   * - ``event_overrun``
+     - ``boost`` with partition A's ``step_done`` hidden from the scheduler
+       for one step by a fault hook of the testbench
+     - one ``0x05`` with argument 0 at the step number of the late step
+       plus one, OVERRUN_COUNT 1 and then 0 after CONTROL[1], no DAC frame
+       for the late step, no trip, stepping and the comparison go on
+     - events chapter
    * - ``phy_management``
      - PHY register reads and writes, an absent PHY, PHY_CONTROL, an eth
        reset
@@ -202,9 +209,10 @@ counterexample tests that had run only in the bridge unit bench run here too.
        and MDIO, ``phy_reset_n``
      - Ethernet chapter
 
-A step overrun (``0x05``) cannot be caused from the pins, because every
-circuit meets the schedule, so no test produces it. ``event_dac_clamp``
-checks ``0x0D``.
+No stimulus at the pins can cause a step overrun (``0x05``), because the
+solver issues no pass that ends after cycle 84. ``event_overrun`` produces
+it with a fault hook of the testbench that hides one ``step_done`` from the
+scheduler, and the RTL is not changed. ``event_dac_clamp`` checks ``0x0D``.
 
 Crossing sweeps at the pins
 ---------------------------

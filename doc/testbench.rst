@@ -9,7 +9,8 @@ through the MAC and the register bridge. The ECP5 cells that ``hil_top``
 instantiates are replaced by behavioural models, so the PLLs make every clock
 of the device from the oscillator. At every step both partitions are compared
 with the bit-exact model word for word. The harness reaches inside
-``hil_core`` only to observe, through probe ports of ``tb/tb_top.sv``.
+``hil_core`` only to observe, through probe ports of ``tb/tb_top.sv``, apart
+from the fault hook of `Step overrun`_.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +18,7 @@ with the bit-exact model word for word. The harness reaches inside
    * - File
      - Contents
    * - ``tb/tb_top.sv``
-     - ``hil_top``, the board and the probe ports
+     - ``hil_top``, the board, the probe ports and the overrun fault hook
    * - ``tb/tb_board.sv``
      - the parts of the board around the device, the place for device models
    * - ``tb/ecp5_io.sv``
@@ -843,6 +844,9 @@ step index as follows.
    * - ``0x03``, ``0x04``
      - when both partitions have written back
      - the index of the step plus one
+   * - ``0x05``
+     - at cycle 89 of the late step
+     - the index of the step plus one
    * - the others
      - after their cause
      - at least the index of the step in which the test caused it
@@ -850,6 +854,71 @@ step index as follows.
 A solver entry is compared only once the model has run its step and the
 step had ended before the log read empty. Later entries wait for the next
 check.
+
+Step overrun
+~~~~~~~~~~~~
+
+No stimulus at the pins can make a step late, because the solver issues no
+pass that ends after cycle 84. ``tb/tb_top.sv`` therefore has a fault hook,
+the input ``fault_hold_done_a``. While it is high, a ``force`` holds the
+scheduler's input port ``step_done_a`` low, and a ``release`` frees the port
+when the input falls. The force acts on the port alone, so partition A, its
+counters and ``probe_step_done_a`` still see their own ``step_done``. The
+input is low unless a test sets it in ``Vtb_top``, and you must clear it at
+the next step start to fault exactly one step. The RTL is not changed. The
+four-state run and the netlist smoke test have their own bench
+(``tb/fourstate/pin_bench.sv``) and do not compile ``tb/tb_top.sv``.
+
+``event_overrun`` starts ``boost`` with TRIP_CONTROL[0] set and the trip
+checker attached, runs 20 steps and reads the counters as every test does
+at its end. It then sets the hook at the edge of one step's
+``step_start`` and clears it at the edge of the next, runs the given number
+of steps and checks the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Expected
+   * - event log
+     - exactly one entry, ``0x05`` with argument 0, at the step number of
+       the late step plus one
+   * - OVERRUN_COUNT
+     - 1, then 0 after a write of CONTROL[1], which also zeroes
+       MISSING_FRAME_COUNT, SHOOT_THROUGH_COUNT and BUSY_COUNT, and still 0
+       20 steps later
+   * - schedule
+     - no ``outputs_done`` for the late step, a length of 89 to 92 cycles
+       and no fallback step
+   * - DAC frames
+     - a frame for every step from two before the late step on, none for
+       the late step
+   * - trip lines
+     - every line at its TRIP_CONTROL level, no trip, TRIP_STATUS 0
+
+The analog output starts its scaling on ``outputs_done``, which the
+scheduler raises only after the ``step_done`` of both partitions. The late
+step therefore sends no DAC frame, and the DACs keep the codes of the step
+before until the frame of the step after. The partitions run the late step
+as usual, so its states, output rows and broadcast values are compared with
+the model, and only its DAC comparison is left out. Because the harness
+expects ``outputs_done`` and a DAC frame after every step, the test marks
+the late step as done at its cycle 88 and watches ``outputs_done`` itself.
+The model is not given the clear of the counters, because no counter is
+compared with it afterwards. Note that the hook drops the ``step_done`` of
+the step, and a write-back that ends late but inside the step is not
+covered.
+
+At commit ``24c943c`` with the working tree's changes to the testbench,
+``event_overrun 300`` passed in 10.8 s. Step 1819 (model step 121) lasted
+90 cycles, the log held ``0x05`` with argument 0 at step number 1820 and no
+other entry, and 350 of the 351 steps from 1817 to 2167 got a DAC frame, all
+but step 1819. The 300 steps after the late step matched the model word for
+word, DAC codes included. ``make -C tb short`` with this line and four jobs
+passed 114 of 114 in 5 min 40 s. Each check was also run once on a bad input, and
+each run failed on the event check: ``0x05`` expected one step number higher
+(``overrun_step``), the hook left off (``hook_off``), and a copy of the tree
+outside the repository in which ``hil_core`` ties ``core_events[5]`` low.
 
 PHY management
 ~~~~~~~~~~~~~~
@@ -981,6 +1050,13 @@ Tests and bad inputs
      - ``dense`` and ``saturation``, the log read every 150 steps
      - every ``0x03`` and ``0x04`` against the model's step
      - step numbers taken one higher (``solver_step``)
+   * - ``event_overrun``
+     - ``boost`` with partition A's ``step_done`` hidden from the scheduler
+       for one step
+     - ``0x05`` at its step, OVERRUN_COUNT and its clear, no
+       ``outputs_done`` and no DAC frame for the late step, the trip lines
+     - ``0x05`` expected one step number higher (``overrun_step``), the
+       hook left off (``hook_off``)
    * - ``phy_management``
      - reads of registers 0 to 3, a write and its read back, the link
        bit, an absent PHY, a command during a frame, PHY_CONTROL and a
@@ -1037,8 +1113,9 @@ has not been run with drifting clocks. ``phy_reset_n`` falls 1169 ns after
 the bus takes the write of PHY_CONTROL.
 
 Not run: the tests of this section with drifting clocks, the line coverage
-with them, and a step overrun (``0x05``) or a DAC clamp event (``0x0D``),
-neither of which the image can produce.
+with them, a step overrun (``0x05``), which no stimulus at the pins can
+cause and which `Step overrun`_ produces with a fault hook, and a DAC clamp
+event (``0x0D``), which the image could not produce at that commit.
 
 Four-state run
 --------------

@@ -577,6 +577,7 @@ void Model::clear_counters()
     overrun_count_ = 0;
     missing_frame_count_ = 0;
     shoot_through_count_ = 0;
+    dac_sat_count_ = 0;
     clear_partition_counters_ = true;
 }
 

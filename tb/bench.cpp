@@ -502,6 +502,12 @@ void Bench::on_dac_pins(const Edges &edges, const Sample &before, const Sample &
         // clock stops while PLL A is unlocked and the core reset holds the
         // dac domain.
         track_reset("dac", top_->probe_rst_dac);
+
+        // Note the start of a core reset here too, because a loss of lock
+        // that stops the core clock on its first edge leaves no core edge
+        // with the reset high. Its end is still taken on the core clock.
+        if (top_->probe_rst_core)
+            track_reset("core", true);
         if (falling && dac_reset_at_last_edge_)
             fail("dac", format("nSYNC fell at %.3f us although the dac domain was in reset", now_ / 1e6));
         dac_reset_at_last_edge_ = before.rst_dac;

@@ -5,6 +5,9 @@
 module tb_top (
     input  logic               clk_osc,
 
+    // fault hook of event_overrun, low unless a test raises it
+    input  logic               fault_hold_done_a,
+
     input  logic [31:0]        gate_in,
     output logic [4:0]         trip_out,
     output logic               enc_a,
@@ -215,5 +218,15 @@ module tb_top (
     assign probe_sdram_in_reset = u_top.u_core.sdram_in_reset;
     assign probe_eth_in_reset = u_top.u_core.eth_in_reset;
     assign probe_rx_in_reset = u_top.u_core.rx_in_reset;
+
+    // late write-back of partition A
+    // The force is on the scheduler's input port, so partition A and
+    // probe_step_done_a still see their own step_done and only the scheduler
+    // misses it. No pin stimulus can make a step late.
+    always @(fault_hold_done_a)
+        if (fault_hold_done_a)
+            force u_top.u_core.u_scheduler.step_done_a = 1'b0;
+        else
+            release u_top.u_core.u_scheduler.step_done_a;
 
 endmodule

@@ -8,7 +8,7 @@ SEED=${SEED:-1}
 mkdir -p "$OUT"
 cd "$OUT"
 
-COMMON="$ROOT/rtl/common/sync_bit.sv $ROOT/rtl/common/reset_sync.sv $ROOT/rtl/common/domain_reset.sv $ROOT/rtl/common/crossing_side.sv"
+COMMON="$ROOT/rtl/common/sync_bit.sv $ROOT/rtl/common/reset_sync.sv $ROOT/rtl/common/reset_copy.sv $ROOT/rtl/common/domain_reset.sv $ROOT/rtl/common/crossing_side.sv"
 GATE=$(grep -v machine_unit "$ROOT/rtl/gate/files.f" | sed "s|^|$ROOT/|" | tr '\n' ' ')
 
 echo "synthesize gate_capture"

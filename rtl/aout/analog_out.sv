@@ -111,6 +111,7 @@ module analog_out (
 
     logic issuing;
     logic [2:0] pair;
+    logic [LANES-1:0][5:0] lane_select;
     logic s1_valid;
     logic [2:0] s1_pair;
     logic [LANES-1:0][17:0] s1_value;
@@ -147,11 +148,20 @@ module analog_out (
             s3_last <= s2_valid && s2_pair == 3'(PAIRS - 1);
         end
 
+    // Look up each lane's signal code one cycle ahead of its pair, so that the
+    // 64 to 1 selection starts from a register rather than from the code table.
+    always_ff @(posedge clk_core)
+        for (int lane = 0; lane < LANES; lane++)
+            if (outputs_done)
+                lane_select[lane] <= dac_select[lane * PAIRS];
+            else if (issuing && pair != 3'(PAIRS - 1))
+                lane_select[lane] <= dac_select[lane * PAIRS + int'(pair) + 1];
+
     always_ff @(posedge clk_core) begin
         s1_pair <= pair;
         s2_pair <= s1_pair;
         for (int lane = 0; lane < LANES; lane++) begin
-            s1_value[lane] <= signals[dac_select[lane * PAIRS + int'(pair)]];
+            s1_value[lane] <= signals[lane_select[lane]];
             s1_gain[lane] <= dac_gain[lane * PAIRS + int'(pair)];
             s1_offset[lane] <= dac_offset[lane * PAIRS + int'(pair)];
             s2_product[lane] <= 36'($signed(s1_value[lane]) * $signed(s1_gain[lane]));

@@ -67,9 +67,30 @@ module gate_capture #(
     logic [15:0][7:0] lane_count;
     logic closed;
 
+    // take a reset copy for each block
+    logic rst_core_regs;
+    logic rst_core_link;
+    logic rst_core_frame;
+    logic rst_gate_link;
+    logic rst_gate_window;
+    logic rst_gate_patterns;
+    logic rst_gate_flags;
+    logic rst_gate_tally;
+    logic rst_gate_frame;
+
+    reset_copy u_rst_core_regs (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_regs));
+    reset_copy u_rst_core_link (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_link));
+    reset_copy u_rst_core_frame (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_frame));
+    reset_copy u_rst_gate_link (.clk(clk_gate), .rst_in(rst_gate), .rst(rst_gate_link));
+    reset_copy u_rst_gate_window (.clk(clk_gate), .rst_in(rst_gate), .rst(rst_gate_window));
+    reset_copy u_rst_gate_patterns (.clk(clk_gate), .rst_in(rst_gate), .rst(rst_gate_patterns));
+    reset_copy u_rst_gate_flags (.clk(clk_gate), .rst_in(rst_gate), .rst(rst_gate_flags));
+    reset_copy u_rst_gate_tally (.clk(clk_gate), .rst_in(rst_gate), .rst(rst_gate_tally));
+    reset_copy u_rst_gate_frame (.clk(clk_gate), .rst_in(rst_gate), .rst(rst_gate_frame));
+
     // The core side is closed while the gate domain is in reset. A core
     // reset also resets the gate domain, so the gate side needs only its own.
-    assign core_clear = core_ack || rst_core;
+    assign core_clear = core_ack || rst_core_link;
 
     // tie off the encoder lines, not built
     assign enc_a = 1'b0;
@@ -79,7 +100,7 @@ module gate_capture #(
     // hold the registers on the core clock
     gate_regs u_regs (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(rst_core_regs),
         .partner_closed(core_clear),
         .reg_valid(reg_valid),
         .reg_write(reg_write),
@@ -99,7 +120,7 @@ module gate_capture #(
     // send unbanked settings to the gate domain
     gate_link #(.WIDTH(151)) u_control (
         .clk_send(clk_core),
-        .rst_send(rst_core),
+        .rst_send(rst_core_link),
         .send_clear(core_clear),
         .send(control_send),
         .send_data(control_word),
@@ -115,7 +136,7 @@ module gate_capture #(
     /* verilator lint_off PINCONNECTEMPTY */
     gate_link #(.WIDTH(49)) u_status (
         .clk_send(clk_gate),
-        .rst_send(rst_gate),
+        .rst_send(rst_gate_link),
         .send_clear(gate_in_reset),
         .send(1'b1),
         .send_data({tripped, trip_groups, gate_level}),
@@ -130,7 +151,7 @@ module gate_capture #(
     // count windows and align them
     gate_window #(.FIRST_WINDOW(FIRST_WINDOW)) u_window (
         .clk(clk_gate),
-        .rst(rst_gate),
+        .rst(rst_gate_window),
         .step_marker(step_marker),
         .target_bank(target_bank),
         .run(run_w),
@@ -143,7 +164,7 @@ module gate_capture #(
     // form patterns and trip
     gate_patterns u_patterns (
         .clk(clk_gate),
-        .rst(rst_gate),
+        .rst(rst_gate_patterns),
         .gate_pins(gate_pins),
         .gate_force_en(control[31:0]),
         .gate_force_val(control[63:32]),
@@ -166,7 +187,7 @@ module gate_capture #(
 
     // carry window flags down the pipeline
     always_ff @(posedge clk_gate)
-        if (rst_gate)
+        if (rst_gate_flags)
             flags <= '0;
         else
             flags <= {flags[1:0], {run_w, start_w, last_w, complete_w, bank_w}};
@@ -174,7 +195,7 @@ module gate_capture #(
     assign {run_b, start_b, last_b, complete_b, bank_b} = flags[2];
 
     always_ff @(posedge clk_gate)
-        if (rst_gate)
+        if (rst_gate_flags)
             {run_c, start_c, last_c} <= '0;
         else
             {run_c, start_c, last_c} <= {run_b, start_b, last_b};
@@ -195,7 +216,7 @@ module gate_capture #(
     // count patterns
     gate_tally u_tally (
         .clk(clk_gate),
-        .rst(rst_gate),
+        .rst(rst_gate_tally),
         .run(run_b),
         .start(start_b),
         .last(last_b),
@@ -211,7 +232,7 @@ module gate_capture #(
     // buffer and cross the frame
     gate_frame u_frame (
         .clk_gate(clk_gate),
-        .rst_gate(rst_gate),
+        .rst_gate(rst_gate_frame),
         .gate_clear(gate_in_reset),
         .copy_start(copy_start),
         .lane_write(lane_write),
@@ -222,7 +243,7 @@ module gate_capture #(
         .closed_bank(closed_bank),
         .closed_shoot(closed_shoot),
         .clk_core(clk_core),
-        .rst_core(rst_core),
+        .rst_core(rst_core_frame),
         .core_clear(core_clear),
         .frame_valid(frame_valid),
         .frame_complete(frame_complete),

@@ -193,9 +193,12 @@ module hil_core #(
     logic commit_taken;
     logic busy_answer;
 
+    logic rst_core_bus;
+    reset_copy u_rst_core_bus (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_bus));
+
     reg_bus #(.UNITS(UNITS)) u_bus (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(rst_core_bus),
         .req_valid(req_valid),
         .req_ready(req_ready),
         .req_write(req_write),
@@ -254,9 +257,12 @@ module hil_core #(
     logic timed_by_frames;
     logic fallback;
 
+    logic rst_core_scheduler;
+    reset_copy u_rst_core_scheduler (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_scheduler));
+
     step_scheduler u_scheduler (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(rst_core_scheduler),
         .frame_valid(frame_valid),
         .frame_complete(frame_complete),
         .frame_bank(frame_bank),
@@ -300,7 +306,7 @@ module hil_core #(
     logic transfer_outstanding;
 
     always_ff @(posedge clk_core)
-        if (rst_core)
+        if (rst_core_bus)
             transfer_outstanding <= 1'b0;
         else
             transfer_outstanding <= (transfer_outstanding || req_valid && req_ready) && !rsp_valid;
@@ -318,9 +324,12 @@ module hil_core #(
     assign unit_rdata[0] = event_ready ? event_rdata : system_rdata;
     assign unit_error[0] = event_ready ? event_error : system_error;
 
+    logic rst_core_system;
+    reset_copy u_rst_core_system (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_system));
+
     system_regs #(.NIN(NIN)) u_system (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(rst_core_system),
         .reg_valid(unit_valid[0] && !event_select),
         .reg_write(unit_write[0]),
         .reg_addr(unit_addr[0]),
@@ -369,9 +378,12 @@ module hil_core #(
     logic [4:0] passes_a;
     logic [4:0] passes_b;
 
+    logic rst_core_partition_a;
+    reset_copy u_rst_core_partition_a (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_partition_a));
+
     solver_partition #(.NIN(NIN)) u_partition_a (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(rst_core_partition_a),
         .reg_valid(unit_valid[1]),
         .reg_write(unit_write[1]),
         .reg_addr(unit_addr[1]),
@@ -395,9 +407,12 @@ module hil_core #(
         .passes(passes_a)
     );
 
+    logic rst_core_partition_b;
+    reset_copy u_rst_core_partition_b (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_partition_b));
+
     solver_partition #(.NIN(NIN)) u_partition_b (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(rst_core_partition_b),
         .reg_valid(unit_valid[2]),
         .reg_write(unit_write[2]),
         .reg_addr(unit_addr[2]),
@@ -457,13 +472,18 @@ module hil_core #(
     logic dac_clamp_event;
     logic [15:0] dac_clamp_channels;
 
+    logic rst_core_analog;
+    logic rst_dac_analog;
+    reset_copy u_rst_core_analog (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_analog));
+    reset_copy u_rst_dac_analog (.clk(clk_dac), .rst_in(rst_dac), .rst(rst_dac_analog));
+
     analog_out u_analog (
         .clk_core(clk_core),
-        .rst_core(rst_core),
+        .rst_core(rst_core_analog),
         .core_open(core_dac_open),
         .core_clear(core_dac_clear),
         .clk_dac(clk_dac),
-        .rst_dac(rst_dac),
+        .rst_dac(rst_dac_analog),
         .dac_open(dac_core_open),
         .dac_clear(dac_core_clear || dac_in_reset),
         .reg_valid(unit_valid[4]),
@@ -500,9 +520,12 @@ module hil_core #(
     assign unit_rdata[5] = encoder_ready ? encoder_rdata : machine_rdata;
     assign unit_error[5] = encoder_ready ? encoder_error : machine_error;
 
+    logic rst_core_machine;
+    reset_copy u_rst_core_machine (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_machine));
+
     machine_unit u_machine (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(rst_core_machine),
         .reg_valid(unit_valid[5] && !encoder_select),
         .reg_write(unit_write[5]),
         .reg_addr(unit_addr[5]),
@@ -517,9 +540,14 @@ module hil_core #(
         .machine_out(machine_out)
     );
 
+    logic rst_core_encoder;
+    logic rst_gate_encoder;
+    reset_copy u_rst_core_encoder (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_encoder));
+    reset_copy u_rst_gate_encoder (.clk(clk_gate), .rst_in(rst_gate), .rst(rst_gate_encoder));
+
     encoder u_encoder (
         .clk_core(clk_core),
-        .rst_core(rst_core),
+        .rst_core(rst_core_encoder),
         .core_clear(core_gate_clear),
         .reg_valid(unit_valid[5] && encoder_select),
         .reg_write(unit_write[5]),
@@ -531,7 +559,7 @@ module hil_core #(
         .step_start(step_start_encoder),
         .speed(machine_out[2]),
         .clk_gate(clk_gate),
-        .rst_gate(rst_gate),
+        .rst_gate(rst_gate_encoder),
         .gate_clear(gate_in_reset),
         .enc_a(enc_a),
         .enc_b(enc_b),
@@ -550,13 +578,18 @@ module hil_core #(
     logic trigger_event;
     logic [2:0] trigger_source;
 
+    logic rst_core_capture;
+    logic rst_sdram_capture;
+    reset_copy u_rst_core_capture (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_capture));
+    reset_copy u_rst_sdram_capture (.clk(clk_sdram), .rst_in(rst_sdram), .rst(rst_sdram_capture));
+
     capture_unit u_capture (
         .clk_core(clk_core),
-        .rst_core(rst_core),
+        .rst_core(rst_core_capture),
         .core_open(core_sdram_open),
         .core_clear(core_sdram_clear),
         .clk_sdram(clk_sdram),
-        .rst_sdram(rst_sdram),
+        .rst_sdram(rst_sdram_capture),
         .sdram_open(sdram_core_open),
         .sdram_clear(sdram_core_clear || sdram_in_reset),
         .reg_valid(unit_valid[6]),
@@ -600,9 +633,14 @@ module hil_core #(
     logic [15:0] header_flags;
     logic [63:0] header_head;
 
+    logic rst_eth_answer;
+    logic rst_sdram_answer;
+    reset_copy u_rst_eth_answer (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_eth_answer));
+    reset_copy u_rst_sdram_answer (.clk(clk_sdram), .rst_in(rst_sdram), .rst(rst_sdram_answer));
+
     capture_answer u_answer (
         .clk_eth(clk_eth),
-        .rst_eth(rst_eth),
+        .rst_eth(rst_eth_answer),
         .eth_open(eth_sdram_open),
         .request_valid(capture_request_valid),
         .request_ready(capture_request_ready),
@@ -613,7 +651,7 @@ module hil_core #(
         .answer_data(capture_answer_data),
         .answer_last(capture_answer_last),
         .clk_sdram(clk_sdram),
-        .rst_sdram(rst_sdram),
+        .rst_sdram(rst_sdram_answer),
         .sdram_clear(sdram_in_reset),
         .readback_valid(readback_request_valid),
         .readback_ready(readback_request_ready),
@@ -628,9 +666,12 @@ module hil_core #(
         .header_head(header_head)
     );
 
+    logic rst_sdram_readback;
+    reset_copy u_rst_sdram_readback (.clk(clk_sdram), .rst_in(rst_sdram), .rst(rst_sdram_readback));
+
     capture_readback u_readback (
         .clk_sdram(clk_sdram),
-        .rst_sdram(rst_sdram),
+        .rst_sdram(rst_sdram_readback),
         .request_valid(readback_request_valid),
         .request_ready(readback_request_ready),
         .request_first(readback_first),
@@ -651,10 +692,13 @@ module hil_core #(
         .header_head(header_head)
     );
 
+    logic rst_sdram_sdram;
+    reset_copy u_rst_sdram_sdram (.clk(clk_sdram), .rst_in(rst_sdram), .rst(rst_sdram_sdram));
+
     sdram_controller u_sdram (
         .clk_sdram(clk_sdram),
         .clk_sdram_ps(clk_sdram_ps),
-        .rst_sdram(rst_sdram),
+        .rst_sdram(rst_sdram_sdram),
         .write_valid(capture_write_valid),
         .write_ready(capture_write_ready),
         .write_address(capture_write_address),
@@ -677,10 +721,13 @@ module hil_core #(
         .sdram_dq_in(sdram_dq_in)
     );
 
+    logic rst_core_flash;
+    reset_copy u_rst_core_flash (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_flash));
+
     // flash
     flash_controller u_flash (
         .clk_core(clk_core),
-        .rst_core(rst_core),
+        .rst_core(rst_core_flash),
         .reg_valid(unit_valid[7]),
         .reg_write(unit_write[7]),
         .reg_addr(unit_addr[7]),
@@ -695,24 +742,33 @@ module hil_core #(
         .flash_miso(flash_miso)
     );
 
+    logic rst_rx_mac;
+    logic rst_eth_mac;
+    logic rst_sdram_mac;
+    logic rst_core_mac;
+    reset_copy u_rst_rx_mac (.clk(clk_rx), .rst_in(rst_rx), .rst(rst_rx_mac));
+    reset_copy u_rst_eth_mac (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_eth_mac));
+    reset_copy u_rst_sdram_mac (.clk(clk_sdram), .rst_in(rst_sdram), .rst(rst_sdram_mac));
+    reset_copy u_rst_core_mac (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_mac));
+
     // Ethernet MAC and PHY management
     eth_mac u_mac (
         .clk_rx(clk_rx),
-        .rst_rx(rst_rx),
+        .rst_rx(rst_rx_mac),
         .rx_open(rx_eth_open),
         .rx_clear(rx_eth_clear || rx_in_reset),
         .clk_eth(clk_eth),
-        .rst_eth(rst_eth),
+        .rst_eth(rst_eth_mac),
         .eth_open(eth_rx_open),
         .eth_clear(eth_rx_clear || eth_in_reset),
         .clk_sdram(clk_sdram),
-        .rst_sdram(rst_sdram),
+        .rst_sdram(rst_sdram_mac),
         .sdram_open(1'b0),
         .sdram_clear(1'b1),
         .rx_event_open(rx_core_open),
         .rx_event_clear(rx_core_clear || rx_in_reset),
         .clk_core(clk_core),
-        .rst_core(rst_core),
+        .rst_core(rst_core_mac),
         .reg_valid(unit_valid[8]),
         .reg_write(unit_write[8]),
         .reg_addr(unit_addr[8]),
@@ -757,9 +813,12 @@ module hil_core #(
     logic eth_event_toggle;
     logic [23:0] eth_event_word;
 
+    logic rst_core_core_sources;
+    reset_copy u_rst_core_core_sources (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_core_sources));
+
     core_event_sources u_core_sources (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(rst_core_core_sources),
         .pll_lock_b(pll_lock[1]),
         .pll_lock_c(pll_lock[2]),
         .domain_open({core_rx_open, core_eth_open, core_sdram_open, core_dac_open, core_gate_open}),
@@ -769,17 +828,23 @@ module hil_core #(
         .pll_argument(pll_argument)
     );
 
+    logic rst_gate_trip_events;
+    reset_copy u_rst_gate_trip_events (.clk(clk_gate), .rst_in(rst_gate), .rst(rst_gate_trip_events));
+
     event_sender #(.WIDTH(5), .CODE(8'h0A)) u_trip_events (
         .clk(clk_gate),
-        .rst(rst_gate),
+        .rst(rst_gate_trip_events),
         .level(trip_out),
         .toggle(gate_event_toggle),
         .word(gate_event_word)
     );
 
+    logic rst_eth_rxc_events;
+    reset_copy u_rst_eth_rxc_events (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_eth_rxc_events));
+
     event_sender #(.WIDTH(1), .CODE(8'h0B), .MASK_ARGUMENT(1'b0)) u_rxc_events (
         .clk(clk_eth),
-        .rst(rst_eth),
+        .rst(rst_eth_rxc_events),
         .level(!rx_active),
         .toggle(eth_event_toggle),
         .word(eth_event_word)
@@ -812,9 +877,12 @@ module hil_core #(
         core_arguments[13] = dac_clamp_channels;
     end
 
+    logic rst_core_events;
+    reset_copy u_rst_core_events (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_events));
+
     event_log u_events (
         .clk_core(clk_core),
-        .rst_core(rst_core),
+        .rst_core(rst_core_events),
         .reg_valid(unit_valid[0] && event_select),
         .reg_write(unit_write[0]),
         .reg_addr(unit_addr[0]),

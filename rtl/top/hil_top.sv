@@ -198,13 +198,18 @@ module hil_top (
     logic [7:0] capture_answer_data;
     logic capture_answer_last;
 
+    logic rst_eth_bridge;
+    logic rst_core_bridge;
+    reset_copy u_rst_eth_bridge (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_eth_bridge));
+    reset_copy u_rst_core_bridge (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_bridge));
+
     reg_bridge u_bridge (
         .clk_eth(clk_eth),
-        .rst_eth(rst_eth),
+        .rst_eth(rst_eth_bridge),
         .eth_open(eth_core_open),
         .eth_clear(eth_core_clear),
         .clk_core(clk_core),
-        .rst_core(rst_core),
+        .rst_core(rst_core_bridge),
         .core_open(core_eth_open),
         .core_clear(core_eth_clear),
         .epoch(epoch),

@@ -22,7 +22,7 @@ TESTS = {
     },
     "resets": {
         "top": "hil_resets_tb",
-        "sources": ["rtl/common/sync_bit.sv", "rtl/common/reset_sync.sv", "rtl/common/domain_reset.sv",
+        "sources": ["rtl/common/sync_bit.sv", "rtl/common/reset_sync.sv", "rtl/common/reset_copy.sv", "rtl/common/domain_reset.sv",
                     "rtl/common/crossing_side.sv", "rtl/common/clock_monitor.sv", "rtl/top/hil_resets.sv",
                     "rtl/top/tb/hil_resets_tb.sv"],
     },

@@ -360,8 +360,9 @@ module gate_capture_tb #(
     // the register updates on the rising edge.
     task automatic reg_access(input logic write, input logic [19:0] address, input logic [31:0] data,
                               output logic [31:0] rdata, output logic error);
+        // wait for the register block's own reset copy, a cycle after rst_core
         @(negedge clk_core);
-        while (rst_core)
+        while (rst_core || dut.rst_core_regs)
             @(negedge clk_core);
         reg_valid = 1'b1;
         reg_write = write;

@@ -4,7 +4,7 @@ set -u
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/gate/tb}
-COMMON="$ROOT/rtl/common/sync_bit.sv $ROOT/rtl/common/reset_sync.sv $ROOT/rtl/common/domain_reset.sv $ROOT/rtl/common/crossing_side.sv"
+COMMON="$ROOT/rtl/common/sync_bit.sv $ROOT/rtl/common/reset_sync.sv $ROOT/rtl/common/reset_copy.sv $ROOT/rtl/common/domain_reset.sv $ROOT/rtl/common/crossing_side.sv"
 GATE=$(sed "s|^|$ROOT/|" "$ROOT/rtl/gate/files.f" | tr '\n' ' ')
 FAILED=0
 

@@ -1,0 +1,19 @@
+// Local reset copy
+
+module reset_copy (
+    input  logic clk,
+    input  logic rst_in,
+    output logic rst
+);
+
+    // Assert with the domain reset and release one cycle after it. The keep
+    // stops synthesis from merging the copies of one domain back into a
+    // single register, which would fan out across the die again.
+    (* keep *)
+    always_ff @(posedge clk or posedge rst_in)
+        if (rst_in)
+            rst <= 1'b1;
+        else
+            rst <= 1'b0;
+
+endmodule
