@@ -138,15 +138,18 @@ $(BUILD)/pass/tb: $(BUILD)/stamps/tb
 
 # read_slang needs the vendor primitives as black boxes, and the register and
 # buffer macros of Yosys have none, so they are generated from its macro files.
+# NIN=12 builds the image with 12 external inputs a partition (44 columns).
+NIN ?= 8
+SLANG_OPTIONS = $(if $(filter-out 8,$(NIN)),-G NIN=$(NIN))
 $(BUILD)/stamps/synth: FORCE
 	@$(STAMP) $@ --filelist $(RTL_FILES) --files scripts/ecp5_blackboxes.py --tools yosys \
-	    --text "$(TOP) $(SYNTH_OPTIONS)"
+	    --text "$(TOP) $(SYNTH_OPTIONS) $(SLANG_OPTIONS)"
 $(NETLIST): $(BUILD)/stamps/synth
 	$(need_rtl)
 	mkdir -p $(@D)
 	$(PYTHON) scripts/ecp5_blackboxes.py $(@D)/ecp5_macros.v
 	yosys -q -l $(@D)/yosys.log -p "read_slang -v $(YOSYS_DATDIR)/lattice/cells_bb_ecp5.v -v $(@D)/ecp5_macros.v \
-	    -f $(RTL_FILES) --top $(TOP); synth_ecp5 -top $(TOP) $(SYNTH_OPTIONS) -json $@; tee -q -o $(@D)/stat.txt stat"
+	    -f $(RTL_FILES) --top $(TOP) $(SLANG_OPTIONS); synth_ecp5 -top $(TOP) $(SYNTH_OPTIONS) -json $@; tee -q -o $(@D)/stat.txt stat"
 	@grep -E "Number of cells|TRELLIS_FF|LUT4|DP16KD|MULT18X18D|CCU2C|PFUMX|L6MUX21" $(@D)/stat.txt | tail -n 12
 
 $(BUILD)/stamps/pack: FORCE

@@ -221,8 +221,12 @@ its fill is not known.
 Bands for the current netlist
 -----------------------------
 
-The current partitions pack into 21,367 and 21,390 LUTs, 106% and 105% of
-their bands, and ``flow/floorplan.tsv`` refuses them. Until both partitions
+The partitions of commit 4f8b0d7 packed into 21,367 and 21,390 LUTs, 106%
+and 105% of their bands, and ``flow/floorplan.tsv`` refuses them. Those of
+commit f6d27f5 pack into 17,069 and 17,077 LUTs (``make floorplan`` in the
+run of *Floorplan attempt 6*), 84.8% of partition A's band (20,120 sites)
+and 83.8% of partition B's (20,368), which the table still refuses at its
+70% limit. Until both partitions
 pack to their target, ``flow/floorplan_wide.tsv`` splits the die between the
 two partitions and leaves every other unit free.
 
@@ -285,8 +289,9 @@ EBR row.
      - 78
      - 104
 
-With the current partitions the halves are filled to 52.3% and 49.9% of
-their LUT sites and 61.5% of their multiplier sites. The limit is 80%. The
+With the partitions of commit f6d27f5 the halves are filled to 41.8% and
+39.9% of their LUT sites, 33.6% and 32.0% of their flip-flops and 61.5% of
+their multiplier sites (run of *Floorplan attempt 6*). The limit is 80%. The
 edge units are left free. The first runs with this table routed on every
 seed with router1 (run record *Floorplan attempt 4*). A few flip-flops
 that sample the other partition's outputs are packed into a slice with a

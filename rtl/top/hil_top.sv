@@ -1,6 +1,8 @@
 // HIL image top level
 
-module hil_top (
+module hil_top #(
+    parameter int NIN = 8
+) (
     input  logic        clk_osc,
 
     input  logic [31:0] gate_in,
@@ -238,7 +240,7 @@ module hil_top (
         .rsp_status(rsp_status)
     );
 
-    hil_core u_core (
+    hil_core #(.NIN(NIN)) u_core (
         .clk_core(clk_core),
         .clk_gate(clk_gate),
         .clk_dac(clk_dac),
