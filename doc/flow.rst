@@ -263,10 +263,15 @@ another is drawn.
 
 The ``planted`` stage takes one snapshot of the tree into
 ``build/flow/planted``, plants each fault in its own copy of it, three rows at
-a time, and fails unless one of each row's checks fails on its copy. A check
-counts for a row only where it passes on an unplanted copy. The quick checks
-of this baseline run before the rows. Its testbench check runs beside them
-and is judged when every row has finished.
+a time, and fails unless one of each row's checks fails on its copy. A fault
+is planted at its recorded line if that line still holds the row's text, or
+else at the only line of the file that does, and the stage then warns you to
+correct the line in the table. If the text occurs nowhere, or on several lines
+none of which is the recorded one, the stage fails before any check runs and
+names the row, its file and recorded line, and the lines that hold the text. A
+check counts for a row only where it passes on an unplanted copy. The quick
+checks of this baseline run before the rows. Its testbench check runs beside
+them and is judged when every row has finished.
 
 An RTL row runs ``lint`` and ``tb``. Its ``tb`` check builds the testbench
 from the copy's own RTL and runs the planted list, a shorter cut of the short

@@ -174,25 +174,54 @@ def write_table(path, rows):
         writer.writerows(rows)
 
 
+class Unplaced(LookupError):
+    def __init__(self, row, hits, found):
+        self.hits = hits
+        where = f"{row['file']}:{row['line']}"
+        if not found:
+            text = f"{row['id']}: {row['file']} is missing, so {where} is gone"
+        elif hits:
+            text = f"{row['id']}: {where} no longer holds its text, which occurs on lines {', '.join(map(str, hits))}"
+        else:
+            text = f"{row['id']}: {where} no longer holds its text, which occurs nowhere in the file"
+        super().__init__(text)
+
+
 def locate(root, row):
-    # the recorded line if it still holds the text, else the nearest line that does
+    # Take the recorded line if it still holds the text, else the only line that does.
+    # Text on several other lines is refused, because the nearest of them can be
+    # another statement.
     path = os.path.join(root, row["file"])
-    if not os.path.isfile(path):
-        return None, None
-    lines = open(path).read().split("\n")
+    found = os.path.isfile(path)
+    lines = open(path).read().split("\n") if found else []
     number = int(row["line"])
     if 0 < number <= len(lines) and lines[number - 1] == row["original"]:
         return lines, number
-    hits = [i + 1 for i, text in enumerate(lines) if text == row["original"]]
-    if not hits:
-        return lines, None
-    return lines, min(hits, key=lambda hit: abs(hit - number))
+    hits = [index + 1 for index, text in enumerate(lines) if text == row["original"]]
+    if len(hits) == 1:
+        return lines, hits[0]
+    raise Unplaced(row, hits, found)
+
+
+def place(root, rows):
+    # report every row that moved or cannot be placed
+    unplaced, moved = [], []
+    for row in rows:
+        try:
+            _, number = locate(root, row)
+        except Unplaced as error:
+            print(f"plant_faults: FAIL, {error}")
+            unplaced.append(row["id"])
+            continue
+        if number != int(row["line"]):
+            moved.append(row["id"])
+            print(f"plant_faults: warning, {row['id']} moved from {row['file']}:{row['line']} to line {number}, "
+                  "correct its line in the table")
+    return unplaced, moved
 
 
 def apply(root, row):
     lines, number = locate(root, row)
-    if number is None:
-        raise LookupError(f"{row['id']}: line gone from {row['file']}")
     if row["operator"] == "drop_locate":
         del lines[number - 1]
     else:
@@ -310,14 +339,19 @@ def draw(args):
 def prune(args):
     rows = read_table(args.table)
     kept = []
+    ambiguous = 0
     for row in rows:
-        _, number = locate(ROOT, row)
-        if number is None:
-            print(f"plant_faults: {row['id']} leaves the table, its line is gone from {row['file']}")
-        else:
-            kept.append(row)
+        try:
+            locate(ROOT, row)
+        except Unplaced as error:
+            if not error.hits:
+                print(f"plant_faults: {row['id']} leaves the table, its line is gone from {row['file']}")
+                continue
+            print(f"plant_faults: FAIL, {error}, correct its line in the table")
+            ambiguous += 1
+        kept.append(row)
     write_table(args.table, kept)
-    return 0
+    return 1 if ambiguous else 0
 
 
 # The testbench check of a planted fault runs the planted list, a shorter cut of the
@@ -405,6 +439,15 @@ def run(args):
     checks = sorted({check for row in active for check in row["checks"].split()})
     snapshot = os.path.join(build, "snapshot")
     copy_tree(ROOT, snapshot)
+
+    # Place every row, equivalent ones too, before any check runs, so that a table
+    # that no longer fits the tree fails at once.
+    unplaced, moved = place(snapshot, rows)
+    if unplaced:
+        print(f"plant_faults: FAIL, {len(unplaced)} of {len(rows)} rows cannot be placed, correct their lines "
+              "or run scripts/plant_faults.py prune")
+        return 1
+
     base = os.path.join(build, "base")
     copy_tree(snapshot, base)
 
@@ -454,10 +497,7 @@ def run(args):
         tree = os.path.join(folder, "tree")
         os.makedirs(folder, exist_ok=True)
         copy_tree(snapshot, tree)
-        try:
-            number = apply(tree, row)
-        except LookupError as error:
-            return {"where": f"{error}, run scripts/plant_faults.py prune"}
+        number = apply(tree, row)
         result = {"where": f"{row['file']}:{number}", "ran": [], "failed": [], "broken": [], "tests": []}
         for check in testbench_last(runnable):
             log_path = os.path.join(folder, f"{check}.log")
@@ -528,6 +568,8 @@ def run(args):
     for row in rows:
         if row["status"] == "equivalent":
             say(f"{row['id']} {row['file']}:{row['line']} equivalent, not run: {row['note']}")
+    if moved:
+        say(f"warning, {', '.join(moved)} found away from the recorded line, correct the table")
     say(f"{caught_count} caught, {missed} missed, {len(rows) - len(active)} equivalent "
         f"in {time.time() - stage_start:.0f} s")
     return 1 if missed else 0

@@ -67,16 +67,60 @@ def test_constraint_and_settings_operators():
     assert dict(plant_faults.settings_faults("PLACER = static"))["change_flow_option"] == "PLACER = heap"
 
 
-def test_apply_and_locate(tmp_path):
-    (tmp_path / "flow").mkdir()
-    settings = tmp_path / "flow" / "settings.mk"
-    settings.write_text("# flow\n\nSEED = 1\nSPEED = 8\n")
-    row = {"id": "F900", "file": "flow/settings.mk", "line": "2", "operator": "change_constant",
-           "original": "SPEED = 8", "planted": "SPEED = 9"}
-    assert plant_faults.apply(str(tmp_path), row) == 4
+def settings_file(root, text):
+    (root / "flow").mkdir()
+    path = root / "flow" / "settings.mk"
+    path.write_text(text)
+    return path
+
+
+def speed_row(line):
+    return {"id": "F900", "file": "flow/settings.mk", "line": str(line), "operator": "change_constant",
+            "original": "SPEED = 8", "planted": "SPEED = 9"}
+
+
+def test_recorded_line_is_planted(tmp_path, capsys):
+    settings = settings_file(tmp_path, "SPEED = 8\n\nSEED = 1\nSPEED = 8\n")
+    assert plant_faults.apply(str(tmp_path), speed_row(4)) == 4
+    assert settings.read_text() == "SPEED = 8\n\nSEED = 1\nSPEED = 9\n"
+    settings.write_text("SPEED = 8\n\nSEED = 1\nSPEED = 8\n")
+    assert plant_faults.place(str(tmp_path), [speed_row(4)]) == ([], [])
+    assert capsys.readouterr().out == ""
+
+
+def test_moved_line_is_planted_with_a_warning(tmp_path, capsys):
+    settings = settings_file(tmp_path, "# flow\n\nSEED = 1\nSPEED = 8\n")
+    assert plant_faults.apply(str(tmp_path), speed_row(2)) == 4
     assert settings.read_text() == "# flow\n\nSEED = 1\nSPEED = 9\n"
-    with pytest.raises(LookupError):
-        plant_faults.apply(str(tmp_path), row)
+    settings.write_text("# flow\n\nSEED = 1\nSPEED = 8\n")
+    assert plant_faults.place(str(tmp_path), [speed_row(2)]) == ([], ["F900"])
+    assert "warning, F900 moved from flow/settings.mk:2 to line 4" in capsys.readouterr().out
+
+
+def test_moved_line_with_several_candidates_fails(tmp_path, capsys):
+    # the nearest candidate, line 1, is the one a search by distance would take
+    text = "SPEED = 8\n# flow\nSEED = 1\n\n\nSPEED = 8\n"
+    settings = settings_file(tmp_path, text)
+    message = "F900: flow/settings.mk:2 no longer holds its text, which occurs on lines 1, 6"
+    with pytest.raises(LookupError, match=message):
+        plant_faults.apply(str(tmp_path), speed_row(2))
+    assert settings.read_text() == text
+    assert plant_faults.place(str(tmp_path), [speed_row(2)]) == (["F900"], [])
+    assert f"FAIL, {message}" in capsys.readouterr().out
+
+
+def test_gone_text_fails(tmp_path, capsys):
+    text = "# flow\n\nSEED = 1\nSPEED = 7\n"
+    settings = settings_file(tmp_path, text)
+    message = "F900: flow/settings.mk:4 no longer holds its text, which occurs nowhere in the file"
+    with pytest.raises(LookupError, match=message):
+        plant_faults.apply(str(tmp_path), speed_row(4))
+    assert settings.read_text() == text
+    assert plant_faults.place(str(tmp_path), [speed_row(4)]) == (["F900"], [])
+    assert f"FAIL, {message}" in capsys.readouterr().out
+    settings.unlink()
+    with pytest.raises(LookupError, match="F900: flow/settings.mk is missing, so flow/settings.mk:4 is gone"):
+        plant_faults.apply(str(tmp_path), speed_row(4))
 
 
 def write_table(path, table):
@@ -110,6 +154,13 @@ def test_missed_fault_fails_the_stage(tmp_path, capsys):
     assert "F903" in output and "MISSED" in output
     assert "2 caught, 1 missed" in output
 
+    # every row was recorded at line 1, so each is planted where its text now is
+    lines = (ROOT / "constraints" / "hil_top.lpf").read_text().split("\n")
+    number = lines.index('FREQUENCY PORT "clk_osc" 25.0 MHz;') + 1
+    assert f"warning, F901 moved from constraints/hil_top.lpf:1 to line {number}" in output
+    assert f"F901 constraints/hil_top.lpf:{number} change_constant: caught by flowcheck" in output
+    assert "warning, F901, F902, F903 found away from the recorded line" in output
+
 
 def test_short_table_fails(tmp_path):
     table = tmp_path / "faults.csv"
@@ -125,7 +176,49 @@ def test_gone_line_fails(tmp_path, capsys):
         fault("F903", "flow/settings.mk", "NO SUCH LINE = 1", "NO SUCH LINE = 2"),
     ])
     assert run(table, tmp_path / "build") == 1
-    assert "line gone" in capsys.readouterr().out
+    output = capsys.readouterr().out
+    assert "FAIL, F903: flow/settings.mk:1 no longer holds its text, which occurs nowhere in the file" in output
+    assert "1 of 3 rows cannot be placed" in output
+    assert "baseline" not in output
+
+
+def repeated_speed_tree(tmp_path, monkeypatch):
+    tree = tmp_path / "tree"
+    tree.mkdir()
+    settings_file(tree, "SPEED = 8\n# flow\nSEED = 1\n\n\nSPEED = 8\n")
+    monkeypatch.setattr(plant_faults, "ROOT", str(tree))
+
+
+def test_ambiguous_row_fails_the_stage(tmp_path, capsys, monkeypatch):
+    repeated_speed_tree(tmp_path, monkeypatch)
+    table = tmp_path / "faults.csv"
+    rows = [fault("F901", "flow/settings.mk", "SPEED = 8", "SPEED = 9"),
+            fault("F902", "flow/settings.mk", "SEED = 1", "SEED = 2"),
+            fault("F903", "flow/settings.mk", "SEED = 1", "SEED = 0")]
+    rows[0]["line"] = "2"
+    rows[1]["line"] = rows[2]["line"] = "3"
+    write_table(table, rows)
+    assert run(table, tmp_path / "build") == 1
+    output = capsys.readouterr().out
+    assert "FAIL, F901: flow/settings.mk:2 no longer holds its text, which occurs on lines 1, 6" in output
+    assert "1 of 3 rows cannot be placed" in output
+    assert "baseline" not in output
+
+
+def test_prune_keeps_an_ambiguous_row(tmp_path, capsys, monkeypatch):
+    repeated_speed_tree(tmp_path, monkeypatch)
+    table = tmp_path / "faults.csv"
+    rows = [fault("F901", "flow/settings.mk", "SPEED = 8", "SPEED = 9"),
+            fault("F902", "flow/settings.mk", "SEED = 1", "SEED = 2"),
+            fault("F903", "flow/settings.mk", "SPEED = 7", "SPEED = 6")]
+    rows[0]["line"] = "2"
+    rows[1]["line"] = "3"
+    write_table(table, rows)
+    assert plant_faults.prune(plant_faults.argparse.Namespace(table=str(table))) == 1
+    output = capsys.readouterr().out
+    assert "FAIL, F901: flow/settings.mk:2 no longer holds its text, which occurs on lines 1, 6" in output
+    assert "F903 leaves the table" in output
+    assert [row["id"] for row in plant_faults.read_table(str(table))] == ["F901", "F902"]
 
 
 def test_failing_baseline_fails_the_stage(tmp_path, capsys):
