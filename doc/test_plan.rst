@@ -202,6 +202,12 @@ counterexample tests that had run only in the bridge unit bench run here too.
        plus one, OVERRUN_COUNT 1 and then 0 after CONTROL[1], no DAC frame
        for the late step, no trip, stepping and the comparison go on
      - events chapter
+   * - ``counter_clear``
+     - ``saturation`` with every DAC channel clamping, CONTROL[1] written at
+       successive cycles of frame-timed and fallback steps
+     - every counter, DAC_SAT_COUNT and LATENCY_MAX equal to the bench's
+       count since the last clear after each write
+     - registers chapter
    * - ``phy_management``
      - PHY register reads and writes, an absent PHY, PHY_CONTROL, an eth
        reset

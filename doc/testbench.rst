@@ -189,9 +189,10 @@ falls, takes the 16 data lines at every rising edge of ``dac_sclk`` while
 ``dac_sync_n`` is low, MSB first, and ends when ``dac_sync_n`` rises. A frame
 must hold exactly 16 bits. A frame belongs to the last step whose
 ``outputs_done`` came before its falling ``dac_sync_n``, and every step must
-get exactly one frame, except while the dac domain is in reset. A frame that
-a reset of the dac domain cuts short is reported and skipped, because the
-assumed DAC aborts such a write. ``dac_sync_n`` may not fall at the pins
+get exactly one frame, except while the dac domain is in reset and for a step
+that the test excused from its outputs. A frame that a reset of the dac
+domain cuts short is reported and skipped, because the assumed DAC aborts
+such a write. ``dac_sync_n`` may not fall at the pins
 when the dac domain was in reset at the clock edge that loaded it.
 
 Host
@@ -298,10 +299,27 @@ the gate domain closes must arrive as one frame with its complete flag and
 bank, except windows caught in a gate reset, and a complete frame that
 arrives before the previous one was used is a lost frame.
 
+A test can excuse a step from its outputs with ``excuse_outputs``, given the
+step's index before its ``outputs_done`` is due. That step must then raise no
+``outputs_done`` and send no DAC frame, and the harness counts it as one
+overrun at cycle 89 of the step. Its write-back at the probes, its states,
+rows and broadcast values and the start of the next step are checked as for
+any other step. An ``outputs_done`` of an excused step fails the schedule
+check at once, and a DAC frame after it fails as a second frame of the step
+before.
+
 At the end of a test the counters are read over the link. A read counts only
 when its bus transfer lands inside cycles 20 to 80 of a step, where the
-partition and DAC counters of the previous step are final, and it is compared
-with the model's counters and the harness's own counts at that transfer.
+partition and DAC counters of the previous step are final. The harness notes
+every count at the core edge where the image makes it, and compares a read
+with the sum from the last zeroing up to the edge that took the read. A core
+reset zeroes every count. A CONTROL[1] write that the bus monitor sees zeroes
+the system and DAC counts two edges after the bus accepted it, and the counts
+due at that edge are lost. The partition counts are zeroed one edge after
+the first step start from that edge on, so that step counts alone. A test
+can therefore clear the counters and still end with the usual checks. The
+model's counters are never cleared, because each step's counts are taken
+from their differences, so ``model_write`` refuses CONTROL[1].
 
 .. list-table::
    :header-rows: 1
@@ -309,16 +327,27 @@ with the model's counters and the harness's own counts at that transfer.
    * - Register
      - Expected
    * - OVERRUN_COUNT
-     - 0
+     - the steps excused from their outputs, each at its cycle 89
    * - MISSING_FRAME_COUNT
-     - the number of fallback steps seen since reset, and the model's count
-       equals the fallback steps compared
+     - the fallback steps, each at its start, and the model's count equals
+       the fallback steps compared
    * - STEP_LO
-     - the number of step starts seen since reset
+     - the number of step starts seen since reset, never cleared
+   * - LATENCY_MAX
+     - the largest count of core cycles from a frame's arrival to 12 cycles
+       after the ``outputs_done`` of the step it started, taken one cycle
+       later for every step whose DAC frame came. A step whose frame a dac
+       reset dropped may count or not.
    * - NONCONV_COUNT, SAT_COUNT, PASS_COUNT of A and B
-     - the model's, and the figures are printed
+     - the model's counts of each compared step, one edge after the
+       partition's ``step_done``, and the figures are printed
+   * - SHOOT_THROUGH_COUNT
+     - the model's count of each compared step, one edge after its frame
+       arrived
    * - DAC_SAT_COUNT
-     - the model's
+     - the model's clamped channels of each compared step with
+       ``outputs_done``, channels ``p`` and ``p + 8`` at edge ``4 + p``
+       after ``outputs_done``
 
 Latency
 -------
@@ -901,24 +930,66 @@ scheduler raises only after the ``step_done`` of both partitions. The late
 step therefore sends no DAC frame, and the DACs keep the codes of the step
 before until the frame of the step after. The partitions run the late step
 as usual, so its states, output rows and broadcast values are compared with
-the model, and only its DAC comparison is left out. Because the harness
-expects ``outputs_done`` and a DAC frame after every step, the test marks
-the late step as done at its cycle 88 and watches ``outputs_done`` itself.
-The model is not given the clear of the counters, because no counter is
-compared with it afterwards. Note that the hook drops the ``step_done`` of
-the step, and a write-back that ends late but inside the step is not
-covered.
+the model, and only its DAC comparison is left out. The test excuses the late
+step from its outputs at its ``step_start`` and also counts its
+``outputs_done`` itself. It ends with the closing checks of every test, so
+all counters are compared again from the clear on. Note that the hook drops
+the ``step_done`` of the step, and a write-back that ends late but inside the
+step is not covered.
 
-At commit ``24c943c`` with the working tree's changes to the testbench,
-``event_overrun 300`` passed in 10.8 s. Step 1819 (model step 121) lasted
-90 cycles, the log held ``0x05`` with argument 0 at step number 1820 and no
-other entry, and 350 of the 351 steps from 1817 to 2167 got a DAC frame, all
-but step 1819. The 300 steps after the late step matched the model word for
-word, DAC codes included. ``make -C tb short`` with this line and four jobs
-passed 114 of 114 in 5 min 40 s. Each check was also run once on a bad input, and
-each run failed on the event check: ``0x05`` expected one step number higher
-(``overrun_step``), the hook left off (``hook_off``), and a copy of the tree
-outside the repository in which ``hil_core`` ties ``core_events[5]`` low.
+At commit ``f6d27f5`` with the working tree's changes to the testbench,
+``event_overrun 300`` passed in 11.9 s. Step 1822 (model step 124) lasted
+90 cycles, the log held ``0x05`` with argument 0 at step number 1823 and no
+other entry, and 350 of the 351 steps from 1820 to 2170 got a DAC frame, all
+but step 1822. The 300 steps after the late step matched the model word for
+word, DAC codes included, and every counter matched after the clear.
+``make -C tb short`` with four jobs passed 116 of 116 in 6 min 9 s. Each
+check was also run once on a bad input. ``overrun_step`` and ``hook_off``
+failed on the event check, ``excused_frame`` on the schedule check at cycle
+89 of the excused step, ``counter_clear`` on OVERRUN_COUNT (0 where 1 was
+expected) and ``latency_max`` on LATENCY_MAX (102 where 103 was expected).
+At commit ``24c943c`` a copy of the tree outside the repository in which
+``hil_core`` ties ``core_events[5]`` low also failed on the event check.
+
+Counter clears
+~~~~~~~~~~~~~~
+
+``counter_clear`` loads ``saturation`` with every DAC channel at gain 0 and
+offset 70000, so every channel clamps high in every step, and partition A
+saturates in many steps once the circuit has run in. It writes CONTROL[1] as
+many times as its list line gives steps and runs the closing counter checks
+after each write. Each write is aimed at the first cycle of a step that no
+write has reached yet, in the order 86 to 89 and then 0 to 85, because the
+partition counters, the DAC clamps and the fallback steps meet the clear
+near the step start. The host's delay is learned modulo 90 from the write
+before, and a write lands within about one cycle of its aim. In the second
+half SOFT_RESET[0] holds the gate domain, so every step is a fallback step.
+The test prints the cycles of a step that the zeroing edges reached in each
+half. OVERRUN_COUNT and SHOOT_THROUGH_COUNT stay 0 in this test, so their
+clear is checked only at zero.
+
+At commit ``f6d27f5`` with the working tree's changes, ``counter_clear 40``
+passed in 17.4 s. The zeroing edges reached cycles 0 to 5, 42 and 86 to 89
+of frame-timed steps and cycles 0 to 4, 6 and 85 to 89 of fallback steps.
+``counter_clear 240 --seed 2`` passed in 61.4 s and reached cycles 0 to 47,
+49 and 86 to 89, and 0 to 30, 32 and 86 to 89. A zeroing edge at cycle 3
+kept 14 of the 16 clamps of the step before, one at cycle 4 kept 12 and one
+at cycle 6 kept 8, and the harness expected the same counts. The bad input
+``counter_clear`` failed on MISSING_FRAME_COUNT (0 where 2 were expected).
+Three builds of the harness with one of its rules changed each failed
+``counter_clear 40`` on the counter check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule changed
+     - Failure
+   * - DAC clamps counted one edge early
+     - DAC_SAT_COUNT 718, 716 expected
+   * - clear taking effect three edges after the write
+     - DAC_SAT_COUNT 718, 716 expected
+   * - partition counters zeroed only from the second step start
+     - A.SAT_COUNT 23, 22 expected
 
 PHY management
 ~~~~~~~~~~~~~~
@@ -1054,9 +1125,19 @@ Tests and bad inputs
      - ``boost`` with partition A's ``step_done`` hidden from the scheduler
        for one step
      - ``0x05`` at its step, OVERRUN_COUNT and its clear, no
-       ``outputs_done`` and no DAC frame for the late step, the trip lines
+       ``outputs_done`` and no DAC frame for the late step, the trip lines,
+       every counter after the clear
      - ``0x05`` expected one step number higher (``overrun_step``), the
-       hook left off (``hook_off``)
+       hook left off (``hook_off``), the hook left off with the step still
+       excused (``excused_frame``), the clear hidden from the harness
+       (``counter_clear``), LATENCY_MAX expected one cycle longer
+       (``latency_max``)
+   * - ``counter_clear``
+     - ``saturation`` with every DAC channel clamping, the given number of
+       CONTROL[1] writes aimed across a step, the second half with the gate
+       domain in reset
+     - every counter after each clear
+     - the clear hidden from the harness (``counter_clear``)
    * - ``phy_management``
      - reads of registers 0 to 3, a write and its read back, the link
        bit, an absent PHY, a command during a frame, PHY_CONTROL and a

@@ -21,7 +21,24 @@ namespace tb {
 namespace {
 
 constexpr double kTickPs = 1.0e6 / 150.0;
+constexpr uint32_t kControl = 0x000008;
 constexpr uint32_t kCommit = 0x000010;
+
+// A CONTROL[1] write accepted at core edge C zeroes the counters at edge C + 2
+// and drops what they would have counted there.
+constexpr uint64_t kClearDelay = 2;
+
+// Counter events further back than this are folded into the base values.
+constexpr uint64_t kFoldMargin = 20000;
+
+const char *const kCounterNames[kCounterCount] = {
+    "OVERRUN_COUNT",   "MISSING_FRAME_COUNT", "SHOOT_THROUGH_COUNT", "LATENCY_MAX",
+    "LATENCY_MAX",     "DAC_SAT_COUNT",       "A.NONCONV_COUNT",     "B.NONCONV_COUNT",
+    "A.SAT_COUNT",     "B.SAT_COUNT",         "A.PASS_COUNT",        "B.PASS_COUNT"};
+
+bool is_maximum(int counter) {
+    return counter == kLatencyMax || counter == kLatencyCeiling;
+}
 
 // the bench that the PLL models report to
 Bench *active_bench = nullptr;
@@ -557,6 +574,11 @@ void Bench::match_dac_frame(const DacFrame &frame) {
                            target->index));
     target->has_frame = true;
     target->frame = frame;
+    if (target->frame_timed) {
+        uint32_t latency = static_cast<uint32_t>(target->outputs_done_cycle + 12 - target->frame_arrival_cycle);
+        count(kLatencyMax, target->outputs_done_cycle + 13, latency);
+        count(kLatencyCeiling, target->outputs_done_cycle + 13, latency);
+    }
     if (target->compared)
         check_dac(*target);
 }
@@ -583,16 +605,21 @@ bool Bench::dac_reset_overlaps(uint64_t from_ps, uint64_t to_ps) const {
 
 void Bench::audit_dac() {
     for (auto &step : step_log_) {
-        // A step that a core reset cut before its outputs owes no frame.
-        if (!step->outputs_done && step != current_ && step->start_ps + 2500000 < now_)
+        // An excused step owes no frame, nor does a step that a core reset cut before its outputs.
+        if (!step->outputs_done && step != current_ && (step->excused || step->start_ps + 2500000 < now_))
             step->dac_checked = true;
         if (!step->outputs_done || step->has_frame || step->dac_checked)
             continue;
         if (step->outputs_done_ps + 2500000 > now_)
             continue;
         step->dac_checked = true;
+
+        // A dropped frame leaves open whether the step's dac_load came.
         if (dac_reset_overlaps(step->outputs_done_ps, step->outputs_done_ps + 2500000)) {
             dac_frames_dropped_++;
+            if (step->frame_timed)
+                count(kLatencyCeiling, step->outputs_done_cycle + 13,
+                      static_cast<uint32_t>(step->outputs_done_cycle + 12 - step->frame_arrival_cycle));
             continue;
         }
         fail("dac", format("no DAC frame followed step %" PRIu64 " (outputs done at %.3f us)", step->index,
@@ -679,6 +706,11 @@ void Bench::on_core_rise(const Sample &before) {
         core_was_reset_ = true;
         steps_seen_ = 0;
         fallback_steps_ = 0;
+        excused_steps_.clear();
+        partition_clear_pending_ = false;
+        if (!counters_zeroed_in_reset_)
+            zero_counters(core_cycle_, kOverrunCount, kCounterCount - 1);
+        counters_zeroed_in_reset_ = true;
         // The core reset holds the eth domain too, so the bridge forgets a
         // transfer that the reset caught before its answer.
         if (transfer_open_) {
@@ -687,6 +719,12 @@ void Bench::on_core_rise(const Sample &before) {
             transfer_open_ = false;
         }
         return;
+    }
+
+    // Zero again at the release, for the DAC pass of a step that the reset cut.
+    if (counters_zeroed_in_reset_) {
+        zero_counters(core_cycle_, kOverrunCount, kCounterCount - 1);
+        counters_zeroed_in_reset_ = false;
     }
 
     bus_monitor(before);
@@ -709,10 +747,8 @@ void Bench::on_core_rise(const Sample &before) {
         on_frame_arrival();
     // A registered outputs_done at cycle 89 comes with the start of a step that
     // follows after 89 cycles, so it is taken for the ending step first.
-    if (current_ && top_->probe_outputs_done && !current_->outputs_done) {
-        current_->outputs_done = true;
-        current_->outputs_done_ps = now_;
-    }
+    if (current_ && top_->probe_outputs_done && !current_->outputs_done)
+        take_outputs_done(*current_);
     if (top_->probe_step_start)
         on_step_start();
 
@@ -740,21 +776,23 @@ void Bench::on_core_rise(const Sample &before) {
             if (step_cycle() > 88)
                 fail("schedule", format("partition %c finished step %" PRIu64 " at cycle %d, after cycle 88",
                                         'A' + side, current_->index, step_cycle()));
-            (side ? current_->done_b : current_->done_a) = true;
+            bool &seen = side ? current_->done_b : current_->done_a;
+            if (!seen)
+                current_->done_cycle[side] = core_cycle_;
+            seen = true;
         }
         // The capture unit starts a record at the core edge after outputs_done.
         if (outputs_done_last_)
             mark("sdram", sdram_cycles_);
         outputs_done_last_ = top_->probe_outputs_done;
-        if (top_->probe_outputs_done && !current_->outputs_done && current_->start_cycle != core_cycle_) {
-            current_->outputs_done = true;
-            current_->outputs_done_ps = now_;
-        }
+        if (top_->probe_outputs_done && !current_->outputs_done && current_->start_cycle != core_cycle_)
+            take_outputs_done(*current_);
     }
 
     if ((core_cycle_ & 63) == 0) {
         audit_dac();
         audit_windows();
+        fold_counters();
     }
 }
 
@@ -774,6 +812,18 @@ void Bench::bus_monitor(const Sample &before) {
         open_transfer_.accept_ps = now_;
         if (on_accept)
             on_accept(open_transfer_);
+
+        // counter clear
+        if (before.req_write && before.req_addr == kControl && (before.req_wdata & 2)) {
+            if (options_.bad == "counter_clear") {
+                printf("  bad input: the harness ignores the CONTROL[1] write at core cycle %" PRIu64 "\n",
+                       core_cycle_);
+            } else {
+                zero_counters(core_cycle_ + kClearDelay, kOverrunCount, kDacSatCount);
+                partition_clear_pending_ = true;
+                partition_clear_edge_ = core_cycle_ + kClearDelay;
+            }
+        }
     }
     if (!before.rsp_valid) {
         if (transfer_open_ && core_cycle_ - open_transfer_.accept_cycle > 200000)
@@ -845,11 +895,33 @@ void Bench::on_frame_arrival() {
     snoop_stopped_ = true;
 }
 
+void Bench::take_outputs_done(Step &step) {
+    if (step.excused)
+        fail("schedule", format("step %" PRIu64 " was excused from its outputs but raised outputs_done at cycle %d",
+                                step.index, static_cast<int>(core_cycle_ - step.start_cycle)));
+    step.outputs_done = true;
+    step.outputs_done_ps = now_;
+    step.outputs_done_cycle = core_cycle_;
+}
+
+// The step may already run, but its outputs_done must still be to come.
+void Bench::excuse_outputs(uint64_t step_index) {
+    if (step_index >= steps_seen_) {
+        excused_steps_.insert(step_index);
+        return;
+    }
+    if (!current_ || current_->index != step_index || current_->outputs_done)
+        fail("setup", format("step %" PRIu64 " cannot be excused from its outputs, it has raised them or ended",
+                             step_index));
+    current_->excused = true;
+}
+
 void Bench::on_step_start() {
     auto step = std::make_shared<Step>();
     step->index = steps_seen_++;
     step->start_cycle = core_cycle_;
     step->start_ps = now_;
+    step->excused = excused_steps_.erase(step->index) > 0;
     if (pending_frame_) {
         step->frame_timed = true;
         step->window = pending_frame_;
@@ -857,6 +929,14 @@ void Bench::on_step_start() {
         pending_frame_.reset();
     } else {
         fallback_steps_++;
+        count(kMissingFrameCount, core_cycle_, 1);
+    }
+
+    // The partitions zero their counters at the first step start that
+    // follows the clear by a cycle, so that step counts alone.
+    if (partition_clear_pending_ && core_cycle_ >= partition_clear_edge_) {
+        zero_counters(core_cycle_ + 1, kNonconvCount, kCounterCount - 1);
+        partition_clear_pending_ = false;
     }
 
     if (current_ && !core_was_reset_) {
@@ -886,8 +966,15 @@ void Bench::on_step_start() {
                                         step->index, length, expected));
         }
     }
-    if (current_ && !core_was_reset_ && !(current_->done_a && current_->done_b && current_->outputs_done))
-        fail("schedule", format("step %" PRIu64 " ended without the write-back of both partitions", current_->index));
+    if (current_ && !core_was_reset_) {
+        if (!(current_->done_a && current_->done_b) || !(current_->outputs_done || current_->excused))
+            fail("schedule", format("step %" PRIu64 " ended without the write-back of both partitions",
+                                    current_->index));
+
+        // The scheduler counts the overrun at its cycle 89, the edge after cycle 88 of the step.
+        if (current_->excused)
+            count(kOverrunCount, current_->start_cycle + 89, 1);
+    }
     core_was_reset_ = false;
 
     if (current_)
@@ -1016,6 +1103,30 @@ void Bench::finalize(Step &step) {
 
     compare_step(step);
     snapshot_counters();
+
+    // counts of the step, at the edges where the image adds them
+    const ModelCounters &after = counter_history_.back();
+    const ModelCounters before =
+        counter_history_.size() > 1 ? counter_history_[counter_history_.size() - 2] : ModelCounters{};
+    if (step.frame_timed)
+        count(kShootThroughCount, step.frame_arrival_cycle + 1, after.shoot_through - before.shoot_through);
+    for (int side = 0; side < 2; side++) {
+        uint64_t edge = step.done_cycle[side] + 1;
+        count(kNonconvCount + side, edge, after.nonconv[side] - before.nonconv[side]);
+        count(kSatCount + side, edge, after.saturated[side] - before.saturated[side]);
+        count(kPassCount + side, edge, after.passes[side] - before.passes[side]);
+    }
+    if (step.outputs_done) {
+        uint16_t clamped = clamped_channels(step.result);
+        uint32_t model_clamped = after.dac_clamped - before.dac_clamped;
+        if (static_cast<uint32_t>(__builtin_popcount(clamped)) != model_clamped)
+            fail("setup", format("step %" PRIu64 ": the harness finds channels 0x%04x clamped, the model counted %u",
+                                 step.index, clamped, model_clamped));
+        for (int pair = 0; pair < hil::kChannels / 2; pair++)
+            count(kDacSatCount, step.outputs_done_cycle + 4 + pair,
+                  (clamped >> pair & 1) + (clamped >> (pair + hil::kChannels / 2) & 1));
+    }
+
     if (on_compared)
         on_compared(step);
     if (step.has_frame)
@@ -1086,6 +1197,119 @@ void Bench::snapshot_counters() {
         model_->read(base + 0x80408, counters.passes[side]);
     }
     counter_history_.push_back(counters);
+}
+
+// The analog output adds the clamps of channels p and p + 8 at the fourth
+// edge plus p after outputs_done, so a clear in the middle of that pass keeps
+// part of a step. The model counts only the sum, so the channels are worked
+// out here from its result and the channel settings.
+uint16_t Bench::clamped_channels(const hil::StepResult &result) const {
+    uint16_t clamped = 0;
+    for (int channel = 0; channel < hil::kChannels; channel++) {
+        uint32_t base = 0x400000 + 16 * static_cast<uint32_t>(channel);
+        uint32_t select = 0;
+        uint32_t gain = 0;
+        uint32_t offset = 0;
+        model_->read(base, select);
+        model_->read(base + 4, gain);
+        model_->read(base + 8, offset);
+
+        int32_t value = 0;
+        if (select < 12)
+            value = result.partition[0].output[select];
+        else if (select >= 16 && select < 28)
+            value = result.partition[1].output[select - 16];
+        else if (select >= 32 && select < 48)
+            value = hil::broadcast(result.partition[0].state[select - 32]);
+        else if (select >= 48)
+            value = hil::broadcast(result.partition[1].state[select - 48]);
+        bool limited = false;
+        uint16_t code = hil::dac_code(value, static_cast<int32_t>(hil::sign_extend(gain, 18)),
+                                      static_cast<int32_t>(hil::sign_extend(offset, 18)), &limited);
+        if (code != result.dac[channel])
+            fail("setup", format("DAC channel %d: the harness computes code %u, the model %u", channel, code,
+                                 result.dac[channel]));
+        if (limited)
+            clamped |= static_cast<uint16_t>(1u << channel);
+    }
+    return clamped;
+}
+
+// counter events
+
+void Bench::count(int counter, uint64_t edge, uint32_t amount) {
+    if (amount == 0)
+        return;
+    if (edge <= counter_folded_edge_)
+        fail("setup", format("%s event at core edge %" PRIu64 " came after the edges up to %" PRIu64 " were folded",
+                             kCounterNames[counter], edge, counter_folded_edge_));
+    counter_events_.insert({{edge, false}, CounterEvent{counter, amount}});
+}
+
+void Bench::zero_counters(uint64_t edge, int first, int last) {
+    for (int counter = first; counter <= last; counter++)
+        counter_events_.insert({{edge, true}, CounterEvent{counter, 0}});
+}
+
+void Bench::fold_counters() {
+    if (core_cycle_ < kFoldMargin)
+        return;
+    uint64_t limit = core_cycle_ - kFoldMargin;
+    while (!counter_events_.empty() && counter_events_.begin()->first.first <= limit) {
+        auto event = counter_events_.begin();
+        uint32_t &value = counter_base_[event->second.counter];
+        if (event->first.second)
+            value = 0;
+        else if (is_maximum(event->second.counter))
+            value = std::max(value, event->second.amount);
+        else
+            value += event->second.amount;
+        counter_events_.erase(event);
+    }
+    counter_folded_edge_ = limit;
+}
+
+// Every count up to the edge is known once the model has run the steps of
+// the frames that arrived by then and the DAC frames loaded by then have come
+// or been given up.
+bool Bench::counters_settled(uint64_t edge) const {
+    if (armed_) {
+        if (pending_frame_ && pending_arrival_cycle_ < edge)
+            return false;
+        if (current_ && current_->frame_timed && current_->frame_arrival_cycle < edge)
+            return false;
+        if (current_ && ((current_->done_a && current_->done_cycle[0] < edge) ||
+                         (current_->done_b && current_->done_cycle[1] < edge)))
+            return false;
+    }
+    for (auto &step : step_log_)
+        if (step->outputs_done && step->outputs_done_cycle + 13 <= edge && !step->has_frame && !step->dac_checked)
+            return false;
+    return true;
+}
+
+// the value the image holds after the edge at which it took the read
+uint32_t Bench::expected_count(int counter, const BusOp &read) {
+    uint64_t edge = read.accept_cycle;
+    run_until([&] { return counters_settled(edge); }, 20,
+              format("the counts up to the %s read at core cycle %" PRIu64, kCounterNames[counter], edge));
+    if (edge <= counter_folded_edge_)
+        fail("setup", format("the %s read at core cycle %" PRIu64 " is older than the folded counter events",
+                             kCounterNames[counter], edge));
+    uint32_t value = counter_base_[counter];
+    for (auto &[key, event] : counter_events_) {
+        if (key.first > edge)
+            break;
+        if (event.counter != counter)
+            continue;
+        if (key.second)
+            value = 0;
+        else if (is_maximum(counter))
+            value = std::max(value, event.amount);
+        else
+            value += event.amount;
+    }
+    return value;
 }
 
 // latency
@@ -1225,7 +1449,11 @@ void Bench::load_image(const std::string &path, int bank, bool banked_only, size
             fail("bus", format("image write 0x%06x answered status %d", ops[index]->address, ops[index]->status));
 }
 
+// The model's counters are never cleared, because the harness takes each
+// step's counts from their differences and follows CONTROL[1] on the bus.
 void Bench::model_write(uint32_t address, uint32_t data) {
+    if (address == kControl && (data & 2))
+        fail("setup", "CONTROL[1] must not be given to the model, the harness follows the clear from the bus");
     if (model_->write(address, data) != hil::kOk)
         fail("setup", format("the model refused the write 0x%06x", address));
 }
@@ -1315,78 +1543,58 @@ const ModelCounters *Bench::model_counters(uint64_t model_step) const {
 }
 
 void Bench::check_counters() {
-    // Partition and DAC counters of step k are complete at cycle 20 of step
-    // k + 1, and the model has run step k by then; a read that lands outside
-    // cycles 20 to 80 is repeated. The harness's own counts are taken at the
-    // cycle of each read.
-    const ModelCounters empty{};
-    uint32_t overruns = read_in_step(0x000020)->rdata;
-    auto missing_read = read_in_step(0x000024);
-    uint32_t missing = missing_read->rdata;
-    uint64_t fallback = missing_read->fallback_steps;
-    const ModelCounters &model_now = counter_history_.empty() ? empty : counter_history_.back();
-    auto step_read = read_in_step(0x000018);
-    uint32_t step_low = step_read->rdata;
-    uint64_t steps = step_read->steps_seen;
-
-    printf("  counter                 image      model\n");
-    printf("  OVERRUN_COUNT      %10u %10u\n", overruns, 0u);
-    printf("  MISSING_FRAME_COUNT%10u %10" PRIu64 " (fallback steps seen), model %u\n", missing, fallback,
-           model_now.missing);
-    if (overruns != 0)
-        fail("counter", format("OVERRUN_COUNT is %u, the specification requires 0", overruns));
-    printf("  STEP_LO            %10u %10" PRIu64 " (steps seen)\n", step_low, steps);
-    if (missing != fallback)
-        fail("counter", format("MISSING_FRAME_COUNT is %u but %" PRIu64 " steps were started by the fallback timebase",
-                               missing, fallback));
-    if (model_now.missing != fallback_compared_)
-        fail("counter", format("the model counted %u missing frames for %" PRIu64 " compared fallback steps",
-                               model_now.missing, fallback_compared_));
-    if (step_low != static_cast<uint32_t>(steps))
-        fail("counter", format("STEP_LO is %u but %" PRIu64 " steps started since reset", step_low, steps));
-
-    // the model's counters after the steps it had run when each was read
-    auto model_at = [&](const std::shared_ptr<BusOp> &op) -> const ModelCounters & {
-        if (op->model_steps == 0 || counter_history_.size() < op->model_steps)
-            return empty;
-        return counter_history_[op->model_steps - 1];
+    // Each read is compared with what the harness expects the image to hold
+    // at the edge that took the read, counted from the last CONTROL[1] write
+    // or core reset. A read that lands outside cycles 20 to 80 is repeated.
+    printf("  counter                  image   expected\n");
+    auto compare = [&](int counter, uint32_t address, uint32_t offset) {
+        auto read = read_in_step(address);
+        uint32_t expected = expected_count(counter, *read) + offset;
+        printf("  %-20s%10u %10u\n", kCounterNames[counter], read->rdata, expected);
+        if (read->rdata != expected)
+            fail("counter", format("%s is %u, the harness expects %u since the last clear or reset",
+                                   kCounterNames[counter], read->rdata, expected));
     };
-    const char *names[3] = {"NONCONV_COUNT", "SAT_COUNT", "PASS_COUNT"};
+
+    // scheduler counters
+    compare(kOverrunCount, 0x000020, 0);
+    compare(kMissingFrameCount, 0x000024, 0);
+    uint32_t model_missing = counter_history_.empty() ? 0 : counter_history_.back().missing;
+    if (model_missing != fallback_compared_)
+        fail("counter", format("the model counted %u missing frames for %" PRIu64 " compared fallback steps",
+                               model_missing, fallback_compared_));
+    auto step_read = read_in_step(0x000018);
+    printf("  STEP_LO             %10u %10" PRIu64 " (steps seen)\n", step_read->rdata, step_read->steps_seen);
+    if (step_read->rdata != static_cast<uint32_t>(step_read->steps_seen))
+        fail("counter", format("STEP_LO is %u but %" PRIu64 " steps started since reset", step_read->rdata,
+                               step_read->steps_seen));
+
+    // A dac reset leaves open whether a load came, and LATENCY_MAX may then
+    // lie anywhere between the loads seen and all the loads that may have come.
+    auto latency_read = read_in_step(0x000034);
+    uint32_t latency_shift = options_.bad == "latency_max" ? 1 : 0;
+    if (latency_shift)
+        printf("  bad input: LATENCY_MAX expected one cycle longer\n");
+    uint32_t latency_low = expected_count(kLatencyMax, *latency_read) + latency_shift;
+    uint32_t latency_high = expected_count(kLatencyCeiling, *latency_read) + latency_shift;
+    printf("  LATENCY_MAX         %10u %10u", latency_read->rdata, latency_low);
+    if (latency_high != latency_low)
+        printf(" to %u", latency_high);
+    printf(" (core cycles)\n");
+    if (latency_read->rdata < latency_low || latency_read->rdata > latency_high)
+        fail("counter", format("LATENCY_MAX is %u, the harness expects %u to %u since the last clear or reset",
+                               latency_read->rdata, latency_low, latency_high));
+
+    // partition counters
     for (int side = 0; side < 2; side++) {
         uint32_t base = side ? 0x200000 : 0x100000;
-        for (int counter = 0; counter < 3; counter++) {
-            auto op = read_in_step(base + 0x80400 + 4 * counter);
-            uint32_t value = op->rdata;
-            const ModelCounters &reference = model_at(op);
-            uint32_t expected = counter == 0   ? reference.nonconv[side]
-                                : counter == 1 ? reference.saturated[side]
-                                               : reference.passes[side];
-            printf("  %c.%-16s %10u %10u\n", 'A' + side, names[counter], value, expected);
-            if (value != expected)
-                fail("counter", format("%c.%s is %u, the model counted %u", 'A' + side, names[counter], value,
-                                       expected));
-        }
+        compare(kNonconvCount + side, base + 0x80400, 0);
+        compare(kSatCount + side, base + 0x80404, 0);
+        compare(kPassCount + side, base + 0x80408, 0);
     }
-    // The scheduler counts a shoot-through when the frame arrives, so a read
-    // in step k already holds the frame of step k, which the model runs only
-    // at the start of step k + 1.
-    auto shoot_read = read_in_step(0x000028);
-    if (armed_)
-        run_until([&] { return counter_history_.size() > shoot_read->model_steps; }, 10,
-                  "the model step of the SHOOT_THROUGH_COUNT read");
-    const ModelCounters *shoot_step = model_counters(shoot_read->model_steps);
-    const ModelCounters &shoot_model = shoot_step ? *shoot_step : model_now;
-    printf("  SHOOT_THROUGH_COUNT%10u %10u\n", shoot_read->rdata, shoot_model.shoot_through);
-    uint32_t shoot_expected = shoot_model.shoot_through + (options_.bad == "shoot_count" ? 1 : 0);
-    if (shoot_read->rdata != shoot_expected)
-        fail("counter", format("SHOOT_THROUGH_COUNT is %u, the model counted %u", shoot_read->rdata, shoot_expected));
 
-    auto clamp_read = read_in_step(0x400100);
-    uint32_t clamped = clamp_read->rdata;
-    const ModelCounters &reference = model_at(clamp_read);
-    printf("  DAC_SAT_COUNT      %10u %10u\n", clamped, reference.dac_clamped);
-    if (clamped != reference.dac_clamped)
-        fail("counter", format("DAC_SAT_COUNT is %u, the model counted %u", clamped, reference.dac_clamped));
+    compare(kShootThroughCount, 0x000028, options_.bad == "shoot_count" ? 1 : 0);
+    compare(kDacSatCount, 0x400100, 0);
 }
 
 // A check that must not stop the rest of the test records its failure here,

@@ -126,8 +126,11 @@ struct Step {
     uint64_t frame_arrival_cycle = 0;
     bool done_a = false;
     bool done_b = false;
+    std::array<uint64_t, 2> done_cycle{};
     bool outputs_done = false;
     uint64_t outputs_done_ps = 0;
+    uint64_t outputs_done_cycle = 0;
+    bool excused = false;
     bool compared = false;
     int64_t model_step = -1;
     hil::StepResult result{};
@@ -150,6 +153,21 @@ struct ModelCounters {
     std::array<uint32_t, 2> nonconv{};
     std::array<uint32_t, 2> saturated{};
     std::array<uint32_t, 2> passes{};
+};
+
+// Counters of the image that the harness follows. kLatencyCeiling also takes
+// the loads that a dac reset leaves in doubt, so it bounds LATENCY_MAX.
+enum CounterId {
+    kOverrunCount,
+    kMissingFrameCount,
+    kShootThroughCount,
+    kLatencyMax,
+    kLatencyCeiling,
+    kDacSatCount,
+    kNonconvCount,
+    kSatCount = kNonconvCount + 2,
+    kPassCount = kSatCount + 2,
+    kCounterCount = kPassCount + 2
 };
 
 // one transfer on the register bus between the bridge and the core
@@ -320,6 +338,7 @@ public:
 
     // checks
     void defer(const std::string &kind, const std::string &message);
+    void excuse_outputs(uint64_t step_index);
     void check_counters();
     std::shared_ptr<BusOp> read_in_step(uint32_t address);
     const ModelCounters *model_counters(uint64_t model_step) const;
@@ -330,6 +349,7 @@ public:
         saturation_broadcast_ = expected_broadcast;
     }
     uint64_t saturated_broadcasts() const { return saturated_broadcasts_; }
+    uint16_t clamped_channels(const hil::StepResult &result) const;
     void drop_next_window() { drop_next_window_ = true; }
     void set_step_length_limit(int longest) { longest_step_ = longest; }
     void model_tag_override(int tag) { tag_override_ = tag; }
@@ -373,6 +393,7 @@ private:
     void track_own_reset(const std::string &domain, bool level, uint64_t own_cycle);
     void on_frame_arrival();
     void on_step_start();
+    void take_outputs_done(Step &step);
     void finalize(Step &step);
     void match_dac_frame(const DacFrame &frame);
     void check_dac(Step &step);
@@ -383,6 +404,11 @@ private:
     hil::GateFrame frame_for(const Step &step);
     void resolve_latency(const Step &step);
     void snapshot_counters();
+    void count(int counter, uint64_t edge, uint32_t amount);
+    void zero_counters(uint64_t edge, int first, int last);
+    void fold_counters();
+    bool counters_settled(uint64_t edge) const;
+    uint32_t expected_count(int counter, const BusOp &read);
     bool dac_reset_overlaps(uint64_t from_ps, uint64_t to_ps) const;
     uint64_t pin_time(size_t index) const;
 
@@ -459,6 +485,21 @@ private:
     uint64_t model_steps_ = 0;
     uint64_t fallback_compared_ = 0;
     std::vector<ModelCounters> counter_history_;
+    std::set<uint64_t> excused_steps_;
+
+    // Counter events keyed by the core edge at which the image counts them. A
+    // zero sorts after the increments of its own edge, because a clear drops
+    // them.
+    struct CounterEvent {
+        int counter;
+        uint32_t amount;
+    };
+    std::multimap<std::pair<uint64_t, bool>, CounterEvent> counter_events_;
+    std::array<uint32_t, kCounterCount> counter_base_{};
+    uint64_t counter_folded_edge_ = 0;
+    bool partition_clear_pending_ = false;
+    uint64_t partition_clear_edge_ = 0;
+    bool counters_zeroed_in_reset_ = false;
     std::shared_ptr<Window> model_last_window_;
     hil::GateFrame last_model_frame_{};
     int tag_override_ = -1;

@@ -451,34 +451,6 @@ void apply_settings(Bench &bench, const std::string &name) {
     }
 }
 
-// The channels of a step's DAC codes that the model clamped, coded as the
-// events chapter gives the argument of 0x0D.
-uint32_t clamped_channels(Bench &bench, const hil::StepResult &result) {
-    uint32_t channels = 0;
-    for (uint32_t channel = 0; channel < hil::kChannels; channel++) {
-        uint32_t select = 0;
-        uint32_t gain = 0;
-        uint32_t offset = 0;
-        bench.model().read(0x400000 + channel * 16, select);
-        bench.model().read(0x400004 + channel * 16, gain);
-        bench.model().read(0x400008 + channel * 16, offset);
-        int32_t value = 0;
-        if (select < 12)
-            value = result.partition[0].output[select];
-        else if (select >= 16 && select < 28)
-            value = result.partition[1].output[select - 16];
-        else if (select >= 32 && select < 48)
-            value = hil::broadcast(result.partition[0].state[select - 32]);
-        else if (select >= 48)
-            value = hil::broadcast(result.partition[1].state[select - 48]);
-        bool clamped = false;
-        hil::dac_code(value, static_cast<int32_t>(hil::sign_extend(gain, 18)),
-                      static_cast<int32_t>(hil::sign_extend(offset, 18)), &clamped);
-        channels |= static_cast<uint32_t>(clamped) << channel;
-    }
-    return channels;
-}
-
 // A step whose DAC codes clamp logs 0x0D with the clamped channels. The
 // scaling ends 11 core cycles after outputs_done, in the next step when the
 // step runs the full 90 cycles, so the entry carries the number of the step
@@ -496,7 +468,7 @@ void event_dac_clamp(Bench &bench) {
     std::map<uint64_t, uint32_t> expected;
     std::map<uint32_t, uint64_t> masks;
     bench.on_compared = [&](const Step &step) {
-        uint32_t channels = clamped_channels(bench, step.result);
+        uint32_t channels = bench.clamped_channels(step.result);
         if (!channels)
             return;
         bool late = step.outputs_done_ps + static_cast<uint64_t>(11 * 1e6 / 90.0) >= bench.now();

@@ -1,9 +1,12 @@
 // Step overrun test
 
+#include <array>
 #include <cinttypes>
 #include <cstdio>
 #include <map>
 #include <memory>
+#include <random>
+#include <set>
 #include <vector>
 
 #include "Vtb_top.h"
@@ -27,15 +30,16 @@ const std::vector<int> kEveryCode = {0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07,
                                      0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x0D};
 
 // Drives the fault hook of tb_top for exactly one step, from the edge of its
-// step_start to the edge of the next, and notes what the scheduler gave that
-// step and which steps around it got a DAC frame.
+// step_start to the edge of the next, excuses that step from its outputs and
+// notes what the scheduler gave it and which steps around it got a DAC frame.
 class LateWriteBack : public Agent {
 public:
     std::string name() const override { return "late write-back"; }
 
-    void arm(bool hold) {
+    void arm(bool hold, bool excuse) {
         armed_ = true;
         hold_ = hold;
+        excuse_ = excuse;
     }
     bool over() const { return over_; }
 
@@ -52,8 +56,10 @@ public:
             armed_ = false;
             late = current;
             top.fault_hold_done_a = hold_;
-            printf("  step %" PRIu64 " started at %.3f us, fault hook %s\n", late->index, late->start_ps / 1e6,
-                   hold_ ? "on" : "left off");
+            if (excuse_)
+                bench.excuse_outputs(late->index);
+            printf("  step %" PRIu64 " started at %.3f us, fault hook %s, %s\n", late->index, late->start_ps / 1e6,
+                   hold_ ? "on" : "left off", excuse_ ? "outputs excused" : "outputs expected");
             return;
         }
         if (!late)
@@ -68,17 +74,8 @@ public:
         if (over_)
             return;
         if (current == late) {
-            int cycle = bench.step_cycle();
-            if (cycle >= 89 && top.probe_outputs_done)
+            if (bench.step_cycle() >= 89 && top.probe_outputs_done)
                 outputs_done++;
-            // The harness wants outputs_done and a DAC frame after every step.
-            // A late step has neither, so it is let off both at cycle 88, and
-            // outputs_done is watched here instead.
-            if (cycle == 88 && hold_) {
-                late->outputs_done = true;
-                late->outputs_done_ps = bench.now();
-                late->dac_checked = true;
-            }
             return;
         }
 
@@ -98,6 +95,7 @@ public:
 private:
     bool armed_ = false;
     bool hold_ = true;
+    bool excuse_ = true;
     bool over_ = false;
 };
 
@@ -121,7 +119,8 @@ uint32_t expect_counter(Bench &bench, uint32_t address, uint32_t expected, const
 // boost. The scheduler must count the overrun and log 0x05, and stepping
 // and the comparison must go on. The faulted step gets no outputs_done, so
 // it sends no DAC frame, and its states, rows and broadcasts are still
-// compared, because the partitions ran it as usual.
+// compared, because the partitions ran it as usual. The harness is told to
+// expect the missing outputs and the overrun of that step alone.
 void event_overrun(Bench &bench) {
     const std::string &bad = bench.options().bad;
     auto hook_agent = std::make_unique<LateWriteBack>();
@@ -142,9 +141,12 @@ void event_overrun(Bench &bench) {
     uint64_t fallback_before = bench.fallback_steps();
 
     // fault
+    bool hold = bad != "hook_off" && bad != "excused_frame";
     if (bad == "hook_off")
         printf("  bad input: the fault hook stays off\n");
-    hook.arm(bad != "hook_off");
+    if (bad == "excused_frame")
+        printf("  bad input: the fault hook stays off and the step is still excused from its outputs\n");
+    hook.arm(hold, bad != "hook_off");
     bench.run_until([&] { return hook.over(); }, 10, "the end of the faulted step");
     const Step &late = *hook.late;
     if (!late.done_a || !late.done_b)
@@ -197,7 +199,7 @@ void event_overrun(Bench &bench) {
     if (!trips.trips().empty() || trips.latched())
         fail("trip", format("%zu trips while no pattern shorted a leg", trips.trips().size()));
 
-    // The model keeps its counters, because none is compared after the clear.
+    // The harness follows the clear on the bus, and the model is not told.
     printf("  counters cleared through CONTROL[1]\n");
     write_ok(bench, kControl, 0x2, false);
     expect_counter(bench, kOverrunCount, 0, "OVERRUN_COUNT");
@@ -207,19 +209,108 @@ void event_overrun(Bench &bench) {
     bench.run_steps(20);
     expect_counter(bench, kOverrunCount, 0, "OVERRUN_COUNT");
 
-    bench.run_until([&] { return bench.host_idle(); }, 400, "the host's last request");
-    bench.check_no_pending_failures();
-    bench.report_latency();
+    printf("  closing checks\n");
+    finish_run(bench);
     printf("  model steps 0 to %" PRId64 " compared before the fault. Step %" PRIu64 " (model step %" PRId64
            ") compared without its DAC frame, which the scheduler does not start. %" PRIu64
            " steps compared word for word after it, DAC codes included.\n",
            late.model_step - 1, late.index, late.model_step, compared_after);
-    printf("  %" PRIu64 " steps, %" PRIu64 " compared, %" PRIu64 " fallback steps\n", bench.steps_seen(),
-           bench.model_steps(), bench.fallback_steps());
+}
+
+// Clears of the counters across the cycles of a step. The saturation
+// circuit saturates partition A in many steps and every DAC channel clamps
+// high. In the second half a gate reset makes every step a fallback step.
+// A clear thus lands among counts of every kind but overruns and
+// shoot-through, and the closing comparison of the harness runs after each.
+void counter_clear(Bench &bench) {
+    bench.power_up();
+    bench.load_image(case_path(bench, "saturation.img"), 1);
+    printf("  every DAC channel clamped high\n");
+    for (uint32_t channel = 0; channel < hil::kChannels; channel++) {
+        write_ok(bench, 0x400004 + 16 * channel, 0, true);
+        write_ok(bench, 0x400008 + 16 * channel, 70000, true);
+    }
+    bench.commit(1);
+    bench.arm(1);
+    bench.load_stimulus(case_path(bench, "saturation.stim"));
+    bench.start_stimulus();
+    bench.run_until([&] { return bench.armed(); }, 30, "the first step on bank 1");
+    bench.run_steps(400);
+
+    // The image zeroes its counters two edges after it takes the write.
+    uint64_t clear_edge = 0;
+    bench.on_accept = [&](const Transfer &transfer) {
+        if (transfer.write && transfer.address == kControl)
+            clear_edge = transfer.accept_cycle + 2;
+    };
+
+    // The cycles around the step start come first, where the partition
+    // counters, the DAC clamps and the fallback steps meet the clear.
+    std::vector<int> order;
+    for (int cycle = 86; cycle < 90; cycle++)
+        order.push_back(cycle);
+    for (int cycle = 0; cycle < 86; cycle++)
+        order.push_back(cycle);
+
+    // Steps are 90 cycles apart on average in both modes, so the host's delay
+    // is learned modulo 90 from the clear before.
+    uint64_t rounds = bench.options().steps;
+    std::array<std::set<int>, 2> cycles;
+    int delay = 0;
+    for (uint64_t round = 0; round < rounds; round++) {
+        int half = round < rounds / 2 ? 0 : 1;
+        if (round == rounds / 2) {
+            printf("  gate domain held in reset, every step falls back\n");
+            soft_reset(bench, 1);
+            bench.run_steps(4);
+        }
+        int target = order.front();
+        for (int cycle : order)
+            if (!cycles[half].count(cycle)) {
+                target = cycle;
+                break;
+            }
+
+        // clear
+        int pause = ((target - delay) % 90 + 90) % 90;
+        bench.run_steps(1);
+        bench.run_for(pause / 90.0);
+        write_ok(bench, kControl, 0x2, false);
+
+        // find the zeroing edge in its step
+        int position = -1;
+        for (auto &step : bench.steps())
+            if (step->start_cycle <= clear_edge)
+                position = static_cast<int>(clear_edge - step->start_cycle);
+        delay = ((position - pause) % 90 + 90) % 90;
+        cycles[half].insert(position);
+        printf("  clear %" PRIu64 " aimed at cycle %d, counters zeroed at cycle %d of a step\n", round, target,
+               position);
+        bench.check_counters();
+    }
+    soft_reset(bench, 0);
+    bench.on_accept = nullptr;
+
+    // report the cycles reached, as ranges
+    for (int half = 0; half < 2; half++) {
+        std::string reached;
+        for (auto cycle = cycles[half].begin(); cycle != cycles[half].end();) {
+            int first = *cycle;
+            int last = first;
+            while (++cycle != cycles[half].end() && *cycle == last + 1)
+                last++;
+            reached += first == last ? format(" %d", first) : format(" %d-%d", first, last);
+        }
+        printf("  %s: clears reached %zu cycles of a step:%s\n", half ? "fallback steps" : "frame-timed steps",
+               cycles[half].size(), reached.c_str());
+    }
+    finish_run(bench);
 }
 
 }  // namespace
 
-Registration event_overrun_test("event_overrun", event_overrun, {"overrun_step", "hook_off"});
+Registration event_overrun_test("event_overrun", event_overrun,
+                                 {"overrun_step", "hook_off", "excused_frame", "counter_clear", "latency_max"});
+Registration counter_clear_test("counter_clear", counter_clear, {"counter_clear"});
 
 }  // namespace tb

@@ -7,9 +7,9 @@ module domain_reset #(
     input  logic                clk,
     input  logic                arst_request,
     input  logic [PARTNERS-1:0] partner_ack,
-    output logic                rst,
+    output logic                rst = 1'b1,
     output logic                crossing_clear,
-    output logic                in_reset
+    output logic                in_reset = 1'b1
 );
 
     logic rst_async;

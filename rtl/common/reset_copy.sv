@@ -6,14 +6,20 @@ module reset_copy (
     output logic rst
 );
 
+    // Power up asserted, like the synchronizers, so that no unit runs before
+    // its domain reset has reached the copy.
+    logic copy = 1'b1;
+
     // Assert with the domain reset and release one cycle after it. The keep
     // stops synthesis from merging the copies of one domain back into a
     // single register, which would fan out across the die again.
     (* keep *)
     always_ff @(posedge clk or posedge rst_in)
         if (rst_in)
-            rst <= 1'b1;
+            copy <= 1'b1;
         else
-            rst <= 1'b0;
+            copy <= 1'b0;
+
+    assign rst = copy;
 
 endmodule
