@@ -494,10 +494,40 @@ module bridge_protocol (
         end
 
     // capture readback port
-    assign capture_request_valid = stage == CAPTURE_ASK;
+    // The two capture stages are mirrored in flags of their own, set and
+    // cleared on the same edges as the stage, so that the stage register is
+    // not pulled across the die toward the capture answer.
+    logic capture_asking;
+    logic capture_copying;
+
+    always_ff @(posedge clk_eth)
+        if (rst_eth) begin
+            capture_asking <= 1'b0;
+            capture_copying <= 1'b0;
+        end else begin
+            if (stage == READ_BODY && op_capture && body_byte == (op_write ? 4'd9 : 4'd13))
+                capture_asking <= 1'b1;
+            else if (stage == CAPTURE_ASK && capture_request_ready)
+                capture_asking <= 1'b0;
+
+            if (stage == CAPTURE_ASK && capture_request_ready)
+                capture_copying <= 1'b1;
+            else if (stage == CAPTURE_COPY && capture_answer_valid && capture_answer_last)
+                capture_copying <= 1'b0;
+        end
+
+    assign capture_request_valid = capture_asking;
     assign capture_request_first = body_word[95:32];
     assign capture_request_count = body_word[31:0];
-    assign capture_answer_ready = stage == CAPTURE_COPY;
+    assign capture_answer_ready = capture_copying;
+
+`ifndef SYNTHESIS
+    // check that the flags follow the stage
+    always_ff @(posedge clk_eth)
+        if (!rst_eth)
+            assert (capture_asking == (stage == CAPTURE_ASK) && capture_copying == (stage == CAPTURE_COPY))
+            else $error("bridge_protocol: capture flags differ from the stage");
+`endif
 
     // send a buffer or a rejection header
     logic fetch_active;

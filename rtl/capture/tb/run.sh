@@ -11,7 +11,7 @@ command -v verilator >/dev/null || { echo "FAIL: verilator not found"; exit 1; }
 command -v python3 >/dev/null || { echo "FAIL: python3 not found"; exit 1; }
 mkdir -p "$BUILD"
 
-DESIGN="rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/domain_reset.sv rtl/common/crossing_side.sv
+DESIGN="rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/reset_copy.sv rtl/common/domain_reset.sv rtl/common/crossing_side.sv
 rtl/common/clock_monitor.sv rtl/top/hil_resets.sv rtl/sdram/sdram_controller.sv $(cat "$ROOT/rtl/capture/files.f")"
 BENCH="rtl/sdram/tb/sdram_model.sv rtl/sdram/tb/sdram_board.sv rtl/capture/tb/capture_unit_tb.sv"
 

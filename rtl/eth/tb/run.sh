@@ -11,7 +11,7 @@ for tool in verilator g++ make; do
     command -v "$tool" >/dev/null 2>&1 || { echo "FAIL: $tool not found"; exit 1; }
 done
 
-COMMON="$ROOT/rtl/common/sync_bit.sv $ROOT/rtl/common/reset_sync.sv $ROOT/rtl/common/domain_reset.sv \
+COMMON="$ROOT/rtl/common/sync_bit.sv $ROOT/rtl/common/reset_sync.sv $ROOT/rtl/common/reset_copy.sv $ROOT/rtl/common/domain_reset.sv \
 $ROOT/rtl/common/crossing_side.sv $ROOT/rtl/common/clock_monitor.sv $ROOT/rtl/top/hil_resets.sv"
 ETH=$(sed "s|^|$ROOT/|" "$ROOT/rtl/eth/files.f" | tr '\n' ' ')
 
