@@ -105,3 +105,28 @@ compare_traces: pass, 227 DAC frames and 8 answers equal word for word
 compare_traces: FAIL, 15 of 235 lines differ
 netlist: the corrupted coefficient was caught
 ```
+
+## Reset copies
+
+The first reset copies (commit f6d27f5) failed the four-state run. A copy
+took the still unknown domain reset as released on its first clock edge, so
+`phy_reset_n` rose at 0.663 us, the bench sent its first request into an
+Ethernet domain that was still in reset, and no answer came:
+
+```
+pin_bench: PHY reset released at 0.663 us
+pin_bench: FAIL at 201.540 us, no answer to opcode 1 sequence 0 within 200 us
+```
+
+The FPGA's flip-flops behind `rst` are set from power-up, so commit cedcf15
+gives `rst`, `in_reset` and every copy the initial value one. `make -C tb
+icarus` at cedcf15:
+
+```
+pin_bench: PHY reset released at 10.447 us
+pin_bench: pass, 587219 control samples without X or Z, 48 DAC frames
+fourstate: the planted reset fault was caught
+```
+
+DAC_SAT_COUNT still reads as unknown in this run, as it did at 24c943c. The
+netlist smoke test was not run again.
