@@ -225,8 +225,10 @@ The FIFO holds 2048 entries of 9 bits in one DP16KD. A frame takes two length
 entries, the first with a start flag, followed by its bytes with the FCS. The
 writer reserves the length entries at the SFD, writes the bytes, and writes
 the length once the FCS is known good. It then publishes the frame to the
-reader one entry per ``clk_rx`` cycle. A bad frame is never published, and its
-space is used again by the next frame. The parser therefore sees the last
+reader one entry per ``clk_rx`` cycle. The reader takes each entry through
+the block RAM's output and one more register next to it, three ``clk_eth``
+cycles after its address. A bad frame is never published, and its space is
+used again by the next frame. The parser therefore sees the last
 byte of a frame one frame time after the frame ended on the wire, about 1.8 us
 from the first preamble byte of a 100-byte request to its first bus transfer.
 

@@ -135,18 +135,23 @@ module eth_rx_fifo
     end
 
     // read every published entry, one per cycle
+    // The block RAM's output goes through one register next to it before the
+    // entry, because its clock-to-output delay alone takes half the clk_eth
+    // period and the parser can sit across the die.
     logic [8:0] read_data;
-    logic read_issued = 1'b0;
+    logic [8:0] read_held;
+    logic [1:0] read_issued = '0;
 
     always_ff @(posedge clk_eth) begin
-        read_issued <= read_pointer != write_seen;
+        read_issued <= {read_issued[0], read_pointer != write_seen};
         if (read_pointer != write_seen) begin
             read_pointer <= read_pointer + 12'd1;
             read_gray <= to_gray(read_pointer + 12'd1);
         end
         read_data <= memory[read_pointer[10:0]];
-        entry_valid <= read_issued;
-        entry <= read_data;
+        read_held <= read_data;
+        entry_valid <= read_issued[1];
+        entry <= read_held;
     end
 
 endmodule
