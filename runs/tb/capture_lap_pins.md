@@ -1,16 +1,44 @@
 # Capture lap at the pins
 
-`capture_lap` of the full list ran alone at the top level on commit a0a3c41,
-seed 1, with `--steps 1048900`, in a copy of that commit:
+`capture_lap` of the full list ran alone at the top level, seed 1, with
+`--steps 1048900`, first on commit a0a3c41 and again on commit f6d27f5, after
+the capture writer's floor, the readback and the answer had changed (design
+review RI-2) and the reset copies had come in (RI-3):
 
     make -C tb build cases
     build/tb/obj/Vtb_top --test capture_lap --steps 1048900 --cases build/tb/cases --tb-cases tests/cases/tb
 
-It was started directly rather than through `tb/run_list.sh`, because the
+It is started directly rather than through `tb/run_list.sh`, because the
 list runner stops a test after 1,800 s and this one needs about 1.5 hours.
-It shared the 15-core machine with place-and-route and other testbench runs.
+Both runs shared the 15-core machine with place-and-route and other
+testbench runs.
 
-## Result
+## Run on f6d27f5
+
+PASS in 5,963.1 s of wall time. The boost circuit ran 1,050,702 steps,
+1,049,003 of them compared word for word with the bit-exact model, while the
+capture unit wrote one record a step into the ring of 2^20 records and
+wrapped it. The lap answers are the same as on a0a3c41, and every counter
+equals the model's.
+
+```
+  1048910 records written
+  retry of record 100 after the wrap: 0 records, flags 0x1, head 1048912
+  record 287, more than a lap old: 0 records, flags 0x1
+  record 341, the oldest in the ring: 0 records, flags 0x1, head 1048918
+  records 1048819 to 1048850 inside the lap read back clean
+  1048947 records written at the SDRAM pins, 1048947 checked against the model, 0 lost to resets, record 0 is step 1706
+  latency: 2001 edges, min 1750.0 ns, mean 2246.4 ns, max 2743.3 ns, bound 3000 ns, 0 edges outside compared windows
+PASS capture_lap (5963.1 s)
+```
+
+The commits after f6d27f5 change the reset copies' power-up value, the
+bridge's capture handshake, the receive FIFO's read register and the bench's
+counter checks. `capture_lap` was not run again on them.
+
+## Run on a0a3c41
+
+### Result
 
 PASS in 5,503.8 s of wall time for 1,050.7 ms of simulated time. The boost
 circuit ran 1,050,707 steps, 1,049,008 of them compared word for word with
@@ -37,5 +65,5 @@ before the first frame).
 
 ## Not checked
 
-Only seed 1 ran, without drifting clocks and without the DAC clamp, the
-sweep and the capture readback timing changes that came after a0a3c41.
+Only seed 1 ran, without drifting clocks and without the DAC clamp, in
+both runs.
