@@ -436,3 +436,36 @@ records, not from a separate review.
        before. A DAC_SELECT write that lands during the eight scaling cycles
        of a step can take effect one channel pair later.
      - short list, analog output bench, run record *Floorplan attempt 6*
+   * - RI-5
+     - Gate capture spreads over the left half. Seed 3 of attempt 6b placed
+       the pattern registers by the pins and the tally 63 rows away
+       (6.93 ns, 86% routing, against 6.67 ns).
+     - medium
+     - The patterns pass one register next to the tally, with the window
+       signals delayed to match, and the first window after a reset is one
+       tick shorter (113), so the frame reaches the core at the same cycle.
+       The worst latency grows by one gate cycle to 2,763 ns. The tally's
+       run registers lose their reset, which every window start overwrites.
+     - gate capture bench (eight phases, frame at cycle 89 or 90, fails at
+       ``F = 115``), short list, run record *Floorplan attempt 7*
+   * - RI-6
+     - The bridge's capture handshake went through its stage register, which
+       the placer pulled toward the capture answer across the die, and came
+       back from the answer's ready in the same cycle (9.08 and 9.19 ns
+       against 8 ns in the 12-input image of attempt 6, 8.88 ns in 6a).
+     - medium
+     - Two flags set and cleared with the stage drive the request valid and
+       the answer ready, and the bridge takes the answer's ready through a
+       register. The answer accepts when its ready meets the valid, and its
+       ready falls only by that acceptance or an eth reset of both sides, so
+       the bridge leaves CAPTURE_ASK one cycle later on the same request.
+     - assertion in ``bridge_protocol`` (fires on a flag that clears a byte
+       early), Ethernet unit bench, short list, run record *Floorplan
+       attempt 7*
+   * - RI-7
+     - The receive FIFO's block RAM output (4.26 ns clock to output) went to
+       the entry register across the die (8.25 ns on seed 3 of attempt 6b).
+     - low
+     - The entry leaves through one more register next to the RAM, a
+       ``clk_eth`` cycle later.
+     - Ethernet unit bench, short list, run record *Floorplan attempt 7*

@@ -173,7 +173,7 @@ Alignment after a reset
 
 After a gate-domain reset the window counter waits for the first edge of
 ``step_marker``, then opens a shortened first window of ``FIRST_WINDOW``
-ticks (114), marked incomplete. The next window is complete, and its frame
+ticks (113), marked incomplete. The next window is complete, and its frame
 must reach the core at cycle 89 of a fallback step, where cycle 0 is the
 scheduler's decision cycle and the marker flips at the end of cycle 0. The
 units see ``step_start`` one cycle after the decision, so for them the frame
@@ -192,33 +192,39 @@ comes ``u`` gate periods after the core edge that flipped it, with ``0 < u <=
      - marker through the two synchronizer flops
    * - 3
      - the window counter opens the shortened window
-   * - 6
-     - its first tick reaches the run-length counters (three pipeline stages)
-   * - 6 + F
+   * - 7
+     - its first tick reaches the run-length counters (three pipeline stages
+       and the pattern register next to the tally)
+   * - 7 + F
      - first tick of the complete window, with ``F = FIRST_WINDOW``
-   * - 155 + F
+   * - 156 + F
      - last tick of the complete window
-   * - 177 + F
+   * - 178 + F
      - last lane write, header loaded at the end of this cycle
-   * - 179 + F
+   * - 180 + F
      - frame toggle flips
 
-The toggle therefore flips ``(u + 178 + F)`` gate periods after the marker,
-that is ``0.6 (u + 178 + F)`` core cycles, because 150 gate cycles are 90
+The toggle therefore flips ``(u + 179 + F)`` gate periods after the marker,
+that is ``0.6 (u + 179 + F)`` core cycles, because 150 gate cycles are 90
 core cycles. Core cycle 1 starts at the marker edge. The first core edge
-after the toggle is number ``floor(0.6 (u + 178 + F)) + 1`` after the marker,
+after the toggle is number ``floor(0.6 (u + 179 + F)) + 1`` after the marker,
 the second one sets the synchronizer output and the third one sets
 ``frame_valid``, so ``frame_valid`` is high in cycle
-``floor(0.6 (u + 178 + F)) + 4``.
+``floor(0.6 (u + 179 + F)) + 4``.
 
-With ``F = 114`` that is ``floor(175.2 + 0.6 u) + 4 = 179``, which is cycle 89
+With ``F = 113`` that is ``floor(175.2 + 0.6 u) + 4 = 179``, which is cycle 89
 of the step after the marked one, for every phase ``u``. The product stays
 0.2 core cycles (2.2 ns) clear of an integer on both sides. A synchronizer
 that resolves late moves the frame to cycle 90, both together to 91. Neither
 synchronizer can resolve early, so the frame never arrives at cycle 88. With
-``F = 113`` the frame would land at cycle 88 or 89, and with ``F = 115`` at
+``F = 112`` the frame would land at cycle 88 or 89, and with ``F = 114`` at
 89 or 90 with no margin on the late side. The unit testbench checks cycle 89
-or 90 at eight phases of the gate clock and fails with ``F = 116``.
+or 90 at eight phases of the gate clock and fails with ``F = 115``.
+
+The pattern register next to the tally was added after routed runs showed
+the patterns, placed by the pins, and the tally, placed by the frame buffer,
+more than 60 rows apart (design review RI-5). It moves every window one
+tick earlier against the marker and leaves the frame's arrival as it was.
 
 Shoot-through and trip
 ----------------------

@@ -136,6 +136,8 @@ cycle counts behind each figure.
      - 30
    * - edge just after a window opens, waiting for the window to close
      - 1000
+   * - pattern register next to the tally, one gate cycle
+     - 7
    * - frame close, copy into the ping-pong buffer and toggle, 24 gate cycles
      - 160
    * - frame toggle into the core clock
@@ -150,13 +152,14 @@ cycle counts behind each figure.
        the nSYNC rising edge (assumed 16-bit DAC)
      - 522
    * - total, against 3000
-     - 2756
+     - 2763
 
 The architecture budgeted 2638 ns with a frame copy of two gate cycles. The
 built frame copy walks the 16 groups of the buffer and takes 24 cycles, which
 adds 147 ns, and the output path is 45 ns shorter than budgeted. The start
 and completion registers of the scheduler add two core cycles (22.2 ns), so
-that no unit sees logic from the frame or from the other partition. A DAC
+that no unit sees logic from the frame or from the other partition, and the
+pattern register in front of the tally one gate cycle (6.7 ns). A DAC
 with a 24-bit frame would add 160 ns, for 2916 ns. The output rows are
 end-of-step values, so the DACs show ``x(k+1)`` of the step that used the
 newest frame.

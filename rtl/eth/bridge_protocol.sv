@@ -242,6 +242,19 @@ module bridge_protocol (
     logic [11:0] tx_length;
     logic [HEADER+3:0][7:0] tx_header;
 
+    // The capture answer sits across the die, so its ready is taken through a
+    // register. The answer accepts the request in the cycle its own ready and
+    // the valid meet, and ready falls only by that acceptance or an eth reset,
+    // which resets both sides, so the bridge leaves CAPTURE_ASK one cycle
+    // later on the same request and never on one that was not accepted.
+    logic capture_ready_seen;
+
+    always_ff @(posedge clk_eth)
+        if (rst_eth)
+            capture_ready_seen <= 1'b0;
+        else
+            capture_ready_seen <= capture_request_ready;
+
     // take notices at once, answers when awaited
     assign answer_take = answer_held && (answer_word[34] || stage != ISSUE);
     assign slot_release = stage == UPDATE && !tx_busy;
@@ -377,7 +390,7 @@ module bridge_protocol (
                 end
 
                 CAPTURE_ASK:
-                    if (capture_request_ready)
+                    if (capture_ready_seen)
                         stage <= CAPTURE_COPY;
 
                 // copy the records and the trailer behind the header
@@ -507,10 +520,10 @@ module bridge_protocol (
         end else begin
             if (stage == READ_BODY && op_capture && body_byte == (op_write ? 4'd9 : 4'd13))
                 capture_asking <= 1'b1;
-            else if (stage == CAPTURE_ASK && capture_request_ready)
+            else if (stage == CAPTURE_ASK && capture_ready_seen)
                 capture_asking <= 1'b0;
 
-            if (stage == CAPTURE_ASK && capture_request_ready)
+            if (stage == CAPTURE_ASK && capture_ready_seen)
                 capture_copying <= 1'b1;
             else if (stage == CAPTURE_COPY && capture_answer_valid && capture_answer_last)
                 capture_copying <= 1'b0;

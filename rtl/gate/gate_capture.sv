@@ -1,7 +1,7 @@
 // Gate capture
 
 module gate_capture #(
-    parameter int FIRST_WINDOW = 114
+    parameter int FIRST_WINDOW = 113
 ) (
     input  logic         clk_gate,
     input  logic         rst_gate,
@@ -53,9 +53,11 @@ module gate_capture #(
     logic [15:0] trip_groups;
 
     logic run_w, start_w, last_w, complete_w, bank_w;
-    logic [2:0][4:0] flags;
+    logic [3:0][4:0] flags;
     logic run_b, start_b, last_b, complete_b, bank_b;
     logic run_c, start_c, last_c;
+    logic run_t, start_t, last_t, complete_t;
+    logic [15:0][3:0] pattern_held;
     logic [15:0] shoot_window;
     logic closed_complete;
     logic closed_bank;
@@ -190,9 +192,10 @@ module gate_capture #(
         if (rst_gate_flags)
             flags <= '0;
         else
-            flags <= {flags[1:0], {run_w, start_w, last_w, complete_w, bank_w}};
+            flags <= {flags[2:0], {run_w, start_w, last_w, complete_w, bank_w}};
 
     assign {run_b, start_b, last_b, complete_b, bank_b} = flags[2];
+    assign {run_t, start_t, last_t, complete_t} = flags[3][4:1];
 
     always_ff @(posedge clk_gate)
         if (rst_gate_flags)
@@ -213,15 +216,21 @@ module gate_capture #(
         end
     end
 
+    // Hold the patterns one cycle next to the tally, because the pattern
+    // registers sit by the pins and the tally by the frame buffer. The first
+    // window is one tick shorter, so the frame reaches the core as before.
+    always_ff @(posedge clk_gate)
+        pattern_held <= pattern;
+
     // count patterns
     gate_tally u_tally (
         .clk(clk_gate),
         .rst(rst_gate_tally),
-        .run(run_b),
-        .start(start_b),
-        .last(last_b),
-        .complete(complete_b),
-        .pattern(pattern),
+        .run(run_t),
+        .start(start_t),
+        .last(last_t),
+        .complete(complete_t),
+        .pattern(pattern_held),
         .copy_start(copy_start),
         .lane_write(lane_write),
         .lane_group(lane_group),

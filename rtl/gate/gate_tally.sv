@@ -66,18 +66,22 @@ module gate_tally #(
             if (run && start)
                 half <= !half;
 
-            for (int g = 0; g < 16; g++) begin
+            for (int g = 0; g < 16; g++)
                 flush[g] <= closing || (run && !start && pattern[g] != current[g]);
-                if (run) begin
-                    if (start || pattern[g] != current[g]) begin
-                        current[g] <= pattern[g];
-                        length[g] <= 8'd1;
-                    end else begin
-                        length[g] <= length[g] + 8'd1;
-                    end
+        end
+
+    // The runs need no reset, because every window starts them afresh, and
+    // leaving it out keeps the reset off 192 flip-flops spread over the unit.
+    always_ff @(posedge clk)
+        for (int g = 0; g < 16; g++)
+            if (run) begin
+                if (start || pattern[g] != current[g]) begin
+                    current[g] <= pattern[g];
+                    length[g] <= 8'd1;
+                end else begin
+                    length[g] <= length[g] + 8'd1;
                 end
             end
-        end
 
     // Capture the run that ends. The last run of a window is flushed in the
     // first cycle of the next one, into the half it was counted for.

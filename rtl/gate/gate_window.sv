@@ -2,7 +2,7 @@
 
 module gate_window #(
     parameter int TICKS = 150,
-    parameter int FIRST_WINDOW = 114
+    parameter int FIRST_WINDOW = 113
 ) (
     input  logic clk,
     input  logic rst,

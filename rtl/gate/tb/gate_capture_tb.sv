@@ -3,7 +3,7 @@
 `timescale 1ps/1ps
 
 module gate_capture_tb #(
-    parameter int FIRST_WINDOW = 114
+    parameter int FIRST_WINDOW = 113
 );
 
     // Periods in the exact ratio 5 to 3, so the phase between the clocks

@@ -42,7 +42,7 @@ expect_fail() {
 }
 
 build gate gate_capture_tb
-build gate_early gate_capture_tb -GFIRST_WINDOW=116
+build gate_early gate_capture_tb -GFIRST_WINDOW=115
 build machine machine_unit_tb
 
 GATE_BIN="$BUILD/gate/gate"
