@@ -73,12 +73,13 @@ Figures name the run record they come from and the tree it names. "CI
 | Machine speed against the reference, drive | RMS 0.0132 rad/s, 0.007% of 200 rad/s | reported, not judged | | `runs/accuracy/machine_speed.md` |
 | Shoot-through on every pv_npc leg | flagged and modelled in its own step on each leg | within one step | yes | `runs/accuracy/shoot_through.md`, `shoot_through_npc` in the short list |
 | Solver partition against its own reference and the model | 15 of 15 cases, 37,853 checks per input count | word for word | yes | `rtl/solver/tb/run.sh` at f3b4cd7, `doc/solver_rtl.rst` |
-| RTL against the bit-exact model, short list at the pins | 113 of 113 lines, word for word, zero overruns, every bad input caught by its check | word for word | yes | CI 6085ef4 |
-| RTL against the bit-exact model, full list at the pins | 60 of 60 lines without `capture_lap` at 1421710: every acceptance circuit 100,045 steps word for word, zero overruns, capture 32.0 MB/s written and read back over UDP for 100 ms, SDRAM busy 41.4%, every sweep offset reached; `capture_lap` alone at a0a3c41: 1,049,008 steps word for word, the ring wrapped, records older than a lap flagged overwritten | word for word, every line | yes, `capture_lap` not rerun after the capture changes | `runs/tb/full_list_1421710.md`, `runs/tb/capture_lap_pins.md` |
-| Gate-to-DAC latency, every edge | largest 2,744.4 ns over the full list at 1421710 (nominal 2,756 ns with the two registers of the registered start; 2,724.4 ns before them) | 3000 ns | yes | `runs/tb/full_list_1421710.md` |
-| Four-state run (Icarus) of `hil_top` | 582,699 control samples without X or Z; a planted register without reset caught | no X or Z on a control output after reset | yes | `make -C tb icarus` at 612c887 with the cast of 99154fd, `runs/tb/fourstate_netlist.md` |
+| RTL against the bit-exact model, short list at the pins | 121 of 121 lines, word for word, zero overruns outside `event_overrun`, every bad input caught by its check | word for word | yes | CI fb427b7 |
+| RTL against the bit-exact model, full list at the pins | 60 of 60 lines without `capture_lap` at f6d27f5: every acceptance circuit 100,045 steps word for word, zero overruns, capture 32.0 MB/s written and read back over UDP for 100 ms, SDRAM busy 41.4%, every sweep offset reached; `capture_lap` alone at f6d27f5: 1,049,003 steps word for word, the ring wrapped, records older than a lap flagged overwritten | word for word, every line | yes | `runs/tb/full_list_f6d27f5.md`, `runs/tb/capture_lap_pins.md` |
+| Gate-to-DAC latency, every edge | largest 2,743.3 ns over the full list at f6d27f5; 2,750.0 ns in the short list at 5368ba3 with the pattern register of RI-5 (nominal 2,763 ns) | 3000 ns | yes | `runs/tb/full_list_f6d27f5.md`, `doc/specification.rst` |
+| Four-state run (Icarus) of `hil_top` | 587,219 control samples without X or Z; a planted register without reset caught | no X or Z on a control output after reset | yes | `make -C tb icarus` at cedcf15, `runs/tb/fourstate_netlist.md` |
 | Smoke test of the synthesized netlist | 200 boost steps, 227 DAC frames and 8 bridge answers equal to the RTL word for word; a one-LSB coefficient change caught | passes | yes | `make -C tb netlist` at a63e7ed, `runs/tb/fourstate_netlist.md` |
-| Line coverage of the RTL, short list | 95.63% (1,903 of 1,990 lines) | 90% | yes | `runs/tb/coverage_pins.md`, commit a4aeecc |
+| Line coverage of the RTL, short list | 96.57% (1,943 of 2,012 lines), lowest unit the scheduler at 87.5% | 90% | yes | `runs/tb/coverage_pins.md`, commit cedcf15 |
+| Step overrun event 0x05 | produced by a testbench hook that hides one `step_done` from the scheduler; 0x05 at the late step's number plus one, OVERRUN_COUNT 1, cleared by CONTROL[1] | every event code produced in a test | yes, by a hook, no pin stimulus can cause it | `event_overrun` in the short list |
 | Protocol models | 35 runs as expected, including the new epoch-order variants | no error, broken variants fail | yes | `runs/model/epoch_order.md` |
 | Solver partition out of context, `NIN = 8` | 118.96, 116.43, 113.48 MHz (seeds 1 to 3), attempt 3 | 120 MHz | no | `runs/ooc/solver_partition.md`, run 15 |
 | Solver partition out of context, `NIN = 12` | 107.48, 115.04, 112.21 MHz | 120 MHz | no | same, run 16 |
@@ -89,12 +90,13 @@ Figures name the run record they come from and the tree it names. "CI
 | Capture answer, MDIO engine, event sources out of context | 172.4 and 179.3, 264.0, 359.7 MHz | 166, 120, 120 MHz | yes | `doc/sdram.rst`, `doc/ethernet.rst`, `doc/events.rst` |
 | SDRAM controller and capture out of context | 148 to 190 MHz | 133 and 120 MHz | yes | `runs/ooc/sdram_capture.md` |
 | Flash controller, event log, encoder out of context | 124 to 217 MHz | 120 and 200 MHz | yes | `runs/ooc/misc.md` |
-| Whole image, place and route with the floorplan | attempt 5b (registered step start, column halves, router1), seeds 1 to 4: `clk_core` 91.95 (met), 88.14, 88.09, 88.99 MHz; `clk_gate` 152.58 (met), 125.58, 157.78 (met), 142.82; `clk_sdram` 120.76, 121.92, 117.66 (met), 94.19; `clk_eth` 109.64, 113.38, 96.56, 118.15 (missed); `rgmii_rxc` and `clk_dac` met; no hold violation | every clock, hold too, committed seed and one of three others | no, `clk_eth` on every seed | `runs/pnr/floorplan_attempt5.md`, RTL of 1421710 |
-| Whole image, all four seeds of one netlist | attempt 4 on the netlist of a0a3c41: `clk_core` 70.78 to 74.51 MHz, `clk_gate` 139.86 to 155.98, `clk_sdram` 74.32 to 79.00, `clk_eth` 101.31 to 117.41, `rgmii_rxc` 138.29 to 151.65, `clk_dac` 150.58 to 177.53, no hold violation | as above | no | `runs/pnr/floorplan_attempt4.md` |
-| Routed crossing delays | at most 3.40 ns between clocks on seeds 1 and 3 of attempt 5b (5.28 ns in attempt 4), each below its receiving period; pads up to 10.62 ns | bounded | yes, on the seeds tabled | `runs/pnr/floorplan_attempt5.md`, `runs/pnr/floorplan_attempt4.md` |
-| Logic use after packing | 67,557 of 83,640 logic cells (80.8%), 44,610 FF, 68 DP16KD, 104 MULT18X18D | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | `runs/pnr/floorplan_attempt5.md` |
-| CI wall time, fresh clone | 11 min 25 s, 12 of 12 stages, short list 113 of 113, planted 9 caught, 0 missed; synth 495 s, tb 615 s, planted 419 s | 20 minutes | yes | CI 24de00c (`runs/ci/clean_clone_24de00c.md`); CI 1421710 failed the planted stage |
-| Planted faults | 9 caught, 0 missed, 2 equivalent (F004, F008), with F010 in the bridge and F011 to F013 in the SDRAM controller, capture unit and flash controller | every fault caught | yes | CI 6085ef4, `runs/ci/planted_faults.md` |
+| Whole image, place and route with the floorplan | attempt 6b (reset copies, registered lane code, attempt 3 partition), seeds 1, 3, 4: `clk_core` 92.51, 94.72, 97.12 MHz (met on each); `clk_gate` 146.91, 144.36, 154.25 (met on 4); `clk_sdram` 94.63, 131.72, 131.84 (met on 3 and 4); `clk_eth` 133.51 (met), 121.15, 120.48; `rgmii_rxc` and `clk_dac` met; no hold violation; seed 2 unfinished | every clock, hold too, committed seed and one of three others | no, `clk_gate` on two seeds, `clk_eth` on two | `runs/pnr/floorplan_attempt6.md`, RTL of f6d27f5 |
+| Whole image with 12 inputs (`make pnr NIN=12`), attempt 6 | seeds 1 and 2: `clk_core` 90.56 and 95.34 MHz (met), `clk_gate` 144.84 and 126.09, `clk_sdram` met, `clk_eth` 110.18 and 108.77, no hold violation, 59,589 logic cells | as above | no, `clk_gate` and `clk_eth` | `runs/pnr/floorplan_attempt6.md`, RTL of 9e57ea5 |
+| Whole image, earlier attempts | attempt 5b at 1421710, seeds 1 to 4: `clk_core` 91.95 (met), 88.14, 88.09, 88.99 MHz, `clk_eth` missed on every seed; attempt 4 at a0a3c41: `clk_core` 70.78 to 74.51 MHz | as above | no | `runs/pnr/floorplan_attempt5.md`, `runs/pnr/floorplan_attempt4.md` |
+| Routed crossing delays | at most 4.17 ns between clocks on seeds 1 and 3 of attempt 6b, each below its receiving period | bounded | yes, on the seeds tabled | `runs/pnr/floorplan_attempt6.md` |
+| Logic use after packing | 59,177 of 83,640 logic cells (70.8%), 44,722 FF, 68 DP16KD, 104 MULT18X18D; 59,385 cells (71%) in the pack stage of CI fb427b7 | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | `runs/pnr/floorplan_attempt6.md` |
+| CI wall time, fresh clone | 10 min 33 s, 12 of 12 stages, short list 121 of 121, planted 9 caught, 0 missed; synth 463 s, tb 591 s, planted 391 s | 20 minutes | yes | CI fb427b7 (`runs/ci/clean_clone_fb427b7.md`) |
+| Planted faults | 9 caught, 0 missed, 2 equivalent (F004, F008), with F010 in the bridge and F011 to F013 in the SDRAM controller, capture unit and flash controller; a row whose text moved to several lines fails the stage | every fault caught | yes | CI fb427b7, `runs/ci/planted_faults.md` |
 
 Units and their state:
 
@@ -108,35 +110,31 @@ Units and their state:
 | Ethernet MAC, ARP, ICMP, UDP, register bridge, MDIO engine | built, every register access of the top-level bench goes over RGMII at the pins |
 | SDRAM controller, capture and trigger, capture readback | built, checked at the SDRAM pins by a model with the assumed part's timing |
 | Flash controller | built, field update and protection checked at the pins with a SPI flash model |
-| Event log | built, every code wired; 0x0D (DAC clamp) from the analog unit, checked by `event_dac_clamp` |
-| Grow each partition to 12 external inputs | the partition, model and compiler run at 12 inputs (44 columns) with the same step; the whole image is built and routed at 8 |
+| Event log | built, every code wired and produced in a test; 0x0D (DAC clamp) from the analog unit, checked by `event_dac_clamp`; 0x05 (overrun) through a testbench hook, checked by `event_overrun` |
+| Grow each partition to 12 external inputs | the partition, model and compiler run at 12 inputs (44 columns) with the same step; the whole image is routed at 8 and, with `make pnr NIN=12`, at 12 on two seeds; the testbench runs at 8 |
 
 
 ## Known issues
 
 Each missed target, failing test and unbuilt part, with its reason.
 
-1. **Whole image misses `clk_eth` on every seed and `clk_core` on three of
-   four.** Attempt 5b (registered step start, capture floor and answer
-   changes, `flow/floorplan_halves.tsv`, router1) routed seeds 1 to 4 of the
-   RTL of 1421710: `clk_core` 91.95 MHz on seed 1 (met), 88.14, 88.09 and
-   88.99 on the others, `clk_eth` 96.56 to 118.15 against 125, `clk_gate`
-   met on seeds 1 and 3 (125.58 and 142.82 on 2 and 4), `clk_sdram` met on
-   seeds 1 to 3 (94.19 on 4), no hold violation
-   (`runs/pnr/floorplan_attempt5.md`). `clk_eth` is limited by the fanout of
-   the eth domain's reset register into the capture answer and the register
-   bridge (80% to 91% routing), after three attempts (4, 5a, 5b) that fixed
-   other eth paths, and `clk_gate` on its failing seeds by the gate domain's
-   reset or the spread of gate capture. `clk_core` is limited by the analog
-   output's 64-to-1 selection (seeds 2 and 3, 84% routing) and partition B's
-   issue stage (seed 4, 72% routing), `clk_sdram` on seed 4 by the SDRAM
-   controller's burst counter into the capture writer's gap floor (83%
-   routing). The planned fixes are one reset register copy for each unit, a
-   selection registered one cycle ahead, and a region for gate capture.
-   Attempt 4 gives all four seeds of the older netlist
-   (`runs/pnr/floorplan_attempt4.md`). A few flip-flops that sample the
-   other partition end one or two columns outside their half, so the region
-   check of `make pnr` fails. A region for gate capture next to its pins did
+1. **Whole image misses `clk_gate` and `clk_eth` on some seeds.** Attempt
+   6b (reset copy per unit, registered lane code, attempt 3 partition,
+   `flow/floorplan_halves.tsv`, router1, RTL of f6d27f5) meets `clk_core` on
+   every routed seed (92.51, 94.72, 97.12 MHz) and so does the 12-input image
+   (90.56 and 95.34). `clk_gate` misses on seeds 1 and 3 (146.91 and 144.36,
+   met at 154.25 on seed 4) on the gate patterns placed by the pins 63 rows
+   from the tally, `clk_eth` on seeds 3 and 4 (121.15 and 120.48, met at
+   133.51 on seed 1) on the receive FIFO's block RAM output, and `clk_sdram`
+   on seed 1 (94.63) on the SDRAM controller's state logic, which spans rows
+   8 to 88 of the right edge. The 12-input image misses `clk_eth` on the
+   bridge's capture handshake. Seed 2 of 6b did not finish routing
+   (`runs/pnr/floorplan_attempt6.md`). Commit 5368ba3 adds the fixes for the
+   gate, FIFO and handshake paths (design review RI-5 to RI-7). The SDRAM
+   path has no fix yet: registering the port requests would add a cycle to
+   every command. A few flip-flops that sample the other partition end one
+   or two columns outside their half on some seeds, so the region check of
+   `make pnr` fails there. A region for gate capture next to its pins did
    not legalize (three tables tried).
 2. **Solver partition misses 120 MHz out of context and its size.** Three
    well-founded attempts are recorded (`runs/ooc/solver_partition.md`): the
@@ -151,14 +149,14 @@ Each missed target, failing test and unbuilt part, with its reason.
    120, limited by paths that are 63% to 75% routing (index into the value
    register, decision into the column). Further cuts (shared test rows, no
    slot copies, fewer write-back units, narrower accumulators) would add a
-   cycle to every pass or narrow a function, so none was made. The whole
-   image routed in attempts 4 and 5 still has the rebuilt partition of
-   attempt 2; attempt 3's partition has not been routed in the whole image.
+   cycle to every pass or narrow a function, so none was made. Attempt 3's
+   partition was routed in the whole image in attempt 6, where it shows on
+   no worst path and `clk_core` meets on every seed with the reset copies.
    Its select cells rely on `SYNTHESIS` stand-ins of LUT4, PFUMX and L6MUX21
    in `solver_pkg.sv`; the four-state Icarus run passed with them (587,219
    control samples without X or Z, planted reset fault caught).
 3. **Logic use above the estimate.** With attempt 3's partition the image
-   packs into 60,560 of 83,640 logic cells (72%, pack stage of CI 24de00c) against
+   packs into 59,385 of 83,640 logic cells (71%, pack stage of CI fb427b7) against
    the 45,000-LUT estimate, mostly in the two partitions (about 17,400 each
    against 10,000), gate capture (about 8,300
    against 5,000) and analog output (about 4,200 against 2,500). Gate
@@ -177,10 +175,11 @@ Each missed target, failing test and unbuilt part, with its reason.
    streamed ones ends the loop as converged although the group may fail its
    consistency test, and one split can leave up to 1.4 ticks' worth of test
    value (design review, RS-3). Not changed in this revision.
-6. **`capture_lap` not rerun on the final tree.** It passed alone at
-   a0a3c41 (`runs/tb/capture_lap_pins.md`, about 1.5 hours); the capture
-   writer, readback and answer changed after it. The other 60 lines of the
-   full list passed at 1421710 (`runs/tb/full_list_1421710.md`).
+6. **Full list and `capture_lap` one commit behind.** Both passed at
+   f6d27f5 (`runs/tb/full_list_f6d27f5.md`, `runs/tb/capture_lap_pins.md`,
+   1,049,003 steps with the ring wrapped). The gate pattern register, the
+   bridge's registered ready and the receive FIFO register of 5368ba3 and
+   2a66a46 have passed the short list and their unit benches only.
 7. **Readback rate.** 32 MB/s read back at the same time as 32 MB/s
    captured is shown at the pins at the capture rate (the test reads as
    records complete, 32.0 MB/s over 100 ms); the link's own maximum was not
@@ -220,8 +219,9 @@ Each missed target, failing test and unbuilt part, with its reason.
     side with PLL A (every domain). An access in the first core cycle after
     a gate, dac or sdram reset cannot be placed from the pins (the next
     transfer lands about 25 cycles later).
-14. **Event codes.** 0x05 (overrun) is never produced in a test, because no
-    circuit overruns. A short in the shortened first window after a gate
+14. **Event codes.** 0x05 (overrun) is produced only through a testbench
+    hook that hides one `step_done` from the scheduler, because no pin
+    stimulus can cause an overrun. A short in the shortened first window after a gate
     reset trips the line but is neither counted nor modelled, because no
     step takes an incomplete frame (gate capture chapter). A 0x0D entry
     carries the number of the step after the one that clamped, because the
@@ -232,7 +232,7 @@ Each missed target, failing test and unbuilt part, with its reason.
     clipped (`runs/accuracy/shoot_through.md`).
 16. **Four-state run judges control outputs only.** The DAC and RGMII data
     are X in Icarus because the solver reads its memories before anything
-    writes them.
+    writes them, and DAC_SAT_COUNT reads as X for the same reason.
 17. **Netlist smoke test.** It runs in Verilator (two-state), because Icarus
     did not finish elaborating the netlist, compares with the RTL rather
     than the model, on 200 steps of boost only, and last ran
@@ -252,12 +252,12 @@ Each missed target, failing test and unbuilt part, with its reason.
 23. **Planted-fault table history.** The first five rows, and F011 to
     F013, were drawn and run once before the table was committed.
 24. **12 external inputs.** The partition, model and compiler run at 12
-    inputs; the whole image is built and placed at 8 only.
+    inputs, and the whole image was routed at 12 on two seeds (attempt 6).
+    The testbench, CI and the bitstream targets build the 8-input image.
 25. **Paths between units left unregistered.** `frame_counts` and
     `frame_group` between the frame buffer and the partitions (the solver
     schedule has no spare cycle), the partitions' `state_bcast`, which is
     zeroed in cycle 0 from `step_clear` and feeds the analog output and the
     machine unit, the bus's `reg_valid` and responses (a register would add a
-    bus cycle), and `rst_core`, which has 4,679 loads (placement estimates in
-    `runs/ooc/core_paths.md`). Registering `state_bcast` needs a partition
-    change, and `rst_core` one register copy per unit.
+    bus cycle). Each partition takes one reset copy for all its reset
+    flip-flops, and the loads of a copy were not counted. Registering `state_bcast` needs a partition change.
