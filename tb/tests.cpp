@@ -107,6 +107,14 @@ uint32_t expect_read(Bench &bench, uint32_t address, uint32_t expected, const st
     return value;
 }
 
+void write_checked(Bench &bench, uint32_t address, uint32_t data, bool model) {
+    int status = bench.write(address, data);
+    if (status != hil::kOk)
+        fail("bus", format("write of 0x%08x to 0x%06x answered %d", data, address, status));
+    if (model)
+        bench.model_write(address, data);
+}
+
 // COMMIT [1:0] must show the bank and no pending commit; the whole word is
 // compared with the model's reading after that.
 void expect_commit(Bench &bench, uint32_t active, const std::string &when) {

@@ -43,6 +43,9 @@ void finish_run(Bench &bench);
 void jitter(Bench &bench);
 void soft_reset(Bench &bench, uint32_t bits);
 uint32_t expect_read(Bench &bench, uint32_t address, uint32_t expected, const std::string &what);
+
+// a register write that must be answered OK, passed on to the model if asked
+void write_checked(Bench &bench, uint32_t address, uint32_t data, bool model);
 void expect_commit(Bench &bench, uint32_t active, const std::string &when);
 void expect_trip_level(Bench &bench, uint32_t control, const std::string &when);
 

@@ -30,14 +30,6 @@ double speed_fullscale(Bench &bench, const std::string &circuit) {
     return std::stod(report.substr(key + 18));
 }
 
-void write_ok(Bench &bench, uint32_t address, uint32_t data, bool model) {
-    int status = bench.write(address, data);
-    if (status != hil::kOk)
-        fail("bus", format("write of 0x%08x to 0x%06x answered %d", data, address, status));
-    if (model)
-        bench.model_write(address, data);
-}
-
 // ENC_RATE changes at cycle 62 of a step, so a read answered from cycle 64
 // on shows the step's own rate and an earlier one the rate of the step before.
 void check_rate_reads(Bench &bench, const EncoderChecker &checker, int count) {
@@ -94,8 +86,8 @@ void encoder_trip(Bench &bench) {
     uint32_t scale = static_cast<uint32_t>(std::lround(fullscale * 65536));
     printf("  ENC_SPEED_SCALE %u (%.1f rad/s), ENC_LINES 16384\n", scale, fullscale);
     expect_lines_low(bench, 2);
-    write_ok(bench, kEncoderScale, scale, false);
-    write_ok(bench, kEncoderLines, 16384, false);
+    write_checked(bench, kEncoderScale, scale, false);
+    write_checked(bench, kEncoderLines, 16384, false);
     bench.run_steps(part);
     check_rate_reads(bench, checker, 4);
     printf("  %" PRIu64 " quarter-line moves so far, delays left: %s\n", checker.quarter_moves(),
@@ -103,19 +95,19 @@ void encoder_trip(Bench &bench) {
 
     printf("  trip levels\n");
     for (uint32_t control : {0x1E0u, 0x0A0u, 0x150u, 0x011u, 0x001u}) {
-        write_ok(bench, kTripControl, control, true);
+        write_checked(bench, kTripControl, control, true);
         bench.run_steps(5);
     }
-    write_ok(bench, kTripClear, 1, true);
+    write_checked(bench, kTripClear, 1, true);
     bench.run_steps(5);
 
     printf("  ENC_LINES 0, then 64 lines at ENC_SPEED_SCALE 0xFFFFFFFF\n");
-    write_ok(bench, kEncoderLines, 0, false);
+    write_checked(bench, kEncoderLines, 0, false);
     bench.run_steps(3);
     expect_lines_low(bench, 20);
-    write_ok(bench, kEncoderScale, 0xFFFFFFFF, false);
+    write_checked(bench, kEncoderScale, 0xFFFFFFFF, false);
     bench.run_steps(3);
-    write_ok(bench, kEncoderLines, 64, false);
+    write_checked(bench, kEncoderLines, 64, false);
     bench.run_steps(part);
 
     printf("  gate domain reset for 10 us\n");
@@ -124,7 +116,7 @@ void encoder_trip(Bench &bench) {
     soft_reset(bench, 0);
     bench.run_steps(bench.options().steps - 2 * part);
     check_rate_reads(bench, checker, 4);
-    write_ok(bench, kTripControl, 0, true);
+    write_checked(bench, kTripControl, 0, true);
     finish_run(bench);
 
     printf("  encoder: %" PRIu64 " quarter-line moves, %" PRIu64 " index pulses, delays left: %s\n",
@@ -150,8 +142,8 @@ void shoot_through_npc(Bench &bench) {
     auto trip = std::make_unique<TripChecker>(bench.options().bad == "trip_delay" ? 9 : 8, 1000);
     const TripChecker &trips = *trip;
     bench.attach(std::move(trip));
-    write_ok(bench, kTripClear, 1, true);
-    write_ok(bench, kTripControl, 0x001, true);
+    write_checked(bench, kTripClear, 1, true);
+    write_checked(bench, kTripControl, 0x001, true);
     drain_events(bench);
     std::vector<EventEntry> shoot_events;
 
@@ -204,7 +196,7 @@ void shoot_through_npc(Bench &bench) {
         if (status != model_status || status != (1u | trips.first_groups() << 16))
             fail("trip", format("TRIP_STATUS is 0x%08x, the model reads 0x%08x and the pins latched groups 0x%04x",
                                 status, model_status, trips.first_groups()));
-        write_ok(bench, kTripClear, 1, true);
+        write_checked(bench, kTripClear, 1, true);
         bench.run_steps(2);
         expect_read(bench, kTripStatus, 0, "TRIP_STATUS after TRIP_CLEAR");
 

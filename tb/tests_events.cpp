@@ -39,14 +39,6 @@ struct PhyFrame {
 
 std::vector<PhyFrame> phy_frames;
 
-void write_ok(Bench &bench, uint32_t address, uint32_t data, bool model) {
-    int status = bench.write(address, data);
-    if (status != hil::kOk)
-        fail("bus", format("write of 0x%08x to 0x%06x answered %d", data, address, status));
-    if (model)
-        bench.model_write(address, data);
-}
-
 // events
 
 // Notes every step start and whether the fallback timebase started it.
@@ -134,18 +126,18 @@ void event_log(Bench &bench) {
 
     printf("  trip levels on lines 1, 3 and 4, then on line 2\n");
     start = bench.steps_seen();
-    write_ok(bench, kTripControl, 0x1A0, true);
+    write_checked(bench, kTripControl, 0x1A0, true);
     bench.run_for(2);
-    write_ok(bench, kTripControl, 0x1E0, true);
+    write_checked(bench, kTripControl, 0x1E0, true);
     bench.run_for(2);
-    write_ok(bench, kTripControl, 0x000, true);
+    write_checked(bench, kTripControl, 0x000, true);
 
     printf("  host trigger\n");
-    write_ok(bench, kCaptureControl, 0x1, false);
-    write_ok(bench, kCaptureControl, 0x3, false);
-    write_ok(bench, kCaptureControl, 0x5, false);
+    write_checked(bench, kCaptureControl, 0x1, false);
+    write_checked(bench, kCaptureControl, 0x3, false);
+    write_checked(bench, kCaptureControl, 0x5, false);
     bench.run_steps(3);
-    write_ok(bench, kCaptureControl, 0x0, false);
+    write_checked(bench, kCaptureControl, 0x0, false);
     entries = drain_events(bench);
     expect_events(entries, kEpisodeCodes, {{0x0A, 0x1A}, {0x0A, 0x04}, {0x0C, 0x4}}, start,
                   "trip levels and host trigger");
@@ -351,8 +343,8 @@ void shoot_through_incomplete(Bench &bench) {
     auto trip_agent = std::make_unique<TripChecker>(8, 1000);
     const TripChecker &trips = *trip_agent;
     bench.attach(std::move(trip_agent));
-    write_ok(bench, kTripClear, 1, true);
-    write_ok(bench, kTripControl, 0x001, true);
+    write_checked(bench, kTripClear, 1, true);
+    write_checked(bench, kTripControl, 0x001, true);
     bench.run_steps(20);
     uint32_t count_before = bench.read_in_step(0x000028)->rdata;
     drain_events(bench);
@@ -427,7 +419,7 @@ void shoot_through_incomplete(Bench &bench) {
         bench.defer(failure.kind, failure.what());
     }
 
-    write_ok(bench, kTripClear, 1, true);
+    write_checked(bench, kTripClear, 1, true);
     bench.run_steps(5);
     bench.check_no_pending_failures();
     finish_run(bench);
@@ -446,7 +438,7 @@ void apply_settings(Bench &bench, const std::string &name) {
             continue;
         if (sscanf(line.c_str(), "%x %x", &address, &data) != 2)
             fail("setup", name + " line does not parse: " + line);
-        write_ok(bench, address, data, true);
+        write_checked(bench, address, data, true);
         printf("  0x%06x = 0x%05x\n", address, data);
     }
 }
@@ -637,7 +629,7 @@ void phy_management(Bench &bench) {
     status = mdio_frame(bench, false, kPhyAddress, 4, 0);
     if (!(status >> 17 & 1))
         fail("mdio", "the PHY answered while held in reset");
-    write_ok(bench, kPhyControl, 0, false);
+    write_checked(bench, kPhyControl, 0, false);
     bench.run_until([&] { return top.phy_reset_n != 0; }, 5, "phy_reset_n high");
     bench.run_for(12);
     svSetScope(svGetScopeFromName("TOP.tb_top.u_board.u_phy"));

@@ -99,14 +99,6 @@ private:
     bool over_ = false;
 };
 
-void write_ok(Bench &bench, uint32_t address, uint32_t data, bool model) {
-    int status = bench.write(address, data);
-    if (status != hil::kOk)
-        fail("bus", format("write of 0x%08x to 0x%06x answered %d", data, address, status));
-    if (model)
-        bench.model_write(address, data);
-}
-
 uint32_t expect_counter(Bench &bench, uint32_t address, uint32_t expected, const char *name) {
     uint32_t value = bench.read_in_step(address)->rdata;
     printf("    %-20s %u\n", name, value);
@@ -131,8 +123,8 @@ void event_overrun(Bench &bench) {
     auto trip_agent = std::make_unique<TripChecker>(8, 1000);
     const TripChecker &trips = *trip_agent;
     bench.attach(std::move(trip_agent));
-    write_ok(bench, kTripClear, 1, true);
-    write_ok(bench, kTripControl, 0x001, true);
+    write_checked(bench, kTripClear, 1, true);
+    write_checked(bench, kTripControl, 0x001, true);
     bench.run_steps(20);
 
     printf("  before the fault\n");
@@ -201,7 +193,7 @@ void event_overrun(Bench &bench) {
 
     // The harness follows the clear on the bus, and the model is not told.
     printf("  counters cleared through CONTROL[1]\n");
-    write_ok(bench, kControl, 0x2, false);
+    write_checked(bench, kControl, 0x2, false);
     expect_counter(bench, kOverrunCount, 0, "OVERRUN_COUNT");
     expect_counter(bench, kMissingFrameCount, 0, "MISSING_FRAME_COUNT");
     expect_counter(bench, kShootThroughCount, 0, "SHOOT_THROUGH_COUNT");
@@ -227,8 +219,8 @@ void counter_clear(Bench &bench) {
     bench.load_image(case_path(bench, "saturation.img"), 1);
     printf("  every DAC channel clamped high\n");
     for (uint32_t channel = 0; channel < hil::kChannels; channel++) {
-        write_ok(bench, 0x400004 + 16 * channel, 0, true);
-        write_ok(bench, 0x400008 + 16 * channel, 70000, true);
+        write_checked(bench, 0x400004 + 16 * channel, 0, true);
+        write_checked(bench, 0x400008 + 16 * channel, 70000, true);
     }
     bench.commit(1);
     bench.arm(1);
@@ -275,7 +267,7 @@ void counter_clear(Bench &bench) {
         int pause = ((target - delay) % 90 + 90) % 90;
         bench.run_steps(1);
         bench.run_for(pause / 90.0);
-        write_ok(bench, kControl, 0x2, false);
+        write_checked(bench, kControl, 0x2, false);
 
         // find the zeroing edge in its step
         int position = -1;
