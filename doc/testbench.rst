@@ -358,7 +358,9 @@ to the window whose samples contain that index, and its latency is the time
 from the pin change to the rising ``dac_sync_n`` of the DAC frame of the step
 that used that window. Any edge above 3000 ns fails the test. Edges in
 windows that no step used (a window cut by a gate reset, or before the first
-compared step) are counted and printed but not measured. Each run prints the
+compared step), and edges of a step whose DAC frame a reset of the dac
+domain held back (PLL B relocking between the step's ``outputs_done`` and its
+frame), are counted and printed but not measured. Each run prints the
 count, the minimum, the mean, the maximum and a histogram in 250 ns bins.
 
 An edge sampled in the last tick of a window gives the minimum of about

@@ -1323,7 +1323,16 @@ void Bench::resolve_latency(const Step &step) {
         edges_unmeasured_++;
         edges_.pop_front();
     }
+    // A DAC frame held back by a reset of the dac domain (PLL B relocking
+    // between the step's outputs and its frame) does not measure the path, so
+    // the window's edges count as outside the compared windows.
+    bool held_back = dac_reset_overlaps(step.outputs_done_ps, step.frame.end_ps);
     while (!edges_.empty() && edges_.front().sampled && edges_.front().sample_tick < end) {
+        if (held_back) {
+            edges_unmeasured_++;
+            edges_.pop_front();
+            continue;
+        }
         const Edge &edge = edges_.front();
         double latency = static_cast<double>(step.frame.end_ps - edge.time_ps) / 1000.0;
         latency_ns_.push_back(latency);
