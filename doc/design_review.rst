@@ -469,15 +469,3 @@ records, not from a separate review.
      - The entry leaves through one more register next to the RAM, a
        ``clk_eth`` cycle later.
      - Ethernet unit bench, short list, run record *Floorplan attempt 7*
-   * - RI-8
-     - The SDRAM pins of bank 2 span rows 8 to 88 of the right edge. The
-       controller's driver registers sat by their pins and pulled the
-       command logic they share with the state machine apart (10.57 ns,
-       87% routing, on seed 1 of attempt 6b).
-     - medium
-     - Every output passes one more register, which the placer puts by its
-       pin, so the drivers stay with the state machine. Commands, addresses
-       and write data reach the pins a cycle later together, and the read
-       capture stage grows from 4 to 5. The pin timing budget is unchanged.
-     - SDRAM unit bench (every timing check, capture one stage late fails),
-       short list, run record *Floorplan attempt 7*

@@ -56,14 +56,13 @@ never crosses a row and 32 consecutive records fill one row.
      - 24-bit word address
    * - ``read_data_valid``, ``read_data``
      - out
-     - the words in the order of their addresses, 6 cycles after the handshake
+     - the words in the order of their addresses, 5 cycles after the handshake
    * - ``sdram_cke``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``,
        ``sdram_a``, ``sdram_ba``, ``sdram_dqm``, ``sdram_dq_out``,
        ``sdram_dq_oe``
      - out
-     - from the driver registers through a second register that the placer
-       puts by the pin, then through the I/O registers of ``hil_top``, so they
-       reach the pins two cycles after the driver
+     - from registers, then once more through the I/O registers of
+       ``hil_top``, so they reach the pins one cycle later
    * - ``sdram_clk_enable``
      - out
      - D0 of the ODDRX1F that forwards ``clk_sdram_ps`` to ``sdram_clk``

@@ -6,7 +6,7 @@ module sdram_controller #(
     parameter int REFRESH_INTERVAL = 750,
     parameter int MAX_BURST = 32,
     parameter int CAS_LATENCY = 2,
-    parameter int CAPTURE_STAGE = CAS_LATENCY + 3,
+    parameter int CAPTURE_STAGE = CAS_LATENCY + 2,
     parameter int T_RCD = 3,
     parameter int T_RP = 3,
     parameter int T_RAS = 5,
@@ -242,68 +242,36 @@ module sdram_controller #(
             since_mode <= init_mode ? 4'd1 : since_mode + (since_mode != 4'hF ? 4'd1 : 4'd0);
         end
 
-    // registered drivers
-    logic drive_clk_enable;
-    logic drive_cke;
-    logic [2:0] drive_command;
-    logic [12:0] drive_address;
-    logic [1:0] drive_bank;
-    logic [1:0] drive_mask;
-    logic [15:0] drive_data;
-    logic drive_oe;
-
-    always_ff @(posedge clk_sdram)
-        if (rst_sdram) begin
-            drive_clk_enable <= 1'b0;
-            drive_cke <= 1'b0;
-            drive_command <= CMD_NOP;
-            drive_address <= '0;
-            drive_bank <= '0;
-            drive_mask <= 2'b11;
-            drive_data <= '0;
-            drive_oe <= 1'b0;
-        end else begin
-            drive_clk_enable <= 1'b1;
-            if (state != S_POWER_UP || power_up_count < ($bits(power_up_count))'(INIT_CYCLES / 2))
-                drive_cke <= 1'b1;
-            drive_command <= command;
-            drive_address <= address;
-            drive_bank <= bank;
-            drive_mask <= state == S_IDLE || state == S_ACCESS || state == S_CLOSE ? 2'b00 : 2'b11;
-            drive_data <= write_data;
-            drive_oe <= write_issue;
-        end
-
-    // Pass the drivers through one more register that can sit by its pin,
-    // because the pins of bank 2 span most of the right edge and the drivers
-    // would otherwise pull the command logic with them. The I/O cells of
-    // hil_top add the last register.
+    // registered pin drivers, one more register in each I/O cell
     always_ff @(posedge clk_sdram)
         if (rst_sdram) begin
             sdram_clk_enable <= 1'b0;
             sdram_cke <= 1'b0;
-            {sdram_ras_n, sdram_cas_n, sdram_we_n} <= CMD_NOP;
+            sdram_ras_n <= 1'b1;
+            sdram_cas_n <= 1'b1;
+            sdram_we_n <= 1'b1;
             sdram_a <= '0;
             sdram_ba <= '0;
             sdram_dqm <= 2'b11;
             sdram_dq_out <= '0;
             sdram_dq_oe <= 1'b0;
         end else begin
-            sdram_clk_enable <= drive_clk_enable;
-            sdram_cke <= drive_cke;
-            {sdram_ras_n, sdram_cas_n, sdram_we_n} <= drive_command;
-            sdram_a <= drive_address;
-            sdram_ba <= drive_bank;
-            sdram_dqm <= drive_mask;
-            sdram_dq_out <= drive_data;
-            sdram_dq_oe <= drive_oe;
+            sdram_clk_enable <= 1'b1;
+            if (state != S_POWER_UP || power_up_count < ($bits(power_up_count))'(INIT_CYCLES / 2))
+                sdram_cke <= 1'b1;
+            {sdram_ras_n, sdram_cas_n, sdram_we_n} <= command;
+            sdram_a <= address;
+            sdram_ba <= bank;
+            sdram_dqm <= state == S_IDLE || state == S_ACCESS || state == S_CLOSE ? 2'b00 : 2'b11;
+            sdram_dq_out <= write_data;
+            sdram_dq_oe <= write_issue;
         end
 
     // read data
-    // A READ leaves the driver register at edge 0, the pin register at edge 1
-    // and the I/O register at edge 2. At CL2, with the SDRAM clock 180 to 240
-    // degrees behind clk_sdram, the input I/O register takes its word at edge
-    // 5 and read_data at edge 6.
+    // A READ leaves the command register at edge 0 and the I/O register at
+    // edge 1. At CL2, with the SDRAM clock 180 to 240 degrees behind
+    // clk_sdram, the input I/O register takes its word at edge 4 and
+    // read_data at edge 5.
     logic [CAPTURE_STAGE:0] read_pipe;
 
     always_ff @(posedge clk_sdram)

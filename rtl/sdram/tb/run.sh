@@ -52,7 +52,7 @@ build short_rfc -GT_RFC=5
 build short_wr -GT_WR=1
 build short_mrd -GT_MRD=1
 build cl3 -GCAS_LATENCY=3
-build late_capture -GCAPTURE_STAGE=6
+build late_capture -GCAPTURE_STAGE=5
 build slow_refresh -GREFRESH_INTERVAL=900
 build short_init -GINIT_CYCLES=5000
 

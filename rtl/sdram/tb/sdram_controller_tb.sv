@@ -6,7 +6,7 @@ module sdram_controller_tb #(
     parameter int INIT_CYCLES = 20000,
     parameter int REFRESH_INTERVAL = 750,
     parameter int CAS_LATENCY = 2,
-    parameter int CAPTURE_STAGE = CAS_LATENCY + 3,
+    parameter int CAPTURE_STAGE = CAS_LATENCY + 2,
     parameter int T_RCD = 3,
     parameter int T_RP = 3,
     parameter int T_RAS = 5,
