@@ -153,8 +153,9 @@ Settings
      - no ``-nowidelut``, because the column and slot selects map to PFU
        muxes and save a LUT level on the step recurrence
    * - Placer
-     - ``--placer static``, seed 1
-     - no run has shown a better placer or seed yet
+     - ``--placer static``, seed 4
+     - seeds 3 and 4 met every clock of the whole image in run record
+       *Floorplan attempt 7*, and no run has shown a better placer
    * - Threads
      - ``--threads 1``
      - one core a seed, so four seeds run side by side

@@ -13,7 +13,7 @@ LPF = constraints/hil_top.lpf
 SYNTH_OPTIONS = -widelut
 
 # place and route
-SEED = 1
+SEED = 4
 PLACER = static
 # Route with router1, because router2 did not converge on the whole image with
 # any floorplan tried.

@@ -90,11 +90,11 @@ Figures name the run record they come from and the tree it names. "CI
 | Capture answer, MDIO engine, event sources out of context | 172.4 and 179.3, 264.0, 359.7 MHz | 166, 120, 120 MHz | yes | `doc/sdram.rst`, `doc/ethernet.rst`, `doc/events.rst` |
 | SDRAM controller and capture out of context | 148 to 190 MHz | 133 and 120 MHz | yes | `runs/ooc/sdram_capture.md` |
 | Flash controller, event log, encoder out of context | 124 to 217 MHz | 120 and 200 MHz | yes | `runs/ooc/misc.md` |
-| Whole image, place and route with the floorplan | attempt 6b (reset copies, registered lane code, attempt 3 partition), seeds 1, 3, 4: `clk_core` 92.51, 94.72, 97.12 MHz (met on each); `clk_gate` 146.91, 144.36, 154.25 (met on 4); `clk_sdram` 94.63, 131.72, 131.84 (met on 3 and 4); `clk_eth` 133.51 (met), 121.15, 120.48; `rgmii_rxc` and `clk_dac` met; no hold violation; seed 2 unfinished | every clock, hold too, committed seed and one of three others | no, `clk_gate` on two seeds, `clk_eth` on two | `runs/pnr/floorplan_attempt6.md`, RTL of f6d27f5 |
+| Whole image, place and route with the floorplan | attempt 7 (gate pattern register, bridge capture handshake, receive FIFO register, on the reset copies and registered lane code of attempt 6), seeds 3 and 4: every clock met, `clk_core` 92.95 and 92.73 MHz, `clk_gate` 153.37 and 162.39, `clk_sdram` 122.53 and 124.64, `clk_eth` 129.07 and 133.92, `rgmii_rxc` 173.64 and 151.19, `clk_dac` 188.96 and 155.13, no hold violation; seeds 1 and 2 unfinished when recorded | every clock, hold too, committed seed and one of three others | yes, committed seed 4 and seed 3; seeds 1 and 2 not finished | `runs/pnr/floorplan_attempt7.md`, RTL of 5368ba3 (the landed RTL) |
 | Whole image with 12 inputs (`make pnr NIN=12`), attempt 6 | seeds 1 and 2: `clk_core` 90.56 and 95.34 MHz (met), `clk_gate` 144.84 and 126.09, `clk_sdram` met, `clk_eth` 110.18 and 108.77, no hold violation, 59,589 logic cells | as above | no, `clk_gate` and `clk_eth` | `runs/pnr/floorplan_attempt6.md`, RTL of 9e57ea5 |
-| Whole image, earlier attempts | attempt 5b at 1421710, seeds 1 to 4: `clk_core` 91.95 (met), 88.14, 88.09, 88.99 MHz, `clk_eth` missed on every seed; attempt 4 at a0a3c41: `clk_core` 70.78 to 74.51 MHz | as above | no | `runs/pnr/floorplan_attempt5.md`, `runs/pnr/floorplan_attempt4.md` |
-| Routed crossing delays | at most 4.17 ns between clocks on seeds 1 and 3 of attempt 6b, each below its receiving period | bounded | yes, on the seeds tabled | `runs/pnr/floorplan_attempt6.md` |
-| Logic use after packing | 59,177 of 83,640 logic cells (70.8%), 44,722 FF, 68 DP16KD, 104 MULT18X18D; 59,385 cells (71%) in the pack stage of CI fb427b7 | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | `runs/pnr/floorplan_attempt6.md` |
+| Whole image, earlier attempts | attempt 6b at f6d27f5, seeds 1, 3, 4: `clk_core` 92.51 to 97.12 MHz (met), `clk_gate` 144.36 to 154.25, `clk_eth` 120.48 to 133.51, `clk_sdram` 94.63 to 131.84; attempt 5b at 1421710: `clk_core` 88.09 to 91.95 MHz, `clk_eth` missed on every seed; attempt 4 at a0a3c41: `clk_core` 70.78 to 74.51 MHz | as above | no | `runs/pnr/floorplan_attempt6.md`, `runs/pnr/floorplan_attempt5.md`, `runs/pnr/floorplan_attempt4.md` |
+| Routed crossing delays | at most 4.37 ns between clocks on seeds 3 and 4 of attempt 7, each below its receiving period | bounded | yes, on the seeds tabled | `runs/pnr/floorplan_attempt7.md` |
+| Logic use after packing | 59,496 of 83,640 logic cells (71.1%), 44,800 FF, 68 DP16KD, 104 MULT18X18D | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | `runs/pnr/floorplan_attempt7.md` |
 | CI wall time, fresh clone | 10 min 33 s, 12 of 12 stages, short list 121 of 121, planted 9 caught, 0 missed; synth 463 s, tb 591 s, planted 391 s | 20 minutes | yes | CI fb427b7 (`runs/ci/clean_clone_fb427b7.md`) |
 | Planted faults | 9 caught, 0 missed, 2 equivalent (F004, F008), with F010 in the bridge and F011 to F013 in the SDRAM controller, capture unit and flash controller; a row whose text moved to several lines fails the stage | every fault caught | yes | CI fb427b7, `runs/ci/planted_faults.md` |
 
@@ -118,24 +118,20 @@ Units and their state:
 
 Each missed target, failing test and unbuilt part, with its reason.
 
-1. **Whole image misses `clk_gate` and `clk_eth` on some seeds.** Attempt
-   6b (reset copy per unit, registered lane code, attempt 3 partition,
-   `flow/floorplan_halves.tsv`, router1, RTL of f6d27f5) meets `clk_core` on
-   every routed seed (92.51, 94.72, 97.12 MHz) and so does the 12-input image
-   (90.56 and 95.34). `clk_gate` misses on seeds 1 and 3 (146.91 and 144.36,
-   met at 154.25 on seed 4) on the gate patterns placed by the pins 63 rows
-   from the tally, `clk_eth` on seeds 3 and 4 (121.15 and 120.48, met at
-   133.51 on seed 1) on the receive FIFO's block RAM output, and `clk_sdram`
-   on seed 1 (94.63) on the SDRAM controller's state logic, which spans rows
-   8 to 88 of the right edge. The 12-input image misses `clk_eth` on the
-   bridge's capture handshake. Seed 2 of 6b did not finish routing
-   (`runs/pnr/floorplan_attempt6.md`). Commit 5368ba3 adds the fixes for the
-   gate, FIFO and handshake paths (design review RI-5 to RI-7). The SDRAM
-   path has no fix yet: registering the port requests would add a cycle to
-   every command. A few flip-flops that sample the other partition end one
-   or two columns outside their half on some seeds, so the region check of
-   `make pnr` fails there. A region for gate capture next to its pins did
-   not legalize (three tables tried).
+1. **Whole image met on two of four seeds.** Attempt 7 (RTL of 5368ba3,
+   the landed RTL, `flow/floorplan_halves.tsv`, router1) meets every clock
+   with no hold violation on seeds 3 and 4 (`runs/pnr/floorplan_attempt7.md`).
+   Seeds 1 and 2 were still routing when the record was written. Set 7b, with
+   a second SDRAM output register that was reverted, misses `clk_gate` at
+   148.57 MHz on seed 3 on the gate domain's `crossing_clear` into the
+   encoder, a combinational output of `domain_reset` that the reset copies do
+   not cover. A register copy of each crossing clear per unit is the next
+   change. Attempt 6b, without the gate, FIFO and handshake fixes, met
+   `clk_core` on every seed and missed `clk_gate`, `clk_eth` or `clk_sdram` on
+   each (`runs/pnr/floorplan_attempt6.md`). A few cells that sample the other
+   partition end one or two columns outside their half, so the region check
+   of `make pnr` fails on those seeds. A region for gate capture next to its
+   pins did not legalize (three tables tried).
 2. **Solver partition misses 120 MHz out of context and its size.** Three
    well-founded attempts are recorded (`runs/ooc/solver_partition.md`): the
    first build (30,259 cells, 95.45 MHz), the rebuild with one split unit,
@@ -175,11 +171,11 @@ Each missed target, failing test and unbuilt part, with its reason.
    streamed ones ends the loop as converged although the group may fail its
    consistency test, and one split can leave up to 1.4 ticks' worth of test
    value (design review, RS-3). Not changed in this revision.
-6. **Full list and `capture_lap` one commit behind.** Both passed at
-   f6d27f5 (`runs/tb/full_list_f6d27f5.md`, `runs/tb/capture_lap_pins.md`,
-   1,049,003 steps with the ring wrapped). The gate pattern register, the
-   bridge's registered ready and the receive FIFO register of 5368ba3 and
-   2a66a46 have passed the short list and their unit benches only.
+6. **`capture_lap` one change behind.** It passed at f6d27f5
+   (`runs/tb/capture_lap_pins.md`, 1,049,003 steps with the ring wrapped);
+   the gate pattern register, the bridge's registered ready and the receive
+   FIFO register came after it. A run at fcc16ef was stopped at about 40% when
+   that commit's SDRAM register was reverted.
 7. **Readback rate.** 32 MB/s read back at the same time as 32 MB/s
    captured is shown at the pins at the capture rate (the test reads as
    records complete, 32.0 MB/s over 100 ms); the link's own maximum was not
@@ -261,3 +257,11 @@ Each missed target, failing test and unbuilt part, with its reason.
     machine unit, the bus's `reg_valid` and responses (a register would add a
     bus cycle). Each partition takes one reset copy for all its reset
     flip-flops, and the loads of a copy were not counted. Registering `state_bcast` needs a partition change.
+26. **Planted fault F011 relies on incidental traffic.** The SDRAM
+    precharge counter started a cycle ahead is caught only because
+    `drifting_clocks` happens to close a row at the earliest tRAS before a
+    refresh with the oscillator fast. A second output register on the SDRAM
+    pins (fcc16ef) moved the traffic so that no test saw it, and was
+    reverted for that reason. A directed test of a row closed at the earliest
+    tRAS followed by a refresh or an ACTIVE is missing, in the SDRAM unit
+    bench as well.
