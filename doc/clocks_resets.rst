@@ -130,6 +130,14 @@ cycle after it, so the reset reaches each unit from a register placed next to
 it. The status that partners see is the crossing sides' copy, so a partner
 never opens a crossing while the units on this side are still held.
 
+The crossing clear is formed from ``in_reset`` and the synchronized
+acknowledges, so it is a gate, not a register. Every unit that takes it, and
+every synchronizer of another domain that reads it as a status, takes its own
+register copy (``clear_copy``), placed next to it. The copy asserts and
+releases one cycle after the clear, so it releases in the same cycle as the
+unit's reset copy, and a partner, which sees the release through two flops of
+its own clock, still opens only after it.
+
 Note that ``*_in_reset`` therefore rises some cycles after ``rst`` of the
 same domain. The reset of a domain, as the testbench and the table below use
 the term, lasts while its ``rst`` is high.

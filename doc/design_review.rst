@@ -469,3 +469,18 @@ records, not from a separate review.
      - The entry leaves through one more register next to the RAM, a
        ``clk_eth`` cycle later.
      - Ethernet unit bench, short list, run record *Floorplan attempt 7*
+   * - RI-8
+     - Each domain's crossing clear, a gate of ``in_reset`` and the
+       synchronized acknowledges inside ``domain_reset``, went straight to
+       every unit of the domain. On seed 3 of attempt 7b the gate domain's
+       clear reached the encoder's gate side in 6.73 ns (82% routing)
+       against 6.67 ns. The system registers also synchronized the gate and
+       eth clears into the core domain from that gate.
+     - medium
+     - Every unit and every status synchronizer takes a kept register copy
+       of the clear (``clear_copy``) on the domain's clock, which asserts
+       and releases one cycle after it, in the cycle the unit's reset copy
+       releases. A partner sees the release through two flops of its own
+       clock, so it still opens only after the copies have released.
+     - short list and full list (reset sweeps of every domain over every
+       offset), unit bench of the resets, run record *Floorplan attempt 8*

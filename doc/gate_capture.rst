@@ -345,7 +345,8 @@ Clocks and resets are added to the ports of the units chapter.
    * - ``gate_in_reset``
      - in
      - gate
-     - ``crossing_clear`` of the gate ``domain_reset``
+     - ``crossing_clear`` of the gate ``domain_reset``, through the unit's
+       register copy (``clear_copy``) in ``hil_core``
    * - ``clk_core``, ``rst_core``
      - in
      - core

@@ -1,6 +1,7 @@
 rtl/common/sync_bit.sv
 rtl/common/reset_sync.sv
 rtl/common/reset_copy.sv
+rtl/common/clear_copy.sv
 rtl/common/domain_reset.sv
 rtl/common/crossing_side.sv
 rtl/common/clock_monitor.sv

@@ -327,6 +327,13 @@ module hil_core #(
     logic rst_core_system;
     reset_copy u_rst_core_system (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_system));
 
+    // Each unit, and each synchronizer of another domain, takes a register copy
+    // of a domain's crossing clear, like the reset copies above.
+    logic gate_clear_system;
+    logic eth_clear_system;
+    clear_copy u_gate_clear_system (.clk(clk_gate), .clear_in(gate_in_reset), .clear(gate_clear_system));
+    clear_copy u_eth_clear_system (.clk(clk_eth), .clear_in(eth_in_reset), .clear(eth_clear_system));
+
     system_regs #(.NIN(NIN)) u_system (
         .clk(clk_core),
         .rst(rst_core_system),
@@ -346,8 +353,8 @@ module hil_core #(
         .clear_counters(clear_counters),
         .soft_reset(soft_reset),
         .pll_lock(pll_lock),
-        .gate_in_reset(gate_in_reset),
-        .eth_in_reset(eth_in_reset),
+        .gate_in_reset(gate_clear_system),
+        .eth_in_reset(eth_clear_system),
         .timed_by_frames(timed_by_frames),
         .fallback(fallback),
         .step_count(step_count),
@@ -437,6 +444,9 @@ module hil_core #(
     );
 
     // gate capture
+    logic gate_clear_capture;
+    clear_copy u_gate_clear_capture (.clk(clk_gate), .clear_in(gate_in_reset), .clear(gate_clear_capture));
+
     gate_capture u_gate (
         .clk_gate(clk_gate),
         .rst_gate(rst_gate),
@@ -464,7 +474,7 @@ module hil_core #(
         .frame_counts_b(frame_counts_b),
         .target_bank(target_bank),
         .step_marker(step_marker),
-        .gate_in_reset(gate_in_reset),
+        .gate_in_reset(gate_clear_capture),
         .core_ack(core_gate_ack)
     );
 
@@ -477,6 +487,9 @@ module hil_core #(
     reset_copy u_rst_core_analog (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_analog));
     reset_copy u_rst_dac_analog (.clk(clk_dac), .rst_in(rst_dac), .rst(rst_dac_analog));
 
+    logic dac_clear_analog;
+    clear_copy u_dac_clear_analog (.clk(clk_dac), .clear_in(dac_in_reset), .clear(dac_clear_analog));
+
     analog_out u_analog (
         .clk_core(clk_core),
         .rst_core(rst_core_analog),
@@ -485,7 +498,7 @@ module hil_core #(
         .clk_dac(clk_dac),
         .rst_dac(rst_dac_analog),
         .dac_open(dac_core_open),
-        .dac_clear(dac_core_clear || dac_in_reset),
+        .dac_clear(dac_core_clear || dac_clear_analog),
         .reg_valid(unit_valid[4]),
         .reg_write(unit_write[4]),
         .reg_addr(unit_addr[4]),
@@ -545,6 +558,9 @@ module hil_core #(
     reset_copy u_rst_core_encoder (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_encoder));
     reset_copy u_rst_gate_encoder (.clk(clk_gate), .rst_in(rst_gate), .rst(rst_gate_encoder));
 
+    logic gate_clear_encoder;
+    clear_copy u_gate_clear_encoder (.clk(clk_gate), .clear_in(gate_in_reset), .clear(gate_clear_encoder));
+
     encoder u_encoder (
         .clk_core(clk_core),
         .rst_core(rst_core_encoder),
@@ -560,7 +576,7 @@ module hil_core #(
         .speed(machine_out[2]),
         .clk_gate(clk_gate),
         .rst_gate(rst_gate_encoder),
-        .gate_clear(gate_in_reset),
+        .gate_clear(gate_clear_encoder),
         .enc_a(enc_a),
         .enc_b(enc_b),
         .enc_z(enc_z)
@@ -583,6 +599,9 @@ module hil_core #(
     reset_copy u_rst_core_capture (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_capture));
     reset_copy u_rst_sdram_capture (.clk(clk_sdram), .rst_in(rst_sdram), .rst(rst_sdram_capture));
 
+    logic sdram_clear_capture;
+    clear_copy u_sdram_clear_capture (.clk(clk_sdram), .clear_in(sdram_in_reset), .clear(sdram_clear_capture));
+
     capture_unit u_capture (
         .clk_core(clk_core),
         .rst_core(rst_core_capture),
@@ -591,7 +610,7 @@ module hil_core #(
         .clk_sdram(clk_sdram),
         .rst_sdram(rst_sdram_capture),
         .sdram_open(sdram_core_open),
-        .sdram_clear(sdram_core_clear || sdram_in_reset),
+        .sdram_clear(sdram_core_clear || sdram_clear_capture),
         .reg_valid(unit_valid[6]),
         .reg_write(unit_write[6]),
         .reg_addr(unit_addr[6]),
@@ -638,6 +657,9 @@ module hil_core #(
     reset_copy u_rst_eth_answer (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_eth_answer));
     reset_copy u_rst_sdram_answer (.clk(clk_sdram), .rst_in(rst_sdram), .rst(rst_sdram_answer));
 
+    logic sdram_clear_answer;
+    clear_copy u_sdram_clear_answer (.clk(clk_sdram), .clear_in(sdram_in_reset), .clear(sdram_clear_answer));
+
     capture_answer u_answer (
         .clk_eth(clk_eth),
         .rst_eth(rst_eth_answer),
@@ -652,7 +674,7 @@ module hil_core #(
         .answer_last(capture_answer_last),
         .clk_sdram(clk_sdram),
         .rst_sdram(rst_sdram_answer),
-        .sdram_clear(sdram_in_reset),
+        .sdram_clear(sdram_clear_answer),
         .readback_valid(readback_request_valid),
         .readback_ready(readback_request_ready),
         .readback_first(readback_first),
@@ -752,21 +774,26 @@ module hil_core #(
     reset_copy u_rst_core_mac (.clk(clk_core), .rst_in(rst_core), .rst(rst_core_mac));
 
     // Ethernet MAC and PHY management
+    logic rx_clear_mac;
+    logic eth_clear_mac;
+    clear_copy u_rx_clear_mac (.clk(clk_rx), .clear_in(rx_in_reset), .clear(rx_clear_mac));
+    clear_copy u_eth_clear_mac (.clk(clk_eth), .clear_in(eth_in_reset), .clear(eth_clear_mac));
+
     eth_mac u_mac (
         .clk_rx(clk_rx),
         .rst_rx(rst_rx_mac),
         .rx_open(rx_eth_open),
-        .rx_clear(rx_eth_clear || rx_in_reset),
+        .rx_clear(rx_eth_clear || rx_clear_mac),
         .clk_eth(clk_eth),
         .rst_eth(rst_eth_mac),
         .eth_open(eth_rx_open),
-        .eth_clear(eth_rx_clear || eth_in_reset),
+        .eth_clear(eth_rx_clear || eth_clear_mac),
         .clk_sdram(clk_sdram),
         .rst_sdram(rst_sdram_mac),
         .sdram_open(1'b0),
         .sdram_clear(1'b1),
         .rx_event_open(rx_core_open),
-        .rx_event_clear(rx_core_clear || rx_in_reset),
+        .rx_event_clear(rx_core_clear || rx_clear_mac),
         .clk_core(clk_core),
         .rst_core(rst_core_mac),
         .reg_valid(unit_valid[8]),
