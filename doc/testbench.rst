@@ -552,9 +552,9 @@ without it.
      - faults in the solver path, the bridge and the resets, through the
        comparison with the model
    * - ``drifting_clocks 500 --rx-ppm -250``
-     - SDRAM command timing one cycle short. At 100 MHz a tRP of two cycles
-       is exactly 20 ns and passes ``sdram_checks``, but with the oscillator
-       50 ppm fast the SDRAM model measures 19,999 ps.
+     - SDRAM command timing one cycle short, which every line with SDRAM
+       traffic also fails on the ``cycles`` check. With the oscillator 50 ppm
+       fast the SDRAM model measures 19,999 ps for a tRP of two cycles.
    * - ``capture_stream 300``
      - capture records and their readback
    * - ``flash_update 0``
@@ -615,6 +615,12 @@ the same assumed part.
    * - ``tRCD``, ``tRP``, ``tRAS``, ``tRC``, ``tRFC``, ``tWR``, ``tMRD``
      - the figures of the command timing table, each from the command that
        the table names
+   * - ``cycles``
+     - the same six pairs counted in ``sdram_clk`` edges against the
+       table's cycle column (tRCD 3, tRP 3, tRAS 5, tRC 7, tRFC 7, tWR 2),
+       the controller's own budget. At 100 MHz a tRP or tRCD of two cycles
+       is exactly 20 ns and passes the figure in ps; this check fails it at
+       any clock.
    * - ``tCK``
      - a clock period no shorter than the tCK at CAS latency 2 of that table
    * - ``tIS``, ``tIH``

@@ -25,6 +25,17 @@ module sdram_part #(
     parameter int INIT_REFRESHES = 2,
     parameter longint REFRESH_PERIOD_PS = 64'd64_000_000_000,
     parameter int REFRESH_ROWS = 8192,
+    // The controller's own budget in clk_sdram cycles, from the cycle column
+    // of the SDRAM chapter's timing table. tRCD and tRP take three cycles
+    // although two are exactly 20 ns, so that a fast oscillator keeps the
+    // part's figure; a controller that waits two passes the figures in ps at
+    // the nominal clock, and only this check sees it.
+    parameter int T_RCD_CYCLES = 3,
+    parameter int T_RP_CYCLES = 3,
+    parameter int T_RAS_CYCLES = 5,
+    parameter int T_RC_CYCLES = 7,
+    parameter int T_RFC_CYCLES = 7,
+    parameter int T_WR_CYCLES = 2,
     // read data at the FPGA pin after the edges at this clock pin, with the
     // slowest and fastest I/O and board delays of the pin budget
     parameter longint DATA_VALID_PS = 12_000,
@@ -84,6 +95,12 @@ module sdram_part #(
     int burst_code;
     bit write_burst_single;
     string spoil;
+    int rcd_cycles;
+    int rp_cycles;
+    int ras_cycles;
+    int rc_cycles;
+    int rfc_cycles;
+    int wr_cycles;
 
     // power-up and initialization
     longint clock_start;
@@ -109,6 +126,11 @@ module sdram_part #(
     longint last_precharge_any;
     longint last_mode_cycle;
     longint last_pin_change;
+    longint active_cycle [4];
+    longint precharge_cycle [4];
+    longint write_cycle [4];
+    longint refresh_cycle;
+    longint precharge_any_cycle;
 
     initial begin
         t_rcd = T_RCD_PS;
@@ -128,6 +150,14 @@ module sdram_part #(
         burst_code = 0;
         write_burst_single = 1'b0;
         spoil = "";
+        rcd_cycles = T_RCD_CYCLES;
+        rp_cycles = T_RP_CYCLES;
+        ras_cycles = T_RAS_CYCLES;
+        rc_cycles = T_RC_CYCLES;
+        rfc_cycles = T_RFC_CYCLES;
+        wr_cycles = T_WR_CYCLES;
+        refresh_cycle = -1000;
+        precharge_any_cycle = -1000;
         clock_start = NEVER;
         started = 1'b0;
         commanded = 1'b0;
@@ -150,6 +180,9 @@ module sdram_part #(
             last_active[bank] = NEVER;
             last_precharge[bank] = NEVER;
             last_write[bank] = NEVER;
+            active_cycle[bank] = -1000;
+            precharge_cycle[bank] = -1000;
+            write_cycle[bank] = -1000;
         end
         dq_to_fpga = '0;
         sdram_drives = 1'b0;
@@ -160,6 +193,14 @@ module sdram_part #(
         faults++;
         if (faults <= 10)
             tb_sdram_fault(check, $sformatf("%s at %0t ps", text, $time));
+    endfunction
+
+    // the same pairs counted in clock cycles against the controller's budget
+    function automatic void too_few(input string check, input string what, input string after, input longint since,
+                                    input int limit);
+        if (cycle - since < longint'(limit))
+            fault("cycles", $sformatf("%s %0d cycles after %s, the controller's %s is %0d cycles", what, cycle - since,
+                                      after, check, limit));
     endfunction
 
     function automatic void too_soon(input string check, input string what, input string after, input longint since,
@@ -192,6 +233,12 @@ module sdram_part #(
             "CL": cas_latency = 3;
             "burst": burst_code = 1;
             "mode": write_burst_single = 1'b1;
+            "tRCD_cycles": rcd_cycles = T_RCD_CYCLES + 1;
+            "tRP_cycles": rp_cycles = T_RP_CYCLES + 1;
+            "tRAS_cycles": ras_cycles = T_RAS_CYCLES + 16;
+            "tRC_cycles": rc_cycles = T_RC_CYCLES + 53;
+            "tRFC_cycles": rfc_cycles = T_RFC_CYCLES + 1;
+            "tWR_cycles": wr_cycles = T_WR_CYCLES + 1;
             "row", "contention", "a10": spoil = name;
             default: return 0;
         endcase
@@ -274,11 +321,15 @@ module sdram_part #(
                     too_soon("tRP", "ACTIVE", "PRECHARGE", last_precharge[ba], t_rp);
                     too_soon("tRC", "ACTIVE", "ACTIVE", last_active[ba], t_rc);
                     too_soon("tRFC", "ACTIVE", "AUTO REFRESH", last_refresh, t_rfc);
+                    too_few("tRP", "ACTIVE", "PRECHARGE", precharge_cycle[ba], rp_cycles);
+                    too_few("tRC", "ACTIVE", "ACTIVE", active_cycle[ba], rc_cycles);
+                    too_few("tRFC", "ACTIVE", "AUTO REFRESH", refresh_cycle, rfc_cycles);
                     if (cycle - last_mode_cycle < t_mrd)
                         fault("tMRD", $sformatf("ACTIVE %0d cycles after LOAD MODE", cycle - last_mode_cycle));
                     open_bank[ba] = 1'b1;
                     open_row[ba] = a;
                     last_active[ba] = $time;
+                    active_cycle[ba] = cycle;
                     tb_sdram_command(1, int'(ba), int'(a), 0, 0);
                 end
                 CMD_READ, CMD_WRITE: begin
@@ -289,6 +340,7 @@ module sdram_part #(
                     if (!open_bank[ba])
                         fault("row", $sformatf("access to bank %0d with no open row", ba));
                     too_soon("tRCD", command == CMD_WRITE ? "WRITE" : "READ", "ACTIVE", last_active[ba], t_rcd);
+                    too_few("tRCD", command == CMD_WRITE ? "WRITE" : "READ", "ACTIVE", active_cycle[ba], rcd_cycles);
                     if (a[10] || spoil == "a10")
                         fault("command", "auto precharge, which the controller does not use");
                     if (a[12:11] != 2'd0 || a[9] != 1'b0)
@@ -310,6 +362,7 @@ module sdram_part #(
                             word[15:8] = dq_pins[15:8];
                         memory[at] = word;
                         last_write[ba] = $time;
+                        write_cycle[ba] = cycle;
                         tb_sdram_command(3, int'(ba), int'(open_row[ba]), int'(a[8:0]), int'(dq_pins));
                     end else begin
                         if (dqm != 2'b00)
@@ -327,11 +380,15 @@ module sdram_part #(
                             if (open_bank[bank]) begin
                                 too_soon("tRAS", "PRECHARGE", "ACTIVE", last_active[bank], t_ras);
                                 too_soon("tWR", "PRECHARGE", "the last WRITE", last_write[bank], t_wr);
+                                too_few("tRAS", "PRECHARGE", "ACTIVE", active_cycle[bank], ras_cycles);
+                                too_few("tWR", "PRECHARGE", "the last WRITE", write_cycle[bank], wr_cycles);
                             end
                             open_bank[bank] = 1'b0;
                             last_precharge[bank] = $time;
+                            precharge_cycle[bank] = cycle;
                         end
                     last_precharge_any = $time;
+                    precharge_any_cycle = cycle;
                     if (a[10] && !ready)
                         precharged = 1'b1;
                     tb_sdram_command(4, int'(ba), 0, 0, 0);
@@ -341,6 +398,8 @@ module sdram_part #(
                         fault("row", "AUTO REFRESH with a row open");
                     too_soon("tRP", "AUTO REFRESH", "PRECHARGE", last_precharge_any, t_rp);
                     too_soon("tRFC", "AUTO REFRESH", "AUTO REFRESH", last_refresh, t_rfc);
+                    too_few("tRP", "AUTO REFRESH", "PRECHARGE", precharge_any_cycle, rp_cycles);
+                    too_few("tRFC", "AUTO REFRESH", "AUTO REFRESH", refresh_cycle, rfc_cycles);
                     if (!ready && !precharged)
                         fault("init", "AUTO REFRESH before PRECHARGE ALL");
                     if (ready)
@@ -348,6 +407,7 @@ module sdram_part #(
                     else
                         init_refreshes++;
                     last_refresh = $time;
+                    refresh_cycle = cycle;
                     tb_sdram_command(5, 0, 0, 0, 0);
                 end
                 CMD_MODE: begin
@@ -355,6 +415,8 @@ module sdram_part #(
                         fault("row", "LOAD MODE with a row open");
                     too_soon("tRP", "LOAD MODE", "PRECHARGE", last_precharge_any, t_rp);
                     too_soon("tRFC", "LOAD MODE", "AUTO REFRESH", last_refresh, t_rfc);
+                    too_few("tRP", "LOAD MODE", "PRECHARGE", precharge_any_cycle, rp_cycles);
+                    too_few("tRFC", "LOAD MODE", "AUTO REFRESH", refresh_cycle, rfc_cycles);
                     if (init_refreshes < init_needed)
                         fault("init", $sformatf("LOAD MODE after %0d AUTO REFRESH commands, %0d needed",
                                                 init_refreshes, init_needed));

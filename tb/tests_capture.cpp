@@ -867,8 +867,8 @@ void capture_sdram_reset(Bench &bench) {
     finish_run(bench);
 }
 
-// The SDRAM model's checks, each made stricter than the controller by a
-// bad input.
+// The SDRAM model's checks, the part's figures in ps and the controller's
+// budget in cycles, each made stricter than the controller by a bad input.
 void sdram_checks(Bench &bench) {
     if (!bench.options().bad.empty()) {
         use_sdram_scope();
@@ -962,6 +962,8 @@ Registration capture_sdram_reset_test("capture_sdram_reset", capture_sdram_reset
 Registration capture_lap_test("capture_lap", capture_lap);
 Registration sdram_checks_test("sdram_checks", sdram_checks,
                                {"tRCD", "tRP", "tRAS", "tRC", "tRFC", "tWR", "tMRD", "tCK", "tIS", "tIH", "power_up",
-                                "init_refreshes", "refresh", "CL", "burst", "mode", "row", "contention", "a10"});
+                                "init_refreshes", "refresh", "CL", "burst", "mode", "row", "contention", "a10",
+                                "tRCD_cycles", "tRP_cycles", "tRAS_cycles", "tRC_cycles", "tRFC_cycles",
+                                "tWR_cycles"});
 
 }  // namespace tb
