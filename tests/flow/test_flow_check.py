@@ -28,7 +28,7 @@ SETTINGS_FAULTS = {
     "golden_misaligned": ("GOLDEN_ADDRESS = 0x400000", "GOLDEN_ADDRESS = 0x401000"),
     "golden_too_low": ("GOLDEN_ADDRESS = 0x400000", "GOLDEN_ADDRESS = 0x100000"),
     "spare_overlap": ("SPARE_ADDRESS = 0x800000", "SPARE_ADDRESS = 0x500000"),
-    "unparsed": ("SEED = 1", "SEED 1"),
+    "unparsed": ("PLACER = static", "PLACER static"),
 }
 
 

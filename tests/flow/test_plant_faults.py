@@ -9,6 +9,11 @@ sys.path.insert(0, str(ROOT / "scripts"))
 import plant_faults  # noqa: E402
 
 TABLE = ROOT / "tests" / "planted" / "faults.csv"
+# The committed seed line, which no check of the flow judges, so a fault in
+# it is missed; read from the file so that a new committed seed keeps the test.
+SEED_LINE = next(line for line in (ROOT / "flow" / "settings.mk").read_text().split("\n")
+                 if line.startswith("SEED = "))
+OTHER_SEED_LINE = "SEED = 1" if SEED_LINE != "SEED = 1" else "SEED = 2"
 
 
 def rows():
@@ -146,7 +151,7 @@ def test_missed_fault_fails_the_stage(tmp_path, capsys):
         fault("F901", "constraints/hil_top.lpf", 'FREQUENCY PORT "clk_osc" 25.0 MHz;',
               'FREQUENCY PORT "clk_osc" 26.0 MHz;'),
         fault("F902", "flow/settings.mk", "SPEED = 8", "SPEED = 9"),
-        fault("F903", "flow/settings.mk", "SEED = 1", "SEED = 2"),
+        fault("F903", "flow/settings.mk", SEED_LINE, OTHER_SEED_LINE),
     ])
     assert run(table, tmp_path / "build") == 1
     output = capsys.readouterr().out
@@ -226,7 +231,7 @@ def test_failing_baseline_fails_the_stage(tmp_path, capsys):
     write_table(table, [
         fault("F901", "flow/settings.mk", "SPEED = 8", "SPEED = 9"),
         fault("F902", "flow/settings.mk", "SPEED = 8", "SPEED = 7"),
-        fault("F903", "flow/settings.mk", "SEED = 1", "SEED = 2", checks="nosuchcheck"),
+        fault("F903", "flow/settings.mk", SEED_LINE, OTHER_SEED_LINE, checks="nosuchcheck"),
     ])
     assert run(table, tmp_path / "build") == 1
     output = capsys.readouterr().out
