@@ -8,7 +8,12 @@ import scipy.linalg
 from .netlist import GROUND
 
 TIME_UNIT = 1e-6
-FINITE_LIMIT = 1e9
+# A mode is finite when its eigenvalue is at most this many per time unit.
+# The fastest physical mode of the test circuits is about 150 per us, and an
+# infinite mode that rounding leaves with a tiny beta has shown at 3e8 per us
+# (all diodes of the rectifier open, SciPy 1.17.1), so the limit sits four
+# decades from each.
+FINITE_LIMIT = 1e6
 
 # destinations (positive current, negative current) of every pattern
 HALFBRIDGE = {0: ("n", "p"), 1: ("p", "p"), 2: ("n", "n"), 3: ("shoot", "shoot")}
