@@ -131,6 +131,7 @@ module sdram_part #(
     longint write_cycle [4];
     longint refresh_cycle;
     longint precharge_any_cycle;
+    int clock_stops;
 
     initial begin
         t_rcd = T_RCD_PS;
@@ -158,6 +159,7 @@ module sdram_part #(
         wr_cycles = T_WR_CYCLES;
         refresh_cycle = -1000;
         precharge_any_cycle = -1000;
+        clock_stops = 0;
         clock_start = NEVER;
         started = 1'b0;
         commanded = 1'b0;
@@ -277,6 +279,21 @@ module sdram_part #(
         if (!started) begin
             started = 1'b1;
             clock_start = $time;
+        end
+        // The cycle budget counts the edges of a running clock. When PLL B
+        // stops, the clock pin and the controller's clock stop at different
+        // edges, and a command held on the pins can meet the first edge
+        // after the restart one edge early in this count, long after its
+        // figure in ps. Pairs across a stop are judged in ps only.
+        if (last_edge != NEVER && $time - last_edge > period + period / 2) begin
+            clock_stops++;
+            refresh_cycle = -1000;
+            precharge_any_cycle = -1000;
+            for (int bank = 0; bank < 4; bank++) begin
+                active_cycle[bank] = -1000;
+                precharge_cycle[bank] = -1000;
+                write_cycle[bank] = -1000;
+            end
         end
         if (last_edge != NEVER && $time - last_edge < 1_000_000)
             period = $time - last_edge;
