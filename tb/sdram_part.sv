@@ -131,7 +131,6 @@ module sdram_part #(
     longint write_cycle [4];
     longint refresh_cycle;
     longint precharge_any_cycle;
-    int clock_stops;
 
     initial begin
         t_rcd = T_RCD_PS;
@@ -157,9 +156,7 @@ module sdram_part #(
         rc_cycles = T_RC_CYCLES;
         rfc_cycles = T_RFC_CYCLES;
         wr_cycles = T_WR_CYCLES;
-        refresh_cycle = -1000;
-        precharge_any_cycle = -1000;
-        clock_stops = 0;
+        forget_cycles();
         clock_start = NEVER;
         started = 1'b0;
         commanded = 1'b0;
@@ -182,9 +179,6 @@ module sdram_part #(
             last_active[bank] = NEVER;
             last_precharge[bank] = NEVER;
             last_write[bank] = NEVER;
-            active_cycle[bank] = -1000;
-            precharge_cycle[bank] = -1000;
-            write_cycle[bank] = -1000;
         end
         dq_to_fpga = '0;
         sdram_drives = 1'b0;
@@ -195,6 +189,17 @@ module sdram_part #(
         faults++;
         if (faults <= 10)
             tb_sdram_fault(check, $sformatf("%s at %0t ps", text, $time));
+    endfunction
+
+    // no command has a cycle number yet
+    function automatic void forget_cycles();
+        refresh_cycle = -1000;
+        precharge_any_cycle = -1000;
+        for (int bank = 0; bank < 4; bank++) begin
+            active_cycle[bank] = -1000;
+            precharge_cycle[bank] = -1000;
+            write_cycle[bank] = -1000;
+        end
     endfunction
 
     // the same pairs counted in clock cycles against the controller's budget
@@ -285,16 +290,8 @@ module sdram_part #(
         // edges, and a command held on the pins can meet the first edge
         // after the restart one edge early in this count, long after its
         // figure in ps. Pairs across a stop are judged in ps only.
-        if (last_edge != NEVER && $time - last_edge > period + period / 2) begin
-            clock_stops++;
-            refresh_cycle = -1000;
-            precharge_any_cycle = -1000;
-            for (int bank = 0; bank < 4; bank++) begin
-                active_cycle[bank] = -1000;
-                precharge_cycle[bank] = -1000;
-                write_cycle[bank] = -1000;
-            end
-        end
+        if (last_edge != NEVER && $time - last_edge > period + period / 2)
+            forget_cycles();
         if (last_edge != NEVER && $time - last_edge < 1_000_000)
             period = $time - last_edge;
         last_edge = $time;

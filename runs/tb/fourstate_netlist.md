@@ -130,3 +130,29 @@ fourstate: the planted reset fault was caught
 
 DAC_SAT_COUNT still reads as unknown in this run, as it did at 24c943c. The
 netlist smoke test was not run again.
+
+## Crossing clear copies
+
+`make -C tb icarus` on the working tree of 18df243 with the crossing clear
+copies of design review RI-8, the RTL that was then committed as adb62b3:
+
+```
+pin_bench: pass, 587269 control samples without X or Z, 48 DAC frames
+pin_bench: FAIL, 49417 of 247749 samples saw X or Z on a control output
+fourstate: the planted reset fault was caught
+```
+
+`make -C tb netlist` on a copy of commit 1bd7927 (RTL as adb62b3), from an
+empty build folder on the 15-core machine beside six place-and-route seeds
+and the full list, 17 min 53 s. The netlist has 44,699 LUT4, 44,910
+TRELLIS_FF, 68 DP16KD and 104 MULT18X18D (89,781 of these instances), and
+
+```
+pin_bench: pass, 1475855 control samples without X or Z, 228 DAC frames
+compare_traces: pass, 228 DAC frames and 8 answers equal word for word
+compare_traces: FAIL, 11 of 236 lines differ
+netlist: the corrupted coefficient was caught
+```
+
+The comparison is with the RTL, not with the bit-exact model, on 200 steps
+of `boost`, as before.
