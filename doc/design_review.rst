@@ -483,4 +483,22 @@ records, not from a separate review.
        releases. A partner sees the release through two flops of its own
        clock, so it still opens only after the copies have released.
      - short list and full list (reset sweeps of every domain over every
-       offset), unit bench of the resets, run record *Floorplan attempt 8*
+       offset), event unit bench (built on ``hil_core``), four-state run,
+       run record *Floorplan attempt 8*
+   * - RI-9
+     - The flash controller cleared its 29-bit poll counter in the cycle it
+       accepted a command, so the counter's enable waited for the register
+       bus decode, and the timeout compared all 29 bits in the engine. On
+       seed 3 of attempt 8 the counter's carry chain sat at row 92 and the
+       engine at rows 9 to 33, and the path from the counter through its
+       limit compare and the bus decode to its own enable took 11.13 ns
+       (88% routing) against 11.11 ns.
+     - low
+     - The counter is held at zero all through IDLE, where the controller
+       is never polling, instead of being cleared by the accepted command,
+       and a register next to it flags the limit for the timeout. Every
+       operation still starts its count from zero and times out at the
+       same count.
+     - flash unit bench (timeout at a limit of 1000 cycles, none at
+       100,000,000), ``flash_update``, ``flash_protect`` and ``flash_cut``
+       in the short and full lists, run record *Floorplan attempt 9*

@@ -58,6 +58,7 @@ module flash_controller #(
     logic [6:0] rx_byte;
     logic [$clog2(DESELECT_CYCLES+1)-1:0] deselect_count;
     logic [$clog2(POLL_LIMIT+1)-1:0] poll_cycles;
+    logic poll_full;
     logic [7:0] header_byte;
     logic [7:0] rx_next;
     logic byte_done;
@@ -250,6 +251,7 @@ module flash_controller #(
             rx_byte <= '0;
             deselect_count <= '0;
             poll_cycles <= '0;
+            poll_full <= 1'b0;
         end else begin
             flash_sck_hiz <= 1'b0;
 
@@ -259,7 +261,6 @@ module flash_controller #(
                         busy <= 1'b1;
                         polling <= 1'b0;
                         timed_out <= 1'b0;
-                        poll_cycles <= '0;
                         header_index <= '0;
                         data_index <= '0;
                         case (reg_wdata[2:0])
@@ -343,7 +344,7 @@ module flash_controller #(
                     deselect_count <= deselect_count + 1'b1;
                     if (deselect_count == $bits(deselect_count)'(DESELECT_CYCLES - 1)) begin
                         deselect_count <= '0;
-                        if (polling && flash_status[0] && poll_cycles == $bits(poll_cycles)'(POLL_LIMIT)) begin
+                        if (polling && flash_status[0] && poll_full) begin
                             timed_out <= 1'b1;
                             busy <= 1'b0;
                             polling <= 1'b0;
@@ -368,9 +369,20 @@ module flash_controller #(
                     state <= IDLE;
             endcase
 
-            // count the time spent polling, up to the limit
-            if (polling && poll_cycles != $bits(poll_cycles)'(POLL_LIMIT))
+            // Count the time spent polling, up to the limit, and flag the
+            // limit in a register next to the counter. The count is zero all
+            // through IDLE, where polling is low, rather than cleared by the
+            // accepted command, so neither the counter's enable nor the
+            // timeout waits for the register bus decode or the wide compare
+            // (11.13 ns on seed 3 of floorplan attempt 8, with the counter's
+            // carry chain placed 80 rows from the engine).
+            if (state == IDLE) begin
+                poll_cycles <= '0;
+                poll_full <= 1'b0;
+            end else if (polling && !poll_full) begin
                 poll_cycles <= poll_cycles + 1'b1;
+                poll_full <= poll_cycles == $bits(poll_cycles)'(POLL_LIMIT - 1);
+            end
         end
 
 endmodule
