@@ -502,3 +502,17 @@ records, not from a separate review.
      - flash unit bench (timeout at a limit of 1000 cycles, none at
        100,000,000), ``flash_update``, ``flash_protect`` and ``flash_cut``
        in the short and full lists, run record *Floorplan attempt 9*
+   * - RI-10
+     - The SDRAM controller left its power-up wait when its 15-bit counter
+       compared equal to one, in the same cycle. On seed 2 of attempt 8 the
+       counter's carry chain sat at rows 90 to 93 and the state register at
+       row 2, and the path from the state through the counter's compare
+       back to the state's enable took 11.49 ns (89% routing) against
+       10 ns.
+     - low
+     - A register next to the counter flags the last cycle of the wait one
+       cycle ahead, and the state register takes the flag. The wait ends in
+       the same cycle as before.
+     - SDRAM unit bench (``short_init`` and the full wait), every
+       top-level line, which powers the SDRAM up, run record *Floorplan
+       attempt 9*

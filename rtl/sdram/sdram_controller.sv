@@ -67,6 +67,7 @@ module sdram_controller #(
 
     state_t state;
     logic [$clog2(INIT_CYCLES+1)-1:0] power_up_count;
+    logic power_up_end;
     logic [3:0] init_refreshes;
     logic [$clog2(REFRESH_INTERVAL+1)-1:0] refresh_count;
     logic [3:0] refresh_pending;
@@ -177,6 +178,7 @@ module sdram_controller #(
         if (rst_sdram) begin
             state <= S_POWER_UP;
             power_up_count <= ($bits(power_up_count))'(INIT_CYCLES);
+            power_up_end <= 1'b0;
             init_refreshes <= '0;
             write_port <= 1'b0;
             last_write <= 1'b0;
@@ -184,9 +186,14 @@ module sdram_controller #(
             burst_count <= '0;
         end else begin
             case (state)
+                // The last cycle of the wait is flagged one cycle ahead, so the
+                // state register takes a flip-flop rather than the counter's
+                // compare, whose carry chain the placer can put far from it
+                // (11.49 ns on seed 2 of floorplan attempt 8).
                 S_POWER_UP: begin
                     power_up_count <= power_up_count - 1'b1;
-                    if (power_up_count == 1)
+                    power_up_end <= power_up_count == 2;
+                    if (power_up_end)
                         state <= S_INIT_PRECHARGE;
                 end
                 S_INIT_PRECHARGE:
