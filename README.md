@@ -76,8 +76,8 @@ Figures name the run record they come from and the tree it names. "CI
 | RTL against the bit-exact model, short list at the pins | 121 of 121 lines, word for word, zero overruns outside `event_overrun`, every bad input caught by its check | word for word | yes | CI fb427b7 |
 | RTL against the bit-exact model, full list at the pins | 60 of 60 lines without `capture_lap` at f6d27f5: every acceptance circuit 100,045 steps word for word, zero overruns, capture 32.0 MB/s written and read back over UDP for 100 ms, SDRAM busy 41.4%, every sweep offset reached; `capture_lap` alone at f6d27f5: 1,049,003 steps word for word, the ring wrapped, records older than a lap flagged overwritten | word for word, every line | yes | `runs/tb/full_list_f6d27f5.md`, `runs/tb/capture_lap_pins.md` |
 | Gate-to-DAC latency, every edge | largest 2,743.3 ns over the full list at f6d27f5; 2,750.0 ns in the short list at 5368ba3 with the pattern register of RI-5 (nominal 2,763 ns) | 3000 ns | yes | `runs/tb/full_list_f6d27f5.md`, `doc/specification.rst` |
-| Four-state run (Icarus) of `hil_top` | 587,219 control samples without X or Z; a planted register without reset caught | no X or Z on a control output after reset | yes | `make -C tb icarus` at cedcf15, `runs/tb/fourstate_netlist.md` |
-| Smoke test of the synthesized netlist | 200 boost steps, 227 DAC frames and 8 bridge answers equal to the RTL word for word; a one-LSB coefficient change caught | passes | yes | `make -C tb netlist` at a63e7ed, `runs/tb/fourstate_netlist.md` |
+| Four-state run (Icarus) of `hil_top` | 587,269 control samples without X or Z; a planted register without reset caught | no X or Z on a control output after reset | yes | `make -C tb icarus` on the RTL of adb62b3, `runs/tb/fourstate_netlist.md` |
+| Smoke test of the synthesized netlist | 200 boost steps, 228 DAC frames and 8 bridge answers equal to the RTL word for word; a one-LSB coefficient change caught | passes | yes | `make -C tb netlist` at 1bd7927, `runs/tb/fourstate_netlist.md` |
 | Line coverage of the RTL, short list | 96.57% (1,943 of 2,012 lines), lowest unit the scheduler at 87.5% | 90% | yes | `runs/tb/coverage_pins.md`, commit cedcf15 |
 | Step overrun event 0x05 | produced by a testbench hook that hides one `step_done` from the scheduler; 0x05 at the late step's number plus one, OVERRUN_COUNT 1, cleared by CONTROL[1] | every event code produced in a test | yes, by a hook, no pin stimulus can cause it | `event_overrun` in the short list |
 | Protocol models | 35 runs as expected, including the new epoch-order variants | no error, broken variants fail | yes | `runs/model/epoch_order.md` |
@@ -171,11 +171,12 @@ Each missed target, failing test and unbuilt part, with its reason.
    streamed ones ends the loop as converged although the group may fail its
    consistency test, and one split can leave up to 1.4 ticks' worth of test
    value (design review, RS-3). Not changed in this revision.
-6. **`capture_lap` one change behind.** It passed at f6d27f5
-   (`runs/tb/capture_lap_pins.md`, 1,049,003 steps with the ring wrapped);
-   the gate pattern register, the bridge's registered ready and the receive
-   FIFO register came after it. A run at fcc16ef was stopped at about 40% when
-   that commit's SDRAM register was reverted.
+6. **`capture_lap` two changes behind.** It passed at 1bd7927
+   (`runs/tb/capture_lap_pins.md`, 1,049,004 steps with the ring wrapped,
+   5,308 s). The flash poll counter (design review RI-9) and the SDRAM
+   power-up flag (RI-10) came after it; the power-up wait ends in the same
+   cycle with the flag and the run makes no flash access, but it was not
+   run on them.
 7. **Readback rate.** 32 MB/s read back at the same time as 32 MB/s
    captured is shown at the pins at the capture rate (the test reads as
    records complete, 32.0 MB/s over 100 ms); the link's own maximum was not
@@ -232,7 +233,7 @@ Each missed target, failing test and unbuilt part, with its reason.
 17. **Netlist smoke test.** It runs in Verilator (two-state), because Icarus
     did not finish elaborating the netlist, compares with the RTL rather
     than the model, on 200 steps of boost only, and last ran
-    at a63e7ed (`runs/tb/fourstate_netlist.md`).
+    at 1bd7927, before RI-9 and RI-10 (`runs/tb/fourstate_netlist.md`).
 18. **TRIGGER and FLASH requests.** The bridge answers both NOT_BUILT; the
     field update works through the FLASH registers.
 19. **Message model cut down.** The full message-model size did not finish
@@ -257,11 +258,14 @@ Each missed target, failing test and unbuilt part, with its reason.
     machine unit, the bus's `reg_valid` and responses (a register would add a
     bus cycle). Each partition takes one reset copy for all its reset
     flip-flops, and the loads of a copy were not counted. Registering `state_bcast` needs a partition change.
-26. **Planted fault F011 relies on incidental traffic.** The SDRAM
-    precharge counter started a cycle ahead is caught only because
-    `drifting_clocks` happens to close a row at the earliest tRAS before a
-    refresh with the oscillator fast. A second output register on the SDRAM
-    pins (fcc16ef) moved the traffic so that no test saw it, and was
-    reverted for that reason. A directed test of a row closed at the earliest
-    tRAS followed by a refresh or an ACTIVE is missing, in the SDRAM unit
-    bench as well.
+26. **SDRAM cycle budget in the top-level model only.** The SDRAM model of
+    the top-level bench counts tRCD, tRP, tRAS, tRC, tRFC and tWR in clock
+    edges against the SDRAM chapter's cycle column, so planted fault F011
+    (the precharge counter started a cycle ahead) is caught by every line
+    with SDRAM traffic (CI 70bc02e), not only by `drifting_clocks`. The
+    SDRAM unit bench's own model counts cycles at the part's figures (tRP
+    and tRCD two cycles at 100 MHz), not at the controller's three, and was
+    not given the budget check. Pairs of commands across a stop of PLL B are judged in ps
+    only, because the clock pin and the controller's clock stop at
+    different edges. The second SDRAM output register of fcc16ef, reverted
+    because it hid F011, was not tried again.
