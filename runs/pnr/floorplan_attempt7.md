@@ -44,6 +44,11 @@ Info: Max frequency for clock                 '$glbnet$clk_eth': 133.92 MHz (PAS
 Info: Max frequency for clock               '$glbnet$clk_sdram': 124.64 MHz (PASS at 100.00 MHz)
 ```
 
+Seeds 1 and 2 of set 7 were routed again from a copy of commit 18df243
+(the RTL of 5368ba3) on a newly provisioned machine. They were stopped after
+3,822 and 3,546 s of router1, with 88,663 and 38,975 overused wires, when
+attempt 8 replaced the RTL, so they have no figures.
+
 ## Cause and fix
 
 The gate pattern register and the tally's runs without reset took
