@@ -516,3 +516,21 @@ records, not from a separate review.
      - SDRAM unit bench (``short_init`` and the full wait), every
        top-level line, which powers the SDRAM up, run record *Floorplan
        attempt 9*
+   * - RI-11
+     - The architecture places each partition in a band around its
+       multiplier row at about 70% fill and keeps gate capture, the MAC, the
+       SDRAM controller and the DAC serializers next to their banks. The
+       partitions pack into about 17,100 LUTs each, 82% of their bands, and
+       the wide bands fill multiplier row 58. A region for gate capture
+       next to its pins did not legalize with three tables.
+     - medium
+     - The flow constrains each partition to one column half of the die
+       (``flow/floorplan_halves.tsv``, about 41% full) and leaves the edge
+       units free. Attempt 8 shows the cost: the static placer put the
+       carry chains of the flash poll counter and the SDRAM power-up counter
+       at the far edge of the die from their units, answered in the RTL by
+       RI-9 and RI-10. Regions for the edge units need the halves cut
+       around them, because the region check refuses overlapping
+       rectangles; that was not tried.
+     - run records *Floorplan attempt 4* to *Floorplan attempt 9*, the
+       floorplan chapter
