@@ -76,7 +76,7 @@ Figures name the run record they come from and the tree it names. "CI
 | RTL against the bit-exact model, short list at the pins | 121 of 121 lines, word for word, zero overruns outside `event_overrun`, every bad input caught by its check | word for word | yes | CI fb427b7 |
 | RTL against the bit-exact model, full list at the pins | 61 of 61 lines without `capture_lap` at b60291c: every acceptance circuit 100,050 steps word for word, zero overruns, capture 32.0 MB/s written and read back over UDP for 100 ms, SDRAM busy 41.4%, every sweep offset reached; `capture_lap` alone at 1bd7927: 1,049,004 steps word for word, the ring wrapped, records older than a lap flagged overwritten | word for word, every line | yes | `runs/tb/full_list_b60291c.md`, `runs/tb/capture_lap_pins.md` |
 | Gate-to-DAC latency, every edge | largest 2,751.1 ns over the full list at b60291c (`reset_sweep_readback`), 2,750.0 ns in `latency` over 100,000 steps (nominal 2,763 ns with the pattern register of RI-5) | 3000 ns | yes | `runs/tb/full_list_b60291c.md`, `doc/specification.rst` |
-| Four-state run (Icarus) of `hil_top` | 587,269 control samples without X or Z; a planted register without reset caught | no X or Z on a control output after reset | yes | `make -C tb icarus` on the RTL of adb62b3, `runs/tb/fourstate_netlist.md` |
+| Four-state run (Icarus) of `hil_top` | 587,269 control samples without X or Z; a planted register without reset caught | no X or Z on a control output after reset | yes | `make -C tb icarus` at b60291c, `runs/tb/fourstate_netlist.md` |
 | Smoke test of the synthesized netlist | 200 boost steps, 228 DAC frames and 8 bridge answers equal to the RTL word for word; a one-LSB coefficient change caught | passes | yes | `make -C tb netlist` at 1bd7927, `runs/tb/fourstate_netlist.md` |
 | Line coverage of the RTL, short list | 96.57% (1,943 of 2,012 lines), lowest unit the scheduler at 87.5% | 90% | yes | `runs/tb/coverage_pins.md`, commit cedcf15 |
 | Step overrun event 0x05 | produced by a testbench hook that hides one `step_done` from the scheduler; 0x05 at the late step's number plus one, OVERRUN_COUNT 1, cleared by CONTROL[1] | every event code produced in a test | yes, by a hook, no pin stimulus can cause it | `event_overrun` in the short list |

@@ -156,3 +156,8 @@ netlist: the corrupted coefficient was caught
 
 The comparison is with the RTL, not with the bit-exact model, on 200 steps
 of `boost`, as before.
+
+`make -C tb icarus` on a copy of commit b60291c (with the flash poll
+counter of RI-9 and the SDRAM power-up flag of RI-10), 1 min 46 s: the same
+587,269 control samples without X or Z and 48 DAC frames, and the planted
+reset fault caught.
