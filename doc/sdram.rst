@@ -396,7 +396,11 @@ Verilator. The testbench holds its own behavioral SDRAM, which checks tRCD,
 tRP, tRAS, tRC, tRFC, tWR, tMRD, the mode register, the initialization, the
 refresh rate (never more than one interval behind 8192 per 64 ms) and the
 data bus, and returns the written words at CAS latency 2 on the edge that the
-budget gives. The capture tests run the capture unit, ``capture_readback``,
+budget gives. It counts the part's figures in cycles at 100 MHz (tRCD and
+tRP two), and the controller's budget of the table above (tRCD and tRP
+three) as a check of its own, ``budget``. A copy of the controller whose
+precharge counter starts a cycle ahead passes the part's figures and fails
+the budget (``negative_budget``). The capture tests run the capture unit, ``capture_readback``,
 ``capture_answer``, the controller and this SDRAM behind the reset handshake
 of ``hil_resets``. They send each request on ``clk_eth`` and parse the answer
 bytes as the capture chapter gives them.

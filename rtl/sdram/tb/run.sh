@@ -21,6 +21,16 @@ build() {
         > "$BUILD/$name.build.log" 2>&1 || { echo "FAIL build $name, see $BUILD/$name.build.log"; FAILED=1; }
 }
 
+# build the testbench against a changed copy of the controller
+build_design() {
+    name=$1; design=$2
+    echo "build $name"
+    verilator --binary --timing -Wall -Wno-fatal -CFLAGS -O2 \
+        --Mdir "$BUILD/$name" -o "$name" --top-module sdram_controller_tb \
+        "$ROOT/rtl/sdram/lint.vlt" "$design" "$TB/sdram_model.sv" "$TB/sdram_board.sv" "$TB/sdram_controller_tb.sv" \
+        > "$BUILD/$name.build.log" 2>&1 || { echo "FAIL build $name, see $BUILD/$name.build.log"; FAILED=1; }
+}
+
 # run a test that must pass
 expect_pass() {
     label=$1; shift
@@ -56,6 +66,17 @@ build late_capture -GCAPTURE_STAGE=5
 build slow_refresh -GREFRESH_INTERVAL=900
 build short_init -GINIT_CYCLES=5000
 
+# A precharge counter that starts a cycle ahead waits two cycles for tRP,
+# which the part's 20 ns allow at 100 MHz and only the controller's budget
+# of three refuses.
+EARLY="$BUILD/sdram_controller_precharge_early.sv"
+sed "s/since_precharge <= init_precharge || close_row ? 4'd1 :/since_precharge <= init_precharge || close_row ? 4'd2 :/" \
+    "$ROOT/rtl/sdram/sdram_controller.sv" > "$EARLY"
+if cmp -s "$EARLY" "$ROOT/rtl/sdram/sdram_controller.sv"; then
+    echo "FAIL the precharge counter statement was not found in the controller"; FAILED=1
+fi
+build_design precharge_early "$EARLY"
+
 GOOD="$BUILD/good/good"
 [ -x "$GOOD" ] || { echo "sdram controller tests FAILED"; exit 1; }
 
@@ -78,6 +99,7 @@ expect_fail negative_CL "FAIL sdram CL" "$BUILD/cl3/cl3" +test=write_read
 expect_fail negative_read_capture "FAIL data" "$BUILD/late_capture/late_capture" +test=write_read
 expect_fail negative_refresh "FAIL sdram refresh" "$BUILD/slow_refresh/slow_refresh" +test=refresh_load
 expect_fail negative_init "FAIL sdram init" "$BUILD/short_init/short_init" +test=write_read
+expect_fail negative_budget "FAIL sdram budget" "$BUILD/precharge_early/precharge_early" +test=write_read
 expect_fail negative_bus "FAIL sdram bus" "$GOOD" +test=write_read +corrupt=bus
 expect_fail negative_data "FAIL data" "$GOOD" +test=write_read +corrupt=sdram_data
 expect_fail negative_expected "FAIL data" "$GOOD" +test=write_read +corrupt=expected

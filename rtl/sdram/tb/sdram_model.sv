@@ -14,7 +14,17 @@ module sdram_model #(
     parameter int POWER_UP_CYCLES = 10000,
     parameter int INIT_REFRESHES = 8,
     // 64 ms / 8192 rows at 100 MHz is 781.25 cycles, kept here in quarters
-    parameter int REFRESH_QUARTERS = 3125
+    parameter int REFRESH_QUARTERS = 3125,
+    // The controller's own budget, the cycle column of the SDRAM chapter's
+    // timing table. tRCD and tRP take three cycles where the part needs two
+    // at 100 MHz, so that a fast oscillator keeps 20 ns; a controller that
+    // waits two passes the part's figures above and fails only here.
+    parameter int BUDGET_RCD = 3,
+    parameter int BUDGET_RP = 3,
+    parameter int BUDGET_RAS = 5,
+    parameter int BUDGET_RC = 7,
+    parameter int BUDGET_RFC = 7,
+    parameter int BUDGET_WR = 2
 ) (
     input  logic        clk,
     input  logic        cke,
@@ -86,10 +96,27 @@ module sdram_model #(
         sdram_drives = 1'b0;
     end
 
+    int part_errors = 0;
+
     function automatic void fail(string check, string text);
         errors++;
-        if (errors <= 20)
+        part_errors++;
+        if (part_errors <= 20)
             $display("FAIL sdram %s: %s at SDRAM cycle %0d", check, text, now);
+    endfunction
+
+    // Budget messages and the part's failures have limits of their own, so
+    // that neither kind crowds out the other.
+    int budget_errors = 0;
+
+    function automatic void budget(string check, string what, string after, longint since, int limit);
+        if (now - since < longint'(limit)) begin
+            errors++;
+            budget_errors++;
+            if (budget_errors <= 20)
+                $display("FAIL sdram budget: %s %0d cycles after %s, the controller's %s is %0d cycles at SDRAM cycle %0d",
+                         what, now - since, after, check, limit, now);
+        end
     endfunction
 
     function automatic int unsigned word_index(logic [1:0] b, logic [12:0] row, logic [8:0] column);
@@ -157,6 +184,9 @@ module sdram_model #(
                         fail("tRFC", $sformatf("ACTIVE %0d cycles after REFRESH", now - last_refresh));
                     if (now - last_mode < T_MRD)
                         fail("tMRD", "ACTIVE too soon after LOAD MODE");
+                    budget("tRP", "ACTIVE", "PRECHARGE", last_precharge[ba], BUDGET_RP);
+                    budget("tRC", "ACTIVE", "ACTIVE", last_active[ba], BUDGET_RC);
+                    budget("tRFC", "ACTIVE", "REFRESH", last_refresh, BUDGET_RFC);
                     open_bank[ba] = 1;
                     open_row[ba] = a;
                     last_active[ba] = now;
@@ -168,6 +198,7 @@ module sdram_model #(
                         fail("row", "access to a closed bank");
                     if (now - last_active[ba] < T_RCD)
                         fail("tRCD", $sformatf("access %0d cycles after ACTIVE", now - last_active[ba]));
+                    budget("tRCD", "access", "ACTIVE", last_active[ba], BUDGET_RCD);
                     if (a[10])
                         fail("command", "auto precharge is not used by this controller");
                     if (command == CMD_WRITE) begin
@@ -198,6 +229,10 @@ module sdram_model #(
                                 fail("tRAS", $sformatf("PRECHARGE %0d cycles after ACTIVE", now - last_active[b]));
                             if (open_bank[b] && now - last_write[b] < T_WR)
                                 fail("tWR", $sformatf("PRECHARGE %0d cycles after WRITE", now - last_write[b]));
+                            if (open_bank[b]) begin
+                                budget("tRAS", "PRECHARGE", "ACTIVE", last_active[b], BUDGET_RAS);
+                                budget("tWR", "PRECHARGE", "WRITE", last_write[b], BUDGET_WR);
+                            end
                             open_bank[b] = 0;
                             last_precharge[b] = now;
                         end
@@ -213,6 +248,8 @@ module sdram_model #(
                         fail("tRP", "AUTO REFRESH too soon after PRECHARGE");
                     if (now - last_refresh < T_RFC)
                         fail("tRFC", $sformatf("AUTO REFRESH %0d cycles after REFRESH", now - last_refresh));
+                    budget("tRP", "AUTO REFRESH", "PRECHARGE", last_precharge_any, BUDGET_RP);
+                    budget("tRFC", "AUTO REFRESH", "REFRESH", last_refresh, BUDGET_RFC);
                     if (!precharged_all)
                         fail("init", "AUTO REFRESH before the first PRECHARGE ALL");
                     if (!ready)
@@ -227,6 +264,7 @@ module sdram_model #(
                         fail("init", "LOAD MODE with a bank open");
                     if (now - last_refresh < T_RFC)
                         fail("tRFC", "LOAD MODE too soon after REFRESH");
+                    budget("tRFC", "LOAD MODE", "REFRESH", last_refresh, BUDGET_RFC);
                     if (init_refreshes < INIT_REFRESHES)
                         fail("init", $sformatf("LOAD MODE after %0d refreshes, %0d needed",
                                                init_refreshes, INIT_REFRESHES));

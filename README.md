@@ -77,7 +77,7 @@ Figures name the run record they come from and the tree it names. "CI
 | RTL against the bit-exact model, full list at the pins | 61 of 61 lines without `capture_lap` at b60291c: every acceptance circuit 100,050 steps word for word, zero overruns, capture 32.0 MB/s written and read back over UDP for 100 ms, SDRAM busy 41.4%, every sweep offset reached; `capture_lap` alone at 1bd7927: 1,049,004 steps word for word, the ring wrapped, records older than a lap flagged overwritten | word for word, every line | yes | `runs/tb/full_list_b60291c.md`, `runs/tb/capture_lap_pins.md` |
 | Gate-to-DAC latency, every edge | largest 2,751.1 ns over the full list at b60291c (`reset_sweep_readback`), 2,750.0 ns in `latency` over 100,000 steps (nominal 2,763 ns with the pattern register of RI-5) | 3000 ns | yes | `runs/tb/full_list_b60291c.md`, `doc/specification.rst` |
 | Four-state run (Icarus) of `hil_top` | 587,269 control samples without X or Z; a planted register without reset caught | no X or Z on a control output after reset | yes | `make -C tb icarus` at b60291c, `runs/tb/fourstate_netlist.md` |
-| Smoke test of the synthesized netlist | 200 boost steps, 228 DAC frames and 8 bridge answers equal to the RTL word for word; a one-LSB coefficient change caught | passes | yes | `make -C tb netlist` at 1bd7927, `runs/tb/fourstate_netlist.md` |
+| Smoke test of the synthesized netlist | 200 boost steps, 228 DAC frames and 8 bridge answers equal to the RTL word for word; a one-LSB coefficient change caught | passes | yes | `make -C tb netlist` at b60291c, `runs/tb/fourstate_netlist.md` |
 | Line coverage of the RTL, short list | 96.57% (1,943 of 2,012 lines), lowest unit the scheduler at 87.5% | 90% | yes | `runs/tb/coverage_pins.md`, commit cedcf15 |
 | Step overrun event 0x05 | produced by a testbench hook that hides one `step_done` from the scheduler; 0x05 at the late step's number plus one, OVERRUN_COUNT 1, cleared by CONTROL[1] | every event code produced in a test | yes, by a hook, no pin stimulus can cause it | `event_overrun` in the short list |
 | Protocol models | 35 runs as expected, including the new epoch-order variants | no error, broken variants fail | yes | `runs/model/epoch_order.md` |
@@ -233,7 +233,7 @@ Each missed target, failing test and unbuilt part, with its reason.
 17. **Netlist smoke test.** It runs in Verilator (two-state), because Icarus
     did not finish elaborating the netlist, compares with the RTL rather
     than the model, on 200 steps of boost only, and last ran
-    at 1bd7927, before RI-9 and RI-10 (`runs/tb/fourstate_netlist.md`).
+    at b60291c (`runs/tb/fourstate_netlist.md`).
 18. **TRIGGER and FLASH requests.** The bridge answers both NOT_BUILT; the
     field update works through the FLASH registers.
 19. **Message model cut down.** The full message-model size did not finish
@@ -258,14 +258,13 @@ Each missed target, failing test and unbuilt part, with its reason.
     machine unit, the bus's `reg_valid` and responses (a register would add a
     bus cycle). Each partition takes one reset copy for all its reset
     flip-flops, and the loads of a copy were not counted. Registering `state_bcast` needs a partition change.
-26. **SDRAM cycle budget in the top-level model only.** The SDRAM model of
-    the top-level bench counts tRCD, tRP, tRAS, tRC, tRFC and tWR in clock
-    edges against the SDRAM chapter's cycle column, so planted fault F011
-    (the precharge counter started a cycle ahead) is caught by every line
-    with SDRAM traffic (CI 70bc02e), not only by `drifting_clocks`. The
-    SDRAM unit bench's own model counts cycles at the part's figures (tRP
-    and tRCD two cycles at 100 MHz), not at the controller's three, and was
-    not given the budget check. Pairs of commands across a stop of PLL B are judged in ps
+26. **SDRAM cycle budget across a clock stop.** Both SDRAM models count
+    tRCD, tRP, tRAS, tRC, tRFC and tWR in clock edges against the SDRAM
+    chapter's cycle column, so planted fault F011 (the precharge counter
+    started a cycle ahead) is caught by every top-level line with SDRAM
+    traffic (CI 70bc02e) and by `negative_budget` in the unit bench. The
+    top-level model judges a pair of commands across a stop of PLL B in ps
     only, because the clock pin and the controller's clock stop at
-    different edges. The second SDRAM output register of fcc16ef, reverted
-    because it hid F011, was not tried again.
+    different edges, so a budget miss right at a PLL loss is not seen. The
+    second SDRAM output register of fcc16ef, reverted because it hid F011
+    before this check existed, was not tried again.

@@ -31,9 +31,9 @@ partitions take 17,110 and 17,119 LUTs, 41.9% and 40.0% of their halves.
 | cells outside their half | 0 | 3 | 3 |
 | router1 time | | 3,578 s | 1,347 s |
 
-Met figures are in bold. Seeds 1 and 4 were still in router1 when this
-record was written, after more than 6,200 s with 24,550 and 42,221
-overused wires, and are not in the table.
+Met figures are in bold. Seeds 1 and 4 were stopped in router1 after
+7,716 and 7,760 s, with 22,948 and 38,209 overused wires, when attempt 9
+replaced the RTL, and are not in the table.
 
 ```
 Info: Max frequency for clock                '$glbnet$clk_core': 94.23 MHz (PASS at 90.00 MHz)
@@ -91,6 +91,6 @@ Each is below the period of its receiving clock.
 ## Not checked
 
 Hold slack (nextpnr lists only violations, and there were none), a
-bitstream of these runs, and seeds 1 and 4. The region check of `make pnr`
+bitstream of these runs, and seeds 1 and 4, which did not finish. The region check of `make pnr`
 fails on both finished seeds, where 3 LUTs of partition A's register input
 sit two to five columns across the half boundary, as in attempt 7.

@@ -161,3 +161,14 @@ of `boost`, as before.
 counter of RI-9 and the SDRAM power-up flag of RI-10), 1 min 46 s: the same
 587,269 control samples without X or Z and 48 DAC frames, and the planted
 reset fault caught.
+
+`make -C tb netlist` on a copy of commit b60291c, from an empty build
+folder beside six place-and-route seeds, 19 min 14 s. The netlist has
+44,571 LUT4, 44,912 TRELLIS_FF, 68 DP16KD and 104 MULT18X18D (89,655 of
+these instances), and
+
+```
+compare_traces: pass, 228 DAC frames and 8 answers equal word for word
+compare_traces: FAIL, 11 of 236 lines differ
+netlist: the corrupted coefficient was caught
+```
