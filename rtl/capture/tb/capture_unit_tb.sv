@@ -1088,6 +1088,8 @@ module capture_unit_tb #(
         logic [15:0] flags;
         int got;
         int cut = 0;
+        int closed_answers = 0;
+        bit closed_at_request;
 
         start_capture();
         wait_steps(80);
@@ -1105,13 +1107,31 @@ module capture_unit_tb #(
             while (rst_eth)
                 @(negedge clk_eth);
 
-            // the first cycle after the reset, then a check of the answer
+            // A request in the first cycle after the reset. The eth side of
+            // the crossing reopens some cycles after the reset ends, since its
+            // crossing side releases with the reset copies, and a request
+            // that arrives while it is closed is answered at once with no
+            // records and the not yet written flag (capture chapter).
+            closed_at_request = !eth_sdram_open;
+            readback(recent(40), 32, flags, got);
+            if (closed_at_request && flags == 16'h2 && got == 0)
+                closed_answers++;
+            else
+                check(flags == 16'h0 && got == 32, "answer",
+                      $sformatf("request after eth reset %0d (crossing %s) came back with flags %0h and %0d records",
+                                i, closed_at_request ? "closed" : "open", flags, got));
+
+            // once the crossing is open again, a request is answered whole
+            while (!eth_sdram_open)
+                @(negedge clk_eth);
             readback(recent(40), 32, flags, got);
             check(flags == 16'h0 && got == 32, "answer",
-                  $sformatf("request after eth reset %0d came back with flags %0h and %0d records", i, flags, got));
+                  $sformatf("request after eth reset %0d with the crossing open came back with flags %0h and %0d records",
+                            i, flags, got));
         end
         check(cut > 0, "answer", "no answer was cut by an eth reset");
-        $display("reset_eth: %0d eth resets, %0d answers cut, every next request answered whole", 12, cut);
+        $display("reset_eth: %0d eth resets, %0d answers cut, %0d first requests answered closed, every request with the crossing open answered whole",
+                 12, cut, closed_answers);
     endtask
 
     // PLL B loses lock with its clocks stopped while an answer is being
