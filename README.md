@@ -194,7 +194,11 @@ Each missed target, failing test and unbuilt part, with its reason.
    gate 238 s, eth 100 s, MAC 21 s, common 476 s, solver 160 s), more than
    the CI budget (`runs/ci/planted_faults.md`). The gate bench had been
    deadlocking since a change of `domain_reset` until its wiring was fixed
-   (`runs/tb/gate_unit_bench.md`).
+   (`runs/tb/gate_unit_bench.md`). The capture bench's `reset_eth` failed unseen from
+   f6d27f5 until its test was corrected in 8ee8886
+   (`runs/tb/unit_benches.md`); the events, flash, SDRAM and capture benches
+   pass on the changed trees, and the gate, encoder, Ethernet, MAC, common
+   and solver benches were not run on them.
 10. **Crossing delays tabled on some seeds only.** Attempts 4 and 5 give
     the routed delay of every pair of clocks on seeds 1 and 2 (attempt 4)
     and 1 and 3 (attempt 5b), at most 5.28 ns, each below its receiving
