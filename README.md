@@ -196,9 +196,7 @@ Each missed target, failing test and unbuilt part, with its reason.
    deadlocking since a change of `domain_reset` until its wiring was fixed
    (`runs/tb/gate_unit_bench.md`). The capture bench's `reset_eth` failed unseen from
    f6d27f5 until its test was corrected in 8ee8886
-   (`runs/tb/unit_benches.md`); the events, flash, SDRAM and capture benches
-   pass on the changed trees, and the gate, encoder, Ethernet, MAC, common
-   and solver benches were not run on them.
+   (`runs/tb/unit_benches.md`). At 4f89b88 every unit bench passes.
 10. **Crossing delays tabled on some seeds only.** Attempts 4 and 5 give
     the routed delay of every pair of clocks on seeds 1 and 2 (attempt 4)
     and 1 and 3 (attempt 5b), at most 5.28 ns, each below its receiving

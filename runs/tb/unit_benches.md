@@ -38,5 +38,22 @@ pass negative_stale (caught: FAIL packet: trailer names another first record at 
 ```
 
 The bench had been failing from f6d27f5 to 727a9ff without being seen,
-because it runs outside CI. The gate, encoder, Ethernet, MAC, common and
-solver benches were not run on these trees.
+because it runs outside CI.
+
+## The other benches at 4f89b88
+
+Every other bench ran on the working tree of 4f89b88, two to four at a
+time, and passed:
+
+| Bench | Result |
+|---|---|
+| `rtl/gate/tb/run.sh` | passed, 46 lines |
+| `rtl/encoder/tb/run.sh` | passed, 13 lines |
+| `rtl/eth/tb/run.sh` | passed, 59 lines |
+| `rtl/eth/tb/mac_run.sh` | passed, 23 lines |
+| `rtl/aout/tb/run.sh` | passed |
+| `rtl/events/tb/run.sh` | passed, 34 lines |
+| `rtl/solver/tb/run.sh` | 15 passed, 0 failed |
+| `rtl/common/tb/run_unit_tests.py --jobs 2` | 0 failures, every planted fault caught |
+
+So at 4f89b88 every unit bench in `rtl/*/tb` passes.
