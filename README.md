@@ -74,7 +74,7 @@ Figures name the run record they come from and the tree it names. "CI
 | Shoot-through on every pv_npc leg | flagged and modelled in its own step on each leg | within one step | yes | `runs/accuracy/shoot_through.md`, `shoot_through_npc` in the short list |
 | Solver partition against its own reference and the model | 15 of 15 cases, 37,853 checks per input count | word for word | yes | `rtl/solver/tb/run.sh` at f3b4cd7, `doc/solver_rtl.rst` |
 | RTL against the bit-exact model, short list at the pins | 121 of 121 lines, word for word, zero overruns outside `event_overrun`, every bad input caught by its check | word for word | yes | CI fb427b7 |
-| RTL against the bit-exact model, full list at the pins | 61 of 61 lines without `capture_lap` at b60291c: every acceptance circuit 100,050 steps word for word, zero overruns, capture 32.0 MB/s written and read back over UDP for 100 ms, SDRAM busy 41.4%, every sweep offset reached; `capture_lap` alone at 1bd7927: 1,049,004 steps word for word, the ring wrapped, records older than a lap flagged overwritten | word for word, every line | yes | `runs/tb/full_list_b60291c.md`, `runs/tb/capture_lap_pins.md` |
+| RTL against the bit-exact model, full list at the pins | 61 of 61 lines without `capture_lap` at b60291c: every acceptance circuit 100,050 steps word for word, zero overruns, capture 32.0 MB/s written and read back over UDP for 100 ms, SDRAM busy 41.4%, every sweep offset reached; `capture_lap` alone at b60291c: 1,049,004 steps word for word, the ring wrapped, records older than a lap flagged overwritten | word for word, every line | yes | `runs/tb/full_list_b60291c.md`, `runs/tb/capture_lap_pins.md` |
 | Gate-to-DAC latency, every edge | largest 2,751.1 ns over the full list at b60291c (`reset_sweep_readback`), 2,750.0 ns in `latency` over 100,000 steps (nominal 2,763 ns with the pattern register of RI-5) | 3000 ns | yes | `runs/tb/full_list_b60291c.md`, `doc/specification.rst` |
 | Four-state run (Icarus) of `hil_top` | 587,269 control samples without X or Z; a planted register without reset caught | no X or Z on a control output after reset | yes | `make -C tb icarus` at b60291c, `runs/tb/fourstate_netlist.md` |
 | Smoke test of the synthesized netlist | 200 boost steps, 228 DAC frames and 8 bridge answers equal to the RTL word for word; a one-LSB coefficient change caught | passes | yes | `make -C tb netlist` at b60291c, `runs/tb/fourstate_netlist.md` |
@@ -171,12 +171,10 @@ Each missed target, failing test and unbuilt part, with its reason.
    streamed ones ends the loop as converged although the group may fail its
    consistency test, and one split can leave up to 1.4 ticks' worth of test
    value (design review, RS-3). Not changed in this revision.
-6. **`capture_lap` two changes behind.** It passed at 1bd7927
+6. **`capture_lap` seed 1 only.** It passed at b60291c, the landed RTL
    (`runs/tb/capture_lap_pins.md`, 1,049,004 steps with the ring wrapped,
-   5,308 s). The flash poll counter (design review RI-9) and the SDRAM
-   power-up flag (RI-10) came after it; the power-up wait ends in the same
-   cycle with the flag and the run makes no flash access, but it was not
-   run on them.
+   5,220 s), and runs alone outside the full list because it takes about
+   1.5 hours; only seed 1 and no drifting clocks were run.
 7. **Readback rate.** 32 MB/s read back at the same time as 32 MB/s
    captured is shown at the pins at the capture rate (the test reads as
    records complete, 32.0 MB/s over 100 ms); the link's own maximum was not

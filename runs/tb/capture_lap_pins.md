@@ -91,6 +91,23 @@ The flash poll counter of RI-9 and the SDRAM power-up flag of RI-10 came
 after this run; `capture_lap` was not run on them. The power-up wait ends
 in the same cycle with the flag, and the run makes no flash access.
 
+## Run on b60291c
+
+`capture_lap` alone on a copy of commit b60291c (the landed RTL, with the
+flash poll counter of RI-9 and the SDRAM power-up flag of RI-10), the same
+command, seed 1, beside six place-and-route seeds. PASS in 5,220 s:
+
+```
+  retry of record 100 after the wrap: 0 records, flags 0x1, head 1048912
+  record 287, more than a lap old: 0 records, flags 0x1
+  record 341, the oldest in the ring: 0 records, flags 0x1, head 1048918
+  records 1048820 to 1048851 inside the lap read back clean
+  1048947 records written at the SDRAM pins, 1048947 checked against the model, 0 lost to resets, record 0 is step 1706
+  latency: 2001 edges, min 1756.7 ns, mean 2253.1 ns, max 2750.0 ns, bound 3000 ns, 0 edges outside compared windows
+  1050703 steps, 1049004 compared word for word, 2 fallback steps, 0 DAC frames dropped in resets, 0 frames dropped in resets
+PASS capture_lap (5220.2 s)
+```
+
 ## Not checked
 
 Only seed 1 ran, without drifting clocks and without the DAC clamp, in
