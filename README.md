@@ -73,7 +73,7 @@ Figures name the run record they come from and the tree it names. "CI
 | Machine speed against the reference, drive | RMS 0.0132 rad/s, 0.007% of 200 rad/s | reported, not judged | | `runs/accuracy/machine_speed.md` |
 | Shoot-through on every pv_npc leg | flagged and modelled in its own step on each leg | within one step | yes | `runs/accuracy/shoot_through.md`, `shoot_through_npc` in the short list |
 | Solver partition against its own reference and the model | 15 of 15 cases, 37,853 checks per input count | word for word | yes | `rtl/solver/tb/run.sh` at f3b4cd7, `doc/solver_rtl.rst` |
-| RTL against the bit-exact model, short list at the pins | 121 of 121 lines, word for word, zero overruns outside `event_overrun`, every bad input caught by its check | word for word | yes | CI fb427b7 |
+| RTL against the bit-exact model, short list at the pins | 127 of 127 lines, word for word, zero overruns outside `event_overrun`, every bad input caught by its check | word for word | yes | CI 70bc02e |
 | RTL against the bit-exact model, full list at the pins | 61 of 61 lines without `capture_lap` at b60291c: every acceptance circuit 100,050 steps word for word, zero overruns, capture 32.0 MB/s written and read back over UDP for 100 ms, SDRAM busy 41.4%, every sweep offset reached; `capture_lap` alone at b60291c: 1,049,004 steps word for word, the ring wrapped, records older than a lap flagged overwritten | word for word, every line | yes | `runs/tb/full_list_b60291c.md`, `runs/tb/capture_lap_pins.md` |
 | Gate-to-DAC latency, every edge | largest 2,751.1 ns over the full list at b60291c (`reset_sweep_readback`), 2,750.0 ns in `latency` over 100,000 steps (nominal 2,763 ns with the pattern register of RI-5) | 3000 ns | yes | `runs/tb/full_list_b60291c.md`, `doc/specification.rst` |
 | Four-state run (Icarus) of `hil_top` | 587,269 control samples without X or Z; a planted register without reset caught | no X or Z on a control output after reset | yes | `make -C tb icarus` at b60291c, `runs/tb/fourstate_netlist.md` |
@@ -90,13 +90,13 @@ Figures name the run record they come from and the tree it names. "CI
 | Capture answer, MDIO engine, event sources out of context | 172.4 and 179.3, 264.0, 359.7 MHz | 166, 120, 120 MHz | yes | `doc/sdram.rst`, `doc/ethernet.rst`, `doc/events.rst` |
 | SDRAM controller and capture out of context | 148 to 190 MHz | 133 and 120 MHz | yes | `runs/ooc/sdram_capture.md` |
 | Flash controller, event log, encoder out of context | 124 to 217 MHz | 120 and 200 MHz | yes | `runs/ooc/misc.md` |
-| Whole image, place and route with the floorplan | attempt 7 (gate pattern register, bridge capture handshake, receive FIFO register, on the reset copies and registered lane code of attempt 6), seeds 3 and 4: every clock met, `clk_core` 92.95 and 92.73 MHz, `clk_gate` 153.37 and 162.39, `clk_sdram` 122.53 and 124.64, `clk_eth` 129.07 and 133.92, `rgmii_rxc` 173.64 and 151.19, `clk_dac` 188.96 and 155.13, no hold violation; seeds 1 and 2 unfinished when recorded | every clock, hold too, committed seed and one of three others | yes, committed seed 4 and seed 3; seeds 1 and 2 not finished | `runs/pnr/floorplan_attempt7.md`, RTL of 5368ba3 (the landed RTL) |
-| Whole image with 12 inputs (`make pnr NIN=12`), attempt 6 | seeds 1 and 2: `clk_core` 90.56 and 95.34 MHz (met), `clk_gate` 144.84 and 126.09, `clk_sdram` met, `clk_eth` 110.18 and 108.77, no hold violation, 59,589 logic cells | as above | no, `clk_gate` and `clk_eth` | `runs/pnr/floorplan_attempt6.md`, RTL of 9e57ea5 |
-| Whole image, earlier attempts | attempt 6b at f6d27f5, seeds 1, 3, 4: `clk_core` 92.51 to 97.12 MHz (met), `clk_gate` 144.36 to 154.25, `clk_eth` 120.48 to 133.51, `clk_sdram` 94.63 to 131.84; attempt 5b at 1421710: `clk_core` 88.09 to 91.95 MHz, `clk_eth` missed on every seed; attempt 4 at a0a3c41: `clk_core` 70.78 to 74.51 MHz | as above | no | `runs/pnr/floorplan_attempt6.md`, `runs/pnr/floorplan_attempt5.md`, `runs/pnr/floorplan_attempt4.md` |
-| Routed crossing delays | at most 4.37 ns between clocks on seeds 3 and 4 of attempt 7, each below its receiving period | bounded | yes, on the seeds tabled | `runs/pnr/floorplan_attempt7.md` |
-| Logic use after packing | 59,496 of 83,640 logic cells (71.1%), 44,800 FF, 68 DP16KD, 104 MULT18X18D | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | `runs/pnr/floorplan_attempt7.md` |
-| CI wall time, fresh clone | 10 min 33 s, 12 of 12 stages, short list 121 of 121, planted 9 caught, 0 missed; synth 463 s, tb 591 s, planted 391 s | 20 minutes | yes | CI fb427b7 (`runs/ci/clean_clone_fb427b7.md`) |
-| Planted faults | 9 caught, 0 missed, 2 equivalent (F004, F008), with F010 in the bridge and F011 to F013 in the SDRAM controller, capture unit and flash controller; a row whose text moved to several lines fails the stage | every fault caught | yes | CI fb427b7, `runs/ci/planted_faults.md` |
+| Whole image, place and route with the floorplan, landed RTL (b60291c) | attempt 9, seed 2: `clk_core` 95.22 MHz, `clk_gate` 167.17, `clk_sdram` 131.98, `clk_dac` 145.86 met; `clk_eth` 116.67 and `rgmii_rxc` 124.33 missed; no hold violation. Seeds 1, 3 and 4 did not finish routing (40,271 to 105,333 overused wires after 8,000 s or more) | every clock, hold too, committed seed and one of three others | no: `clk_eth` and `rgmii_rxc` on seed 2, committed seed 4 not finished | `runs/pnr/floorplan_attempt9.md` |
+| Whole image with 12 inputs (`make pnr NIN=12`), landed RTL | attempt 9, seeds 1 and 2: every clock met, `clk_core` 98.43 and 97.04 MHz, `clk_gate` 165.10 and 152.51, `clk_sdram` 131.79 and 136.50, `clk_eth` 131.35 and 126.49, `rgmii_rxc` 146.76 and 130.91, `clk_dac` 186.53 and 167.56, no hold violation; seed 1 inside its regions, status 0 | as above | yes, seeds 1 and 2 (seeds 3 and 4 not run) | `runs/pnr/floorplan_attempt9.md` |
+| Whole image, earlier attempts | attempt 8 at adb62b3 (crossing clear copies), seeds 2 and 3: `clk_gate` 158.23 and 166.39, `clk_eth` and `rgmii_rxc` met, `clk_core` 94.23 and 89.86 (flash poll counter, RI-9), `clk_sdram` 87.04 (power-up counter, RI-10) and 133.71; attempt 7 at 5368ba3, seeds 3 and 4: every clock met, `clk_core` 92.95 and 92.73 MHz, `clk_gate` 153.37 and 162.39; attempt 6b at f6d27f5, seeds 1, 3, 4: `clk_core` met, `clk_gate`, `clk_eth` or `clk_sdram` missed on each; attempt 5b: `clk_core` 88.09 to 91.95 MHz; attempt 4: `clk_core` 70.78 to 74.51 MHz | as above | 7 met on two seeds, 8 no | `runs/pnr/floorplan_attempt8.md`, `runs/pnr/floorplan_attempt7.md`, `runs/pnr/floorplan_attempt6.md`, `runs/pnr/floorplan_attempt5.md`, `runs/pnr/floorplan_attempt4.md` |
+| Routed crossing delays | at most 4.40 ns between clocks on the three finished seeds of attempt 9, 4.82 ns on attempt 8, each below its receiving period | bounded | yes, on the seeds tabled | `runs/pnr/floorplan_attempt9.md`, `runs/pnr/floorplan_attempt8.md` |
+| Logic use after packing | 59,304 of 83,640 logic cells (70.9%), 44,810 FF, 68 DP16KD, 104 MULT18X18D at b60291c; 59,420 (71.0%) with 12 inputs | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | `runs/pnr/floorplan_attempt9.md` |
+| CI wall time, fresh clone | 8 min 4 s, 12 of 12 stages, short list 127 of 127, planted 9 caught, 0 missed; synth 310 s, tb 464 s, planted 349 s | 20 minutes | yes | CI 70bc02e (`runs/ci/clean_clone_70bc02e.md`) |
+| Planted faults | 9 caught, 0 missed, 2 equivalent (F004, F008), with F010 in the bridge and F011 to F013 in the SDRAM controller, capture unit and flash controller; F011 now caught by every planted line with SDRAM traffic; a row whose text moved to several lines fails the stage | every fault caught | yes | CI 70bc02e, `runs/ci/planted_faults.md` |
 
 Units and their state:
 
@@ -111,27 +111,32 @@ Units and their state:
 | SDRAM controller, capture and trigger, capture readback | built, checked at the SDRAM pins by a model with the assumed part's timing |
 | Flash controller | built, field update and protection checked at the pins with a SPI flash model |
 | Event log | built, every code wired and produced in a test; 0x0D (DAC clamp) from the analog unit, checked by `event_dac_clamp`; 0x05 (overrun) through a testbench hook, checked by `event_overrun` |
-| Grow each partition to 12 external inputs | the partition, model and compiler run at 12 inputs (44 columns) with the same step; the whole image is routed at 8 and, with `make pnr NIN=12`, at 12 on two seeds; the testbench runs at 8 |
+| Grow each partition to 12 external inputs | the partition, model and compiler run at 12 inputs (44 columns) with the same step; the whole image is routed at 8 and, with `make pnr NIN=12`, meets every clock at 12 on two seeds (attempt 9); the testbench runs at 8 |
 
 
 ## Known issues
 
 Each missed target, failing test and unbuilt part, with its reason.
 
-1. **Whole image met on two of four seeds.** Attempt 7 (RTL of 5368ba3,
-   the landed RTL, `flow/floorplan_halves.tsv`, router1) meets every clock
-   with no hold violation on seeds 3 and 4 (`runs/pnr/floorplan_attempt7.md`).
-   Seeds 1 and 2 were still routing when the record was written. Set 7b, with
-   a second SDRAM output register that was reverted, misses `clk_gate` at
-   148.57 MHz on seed 3 on the gate domain's `crossing_clear` into the
-   encoder, a combinational output of `domain_reset` that the reset copies do
-   not cover. A register copy of each crossing clear per unit is the next
-   change. Attempt 6b, without the gate, FIFO and handshake fixes, met
-   `clk_core` on every seed and missed `clk_gate`, `clk_eth` or `clk_sdram` on
-   each (`runs/pnr/floorplan_attempt6.md`). A few cells that sample the other
-   partition end one or two columns outside their half, so the region check
-   of `make pnr` fails on those seeds. A region for gate capture next to its
-   pins did not legalize (three tables tried).
+1. **Whole image of the landed RTL not met on the committed seed.**
+   Attempt 9 (b60291c, `flow/floorplan_halves.tsv`, router1) finished one of
+   four 8-input seeds: seed 2 meets `clk_core`, `clk_gate`, `clk_sdram` and
+   `clk_dac` and misses `clk_eth` at 116.67 MHz, on the fanout of the
+   bridge protocol's single reset copy across rows 24 to 83, and
+   `rgmii_rxc` at 124.33 MHz, on the receive FIFO's fill test (9 logic
+   steps). Seeds 1, 3 and 4, the committed seed among them, were still in
+   router1 after 8,000 s or more and were stopped. The 12-input image of
+   the same RTL meets every clock on seeds 1 and 2. The next changes are a
+   reset copy per block of `bridge_protocol` and a fill flag registered a
+   cycle ahead in the receive FIFO; neither was made, because no routed run
+   of it could finish in the session. Attempts 7 (seeds 3 and 4, every clock
+   met) and 8 (seeds 2 and 3) route earlier RTL; attempt 8's misses were
+   fixed as RI-9 and RI-10 (`runs/pnr/floorplan_attempt7.md` to
+   `floorplan_attempt9.md`). Router1 times vary from 1,347 s to more than
+   8,000 s between seeds of one netlist. A few cells that sample the other
+   partition end one to five columns outside their half, so the region
+   check of `make pnr` fails on most seeds. The edge units have no region
+   (design review RI-11).
 2. **Solver partition misses 120 MHz out of context and its size.** Three
    well-founded attempts are recorded (`runs/ooc/solver_partition.md`): the
    first build (30,259 cells, 95.45 MHz), the rebuild with one split unit,
@@ -146,14 +151,14 @@ Each missed target, failing test and unbuilt part, with its reason.
    register, decision into the column). Further cuts (shared test rows, no
    slot copies, fewer write-back units, narrower accumulators) would add a
    cycle to every pass or narrow a function, so none was made. Attempt 3's
-   partition was routed in the whole image in attempt 6, where it shows on
-   no worst path and `clk_core` meets on every seed with the reset copies.
+   partition was routed in the whole image in attempts 6 to 9, where it
+   shows on no worst path of any finished seed.
    Its select cells rely on `SYNTHESIS` stand-ins of LUT4, PFUMX and L6MUX21
-   in `solver_pkg.sv`; the four-state Icarus run passed with them (587,219
-   control samples without X or Z, planted reset fault caught).
+   in `solver_pkg.sv`; the four-state Icarus run passed with them (587,269
+   control samples without X or Z at b60291c, planted reset fault caught).
 3. **Logic use above the estimate.** With attempt 3's partition the image
-   packs into 59,385 of 83,640 logic cells (71%, pack stage of CI fb427b7) against
-   the 45,000-LUT estimate, mostly in the two partitions (about 17,400 each
+   packs into 59,314 of 83,640 logic cells (70.9%, pack stage of CI 70bc02e) against
+   the 45,000-LUT estimate, mostly in the two partitions (about 17,100 each
    against 10,000), gate capture (about 8,300
    against 5,000) and analog output (about 4,200 against 2,500). Gate
    capture and analog output were not reduced, because no routed run has
@@ -249,8 +254,9 @@ Each missed target, failing test and unbuilt part, with its reason.
 23. **Planted-fault table history.** The first five rows, and F011 to
     F013, were drawn and run once before the table was committed.
 24. **12 external inputs.** The partition, model and compiler run at 12
-    inputs, and the whole image was routed at 12 on two seeds (attempt 6).
-    The testbench, CI and the bitstream targets build the 8-input image.
+    inputs, and the whole 12-input image of the landed RTL meets every
+    clock on seeds 1 and 2 of attempt 9. The testbench, CI and the
+    bitstream targets build the 8-input image.
 25. **Paths between units left unregistered.** `frame_counts` and
     `frame_group` between the frame buffer and the partitions (the solver
     schedule has no spare cycle), the partitions' `state_bcast`, which is
