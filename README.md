@@ -73,7 +73,7 @@ Figures name the run record they come from and the tree it names. "CI
 | Machine speed against the reference, drive | RMS 0.0132 rad/s, 0.007% of 200 rad/s | reported, not judged | | `runs/accuracy/machine_speed.md` |
 | Shoot-through on every pv_npc leg | flagged and modelled in its own step on each leg | within one step | yes | `runs/accuracy/shoot_through.md`, `shoot_through_npc` in the short list |
 | Solver partition against its own reference and the model | 15 of 15 cases, 37,853 checks per input count | word for word | yes | `rtl/solver/tb/run.sh` at f3b4cd7, `doc/solver_rtl.rst` |
-| RTL against the bit-exact model, short list at the pins | 127 of 127 lines, word for word, zero overruns outside `event_overrun`, every bad input caught by its check | word for word | yes | CI 70bc02e |
+| RTL against the bit-exact model, short list at the pins | 127 of 127 lines, word for word, zero overruns outside `event_overrun`, every bad input caught by its check | word for word | yes | CI ec1ea54 |
 | RTL against the bit-exact model, full list at the pins | 61 of 61 lines without `capture_lap` at b60291c: every acceptance circuit 100,050 steps word for word, zero overruns, capture 32.0 MB/s written and read back over UDP for 100 ms, SDRAM busy 41.4%, every sweep offset reached; `capture_lap` alone at b60291c: 1,049,004 steps word for word, the ring wrapped, records older than a lap flagged overwritten | word for word, every line | yes | `runs/tb/full_list_b60291c.md`, `runs/tb/capture_lap_pins.md` |
 | Gate-to-DAC latency, every edge | largest 2,751.1 ns over the full list at b60291c (`reset_sweep_readback`), 2,750.0 ns in `latency` over 100,000 steps (nominal 2,763 ns with the pattern register of RI-5) | 3000 ns | yes | `runs/tb/full_list_b60291c.md`, `doc/specification.rst` |
 | Four-state run (Icarus) of `hil_top` | 587,269 control samples without X or Z; a planted register without reset caught | no X or Z on a control output after reset | yes | `make -C tb icarus` at b60291c, `runs/tb/fourstate_netlist.md` |
@@ -95,8 +95,8 @@ Figures name the run record they come from and the tree it names. "CI
 | Whole image, earlier attempts | attempt 8 at adb62b3 (crossing clear copies), seeds 2 and 3: `clk_gate` 158.23 and 166.39, `clk_eth` and `rgmii_rxc` met, `clk_core` 94.23 and 89.86 (flash poll counter, RI-9), `clk_sdram` 87.04 (power-up counter, RI-10) and 133.71; attempt 7 at 5368ba3, seeds 3 and 4: every clock met, `clk_core` 92.95 and 92.73 MHz, `clk_gate` 153.37 and 162.39; attempt 6b at f6d27f5, seeds 1, 3, 4: `clk_core` met, `clk_gate`, `clk_eth` or `clk_sdram` missed on each; attempt 5b: `clk_core` 88.09 to 91.95 MHz; attempt 4: `clk_core` 70.78 to 74.51 MHz | as above | 7 met on two seeds, 8 no | `runs/pnr/floorplan_attempt8.md`, `runs/pnr/floorplan_attempt7.md`, `runs/pnr/floorplan_attempt6.md`, `runs/pnr/floorplan_attempt5.md`, `runs/pnr/floorplan_attempt4.md` |
 | Routed crossing delays | at most 4.40 ns between clocks on the three finished seeds of attempt 9, 4.82 ns on attempt 8, each below its receiving period | bounded | yes, on the seeds tabled | `runs/pnr/floorplan_attempt9.md`, `runs/pnr/floorplan_attempt8.md` |
 | Logic use after packing | 59,304 of 83,640 logic cells (70.9%), 44,810 FF, 68 DP16KD, 104 MULT18X18D at b60291c; 59,420 (71.0%) with 12 inputs | estimate 45,000 LUTs, 112 EBR, 106 multipliers | estimate exceeded | `runs/pnr/floorplan_attempt9.md` |
-| CI wall time, fresh clone | 8 min 4 s, 12 of 12 stages, short list 127 of 127, planted 9 caught, 0 missed; synth 310 s, tb 464 s, planted 349 s | 20 minutes | yes | CI 70bc02e (`runs/ci/clean_clone_70bc02e.md`) |
-| Planted faults | 9 caught, 0 missed, 2 equivalent (F004, F008), with F010 in the bridge and F011 to F013 in the SDRAM controller, capture unit and flash controller; F011 now caught by every planted line with SDRAM traffic; a row whose text moved to several lines fails the stage | every fault caught | yes | CI 70bc02e, `runs/ci/planted_faults.md` |
+| CI wall time, fresh clone | 7 min 34 s, 12 of 12 stages, short list 127 of 127, planted 9 caught, 0 missed; synth 326 s, tb 438 s, planted 282 s | 20 minutes | yes | CI ec1ea54 (`runs/ci/clean_clone_ec1ea54.md`) |
+| Planted faults | 9 caught, 0 missed, 2 equivalent (F004, F008), with F010 in the bridge and F011 to F013 in the SDRAM controller, capture unit and flash controller; F011 now caught by every planted line with SDRAM traffic; a row whose text moved to several lines fails the stage | every fault caught | yes | CI ec1ea54, `runs/ci/planted_faults.md` |
 
 Units and their state:
 
