@@ -274,3 +274,8 @@ Each missed target, failing test and unbuilt part, with its reason.
     different edges, so a budget miss right at a PLL loss is not seen. The
     second SDRAM output register of fcc16ef, reverted because it hid F011
     before this check existed, was not tried again.
+27. **Python packages unpinned.** `.ci/run` installs the newest NumPy,
+    SciPy and pytest. SciPy 1.17.1 on a new machine made the reference
+    refuse a topology until its finite-mode limit moved
+    (`runs/accuracy/finite_limit.md`), so a library release can fail CI
+    without a change here. The versions of each CI run are in its record.
