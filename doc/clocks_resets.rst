@@ -300,10 +300,9 @@ Crossings
 ---------
 
 The routed column gives the largest routed delay between the two clocks,
-taken over the three finished seeds of the run record *Floorplan attempt 9:
-flash poll counter and SDRAM power-up flag* (8 inputs seed 2, 12 inputs
-seeds 1 and 2), and for ``sdram_clk_enable`` over the five finished seeds of
-the run record *Floorplan attempt 10*. It covers every path between that
+taken over the six finished seeds of the run record *Floorplan attempt 12:
+kept window-flag stages* (8 inputs seeds 4 and 2, 12 inputs seeds 1 to 4),
+the layout of the RTL at commit 928f863. It covers every path between that
 pair of clocks, not only the crossing of its row.
 
 .. list-table::
@@ -322,28 +321,28 @@ pair of clocks, not only the crossing of its row.
        flops
      - toggle seen within 3 core cycles (33.3 ns). The header is loaded one
        gate cycle before the toggle flips, the counts earlier.
-     - 2.45
+     - 2.78
    * - core
      - gate
      - read half of the frame buffer
      - level through 2 gate flops
      - moves only when a complete frame arrives, about 120 gate cycles
        before the next copy starts
-     - 4.13
+     - 4.78
    * - gate
      - core
      - trip status and gate levels, 49 bits
      - ``gate_link``, a double buffer with request and acknowledge toggles
        through 2 flops each, sent continuously
      - a read is at most one round trip (about 8 core cycles) old
-     - 2.45
+     - 2.78
    * - core
      - gate
      - unbanked gate settings, 151 bits
      - ``gate_link``, sent after every write and every gate reset
      - the word is loaded one core cycle before the request toggles and
        taken two gate cycles after it arrives
-     - 4.13
+     - 4.78
    * - core
      - gate
      - GROUP and SHOOT_MASK tables
@@ -351,20 +350,20 @@ pair of clocks, not only the crossing of its row.
      - the bus refuses writes to the active bank and holds banked writes
        while a commit is pending, so the bank in use never changes during a
        window
-     - 4.13
+     - 4.78
    * - core
      - gate
      - ``target_bank``, ``step_marker``
      - levels through 2 gate flops
      - 3 gate cycles (20 ns). The bank is taken only at a window start.
-     - 4.13
+     - 4.78
    * - core
      - gate
      - encoder word (lines and rate, 48 bits)
      - double buffer and select level through 2 gate flops
      - the word is written one core cycle before the select flips and stays
        for the rest of the step
-     - 4.13
+     - 4.78
    * - core
      - dac
      - 16 DAC codes
@@ -373,34 +372,34 @@ pair of clocks, not only the crossing of its row.
      - toggle seen within 2 DAC cycles (40 ns). The codes are written at
        least one core cycle before the toggle flips and read two DAC cycles
        after.
-     - 3.07
+     - 3.15
    * - core
      - sdram
      - capture records
      - FIFO of 32 slots in a block RAM, 6-bit Gray write pointer through 2
        flops
      - a slot's words are in the RAM one core cycle before the pointer moves
-     - 2.71
+     - 3.18
    * - sdram
      - core
      - read pointer of the capture FIFO
      - 6-bit Gray pointer through 2 flops
      - the core side sees free slots late, never early
-     - 2.62
+     - 2.31
    * - sdram
      - core
      - capture write head ``W`` for WRITE_HEAD
      - 64-bit snapshot, request and answer toggles through 2 flops each
      - the snapshot is written one ``clk_sdram`` cycle before its answer
        toggles, and the register is at most about 80 ns old
-     - 2.62 and 2.71
+     - 2.31 and 3.18
    * - eth
      - sdram
      - readback request (toggle, first record, count)
      - toggle through 2 flops, fields held until the answer
      - the fields are written with the toggle flip and read at least two
        ``clk_sdram`` cycles later
-     - 1.76
+     - 2.12
    * - sdram
      - eth
      - readback record words and trailer
@@ -409,20 +408,20 @@ pair of clocks, not only the crossing of its row.
      - a word is in the RAM one ``clk_sdram`` cycle before the count includes
        it. The toggle flips at least 12 ``clk_sdram`` cycles after the last
        record word.
-     - 2.05
+     - 2.37
    * - eth
      - core
      - register requests
      - FIFO of 4 entries of 65 bits, Gray pointers through 2 flops
      - an entry is written in the cycle its pointer moves and read only
        after the pointer has passed both flops
-     - 3.20 and 2.94
+     - 3.58 and 3.55
    * - core
      - eth
      - register answers and epoch notices
      - FIFO of 4 entries of 35 bits, Gray pointers through 2 flops
      - as the requests
-     - 2.94 and 3.20
+     - 3.55 and 3.58
    * - rx
      - eth
      - received frames
@@ -430,34 +429,34 @@ pair of clocks, not only the crossing of its row.
        RXC is within 200 ppm plus the oscillator tolerance of ``clk_eth``.
      - a frame is published only after its FCS is checked, and the depth
        covers the largest frame with 517 entries to spare
-     - 1.55 and 4.40
+     - 1.72 and 4.18
    * - core
      - eth
      - network settings, 96 bits
      - double buffer, request and acknowledge toggles through 2 flops each,
        copied continuously
      - a new value is in use within 0.2 us of its write
-     - 2.94
+     - 3.55
    * - core
      - eth
      - PHY_CONTROL bit 0
      - level through 2 flops
      - 3 ``clk_eth`` cycles (24 ns)
-     - 2.94
+     - 3.55
    * - rx, eth
      - core
      - MAC statistics counters
      - Gray counters without reset through 2 core flops
      - a read is at most 3 core cycles old and is always a count that was
        reached
-     - 1.87, 3.20
+     - 1.88, 3.58
    * - gate, eth
      - core
      - events (trip lines, RXC stopped)
      - word and toggle into the event log, toggle through 2 core flops
      - the word is written with the toggle flip and kept for at least 8 core
        cycles
-     - 2.45, 3.20
+     - 2.78, 3.58
    * - PHY pin
      - core
      - ``phy_mdio_in``
@@ -475,26 +474,26 @@ pair of clocks, not only the crossing of its row.
      - ``in_reset`` and acknowledge of the reset handshake
      - levels through 2 flops
      - 2 cycles of the receiving clock
-     - 4.40 at most
+     - 4.78 at most
    * - PLLs, gate, eth
      - core
      - PLL locks, ``gate_in_reset``, ``eth_in_reset`` for STATUS, EPOCH and
        the event log
      - levels through 2 core flops
      - 22 ns
-     - 2.45, 3.20
+     - 2.78, 3.58
    * - rx
      - eth
      - RXC monitor bit
      - level through 2 ``clk_eth`` flops
      - 16 ns
-     - 1.55
+     - 1.72
    * - osc, PLLs
      - every domain
      - power-on reset and PLL locks as reset sources
      - asserted at once, released through the 3 flops of the domain reset
      - 3 cycles of the receiving clock
-     - 2.82 at most
+     - 3.22 at most
 
 The LPF blocks every asynchronous path, so nextpnr times none of these
 paths against a constraint. Every routed figure is below the period of its

@@ -193,5 +193,5 @@ shorter than budgeted. A DAC with a 24-bit frame would add eight DAC cycles
 ``x(k+1)`` of the step that used the newest frame.
 
 The acceptance figure is the per-edge latency measured in the Verilator runs.
-The largest measured over the full list is 2751.1 ns at the pins (run
-record *Full list at the pins on b60291c*), below the bound and below 3000 ns.
+The largest measured over the full list is 2756.7 ns at the pins (run
+record *Full list at the pins on 6de1b8f*), below the bound and below 3000 ns.
